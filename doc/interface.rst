@@ -1,0 +1,329 @@
+=====================================
+Lebrija-MCR interface specification
+=====================================
+
+Lebrija-MCR takes posted multicast writes from the switch's ingress link,
+makes one copy for each destination port of the write's group, translates the
+copy's virtual page in that destination's translation cache, and sends the
+translated copies to the crossbar, one per core cycle. This document gives
+every port and register, and the outcome wherever two requests meet on one
+address or resource.
+
+1. Ports
+========
+
+1.1 Clocks, resets and test
+---------------------------
+
+The following ports enter on the north edge, except the test ports on the
+south edge.
+
+============== ===== ===== ===========================================================
+Port           Dir   Width Description
+============== ===== ===== ===========================================================
+core_clk       in    1     Core clock, 1.5 GHz (666.7 ps)
+div_sync       in    1     Divider alignment pulse, sampled on core_clk
+core_rst_n     in    1     Core domain reset, active low, asynchronous assertion
+cfg_rst_n      in    1     Configuration domain reset, active low
+xlat_rst_n     in    1     Translation interface reset, active low
+scan_clk       in    1     Scan shift clock, 100 MHz, used only when test_mode is 1
+scan_en        in    1     Scan shift enable
+test_mode      in    1     Test mode: selects scan_clk, forces clock gates on, holds resets off
+scan_in        in    16    Scan chain inputs
+scan_out       out   16    Scan chain outputs (0 until the chains are stitched)
+============== ===== ===== ===========================================================
+
+The block derives two clocks from core_clk. cfg_clk divides it by 2 and serves
+the AXI4-Lite port. xlat_clk divides it by 4 and serves the translation
+interface. Both are synchronous to core_clk and rise together with a core_clk
+rising edge. The dividers have no reset. At the core_clk edge that samples
+div_sync high, both dividers restart, and cfg_clk and xlat_clk both rise at the
+next core_clk edge. div_sync must be pulsed for one core cycle before the first
+reset is released, and may be pulsed again at any time when it keeps the same
+phase. Inputs and outputs of the translation interface are sampled and driven
+on xlat_clk edges, and those of the AXI4-Lite port on cfg_clk edges.
+
+1.2 Ingress link
+----------------
+
+The ingress link is on the west edge, on core_clk. A descriptor is accepted at
+the core_clk edge at which ing_valid and ing_ready are both high. ing_valid
+must stay high and ing_desc stable until acceptance.
+
+============== ===== ===== ===========================================================
+Port           Dir   Width Description
+============== ===== ===== ===========================================================
+ing_valid      in    1     Descriptor valid
+ing_ready      out   1     Block can accept a descriptor (driven from a register)
+ing_desc       in    192   Descriptor, fields in section 2
+============== ===== ===== ===========================================================
+
+1.3 Copy output
+---------------
+
+The copy output is on the east edge, on core_clk. A beat leaves at the
+core_clk edge at which copy_valid and copy_ready are both high. Once copy_valid
+is high it stays high, with the beat unchanged, until the beat leaves.
+copy_ready reaches only registers inside the block.
+
+============== ===== ===== ===========================================================
+Port           Dir   Width Description
+============== ===== ===== ===========================================================
+copy_valid     out   1     Beat valid
+copy_ready     in    1     Crossbar accepts the beat
+copy_desc      out   192   Descriptor of the copy (section 2.2)
+copy_dest      out   4     Destination port of the copy
+copy_last      out   1     Last beat of the descriptor: the payload can be freed
+copy_error     out   2     0 translated, 1 translation fault, 2 unmapped, 3 aborted
+============== ===== ===== ===========================================================
+
+1.4 Translation interface
+-------------------------
+
+The translation interface is on the north edge, on xlat_clk. It has three
+valid and ready channels, each transferring at the xlat_clk edge at which its
+valid and ready are both high. A valid stays high with its data stable until
+the transfer.
+
+================== ===== ===== =======================================================
+Port               Dir   Width Description
+================== ===== ===== =======================================================
+xlat_req_valid     out   1     Translation request valid
+xlat_req_ready     in    1     Agent accepts the request
+xlat_req_tag       out   4     Request tag, unique among outstanding requests
+xlat_req_pasid     out   20    PASID of the copy's context
+xlat_req_vpn       out   36    Virtual page number (virtual address bits 47:12)
+xlat_rsp_valid     in    1     Response valid
+xlat_rsp_ready     out   1     Block accepts the response
+xlat_rsp_kind      in    2     0 completion, 1 invalidate page, 2 invalidate PASID, 3 invalidate all
+xlat_rsp_tag       in    4     Completion: the request's tag. Invalidation: the agent's own tag
+xlat_rsp_pasid     in    20    PASID (completion, page and PASID invalidation)
+xlat_rsp_vpn       in    36    Virtual page number (completion, page invalidation)
+xlat_rsp_ppn       in    30    Physical page number (completion)
+xlat_rsp_write_ok  in    1     Page may be written (completion)
+xlat_rsp_fault     in    1     Translation failed (completion)
+xlat_done_valid    out   1     Invalidation acknowledgement valid
+xlat_done_ready    in    1     Agent accepts the acknowledgement
+xlat_done_tag      out   4     The acknowledged invalidation's tag
+================== ===== ===== =======================================================
+
+1.5 AXI4-Lite configuration port
+--------------------------------
+
+The AXI4-Lite slave is on the north edge, on cfg_clk, with the five standard
+channels, 12-bit byte addresses and 32-bit data. Its ports are axi_awvalid,
+axi_awready, axi_awaddr[11:0], axi_wvalid, axi_wready, axi_wdata[31:0],
+axi_wstrb[3:0], axi_bvalid, axi_bready, axi_bresp[1:0], axi_arvalid,
+axi_arready, axi_araddr[11:0], axi_rvalid, axi_rready, axi_rdata[31:0] and
+axi_rresp[1:0]. Address bits 1:0 are ignored. The registers are in section 5.
+
+2. Descriptors
+==============
+
+2.1 Ingress descriptor
+----------------------
+
+The descriptor fields are placed in ing_desc as the following table gives.
+The block reads vaddr, pasid, group and src_port, and carries every other bit
+through unchanged.
+
+=============== ========= ===========================================================
+Field           Bits      Description
+=============== ========= ===========================================================
+vaddr           47:0      Virtual byte address, page number in 47:12, offset in 11:0
+pasid           67:48     Process address space ID
+group           73:68     Multicast group, 64 groups
+src_port        77:74     Ingress port of the write, removed from the copies
+handle          93:78     Payload handle in the shared buffer
+length          103:94    Length in doublewords
+first_be        107:104   First doubleword byte enables
+last_be         111:108   Last doubleword byte enables
+requester_id    127:112   Requester ID
+tlp_tag         137:128   TLP tag
+traffic_class   140:138   Traffic class
+attributes      143:141   Attributes
+reserved        191:144   Carried through
+=============== ========= ===========================================================
+
+2.2 Copy descriptor
+-------------------
+
+A translated copy (copy_error 0) carries the ingress descriptor with bits
+47:12 replaced by the 30-bit physical page, zero-extended to 36 bits. Bits
+11:0 and 191:48 are unchanged. An error beat carries the ingress descriptor
+unchanged.
+
+3. Operation
+============
+
+3.1 Replication
+---------------
+
+At acceptance the block looks up the descriptor's group in the group table,
+giving a 16-bit destination bitmap, and its PASID in the context table, giving
+the lowest-numbered valid context with that PASID. The bit of src_port is
+cleared from the bitmap. Each remaining destination gets one copy. A
+descriptor whose PASID matches no valid context, or whose bitmap is empty
+after src_port is removed, is unmapped: it leaves as exactly one beat with
+copy_error 2, copy_dest equal to src_port and copy_last set.
+
+3.2 Translation
+---------------
+
+Each destination has a 2-way translation cache of 512 entries, indexed by vpn
+bits 7:0. A copy whose page hits an entry with write permission leaves
+translated. A hit without write permission leaves as a beat with copy_error 1.
+A miss waits in the destination's ordering queue and is requested from the
+translation agent, unless a request for the same context and page is already
+outstanding. Up to 16 requests are outstanding, each with its own tag. A tag
+is free again when its completion is accepted.
+
+A completion is matched by context and page against every copy in the block
+that has no result yet, in the lookup stages and the queues alike, so copies
+that missed on the same page in any destination take the same completion. A
+completion with xlat_rsp_fault set, or with xlat_rsp_write_ok clear, makes the
+matching copies leave with copy_error 1. Otherwise they leave translated with
+xlat_rsp_ppn. Unless fault is set, the completion is also written into the
+cache of each destination that had a matching copy. The agent must return
+exactly one completion for each request. A completion whose tag is not
+outstanding is accepted and ignored.
+
+3.3 Invalidation
+----------------
+
+A page invalidation removes the page of a PASID from every cache, a PASID
+invalidation every page of that PASID, and a global invalidation every entry.
+Copies that match the invalidation and hold a translation that has not been
+granted to the copy port return to the miss state and are requested again.
+Copies that have already been granted leave with their old translation, but
+before the acknowledgement. The acknowledgement on xlat_done carries the
+invalidation's tag and is sent once every cache is clear of the page and no
+copy granted before the invalidation is still in the block. Only one
+invalidation is processed at a time, and responses are processed strictly in
+arrival order: xlat_rsp_ready stays low from the acceptance of an
+invalidation until its acknowledgement is accepted. An invalidation whose
+PASID matches no valid context removes nothing but is acknowledged.
+
+3.4 Ordering and rate
+---------------------
+
+Copies to one destination leave in the order of their descriptors'
+acceptance. Copies of one descriptor to different destinations leave in any
+order, and exactly one beat of each accepted descriptor carries copy_last.
+Copies to different destinations do not wait for each other, so a miss in one
+destination does not stop the others.
+
+While copy_ready stays high, the copy port carries one beat each core cycle
+whenever a translated copy is waiting. The first copy of a write whose copies
+all hit, accepted into an idle block, leaves at the eighth core_clk edge after
+acceptance. A hit stream to one destination runs at one copy a cycle.
+
+4. Outcomes where requests meet
+===============================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource. "Order is free" means that either outcome is correct.
+
+========================================== ==================================================================
+Case                                       Outcome
+========================================== ==================================================================
+Two destinations miss one page together    One request with one tag is sent. Both copies take its completion.
+Completion meets a copy in a lookup stage  The copy takes the completion's result and its own lookup is ignored.
+                                           No second request is sent.
+Invalidation meets a copy in a lookup      The copy becomes a miss and is requested.
+stage
+Invalidation meets a MISS or REQUESTED     No change. A REQUESTED copy takes its completion when it arrives.
+copy
+Invalidation meets a queued HIT copy, or   The copy becomes a miss and is requested again.
+the head of the queue in HIT
+Invalidation meets a granted copy          The copy leaves with its old translation before the acknowledgement.
+Invalidation meets a FAULT copy            No change. The copy leaves with copy_error 1.
+Completion then invalidation of one page   Applied in order: the copies take the completion, then return to
+                                           the miss state and are requested again.
+Invalidation then completion of one page   Applied in order: the completion's result stands.
+Group table write under traffic            Takes effect at once. Each descriptor sees the whole old or the whole
+                                           new bitmap. Order against a descriptor in flight is free.
+Context write that changes or clears a     Held: ingress stops accepting, the block drains, every cache
+valid context                              clears that context, then the write takes effect and its
+                                           response returns. Writes that set an invalid context valid take
+                                           effect at once.
+Context write under traffic, unchanged     Takes effect at once; nothing is drained.
+value
+AXI read of a counter while it counts      Returns the count at one core_clk edge between the read's address
+                                           acceptance and its data; order is free within that window.
+AXI read and write of one register         Order is free. Each returns the whole old or whole new value.
+together
+========================================== ==================================================================
+
+5. Registers
+============
+
+All registers are 32 bits wide. Reserved bits read 0 and ignore writes. A read
+of an unmapped address returns 0 with SLVERR. A write to an unmapped or
+read-only address is ignored and answered with SLVERR. Write strobes select
+the bytes that a write changes. The tables and CONTROL are on cfg_clk and are
+cleared by cfg_rst_n. The counters and the fault record run on core_clk and
+are cleared by core_rst_n.
+
+================ ====== ====== =================================================================
+Register         Offset Access Fields
+================ ====== ====== =================================================================
+CONTROL          0x000  RW     0: hold (ingress accepts nothing while 1). 1: clear counters,
+                               write 1, reads 0
+STATUS           0x004  RO     0: ready (core out of reset and caches cleared). 1: context update
+                               in progress. 2: invalidation in progress
+FAULT_INFO       0x008  RW     31: valid. 25:24: copy_error. 19:16: copy_dest. 15:0: handle.
+                               Writing 1 to bit 31 clears the record
+FAULT_ADDR_LO    0x00C  RO     vaddr 31:0 of the recorded beat
+FAULT_ADDR_HI    0x010  RO     15:0: vaddr 47:32 of the recorded beat
+DESCRIPTORS      0x020  RO     Descriptors accepted
+COPIES           0x024  RO     Beats left with copy_error 0
+ERROR_BEATS      0x028  RO     Beats left with copy_error not 0
+MISSES           0x02C  RO     Cache lookups that missed
+REQUESTS         0x030  RO     Translation requests sent
+INVALIDATIONS    0x034  RO     Invalidations acknowledged
+GROUP[g]         0x100  RW     15:0: destination bitmap of group g, at 0x100 + 4 g, g 0 to 63
+CONTEXT[c]       0x200  RW     31: valid. 19:0: PASID of context c, at 0x200 + 4 c, c 0 to 15
+================ ====== ====== =================================================================
+
+The fault record holds the first beat with copy_error not 0 after it was last
+cleared. The counters count modulo 2 to the power 32.
+
+The AXI slave handles one write and one read at a time. AW and W may arrive
+in either order or together. The write response follows once the write has
+taken effect, which for a held context write is after the drain. The read
+data follows the read address by at least one cfg_clk cycle.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released synchronously inside the
+block, by a two-stage synchronizer in its own domain. No port accepts a
+transfer while the logic behind it is in reset. Each reset must stay low for
+at least 16 cycles of its own domain's clock (16 core_clk cycles for
+core_rst_n, 32 for cfg_rst_n and 64 for xlat_rst_n).
+
+================ ===================================================================================
+Reset            Effect of this reset alone
+================ ===================================================================================
+core_rst_n       Drops every descriptor, copy and beat in the block, with no beat for them. Clears
+                 the counters and the fault record. copy_valid, ing_ready, xlat_req_valid and
+                 xlat_rsp_ready are low during the reset. After it, every cache is cleared, which
+                 takes about 260 core cycles, and only then does ing_ready rise. Outstanding tags
+                 stay busy until their completions arrive, which then match nothing and free them.
+                 An invalidation accepted before the reset is acknowledged after the clearing.
+                 The tables keep their contents.
+cfg_rst_n        Clears the group and context tables and CONTROL. The AXI readies are low during
+                 the reset. Every copy that still needs a translation leaves as a beat with
+                 copy_error 3, every cache is cleared, and completions of requests outstanding at
+                 the reset free their tags but match nothing. Copies that hold a translation or
+                 a fault leave normally. A held context write is abandoned.
+xlat_rst_n       Clears the table of outstanding requests. Copies waiting for a completion are
+                 requested again, with new tags, after the reset. xlat_req_valid, xlat_rsp_ready
+                 and xlat_done_valid are low during the reset. An invalidation in progress is
+                 finished in the caches but not acknowledged.
+================ ===================================================================================
+
+ing_ready may stay low for up to 300 core cycles after the end of any reset.
+A transfer offered in the first cycle after a reset ends is accepted once the
+port's ready rises.

@@ -1,0 +1,31 @@
+// ============================================================================
+// header_ram.sv
+// Header buffer, 128 x 192 over three register files
+// ============================================================================
+
+module header_ram (
+  input  logic         write_clk,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [191:0] write_data,
+  input  logic         read_clk,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [191:0] read_data
+);
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_macro
+    fakeregfile_128x64 u_macro (
+      .wclk      (write_clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data[slice*64 +: 64]),
+      .wmask_in  ({64{1'b1}}),
+      .rclk      (read_clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data[slice*64 +: 64])
+    );
+  end
+
+endmodule
