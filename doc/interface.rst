@@ -201,8 +201,9 @@ invalidation's tag and is sent once every cache is clear of the page and no
 copy granted before the invalidation is still in the block. Only one
 invalidation is processed at a time, and responses are processed strictly in
 arrival order: xlat_rsp_ready stays low from the acceptance of an
-invalidation until its acknowledgement is accepted. An invalidation whose
-PASID matches no valid context removes nothing but is acknowledged.
+invalidation until its acknowledgement is accepted. An invalidation applies to
+every valid context that holds its PASID. An invalidation whose PASID matches
+no valid context removes nothing but is acknowledged.
 
 3.4 Ordering and rate
 ---------------------
@@ -324,6 +325,11 @@ xlat_rst_n       Clears the table of outstanding requests. Copies waiting for a 
                  finished in the caches but not acknowledged.
 ================ ===================================================================================
 
-ing_ready may stay low for up to 300 core cycles after the end of any reset.
-A transfer offered in the first cycle after a reset ends is accepted once the
-port's ready rises.
+A reset withdraws a valid output of its own domain, or of the core domain for
+the translation channels, without a transfer, and a request withdrawn in this
+way leaves no outstanding tag. ing_ready is low while any of the three resets
+is asserted. It rises at most 300 core cycles after the end of the last reset
+when no invalidation or held context write is in progress. A transfer offered
+in the first cycle after a reset ends is accepted once the port's ready rises.
+After xlat_rst_n the agent must send no completion for a request made before
+the reset. Unmapped beats and copies to the same copy_dest leave in any order.
