@@ -32,4 +32,89 @@ module status_counters
   output logic [15:0]                  fault_address_high
 );
 
+  logic                     counter_reset;
+  logic [4:0]               miss_count;
+  logic [COUNTER_COUNT-1:0] counter_event;
+  logic [31:0]              counter_step [COUNTER_COUNT];
+  logic [31:0]              count [COUNTER_COUNT];
+
+  logic                     record_reset;
+  logic                     record_valid;
+  logic [1:0]               record_error;
+  logic [DEST_W-1:0]        record_dest;
+  logic [15:0]              record_handle;
+  logic [VADDR_W-1:0]       record_vaddr;
+
+  assign counter_reset = reset | counters_clear;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  // The miss count is a sum over the slices, so it is registered before
+  // the adder
+  always_ff @(posedge clk) begin
+    if (counter_reset) begin
+      miss_count <= '0;
+    end
+    else begin
+      miss_count <= event_misses;
+    end
+  end
+
+  assign counter_event[COUNTER_DESCRIPTORS]   = event_descriptor;
+  assign counter_event[COUNTER_COPIES]        = event_copy;
+  assign counter_event[COUNTER_ERROR_BEATS]   = event_error_beat;
+  assign counter_event[COUNTER_MISSES]        = |miss_count;
+  assign counter_event[COUNTER_REQUESTS]      = event_request;
+  assign counter_event[COUNTER_INVALIDATIONS] = event_invalidation;
+
+  for (genvar index = 0; index < COUNTER_COUNT; index++) begin : g_counter
+    if (index == COUNTER_MISSES) begin : g_sum
+      assign counter_step[index] = 32'(miss_count);
+    end
+    else begin : g_increment
+      assign counter_step[index] = 32'd1;
+    end
+
+    // The event only selects, so a late event does not ride the carry chain
+    always_ff @(posedge clk) begin
+      if (counter_reset) begin
+        count[index] <= '0;
+      end
+      else if (counter_event[index]) begin
+        count[index] <= count[index] + counter_step[index];
+      end
+    end
+
+    assign counter_values[index*32 +: 32] = count[index];
+  end
+
+  // ==========================================================================
+  // Fault record
+  // ==========================================================================
+
+  assign record_reset = reset | fault_clear;
+
+  always_ff @(posedge clk) begin
+    if (record_reset) begin
+      record_valid  <= 1'b0;
+      record_error  <= '0;
+      record_dest   <= '0;
+      record_handle <= '0;
+      record_vaddr  <= '0;
+    end
+    else if (fault_capture & ~record_valid) begin
+      record_valid  <= 1'b1;
+      record_error  <= fault_error;
+      record_dest   <= fault_dest;
+      record_handle <= fault_handle;
+      record_vaddr  <= fault_vaddr;
+    end
+  end
+
+  assign fault_info         = {record_valid, 5'd0, record_error, 4'd0, record_dest, record_handle};
+  assign fault_address_low  = record_vaddr[31:0];
+  assign fault_address_high = record_vaddr[47:32];
+
 endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// clock_mux.sv
+// Static clock select from kit cells
+// ============================================================================
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The select is static in every mode, so an AND-OR needs no glitch guard
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_out (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
