@@ -1,0 +1,752 @@
+// ============================================================================
+// dest_slice.sv
+// Translation cache, lookup stages and ordering queue
+// ============================================================================
+
+module dest_slice
+  import lebrija_mcr_pkg::*;
+  import copy_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 12
+) (
+  input  logic                 core_clk,
+  input  logic                 slice_clk,
+  input  logic                 arbiter_clk,
+  input  logic                 test_mode,
+  input  logic                 reset,
+
+  // Copies from the ingress
+  input  logic                 push_valid,
+  input  copy_t                push_copy,
+  output logic                 lookup_hold,
+  input  logic                 ingress_wake,
+
+  // Broadcast bus, from the source register in the translation unit
+  input  broadcast_t           broadcast_in,
+
+  // Oldest miss offered to the request selector
+  output logic                 offer_valid,
+  output logic [CONTEXT_W-1:0] offer_context,
+  output logic [VPN_W-1:0]     offer_vpn,
+
+  // Head copy to the arbiter
+  output logic                 head_request,
+  output logic [HEADER_W-1:0]  head_header,
+  output logic [PPN_W-1:0]     head_ppn,
+  output logic [2:0]           head_state,
+  input  logic                 pop,
+
+  // Status
+  output logic                 empty,
+  output logic                 engine_idle,
+  output logic                 clearing,
+  output logic                 miss_event,
+  output logic                 activity,
+  output logic                 clock_enable
+);
+
+  localparam int POINTER_W   = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+  localparam int OCCUPANCY_W = $clog2(QUEUE_DEPTH + 2);
+
+  localparam logic [2:0] OP_NONE  = 3'd0;
+  localparam logic [2:0] OP_FILL  = 3'd1;
+  localparam logic [2:0] OP_SET   = 3'd2;
+  localparam logic [2:0] OP_WALK  = 3'd3;
+  localparam logic [2:0] OP_BLIND = 3'd4;
+
+  // ==========================================================================
+  // Broadcast capture near the slice
+  // ==========================================================================
+
+  logic       broadcast_clk;
+  logic       broadcast_valid;
+  broadcast_t broadcast_payload;
+  broadcast_t broadcast;
+
+  clock_gate u_broadcast_gate (
+    .clk         (core_clk),
+    .enable      (broadcast_in.valid | reset),
+    .test_enable (test_mode),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_payload <= broadcast_in;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+    end
+    else begin
+      broadcast_valid <= broadcast_in.valid;
+    end
+  end
+
+  always_comb begin
+    broadcast       = broadcast_payload;
+    broadcast.valid = broadcast_valid;
+  end
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  copy_t                  lookup1 [2];
+  copy_t                  lookup2;
+  copy_t                  lookup3;
+  copy_t                  head;
+  copy_t                  queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [POINTER_W-1:0]   read_pointer;
+  logic [POINTER_W-1:0]   write_pointer;
+  logic [OCCUPANCY_W-1:0] queue_count;
+
+  logic [63:0]            read_data [2];
+  logic [63:0]            read_data_q [2];
+  logic                   read_issued;
+
+  logic [2:0]             engine_op;
+  logic [1:0]             engine_phase;
+  logic [SET_W-1:0]       engine_set;
+  logic [CONTEXT_COUNT-1:0] engine_mask;
+  logic [VPN_W-1:0]       engine_vpn;
+  logic [PPN_W-1:0]       engine_ppn;
+  logic                   engine_write_ok;
+  logic [2:0]             pending_op;
+  logic [CONTEXT_COUNT-1:0] pending_mask;
+  logic [VPN_W-1:0]       pending_vpn;
+  logic [PPN_W-1:0]       pending_ppn;
+  logic                   pending_write_ok;
+  logic                   replace_way;
+
+  // ==========================================================================
+  // Lookup stage 1 issue
+  // ==========================================================================
+
+  logic [OCCUPANCY_W+1:0] reserved;
+  logic                   slot_available;
+  logic                   engine_claim;
+  logic                   issue;
+
+  // Every copy that has read the cache must find a place in the queue or
+  // head, so stage 1 reads only when one is free for it. Pops of this cycle
+  // are not counted.
+  assign reserved       = (OCCUPANCY_W+2)'(queue_count)
+                        + (OCCUPANCY_W+2)'(head.valid)
+                        + (OCCUPANCY_W+2)'(lookup2.valid)
+                        + (OCCUPANCY_W+2)'(lookup3.valid);
+  assign slot_available = reserved < (OCCUPANCY_W+2)'(QUEUE_DEPTH + 1);
+  assign engine_claim   = (engine_op != OP_NONE) | (pending_op != OP_NONE);
+  assign issue          = lookup1[0].valid & ~engine_claim & slot_available;
+  assign lookup_hold    = lookup1[1].valid;
+
+  // ==========================================================================
+  // Lookup stage registers
+  // ==========================================================================
+
+  copy_t lookup1_keep [2];
+  copy_t lookup1_next [2];
+
+  always_comb begin
+    lookup1_keep[0] = issue ? lookup1[1] : lookup1[0];
+    lookup1_keep[1] = issue ? '0 : lookup1[1];
+    lookup1_next[0] = broadcast_apply(lookup1_keep[0], broadcast);
+    lookup1_next[1] = broadcast_apply(lookup1_keep[1], broadcast);
+    if (push_valid) begin
+      if (!lookup1_keep[0].valid) begin
+        lookup1_next[0] = push_copy;
+      end
+      else begin
+        lookup1_next[1] = push_copy;
+      end
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (reset) begin
+      lookup1[0] <= '0;
+      lookup1[1] <= '0;
+      lookup2    <= '0;
+      lookup3    <= '0;
+    end
+    else begin
+      lookup1[0] <= lookup1_next[0];
+      lookup1[1] <= lookup1_next[1];
+      lookup2    <= issue ? broadcast_apply(lookup1[0], broadcast) : '0;
+      lookup3    <= broadcast_apply(lookup2, broadcast);
+    end
+  end
+
+  // ==========================================================================
+  // Cache port
+  // ==========================================================================
+
+  logic [1:0]       way_enable;
+  logic [1:0]       way_write;
+  logic [SET_W-1:0] cache_address;
+  logic [63:0]      way_write_data [2];
+  logic [1:0]       engine_enable;
+  logic [1:0]       engine_write;
+  logic [SET_W-1:0] engine_address;
+  logic [63:0]      engine_data [2];
+
+  always_comb begin
+    if (engine_op != OP_NONE) begin
+      way_enable        = engine_enable;
+      way_write         = engine_write;
+      cache_address     = engine_address;
+      way_write_data[0] = engine_data[0];
+      way_write_data[1] = engine_data[1];
+    end
+    else begin
+      way_enable        = {2{issue}};
+      way_write         = 2'b00;
+      cache_address     = lookup1[0].vpn[SET_W-1:0];
+      way_write_data[0] = '0;
+      way_write_data[1] = '0;
+    end
+  end
+
+  xlat_cache_ram u_way0 (
+    .clk        (slice_clk),
+    .enable     (way_enable[0]),
+    .write      (way_write[0]),
+    .address    (cache_address),
+    .write_data (way_write_data[0]),
+    .read_data  (read_data[0])
+  );
+
+  xlat_cache_ram u_way1 (
+    .clk        (slice_clk),
+    .enable     (way_enable[1]),
+    .write      (way_write[1]),
+    .address    (cache_address),
+    .write_data (way_write_data[1]),
+    .read_data  (read_data[1])
+  );
+
+  // Read data register, shared by lookup stage 3 and the engine
+  always_ff @(posedge slice_clk) begin
+    if (reset) begin
+      read_issued <= 1'b0;
+    end
+    else begin
+      read_issued <= (|way_enable) & ~(|way_write);
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (read_issued) begin
+      read_data_q[0] <= read_data[0];
+      read_data_q[1] <= read_data[1];
+    end
+  end
+
+  // ==========================================================================
+  // Lookup stage 3 compare
+  // ==========================================================================
+
+  logic [1:0] way_hit;
+  logic       lookup_hit;
+  logic [63:0] hit_entry;
+  copy_t      looked_up;
+  copy_t      lookup3_result;
+
+  for (genvar way = 0; way < 2; way++) begin : g_compare
+    assign way_hit[way] = read_data_q[way][ENTRY_VALID]
+                        & (read_data_q[way][ENTRY_CTX_LSB +: CONTEXT_W] == lookup3.context_index)
+                        & (read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == lookup3.vpn[VPN_W-1:SET_W]);
+  end
+
+  assign lookup_hit = |way_hit;
+  assign hit_entry  = way_hit[0] ? read_data_q[0] : read_data_q[1];
+
+  always_comb begin
+    looked_up = lookup3;
+    if (lookup3.state == STATE_LOOKUP) begin
+      if (!lookup_hit) begin
+        looked_up.state = STATE_MISS;
+      end
+      else if (hit_entry[ENTRY_WRITE_OK]) begin
+        looked_up.state = STATE_HIT;
+      end
+      else begin
+        looked_up.state = STATE_FAULT;
+      end
+      looked_up.ppn = hit_entry[ENTRY_PPN_LSB +: PPN_W];
+    end
+    lookup3_result = broadcast_apply(looked_up, broadcast);
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (reset) begin
+      miss_event <= 1'b0;
+    end
+    else begin
+      miss_event <= lookup3.valid & (lookup3.state == STATE_LOOKUP) & ~lookup_hit;
+    end
+  end
+
+  // ==========================================================================
+  // Ordering queue pointers and head (arbiter branch)
+  // ==========================================================================
+
+  logic                 queue_empty;
+  logic                 to_head;
+  logic                 enqueue;
+  logic                 dequeue;
+  copy_t                entry_view [QUEUE_DEPTH];
+  copy_t                next_entry;
+  copy_t                head_next;
+
+  function automatic logic [POINTER_W-1:0] pointer_step(logic [POINTER_W-1:0] pointer);
+    if (pointer == POINTER_W'(QUEUE_DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  assign queue_empty = queue_count == '0;
+  assign to_head     = lookup3.valid & queue_empty & (~head.valid | pop);
+  assign enqueue     = lookup3.valid & ~to_head;
+  assign dequeue     = pop & ~queue_empty;
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_view
+    always_comb begin
+      entry_view[index]       = queue_entry[index];
+      entry_view[index].valid = queue_valid[index];
+    end
+  end
+
+  // The reload forwards whatever the broadcast writes into the next entry in
+  // this cycle, so back-to-back grants of one destination see current state
+  assign next_entry = broadcast_apply(entry_view[read_pointer], broadcast);
+
+  always_comb begin
+    if (pop) begin
+      if (!queue_empty) begin
+        head_next = next_entry;
+      end
+      else begin
+        head_next = lookup3_result;
+      end
+    end
+    else if (!head.valid) begin
+      head_next = lookup3_result;
+    end
+    else begin
+      head_next = broadcast_apply(head, broadcast);
+    end
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    if (reset) begin
+      head          <= '0;
+      queue_valid   <= '0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      queue_count   <= '0;
+    end
+    else begin
+      head <= head_next;
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        if (dequeue && read_pointer == POINTER_W'(index)) begin
+          queue_valid[index] <= 1'b0;
+        end
+        if (enqueue && write_pointer == POINTER_W'(index)) begin
+          queue_valid[index] <= 1'b1;
+        end
+      end
+      if (dequeue) begin
+        read_pointer <= pointer_step(read_pointer);
+      end
+      if (enqueue) begin
+        write_pointer <= pointer_step(write_pointer);
+      end
+      queue_count <= queue_count + OCCUPANCY_W'(enqueue) - OCCUPANCY_W'(dequeue);
+    end
+  end
+
+  assign head_request = head.valid & head.state[2];
+  assign head_header  = head.header;
+  assign head_ppn     = head.ppn;
+  assign head_state   = head.state;
+
+  // ==========================================================================
+  // Queue entries, each behind its own leaf gate
+  // ==========================================================================
+
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [QUEUE_DEPTH-1:0] entry_change;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  // Stage 3 always writes the tail slot. When the copy goes to the head
+  // instead, the slot stays invalid and the write is harmless, which keeps
+  // the late pop out of the gate enables.
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+    assign entry_write[index]  = lookup3.valid & (write_pointer == POINTER_W'(index));
+    assign entry_change[index] = broadcast_changes(entry_view[index], broadcast);
+
+    clock_gate u_entry_gate (
+      .clk         (slice_clk),
+      .enable      (entry_write[index] | entry_change[index]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[index])
+    );
+
+    copy_t stored;
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (entry_write[index]) begin
+        stored <= lookup3_result;
+      end
+      else begin
+        stored <= broadcast_apply(entry_view[index], broadcast);
+      end
+    end
+
+    assign queue_entry[index] = stored;
+  end
+
+  // ==========================================================================
+  // Oldest miss offer
+  // ==========================================================================
+
+  logic [QUEUE_DEPTH-1:0] miss_vector;
+  logic [QUEUE_DEPTH-1:0] after_read;
+  logic [QUEUE_DEPTH-1:0] miss_after;
+  logic [QUEUE_DEPTH-1:0] miss_chosen;
+  logic [QUEUE_DEPTH-1:0] miss_first;
+  copy_t                  miss_entry;
+  logic                   head_miss;
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_miss
+    assign miss_vector[index] = queue_valid[index] & (queue_entry[index].state == STATE_MISS);
+  end
+
+  always_comb begin : p_after_read
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      seen              = seen | (read_pointer == POINTER_W'(index));
+      after_read[index] = seen;
+    end
+  end
+
+  assign miss_after  = miss_vector & after_read;
+  assign miss_chosen = (|miss_after) ? miss_after : miss_vector;
+  assign head_miss   = head.valid & (head.state == STATE_MISS);
+
+  always_comb begin
+    miss_first = '0;
+    for (int index = QUEUE_DEPTH - 1; index >= 0; index--) begin
+      if (miss_chosen[index]) begin
+        miss_first = '0;
+        miss_first[index] = 1'b1;
+      end
+    end
+    miss_entry = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (miss_first[index]) begin
+        miss_entry = miss_entry | queue_entry[index];
+      end
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+    end
+    else begin
+      offer_valid <= head_miss | (|miss_vector);
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (head_miss) begin
+      offer_context <= head.context_index;
+      offer_vpn     <= head.vpn;
+    end
+    else begin
+      offer_context <= miss_entry.context_index;
+      offer_vpn     <= miss_entry.vpn;
+    end
+  end
+
+  // ==========================================================================
+  // Fill and invalidation engine
+  // ==========================================================================
+
+  logic                    fill_match;
+  logic [2:0]              broadcast_op;
+  logic                    op_dropped;
+  logic                    op_accepted;
+  logic                    engine_done;
+  logic [CONTEXT_W-1:0]    engine_context;
+  logic [1:0]              present;
+  logic [1:0]              vacant;
+  logic [1:0]              clear_way;
+  logic                    fill_way;
+  logic                    fill_replaces;
+  logic [63:0]             fill_data;
+
+  // A completion fills only the caches of slices that hold a copy it serves
+  always_comb begin
+    fill_match = 1'b0;
+    fill_match = fill_match | broadcast_changes(lookup1[0], broadcast);
+    fill_match = fill_match | broadcast_changes(lookup1[1], broadcast);
+    fill_match = fill_match | broadcast_changes(lookup2, broadcast);
+    fill_match = fill_match | broadcast_changes(lookup3, broadcast);
+    fill_match = fill_match | broadcast_changes(head, broadcast);
+    fill_match = fill_match | (|entry_change);
+  end
+
+  always_comb begin
+    broadcast_op = OP_NONE;
+    if (broadcast.valid) begin
+      case (broadcast.kind)
+        BROADCAST_COMPLETE: begin
+          if (fill_match && !broadcast.fault) begin
+            broadcast_op = OP_FILL;
+          end
+        end
+        BROADCAST_INVALIDATE, BROADCAST_CLEAR: begin
+          if (broadcast.every_entry) begin
+            broadcast_op = OP_BLIND;
+          end
+          else if (broadcast.page_only) begin
+            broadcast_op = OP_SET;
+          end
+          else if (|broadcast.context_mask) begin
+            broadcast_op = OP_WALK;
+          end
+        end
+        BROADCAST_ABORT: broadcast_op = OP_BLIND;
+        default:         broadcast_op = OP_NONE;
+      endcase
+    end
+  end
+
+  // A clear that arrives during a full clear is already covered by it, since
+  // no fill can run in between
+  assign op_dropped  = ((engine_op == OP_BLIND) | (pending_op == OP_BLIND))
+                     & (broadcast_op != OP_NONE) & (broadcast_op != OP_FILL);
+  assign op_accepted = (broadcast_op != OP_NONE) & ~op_dropped;
+
+  always_comb begin
+    engine_context = '0;
+    for (int index = 0; index < CONTEXT_COUNT; index++) begin
+      if (engine_mask[index]) begin
+        engine_context = engine_context | CONTEXT_W'(index);
+      end
+    end
+  end
+
+  for (genvar way = 0; way < 2; way++) begin : g_engine_compare
+    logic [CONTEXT_W-1:0] entry_context;
+    assign entry_context    = read_data_q[way][ENTRY_CTX_LSB +: CONTEXT_W];
+    assign present[way]     = read_data_q[way][ENTRY_VALID]
+                            & (entry_context == engine_context)
+                            & (read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == engine_vpn[VPN_W-1:SET_W]);
+    assign vacant[way]      = ~read_data_q[way][ENTRY_VALID];
+    assign clear_way[way]   = read_data_q[way][ENTRY_VALID]
+                            & engine_mask[entry_context]
+                            & ((read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == engine_vpn[VPN_W-1:SET_W])
+                               | (engine_op == OP_WALK));
+  end
+
+  // A page already present is rewritten in its own way, never twice
+  always_comb begin
+    fill_replaces = 1'b0;
+    if (present[0]) begin
+      fill_way = 1'b0;
+    end
+    else if (present[1]) begin
+      fill_way = 1'b1;
+    end
+    else if (vacant[0]) begin
+      fill_way = 1'b0;
+    end
+    else if (vacant[1]) begin
+      fill_way = 1'b1;
+    end
+    else begin
+      fill_way      = replace_way;
+      fill_replaces = 1'b1;
+    end
+  end
+
+  assign fill_data = {1'b1, engine_write_ok, engine_context, engine_vpn[VPN_W-1:SET_W], engine_ppn};
+
+  // Port use by operation and phase. FILL and SET read in phase 0, wait in
+  // phase 1 for the read data register, and write in phase 2. WALK reads two
+  // sets in phases 0 and 1 and writes them back in phases 2 and 3.
+  always_comb begin
+    engine_enable  = 2'b00;
+    engine_write   = 2'b00;
+    engine_address = engine_set;
+    engine_data[0] = '0;
+    engine_data[1] = '0;
+    engine_done    = 1'b0;
+    case (engine_op)
+      OP_BLIND: begin
+        engine_enable = 2'b11;
+        engine_write  = 2'b11;
+        engine_done   = engine_set == '1;
+      end
+      OP_FILL: begin
+        engine_address = engine_vpn[SET_W-1:0];
+        if (engine_phase == 2'd0) begin
+          engine_enable = 2'b11;
+        end
+        if (engine_phase == 2'd2) begin
+          engine_enable[fill_way] = 1'b1;
+          engine_write[fill_way]  = 1'b1;
+          engine_data[0]          = fill_data;
+          engine_data[1]          = fill_data;
+          engine_done             = 1'b1;
+        end
+      end
+      OP_SET: begin
+        engine_address = engine_vpn[SET_W-1:0];
+        if (engine_phase == 2'd0) begin
+          engine_enable = 2'b11;
+        end
+        if (engine_phase == 2'd2) begin
+          engine_enable = clear_way;
+          engine_write  = clear_way;
+          engine_done   = 1'b1;
+        end
+      end
+      OP_WALK: begin
+        engine_address = {engine_set[SET_W-1:1], engine_phase[0]};
+        if (engine_phase[1] == 1'b0) begin
+          engine_enable = 2'b11;
+        end
+        else begin
+          engine_enable = clear_way;
+          engine_write  = clear_way;
+          engine_done   = (engine_phase == 2'd3) & (engine_set[SET_W-1:1] == '1);
+        end
+      end
+      default: begin
+        engine_done = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (reset) begin
+      // Every cache is cleared after reset, which also removes whatever the
+      // macros held at power-up
+      engine_op    <= OP_BLIND;
+      engine_phase <= '0;
+      engine_set   <= '0;
+      pending_op   <= OP_NONE;
+      replace_way  <= 1'b0;
+    end
+    else begin
+      if (engine_op != OP_NONE) begin
+        engine_phase <= engine_phase + 1'b1;
+        if (engine_op == OP_BLIND || (engine_op == OP_WALK && engine_phase == 2'd3)) begin
+          engine_set <= engine_set + ((engine_op == OP_WALK) ? SET_W'(2) : SET_W'(1));
+        end
+        if (engine_op == OP_FILL && engine_phase == 2'd2 && fill_replaces) begin
+          replace_way <= ~replace_way;
+        end
+      end
+      if ((engine_op == OP_NONE || engine_done) && pending_op != OP_NONE) begin
+        engine_op    <= pending_op;
+        engine_phase <= '0;
+        engine_set   <= '0;
+        pending_op   <= op_accepted ? broadcast_op : OP_NONE;
+      end
+      else if ((engine_op == OP_NONE || engine_done) && op_accepted) begin
+        engine_op    <= broadcast_op;
+        engine_phase <= '0;
+        engine_set   <= '0;
+      end
+      else begin
+        if (engine_done) begin
+          engine_op <= OP_NONE;
+        end
+        if (op_accepted) begin
+          pending_op <= broadcast_op;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if ((engine_op == OP_NONE || engine_done) && pending_op != OP_NONE) begin
+      engine_mask     <= pending_mask;
+      engine_vpn      <= pending_vpn;
+      engine_ppn      <= pending_ppn;
+      engine_write_ok <= pending_write_ok;
+    end
+    else if ((engine_op == OP_NONE || engine_done) && op_accepted) begin
+      engine_mask     <= broadcast.context_mask;
+      engine_vpn      <= broadcast.vpn;
+      engine_ppn      <= broadcast.ppn;
+      engine_write_ok <= broadcast.write_ok;
+    end
+    if (op_accepted) begin
+      pending_mask     <= broadcast.context_mask;
+      pending_vpn      <= broadcast.vpn;
+      pending_ppn      <= broadcast.ppn;
+      pending_write_ok <= broadcast.write_ok;
+    end
+  end
+
+  // ==========================================================================
+  // Status and clock enable
+  // ==========================================================================
+
+  logic slice_busy;
+
+  assign slice_busy = lookup1[0].valid | lookup1[1].valid | lookup2.valid | lookup3.valid
+                    | head.valid | ~queue_empty;
+
+  assign activity = slice_busy | engine_claim | broadcast_valid | offer_valid
+                  | miss_event | read_issued;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      empty        <= 1'b1;
+      engine_idle  <= 1'b0;
+      clearing     <= 1'b1;
+      clock_enable <= 1'b1;
+    end
+    else begin
+      empty        <= ~slice_busy;
+      engine_idle  <= ~engine_claim;
+      clearing     <= (engine_op == OP_BLIND) | (engine_op == OP_WALK)
+                    | (pending_op == OP_BLIND) | (pending_op == OP_WALK);
+      clock_enable <= activity | ingress_wake | broadcast_in.valid | push_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge slice_clk) begin
+    if (!reset) begin
+      assert (!(push_valid && lookup1[1].valid && !issue))
+        else $error("lookup stage 1 overflow");
+      assert (!(op_accepted && pending_op != OP_NONE && engine_op != OP_NONE && !engine_done))
+        else $error("engine request lost");
+      assert (!(enqueue && queue_count == OCCUPANCY_W'(QUEUE_DEPTH)))
+        else $error("ordering queue overflow");
+    end
+  end
+
+  always_ff @(posedge arbiter_clk) begin
+    if (!reset) begin
+      assert (!(pop && !head_request))
+        else $error("pop without a finished head");
+    end
+  end
+
+endmodule

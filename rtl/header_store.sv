@@ -1,0 +1,153 @@
+// ============================================================================
+// header_store.sv
+// Header buffer, reference counts and free list
+// ============================================================================
+
+module header_store
+  import lebrija_mcr_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                ingress_clk,
+  input  logic                arbiter_clk,
+  input  logic                test_mode,
+  input  logic                reset,
+
+  // Allocation and header write from the ingress
+  output logic                free_valid,
+  output logic [HEADER_W-1:0] free_index,
+  input  logic                allocate,
+  input  logic [COUNT_W-1:0]  allocate_count,
+  input  logic [DESC_W-1:0]   write_data,
+
+  // Header read at the grant edge
+  input  logic                read_enable,
+  input  logic [HEADER_W-1:0] read_address,
+  output logic [DESC_W-1:0]   read_data,
+
+  // Release in the cycle after each grant
+  input  logic                release_valid,
+  input  logic [HEADER_W-1:0] release_header,
+  output logic                release_last
+);
+
+  // ==========================================================================
+  // Header buffer
+  // ==========================================================================
+
+  header_ram u_header_ram (
+    .write_clk     (ingress_clk),
+    .write_enable  (allocate),
+    .write_address (free_index),
+    .write_data    (write_data),
+    .read_clk      (arbiter_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // ==========================================================================
+  // Reference counts and free list, behind one leaf gate
+  // ==========================================================================
+
+  logic                    count_clk;
+  logic                    count_enable;
+  logic [COUNT_W-1:0]      reference_count [HEADER_COUNT];
+  logic [HEADER_COUNT-1:0] free_bits;
+  logic [HEADER_COUNT-1:0] release_decode;
+  logic [HEADER_COUNT-1:0] allocate_decode;
+  logic [HEADER_COUNT-1:0] reference_one;
+  logic [HEADER_COUNT-1:0] lower_free;
+  logic [HEADER_COUNT-1:0] first_free;
+  logic [HEADER_W-1:0]     first_free_index;
+  logic                    reserve_load;
+
+  assign count_enable = allocate | release_valid | ~free_valid | reset;
+
+  clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (count_enable),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  for (genvar index = 0; index < HEADER_COUNT; index++) begin : g_decode
+    assign release_decode[index]  = release_valid & (release_header == HEADER_W'(index));
+    assign allocate_decode[index] = allocate & (free_index == HEADER_W'(index));
+    assign reference_one[index]   = reference_count[index] == COUNT_W'(1);
+  end
+
+  // The count of the granted header decides copy_last
+  assign release_last = reference_one[release_header];
+
+  // Lowest free header, held ready in a register so that allocation never
+  // waits on the search
+  always_comb begin : p_lower_free
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < HEADER_COUNT; index++) begin
+      lower_free[index] = seen;
+      seen = seen | free_bits[index];
+    end
+  end
+
+  assign first_free = free_bits & ~lower_free;
+
+  always_comb begin
+    first_free_index = '0;
+    for (int index = 0; index < HEADER_COUNT; index++) begin
+      if (first_free[index]) begin
+        first_free_index = first_free_index | HEADER_W'(index);
+      end
+    end
+  end
+
+  assign reserve_load = ~free_valid | allocate;
+
+  always_ff @(posedge count_clk) begin
+    if (reset) begin
+      free_bits  <= '1;
+      free_valid <= 1'b0;
+    end
+    else begin
+      if (reserve_load) begin
+        free_valid <= |free_bits;
+        free_index <= first_free_index;
+      end
+      for (int index = 0; index < HEADER_COUNT; index++) begin
+        if (reserve_load && first_free[index]) begin
+          free_bits[index] <= 1'b0;
+        end
+        if (release_decode[index] && reference_one[index]) begin
+          free_bits[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Each count has its own decrementer, so consecutive grants of one header
+  // never see a stale value
+  always_ff @(posedge count_clk) begin
+    for (int index = 0; index < HEADER_COUNT; index++) begin
+      if (allocate_decode[index]) begin
+        reference_count[index] <= allocate_count;
+      end
+      else if (release_decode[index]) begin
+        reference_count[index] <= reference_count[index] - 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      assert (!(allocate && !free_valid))
+        else $error("header allocated from an empty free list");
+      assert (!(release_valid && reference_count[release_header] == '0))
+        else $error("reference count underflow");
+    end
+  end
+
+endmodule

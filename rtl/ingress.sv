@@ -1,0 +1,330 @@
+// ============================================================================
+// ingress.sv
+// Input register, group and context lookup, copy fan-out
+// ============================================================================
+
+module ingress
+  import lebrija_mcr_pkg::*;
+  import copy_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 12,
+  parameter int ERROR_DEPTH = 4
+) (
+  input  logic                              core_clk,
+  input  logic                              ingress_clk,
+  input  logic                              test_mode,
+  input  logic                              reset,
+  input  logic                              cfg_reset,
+
+  // Ingress link
+  input  logic                              ing_valid,
+  output logic                              ing_ready,
+  input  logic [DESC_W-1:0]                 ing_desc,
+
+  // Tables
+  input  logic [GROUP_COUNT*DEST_COUNT-1:0] group_table,
+  input  logic [CONTEXT_COUNT-1:0]          context_valid,
+  input  logic [CONTEXT_COUNT*PASID_W-1:0]  context_pasid,
+
+  // Holds
+  input  logic                              accept_hold,
+  input  logic                              context_hold,
+  input  logic [DEST_COUNT-1:0]             lookup_hold,
+
+  // Credits returned by the arbiter, one per slice and one for the error path
+  input  logic [DEST_COUNT:0]               credit_return,
+
+  // Header store
+  input  logic                              free_valid,
+  input  logic [HEADER_W-1:0]               free_index,
+  output logic                              allocate,
+  output logic [COUNT_W-1:0]                allocate_count,
+  output logic [DESC_W-1:0]                 header_data,
+
+  // Copies to the slices
+  output logic [DEST_COUNT-1:0]             push_valid,
+  output copy_t                             push_copy,
+
+  // Unmapped descriptors to the error path
+  output logic                              error_push_valid,
+  output logic [HEADER_W-1:0]               error_push_header,
+  output logic [DEST_W-1:0]                 error_push_dest,
+
+  // Status
+  output logic                              wake,
+  output logic                              empty,
+  output logic                              clock_enable,
+  output logic                              event_descriptor
+);
+
+  localparam int CREDIT_COUNT = QUEUE_DEPTH + 3;
+  localparam int CREDIT_W     = $clog2(CREDIT_COUNT + 1);
+  localparam int ERROR_W      = $clog2(ERROR_DEPTH + 1);
+
+  // ==========================================================================
+  // Input register and skid (ungated branch, leaf gates)
+  // ==========================================================================
+
+  logic              ready_q;
+  logic              accept;
+  logic              main_valid;
+  logic [DESC_W-1:0] main_desc;
+  logic              skid_valid;
+  logic [DESC_W-1:0] skid_desc;
+  logic              main_free;
+  logic              main_load;
+  logic              skid_load;
+  logic              skid_valid_next;
+  logic              stage1_load;
+  logic              main_clk;
+  logic              skid_clk;
+  logic              stage1_valid;
+  logic              go;
+
+  // The synchronized reset drops ready at once, so nothing is accepted from
+  // the assertion on
+  assign ing_ready   = ready_q & ~reset;
+  assign accept      = ing_valid & ing_ready;
+  assign stage1_load = main_valid & ~context_hold & (~stage1_valid | go);
+  assign main_free   = ~main_valid | stage1_load;
+  assign main_load   = main_free & (skid_valid | accept);
+  assign skid_load   = ~main_free & accept;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (main_free) begin
+      skid_valid_next = 1'b0;
+    end
+    if (skid_load) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      ready_q    <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else begin
+      ready_q    <= ~skid_valid_next & ~accept_hold & ~context_hold;
+      main_valid <= main_load | (main_valid & ~stage1_load);
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  clock_gate u_main_gate (
+    .clk         (core_clk),
+    .enable      (main_load),
+    .test_enable (test_mode),
+    .gated_clk   (main_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_load),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_desc <= skid_valid ? skid_desc : ing_desc;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_desc <= ing_desc;
+  end
+
+  // ==========================================================================
+  // Group bitmap and context
+  // ==========================================================================
+
+  logic [GROUP_W-1:0]       group;
+  logic [DEST_W-1:0]        source_port;
+  logic [PASID_W-1:0]       pasid;
+  logic [DEST_COUNT-1:0]    group_bitmap;
+  logic [DEST_COUNT-1:0]    bitmap;
+  logic [CONTEXT_COUNT-1:0] context_match;
+  logic [CONTEXT_COUNT-1:0] lower_match;
+  logic [CONTEXT_W-1:0]     context_index;
+  logic                     unmapped;
+
+  assign group        = main_desc[GROUP_MSB:GROUP_LSB];
+  assign source_port  = main_desc[SRC_PORT_MSB:SRC_PORT_LSB];
+  assign pasid        = main_desc[PASID_MSB:PASID_LSB];
+  assign group_bitmap = group_table[group*DEST_COUNT +: DEST_COUNT];
+
+  always_comb begin
+    bitmap = group_bitmap;
+    bitmap[source_port] = 1'b0;
+  end
+
+  for (genvar index = 0; index < CONTEXT_COUNT; index++) begin : g_context
+    assign context_match[index] = context_valid[index]
+                                & (context_pasid[index*PASID_W +: PASID_W] == pasid);
+  end
+
+  // Lowest valid context with the descriptor's PASID
+  always_comb begin : p_context
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < CONTEXT_COUNT; index++) begin
+      lower_match[index] = seen;
+      seen = seen | context_match[index];
+    end
+    context_index = '0;
+    for (int index = 0; index < CONTEXT_COUNT; index++) begin
+      if (context_match[index] && !lower_match[index]) begin
+        context_index = context_index | CONTEXT_W'(index);
+      end
+    end
+  end
+
+  assign unmapped = ~(|context_match) | ~(|bitmap);
+
+  // ==========================================================================
+  // Stage 1 registers (ingress branch)
+  // ==========================================================================
+
+  logic [DESC_W-1:0]     stage1_desc;
+  logic [DEST_COUNT-1:0] stage1_bitmap;
+  logic [CONTEXT_W-1:0]  stage1_context;
+  logic                  stage1_unmapped;
+  logic                  stage1_abort;
+
+  always_ff @(posedge ingress_clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+      stage1_abort <= 1'b0;
+    end
+    else begin
+      stage1_valid <= stage1_load | (stage1_valid & ~go);
+      // Copies of a descriptor mapped around a configuration reset leave
+      // aborted, since the tables they were mapped with are gone
+      if (stage1_load) begin
+        stage1_abort <= cfg_reset;
+      end
+      else if (cfg_reset) begin
+        stage1_abort <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (stage1_load) begin
+      stage1_desc     <= main_desc;
+      stage1_bitmap   <= bitmap;
+      stage1_context  <= context_index;
+      stage1_unmapped <= unmapped;
+    end
+  end
+
+  // ==========================================================================
+  // Credits (ungated branch, leaf gate)
+  // ==========================================================================
+
+  logic                 credit_clk;
+  logic [CREDIT_W-1:0]  credit [DEST_COUNT];
+  logic [DEST_COUNT-1:0] credit_ok;
+  logic [ERROR_W-1:0]   error_credit;
+  logic                 error_credit_ok;
+  logic [DEST_COUNT-1:0] take;
+  logic                 error_take;
+
+  assign take       = {DEST_COUNT{go & ~stage1_unmapped}} & stage1_bitmap;
+  assign error_take = go & stage1_unmapped;
+
+  clock_gate u_credit_gate (
+    .clk         (core_clk),
+    .enable      (go | (|credit_return) | reset),
+    .test_enable (test_mode),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
+    if (reset) begin
+      for (int index = 0; index < DEST_COUNT; index++) begin
+        credit[index] <= CREDIT_W'(CREDIT_COUNT);
+      end
+      credit_ok       <= '1;
+      error_credit    <= ERROR_W'(ERROR_DEPTH);
+      error_credit_ok <= 1'b1;
+    end
+    else begin
+      for (int index = 0; index < DEST_COUNT; index++) begin
+        credit[index]    <= credit[index] - CREDIT_W'(take[index]) + CREDIT_W'(credit_return[index]);
+        credit_ok[index] <= (credit[index] - CREDIT_W'(take[index]) + CREDIT_W'(credit_return[index])) != '0;
+      end
+      error_credit    <= error_credit - ERROR_W'(error_take) + ERROR_W'(credit_return[DEST_COUNT]);
+      error_credit_ok <= (error_credit - ERROR_W'(error_take) + ERROR_W'(credit_return[DEST_COUNT])) != '0;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: header write and copy fan-out, all or nothing
+  // ==========================================================================
+
+  logic destinations_ready;
+
+  assign destinations_ready = &(~stage1_bitmap | (credit_ok & ~lookup_hold));
+  assign go = stage1_valid & free_valid
+            & (stage1_unmapped ? error_credit_ok : destinations_ready);
+
+  always_comb begin
+    allocate_count = '0;
+    for (int index = 0; index < DEST_COUNT; index++) begin
+      allocate_count = allocate_count + COUNT_W'(stage1_bitmap[index]);
+    end
+    if (stage1_unmapped) begin
+      allocate_count = COUNT_W'(1);
+    end
+  end
+
+  assign allocate    = go;
+  assign header_data = stage1_desc;
+  assign push_valid  = take;
+
+  always_comb begin
+    push_copy               = '0;
+    push_copy.valid         = 1'b1;
+    push_copy.state         = stage1_abort ? STATE_ABORTED : STATE_LOOKUP;
+    push_copy.header        = free_index;
+    push_copy.context_index = stage1_context;
+    push_copy.vpn           = stage1_desc[PAGE_MSB:PAGE_LSB];
+  end
+
+  assign error_push_valid  = error_take;
+  assign error_push_header = free_index;
+  assign error_push_dest   = stage1_desc[SRC_PORT_MSB:SRC_PORT_LSB];
+
+  // ==========================================================================
+  // Status and clock enable
+  // ==========================================================================
+
+  assign wake = main_valid | skid_valid | stage1_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      empty            <= 1'b1;
+      clock_enable     <= 1'b1;
+      event_descriptor <= 1'b0;
+    end
+    else begin
+      empty            <= ~stage1_valid;
+      clock_enable     <= accept | main_valid | skid_valid | stage1_valid;
+      event_descriptor <= accept;
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      assert (!(accept && skid_valid))
+        else $error("descriptor accepted with a full skid register");
+    end
+  end
+
+endmodule
