@@ -1,0 +1,1392 @@
+// ============================================================================
+// lebrija_mcr_bench.sv
+// Clocks, agents and tests around one replication block
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lebrija_mcr_bench
+  import lebrija_mcr_pkg::*;
+  import lebrija_mcr_ref_pkg::*;
+  import lebrija_mcr_agents_pkg::*;
+#(
+  parameter string FIXED_TEST = "",
+  parameter bit    STANDALONE = 1'b1
+) (
+  // Clocks, resets and divider sync
+  output logic                core_clk,
+  output logic                div_sync,
+  output logic                core_rst_n,
+  output logic                cfg_rst_n,
+  output logic                xlat_rst_n,
+
+  // Ingress link
+  output logic                ing_valid,
+  input  logic                ing_ready,
+  output logic [DESC_W-1:0]   ing_desc,
+
+  // Copy output
+  input  logic                copy_valid,
+  output logic                copy_ready,
+  input  logic [DESC_W-1:0]   copy_desc,
+  input  logic [DEST_W-1:0]   copy_dest,
+  input  logic                copy_last,
+  input  logic [1:0]          copy_error,
+
+  // Translation requests
+  input  logic                xlat_req_valid,
+  output logic                xlat_req_ready,
+  input  logic [TAG_W-1:0]    xlat_req_tag,
+  input  logic [PASID_W-1:0]  xlat_req_pasid,
+  input  logic [VPN_W-1:0]    xlat_req_vpn,
+
+  // Translation responses
+  output logic                xlat_rsp_valid,
+  input  logic                xlat_rsp_ready,
+  output logic [1:0]          xlat_rsp_kind,
+  output logic [TAG_W-1:0]    xlat_rsp_tag,
+  output logic [PASID_W-1:0]  xlat_rsp_pasid,
+  output logic [VPN_W-1:0]    xlat_rsp_vpn,
+  output logic [PPN_W-1:0]    xlat_rsp_ppn,
+  output logic                xlat_rsp_write_ok,
+  output logic                xlat_rsp_fault,
+
+  // Invalidation acknowledgements
+  input  logic                xlat_done_valid,
+  output logic                xlat_done_ready,
+  input  logic [TAG_W-1:0]    xlat_done_tag,
+
+  // AXI4-Lite configuration
+  output logic                axi_awvalid,
+  input  logic                axi_awready,
+  output logic [11:0]         axi_awaddr,
+  output logic                axi_wvalid,
+  input  logic                axi_wready,
+  output logic [31:0]         axi_wdata,
+  output logic [3:0]          axi_wstrb,
+  input  logic                axi_bvalid,
+  output logic                axi_bready,
+  input  logic [1:0]          axi_bresp,
+  output logic                axi_arvalid,
+  input  logic                axi_arready,
+  output logic [11:0]         axi_araddr,
+  input  logic                axi_rvalid,
+  output logic                axi_rready,
+  input  logic [31:0]         axi_rdata,
+  input  logic [1:0]          axi_rresp,
+
+  // Test
+  output logic                scan_clk,
+  output logic                scan_en,
+  output logic                test_mode,
+  output logic [15:0]         scan_in,
+  input  logic [15:0]         scan_out
+);
+
+  // ==========================================================================
+  // Groups and contexts used by the tests
+  // ==========================================================================
+
+  localparam int G_LOW8  = 0;
+  localparam int G_HIGH8 = 1;
+  localparam int G_ALL   = 2;
+  localparam int G_ONE   = 3;
+  localparam int G_PAIR  = 4;
+  localparam int G_EMPTY = 5;
+  localparam int G_SELF  = 6;
+  localparam int G_TRIO  = 7;
+  localparam int G_NINE  = 8;
+  localparam int G_SPARE = 9;
+
+  localparam bit [15:0] GROUP_INIT [10] = '{16'h00FF, 16'hFF00, 16'hFFFF, 16'h0020, 16'h0204,
+                                            16'h0000, 16'h0008, 16'h1402, 16'h0200, 16'h0410};
+
+  localparam bit [19:0] UNKNOWN_PASID = 20'h0ABCD;
+
+  function automatic bit [19:0] ctx_pasid(int c);
+    return 20'h1_0000 + 20'(c * 'h111);
+  endfunction
+
+  function automatic bit [35:0] pool_page(int i);
+    return {4'h1, 24'(i >> 8), 8'(i)};
+  endfunction
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  real           period_ns = 0.6667;
+  longint        seed = 1;
+  string         test_name = "workload";
+  bit            core_run;
+  bit            scan_run;
+  longint        edge_count;
+  longint        sync_edge = -1;
+  bit            checking;
+  bit            random_drive;
+  bit            failed;
+  bit            keep_going;
+  bit            done;
+  bit            want_core_rst_n = 1;
+  bit            want_cfg_rst_n = 1;
+  bit            want_xlat_rst_n = 1;
+  bit            want_sync;
+  int            fresh_count;
+  bit [15:0]     next_handle;
+  real           copy_rate;
+  longint        watchdog_edges = 400000;
+
+  bit            hs_ing;
+  bit            hs_copy;
+  bit            hs_req;
+  bit            hs_rsp;
+  bit            hs_done;
+  bit            hs_aw;
+  bit            hs_w;
+  bit            hs_b;
+  bit            hs_ar;
+  bit            hs_r;
+
+  mcr_model      model;
+  bench_random   rng;
+  bench_random   xlat_rng;
+  bench_random   axi_rng;
+  ingress_driver ingress;
+  copy_sink      sink;
+  xlat_agent     xlat;
+  axi_master     axi;
+
+  // ==========================================================================
+  // Edge arithmetic
+  // ==========================================================================
+
+  function automatic bit is_xlat_edge(longint e);
+    return sync_edge >= 0 && e > sync_edge && ((e - sync_edge - 1) % 4) == 0;
+  endfunction
+
+  function automatic bit is_cfg_edge(longint e);
+    return sync_edge >= 0 && e > sync_edge && ((e - sync_edge - 1) % 2) == 0;
+  endfunction
+
+  function automatic longint next_xlat_edge(longint e);
+    while (!is_xlat_edge(e)) e++;
+    return e;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      if (core_run) core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    forever begin
+      #5.0;
+      if (scan_run) scan_clk = ~scan_clk;
+    end
+  endtask
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  // +keep_going prints every failure and runs on, for diagnosis only
+  task automatic report_errors();
+    if (model.errors.size() == 0) return;
+    if (failed && !keep_going) return;
+    failed = 1;
+    foreach (model.errors[i]) begin
+      if (i < 6 || keep_going) $display("BENCH FAIL %s%s", STANDALONE ? "" : $sformatf("[%m] "), model.errors[i]);
+    end
+    model.errors.delete();
+    if (STANDALONE && !keep_going) $finish;
+  endtask
+
+  task automatic finish_run();
+    report_errors();
+    done = 1;
+    if (STANDALONE) begin
+      if (!failed) $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Per-edge work: transfers, controls, then the next drive
+  // ==========================================================================
+
+  task automatic apply_controls();
+    div_sync = 1'b0;
+    if (want_sync) begin
+      div_sync  = 1'b1;
+      sync_edge = edge_count + 1;
+      want_sync = 0;
+    end
+    if (core_rst_n != want_core_rst_n) begin
+      core_rst_n = want_core_rst_n;
+      if (!core_rst_n) begin
+        model.core_reset_assert();
+        xlat.orphan_all();
+      end else model.core_reset_release();
+    end
+    if (cfg_rst_n != want_cfg_rst_n) begin
+      cfg_rst_n = want_cfg_rst_n;
+      if (!cfg_rst_n) begin
+        model.cfg_reset_assert();
+        xlat.orphan_all();
+        axi.cfg_reset();
+      end else model.cfg_reset_release();
+    end
+    if (xlat_rst_n != want_xlat_rst_n) begin
+      xlat_rst_n = want_xlat_rst_n;
+      if (!xlat_rst_n) begin
+        model.xlat_reset_assert();
+        xlat.xlat_reset();
+      end else model.xlat_reset_release();
+    end
+  endtask
+
+  task automatic drive_random();
+    ing_valid         = rng.percent(50);
+    ing_desc          = rng.wide();
+    copy_ready        = rng.percent(50);
+    xlat_req_ready    = rng.percent(50);
+    xlat_rsp_valid    = rng.percent(30);
+    xlat_rsp_kind     = 2'(rng.below(4));
+    xlat_rsp_tag      = 4'(rng.below(16));
+    xlat_rsp_pasid    = 20'(rng.next64());
+    xlat_rsp_vpn      = 36'(rng.next64());
+    xlat_rsp_ppn      = 30'(rng.next64());
+    xlat_rsp_write_ok = rng.percent(50);
+    xlat_rsp_fault    = rng.percent(50);
+    xlat_done_ready   = rng.percent(50);
+    axi_awvalid       = rng.percent(30);
+    axi_awaddr        = 12'(rng.below(4096));
+    axi_wvalid        = rng.percent(30);
+    axi_wdata         = 32'(rng.next64());
+    axi_wstrb         = 4'(rng.below(16));
+    axi_bready        = rng.percent(50);
+    axi_arvalid       = rng.percent(30);
+    axi_araddr        = 12'(rng.below(4096));
+    axi_rready        = rng.percent(50);
+    div_sync          = rng.percent(10);
+  endtask
+
+  task automatic drive_agents(bit xlat_now, bit cfg_now);
+    ingress.drive(edge_count);
+    ing_valid  = ingress.valid;
+    ing_desc   = ingress.desc;
+    sink.drive();
+    copy_ready = sink.ready;
+    if (xlat_now) begin
+      xlat.drive(edge_count);
+      xlat_req_ready    = xlat.req_ready;
+      xlat_rsp_valid    = xlat.rsp_valid;
+      xlat_rsp_kind     = xlat.rsp_kind;
+      xlat_rsp_tag      = xlat.rsp_tag;
+      xlat_rsp_pasid    = xlat.rsp_pasid;
+      xlat_rsp_vpn      = xlat.rsp_vpn;
+      xlat_rsp_ppn      = xlat.rsp_ppn;
+      xlat_rsp_write_ok = xlat.rsp_write_ok;
+      xlat_rsp_fault    = xlat.rsp_fault;
+      xlat_done_ready   = xlat.done_ready;
+    end
+    if (cfg_now) begin
+      axi.drive();
+      axi_awvalid = axi.awvalid;
+      axi_awaddr  = axi.awaddr;
+      axi_wvalid  = axi.wvalid;
+      axi_wdata   = axi.wdata;
+      axi_wstrb   = axi.wstrb;
+      axi_bready  = axi.bready;
+      axi_arvalid = axi.arvalid;
+      axi_araddr  = axi.araddr;
+      axi_rready  = axi.rready;
+    end
+  endtask
+
+  task automatic step();
+    bit     xlat_now = is_xlat_edge(edge_count);
+    bit     cfg_now  = is_cfg_edge(edge_count);
+    longint k        = edge_count;
+    bit     copy_reset;
+    bit     xlat_reset;
+    if (checking) begin
+      copy_reset = model.in_core_reset() || model.core_assert_edge >= k - 1;
+      xlat_reset = model.in_core_reset() || model.in_xlat_reset() || model.core_assert_edge >= k - 4 ||
+                   model.xlat_assert_edge >= k - 4;
+      ingress.edge_done(hs_ing);
+      sink.edge_done(hs_copy, copy_reset);
+      if (xlat_now) xlat.xlat_edge(hs_req, hs_rsp, hs_done, xlat_reset);
+      if (cfg_now) axi.cfg_edge(hs_aw, hs_w, hs_b, hs_ar, hs_r);
+      model.end_of_edge();
+    end
+    apply_controls();
+    if (random_drive) drive_random();
+    else drive_agents(xlat_now, cfg_now);
+    if (k > watchdog_edges) begin
+      model.error($sformatf("watchdog: run passed %0d core cycles", watchdog_edges));
+    end
+  endtask
+
+  // Samples just before the coming edge; outputs settle at the clock edge
+  // and the bench drives a quarter period later, so no value is in motion.
+  task automatic sample();
+    longint next = edge_count + 1;
+    bit     xlat_next = is_xlat_edge(next);
+    bit     cfg_next  = is_cfg_edge(next);
+
+    hs_ing        = ing_valid && (ing_ready === 1'b1);
+    sink.s_valid  = (copy_valid === 1'b1);
+    sink.s_desc   = copy_desc;
+    sink.s_dest   = copy_dest;
+    sink.s_last   = copy_last;
+    sink.s_error  = copy_error;
+    hs_copy       = sink.s_valid && copy_ready;
+
+    hs_req  = 0;
+    hs_rsp  = 0;
+    hs_done = 0;
+    if (xlat_next) begin
+      xlat.s_req_valid  = (xlat_req_valid === 1'b1);
+      xlat.s_req_tag    = xlat_req_tag;
+      xlat.s_req_pasid  = xlat_req_pasid;
+      xlat.s_req_vpn    = xlat_req_vpn;
+      xlat.s_rsp_ready  = (xlat_rsp_ready === 1'b1);
+      xlat.s_done_valid = (xlat_done_valid === 1'b1);
+      xlat.s_done_tag   = xlat_done_tag;
+      hs_req  = xlat.s_req_valid && xlat_req_ready;
+      hs_rsp  = xlat_rsp_valid && xlat.s_rsp_ready;
+      hs_done = xlat.s_done_valid && xlat_done_ready;
+    end
+
+    hs_aw = 0;
+    hs_w  = 0;
+    hs_b  = 0;
+    hs_ar = 0;
+    hs_r  = 0;
+    if (cfg_next) begin
+      axi.s_bvalid = (axi_bvalid === 1'b1);
+      axi.s_bresp  = axi_bresp;
+      axi.s_rvalid = (axi_rvalid === 1'b1);
+      axi.s_rdata  = axi_rdata;
+      axi.s_rresp  = axi_rresp;
+      hs_aw = axi_awvalid && (axi_awready === 1'b1);
+      hs_w  = axi_wvalid && (axi_wready === 1'b1);
+      hs_b  = axi.s_bvalid && axi_bready;
+      hs_ar = axi_arvalid && (axi_arready === 1'b1);
+      hs_r  = axi.s_rvalid && axi_rready;
+    end
+
+    if (checking) check_levels();
+  endtask
+
+  task automatic check_levels();
+    if ($isunknown({ing_ready, copy_valid, xlat_req_valid, xlat_rsp_ready, xlat_done_valid,
+                    axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      model.error("control output unknown");
+    if (copy_valid === 1'b1 && $isunknown({copy_desc, copy_dest, copy_last, copy_error}))
+      model.error("copy beat unknown while copy_valid is high");
+    if (xlat_req_valid === 1'b1 && $isunknown({xlat_req_tag, xlat_req_pasid, xlat_req_vpn}))
+      model.error("translation request unknown while valid");
+    if (xlat_done_valid === 1'b1 && $isunknown(xlat_done_tag))
+      model.error("acknowledgement tag unknown while valid");
+    if (axi_bvalid === 1'b1 && $isunknown(axi_bresp)) model.error("axi_bresp unknown while valid");
+    if (axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_rresp})) model.error("axi_rdata unknown while valid");
+
+    if (!core_rst_n && (copy_valid !== 1'b0 || ing_ready !== 1'b0 || xlat_req_valid !== 1'b0 ||
+                        xlat_rsp_ready !== 1'b0))
+      model.error("copy_valid, ing_ready, xlat_req_valid or xlat_rsp_ready high during core_rst_n");
+    if (!xlat_rst_n && (xlat_req_valid !== 1'b0 || xlat_rsp_ready !== 1'b0 || xlat_done_valid !== 1'b0))
+      model.error("xlat_req_valid, xlat_rsp_ready or xlat_done_valid high during xlat_rst_n");
+    if (!cfg_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+      model.error("AXI ready high during cfg_rst_n");
+  endtask
+
+  task automatic step_loop();
+    forever begin
+      @(posedge core_clk);
+      edge_count++;
+      model.now = edge_count;
+      #(period_ns * 0.25);
+      step();
+      @(negedge core_clk);
+      sample();
+      report_errors();
+    end
+  endtask
+
+  // ==========================================================================
+  // Scenario helpers
+  // ==========================================================================
+
+  task automatic next_edge();
+    @(posedge core_clk);
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic settle(int n);
+    repeat (n) next_edge();
+  endtask
+
+  function automatic bit [35:0] fresh_page(int cls = 1);
+    fresh_count++;
+    return {4'(cls), 4'h8, 20'(fresh_count >> 8), 8'(fresh_count)};
+  endfunction
+
+  function automatic bit [35:0] random_page(int pool = 64, int odd_pct = 16);
+    int r = rng.below(100);
+    if (r < odd_pct / 2) return {4'hF, 24'h1, 8'(rng.below(16))};
+    if (r < odd_pct) return {4'hE, 24'h1, 8'(rng.below(16))};
+    return pool_page(rng.below(pool));
+  endfunction
+
+  function automatic desc_t make_desc(int group, bit [19:0] pasid, bit [35:0] vpn, int src);
+    desc_t d = rng.wide();
+    while (model.seq_by_handle.exists(next_handle)) next_handle++;
+    d[PAGE_MSB:PAGE_LSB]         = vpn;
+    d[PASID_MSB:PASID_LSB]       = pasid;
+    d[GROUP_MSB:GROUP_LSB]       = 6'(group);
+    d[SRC_PORT_MSB:SRC_PORT_LSB] = 4'(src);
+    d[HANDLE_MSB:HANDLE_LSB]     = next_handle;
+    next_handle++;
+    return d;
+  endfunction
+
+  function automatic desc_t random_desc(int groups = 16, int unknown_pct = 2);
+    int        g = rng.below(groups);
+    bit [19:0] pasid = rng.percent(unknown_pct) ? UNKNOWN_PASID : ctx_pasid(rng.below(8));
+    return make_desc(g, pasid, random_page(), rng.below(16));
+  endfunction
+
+  task automatic push_random(int n, int gap_max, int groups = 16, int unknown_pct = 2);
+    longint at = edge_count;
+    for (int i = 0; i < n; i++) begin
+      at += rng.range(0, gap_max);
+      ingress.push(random_desc(groups, unknown_pct), at);
+    end
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int n = 0;
+    while (!(model.inflight_count() == 0 && ingress.idle() && xlat.quiet() && axi.idle())) begin
+      next_edge();
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("drain: nothing finished in %0d cycles: %s (agent outstanding %0d, offer %0d)",
+                              limit, model.drain_report(), xlat.outstanding(), ingress.valid));
+        settle(2);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_op(axi_op op, int limit = 20000);
+    int n = 0;
+    while (!op.done) begin
+      next_edge();
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("AXI access to %h not answered in %0d cycles", op.addr, limit));
+        settle(2);
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    axi_op op = axi.write(addr, data, strb);
+    wait_op(op);
+  endtask
+
+  task automatic axi_read(bit [11:0] addr, output bit [31:0] data);
+    axi_op op = axi.read(addr);
+    wait_op(op);
+    data = op.rdata;
+  endtask
+
+  task automatic wait_tag(bit [19:0] pasid, bit [35:0] vpn, output int tag, input int limit = 400);
+    int n = 0;
+    tag = xlat.find_tag(pasid, vpn);
+    while (tag < 0) begin
+      next_edge();
+      tag = xlat.find_tag(pasid, vpn);
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("no request for PASID %h page %h within %0d cycles", pasid, vpn, limit));
+        settle(2);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 300);
+    int n = 0;
+    while (ing_ready !== 1'b1) begin
+      next_edge();
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("ing_ready still low %0d cycles after the reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic setup_tables(int random_groups = 6);
+    for (int c = 0; c < 8; c++) axi_write(ADDR_CONTEXT_BASE + 12'(4 * c), {1'b1, 11'b0, ctx_pasid(c)});
+    for (int g = 0; g < 10; g++) axi_write(ADDR_GROUP_BASE + 12'(4 * g), {16'b0, GROUP_INIT[g]});
+    for (int g = 10; g < 10 + random_groups; g++)
+      axi_write(ADDR_GROUP_BASE + 12'(4 * g), {16'b0, 16'(rng.next64())});
+  endtask
+
+  // Drives random inputs with resets released, so that the resets start from
+  // a state that traffic left, then resets every domain.
+  task automatic power_up(bit together = 1);
+    random_drive = 1;
+    settle(48);
+    random_drive = 0;
+    settle(2);
+    want_sync = 1;
+    settle(3);
+    checking        = 1;
+    want_core_rst_n = 0;
+    want_cfg_rst_n  = 0;
+    want_xlat_rst_n = 0;
+    settle(66);
+    if (together) begin
+      want_core_rst_n = 1;
+      want_cfg_rst_n  = 1;
+      want_xlat_rst_n = 1;
+    end else begin
+      want_xlat_rst_n = 1;
+      settle(rng.range(1, 7));
+      want_cfg_rst_n = 1;
+      settle(rng.range(1, 7));
+      want_core_rst_n = 1;
+    end
+    settle(1);
+    wait_ready();
+  endtask
+
+  task automatic scan_prelude();
+    @(negedge core_clk);
+    core_run  = 0;
+    test_mode = 1;
+    scan_en   = 1;
+    #20.0;
+    scan_run = 1;
+    repeat (40) begin
+      @(negedge scan_clk);
+      scan_in = 16'(rng.next64());
+    end
+    scan_run = 0;
+    #20.0;
+    scan_en   = 0;
+    test_mode = 0;
+    scan_in   = 0;
+    #5.0;
+    core_run = 1;
+  endtask
+
+  task automatic measure_rate(int window, output real pct, output longint t0, output longint t1);
+    longint b0;
+    longint start = sink.beats;
+    int     n = 0;
+    while (sink.beats == start && n < 2000) begin
+      next_edge();
+      n++;
+    end
+    settle(48);
+    t0 = edge_count;
+    b0 = sink.beats;
+    settle(window);
+    t1 = edge_count;
+    pct = 100.0 * real'(sink.beats - b0) / real'(t1 - t0);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained all-hit workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint requests_warm;
+    int     worst = 0;
+    real    single_rate;
+    longint t0;
+    longint t1;
+    realtime idle_start;
+    realtime idle_end;
+
+    power_up();
+    setup_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 3;
+
+    // Warm every cache by misses
+    for (int i = 0; i < 32; i++) begin
+      ingress.push(make_desc(G_LOW8, ctx_pasid(0), pool_page(i), 12));
+      ingress.push(make_desc(G_LOW8, ctx_pasid(1), pool_page(i), 12));
+      ingress.push(make_desc(G_ONE, ctx_pasid(2), pool_page(32 + i), 0));
+    end
+    drain();
+    requests_warm = xlat.requests;
+
+    // First copy of single writes into an idle block
+    for (int i = 0; i < 8; i++) begin
+      desc_t     d;
+      bit [15:0] h;
+      int        latency;
+      if (i % 2 == 1) d = make_desc(G_ONE, ctx_pasid(2), pool_page(32 + rng.below(32)), 0);
+      else d = make_desc(G_LOW8, ctx_pasid(i % 4 == 0 ? 0 : 1), pool_page(rng.below(32)), 12);
+      h = d[HANDLE_MSB:HANDLE_LSB];
+      settle(40);
+      ingress.push(d);
+      drain();
+      latency = int'(sink.first_beat_edge[h] - ingress.accept_edge_of[h]);
+      if (latency > worst) worst = latency;
+      if (latency > 8)
+        model.error($sformatf("first copy of an all-hit write into an idle block left %0d cycles after acceptance",
+                              latency));
+    end
+    $display("FIGURE first_copy_cycles %0d", worst);
+
+    // Back-to-back hits to one destination with distinct pages
+    for (int i = 0; i < 240; i++) ingress.push(make_desc(G_ONE, ctx_pasid(2), pool_page(32 + i % 32), 0));
+    measure_rate(160, single_rate, t0, t1);
+    $display("FIGURE single_dest_copy_rate_pct %0.1f", single_rate);
+    if (single_rate < 99.0)
+      model.error($sformatf("single-destination hit stream ran at %0.1f%% of the copy port", single_rate));
+    drain();
+
+    // Idle with clocks running
+    idle_start = $realtime;
+    settle(1500);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    // Full load
+    for (int i = 0; i < 760; i++)
+      ingress.push(make_desc(G_LOW8, ctx_pasid(rng.below(2)), pool_page(rng.below(32)), 8 + rng.below(8)));
+    measure_rate(3000, copy_rate, t0, t1);
+    $display("FIGURE load_start_ns %0.1f", real'(t0) * period_ns);
+    $display("FIGURE load_end_ns %0.1f", real'(t1) * period_ns);
+    $display("FIGURE copy_rate_pct %0.1f", copy_rate);
+    if (copy_rate < 99.0)
+      model.error($sformatf("all-hit workload ran at %0.1f%% of the copy port", copy_rate));
+    drain();
+    if (xlat.requests != requests_warm)
+      model.error($sformatf("%0d translation requests during all-hit traffic", xlat.requests - requests_warm));
+  endtask
+
+  // ==========================================================================
+  // Test: misses, completions, faults and unmapped descriptors
+  // ==========================================================================
+
+  task automatic expect_requests(longint start, longint n, string what);
+    if (xlat.requests - start != n)
+      model.error($sformatf("%s: %0d translation requests, expected %0d", what, xlat.requests - start, n));
+  endtask
+
+  task automatic test_misses();
+    longint    r0;
+    int        tag;
+    bit [35:0] p;
+    bit [19:0] pa = ctx_pasid(3);
+
+    power_up(0);
+    setup_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 8;
+
+    // Miss at the head of an idle destination
+    settle(30);
+    r0 = xlat.requests;
+    ingress.push(make_desc(G_ONE, pa, fresh_page(), 0));
+    drain();
+    expect_requests(r0, 1, "single miss");
+
+    // Two destinations miss one page together
+    r0 = xlat.requests;
+    ingress.push(make_desc(G_PAIR, pa, fresh_page(), 0));
+    drain();
+    expect_requests(r0, 1, "one page missed by two destinations");
+    r0 = xlat.requests;
+    p = fresh_page();
+    xlat.lat_min = 10;
+    xlat.lat_max = 12;
+    ingress.push(make_desc(G_ONE, pa, p, 0));
+    ingress.push(make_desc(G_NINE, pa, p, 0));
+    ingress.push(make_desc(G_TRIO, pa, p, 0));
+    drain();
+    expect_requests(r0, 1, "one page missed by three descriptors in a row");
+    xlat.lat_min = 1;
+    xlat.lat_max = 8;
+
+    // Completion against a second copy in each lookup stage
+    model.strict_requests = 1;
+    for (int o = -14; o <= 4; o++) begin
+      longint k;
+      p = fresh_page();
+      xlat.hold_page(pa, p);
+      ingress.push(make_desc(G_ONE, pa, p, 0));
+      wait_tag(pa, p, tag);
+      k = next_xlat_edge(edge_count + 20);
+      xlat.schedule_completion(tag, k);
+      xlat.release_page(pa, p);
+      ingress.push(make_desc(G_NINE, pa, p, 0), k + o);
+      drain();
+    end
+
+    // Faults and pages without write permission
+    r0 = xlat.requests;
+    p = fresh_page(4'hF);
+    ingress.push(make_desc(G_PAIR, pa, p, 0));
+    drain();
+    ingress.push(make_desc(G_PAIR, pa, p, 0));
+    drain();
+    expect_requests(r0, 2, "faulting page twice");
+    r0 = xlat.requests;
+    p = fresh_page(4'hE);
+    ingress.push(make_desc(G_PAIR, pa, p, 0));
+    drain();
+    ingress.push(make_desc(G_PAIR, pa, p, 0));
+    drain();
+    expect_requests(r0, 1, "read-only page twice");
+    model.strict_requests = 0;
+
+    // Unmapped descriptors
+    ingress.push(make_desc(G_PAIR, UNKNOWN_PASID, pool_page(1), 0));
+    ingress.push(make_desc(G_EMPTY, pa, pool_page(2), 4));
+    ingress.push(make_desc(G_SELF, pa, pool_page(3), 3));
+    ingress.push(make_desc(G_SELF, pa, pool_page(3), 4));
+    ingress.push(make_desc(G_ONE, pa, pool_page(4), 5));
+    drain();
+
+    // Random mix, completions in random order
+    xlat.lat_min = 1;
+    xlat.lat_max = 14;
+    push_random(500, 4);
+    drain(40000);
+  endtask
+
+  // ==========================================================================
+  // Test: invalidations against copies in every state
+  // ==========================================================================
+
+  task automatic warm(int group, bit [19:0] pasid, bit [35:0] page, int src);
+    ingress.push(make_desc(group, pasid, page, src));
+    drain();
+  endtask
+
+  task automatic test_invalidate();
+    int        tag;
+    bit [35:0] p;
+    bit [35:0] q;
+    bit [35:0] f;
+    bit [19:0] pa = ctx_pasid(4);
+    longint    k;
+
+    power_up();
+    setup_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 4;
+
+    // Invalidation against a copy in each stage from ingress to the port
+    model.strict_requests = 1;
+    for (int o = -16; o <= 4; o++) begin
+      bit [1:0] kind = 2'(1 + ((o + 16) % 3));
+      p = pool_page(o + 40);
+      warm(G_ONE, pa, p, 0);
+      k = next_xlat_edge(edge_count + 24);
+      xlat.schedule_invalidation(kind, pa, p, k);
+      ingress.push(make_desc(G_ONE, pa, p, 0), k + o);
+      ingress.push(make_desc(G_ONE, pa, p, 0), k + o + 1);
+      drain();
+    end
+    model.strict_requests = 0;
+
+    // MISS and REQUESTED copies: every tag held, then more misses
+    xlat.hold_all = 1;
+    for (int i = 0; i < 20; i++) ingress.push(make_desc(i % 2 ? G_ONE : G_NINE, pa, pool_page(100 + i), 0));
+    settle(200);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, pool_page(100), 0);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, pool_page(119), 0);
+    xlat.schedule_invalidation(KIND_INV_PASID, pa, 0, 0);
+    settle(200);
+    xlat.hold_all = 0;
+    drain();
+
+    // Queued HIT copies behind a REQUESTED head
+    p = pool_page(130);
+    q = pool_page(131);
+    warm(G_ONE, pa, p, 0);
+    xlat.hold_page(pa, q);
+    ingress.push(make_desc(G_ONE, pa, q, 0));
+    for (int i = 0; i < 6; i++) ingress.push(make_desc(G_ONE, pa, p, 0));
+    settle(60);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, 0);
+    settle(100);
+    xlat.release_page(pa, q);
+    drain();
+
+    // Head registers and granted copies held at the copy port
+    p = pool_page(140);
+    warm(G_LOW8, pa, p, 12);
+    sink.force_low = 1;
+    for (int i = 0; i < 6; i++) ingress.push(make_desc(G_LOW8, pa, p, 12));
+    settle(80);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, 0);
+    settle(300);
+    sink.force_low = 0;
+    drain();
+
+    // FAULT copy behind a REQUESTED head
+    q = pool_page(150);
+    f = {4'hF, 24'h1, 8'd150};
+    xlat.hold_page(pa, q);
+    ingress.push(make_desc(G_ONE, pa, q, 0));
+    ingress.push(make_desc(G_ONE, pa, f, 0));
+    settle(80);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, f, 0);
+    settle(60);
+    xlat.release_page(pa, q);
+    drain();
+
+    // Completion and invalidation of one page back to back, both orders,
+    // with further copies arriving in the lookup stages
+    for (int order = 0; order < 4; order++) begin
+      p = pool_page(160 + order);
+      xlat.hold_page(pa, p);
+      ingress.push(make_desc(G_PAIR, pa, p, 0));
+      wait_tag(pa, p, tag);
+      k = next_xlat_edge(edge_count + 20);
+      if (order % 2 == 0) begin
+        xlat.schedule_completion(tag, k);
+        xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, k + 4);
+      end else begin
+        xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, k);
+        xlat.schedule_completion(tag, k + 4);
+      end
+      xlat.release_page(pa, p);
+      if (order >= 2) ingress.push(make_desc(G_ONE, pa, p, 0), k - 1);
+      drain();
+    end
+
+    // Invalidation of a PASID that no context holds
+    xlat.schedule_invalidation(KIND_INV_PASID, UNKNOWN_PASID, 0, 0);
+    xlat.schedule_invalidation(KIND_INV_PAGE, UNKNOWN_PASID, pool_page(3), 0);
+    drain();
+
+    // Random traffic under random invalidations
+    sink.ready_pct = 85;
+    xlat.lat_max = 10;
+    xlat.done_ready_pct = 70;
+    fork
+      push_random(400, 5, 16, 1);
+      random_invalidations(3000, 40, 160);
+    join
+    drain(40000);
+  endtask
+
+  task automatic random_invalidations(int cycles, int gap_min, int gap_max);
+    longint stop = edge_count + cycles;
+    while (edge_count < stop) begin
+      int        r = rng.below(10);
+      bit [19:0] pasid = ctx_pasid(rng.below(8));
+      settle(rng.range(gap_min, gap_max));
+      if (r < 6) xlat.schedule_invalidation(KIND_INV_PAGE, pasid, random_page(), 0);
+      else if (r < 9) xlat.schedule_invalidation(KIND_INV_PASID, pasid, 0, 0);
+      else xlat.schedule_invalidation(KIND_INV_ALL, 0, 0, 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: copy port back-pressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    power_up();
+    setup_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 8;
+    push_random(200, 2, 16, 2);
+    drain(40000);
+    sink.ready_pct = 50;
+    push_random(300, 1, 16, 2);
+    drain(40000);
+    sink.ready_pct = 90;
+    sink.stall_pct = 8;
+    sink.stall_min = 100;
+    sink.stall_max = 500;
+    xlat.req_ready_pct = 60;
+    fork
+      push_random(400, 2, 16, 2);
+      random_invalidations(2500, 100, 300);
+    join
+    drain(40000);
+    sink.stall_pct = 0;
+    sink.ready_pct = 10;
+    push_random(60, 0, 3, 0);
+    drain(40000);
+  endtask
+
+  // ==========================================================================
+  // Test: registers over AXI4-Lite
+  // ==========================================================================
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    axi_read(addr, data);
+    if (data != expected) model.error($sformatf("%s: read %h, expected %h", what, data, expected));
+  endtask
+
+  task automatic test_axi();
+    bit [31:0] data;
+    bit [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC,
+                                 12'h240, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+    bit [11:0] read_only [9] = '{12'h004, 12'h00C, 12'h010, 12'h020, 12'h024, 12'h028, 12'h02C,
+                                 12'h030, 12'h034};
+    bit [19:0] pa = ctx_pasid(6);
+    bit [35:0] p;
+    axi_op     wop;
+    axi_op     rop;
+    longint    r0;
+
+    power_up();
+    axi.bready_pct = 70;
+    axi.rready_pct = 70;
+    axi.max_delay  = 3;
+
+    // Every register after reset
+    for (int a = 0; a < 'h240; a += 4) begin
+      if (a >= 'h40 && a < 'h100 && a % 'h40 != 0) continue;
+      axi_read(12'(a), data);
+    end
+    foreach (unmapped[i]) axi_read(unmapped[i], data);
+    axi_read(12'h103, data);
+
+    // Tables with random data and strobes, reserved bits included
+    for (int g = 0; g < 64; g++) axi_write(ADDR_GROUP_BASE + 12'(4 * g), 32'(rng.next64()), 4'(rng.below(16)));
+    for (int c = 0; c < 16; c++) axi_write(ADDR_CONTEXT_BASE + 12'(4 * c), 32'(rng.next64()), 4'(rng.below(16)));
+    for (int a = 'h100; a < 'h240; a += 4) axi_read(12'(a), data);
+    axi_write(12'h105, 32'hFFFF_FFFF, 4'b0010);
+    axi_read(12'h104, data);
+
+    // Read-only and unmapped writes
+    foreach (read_only[i]) axi_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) axi_write(unmapped[i], 32'hFFFF_FFFF);
+    for (int a = 0; a < 'h40; a += 4) axi_read(12'(a), data);
+    axi_read(12'h1FC, data);
+    axi_read(12'h200, data);
+
+    // Read and write of one register together
+    wop = axi.write(ADDR_GROUP_BASE + 12'h024, 32'h0000_5A5A);
+    rop = axi.read(ADDR_GROUP_BASE + 12'h024);
+    wait_op(wop);
+    wait_op(rop);
+
+    // Counters with exact figures after quiet traffic
+    setup_tables(0);
+    axi_write(ADDR_CONTROL, 32'h2);
+    read_expect(ADDR_CONTROL, 32'h0, "CONTROL after clearing counters");
+    settle(20);
+    r0 = xlat.requests;
+    for (int i = 0; i < 12; i++) begin
+      ingress.push(make_desc(G_PAIR, pa, fresh_page(), 0));
+      drain();
+    end
+    read_expect(ADDR_COUNTER_BASE + 12'h0C, 32'd24, "MISSES after 12 single misses to two destinations");
+    read_expect(ADDR_COUNTER_BASE + 12'h10, 32'(xlat.requests - r0), "REQUESTS");
+    read_expect(ADDR_COUNTER_BASE + 12'h00, 32'd12, "DESCRIPTORS");
+    read_expect(ADDR_COUNTER_BASE + 12'h04, 32'd24, "COPIES");
+
+    // Back-to-back events and reads while counting
+    for (int i = 0; i < 16; i++) ingress.push(make_desc(G_LOW8, pa, pool_page(i), 12));
+    drain();
+    for (int i = 0; i < 150; i++) ingress.push(make_desc(G_LOW8, pa, pool_page(i % 16), 12));
+    for (int i = 0; i < 40; i++) begin
+      axi_read(ADDR_COUNTER_BASE + 12'(4 * (i % 3)), data);
+    end
+    drain();
+    for (int i = 0; i < 6; i++) axi_read(ADDR_COUNTER_BASE + 12'(4 * i), data);
+
+    // Fault record
+    settle(20);
+    read_expect(ADDR_FAULT_INFO, 32'h0, "FAULT_INFO before any error");
+    p = {4'hF, 24'h2, 8'd7};
+    ingress.push(make_desc(G_ONE, pa, p, 0));
+    drain();
+    axi_read(ADDR_FAULT_INFO, data);
+    if (!data[31]) model.error("FAULT_INFO not valid after a faulting copy");
+    axi_read(ADDR_FAULT_ADDR_L, data);
+    axi_read(ADDR_FAULT_ADDR_H, data);
+    ingress.push(make_desc(G_PAIR, UNKNOWN_PASID, pool_page(1), 9));
+    drain();
+    axi_read(ADDR_FAULT_INFO, data);
+    axi_write(ADDR_FAULT_INFO, 32'h8000_0000, 4'b0111);
+    axi_read(ADDR_FAULT_INFO, data);
+    if (!data[31]) model.error("FAULT_INFO cleared by a write without byte 3");
+    axi_write(ADDR_FAULT_INFO, 32'h7FFF_FFFF);
+    axi_read(ADDR_FAULT_INFO, data);
+    if (!data[31]) model.error("FAULT_INFO cleared by a write of 0 to bit 31");
+    axi_write(ADDR_FAULT_INFO, 32'h8000_0000, 4'b1000);
+    axi_read(ADDR_FAULT_INFO, data);
+    if (data[31]) model.error("FAULT_INFO still valid after clearing");
+    ingress.push(make_desc(G_PAIR, UNKNOWN_PASID, pool_page(2), 11));
+    drain();
+    axi_read(ADDR_FAULT_INFO, data);
+    axi_read(ADDR_FAULT_ADDR_L, data);
+    axi_read(ADDR_FAULT_ADDR_H, data);
+
+    // Invalidations counted, STATUS while one waits at the copy port
+    r0 = xlat.acks;
+    for (int i = 0; i < 3; i++) xlat.schedule_invalidation(KIND_INV_PAGE, pa, pool_page(200 + i), 0);
+    drain();
+    axi_read(ADDR_COUNTER_BASE + 12'h14, data);
+    if (xlat.acks - r0 != 3) model.error("three invalidations not acknowledged");
+    warm(G_LOW8, pa, pool_page(3), 12);
+    sink.force_low = 1;
+    for (int i = 0; i < 4; i++) ingress.push(make_desc(G_LOW8, pa, pool_page(3), 12));
+    settle(60);
+    xlat.schedule_invalidation(KIND_INV_PAGE, pa, pool_page(3), 0);
+    settle(60);
+    for (int i = 0; i < 3; i++) axi_read(ADDR_STATUS, data);
+    sink.force_low = 0;
+    drain();
+    axi_read(ADDR_STATUS, data);
+
+    // Held context write, seen in STATUS
+    p = fresh_page();
+    xlat.hold_page(ctx_pasid(7), p);
+    ingress.push(make_desc(G_ONE, ctx_pasid(7), p, 0));
+    settle(60);
+    wop = axi.write(ADDR_CONTEXT_BASE + 12'h1C, {1'b1, 11'b0, 20'h0_7007});
+    settle(80);
+    for (int i = 0; i < 3; i++) axi_read(ADDR_STATUS, data);
+    xlat.release_page(ctx_pasid(7), p);
+    wait_op(wop);
+    drain();
+    axi_read(ADDR_STATUS, data);
+
+    // Hold
+    axi_write(ADDR_CONTROL, 32'h1);
+    read_expect(ADDR_CONTROL, 32'h1, "CONTROL with hold");
+    for (int i = 0; i < 4; i++) ingress.push(make_desc(G_ONE, pa, pool_page(i), 0));
+    settle(200);
+    axi_write(ADDR_CONTROL, 32'h0, 4'b0001);
+    drain();
+
+    // Counter clear while counting
+    for (int i = 0; i < 60; i++) ingress.push(make_desc(G_LOW8, pa, pool_page(i % 16), 12));
+    settle(100);
+    axi_write(ADDR_CONTROL, 32'h2);
+    for (int i = 0; i < 6; i++) axi_read(ADDR_COUNTER_BASE + 12'(4 * i), data);
+    drain();
+    for (int i = 0; i < 3; i++) axi_read(ADDR_COUNTER_BASE + 12'(4 * i), data);
+  endtask
+
+  // ==========================================================================
+  // Test: table writes under traffic and cfg_rst_n
+  // ==========================================================================
+
+  task automatic group_writes(int cycles);
+    longint stop = edge_count + cycles;
+    while (edge_count < stop) begin
+      settle(rng.range(10, 40));
+      axi_write(ADDR_GROUP_BASE + 12'(4 * (10 + rng.below(4))), 32'(rng.next64()), 4'(rng.below(16)));
+    end
+  endtask
+
+  task automatic test_tables();
+    bit [19:0] x = ctx_pasid(5);
+    bit [19:0] y = 20'h0_7777;
+    bit [35:0] p;
+    axi_op     op;
+
+    power_up();
+    setup_tables(4);
+    xlat.lat_min = 1;
+    xlat.lat_max = 8;
+
+    // Group writes under traffic
+    fork
+      begin
+        longint at = edge_count;
+        for (int i = 0; i < 300; i++) begin
+          at += rng.range(0, 3);
+          ingress.push(make_desc(10 + rng.below(4), ctx_pasid(rng.below(8)), random_page(32, 0), rng.below(16)),
+                       at);
+        end
+      end
+      group_writes(1500);
+    join
+    drain(40000);
+
+    // Context rewrite from PASID x to y under traffic
+    for (int i = 0; i < 16; i++) ingress.push(make_desc(G_LOW8, x, pool_page(i), 12));
+    drain();
+    p = pool_page(20);
+    xlat.hold_page(x, p);
+    ingress.push(make_desc(G_LOW8, x, p, 12));
+    fork
+      begin
+        longint at = edge_count;
+        for (int i = 0; i < 200; i++) begin
+          at += rng.range(0, 3);
+          ingress.push(make_desc(G_LOW8, i % 2 ? x : y, pool_page(rng.below(16)), 12), at);
+        end
+      end
+      begin
+        settle(100);
+        op = axi.write(ADDR_CONTEXT_BASE + 12'h14, {1'b1, 11'b0, y});
+        settle(150);
+        xlat.release_page(x, p);
+        wait_op(op);
+      end
+    join
+    drain(40000);
+
+    // Unchanged value and invalid to valid take effect at once
+    p = fresh_page();
+    xlat.hold_page(y, p);
+    ingress.push(make_desc(G_ONE, y, p, 0));
+    settle(60);
+    axi_write(ADDR_CONTEXT_BASE + 12'h14, {1'b1, 11'b0, y});
+    axi_write(ADDR_CONTEXT_BASE + 12'h24, {1'b1, 11'b0, 20'h0_9999});
+    ingress.push(make_desc(G_ONE, 20'h0_9999, pool_page(5), 0));
+    settle(40);
+    xlat.release_page(y, p);
+    drain();
+
+    // Context cleared under traffic
+    fork
+      push_random(150, 3, 10, 0);
+      begin
+        settle(80);
+        axi_write(ADDR_CONTEXT_BASE + 12'h18, 32'h0);
+      end
+    join
+    drain(40000);
+
+    // cfg_rst_n under traffic with requests outstanding and a held context write
+    for (int round = 0; round < 4; round++) begin
+      setup_tables(4);
+      p = fresh_page();
+      xlat.hold_page(ctx_pasid(2), p);
+      ingress.push(make_desc(G_PAIR, ctx_pasid(2), p, 0));
+      push_random(60, 2, 10, 0);
+      settle(rng.range(60, 120));
+      op = axi.write(ADDR_CONTEXT_BASE + 12'h08, {1'b1, 11'b0, 20'h0_2222});
+      settle(rng.range(2, 12) + round);
+      want_cfg_rst_n = 0;
+      void'(axi.read(ADDR_GROUP_BASE));
+      settle(32);
+      want_cfg_rst_n = 1;
+      settle(rng.range(0, 3));
+      ingress.push(random_desc(10, 0));
+      settle(40);
+      xlat.release_page(ctx_pasid(2), p);
+      drain(40000);
+    end
+    setup_tables(4);
+    push_random(100, 2, 14, 0);
+    drain(40000);
+  endtask
+
+  // ==========================================================================
+  // Test: resets alone and together, in every phase of the divided clocks
+  // ==========================================================================
+
+  task automatic test_resets();
+    scan_prelude();
+    power_up(0);
+    setup_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 10;
+
+    for (int i = 0; i < 24; i++) begin
+      int        which = i % 6;
+      int        phase = (i / 6 + i) % 4;
+      bit        core = (which == 0 || which == 3 || which == 4);
+      bit        cfg  = (which == 1 || which == 4 || which == 5);
+      bit        xl   = (which == 2 || which == 3 || which == 4 || which == 5);
+      bit [35:0] p    = fresh_page();
+      bit [19:0] pa   = ctx_pasid(i % 8);
+      longint    released;
+
+      // Traffic with requests outstanding
+      xlat.hold_page(pa, p);
+      ingress.push(make_desc(G_PAIR, pa, p, 0));
+      push_random(40, 3, 10, 2);
+      settle(rng.range(30, 90));
+      if (i % 3 == 0) xlat.schedule_invalidation(KIND_INV_PASID, ctx_pasid(rng.below(8)), 0, 0);
+      while (((edge_count - sync_edge) % 4) != phase) next_edge();
+
+      // Assert at the minimum length, then offer on every port
+      want_core_rst_n = !core;
+      want_cfg_rst_n  = !cfg;
+      want_xlat_rst_n = !xl;
+      if (cfg) void'(axi.read(ADDR_GROUP_BASE + 12'h004));
+      ingress.push(random_desc(10, 0));
+      if (i % 2 == 0) begin
+        settle(16);
+        want_core_rst_n = 1;
+        settle(16);
+        want_cfg_rst_n = 1;
+        settle(32);
+        want_xlat_rst_n = 1;
+      end else begin
+        settle((xl ? 64 : cfg ? 32 : 16));
+        want_core_rst_n = 1;
+        want_cfg_rst_n  = 1;
+        want_xlat_rst_n = 1;
+      end
+      settle(1);
+      released = edge_count;
+      if (core) wait_ready();
+      if (cfg) setup_tables(0);
+      xlat.release_page(pa, p);
+      drain(40000);
+      if (core && ingress.last_accept < released)
+        model.error("descriptor offered across core_rst_n was not accepted");
+    end
+
+    // div_sync again in the same phase
+    while (((edge_count + 1 - sync_edge) % 4) != 0) next_edge();
+    want_sync = 1;
+    push_random(100, 2, 10, 2);
+    drain(40000);
+  endtask
+
+  // ==========================================================================
+  // Test: everything at random
+  // ==========================================================================
+
+  task automatic test_random();
+    power_up(rng.below(2));
+    setup_tables(6);
+    xlat.lat_min = 1;
+    xlat.lat_max = rng.range(4, 16);
+    xlat.req_ready_pct  = rng.range(50, 100);
+    xlat.done_ready_pct = rng.range(50, 100);
+    sink.ready_pct = rng.range(60, 100);
+    sink.stall_pct = rng.range(0, 3);
+    fork
+      push_random(900, 3, 16, 3);
+      random_invalidations(5000, 60, 240);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          settle(rng.range(100, 400));
+          axi_write(ADDR_GROUP_BASE + 12'(4 * (10 + rng.below(6))), 32'(rng.next64()));
+        end
+      end
+    join
+    drain(60000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    core_clk          = 1'b0;
+    scan_clk          = 1'b0;
+    div_sync          = 1'b0;
+    core_rst_n        = 1'b1;
+    cfg_rst_n         = 1'b1;
+    xlat_rst_n        = 1'b1;
+    ing_valid         = 1'b0;
+    ing_desc          = '0;
+    copy_ready        = 1'b0;
+    xlat_req_ready    = 1'b0;
+    xlat_rsp_valid    = 1'b0;
+    xlat_rsp_kind     = '0;
+    xlat_rsp_tag      = '0;
+    xlat_rsp_pasid    = '0;
+    xlat_rsp_vpn      = '0;
+    xlat_rsp_ppn      = '0;
+    xlat_rsp_write_ok = 1'b0;
+    xlat_rsp_fault    = 1'b0;
+    xlat_done_ready   = 1'b0;
+    axi_awvalid       = 1'b0;
+    axi_awaddr        = '0;
+    axi_wvalid        = 1'b0;
+    axi_wdata         = '0;
+    axi_wstrb         = '0;
+    axi_bready        = 1'b0;
+    axi_arvalid       = 1'b0;
+    axi_araddr        = '0;
+    axi_rready        = 1'b0;
+    scan_en           = 1'b0;
+    test_mode         = 1'b0;
+    scan_in           = '0;
+    edge_count        = 0;
+    failed            = 0;
+    done              = 0;
+    checking          = 0;
+    random_drive      = 0;
+    fresh_count       = 0;
+    next_handle       = 0;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (FIXED_TEST != "") test_name = FIXED_TEST;
+    else void'($value$plusargs("test=%s", test_name));
+
+    model   = new(longint'(seed));
+    model.trace = $test$plusargs("trace");
+    keep_going  = $test$plusargs("keep_going");
+    rng     = new(longint'(seed) ^ 64'h1234_5678);
+    ingress = new(model);
+    sink    = new(model, rng);
+    xlat_rng = new(longint'(seed) ^ 64'h0BAD_F00D);
+    axi_rng  = new(longint'(seed) ^ 64'h00C0_FFEE);
+    xlat     = new(model, xlat_rng);
+    axi      = new(model, axi_rng);
+
+    core_run = 1;
+    fork
+      run_core_clock();
+      run_scan_clock();
+      step_loop();
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "misses":       test_misses();
+      "invalidate":   test_invalidate();
+      "backpressure": test_backpressure();
+      "axi":          test_axi();
+      "tables":       test_tables();
+      "resets":       test_resets();
+      "random":       test_random();
+      "stream":       test_stream();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+    settle(50);
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Test: single-destination hit stream (run by the queue depth bench)
+  // ==========================================================================
+
+  task automatic test_stream();
+    longint t0;
+    longint t1;
+    power_up();
+    setup_tables(0);
+    for (int i = 0; i < 16; i++) ingress.push(make_desc(G_ONE, ctx_pasid(0), pool_page(i), 0));
+    drain();
+    for (int i = 0; i < 400; i++) ingress.push(make_desc(G_ONE, ctx_pasid(0), pool_page(i % 16), 0));
+    measure_rate(300, copy_rate, t0, t1);
+    drain();
+  endtask
+
+endmodule

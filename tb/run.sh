@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Builds and runs the testbenches in the simulator
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+period=0.6667
+runs=(
+  "+test=workload"
+  "+test=misses +seed=1"
+  "+test=invalidate +seed=2"
+  "+test=backpressure +seed=3"
+  "+test=axi +seed=4"
+  "+test=tables +seed=5"
+  "+test=resets +seed=6"
+  "+test=random +seed=7"
+  "+test=random +seed=8"
+)
+
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+mkdir -p "$build/log"
+
+# Kit cells instantiated in the RTL (clock gates, clock muxes, synchronizers)
+cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
+cell_models=()
+for group in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 OA_RVT_TT_201020; do
+  cell_models+=(-v "$cells/asap7sc7p5t_$group.v")
+done
+
+# Build
+[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module lebrija_mcr_tb --Mdir "$build/main" -f tb/files.f "${cell_models[@]}" \
+  > "$build/log/build_main.log" 2>&1 || { echo "build of lebrija_mcr_tb failed"; tail -20 "$build/log/build_main.log"; exit 1; }
+
+grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/queue_depth.f"
+echo tests/queue_depth_tb.sv >> "$build/queue_depth.f"
+[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module queue_depth_tb --Mdir "$build/queue_depth" -f "$build/queue_depth.f" "${cell_models[@]}" \
+  > "$build/log/build_queue_depth.log" 2>&1 || { echo "build of queue_depth_tb failed"; tail -20 "$build/log/build_queue_depth.log"; exit 1; }
+
+# Runs
+failures=0
+run_one() {
+  local name=$1
+  shift
+  local log="$build/log/$name.log"
+  local start=$(date +%s.%N)
+  "$@" > "$log" 2>&1
+  local seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    printf "PASS  %-28s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    printf "FAIL  %-28s %6.2f s  %s\n" "$name" "$seconds" "$(grep -m1 'BENCH FAIL\|%Error' "$log")"
+    failures=$((failures + 1))
+  fi
+}
+
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  run_one "$name" "$build/main/Vlebrija_mcr_tb" $plusargs +period_ns=$period
+done
+run_one queue_depth "$build/queue_depth/Vqueue_depth_tb" +period_ns=$period
+
+echo "$failures failing runs"
+[ "$failures" -eq 0 ]
