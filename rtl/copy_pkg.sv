@@ -80,21 +80,28 @@ package copy_pkg;
     return broadcast.valid & entry.valid & applies & broadcast_selects(entry, broadcast);
   endfunction
 
-  function automatic copy_t broadcast_apply(copy_t entry, broadcast_t broadcast);
-    copy_t result;
-    result = entry;
+  function automatic logic [2:0] broadcast_state(copy_t entry, broadcast_t broadcast);
+    logic [2:0] state;
+    state = entry.state;
     if (broadcast_changes(entry, broadcast)) begin
       case (broadcast.kind)
-        BROADCAST_COMPLETE: begin
-          result.state = (broadcast.fault | ~broadcast.write_ok) ? STATE_FAULT : STATE_HIT;
-          result.ppn   = broadcast.ppn;
-        end
-        BROADCAST_INVALIDATE: result.state = STATE_MISS;
-        BROADCAST_MARK:       result.state = STATE_REQUESTED;
-        BROADCAST_REQUEUE:    result.state = STATE_MISS;
-        BROADCAST_ABORT:      result.state = STATE_ABORTED;
-        default:              result.state = entry.state;
+        BROADCAST_COMPLETE:   state = (broadcast.fault | ~broadcast.write_ok) ? STATE_FAULT : STATE_HIT;
+        BROADCAST_INVALIDATE: state = STATE_MISS;
+        BROADCAST_MARK:       state = STATE_REQUESTED;
+        BROADCAST_REQUEUE:    state = STATE_MISS;
+        BROADCAST_ABORT:      state = STATE_ABORTED;
+        default:              state = entry.state;
       endcase
+    end
+    return state;
+  endfunction
+
+  function automatic copy_t broadcast_apply(copy_t entry, broadcast_t broadcast);
+    copy_t result;
+    result       = entry;
+    result.state = broadcast_state(entry, broadcast);
+    if (broadcast_changes(entry, broadcast) && broadcast.kind == BROADCAST_COMPLETE) begin
+      result.ppn = broadcast.ppn;
     end
     return result;
   endfunction

@@ -45,7 +45,6 @@ module dest_slice
   output logic                 clock_enable
 );
 
-  localparam int POINTER_W   = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int OCCUPANCY_W = $clog2(QUEUE_DEPTH + 2);
 
   localparam logic [2:0] OP_NONE  = 3'd0;
@@ -98,12 +97,11 @@ module dest_slice
   copy_t                  head;
   copy_t                  queue_entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [POINTER_W-1:0]   read_pointer;
-  logic [POINTER_W-1:0]   write_pointer;
+  logic [QUEUE_DEPTH-1:0] read_pointer;
+  logic [QUEUE_DEPTH-1:0] write_pointer;
   logic [OCCUPANCY_W-1:0] queue_count;
 
   logic [63:0]            read_data [2];
-  logic [63:0]            read_data_q [2];
   logic                   read_issued;
 
   logic [2:0]             engine_op;
@@ -113,11 +111,7 @@ module dest_slice
   logic [VPN_W-1:0]       engine_vpn;
   logic [PPN_W-1:0]       engine_ppn;
   logic                   engine_write_ok;
-  logic [2:0]             pending_op;
-  logic [CONTEXT_COUNT-1:0] pending_mask;
-  logic [VPN_W-1:0]       pending_vpn;
-  logic [PPN_W-1:0]       pending_ppn;
-  logic                   pending_write_ok;
+  logic                   engine_match;
   logic                   replace_way;
 
   // ==========================================================================
@@ -137,7 +131,7 @@ module dest_slice
                         + (OCCUPANCY_W+2)'(lookup2.valid)
                         + (OCCUPANCY_W+2)'(lookup3.valid);
   assign slot_available = reserved < (OCCUPANCY_W+2)'(QUEUE_DEPTH + 1);
-  assign engine_claim   = (engine_op != OP_NONE) | (pending_op != OP_NONE);
+  assign engine_claim   = engine_op != OP_NONE;
   assign issue          = lookup1[0].valid & ~engine_claim & slot_available;
   assign lookup_hold    = lookup1[1].valid;
 
@@ -226,7 +220,36 @@ module dest_slice
     .read_data  (read_data[1])
   );
 
-  // Read data register, shared by lookup stage 3 and the engine
+  // ==========================================================================
+  // Read compare, registered with lookup stage 3
+  // ==========================================================================
+
+  // Both ways are compared straight from the macro outputs, for the copy in
+  // stage 2 and for the engine at once, and only the results are registered.
+  // This keeps 128 data flops per slice out of the design.
+  logic [1:0]       way_hit;
+  logic [63:0]      hit_entry;
+  logic [1:0]       present;
+  logic [1:0]       vacant;
+  logic [1:0]       clear_way;
+  logic             compare_clk;
+  logic             lookup_hit;
+  logic             hit_write_ok;
+  logic [PPN_W-1:0] hit_ppn;
+  logic [1:0]       present_q;
+  logic [1:0]       vacant_q;
+  logic [1:0]       clear_way_q;
+  copy_t            looked_up;
+  copy_t            lookup3_result;
+
+  for (genvar way = 0; way < 2; way++) begin : g_compare
+    assign way_hit[way] = read_data[way][ENTRY_VALID]
+                        & (read_data[way][ENTRY_CTX_LSB +: CONTEXT_W] == lookup2.context_index)
+                        & (read_data[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == lookup2.vpn[VPN_W-1:SET_W]);
+  end
+
+  assign hit_entry = way_hit[0] ? read_data[0] : read_data[1];
+
   always_ff @(posedge slice_clk) begin
     if (reset) begin
       read_issued <= 1'b0;
@@ -236,31 +259,21 @@ module dest_slice
     end
   end
 
-  always_ff @(posedge slice_clk) begin
-    if (read_issued) begin
-      read_data_q[0] <= read_data[0];
-      read_data_q[1] <= read_data[1];
-    end
+  clock_gate u_compare_gate (
+    .clk         (slice_clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    lookup_hit   <= |way_hit;
+    hit_write_ok <= hit_entry[ENTRY_WRITE_OK];
+    hit_ppn      <= hit_entry[ENTRY_PPN_LSB +: PPN_W];
+    present_q    <= present;
+    vacant_q     <= vacant;
+    clear_way_q  <= clear_way;
   end
-
-  // ==========================================================================
-  // Lookup stage 3 compare
-  // ==========================================================================
-
-  logic [1:0] way_hit;
-  logic       lookup_hit;
-  logic [63:0] hit_entry;
-  copy_t      looked_up;
-  copy_t      lookup3_result;
-
-  for (genvar way = 0; way < 2; way++) begin : g_compare
-    assign way_hit[way] = read_data_q[way][ENTRY_VALID]
-                        & (read_data_q[way][ENTRY_CTX_LSB +: CONTEXT_W] == lookup3.context_index)
-                        & (read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == lookup3.vpn[VPN_W-1:SET_W]);
-  end
-
-  assign lookup_hit = |way_hit;
-  assign hit_entry  = way_hit[0] ? read_data_q[0] : read_data_q[1];
 
   always_comb begin
     looked_up = lookup3;
@@ -268,13 +281,13 @@ module dest_slice
       if (!lookup_hit) begin
         looked_up.state = STATE_MISS;
       end
-      else if (hit_entry[ENTRY_WRITE_OK]) begin
+      else if (hit_write_ok) begin
         looked_up.state = STATE_HIT;
       end
       else begin
         looked_up.state = STATE_FAULT;
       end
-      looked_up.ppn = hit_entry[ENTRY_PPN_LSB +: PPN_W];
+      looked_up.ppn = hit_ppn;
     end
     lookup3_result = broadcast_apply(looked_up, broadcast);
   end
@@ -300,11 +313,9 @@ module dest_slice
   copy_t                next_entry;
   copy_t                head_next;
 
-  function automatic logic [POINTER_W-1:0] pointer_step(logic [POINTER_W-1:0] pointer);
-    if (pointer == POINTER_W'(QUEUE_DEPTH - 1)) begin
-      return '0;
-    end
-    return pointer + 1'b1;
+  // Both pointers are one-hot, so that selects need no decode
+  function automatic logic [QUEUE_DEPTH-1:0] pointer_step(logic [QUEUE_DEPTH-1:0] pointer);
+    return {pointer[QUEUE_DEPTH-2:0], pointer[QUEUE_DEPTH-1]};
   endfunction
 
   assign queue_empty = queue_count == '0;
@@ -320,8 +331,19 @@ module dest_slice
   end
 
   // The reload forwards whatever the broadcast writes into the next entry in
-  // this cycle, so back-to-back grants of one destination see current state
-  assign next_entry = broadcast_apply(entry_view[read_pointer], broadcast);
+  // this cycle, so back-to-back grants of one destination see current state.
+  // Each entry's updated value is formed beside its own compare and then
+  // selected.
+  copy_t entry_applied [QUEUE_DEPTH];
+
+  always_comb begin
+    next_entry = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (read_pointer[index]) begin
+        next_entry = next_entry | entry_applied[index];
+      end
+    end
+  end
 
   always_comb begin
     if (pop) begin
@@ -344,17 +366,17 @@ module dest_slice
     if (reset) begin
       head          <= '0;
       queue_valid   <= '0;
-      read_pointer  <= '0;
-      write_pointer <= '0;
+      read_pointer  <= QUEUE_DEPTH'(1);
+      write_pointer <= QUEUE_DEPTH'(1);
       queue_count   <= '0;
     end
     else begin
       head <= head_next;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        if (dequeue && read_pointer == POINTER_W'(index)) begin
+        if (dequeue && read_pointer[index]) begin
           queue_valid[index] <= 1'b0;
         end
-        if (enqueue && write_pointer == POINTER_W'(index)) begin
+        if (enqueue && write_pointer[index]) begin
           queue_valid[index] <= 1'b1;
         end
       end
@@ -379,34 +401,82 @@ module dest_slice
 
   logic [QUEUE_DEPTH-1:0] entry_write;
   logic [QUEUE_DEPTH-1:0] entry_change;
-  logic [QUEUE_DEPTH-1:0] entry_clk;
+  logic                   completion_broadcast;
+
+  assign completion_broadcast = broadcast.kind == BROADCAST_COMPLETE;
 
   // Stage 3 always writes the tail slot. When the copy goes to the head
   // instead, the slot stays invalid and the write is harmless, which keeps
-  // the late pop out of the gate enables.
+  // the late pop out of the gate enables. Each entry has three leaf gates:
+  // the copy's identity loads only when written, its page also on a
+  // completion, and its state on every change.
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
-    assign entry_write[index]  = lookup3.valid & (write_pointer == POINTER_W'(index));
-    assign entry_change[index] = broadcast_changes(entry_view[index], broadcast);
+    logic                 identity_clk;
+    logic                 page_clk;
+    logic                 state_clk;
+    logic [HEADER_W-1:0]  stored_header;
+    logic [CONTEXT_W-1:0] stored_context;
+    logic [VPN_W-1:0]     stored_vpn;
+    logic [PPN_W-1:0]     stored_ppn;
+    logic [2:0]           stored_state;
+    logic [2:0]           applied_state;
 
-    clock_gate u_entry_gate (
+    assign entry_write[index]  = lookup3.valid & write_pointer[index];
+    assign entry_change[index] = broadcast_changes(entry_view[index], broadcast);
+    assign applied_state       = broadcast_state(entry_view[index], broadcast);
+
+    clock_gate u_identity_gate (
+      .clk         (slice_clk),
+      .enable      (entry_write[index]),
+      .test_enable (test_mode),
+      .gated_clk   (identity_clk)
+    );
+
+    clock_gate u_page_gate (
+      .clk         (slice_clk),
+      .enable      (entry_write[index] | (entry_change[index] & completion_broadcast)),
+      .test_enable (test_mode),
+      .gated_clk   (page_clk)
+    );
+
+    clock_gate u_state_gate (
       .clk         (slice_clk),
       .enable      (entry_write[index] | entry_change[index]),
       .test_enable (test_mode),
-      .gated_clk   (entry_clk[index])
+      .gated_clk   (state_clk)
     );
 
-    copy_t stored;
+    always_ff @(posedge identity_clk) begin
+      stored_header  <= lookup3_result.header;
+      stored_context <= lookup3_result.context_index;
+      stored_vpn     <= lookup3_result.vpn;
+    end
 
-    always_ff @(posedge entry_clk[index]) begin
-      if (entry_write[index]) begin
-        stored <= lookup3_result;
-      end
-      else begin
-        stored <= broadcast_apply(entry_view[index], broadcast);
+    always_ff @(posedge page_clk) begin
+      stored_ppn <= entry_write[index] ? lookup3_result.ppn : broadcast.ppn;
+    end
+
+    always_ff @(posedge state_clk) begin
+      stored_state <= entry_write[index] ? lookup3_result.state : applied_state;
+    end
+
+    always_comb begin
+      entry_applied[index]       = entry_view[index];
+      entry_applied[index].state = applied_state;
+      if (entry_change[index] && completion_broadcast) begin
+        entry_applied[index].ppn = broadcast.ppn;
       end
     end
 
-    assign queue_entry[index] = stored;
+    always_comb begin
+      queue_entry[index]               = '0;
+      queue_entry[index].valid         = 1'b1;
+      queue_entry[index].state         = stored_state;
+      queue_entry[index].header        = stored_header;
+      queue_entry[index].context_index = stored_context;
+      queue_entry[index].vpn           = stored_vpn;
+      queue_entry[index].ppn           = stored_ppn;
+    end
   end
 
   // ==========================================================================
@@ -425,12 +495,10 @@ module dest_slice
     assign miss_vector[index] = queue_valid[index] & (queue_entry[index].state == STATE_MISS);
   end
 
-  always_comb begin : p_after_read
-    logic seen;
-    seen = 1'b0;
+  // Entries at or after the read pointer, from a decode of the pointer
+  always_comb begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      seen              = seen | (read_pointer == POINTER_W'(index));
-      after_read[index] = seen;
+      after_read[index] = |(read_pointer & ((QUEUE_DEPTH'(2) << index) - QUEUE_DEPTH'(1)));
     end
   end
 
@@ -439,12 +507,9 @@ module dest_slice
   assign head_miss   = head.valid & (head.state == STATE_MISS);
 
   always_comb begin
-    miss_first = '0;
-    for (int index = QUEUE_DEPTH - 1; index >= 0; index--) begin
-      if (miss_chosen[index]) begin
-        miss_first = '0;
-        miss_first[index] = 1'b1;
-      end
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      miss_first[index] = miss_chosen[index]
+                        & ~(|(miss_chosen & ((QUEUE_DEPTH'(1) << index) - QUEUE_DEPTH'(1))));
     end
     miss_entry = '0;
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
@@ -480,26 +545,23 @@ module dest_slice
 
   logic                    fill_match;
   logic [2:0]              broadcast_op;
-  logic                    op_dropped;
-  logic                    op_accepted;
+  logic                    engine_start;
   logic                    engine_done;
   logic [CONTEXT_W-1:0]    engine_context;
-  logic [1:0]              present;
-  logic [1:0]              vacant;
-  logic [1:0]              clear_way;
   logic                    fill_way;
   logic                    fill_replaces;
   logic [63:0]             fill_data;
 
-  // A completion fills only the caches of slices that hold a copy it serves
+  // A completion fills only the caches of slices that hold a copy it serves.
+  // The match is registered and checked in the fill's first phase, so the
+  // start of an operation does not wait on the compare.
   always_comb begin
-    fill_match = 1'b0;
+    fill_match = |entry_change;
     fill_match = fill_match | broadcast_changes(lookup1[0], broadcast);
     fill_match = fill_match | broadcast_changes(lookup1[1], broadcast);
     fill_match = fill_match | broadcast_changes(lookup2, broadcast);
     fill_match = fill_match | broadcast_changes(lookup3, broadcast);
     fill_match = fill_match | broadcast_changes(head, broadcast);
-    fill_match = fill_match | (|entry_change);
   end
 
   always_comb begin
@@ -507,7 +569,7 @@ module dest_slice
     if (broadcast.valid) begin
       case (broadcast.kind)
         BROADCAST_COMPLETE: begin
-          if (fill_match && !broadcast.fault) begin
+          if (!broadcast.fault) begin
             broadcast_op = OP_FILL;
           end
         end
@@ -528,11 +590,19 @@ module dest_slice
     end
   end
 
-  // A clear that arrives during a full clear is already covered by it, since
-  // no fill can run in between
-  assign op_dropped  = ((engine_op == OP_BLIND) | (pending_op == OP_BLIND))
-                     & (broadcast_op != OP_NONE) & (broadcast_op != OP_FILL);
-  assign op_accepted = (broadcast_op != OP_NONE) & ~op_dropped;
+  // A full clear takes over from any operation, and any clear from a fill,
+  // since a fill is never needed for correct results. Whatever arrives during
+  // a full clear is covered by it, and a fill that finds the engine busy is
+  // dropped.
+  always_comb begin
+    engine_start = 1'b0;
+    case (broadcast_op)
+      OP_BLIND:        engine_start = engine_op != OP_BLIND;
+      OP_SET, OP_WALK: engine_start = (engine_op == OP_NONE) | (engine_op == OP_FILL);
+      OP_FILL:         engine_start = engine_op == OP_NONE;
+      default:         engine_start = 1'b0;
+    endcase
+  end
 
   always_comb begin
     engine_context = '0;
@@ -545,30 +615,28 @@ module dest_slice
 
   for (genvar way = 0; way < 2; way++) begin : g_engine_compare
     logic [CONTEXT_W-1:0] entry_context;
-    assign entry_context    = read_data_q[way][ENTRY_CTX_LSB +: CONTEXT_W];
-    assign present[way]     = read_data_q[way][ENTRY_VALID]
-                            & (entry_context == engine_context)
-                            & (read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == engine_vpn[VPN_W-1:SET_W]);
-    assign vacant[way]      = ~read_data_q[way][ENTRY_VALID];
-    assign clear_way[way]   = read_data_q[way][ENTRY_VALID]
-                            & engine_mask[entry_context]
-                            & ((read_data_q[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == engine_vpn[VPN_W-1:SET_W])
-                               | (engine_op == OP_WALK));
+    logic                 tag_match;
+    assign entry_context  = read_data[way][ENTRY_CTX_LSB +: CONTEXT_W];
+    assign tag_match      = read_data[way][ENTRY_TAG_LSB +: CACHE_TAG_W] == engine_vpn[VPN_W-1:SET_W];
+    assign present[way]   = read_data[way][ENTRY_VALID] & (entry_context == engine_context) & tag_match;
+    assign vacant[way]    = ~read_data[way][ENTRY_VALID];
+    assign clear_way[way] = read_data[way][ENTRY_VALID] & engine_mask[entry_context]
+                          & (tag_match | (engine_op == OP_WALK));
   end
 
   // A page already present is rewritten in its own way, never twice
   always_comb begin
     fill_replaces = 1'b0;
-    if (present[0]) begin
+    if (present_q[0]) begin
       fill_way = 1'b0;
     end
-    else if (present[1]) begin
+    else if (present_q[1]) begin
       fill_way = 1'b1;
     end
-    else if (vacant[0]) begin
+    else if (vacant_q[0]) begin
       fill_way = 1'b0;
     end
-    else if (vacant[1]) begin
+    else if (vacant_q[1]) begin
       fill_way = 1'b1;
     end
     else begin
@@ -580,8 +648,9 @@ module dest_slice
   assign fill_data = {1'b1, engine_write_ok, engine_context, engine_vpn[VPN_W-1:SET_W], engine_ppn};
 
   // Port use by operation and phase. FILL and SET read in phase 0, wait in
-  // phase 1 for the read data register, and write in phase 2. WALK reads two
-  // sets in phases 0 and 1 and writes them back in phases 2 and 3.
+  // phase 1 for the read data register, and write in phase 2; a FILL without
+  // a matching copy ends in phase 0. WALK reads two sets in phases 0 and 1
+  // and writes them back in phases 2 and 3. BLIND writes one set a cycle.
   always_comb begin
     engine_enable  = 2'b00;
     engine_write   = 2'b00;
@@ -598,7 +667,8 @@ module dest_slice
       OP_FILL: begin
         engine_address = engine_vpn[SET_W-1:0];
         if (engine_phase == 2'd0) begin
-          engine_enable = 2'b11;
+          engine_enable = {2{engine_match}};
+          engine_done   = ~engine_match;
         end
         if (engine_phase == 2'd2) begin
           engine_enable[fill_way] = 1'b1;
@@ -614,8 +684,8 @@ module dest_slice
           engine_enable = 2'b11;
         end
         if (engine_phase == 2'd2) begin
-          engine_enable = clear_way;
-          engine_write  = clear_way;
+          engine_enable = clear_way_q;
+          engine_write  = clear_way_q;
           engine_done   = 1'b1;
         end
       end
@@ -625,8 +695,8 @@ module dest_slice
           engine_enable = 2'b11;
         end
         else begin
-          engine_enable = clear_way;
-          engine_write  = clear_way;
+          engine_enable = clear_way_q;
+          engine_write  = clear_way_q;
           engine_done   = (engine_phase == 2'd3) & (engine_set[SET_W-1:1] == '1);
         end
       end
@@ -643,60 +713,42 @@ module dest_slice
       engine_op    <= OP_BLIND;
       engine_phase <= '0;
       engine_set   <= '0;
-      pending_op   <= OP_NONE;
       replace_way  <= 1'b0;
     end
-    else begin
-      if (engine_op != OP_NONE) begin
-        engine_phase <= engine_phase + 1'b1;
-        if (engine_op == OP_BLIND || (engine_op == OP_WALK && engine_phase == 2'd3)) begin
-          engine_set <= engine_set + ((engine_op == OP_WALK) ? SET_W'(2) : SET_W'(1));
-        end
-        if (engine_op == OP_FILL && engine_phase == 2'd2 && fill_replaces) begin
-          replace_way <= ~replace_way;
-        end
+    else if (engine_start) begin
+      engine_op    <= broadcast_op;
+      engine_phase <= '0;
+      engine_set   <= '0;
+    end
+    else if (engine_op != OP_NONE) begin
+      engine_phase <= engine_phase + 1'b1;
+      if (engine_op == OP_BLIND || (engine_op == OP_WALK && engine_phase == 2'd3)) begin
+        engine_set <= engine_set + ((engine_op == OP_WALK) ? SET_W'(2) : SET_W'(1));
       end
-      if ((engine_op == OP_NONE || engine_done) && pending_op != OP_NONE) begin
-        engine_op    <= pending_op;
-        engine_phase <= '0;
-        engine_set   <= '0;
-        pending_op   <= op_accepted ? broadcast_op : OP_NONE;
+      if (engine_op == OP_FILL && engine_phase == 2'd2 && fill_replaces) begin
+        replace_way <= ~replace_way;
       end
-      else if ((engine_op == OP_NONE || engine_done) && op_accepted) begin
-        engine_op    <= broadcast_op;
-        engine_phase <= '0;
-        engine_set   <= '0;
-      end
-      else begin
-        if (engine_done) begin
-          engine_op <= OP_NONE;
-        end
-        if (op_accepted) begin
-          pending_op <= broadcast_op;
-        end
+      if (engine_done) begin
+        engine_op <= OP_NONE;
       end
     end
   end
 
-  always_ff @(posedge slice_clk) begin
-    if ((engine_op == OP_NONE || engine_done) && pending_op != OP_NONE) begin
-      engine_mask     <= pending_mask;
-      engine_vpn      <= pending_vpn;
-      engine_ppn      <= pending_ppn;
-      engine_write_ok <= pending_write_ok;
-    end
-    else if ((engine_op == OP_NONE || engine_done) && op_accepted) begin
-      engine_mask     <= broadcast.context_mask;
-      engine_vpn      <= broadcast.vpn;
-      engine_ppn      <= broadcast.ppn;
-      engine_write_ok <= broadcast.write_ok;
-    end
-    if (op_accepted) begin
-      pending_mask     <= broadcast.context_mask;
-      pending_vpn      <= broadcast.vpn;
-      pending_ppn      <= broadcast.ppn;
-      pending_write_ok <= broadcast.write_ok;
-    end
+  logic engine_clk;
+
+  clock_gate u_engine_gate (
+    .clk         (slice_clk),
+    .enable      (engine_start),
+    .test_enable (test_mode),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    engine_mask     <= broadcast.context_mask;
+    engine_vpn      <= broadcast.vpn;
+    engine_ppn      <= broadcast.ppn;
+    engine_write_ok <= broadcast.write_ok;
+    engine_match    <= fill_match;
   end
 
   // ==========================================================================
@@ -721,8 +773,7 @@ module dest_slice
     else begin
       empty        <= ~slice_busy;
       engine_idle  <= ~engine_claim;
-      clearing     <= (engine_op == OP_BLIND) | (engine_op == OP_WALK)
-                    | (pending_op == OP_BLIND) | (pending_op == OP_WALK);
+      clearing     <= (engine_op == OP_BLIND) | (engine_op == OP_WALK);
       clock_enable <= activity | ingress_wake | broadcast_in.valid | push_valid;
     end
   end
@@ -735,8 +786,9 @@ module dest_slice
     if (!reset) begin
       assert (!(push_valid && lookup1[1].valid && !issue))
         else $error("lookup stage 1 overflow");
-      assert (!(op_accepted && pending_op != OP_NONE && engine_op != OP_NONE && !engine_done))
-        else $error("engine request lost");
+      assert (!((broadcast_op == OP_SET || broadcast_op == OP_WALK)
+                && (engine_op == OP_SET || engine_op == OP_WALK)))
+        else $error("cache clear over a running clear");
       assert (!(enqueue && queue_count == OCCUPANCY_W'(QUEUE_DEPTH)))
         else $error("ordering queue overflow");
     end

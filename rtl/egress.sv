@@ -12,6 +12,7 @@ module egress
   input  logic                                 core_clk,
   input  logic                                 arbiter_clk,
   input  logic                                 egress_clk,
+  input  logic                                 test_mode,
   input  logic                                 reset,
 
   // Slice heads
@@ -117,31 +118,28 @@ module egress
   logic [REQUEST_COUNT-1:0] request;
   logic [REQUEST_COUNT-1:0] priority_mask;
   logic [REQUEST_COUNT-1:0] masked_request;
-  logic [REQUEST_COUNT-1:0] candidate;
-  logic [REQUEST_COUNT-1:0] lower_candidate;
+  logic [REQUEST_COUNT-1:0] lower_masked;
+  logic [REQUEST_COUNT-1:0] lower_request;
   logic [REQUEST_COUNT-1:0] grant;
   logic [REQUEST_COUNT-1:0] above_grant;
   logic                     grant_any;
 
-  assign request        = {error_request, head_request} & {REQUEST_COUNT{credit_ok}};
+  assign request        = {error_request, head_request};
   assign masked_request = request & priority_mask;
-  assign candidate      = (|masked_request) ? masked_request : request;
-  assign grant_any      = |request;
+  assign grant_any      = (|request) & credit_ok;
 
-  always_comb begin : p_prefix
-    logic candidate_seen;
-    logic grant_seen;
-    candidate_seen = 1'b0;
-    grant_seen     = 1'b0;
+  // Both priority searches run side by side, each prefix its own OR tree,
+  // and the credit enters last, to keep the loop through the heads shallow
+  always_comb begin
     for (int index = 0; index < REQUEST_COUNT; index++) begin
-      lower_candidate[index] = candidate_seen;
-      above_grant[index]     = grant_seen;
-      candidate_seen         = candidate_seen | candidate[index];
-      grant_seen             = grant_seen | grant[index];
+      lower_masked[index]  = |(masked_request & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
+      lower_request[index] = |(request & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
+      above_grant[index]   = |(grant & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
     end
   end
 
-  assign grant     = candidate & ~lower_candidate;
+  assign grant = ((|masked_request) ? (masked_request & ~lower_masked) : (request & ~lower_request))
+               & {REQUEST_COUNT{credit_ok}};
   assign pop       = grant[DEST_COUNT-1:0];
   assign error_pop = grant[DEST_COUNT];
 
@@ -290,12 +288,34 @@ module egress
         copy_error <= beat_error;
       end
     end
-    if (body_push) begin
-      body_desc[body_write_pointer]  <= beat_desc;
-      body_dest[body_write_pointer]  <= grant_dest;
-      body_last[body_write_pointer]  <= grant_last;
-      body_error[body_write_pointer] <= beat_error;
+  end
+
+  // Each beat behind the port register has its own leaf gate
+  for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_body
+    logic              slot_clk;
+    logic [DESC_W-1:0] slot_desc;
+    logic [DEST_W-1:0] slot_dest;
+    logic              slot_last;
+    logic [1:0]        slot_error;
+
+    clock_gate u_slot_gate (
+      .clk         (egress_clk),
+      .enable      (body_push & (body_write_pointer == 2'(slot))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_desc  <= beat_desc;
+      slot_dest  <= grant_dest;
+      slot_last  <= grant_last;
+      slot_error <= beat_error;
     end
+
+    assign body_desc[slot]  = slot_desc;
+    assign body_dest[slot]  = slot_dest;
+    assign body_last[slot]  = slot_last;
+    assign body_error[slot] = slot_error;
   end
 
   // The synchronized reset removes the beat from the port at once

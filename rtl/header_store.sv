@@ -56,7 +56,6 @@ module header_store
   logic [HEADER_COUNT-1:0] release_decode;
   logic [HEADER_COUNT-1:0] allocate_decode;
   logic [HEADER_COUNT-1:0] reference_one;
-  logic [HEADER_COUNT-1:0] lower_free;
   logic [HEADER_COUNT-1:0] first_free;
   logic [HEADER_W-1:0]     first_free_index;
   logic                    reserve_load;
@@ -80,26 +79,53 @@ module header_store
   assign release_last = reference_one[release_header];
 
   // Lowest free header, held ready in a register so that allocation never
-  // waits on the search
-  always_comb begin : p_lower_free
-    logic seen;
-    seen = 1'b0;
-    for (int index = 0; index < HEADER_COUNT; index++) begin
-      lower_free[index] = seen;
-      seen = seen | free_bits[index];
-    end
-  end
+  // waits on the search. The search takes the lowest group of eight with a
+  // free header, then the lowest header in it.
+  localparam int GROUP_SIZE   = 8;
+  localparam int GROUP_TOTAL  = HEADER_COUNT / GROUP_SIZE;
+  localparam int GROUP_BITS   = $clog2(GROUP_TOTAL);
 
-  assign first_free = free_bits & ~lower_free;
+  logic [GROUP_TOTAL-1:0] group_free;
+  logic [GROUP_TOTAL-1:0] first_group;
+  logic [GROUP_SIZE-1:0]  group_bits;
+  logic [GROUP_SIZE-1:0]  first_bit;
+  logic [GROUP_BITS-1:0]  group_index;
+  logic [2:0]             bit_index;
 
   always_comb begin
-    first_free_index = '0;
-    for (int index = 0; index < HEADER_COUNT; index++) begin
-      if (first_free[index]) begin
-        first_free_index = first_free_index | HEADER_W'(index);
+    for (int group = 0; group < GROUP_TOTAL; group++) begin
+      group_free[group] = |free_bits[group*GROUP_SIZE +: GROUP_SIZE];
+    end
+    for (int group = 0; group < GROUP_TOTAL; group++) begin
+      first_group[group] = group_free[group]
+                         & ~(|(group_free & ((GROUP_TOTAL'(1) << group) - GROUP_TOTAL'(1))));
+    end
+    group_bits  = '0;
+    group_index = '0;
+    for (int group = 0; group < GROUP_TOTAL; group++) begin
+      if (first_group[group]) begin
+        group_bits  = group_bits | free_bits[group*GROUP_SIZE +: GROUP_SIZE];
+        group_index = group_index | GROUP_BITS'(group);
+      end
+    end
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      first_bit[index] = group_bits[index]
+                       & ~(|(group_bits & ((GROUP_SIZE'(1) << index) - GROUP_SIZE'(1))));
+    end
+    bit_index = '0;
+    for (int index = 0; index < GROUP_SIZE; index++) begin
+      if (first_bit[index]) begin
+        bit_index = bit_index | 3'(index);
+      end
+    end
+    for (int group = 0; group < GROUP_TOTAL; group++) begin
+      for (int index = 0; index < GROUP_SIZE; index++) begin
+        first_free[group*GROUP_SIZE + index] = first_group[group] & first_bit[index];
       end
     end
   end
+
+  assign first_free_index = {group_index, bit_index};
 
   assign reserve_load = ~free_valid | allocate;
 

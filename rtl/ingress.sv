@@ -81,11 +81,11 @@ module ingress
   logic              stage1_valid;
   logic              go;
 
-  // The synchronized reset drops ready at once, so nothing is accepted from
+  // The synchronized resets drop ready at once, so nothing is accepted from
   // the assertion on
-  assign ing_ready   = ready_q & ~reset;
+  assign ing_ready   = ready_q & ~reset & ~cfg_reset;
   assign accept      = ing_valid & ing_ready;
-  assign stage1_load = main_valid & ~context_hold & (~stage1_valid | go);
+  assign stage1_load = main_valid & (~stage1_valid | go);
   assign main_free   = ~main_valid | stage1_load;
   assign main_load   = main_free & (skid_valid | accept);
   assign skid_load   = ~main_free & accept;
@@ -165,12 +165,9 @@ module ingress
   end
 
   // Lowest valid context with the descriptor's PASID
-  always_comb begin : p_context
-    logic seen;
-    seen = 1'b0;
+  always_comb begin
     for (int index = 0; index < CONTEXT_COUNT; index++) begin
-      lower_match[index] = seen;
-      seen = seen | context_match[index];
+      lower_match[index] = |(context_match & ((CONTEXT_COUNT'(1) << index) - CONTEXT_COUNT'(1)));
     end
     context_index = '0;
     for (int index = 0; index < CONTEXT_COUNT; index++) begin
@@ -310,7 +307,7 @@ module ingress
       event_descriptor <= 1'b0;
     end
     else begin
-      empty            <= ~stage1_valid;
+      empty            <= ~main_valid & ~skid_valid & ~stage1_valid;
       clock_enable     <= accept | main_valid | skid_valid | stage1_valid;
       event_descriptor <= accept;
     end

@@ -6,7 +6,7 @@
 module lebrija_mcr
   import lebrija_mcr_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = 4
 ) (
   // Clocks, resets and divider sync
   input  logic                core_clk,
@@ -334,6 +334,7 @@ module lebrija_mcr
     .core_clk             (core_root_clk),
     .arbiter_clk          (arbiter_clk),
     .egress_clk           (egress_clk),
+    .test_mode            (test_mode),
     .reset                (core_reset),
     .head_request         (head_request),
     .head_header          (head_header),

@@ -105,6 +105,8 @@ module xlat_unit
   logic                 done_toggle;
 
   // Core side
+  logic [TAG_COUNT-1:0] lower_free;
+  logic [TAG_COUNT-1:0] first_free;
   logic                 clearing_any;
   logic                 acknowledge_request;
   logic                 allocate;
@@ -118,7 +120,7 @@ module xlat_unit
   // ==========================================================================
 
   assign request_transfer = request_valid & xlat_req_ready & ~core_reset;
-  assign request_load     = staging_valid & (~request_valid | request_transfer);
+  assign request_load     = staging_valid & ~core_reset & (~request_valid | request_transfer);
 
   always_ff @(posedge xlat_clk) begin
     if (xlat_reset) begin
@@ -128,8 +130,10 @@ module xlat_unit
     end
     else begin
       if (request_transfer) begin
+        sent_toggle <= ~sent_toggle;
+      end
+      if (request_transfer || core_reset) begin
         request_valid <= 1'b0;
-        sent_toggle   <= ~sent_toggle;
       end
       if (request_load) begin
         request_valid <= 1'b1;
@@ -146,8 +150,8 @@ module xlat_unit
     end
   end
 
-  // A request held through a core reset goes out after it; its tag is then
-  // stale and its completion frees it
+  // A request not yet sent when core_rst_n asserts is withdrawn, and its tag
+  // freed, since no copy will wait for it after the reset
   assign xlat_req_valid = request_valid & ~core_reset & ~xlat_reset;
 
   // ==========================================================================
@@ -249,7 +253,8 @@ module xlat_unit
   // ==========================================================================
 
   // The table survives core_rst_n and cfg_rst_n. Those make busy tags stale,
-  // so late completions free them and match nothing.
+  // so late completions free them and match nothing. Tags of requests that
+  // core_rst_n withdraws before they were sent are freed at once.
   always_ff @(posedge core_clk) begin
     if (xlat_reset) begin
       table_busy    <= '0;
@@ -269,8 +274,16 @@ module xlat_unit
           table_busy[tag]  <= 1'b1;
           table_stale[tag] <= 1'b0;
         end
+        if (core_reset && staging_valid && staging_tag == TAG_W'(tag)) begin
+          table_busy[tag]  <= 1'b0;
+          table_stale[tag] <= 1'b0;
+        end
+        if (core_reset && request_valid && xlat_req_tag == TAG_W'(tag)) begin
+          table_busy[tag]  <= 1'b0;
+          table_stale[tag] <= 1'b0;
+        end
       end
-      if (staging_taken) begin
+      if (staging_taken || core_reset) begin
         staging_valid <= 1'b0;
       end
       if (allocate) begin
@@ -284,9 +297,11 @@ module xlat_unit
     logic [CONTEXT_W-1:0] entry_context;
     logic [VPN_W-1:0]     entry_vpn;
 
+    // The lowest free entry takes every pick, used or not, which keeps the
+    // table compare out of the gate enable; a free entry's data is unused
     clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (allocate & (allocate_tag == TAG_W'(tag))),
+      .enable      (pick_valid & first_free[tag]),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -329,16 +344,10 @@ module xlat_unit
   assign masked_offers   = offers & offer_mask;
   assign offer_candidate = (|masked_offers) ? masked_offers : offers;
 
-  always_comb begin : p_prefix
-    logic candidate_seen;
-    logic grant_seen;
-    candidate_seen = 1'b0;
-    grant_seen     = 1'b0;
+  always_comb begin
     for (int index = 0; index < DEST_COUNT; index++) begin
-      lower_offer[index] = candidate_seen;
-      above_offer[index] = grant_seen;
-      candidate_seen     = candidate_seen | offer_candidate[index];
-      grant_seen         = grant_seen | offer_grant[index];
+      lower_offer[index] = |(offer_candidate & ((DEST_COUNT'(1) << index) - DEST_COUNT'(1)));
+      above_offer[index] = |(offer_grant & ((DEST_COUNT'(1) << index) - DEST_COUNT'(1)));
     end
   end
 
@@ -379,8 +388,6 @@ module xlat_unit
 
   logic [TAG_COUNT-1:0] table_match;
   logic                 table_hit;
-  logic [TAG_COUNT-1:0] lower_free;
-  logic [TAG_COUNT-1:0] first_free;
   logic [2:0]           recent_count;
   logic [CONTEXT_W-1:0] recent_context;
   logic [VPN_W-1:0]     recent_vpn;
@@ -395,12 +402,9 @@ module xlat_unit
 
   assign table_hit = |table_match;
 
-  always_comb begin : p_free_tag
-    logic seen;
-    seen = 1'b0;
+  always_comb begin
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
-      lower_free[tag] = seen;
-      seen = seen | ~table_busy[tag];
+      lower_free[tag] = |(~table_busy & ((TAG_COUNT'(1) << tag) - TAG_COUNT'(1)));
     end
     first_free   = ~table_busy & ~lower_free;
     allocate_tag = '0;
@@ -444,7 +448,6 @@ module xlat_unit
                               & (context_pasid[index*PASID_W +: PASID_W] == response_pasid);
   end
 
-  assign invalidation_request = invalidation_state == INVALIDATION_SEND;
 
   // A core reset restarts the sequence, which then waits for the clear that
   // follows the reset
@@ -517,7 +520,6 @@ module xlat_unit
   logic       update_grant;
 
   assign drained        = ingress_empty & egress_empty & (&slice_empty);
-  assign update_request = update_state == UPDATE_CLEAR;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -624,10 +626,15 @@ module xlat_unit
 
   logic       selector_grant;
   logic       broadcast_any;
+  logic       payload_enable;
   broadcast_t broadcast_next;
   logic       broadcast_clk;
   logic       broadcast_valid;
   broadcast_t broadcast_payload;
+
+  // An invalidation and a context clear never run in the caches together
+  assign invalidation_request = (invalidation_state == INVALIDATION_SEND) & (update_state != UPDATE_WAIT);
+  assign update_request       = (update_state == UPDATE_CLEAR) & (invalidation_state != INVALIDATION_WAIT);
 
   // Responses go first, so marks and completions reach the slices in the
   // order in which they changed the table
@@ -641,6 +648,8 @@ module xlat_unit
   assign allocate           = selector_grant & ~table_hit;
   assign broadcast_any      = completion_live | invalidation_request | abort_request | requeue_request
                             | update_request | selector_request;
+  assign payload_enable     = completion_live | invalidation_request | abort_request | requeue_request
+                            | update_request | pick_valid;
 
   always_comb begin
     broadcast_next = '0;
@@ -682,7 +691,7 @@ module xlat_unit
 
   clock_gate u_broadcast_gate (
     .clk         (core_clk),
-    .enable      (broadcast_any),
+    .enable      (payload_enable),
     .test_enable (test_mode),
     .gated_clk   (broadcast_clk)
   );
