@@ -1,0 +1,108 @@
+# ============================================================================
+# checks.mk
+# Unknown outputs, scan chains, SLVT share and idle power
+# ============================================================================
+
+.PHONY: xcheck scan-check slvt power-ratio check-cells
+
+CHECKS := build/checks
+
+# Limits of the specification
+SLVT_LIMIT_PCT  ?= 32
+POWER_LIMIT_PCT ?= 15
+
+# Inputs, each may be given on the command line
+XCHECK_NETLIST ?= $(NETLIST)
+SCAN_NETLIST   ?= $(BUILD)/3_place.v
+SLVT_INPUT     ?= $(NETLIST)
+POWER_NETLIST  ?= $(NETLIST)
+POWER_SPEF     ?=
+
+# Results
+XCHECK_OUT ?= $(CHECKS)/xcheck
+SCAN_OUT   ?= $(CHECKS)/scan
+POWER_OUT  ?= $(CHECKS)/power
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+# Defaults for a make include that does not set these
+SIM_TOP_OPTION        ?= --top
+SIM_SEED_OPTION       ?= --seed
+SIM_SEED              ?= 1
+SIM_GATE_OPTIONS      ?= -nospecify
+SIM_TWO_STATE_OPTIONS ?= --two-state=random:1 --two-state-module $(DESIGN)
+STA                   ?= sta
+TCLSH                 ?= tclsh
+
+SIM_ENV = SIM_CMD="$(SIM_CMD)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED_OPTION="$(SIM_SEED_OPTION)" \
+          SIM_SEED="$(SIM_SEED)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)" MACROS="$(MACROS)"
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has simulation models of its RVT cells alone. LVT and SLVT copies
+# are written here at run time with the module names changed and without the
+# primitives, which the RVT files already define.
+KIT_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS    := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+CELL_MODELS  := $(KIT_CELLS) $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
+
+$(CHECKS)/cells/asap7_cells_%.v: $(KIT_CELLS)
+	@mkdir -p $(@D)
+	@test -n "$(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)" || { echo "no kit cell models in $(KIT_MODELS)"; exit 1; }
+	for file in $(KIT_CELLS); do \
+	  awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $$file | \
+	  sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g'; \
+	done > $@
+
+check-cells: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
+
+# ----------------------------------------------------------------------------
+# Unknown control outputs after reset, RTL and netlist
+# ----------------------------------------------------------------------------
+
+xcheck: check-cells
+	$(SIM_ENV) RTL_FILES="$(RTL_FILES)" XCHECK_OUT=$(XCHECK_OUT) \
+	  bash tests/xcheck/run.sh $(XCHECK_NETLIST) $(CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# Shift through every scan chain of a stitched netlist
+# ----------------------------------------------------------------------------
+
+SCAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+scan-check: check-cells
+	$(SIM_ENV) OPENROAD="$(OPENROAD)" SCAN_LEFS="$(SCAN_LEFS)" SCAN_TOP=$(DESIGN) SCAN_OUT=$(SCAN_OUT) \
+	  bash tests/scan/run.sh $(SCAN_NETLIST) $(CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# SLVT share of the cells
+# ----------------------------------------------------------------------------
+
+slvt:
+	@mkdir -p $(CHECKS)
+	$(TCLSH) scripts/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT_PCT) > $(CHECKS)/slvt.rpt; \
+	  status=$$?; cat $(CHECKS)/slvt.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle to full-load standard-cell power, typical corner
+# ----------------------------------------------------------------------------
+
+# The macros have a single timing view, which serves the typical corner too
+design_value = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+
+POWER_ENV = STA="$(STA)" SIM_TWO_STATE_OPTIONS="$(SIM_TWO_STATE_OPTIONS)" RTL_FILES="$(RTL_FILES)" \
+            BENCH_TOP="$(call design_value,d["bench"]["top"])" \
+            BENCH_FILES="$(call design_value," ".join(d["bench"]["files"]))" \
+            PERIOD_NS="$(call design_value,d["clocks"][0]["period_ns"])" WORKLOAD=+test=workload \
+            TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" MACRO_LIBS="$(MACRO_SLOW_LIBS)" FUNC_SDC=$(FUNC_SDC) \
+            DESIGN=$(DESIGN) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_SPEF="$(POWER_SPEF)" \
+            POWER_OUT=$(POWER_OUT)
+
+power-ratio: check-cells
+	$(SIM_ENV) $(POWER_ENV) bash scripts/power_ratio.sh $(POWER_NETLIST) $(CELL_MODELS)
