@@ -7,13 +7,20 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The plan was then fixed,
 and the specification holds the fixes. A later change to the architecture gets
-the same review before it is made. The following table gives each finding
-with its failing case, its severity, the fix and the test or run that covers
-it. The results of those tests and runs are in the run records.
+the same review before it is made.
+
+1. Findings of the plan review
+==============================
+
+The following table gives each finding with its failing case, its severity,
+the fix and the test or run that covers it. Testbench runs are named by their
+arguments, and the protocol models by name (specification, section 12). Where
+a cover has not been run yet, the table says so. The results are in the run
+records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 14 30 7 30 22
+   :widths: 4 14 30 7 30 25
 
    * - No.
      - Case
@@ -31,7 +38,10 @@ it. The results of those tests and runs are in the run records.
      - The head register is a full queue entry that takes part in every
        broadcast, and a pop reload forwards a result written to the next
        entry in the same cycle (specification, section 2.4).
-     - Bench runs head_miss and head_invalidate. Pipeline model.
+     - +test=misses +seed=1 (miss at the head of an idle destination).
+       +test=invalidate +seed=2 (invalidation of the pages of head registers
+       and of copies held at the copy port). Model slice_pipeline, and its
+       mutant slice_pipeline_head_blind.
    * - R2
      - Broadcast misses copies in the lookup pipeline
      - A copy whose set was read at edge 3 was still in lookup when an
@@ -42,18 +52,24 @@ it. The results of those tests and runs are in the run records.
      - Lookup stages carry context and page and compare with every
        broadcast. A completion overrides the lookup result, an invalidation
        turns the copy into MISS, the acknowledgement waits for reads issued
-       before the clear, and a fill reads the set first (sections 3.2, 3.5
-       and 5.1).
-     - Bench run lookup_broadcast, with a completion and an invalidation in
-       each lookup stage. Pipeline model.
+       before the clear, and a fill reads the set first (sections 3.2, 3.5,
+       3.6 and 5.1).
+     - +test=misses +seed=1 (completion against a second copy at 19 offsets
+       through the lookup stages). +test=invalidate +seed=2 (invalidation
+       against copies at 21 offsets from the ingress to the port). Model
+       slice_pipeline, and its mutants
+       slice_pipeline_lookup_blind_to_invalidation and
+       slice_pipeline_fill_without_read.
    * - R3
      - Completions matched only MISS copies
      - A copy moved to REQUESTED once its tag was issued, so its own
        completion never matched it and the destination stopped.
      - Serious
      - A completion matches every copy that is not yet HIT or FAULT, and
-       only MISS copies are offered for a request (section 3.5).
-     - Bench run single_miss.
+       only MISS copies are offered for a request (sections 3.4 and 3.5).
+     - +test=misses +seed=1 (single miss). Mutants
+       messages_completion_matches_miss_only and
+       slice_pipeline_completion_matches_miss_only.
    * - R4
      - Grant lost the granted page
      - Two consecutive hits to one destination reloaded the head register at
@@ -62,7 +78,8 @@ it. The results of those tests and runs are in the run records.
      - Serious
      - The grant registers destination, header index, page and state, and the
        reload forwards a same-cycle result (section 4.1).
-     - Bench run back_to_back_hits, with distinct pages to one destination.
+     - +test=workload (240 back-to-back hits to one destination with distinct
+       pages, every beat checked by the reference model).
    * - R5
      - Latency map one edge short
      - The header macros read synchronously, so a read address registered at
@@ -72,18 +89,20 @@ it. The results of those tests and runs are in the run records.
      - The header macros sample the address from the arbiter at the grant
        edge, the first copy leaves at edge 8, and the output credit loop is
        three cycles with four beats (sections 2.1 and 11.3).
-     - Bench run workload, first-copy latency against its limit of nine.
+     - +test=workload (first-copy latency of eight writes into an idle block,
+       failed above 8 cycles).
    * - R6
      - Hit throughput fell at QUEUE_DEPTH = 4
      - A queue slot was held from edge 2 to the grant, and the six-cycle
        credit loop allowed only four copies in six cycles for a
        single-destination stream.
      - Serious
-     - The three lookup stages are registers outside QUEUE_DEPTH, and each
-       destination takes QUEUE_DEPTH + 3 credits (sections 2.3 and 11.1).
-     - Bench run single_dest_stream at QUEUE_DEPTH = 12, and the same run
-       built at QUEUE_DEPTH = 4 by the project's own simulation script,
-       because the sign-off bench runs the default depth only.
+     - The head register and the two entries of lookup stage 1 lie outside
+       QUEUE_DEPTH, and each destination takes QUEUE_DEPTH + 3 credits
+       (sections 2.3 and 11.1).
+     - The queue-depth testbench, a single-destination hit stream at depths 4
+       and 12. +test=workload (the same stream at the set depth, failed below
+       99%).
    * - R7
      - Event counters on cfg_clk lost core events
      - A one-cycle event launched on a core edge between cfg_clk edges was
@@ -92,7 +111,8 @@ it. The results of those tests and runs are in the run records.
      - Serious
      - Counters and the fault record run on core_clk and are read across the
        synchronous crossing (section 7.4).
-     - Bench run counters, with back-to-back events.
+     - +test=axi +seed=4 (exact counts after quiet traffic, back-to-back
+       events, reads while counting and a clear while counting).
    * - R8
      - Ingress root gate closed on the first descriptor
      - With the gate off in idle, a descriptor accepted at edge 0 was not
@@ -102,7 +122,9 @@ it. The results of those tests and runs are in the run records.
      - The input register, ing_ready, the response register and all gate
        enables are on ungated branches, and every enable is registered a
        cycle ahead of the first register behind its gate (section 7.3).
-     - Bench run idle_single_write, on the RTL and on the netlists.
+     - +test=workload (eight single writes, each after 40 idle cycles), on the
+       RTL. The same run on the netlists is not yet run, because there is no
+       final netlist.
    * - R9
      - Request table on the wrong reset
      - After xlat_rst_n alone the table kept a tag that the agent had lost,
@@ -113,19 +135,22 @@ it. The results of those tests and runs are in the run records.
        core_rst_n leaves busy tags busy until their late completions free
        them, and xlat_rsp_ready is low while the core logic is in reset
        (sections 3.4, 8.2 and 8.4).
-     - Bench runs reset_xlat and reset_core in mid-traffic with requests
-       outstanding. Message model.
+     - +test=resets +seed=6 (each domain alone and together, in every
+       xlat_clk phase, in mid-traffic with requests outstanding). Model
+       messages, and its mutants messages_xlat_reset_keeps_table and
+       messages_core_reset_frees_tags.
    * - R10
      - Context rewrite under traffic
      - Rewriting context 5 from PASID X to Y made Y's writes hit X's cached
        pages and stranded X's outstanding requests.
      - Serious
-     - A context write is applied only after the ingress holds, the
-       context's copies drain and every cache clears it. cfg_rst_n alone
-       turns copies still needing translation into error beats and clears
-       every cache (sections 6.2 and 8.3).
-     - Bench run context_rewrite under traffic. Bench run reset_cfg in
-       mid-traffic.
+     - A context write is applied only after the ingress holds, the block
+       drains and every cache clears the context. cfg_rst_n alone turns
+       copies still needing translation into error beats and clears every
+       cache (sections 6.2 and 8.3).
+     - +test=tables +seed=5 (context rewrite under traffic with a request
+       outstanding, and cfg_rst_n in mid-traffic during a held write). The
+       models leave the held write out.
    * - R11
      - Cache valid bits survived reset
      - After core_rst_n, or from an all-ones power-up, lookups hit entries
@@ -133,8 +158,9 @@ it. The results of those tests and runs are in the run records.
      - Serious
      - Every slice clears all 256 sets after core_rst_n before ing_ready
        rises (sections 8.2 and 8.6).
-     - Netlist runs of the bench from all-ones and random memories. Bench
-       run reset_core.
+     - +test=resets +seed=6, and the power-up of every run, which follows
+       random inputs. Netlist runs from all-ones and random memories are not
+       yet run, because there is no final netlist.
    * - R12
      - Scan could not be built as planned
      - ASAP7's scan flops have no reset pin, the dividers ran ahead of the
@@ -145,8 +171,9 @@ it. The results of those tests and runs are in the run records.
        chains, the core test mux ahead of the dividers, resets held inactive
        in test, and port readies gated by the synchronized reset (sections
        7.2, 8.1 and 9).
-     - Scan shift simulation through every chain. Bench run reset_assert,
-       in which no port accepts a transfer during each reset.
+     - Scan shift simulation through every chain. +test=resets +seed=6
+       (a scan shift before power-up, then every reset asserted with
+       transfers offered, failed if a port behind a reset accepts one).
    * - R13
      - Macro rows filled the core width exactly
      - Eight 38 um pairs need 304 um and the planned core was 304 um. At
@@ -154,18 +181,23 @@ it. The results of those tests and runs are in the run records.
        core was 281 to 301 um wide.
      - Serious
      - Utilization counts every flop at its scan area, and the floorplan
-       script places as many pairs in each edge row as fit with 4.5 um
-       channels and the rest at the ends of the centre band (sections 11.4
-       and 11.5).
-     - Floorplan check on the frozen outline and at QUEUE_DEPTH = 4.
+       script places as many pairs in each edge row as fit and the rest at
+       the ends of the centre band. At QUEUE_DEPTH = 4 the outline is about
+       311.5 um wide and seven pairs fit in each row (sections 11.4 and
+       11.5).
+     - The floorplan script at QUEUE_DEPTH = 4, which fails if fewer than
+       four pairs fit in a row, and the floorplan check of the placed design.
+       No run record of either yet.
    * - R14
      - IR drop over 2% at 3.4 W/mm2
      - A grid of the stock density, scaled from 1.6 W/mm2 on this kit, gave
        about 2.8% with pad-sized feeds.
      - Serious
      - The M8 and M9 straps and the stacks down to the rails and macro pins
-       are sized for 1.6% by an IR estimate at the floorplan (section 11.6).
-     - Floorplan IR run. Sign-off IR check.
+       are sized for 1.6% by an IR estimate at the floorplan (section
+       11.6).
+     - The project's floorplan IR estimate on the floorplan's grid, and the
+       sign-off IR check. No run record of either yet.
    * - R15
      - Arbiter loop had no room for clock variation
      - With head registers and arbiter behind different root gates, clock
@@ -176,4 +208,53 @@ it. The results of those tests and runs are in the run records.
        clock branch, the pop select is predecoded, head registers sit at the
        inner column ends, and the budget includes derate and skew (sections
        4.1 and 11.2).
-     - Placed-timing run, worst path through the loop at the slow corner.
+     - The placed worst path through the loop at the slow corner. No run
+       record yet.
+
+2. Counterexamples of the protocol models
+=========================================
+
+The protocol models, checked before the RTL was written, found two more faults
+in the plan (specification, section 12.3). The following table gives them in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 30 25
+
+   * - No.
+     - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Queue overflow with QUEUE_DEPTH + 3 credits
+     - The lookup stages never stalled. Three copies of one page to one
+       destination all missed, and the third left lookup stage 3 with the
+       queue full behind a REQUESTED head. Any QUEUE_DEPTH + 1 misses behind
+       a waiting head overflow the queue.
+     - Serious
+     - Lookup stage 1 has two entries and reads the cache only with a queue
+       or head place reserved, and a full spare entry holds the ingress
+       (section 3.2).
+     - Model slice_pipeline, and its mutant slice_pipeline_as_planned. The
+       model holds stage 3 instead, so the RTL's form rests on its overflow
+       assertions, active in every testbench run. +test=invalidate +seed=2
+       (20 missing copies to two destinations with every completion held,
+       more than their 7 credits each, then released).
+   * - M2
+     - Tag lost when core_rst_n withdraws an untaken request
+     - A request waited for xlat_req_ready when core_rst_n asserted. The
+       reset withdrew it, the agent never saw it, and its tag stayed busy for
+       good. Sixteen such resets stop translation.
+     - Serious
+     - core_rst_n frees the tag of a request that it withdraws before the
+       transfer. Only tags of transferred requests stay busy (sections 3.4
+       and 8.2).
+     - Model messages, and its mutant messages_core_reset_as_planned.
+       +test=resets +seed=6, whose agent fails a run that reuses a busy tag.
+       That run keeps xlat_req_ready high, so it meets the case only when a
+       request is waiting at the assertion. A directed run with
+       xlat_req_ready held low across core_rst_n, followed by 16 new misses,
+       is not yet in the testbench.

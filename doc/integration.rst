@@ -3,7 +3,9 @@ Lebrija-MCR integration notes
 =============================
 
 Lebrija-MCR is delivered as one flat hard block on ASAP7. Its core is a 1.6:1
-rectangle near 304 x 190 um, fixed at RTL freeze, with 35 SRAM macros. It runs
+rectangle, about 312 x 195 um at QUEUE_DEPTH = 4 by the estimate of the
+specification, section 11.4, and fixed at RTL freeze. It holds 35 SRAM macros
+and 94,053 synthesized cells from the trial synthesis. It runs
 on core_clk at 1.5 GHz and divides cfg_clk (/2) and xlat_clk (/4) from it on
 the block. Signals route on M1 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds through bumps on M9. The ports and their behaviour
@@ -97,7 +99,8 @@ The chip brings the block out of reset in the following order:
 3. core_rst_n, cfg_rst_n and xlat_rst_n are held low for at least their
    minimum lengths and then released in any order.
 4. ing_ready rises, and STATUS bit 0 is set, within 300 core cycles of the
-   last release, once every translation cache has been cleared.
+   last release, once every translation cache has been cleared. After
+   core_rst_n this takes 266 core cycles.
 
 The minimum lengths are 16 cycles of each reset's own clock, as the following
 table gives.
@@ -125,8 +128,14 @@ port.
 - With core_rst_n alone, the agent must still complete every request that it
   has accepted, because the block keeps those tags busy until their
   completions arrive.
-- With xlat_rst_n, the agent must be reset too and must send no completion for
-  a request made before the reset.
+- With xlat_rst_n, the agent must be reset too. It must forget every request
+  and invalidation that it holds and send no response for them after the
+  reset. An acknowledgement waiting on xlat_done is withdrawn, so the agent
+  must not wait for it, and it may send the invalidation again.
+- xlat_rst_n alone does not stop the ingress or the copy port. Copies that
+  waited for a completion are requested again after the reset.
+- While core_rst_n or cfg_rst_n is asserted, and until the caches are cleared
+  after it, ing_ready is low and xlat_rsp_ready is low.
 - A transfer that completes at the clock edge at which a reset asserts can be
   seen by one side only. The chip asserts a block reset together with the
   reset of the unit at the other end of the port, or while that port is idle.
@@ -143,7 +152,7 @@ on M9, at a 50 um pitch for each rail with VDD and VSS offset by 25 um, under
 the LEF abstract shows as the block's supply pins.
 
 The block's power at full load is estimated at 198 mW, of which 90 mW is
-standard cells and 108 mW macros, about 3.4 W/mm2. Its idle standard-cell
+standard cells and 108 mW macros, about 3.3 W/mm2 over the estimated core. Its idle standard-cell
 power, with every clock running, is at most 15% of the full-load cell power.
 The measured figures are in the run records.
 
@@ -216,5 +225,6 @@ the block's Liberty views
 Macro power                     3 mW per 256x64 and 4 mW per 128x64 macro        Real macro views
 IR drop                         Macro power above and the workload's activity    Sign-off IR run
 Full-load and idle power        The testbench's workload at the typical corner   Measured in run records
-Cell count and outline          Plan estimate until RTL freeze                   Measured in run records
+Outline                         Trial synthesis at QUEUE_DEPTH = 4, every flop   Floorplan run, and the
+                                at its scan twin's area                          netlist at RTL freeze
 =============================== ================================================ ===========================

@@ -201,7 +201,10 @@ invalidation's tag and is sent once every cache is clear of the page and no
 copy granted before the invalidation is still in the block. Only one
 invalidation is processed at a time, and responses are processed strictly in
 arrival order: xlat_rsp_ready stays low from the acceptance of an
-invalidation until its acknowledgement is accepted. An invalidation applies to
+invalidation until its acknowledgement is accepted. xlat_rsp_ready is also low
+while any translation cache is cleared whole or walked for one context, which
+happens after core_rst_n and cfg_rst_n, for a global or PASID invalidation and
+for a held context write. An invalidation applies to
 every valid context that holds its PASID. An invalidation whose PASID matches
 no valid context removes nothing but is acknowledged.
 
@@ -238,14 +241,20 @@ copy
 Invalidation meets a queued HIT copy, or   The copy becomes a miss and is requested again.
 the head of the queue in HIT
 Invalidation meets a granted copy          The copy leaves with its old translation before the acknowledgement.
-Invalidation meets a FAULT copy            No change. The copy leaves with copy_error 1.
+Grant and invalidation of the same copy    The grant wins. The copy leaves with its old translation and the
+at one core_clk edge                       acknowledgement waits for it.
+Invalidation meets a FAULT copy            No change. The copy leaves with copy_error 1, also when it leaves
+                                           after the acknowledgement.
 Completion then invalidation of one page   Applied in order: the copies take the completion, then return to
                                            the miss state and are requested again.
 Invalidation then completion of one page   Applied in order: the completion's result stands.
+Completion and the request of one copy in  The completion wins. The copy takes its result and no request is
+one core cycle                             sent for it.
 Group table write under traffic            Takes effect at once. Each descriptor sees the whole old or the whole
                                            new bitmap. Order against a descriptor in flight is free.
-Context write that changes or clears a     Held: ingress stops accepting, the block drains, every cache
-valid context                              clears that context, then the write takes effect and its
+Context write that changes or clears a     Held: ingress stops accepting, the whole block drains (input
+valid context                              registers, lookup stages, queues and copy port), every cache
+                                           clears that context, then the write takes effect and its
                                            response returns. Writes that set an invalid context valid take
                                            effect at once.
 Context write under traffic, unchanged     Takes effect at once; nothing is drained.
@@ -254,6 +263,8 @@ AXI read of a counter while it counts      Returns the count at one core_clk edg
                                            acceptance and its data; order is free within that window.
 AXI read and write of one register         Order is free. Each returns the whole old or whole new value.
 together
+CONTROL.hold set under traffic             ing_ready falls at the next core_clk edge. Descriptors accepted
+                                           before then proceed and leave normally.
 ========================================== ==================================================================
 
 5. Registers
@@ -280,7 +291,7 @@ FAULT_ADDR_HI    0x010  RO     15:0: vaddr 47:32 of the recorded beat
 DESCRIPTORS      0x020  RO     Descriptors accepted
 COPIES           0x024  RO     Beats left with copy_error 0
 ERROR_BEATS      0x028  RO     Beats left with copy_error not 0
-MISSES           0x02C  RO     Cache lookups that missed
+MISSES           0x02C  RO     Cache lookups that missed, as defined below the table
 REQUESTS         0x030  RO     Translation requests sent
 INVALIDATIONS    0x034  RO     Invalidations acknowledged
 GROUP[g]         0x100  RW     15:0: destination bitmap of group g, at 0x100 + 4 g, g 0 to 63
@@ -288,7 +299,16 @@ CONTEXT[c]       0x200  RW     31: valid. 19:0: PASID of context c, at 0x200 + 4
 ================ ====== ====== =================================================================
 
 The fault record holds the first beat with copy_error not 0 after it was last
-cleared. The counters count modulo 2 to the power 32.
+cleared, with its fields sampled when the beat leaves. The counters count
+modulo 2 to the power 32. MISSES counts a lookup when its copy reaches the
+last lookup stage without a result from a completion or an invalidation, and
+the cache holds no valid entry for its context and page. A copy that took a
+broadcast result during its lookup is not counted, so MISSES can be lower
+than the number of copies that were requested.
+
+CONTROL.hold lowers ing_ready and nothing else. Descriptors accepted before
+it is set, and their copies, proceed as usual, and invalidations, completions
+and register accesses are served while it is set.
 
 The AXI slave handles one write and one read at a time. AW and W may arrive
 in either order or together. The write response follows once the write has
@@ -309,27 +329,36 @@ Reset            Effect of this reset alone
 ================ ===================================================================================
 core_rst_n       Drops every descriptor, copy and beat in the block, with no beat for them. Clears
                  the counters and the fault record. copy_valid, ing_ready, xlat_req_valid and
-                 xlat_rsp_ready are low during the reset. After it, every cache is cleared, which
-                 takes about 260 core cycles, and only then does ing_ready rise. Outstanding tags
+                 xlat_rsp_ready are low during the reset. After it, every cache is cleared, and
+                 ing_ready rises 266 core cycles after the release. A request not yet transferred
+                 on xlat_req is withdrawn and its tag is free again. Tags of transferred requests
                  stay busy until their completions arrive, which then match nothing and free them.
                  An invalidation accepted before the reset is acknowledged after the clearing.
                  The tables keep their contents.
-cfg_rst_n        Clears the group and context tables and CONTROL. The AXI readies are low during
-                 the reset. Every copy that still needs a translation leaves as a beat with
-                 copy_error 3, every cache is cleared, and completions of requests outstanding at
-                 the reset free their tags but match nothing. Copies that hold a translation or
-                 a fault leave normally. A held context write is abandoned.
-xlat_rst_n       Clears the table of outstanding requests. Copies waiting for a completion are
-                 requested again, with new tags, after the reset. xlat_req_valid, xlat_rsp_ready
-                 and xlat_done_valid are low during the reset. An invalidation in progress is
-                 finished in the caches but not acknowledged.
+cfg_rst_n        Clears the group and context tables and CONTROL. The AXI readies and ing_ready
+                 are low during the reset, and ing_ready stays low until every cache is cleared.
+                 Every copy that still needs a translation leaves as a beat with copy_error 3,
+                 and so does every copy of a descriptor that was mapped before the tables were
+                 cleared and had not yet entered its destination. A descriptor still in the
+                 input registers when the tables are cleared is unmapped and leaves as one beat
+                 with copy_error 2. Completions of requests outstanding at the reset free their
+                 tags but match nothing. Copies that hold a translation or a fault leave
+                 normally. A held context write is abandoned.
+xlat_rst_n       Clears the table of outstanding requests. The translation agent must be reset
+                 with it and forget every request and invalidation that it holds. Copies waiting
+                 for a completion are requested again, with new tags, after the reset.
+                 xlat_req_valid, xlat_rsp_ready and xlat_done_valid are low during the reset, and
+                 an acknowledgement waiting on xlat_done is withdrawn. An invalidation already
+                 applied to the copies is finished in the caches, and one not yet applied is
+                 dropped. Neither is acknowledged. The ingress and the copy port keep working.
 ================ ===================================================================================
 
 A reset withdraws a valid output of its own domain, or of the core domain for
 the translation channels, without a transfer, and a request withdrawn in this
-way leaves no outstanding tag. ing_ready is low while any of the three resets
-is asserted. It rises at most 300 core cycles after the end of the last reset
-when no invalidation or held context write is in progress. A transfer offered
+way leaves no outstanding tag. ing_ready is low while core_rst_n or cfg_rst_n
+is asserted, and xlat_rst_n alone does not lower it. It rises at most 300 core
+cycles after the end of the last reset when no invalidation or held context
+write is in progress. A transfer offered
 in the first cycle after a reset ends is accepted once the port's ready rises.
 After xlat_rst_n the agent must send no completion for a request made before
 the reset. Unmapped beats and copies to the same copy_dest leave in any order.

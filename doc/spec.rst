@@ -8,10 +8,9 @@ group arrives as a 192-bit descriptor, is stored once, and leaves as one
 translated copy for each destination port of its group. Every destination has
 its own translation cache, translation pipeline and ordering queue, so a miss
 in one destination does not hold up the others while that destination's queue
-has room. A 17-way arbiter sends one copy
-per core cycle to the crossbar. The block is one flat level on ASAP7 at
-1.5 GHz, with 35 SRAM macros and about 84,000 synthesized cells at the planned
-queue depth.
+has room. A 17-way arbiter sends one copy per core cycle to the crossbar. The
+block is one flat level on ASAP7 at 1.5 GHz, with 35 SRAM macros and 94,053
+synthesized cells at QUEUE_DEPTH = 4 (section 1.2).
 
 The ports, descriptor fields, registers, reset outcomes and the outcome of
 every pair of requests that can meet are given in the interface specification.
@@ -26,8 +25,11 @@ and floorplan, and derives its sizes and margins.
 
 The design contains the units in the following table, one module for each.
 SRAMs, clock gates, clock muxes and reset synchronizers sit behind wrappers.
-The cell counts are estimates at QUEUE_DEPTH = 12, and the synthesized count
-is measured in the run records.
+The cell counts are the plan's estimates at QUEUE_DEPTH = 12. The trial
+synthesis (run record "Queue depth from the trial synthesis") puts the part
+of the block that does not scale with the depth near 74,000 cells, from the
+counts of section 1.2, against the plan's 35,000, and config_regs near 5,900
+cells, because the group table alone is 1,024 flops.
 
 ================= ============================================================ ================== ===========
 Unit              Function                                                     Clock              Cells
@@ -51,14 +53,30 @@ status_counters   Event counters and fault record                              c
 1.2 Size parameter
 ------------------
 
-QUEUE_DEPTH is the number of entries of each destination's ordering queue,
-the head register included. It is 12 as planned and may be set from 4 to 14.
+QUEUE_DEPTH is the number of entries of each destination's ordering queue
+behind its head register. It is set to 4, and the accepted range is 4 to 14.
 Each queue entry holds a header index (7 bits), a context (4), a virtual page
 (36), a physical page (30) and a state (3), with a 40-bit comparator for the
-broadcast. At about 240 cells for each of 192 entries, the queues make 46,000
-of the 84,000 cells. QUEUE_DEPTH = 4 removes about 31,000 cells and leaves
-room for only four waiting copies per destination, while hit throughput is
-unchanged (section 11.1).
+broadcast. The plan expected about 240 cells an entry and 84,000 cells at
+depth 12. The trial synthesis gave the counts in the following table.
+
+=========== ============ ================================
+QUEUE_DEPTH Cells        Area with macros (um2)
+=========== ============ ================================
+4           94,053       36,627
+6           103,796      38,345
+12          133,715      43,313
+=========== ============ ================================
+
+An entry costs about 310 cells, so the queues take about 20,000 cells at
+depth 4 and the rest of the block about 74,000. No depth in the accepted range comes near
+84,000 cells, so the depth is set to 4, the nearest, and the planned size is
+corrected to about 94,000 cells. At depth 12 the block would pass the 110,000
+cells that one sign-off run fits. Depth 4 saves about 30% of the cells of
+depth 12, not the 40% expected. At depth 4 a destination holds at most five
+copies that have read the cache (four queued and one in the head register),
+so at most five misses wait in one destination. Hit throughput is unchanged
+(section 11.1).
 
 2. Pipeline
 ===========
@@ -90,36 +108,46 @@ The first copy therefore leaves eight cycles after acceptance, one cycle inside
 the limit of nine. The header macros take their read address directly from the
 arbiter's index mux in the grant cycle, because a registered read address
 would add two edges and miss the limit. The other copies of the write follow
-one per cycle.
+one per cycle. A copy leaves lookup stage 1 at edge 2 only if its slice's
+cache port is free and a queue or head slot is reserved for it (section 3.2).
 
 2.2 Ingress
 -----------
 
 The input register and ing_ready are on an ungated clock branch, so the first
-descriptor into an idle block is captured. Between edges 0 and 1 the group
+descriptor into an idle block is captured. A skid register behind the input
+register takes the descriptor accepted in the cycle in which ing_ready falls,
+since ing_ready is driven from a register. Between edges 0 and 1 the group
 table gives the 16-bit bitmap, the context table gives the lowest-numbered
 valid context whose PASID matches, and the bit of src_port is cleared. At
 edge 1 a free header index and the destination credits are registered.
 
 A descriptor is fanned out when a header is free and every destination in its
-bitmap has a credit. All of its copies then enter their slices' lookup stage 1
-at the same edge, and the header's reference count is loaded with the number
-of copies. A descriptor that lacks a credit or a header waits in the ingress,
-and the descriptors behind it wait too. ing_ready is driven from a register,
-so the ingress has room for one more descriptor after it decides to stop.
+bitmap has a credit and no hold from its slice. All of its copies then enter
+their slices' lookup stage 1 at the same edge, and the header's reference
+count is loaded with the number of copies. A descriptor that cannot go waits
+in the ingress, and the descriptors behind it wait too.
+
+ing_ready falls when the skid register is full, while CONTROL.hold is set,
+while STATUS.ready is clear, while a held context write is in progress, and
+while core_rst_n or cfg_rst_n is asserted. CONTROL.hold stops only the
+acceptance of new descriptors. Descriptors already accepted go on.
 
 An unmapped descriptor (no valid context for its PASID, or an empty bitmap)
 takes a header with a count of one and goes to the error path, the arbiter's
-seventeenth input. Its beat carries copy_error 2 and copy_dest equal to
+seventeenth input. The error path is a queue of four entries with four
+credits of its own. Its beat carries copy_error 2 and copy_dest equal to
 src_port.
 
 2.3 Destination credits
 -----------------------
 
-Each destination starts with QUEUE_DEPTH + 3 credits, one for each of its
-three lookup stages and each queue entry. A credit is taken when a copy is
-fanned out and returned when the copy is granted. The derivation of this
-number is in section 11.1.
+Each destination starts with QUEUE_DEPTH + 3 credits, 7 at depth 4. They
+cover the QUEUE_DEPTH queue entries, the head register and the two entries of
+lookup stage 1. Lookup stages 2 and 3 take no credit of their own, because a
+copy enters them only with a queue or head slot reserved (section 3.2). A
+credit is taken when a copy is fanned out and returned in the cycle after the
+copy is granted. The derivation of this number is in section 11.1.
 
 2.4 Ordering queue and head register
 ------------------------------------
@@ -156,87 +184,170 @@ ppn       29:0   Physical page number
 
 An entry is tagged with a context index, not a PASID, which is why a context
 rewrite must clear the caches (section 6.2). A lookup that hits both ways uses
-way 0. A fill writes an invalid way first, else the way named by the slice's
-replacement bit. The bit flips after every fill that replaces a valid entry.
+way 0. A fill writes the way that already holds its page, else an invalid
+way, else the way named by the slice's replacement bit. The bit flips after
+every fill that replaces a valid entry. A page is therefore never held in both
+ways of a set.
 
 3.2 Lookup stages
 -----------------
 
-The three lookup stages are registers of their own, outside QUEUE_DEPTH. Every
-copy carries its header index, context and virtual page through the stages, and
-each stage compares them with the broadcast (section 3.5). In stage 3 the read
-data of both ways is compared with the copy's context and tag. The result is
-written at edge 5 as HIT with the physical page if a valid entry matches with
-write_ok, FAULT if it matches without write_ok, and MISS otherwise.
+The lookup stages are registers of their own, outside QUEUE_DEPTH. Lookup
+stage 1 has two entries, one that issues the cache read and one spare. Every
+copy carries its header index, context and virtual page through the stages,
+and each stage compares them with the broadcast (section 3.5). In stage 3 the
+read data of both ways is compared with the copy's context and tag. The result
+is written at edge 5 as HIT with the physical page if a valid entry matches
+with write_ok, FAULT if it matches without write_ok, and MISS otherwise.
+
+Stage 1 issues its read only when the cache port is free and a place is
+reserved for the copy. The copies in the queue, the head register and stages
+2 and 3 together must number fewer than QUEUE_DEPTH + 1, and pops of the same
+cycle are not counted. Every copy that has read the cache therefore finds a
+queue entry or the head register free, and stages 2 and 3 never stall. A
+waiting copy stays in stage 1 and takes part in every broadcast there.
+
+Each slice gives the ingress a registered hold, which is high while the spare
+entry of stage 1 is full. The spare entry takes the one copy that is already
+on its way when the hold rises, so no copy is lost or overtaken. This stall
+replaces the plan's lookup stages that never stalled, with which the queue
+overflowed (section 12.3).
 
 The cache macros are single-port. A fill, an invalidation and the reset clear
-take the macros before a lookup, and lookup stage 1 of that slice waits while
-they do.
+take the port before a lookup (section 3.6), and stage 1 of that slice waits
+while they run.
 
 3.3 Copy states
 ---------------
 
 A copy is in one of the states in the following table from lookup stage 1
-until it is granted. Their encoding is left to the RTL.
+until it is granted. Bit 2 of the code marks a copy that has its result and
+may be granted, and bits 1:0 of such a copy are its copy_error.
 
-=========== ======================================================= ===================
-State       Meaning                                                 Granted as
-=========== ======================================================= ===================
-LOOKUP      In a lookup stage                                       Not grantable
-MISS        No translation, not yet requested                       Not grantable
-REQUESTED   A tag is outstanding for its context and page           Not grantable
-HIT         Holds a physical page with write permission             copy_error 0
-FAULT       Translation failed or lacks write permission            copy_error 1
-ABORTED     Lost its context through cfg_rst_n (section 8.3)        copy_error 3
-=========== ======================================================= ===================
+=========== ====== ======================================================= ===================
+State       Code   Meaning                                                 Granted as
+=========== ====== ======================================================= ===================
+MISS        000    No translation, not yet requested                       Not grantable
+REQUESTED   001    A tag is outstanding for its context and page           Not grantable
+LOOKUP      010    In a lookup stage, no result yet                        Not grantable
+HIT         100    Holds a physical page with write permission             copy_error 0
+FAULT       101    Translation failed or lacks write permission            copy_error 1
+UNMAPPED    110    Unmapped descriptor, error path only                    copy_error 2
+ABORTED     111    Lost its context through cfg_rst_n (section 8.3)        copy_error 3
+=========== ====== ======================================================= ===================
 
 3.4 Request selection
 ---------------------
 
-Each slice offers its oldest MISS copy to the request selector, which takes
-the offers round-robin over the slices. The selector searches the outstanding
-request table for a live entry with the same context and page. If one is found,
-the copy becomes REQUESTED and no request is sent. Otherwise the selector takes
-a free tag, writes the context and page into its entry, and the copy becomes
-REQUESTED. The request is then offered on xlat_req at the next xlat_clk edge,
-with the PASID of the copy's context. A new tag is taken only when the request
-register is empty, so at most one request leaves per xlat_clk cycle.
+Each slice registers an offer of its oldest MISS copy, the head register
+first. The request selector then works in two stages of one core cycle each.
+In the first, it takes one offer round-robin over the slices and registers its
+context and page. In the second, it searches the outstanding request table for
+a busy entry that is not stale and holds the same context and page. If one is
+found, no request is sent. Otherwise the selector takes the lowest free tag,
+writes the context and page into its entry, and stages the request with the
+PASID of the context. In both cases a MARK broadcast of that context and page
+turns every matching MISS copy, in every slice, into REQUESTED. A new tag is
+taken only when the staging register is empty. The staged request moves into
+the request register at the next xlat_clk edge at which that register is empty
+or transfers, so at most one request leaves per xlat_clk cycle.
+
+An offer can reach the second stage up to four cycles after the copy state it
+was taken from. An offer for the context and page of the completion broadcast
+in the last five cycles is therefore skipped, since its copies already hold
+the result and a request would be a duplicate. The skip holds the most recent
+completion only. The selector makes no pick while xlat_rst_n or cfg_rst_n is
+asserted, nor for seven cycles after either, after an ABORT or after a REQUEUE
+broadcast.
 
 The outstanding request table holds 16 entries, one per tag. It belongs to the
 translation interface. It is clocked by core_clk but cleared only by
 xlat_rst_n, which it sees across the crossing, so core_rst_n leaves its tags
-busy. Each entry holds its context, page, a busy bit and a stale bit. An entry is busy from its
-allocation until its completion is accepted. A stale entry is never found by
-the selector's search, and its completion is broadcast to no copy and fills no
-cache. Entries become stale when core_rst_n or cfg_rst_n is seen, because the
-copies that they served are gone and a new copy with the same context and page
-would otherwise wait on a completion meant for the old context. A request that
-core_rst_n withdraws before xlat_req has transferred it frees its tag at once,
-since the agent never saw it.
+busy. Each entry holds its context, page, a busy bit and a stale bit. An entry
+is busy from its allocation until its completion is accepted. A stale entry is
+never found by the selector's search, and its completion is broadcast to no
+copy and fills no cache. Entries become stale when core_rst_n or cfg_rst_n is
+seen, because the copies that they served are gone and a new copy with the
+same context and page would otherwise wait on a completion meant for the old
+copies. A request that core_rst_n finds in the staging register, or in the
+request register before xlat_req has transferred it, is withdrawn and its tag
+freed at once, since the agent never saw it and no completion would free it.
 
 3.5 Completions and the broadcast
 ---------------------------------
 
 Responses are taken one at a time in arrival order. Each response passes from
-the response register, on xlat_clk, into a broadcast register near each slice,
-on core_clk. The broadcast carries a 16-bit context mask, the page and the
-result, and it is compared with every copy in the block, in the lookup stages,
-the queues and the head registers alike. For a completion the mask holds the
-context of the tag's entry.
+the response register, on xlat_clk, into the broadcast source register on
+core_clk, and from there into a broadcast register near each slice. The
+broadcast carries a kind, a 16-bit context mask, the page and the result, and
+it is compared with every copy in the block, in the lookup stages, the queues
+and the head registers alike. Invalidations carry a mask because a PASID can
+be held by several contexts. One bus carries every kind in the following
+table, one broadcast per core cycle.
 
-A completion gives its result to every matching copy in LOOKUP, MISS or
-REQUESTED. A copy in a lookup stage then ignores its own lookup result. The
-result is HIT with xlat_rsp_ppn, or FAULT when xlat_rsp_fault is set or
-xlat_rsp_write_ok is clear. Unless fault is set, each slice that had a matching
-copy then fills its cache. The fill reads the set first and writes only if the
-page is absent, so a page is never held twice in one set. A completion for a
-tag that is not busy, or whose entry is stale, matches nothing.
+=========== ========================================== ===================================== ================
+Kind        Source                                     Effect on matching copies             Cache action
+=========== ========================================== ===================================== ================
+COMPLETE    Completion of a busy, not stale tag        LOOKUP, MISS, REQUESTED to HIT with   Fill, unless
+                                                       the physical page, or to FAULT        fault is set
+INVALIDATE  Invalidation, mask of the valid contexts   HIT and LOOKUP to MISS                Clear (3.6)
+            that hold its PASID
+MARK        Request selector                           MISS to REQUESTED                     None
+REQUEUE     End of xlat_rst_n                          Every REQUESTED copy to MISS          None
+ABORT       cfg_rst_n                                  Every LOOKUP, MISS, REQUESTED copy to Full clear
+                                                       ABORTED
+CLEAR       Held context write                         None                                  Context walk
+=========== ========================================== ===================================== ================
+
+When several sources want the bus in one cycle, it takes them in the order
+COMPLETE, INVALIDATE, ABORT, REQUEUE, CLEAR, MARK. Responses therefore go
+first, so marks and completions reach the slices in the order in which they
+changed the request table.
+
+A completion's mask holds the context of the tag's entry, and its page is the
+entry's page. A copy in a lookup stage that takes a completion ignores its own
+lookup result. The result is HIT with xlat_rsp_ppn, or FAULT when
+xlat_rsp_fault is set or xlat_rsp_write_ok is clear. Unless fault is set, each
+slice that had a matching copy then fills its cache (section 3.6). A
+completion for a tag that is not busy, or whose entry is stale, matches
+nothing.
 
 The tag's entry stops matching the selector's search at the edge at which the
 completion is broadcast. A copy that misses after that edge therefore sends a
-new request, because the completion has already passed it. A copy offered to
-the selector in the same cycle as a matching completion takes the completion
-and does not become REQUESTED.
+new request, because the completion has already passed it. A copy whose offer
+meets a completion in the same cycle takes the completion, and the MARK waits
+for a later cycle.
+
+3.6 Cache port operations
+-------------------------
+
+Each slice has one engine that owns the cache port while it runs an
+operation. An operation starts at the edge after its broadcast reaches the
+slice. Both ways of a set are accessed together, one access per core cycle.
+The operations and their cycle counts are given in the following table.
+
+=================== ======================================== =================================== ============
+Operation           Started by                               Port use                            Core cycles
+=================== ======================================== =================================== ============
+Fill                COMPLETE without fault                   Read the set, register the way      3, or 1
+                                                             compare, write one way              without a
+                                                                                                 matching copy
+Page clear          Page invalidation                        Read the set, register the compare, 3
+                                                             write the matching ways
+Context walk        PASID invalidation, CLEAR                Read two sets, write both back      512
+Full clear          Global invalidation, ABORT, core_rst_n   Write one set invalid each cycle    256
+=================== ======================================== =================================== ============
+
+A full clear takes over from any operation, and a page clear or context walk
+takes over from a fill. Work that arrives during a full clear is dropped,
+because the clear covers it. A fill that finds the engine busy is dropped.
+Fills are never needed for a correct result, since every matching copy takes
+the completion from the broadcast, so a dropped fill costs only a later miss.
+A fill is done only in a slice that had a matching copy. The match is
+registered, and a slice without one ends the fill after its first cycle.
+
+xlat_rsp_ready stays low while any slice runs a full clear or a context walk,
+so a completion never waits behind one.
 
 4. Arbiter loop, reference counts and output
 ============================================
@@ -289,56 +400,63 @@ unchanged.
 
 An invalidation is matched against every valid context whose PASID equals
 xlat_rsp_pasid, so a PASID held by two contexts is removed from both. A
-global invalidation matches every context. The
-broadcast then turns every matching HIT copy, in a queue or a head register,
-back to MISS, and every matching copy in a lookup stage to MISS whatever its
-lookup finds. MISS, REQUESTED and FAULT copies are left as they are. Each
-slice clears the matching entries from its cache, as the following table
-gives. Both ways of a set are accessed together, one access per core cycle.
+global invalidation matches every context and every copy. The broadcast turns
+every matching HIT copy, in a queue or a head register, back to MISS, and
+every matching copy in a lookup stage to MISS whatever its lookup finds. MISS,
+REQUESTED and FAULT copies are left as they are. Each slice then clears the
+matching entries from its cache with a page clear, a context walk or a full
+clear (section 3.6).
 
-===================== ================================================ ====================
-Kind                  Cache action in each slice                       Macro accesses
-===================== ================================================ ====================
-Invalidate page       Read one set, write it if it held a match        1 or 2
-Invalidate PASID      Read every set, write each set with a match      256 to 512
-Invalidate all        Write every set invalid                          256
-===================== ================================================ ====================
+xlat_rsp_ready stays low from the acceptance of an invalidation until its
+acknowledgement has transferred. The acknowledgement is offered on xlat_done
+at the first xlat_clk edge after all of the following hold:
 
-The acknowledgement is offered on xlat_done when all of the following hold:
+- at least five core cycles have passed since the broadcast,
+- every slice's engine is idle,
+- every beat granted up to two cycles after the broadcast reached the slices
+  has left the copy port.
 
-- every slice has finished its clear,
-- no cache read issued before the clear is still in a lookup stage,
-- every copy granted before the broadcast has left the copy port.
+The third condition is kept by a count of the beats that the output path
+holds, taken two cycles after the broadcast reaches the slices, which includes
+a grant made in the compare cycle. Each beat that leaves from then on counts it
+down. A cache read issued before the clear needs no wait of its own, because
+its copy is in a lookup stage and takes part in the broadcast, and stages 2
+and 3 are empty two cycles later. An invalidation accepted before core_rst_n
+restarts its sequence after the reset and waits for the post-reset clear.
 
-A copy granted at the edge at which the invalidation is broadcast counts as
-granted before it. It leaves with its old translation, and the acknowledgement
-waits for it. xlat_rsp_ready stays low from the acceptance of an invalidation
-until its acknowledgement has transferred.
+A FAULT copy that took its result from a read-only cache entry keeps it, so it
+can leave with copy_error 1 after the acknowledgement of an invalidation that
+removed that entry. The rule that no copy leaves with a removed translation
+covers translated copies only.
 
 5.2 Order of operations
 -----------------------
 
-Every macro access of a slice follows broadcast order. A fill of one response
-is written before the clear of a later invalidation reads the set, so a
-completion followed by an invalidation of the same page leaves the page
-invalid. Copies to one destination leave in acceptance order, because they
-pass one queue. Copies of one descriptor to different destinations, and
-unmapped beats against copies, leave in any order.
+Every macro access of a slice follows broadcast order. A clear cancels a fill
+that is still running and reads the set after a fill that has finished, so a
+completion followed by an invalidation of the same page always leaves the
+page invalid. Copies to one destination leave in
+acceptance order, because they pass one queue. Copies of one descriptor to
+different destinations, and unmapped beats against copies, leave in any
+order.
 
 5.3 Same-cycle rules
 --------------------
 
 Where two updates meet one copy in one cycle, the following table gives the
-outcome. Each rule is checked by the pipeline model (section 12).
+outcome. The pipeline model checks each rule (section 12).
 
 ================================================= ============================================================
 Events in one cycle                               Outcome
 ================================================= ============================================================
 Completion and a lookup result                    Completion's result, lookup result ignored
 Invalidation and a lookup hit                     MISS
-Completion and the selector's MISS to REQUESTED   Completion's result
+Completion and the selector's pick of the copy    Completion's result. The MARK is not sent, and the copy is
+                                                  not marked REQUESTED
 Broadcast and a pop that reloads the head         The reloaded head takes the broadcast's result
-Invalidation and a grant of the matching copy     Granted. The acknowledgement waits for the beat
+Invalidation and a grant of the matching copy     The grant wins. The copy leaves with its old translation,
+                                                  counts as granted before the invalidation, and the
+                                                  acknowledgement waits for its beat
 Completion broadcast and the selector's search    The search no longer finds the tag
 ================================================= ============================================================
 
@@ -358,11 +476,13 @@ the whole new bitmap.
 A write that sets an invalid context valid, or leaves a context unchanged,
 takes effect at once. A write that changes or clears a valid context is held,
 and config_regs and the core logic run a four-phase handshake on it. The core
-side first stops the ingress. Then it waits until every copy of that context
-has left the block, and requests sent meanwhile still carry the old PASID.
-Every slice then clears that context from its cache by a walk like a PASID
-invalidation. Only then does the write take effect and its response return. STATUS bit 1 is
-set while a held write is in progress.
+side first stops the ingress. Then it waits until the whole block has drained
+(the input registers, the lookup stages, the queues and the output path), and
+requests sent meanwhile still carry the old PASID. Every slice then clears
+that context from its cache with a CLEAR broadcast and a context walk of 512
+cycles. Only then does the write take effect and its response return. An
+invalidation and a context clear never run in the caches together. STATUS bit
+1 is set while a held write is in progress.
 
 7. Clocks
 =========
@@ -459,33 +579,49 @@ resets are held inactive.
 core_rst_n clears the ingress, the header store and its free list, the slices'
 lookup stages, queues and head registers, the arbiter, the output FIFO, the
 counters and the fault record. The tables keep their contents. Every busy entry
-of the request table becomes stale, and a request not yet transferred is
-withdrawn and its tag freed. The xlat_clk side keeps an invalidation accepted
-before the reset and acknowledges it after the clear. After the release every
-slice writes both ways of all 256 sets invalid, which also removes whatever the
-macros held at power-up. ing_ready and STATUS bit 0 rise when every slice has
-finished. A new core_rst_n during the walk restarts it after its release.
+of the request table becomes stale. A request in the staging register, or in
+the request register and not yet transferred, is withdrawn and its tag freed.
+The xlat_clk side keeps an invalidation accepted before the reset, and its
+sequence restarts after the release and acknowledges it after the clear.
+
+Every slice's engine is held at the start of a full clear during the reset.
+The clear writes both ways of one set invalid per core cycle from the first
+edge after the synchronized reset falls, so all 256 sets take 256 cycles. This
+also removes whatever the macros held at power-up. ing_ready and STATUS bit 0
+rise when every slice has finished. A new core_rst_n during the walk restarts
+it after its release.
 
 8.3 cfg_rst_n alone
 -------------------
 
 cfg_rst_n clears the AXI slave, CONTROL and both tables, and abandons a held
-context write. The core side sees it at the next core_clk edge. It then turns
-every copy in LOOKUP, MISS or REQUESTED into ABORTED, marks every busy request
-entry stale and clears every cache with a write walk. HIT and FAULT copies
-leave normally. ing_ready stays low from the assertion until both the release
-and the walk have finished, because the tables behind the ingress are in
-reset.
+context write. The core side sees it at the next core_clk edge and, while the
+reset is still asserted, sends one ABORT broadcast. That broadcast turns every
+copy in LOOKUP, MISS or REQUESTED into ABORTED and starts a full clear in every
+slice. Every busy request entry becomes stale. HIT and FAULT copies leave
+normally.
+
+A descriptor whose group and context were looked up before the tables were
+cleared, and whose copies had not yet entered their slices, sends its copies
+in as ABORTED, so each leaves with copy_error 3. A descriptor still in the
+input or skid register when the tables are cleared finds no valid context and
+leaves as one unmapped beat with copy_error 2. ing_ready stays low from the
+assertion until both the release and the clear have finished, because the
+tables behind the ingress are in reset.
 
 8.4 xlat_rst_n alone
 --------------------
 
 xlat_rst_n clears the request and response registers, the acknowledgement
-register and the outstanding request table. The core side returns every
-REQUESTED copy to MISS at the next core_clk edge, and those copies are
-requested again with new tags after the release. An invalidation in progress
-finishes its clear but is not acknowledged, and xlat_rsp_ready stays low until
-that clear has finished.
+register and the outstanding request table, and the translation agent must be
+reset with it (interface specification, section 6). After the release a
+REQUEUE broadcast returns every REQUESTED copy to MISS, and those copies
+are requested again with new tags. An acknowledgement waiting on
+xlat_done is withdrawn. An invalidation whose broadcast has reached the slices
+finishes its clear but is not acknowledged, and one not yet broadcast is
+dropped. xlat_rsp_ready stays low until any full clear or context walk has
+finished. The ingress, the queues and the copy port go on working during the
+reset.
 
 8.5 Minimum lengths
 -------------------
@@ -508,8 +644,8 @@ core_rst_n  666.7 ps   Gates forced on (2), xlat_clk side sees the reset 10 core
 cfg_rst_n   1,333.3 ps Slave cleared at the first cfg edge (1), held     4 cfg        16 cfg        12 cfg
                        context handshake returns to idle (3)             (8 core)     (32 core)
 xlat_rst_n  2,666.7 ps Interface cleared at the first xlat edge (1),     3 xlat       16 xlat       13 xlat
-                       core returns REQUESTED copies to MISS (within     (12 core)    (64 core)
-                       the same cycle), done channel idle (2)
+                       request table cleared on core_clk in the same     (12 core)    (64 core)
+                       cycle, done channel idle (2)
 =========== ========== ================================================= ============ ============= =============
 
 Each reset releases at the second own edge after its pin rises, which takes up
@@ -519,12 +655,15 @@ plus up to one own period of alignment.
 8.6 Time to ready
 -----------------
 
-After core_rst_n, ing_ready rises when the clear walk has finished. The walk
-takes 256 cycles, after 2 synchronizer cycles and a start and a ready register,
-so about 260 core cycles from the release. After cfg_rst_n the walk starts
-during the reset and ends about 260 cycles after the assertion. Both are
-within the 300 cycles that the interface specification allows. The time from
-release to ing_ready is measured in the run records.
+After core_rst_n, ing_ready rises when the clear has finished. The release
+takes 2 synchronizer cycles, the clear 256, and the status path from the
+slices' clearing flags to ing_ready 8 more, so ing_ready rises 266 core cycles
+after core_rst_n is released. The testbench measured 266 cycles. After
+cfg_rst_n the clear starts during the reset, and ing_ready rises about 266
+cycles after the assertion, or a few cycles after the release if the reset is
+longer. Both are within the 300 cycles that the interface specification
+allows, and every run of the testbench fails if ing_ready takes longer than
+300 cycles after a reset. xlat_rst_n starts no clear.
 
 9. Test
 =======
@@ -536,9 +675,10 @@ reset. The clock gates take test_mode on their test enable.
 
 Sixteen chains are stitched by location after the first placement, from
 scan_in[15:0] on the south edge to scan_out[15:0]. A lockup latch is inserted
-where a chain passes from one clock root to another. The queues alone hold
-15,360 flops, so each chain is at least 960 flops long. The chain lengths and
-their inversions are measured in the run records.
+where a chain passes from one clock root to another. The synthesized netlist
+at QUEUE_DEPTH = 4 holds 21,539 registers (run record "Queue depth from the
+trial synthesis"), so each chain is about 1,350 flops long. The chain lengths
+and their inversions are measured in the run records.
 
 In the shift mode, scan_en and test_mode are 1 and only scan_clk runs, at
 100 MHz, through every root. The dividers are on the muxed root and run on
@@ -551,12 +691,14 @@ shift mode are the two timed modes. Capture is not a signed-off mode.
 10.1 Outline and macro rows
 ---------------------------
 
-The core is a 1.6:1 rectangle, wider than tall, near 304 x 190 um at 63%
-starting utilization. Slices 0 to 7 occupy the north half and slices 8 to 15
-the south half, one column each, west to east. The macro pins lie on M4 along
-one edge of each macro. Each slice places its two cache macros against the die
-edge, the west one in MY and the east one in R0, so that both pin edges face
-the shared channel.
+The core is a 1.6:1 rectangle, wider than tall, near 312 x 195 um at 63%
+starting utilization at QUEUE_DEPTH = 4 (section 11.4). Slices 0 to 7 occupy
+the north half and slices 8 to 15 the south half, one column each, west to
+east. The macro pins lie on M4 along one edge of each macro. Each slice
+places its two cache macros against the die edge, the west one in MY and the
+east one in R0, so that both pin edges face the shared channel. Seven pairs
+fit in each edge row of this outline, so slice 7 is placed at the east end of
+the centre band and slice 8 at its west end (section 11.5).
 
 10.2 Units
 ----------
@@ -609,7 +751,7 @@ A credit is checked at edge 1 and returned when the copy is granted at edge 6,
 so the credit check for the descriptor after that grant happens at edge 7. The
 loop is six cycles. A single-destination hit stream at one copy per cycle
 needs six credits in flight. The following table compares the credits of each
-depth with that loop.
+depth with that loop. Depth 4 is the set value.
 
 ============= ======================= ============ ============
 QUEUE_DEPTH   Credits (depth + 3)     Loop         Spare
@@ -620,15 +762,23 @@ QUEUE_DEPTH   Credits (depth + 3)     Loop         Spare
 ============= ======================= ============ ============
 
 With QUEUE_DEPTH credits alone, depth 4 would allow only four copies in six
-cycles. The
-three lookup registers outside QUEUE_DEPTH are what restores full rate. The
-credit counter needs 5 bits at depth 14.
+cycles. The head register and the two entries of lookup stage 1, which lie
+outside QUEUE_DEPTH, restore full rate. The credits also bound what a slice
+holds, so no queue can overflow. In a miss stream the queue and the head
+register hold QUEUE_DEPTH + 1 copies that have read the cache, and the last
+two credits are copies waiting in stage 1. Stage 1 reads the cache
+only for a copy that has a place reserved (section 3.2), so a hit stream never
+waits there. The credit counter needs 5 bits at depth 14.
+
+The queue-depth testbench runs a single-destination hit stream at depths 4
+and 12, and both ran at 100.0% of the copy port.
 
 Copies in flight are bounded by 16 x (QUEUE_DEPTH + 3), which is 112 at depth
-4 and 240 at depth 12. The second exceeds the 128 headers, so at depth 12 the
-free list, not the credits, stops the ingress when many single-destination
-writes wait behind misses. No deadlock follows, because requests and
-completions need no header.
+4, and the error path adds four. Both together stay below the 128 headers, so
+at depth 4 the credits, not the free list, stop the ingress. At depth 12 the
+bound would be 240, and the free list would stop the ingress when many
+single-destination writes wait behind misses. No deadlock follows in either
+case, because requests and completions need no header.
 
 11.2 Arbiter loop
 -----------------
@@ -656,9 +806,11 @@ Margin                                          38.7
 
 The data path may grow to about 597 ps nominal before the margin is used up.
 The wires assume a round trip of at most 250 um from a head register to the
-arbiter at the centre. The outer columns end 114 um from the centre, so their
-head registers are placed at the column edge nearest the arbiter, and their
-round trip is then about 232 um plus twice their offset from the centre line.
+arbiter at the centre. In the outline of section 11.4 the outer columns end
+about 118 um from the centre, so their head registers are placed at the column
+edge nearest the arbiter, and their round trip is then about 236 um plus twice
+their offset from the centre line. Slices 7 and 8, at the ends of the centre
+band, reach as far sideways and lie almost on the centre line.
 
 The header read address takes the grant through a 17-to-1 index mux to the
 header macros in the same cycle. After 340 ps to the arbiter output, derated
@@ -667,7 +819,10 @@ to 60 ps of skew to the macros' clock, about 175 ps remain for the mux and its
 wire. This figure rests on the typical-only macro view and is an estimate.
 
 The worst placed path through the loop at the slow corner is measured in the
-run records.
+run records. No placed figure of the loop is recorded yet. The trial
+synthesis's worst slack of -727 ps is on a path from the core reset
+synchronizer to the translation interface ports, not on the loop, and rests
+on ideal clocks.
 
 11.3 Output credit loop
 -----------------------
@@ -680,11 +835,16 @@ would grow to four cycles, and four credits would still keep full rate with no
 margin. The sustained copy rate is measured in the run records.
 
 11.4 Core size
---------------
+---------------
 
 Utilization counts the synthesized cells, every flop at its scan flop's area,
 and the macros, over the core. The following table derives the outline at the
-starting utilization of 63% and an aspect ratio of 1.6:1.
+starting utilization of 63% and an aspect ratio of 1.6:1 from the trial
+synthesis at QUEUE_DEPTH = 4 (run record "Queue depth from the trial
+synthesis"). The synthesized area includes the 35 macros. The scan increase
+assumes that every one of the 21,539 registers moves from the smallest plain
+flop (0.2916 um2) to the smallest scan flop (0.3645 um2), so it is an
+estimate.
 
 =============================================== ===================
 Item                                            Value
@@ -692,38 +852,44 @@ Item                                            Value
 32 cache macros, 16.72 x 42.0 um                22,471.7 um2
 3 header macros, 8.36 x 33.6 um                 842.7 um2
 Macros                                          23,314.4 um2
-Cells, estimate at QUEUE_DEPTH = 12             13,000 um2
-Cells and macros                                36,314 um2
-Core at 63%                                     57,641 um2
-Core at 1.6:1                                   303.7 x 189.8 um
-Core as planned                                 304 x 190 um (62.9%)
+Synthesized cells and macros                    36,627.4 um2
+Synthesized cells                               13,313.0 um2
+Scan flops, 21,539 x 0.0729 um2 (estimate)      1,570.2 um2
+Cells at scan area                              14,883.2 um2
+Cells and macros                                38,197.6 um2
+Core at 63%                                     60,631 um2
+Core at 1.6:1                                   311.5 x 194.7 um
 =============================================== ===================
 
-The queue flops alone are 15,360, about 5,600 um2 at the 0.36 um2 of the
-smallest scan flop, so the cell area estimate is dominated by flops. At
-QUEUE_DEPTH = 4, removing 128 entries takes 10,240 flops, about 3,700 um2,
-and their comparators and muxes, about 1,500 um2 more. The cells then fall to
-about 7,800 um2, and the same rule gives about 281 x 176 um. The outline is fixed at RTL freeze from the netlist of
-that day. The synthesized cell area and the frozen outline are measured in the
-run records.
+The plan assumed 13,000 um2 of cells at QUEUE_DEPTH = 12 and a core of 304 x
+190 um. The trial synthesis needs about the same cell area at depth 4, so the
+outline at depth 4 is wider than planned, not narrower. The outline is fixed
+at RTL freeze from the netlist of that day, by the same rule, and the
+floorplan script computes it from the netlist that it reads. The synthesized
+cell area and the frozen outline are measured in the run records.
 
 Hold buffering at the macro inputs comes after synthesis and is not in the
 count. At an estimated five buffers for each of about 2,600 macro inputs it
-adds about 13,000 cells and 950 um2, which raises utilization to about 64.5%.
+adds about 13,000 cells and 950 um2, which raises utilization to about 64.6%.
 
 11.5 Macro rows
 ---------------
 
-A slice's two cache macros form a pair, 16.72 + 4.5 + 16.72 = 37.94 um wide.
-Eight pairs need 303.5 um, which leaves 0.5 um of the 304 um core. The
-floorplan script therefore derives from the outline how many pairs fit in each
-edge row and places the rest at the west and east ends of the centre band. At
-281 um, seven pairs fit in each row and two go to the centre band.
+A slice's two cache macros form a pair. The floorplan script rounds the
+4.5 um channel up so that the east macro's origin lies on the M4 track pitch
+of 0.216 um, which gives a channel of 4.664 um and a pair 38.104 um wide. Each
+macro has a 1 um halo, so neighbouring pairs are 2 um apart. Eight pairs then
+need 318.8 um and seven need 278.7 um. The script derives from the outline
+how many pairs fit in each edge row and places the rest at the ends of the
+centre band. At 311.5 um seven pairs fit in each row and two go to the centre
+band. Eight pairs in each row would need an outline of 318.8 um, which
+takes about 40,000 um2 of cells and macros.
 
-The 4.5 um channel of a pair is 189 um2. It holds the address, write-data and
-read-data registers of both macros, about 200 flops or 74 um2, and their hold
-buffers, about 54 um2 at the estimate above. The channel is then about 68%
-full, and its final figure is measured in the run records.
+The channel of a pair is 4.664 x 42.0 um, or 195.9 um2. It holds the address
+and write-data registers of both macros and the registered compare results,
+at most about 200 flops or 73 um2, and their hold buffers, about 54 um2 at the
+estimate above. The channel is then at most about 65% full, and its final
+figure is measured in the run records.
 
 11.6 IR drop
 ------------
@@ -731,18 +897,21 @@ full, and its final figure is measured in the run records.
 IR drop is held to 2% of the supply on each rail, which is 14 mV at the
 typical corner's 0.70 V. At full load the block draws about 283 mA on each
 rail (section 11.7). A mesh of the stock density is estimated to drop about
-2.8% at this block's 3.4 W/mm2, so the M8 and M9 straps and the via stacks
+2.8% at this block's 3.3 W/mm2, so the M8 and M9 straps and the via stacks
 down to the rails and macro pins are sized by an IR estimate at the floorplan
 for 1.6%, about 11 mV. That needs about 1.75 times the stock conductance. The
 remaining 0.4% covers the error of the estimate and the share of the levels
-above the block (integration notes, section 4). Both the floorplan estimate
-and the sign-off figure are measured in the run records.
+above the block (integration notes, section 4). The floorplan estimate is
+made by the project's IR estimate script on the floorplan's grid. Both its
+figure and the sign-off figure are measured in the run records.
 
 11.7 Power
 ----------
 
 The following table gives the power budget at full load. The macro figures
-are the IR-analysis estimates for the typical-only views.
+are the IR-analysis estimates for the typical-only views. The standard-cell
+figure is the plan's estimate for 84,000 cells and has not been scaled to the
+94,053 cells of depth 4, so the measured full load may be higher.
 
 =============================================== ===================
 Item                                            Value
@@ -751,7 +920,7 @@ Standard cells, full load (estimate)            90 mW
 32 cache macros at 3 mW                         96 mW
 3 header macros at 4 mW                         12 mW
 Total                                           198 mW
-Density over a core of 0.0578 mm2               3.4 W/mm2
+Density over a core of 0.0606 mm2               3.3 W/mm2
 Idle standard-cell limit, 15% of 90 mW          13.5 mW
 =============================================== ===================
 
@@ -770,24 +939,221 @@ The first copy of an all-hit write into an idle block leaves 8 cycles after
 acceptance (5.3 ns), against the limit of 9. A hit stream at one copy per
 core cycle is 1.5 G copies per second, and a write to eight destinations takes
 eight output cycles. Translation requests leave at most once per xlat_clk
-cycle, 375 M per second. The first-copy latency and the copy rate are measured
-by the testbench's sustained workload, in the run records.
+cycle, 375 M per second. The testbench's sustained workload (+test=workload)
+measured the figures in the following table on the RTL.
+
+=================================================== ============ ============
+Figure                                              Limit        Measured
+=================================================== ============ ============
+First copy after acceptance, worst of eight writes  9 cycles     8 cycles
+Single-destination hit stream                       one a cycle  100.0%
+All-hit workload to eight destinations              one a cycle  100.0%
+=================================================== ============ ============
 
 12. Protocol models
 ===================
 
-The message protocol and the slice pipeline are model-checked in Murphi before
-their RTL is written. The models are sized at the smallest point where
-requests collide: two slices, two queue entries and one cache set. The message
-model covers requests, completions, invalidations and acknowledgements between
-the block and the agent, and treats a message that a state does not expect as
-an error. The pipeline model steps the slice pipeline cycle by cycle with its
-lookup stages, queue, head register, request table and cache set, and with
-only the stalls and bypasses of sections 3 to 5. Both check order, data (no
-copy leaves with a translation that an acknowledged invalidation removed),
-ownership of tags and deadlock.
+12.1 Models and properties
+--------------------------
 
-What the models find, and every rule that their writer had to decide, is added
-to this section, and each counterexample becomes a testbench run. What each
-model leaves out and how long it runs are recorded with it. The models'
-results are recorded in the run records.
+The message protocol and the slice pipeline were model-checked in Murphi
+before their RTL was written, at the smallest size at which requests collide.
+make model runs both models and twelve mutated copies outside CI, each with a
+limit of five minutes. The message model (messages) covers requests,
+completions, invalidations, acknowledgements and the three resets between the
+block and the translation agent, and treats a message that a state does not
+expect as an error. The pipeline model (slice_pipeline) steps the slices one
+core cycle per rule, with their lookup stages, queues, head registers, cache
+set, fill and clear engine, the request table and the copy port, and with only
+the stalls and bypasses of sections 3 to 5.
+
+Both models check the properties in the following table.
+
+=============== ===========================================================================
+Property        Check
+=============== ===========================================================================
+Order           No copy leaves ahead of an older copy to its destination
+Data            After an acknowledgement, no cache entry, queued or granted copy holds a
+                translation that the acknowledged invalidation removed
+Tags            No tag is reused while outstanding, every REQUESTED copy has an outstanding
+                tag, one page has at most one live tag, and the agent holds only tags that
+                the table holds (message model)
+Cache           A page is held in one way at most (pipeline model)
+Queue           No queue takes more copies than it has places (pipeline model)
+Progress        In a drain mode with no new descriptors, invalidations or resets, every
+                state reaches an empty block
+=============== ===========================================================================
+
+The sizes of the two models are given in the following table.
+
+=============================== ======================== ========================
+Size                            messages                 slice_pipeline
+=============================== ======================== ========================
+Slices                          2                        2
+Queue places in each slice      2                        2 (head and one entry)
+Contexts                        1                        1
+Pages                           2                        2
+Cache                           1 set of 2 ways          1 set of 2 ways
+Request tags                    2                        2
+Invalidations at a time         1                        1
+Copies in the block at once     2                        2
+Response channel                2 deep                   Straight into the
+                                                         broadcast register
+Copy port                       One beat                 One beat
+=============================== ======================== ========================
+
+12.2 Results
+------------
+
+The run of make model at two threads gave the results in the following
+table. Each mutant puts back one fault of the plan or breaks one rule of
+section 12.4, and the checker must report it. The whole target took 8 min
+20 s.
+
+=============================================== ============ ============ ============== ========
+Model                                           Result       States       Rules fired    Time
+=============================================== ============ ============ ============== ========
+messages                                        No error     6,101,002    39,236,568     114 s
+slice_pipeline                                  No error     490,340      16,635,967     219 s
+Twelve mutants                                  Each         214 to       Not recorded   0 to
+                                                reported     138,338                     12 s
+=============================================== ============ ============ ============== ========
+
+The mutants and the checker's reports are given in the following table.
+
+============================================= ===================================================== =========================================
+Mutant                                        Change                                                Report
+============================================= ===================================================== =========================================
+messages_core_reset_as_planned                core_rst_n keeps an unsent request's tag busy         Deadlock
+messages_xlat_reset_keeps_table               xlat_rst_n leaves the request table (R9)              Deadlock
+messages_core_reset_frees_tags                core_rst_n frees busy tags (R9)                       Agent holds a tag the table does not
+messages_completion_matches_miss_only         Completion matches MISS copies only (R3)              REQUESTED copy without a tag
+messages_ack_ignores_granted                  Acknowledgement does not wait for granted copies      Acknowledged invalidation left a
+                                                                                                    granted copy
+messages_orphan_joinable                      A stale tag counts as already requested               REQUESTED copy without a tag
+slice_pipeline_as_planned                     Lookup stages never stall, three copies (plan)        Queue overflow
+slice_pipeline_head_blind                     Head register not in broadcasts (R1)                  REQUESTED copy without a tag
+slice_pipeline_completion_matches_miss_only   Completion matches MISS copies only (R3)              REQUESTED copy without a tag
+slice_pipeline_lookup_blind_to_invalidation   Invalidation ignores the lookup stages (R2)           Acknowledged invalidation left a
+                                                                                                    granted copy
+slice_pipeline_same_edge_grant_uncounted      Grant at the broadcast edge not waited for            Acknowledged invalidation left a
+                                                                                                    granted copy
+slice_pipeline_fill_without_read              Fill writes without reading the set (R2)              A page held in both ways
+============================================= ===================================================== =========================================
+
+12.3 Counterexamples
+--------------------
+
+The models found two faults in the planned protocol. Each is now fixed in the
+design and has a testbench run, as the design review records.
+
+Queue overflow with QUEUE_DEPTH + 3 credits. The plan gave each destination
+QUEUE_DEPTH + 3 credits and three lookup stages that never stall. The pipeline
+model overflowed a queue after eight cycles. Three copies of one page went to
+one destination in cycles 1, 4 and 5 and all missed. The first waited in the
+head register as REQUESTED, the second filled the entry behind it, and at
+cycle 8 the third left lookup stage 3 with the queue full. The credits had
+admitted it, so any QUEUE_DEPTH + 1 misses behind a waiting head overflow the
+queue. Credits equal to QUEUE_DEPTH would avoid this but bring back the rate
+loss of design review R6. The design now reserves a place before the cache
+read, with two entries in lookup stage 1 and a hold to the ingress (section
+3.2).
+
+Tag lost when core_rst_n withdraws an untaken request. The plan kept every
+allocated tag busy through core_rst_n, until its completion freed it, and
+withdrew xlat_req_valid during the reset. The message model deadlocked when a
+request was still waiting for xlat_req_ready at the assertion. The agent never
+saw that request, so no completion came, and its tag stayed busy for good.
+Sixteen such resets would stop translation entirely. The design now frees the
+tag of a request that core_rst_n withdraws before the transfer, and only tags
+whose requests were transferred stay busy (section 3.4).
+
+12.4 Rules fixed by the models
+------------------------------
+
+The models had to decide the following rules, which the design now keeps.
+
+1. xlat_rst_n resets both ends of the translation interface. The agent
+   forgets every outstanding request and invalidation and never returns a
+   response issued before the reset. Otherwise a late completion would free a
+   reissued tag and the same tag would be outstanding twice.
+2. After xlat_rst_n, REQUESTED copies return to MISS and are requested again
+   with tags from an empty table. An acknowledgement waiting on xlat_done is
+   withdrawn. An invalidation being processed finishes in the caches but is
+   not acknowledged.
+3. cfg_rst_n makes every busy tag stale. Its completion frees the tag, matches
+   no copy and fills no cache. A stale tag never counts as already requested,
+   so one page may have a stale and a live tag outstanding at once.
+4. An invalidation accepted before core_rst_n is acknowledged only after every
+   slice has finished the post-reset clear.
+5. The acknowledgement waits for every slice's clear and for every copy that
+   was in the grant register or the output path at the broadcast.
+6. An invalidation leaves FAULT copies as they are (section 5.1).
+7. A broadcast applies to a copy in whatever place it holds in the broadcast
+   cycle, and the result moves with the copy at that edge, into the queue, the
+   head register or the next lookup stage.
+8. A completion in a lookup stage gives its result to a copy that has no
+   result yet or that an earlier invalidation forced to MISS, and the slice
+   fills. An invalidation in a lookup stage forces a copy with no result, or
+   with a HIT taken from a completion, to MISS, and leaves a FAULT taken from
+   a completion.
+9. A grant at the edge that ends an invalidation's broadcast cycle wins, and
+   the copy counts as granted before the invalidation.
+10. A completion and the request selector on one copy in one cycle: the
+    completion wins, and the copy is not marked REQUESTED.
+11. A fill or clear starts at the edge after its broadcast and owns the cache
+    port while it runs. A lookup in stage 1 waits. A fill never leaves a page
+    in two ways.
+12. The rule that the acknowledgement waits for cache reads issued before the
+    clear is met by rules 8 and 11 alone, since such a read's copy takes part
+    in the broadcast.
+
+12.5 Where the design differs from the models
+---------------------------------------------
+
+The RTL keeps every rule of section 12.4 but implements some of them in
+another form than the models. The differences below are not model-checked.
+They rest on the RTL's assertions and on the testbench.
+
+- The pipeline model holds stage 3 while the queue is full, with stages 2 and
+  1 behind it. The RTL stalls in stage 1 before the cache read and reserves a
+  place for every read (section 3.2). Its assertions against a lookup stage 1
+  overflow and a queue overflow are active in every testbench run.
+- The message model keeps tags that core_rst_n leaves busy joinable by a new
+  miss on the same page. The RTL makes them stale, which is rule 3 of cfg_rst_n
+  applied to core_rst_n and is safe by the same argument.
+- The pipeline model writes a fill only when its page is absent. The RTL
+  rewrites a present page in its own way. Both keep a page in one way.
+- The pipeline model sends a new response only when every fill and clear is
+  idle. The RTL lets a clear take over a fill and drops a fill that finds the
+  engine busy (section 3.6), and holds xlat_rsp_ready low only during full
+  clears, context walks and invalidations.
+- The pipeline model marks the selected copy REQUESTED in the selection cycle.
+  The RTL selects in two stages and marks every matching copy with a MARK
+  broadcast, with the skip of stale offers (section 3.4). The testbench's
+  agent fails any request for a page that already has a live tag.
+- The message model treats a completion for a tag that is not busy as an
+  error. The RTL accepts it and ignores it, as the interface specification
+  requires.
+
+12.6 What the models leave out
+------------------------------
+
+Both models were cut down until each ran within five minutes. A full-size
+message model with three copies and read-only completions passed 23 million
+states in 15 minutes and was stopped. The message model has one context, so a
+PASID and a global invalidation coincide and only global ones are sent. It
+takes lookups as one atomic step and resets as single-step pulses, so a
+reset's length and the cycles inside it are not modelled. It has no held
+context write (design review R10), no reference count or copy_last, and no
+unmapped descriptors. The pipeline model has no resets, and its agent answers
+straight into the broadcast register, with no response register or clock
+crossing, and accepts requests at once. It walks a PASID or global
+invalidation as one set, and never exercises the replacement bit, since two
+pages always fit two ways. Its arbiter and selector choose freely.
+
+Progress is checked as deadlock detection in the drain mode, so a stuck state
+is found but a livelock cycle is not. The checker's liveness check did not
+finish within five minutes on the pipeline model, and on the message model a
+later xlat_rst_n hid the lost tag of section 12.3, which is why the drain mode
+was added.

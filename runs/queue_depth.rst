@@ -8,7 +8,8 @@ at commit "Set QUEUE_DEPTH to 4" was synthesized at the slow corner with the
 project's synthesis script (LVT, RVT and SLVT libraries, registers kept), at
 three depths.
 
-The following table gives the synthesized cell counts.
+The following table gives the synthesized cell counts. The area includes
+the 23,314 um2 of the 35 macros.
 
 =========== ========= ========== ==========================
 QUEUE_DEPTH Cells     Area (um2) Worst slack, estimate (ps)
@@ -19,7 +20,7 @@ QUEUE_DEPTH Cells     Area (um2) Worst slack, estimate (ps)
 =========== ========= ========== ==========================
 
 Each queue entry costs about 310 cells, against the plan's 240, and the part
-of the block that does not scale with the depth is about 84,000 cells,
+of the block that does not scale with the depth is about 74,000 cells,
 against the plan's 35,000. About 20,000 cells are inverters, because the
 kit's flip-flops with a scan twin have only an inverted output. The group
 table alone is 1,024 flops, so the configuration unit is about 5,900 cells
