@@ -1,0 +1,209 @@
+# ============================================================================
+# Makefile
+# Lebrija-MCR from RTL to GDS, hand-off views and sign-off
+# ============================================================================
+
+DESIGN      ?= lebrija_mcr
+QUEUE_DEPTH ?= 4
+THREADS     ?= 8
+
+BUILD       ?= build/$(DESIGN)
+REPORTS     := $(BUILD)/reports
+LOGS        := $(BUILD)/logs
+STAMPS      := $(BUILD)/stamps
+VIEWS       := $(BUILD)/views
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := finish
+.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate picture clean FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The RTL file list and the constraints belong to design.json and constraints/.
+# Both may be overridden on the command line.
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC  ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC  ?= $(FUNC_SDC)
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+MACROS       := fakeram_256x64 fakeregfile_128x64
+
+# LVT first: it gives the units and the flops. RVT and SLVT join for leakage
+# and speed, SLVT within its share of cells.
+VT_TAGS ?= L R SL
+
+lib_set = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SLOW_LIB_FILES    := $(call lib_set,SS)
+FAST_LIB_FILES    := $(call lib_set,FF)
+TYPICAL_LIB_FILES := $(call lib_set,TT)
+MACRO_SLOW_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+export DESIGN QUEUE_DEPTH THREADS PLATFORM_DIR VT_TAGS MACROS SIGNOFF_HOME
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_SLOW_LIBS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes. Each stamp holds
+# a hash of the input files and settings, and is rewritten only when that
+# hash differs, so make sees a new date only on a real change.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+SETTINGS_synth := $(QUEUE_DEPTH) $(VT_TAGS) $(RTL_FILES) $(FUNC_SDC)
+INPUTS_synth   := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(STAMPS)/synth.sha: $(INPUTS_synth)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(BUILD)/synth TOP=$(DESIGN) \
+	  $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area" $(LOGS)/1_synth.log
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage starts from the database of the one before and writes its own
+# database, a DEF and a netlist.
+LAYOUT_ENV = FLOW_DIR=flow RESULTS=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
+             SHIFT_SDC="$(SHIFT_SDC)"
+
+FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+define layout_stage
+SETTINGS_$(1) := $(THREADS) $(VT_TAGS) $(FLOW_SDC)
+INPUTS_$(1)   := $(FLOW_COMMON) $(3) $(4)
+$(STAMPS)/$(1).sha: $(3) $(4)
+
+$(BUILD)/$(2).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT_ENV) $(LAYOUT_CMD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+	@grep -h "^timing " $(LOGS)/$(2).log || true
+
+$(1): $(BUILD)/$(2).odb
+endef
+
+$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call layout_stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl))
+$(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl))
+$(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
+$(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl))
+$(eval $(call layout_stage,finish,7_final,$(BUILD)/6_eco.odb,flow/finish.tcl))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout merges the cells' GDS into the final DEF. The kit's fake memories
+# have no GDS, so their empty cells are allowed by name. The technology
+# file's LEF paths count from the DEF's folder.
+GDS_ALLOW_EMPTY := fake.*
+KLAYOUT_TECH    := $(BUILD)/klayout.lyt
+CELL_GDS        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_GDS        = $(filter-out %fakeregfile_128x64.gds,$(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)))
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/7_final.gds: $(BUILD)/7_final.odb $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/7_final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+
+finish: $(BUILD)/7_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract, constraints, parasitics and netlist come from the finish stage.
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS := slow fast typical
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
+	$(LAYOUT_ENV) CORNERS=$* VIEW_CORNER=$* $(LAYOUT_CMD) flow/views.tcl > $(LOGS)/8_view_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/8_view_$*.log; exit 1; }
+
+views: finish $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	@ls -l $(VIEWS) $(BUILD)/7_final.gds $(BUILD)/7_final.v
+
+# ----------------------------------------------------------------------------
+# Project checks of the layout
+# ----------------------------------------------------------------------------
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_TAGS="$(VT_TAGS)" MACROS="$(MACROS)" FLOW_DIR=flow
+
+# Floorplan and scan targets of a placed DEF, for CI
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	$(CHECK_ENV) DEF=$(FLOORPLAN_DEF) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|license' $(REPORTS)/check_floorplan.log; exit $$status
+
+# Static IR estimate of the floorplan's grid at full load
+IR_DEF ?= $(BUILD)/2_floorplan.def
+ir-estimate: $(IR_DEF)
+	$(PYTHON) scripts/ir_estimate.py $(IR_DEF) --bumps $(REPORTS)/bumps.txt \
+	  --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --macro-mw fakeram_256x64=3 fakeregfile_128x64=4 --cells-mw 90 --volts 0.7 \
+	  --limit-pct 1.6 --report $(REPORTS)/ir_estimate.rpt
+
+# Pictures of a stage, from its DEF
+PICTURE_STAGE ?= 3_place
+picture: $(BUILD)/$(PICTURE_STAGE).def
+	$(CHECK_ENV) QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORTS)/$(PICTURE_STAGE).png WIDTH=1600 \
+	  $(OPENROAD) -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+
+# ----------------------------------------------------------------------------
+# Protocol models, benches and checks of other owners
+# ----------------------------------------------------------------------------
+
+include model/model.mk
+-include $(wildcard tb/*.mk)
+-include tests/checks.mk
+
+clean:
+	rm -rf $(BUILD)

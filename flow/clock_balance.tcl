@@ -1,0 +1,193 @@
+# ============================================================================
+# clock_balance.tcl
+# Dividers at the root, insertion delay to target
+# ============================================================================
+
+# Mean insertion delay at the slow corner, from the core_clk port, in ps
+set insertion_target {core_clk 380 cfg_clk 450 xlat_clk 450}
+set insertion_slack  10
+set pad_cell         BUFx12f_ASAP7_75t_[lindex $vt_tags 0]
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Dividers on the muxed root
+# ----------------------------------------------------------------------------
+
+# The core root is the output of the first cell behind the core_clk port
+# that is not a buffer: the test clock mux.
+set net [[$block findBTerm core_clk] getNet]
+for {set depth 0} {$depth < 16} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set next [$iterm getInst]
+      break
+    }
+  }
+  if {$next eq ""} {
+    error "clock balance: core_clk reaches no cell"
+  }
+  set net [[output_of $next] getNet]
+  if {![is_buffer $next]} {
+    break
+  }
+}
+set core_root $net
+puts "clock balance: core root [$core_root getName], driven by [[$next getMaster] getName]"
+
+# Each divided clock starts on a test mux output. Behind its inputs, past
+# inverters and buffers, sits the divider flop, which takes its clock
+# straight from the core root, so the divided clocks start as early as they
+# can and the tree below them sets their delay.
+set divided {}
+set divider_path {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  set source [lindex [get_property $clock sources] 0]
+  set mux [$block findInst [get_full_name [get_property $source instance]]]
+  dict set divided [get_name $clock] [[$mux findITerm [get_property $source lib_pin_name]] getNet]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[is_buffer $inst]} {
+        set net [[signal_input $inst] getNet]
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $core_root
+        lappend divider_path [list $inst $mux]
+        puts "clock balance: divider [$inst getName] of [get_name $clock] on the core root"
+      }
+      break
+    }
+  }
+}
+
+# The divider flop and the inverters between it and its mux are clock cells,
+# so they get strong SLVT sizes.
+set fast [lindex $vt_tags end]
+foreach pair $divider_path {
+  lassign $pair flop mux
+  set cells [list $flop]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      lappend cells [$driver getInst]
+      set net [[signal_input [$driver getInst]] getNet]
+    }
+  }
+  foreach inst $cells {
+    regexp {^([A-Z]+)} [[$inst getMaster] getName] -> kind
+    switch -- $kind {
+      SDFH    { set size SDFHx4 }
+      INV     { set size INVx6 }
+      default { set size BUFx6f }
+    }
+    replace_cell [$inst getName] ${size}_ASAP7_75t_$fast
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# Delay is added in whole buffers: at the core_clk port for every clock, then
+# at each divided clock's mux for that clock alone. A clock that comes out
+# late is reported, as no step here can take delay out.
+proc pad_net {net count tag} {
+  for {set k 0} {$k < $count} {incr k} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set box [[$driver getInst] getBBox]
+      set x [ord::dbu_to_microns [$box xMax]]
+      set y [ord::dbu_to_microns [$box yMin]]
+    } else {
+      set pin [lindex [[$::block findBTerm [$net getName]] getBPins] 0]
+      set box [lindex [$pin getBoxes] 0]
+      set x [ord::dbu_to_microns [$box xMin]]
+      set y [ord::dbu_to_microns [expr {[$box yMin] - 2000}]]
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::pad_cell \
+      -buffer_name clock_pad_$tag -net_name clock_pad_${tag}_net -location [list $x $y]]
+    set net [[output_of [$::block findInst [get_full_name $buffer]]] getNet]
+  }
+}
+
+proc measure {clock} {
+  estimate_parasitics -placement
+  mean_clock_arrival $clock slow
+}
+
+proc balance {clock net tag} {
+  set target [dict get $::insertion_target $clock]
+  set latency [measure $clock]
+  set step 0.0
+  for {set round 0} {$round < 12 && $latency < $target - $::insertion_slack} {incr round} {
+    set count [expr {$step > 0 ? min(4, max(1, int(floor(($target - $latency) / $step)))) : 1}]
+    pad_net $net $count $tag
+    set before $latency
+    set latency [measure $clock]
+    puts [format "clock balance: %s %d buffers, %.1f to %.1f ps" $clock $count $before $latency]
+    set step [expr {max(10.0, ($latency - $before) / $count)}]
+  }
+  puts [format "clock balance: %s mean insertion %.1f ps against %d" $clock $latency $target]
+  if {$latency > $target + $::insertion_slack} {
+    puts "clock balance: $clock is late by [format %.1f [expr {$latency - $target}]] ps"
+  }
+}
+
+balance core_clk [[$block findBTerm core_clk] getNet] core
+dict for {clock net} $divided {
+  balance $clock $net $clock
+}

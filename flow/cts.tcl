@@ -1,0 +1,111 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, port budgets from the tree, timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 3_place
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the flops, and hold repair would then pay for the gap. Their clock
+# pins leave the net for the build and join the leaf net of the nearest flop
+# on the same clock afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "CLOCK" && ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock] || ![$other isInputSignal]} {
+        continue
+      }
+      lappend sinks $other
+    }
+    lappend macro_clocks [list $iterm $net $sinks]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Skew is bounded below the 60 ps target, so the builder spends none of it on
+# data paths and leaves room for routing.
+# SLVT buffers: the LVT family adds about a tenth to the latency, and the
+# tree is a small share of the cells.
+set tree_cells [lmap size {4 6f 8 10 12f 16f} { string cat BUFx $size _ASAP7_75t_ [lindex $vt_tags end] }]
+stage_hook cts
+clock_tree_synthesis -max_skew 45 -buf_list $tree_cells -root_buf [lindex $tree_cells end]
+repair_clock_nets
+
+proc centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm net sinks
+  lassign [centre $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach sink $sinks {
+    lassign [centre $sink] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm connect [$best getNet]
+  } else {
+    $iterm connect $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets from the tree
+# ----------------------------------------------------------------------------
+
+# The constraints count port delays from the mean clock arrival once the
+# tree stands, so they are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+source $flow_dir/clock_balance.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold buffers come from the slower thresholds: they need delay, and SLVT
+# cells count against the share of the specification.
+repair_timing -setup
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+bar_cells
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_latency -digits 1 > $results/reports/4_cts.latency.rpt
+report_clock_skew -digits 1 >> $results/reports/4_cts.latency.rpt
+save_stage 4_cts

@@ -1,0 +1,35 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_route
+
+# Router violations left over would stop a plain extraction; timing is read
+# regardless, and the faults are counted by the router's own check.
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+report_stage_timing 6_eco_start
+
+# A repair round of the layout tool itself, where it has one, sets
+# ::eco_repaired. Otherwise a plain round follows: repair on the extracted
+# wires, reroute what moved.
+set ::eco_repaired 0
+stage_hook eco
+if {!$::eco_repaired} {
+  global_route -start_incremental
+  repair_timing -setup
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin 5
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  bar_cells
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $results/reports/6_eco.drc.rpt
+}
+
+save_stage 6_eco
+extract_parasitics -ext_model_file $rules -for_timing
+report_stage_timing 6_eco
