@@ -68,7 +68,10 @@
       "+test=tables +seed=5",
       "+test=resets +seed=6",
       "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=queues +seed=9",
+      "+test=caches +seed=10",
+      "+test=protocol +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

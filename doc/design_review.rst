@@ -35,11 +35,12 @@ records.
        reloaded only on a pop. The destination stopped for good and the free
        list then ran out. A HIT head could also leave with an invalidated page.
      - Serious
-     - The head register is a full queue entry that takes part in every
-       broadcast, and a pop reload forwards a result written to the next
-       entry in the same cycle (specification, section 2.4).
+     - The head is a full queue entry that stays in its place in the ring and
+       takes part in every broadcast there. A pop only moves the read
+       pointer, so the next entry becomes the head with whatever a broadcast
+       wrote to it in the same cycle (specification, section 2.4).
      - +test=misses +seed=1 (miss at the head of an idle destination).
-       +test=invalidate +seed=2 (invalidation of the pages of head registers
+       +test=invalidate +seed=2 (invalidation of the pages of queue heads
        and of copies held at the copy port). Model slice_pipeline, and its
        mutant slice_pipeline_head_blind.
    * - R2
@@ -76,8 +77,10 @@ records.
        the grant edge. The first copy left with the second copy's page, and
        the second lost its grant.
      - Serious
-     - The grant registers destination, header index, page and state, and the
-       reload forwards a same-cycle result (section 4.1).
+     - The grant registers a one-hot select and the header index. The head
+       is read in place and a pop moves only the read pointer, so the popped
+       entry keeps its page and error code through the next cycle, where the
+       select reads them (sections 2.4 and 4.1).
      - +test=workload (240 back-to-back hits to one destination with distinct
        pages, every beat checked by the reference model).
    * - R5
@@ -97,7 +100,7 @@ records.
        credit loop allowed only four copies in six cycles for a
        single-destination stream.
      - Serious
-     - The head register and the two entries of lookup stage 1 lie outside
+     - The head entry and the two entries of lookup stage 1 lie outside
        QUEUE_DEPTH, and each destination takes QUEUE_DEPTH + 3 credits
        (sections 2.3 and 11.1).
      - The queue-depth testbench, a single-destination hit stream at depths 4
@@ -204,10 +207,11 @@ records.
        derate and skew took the last 25 ps, and the pop stage needed 95 ps
        against 60.
      - Serious
-     - Head registers, queue pointers, arbiter and grant registers share one
-       clock branch, the pop select is predecoded, head registers sit at the
-       inner column ends, and the budget includes derate and skew (sections
-       4.1 and 11.2).
+     - The queue pointers, valid and grantable bits, arbiter and grant
+       registers share one clock branch. The head stays in its entry, so a
+       pop reaches only the pointers and a few bits and needs no reload mux.
+       The pointers sit at the inner column ends, and the budget includes
+       derate and skew (sections 2.4, 4.1 and 11.2).
      - The placed worst path through the loop at the slow corner. No run
        record yet.
 

@@ -54,7 +54,7 @@ status_counters   Event counters and fault record                              c
 ------------------
 
 QUEUE_DEPTH is the number of entries of each destination's ordering queue
-behind its head register. It is set to 4, and the accepted range is 4 to 14.
+behind its head. It is set to 4, and the accepted range is 4 to 14.
 Each queue entry holds a header index (7 bits), a context (4), a virtual page
 (36), a physical page (30) and a state (3), with a 40-bit comparator for the
 broadcast. The plan expected about 240 cells an entry and 84,000 cells at
@@ -74,7 +74,7 @@ depth 4 and the rest of the block about 74,000. No depth in the accepted range c
 corrected to about 94,000 cells. At depth 12 the block would pass the 110,000
 cells that one sign-off run fits. Depth 4 saves about 30% of the cells of
 depth 12, not the 40% expected. At depth 4 a destination holds at most five
-copies that have read the cache (four queued and one in the head register),
+copies that have read the cache (four queued and one at the head),
 so at most five misses wait in one destination. Hit throughput is unchanged
 (section 11.1).
 
@@ -97,10 +97,11 @@ Edge Stage
 2    Header written, each copy in lookup stage 1 of its slice with its cache read address
 3    Both ways of the cache sample the address (lookup stage 2)
 4    Read data registered (lookup stage 3)
-5    Compare result written into the queue tail, or directly into an empty head register
-6    Grant registered with destination, header index, physical page and state, and the
-     header macros sample the read address from the arbiter
-7    Header read data and physical page in the port register, copy_valid high
+5    Compare result written into the queue tail, which is the head entry when the queue is empty
+6    Grant registered as a one-hot select with the header index, and the header macros
+     sample the read address from the arbiter
+7    Header read data, and the physical page and error code read from the granted entry,
+     in the port register, copy_valid high
 8    First copy leaves
 ==== ==========================================================================================
 
@@ -109,7 +110,7 @@ the limit of nine. The header macros take their read address directly from the
 arbiter's index mux in the grant cycle, because a registered read address
 would add two edges and miss the limit. The other copies of the write follow
 one per cycle. A copy leaves lookup stage 1 at edge 2 only if its slice's
-cache port is free and a queue or head slot is reserved for it (section 3.2).
+cache port is free and a queue entry is reserved for it (section 3.2).
 
 2.2 Ingress
 -----------
@@ -123,9 +124,10 @@ valid context whose PASID matches, and the bit of src_port is cleared. At
 edge 1 a free header index and the destination credits are registered.
 
 A descriptor is fanned out when a header is free and every destination in its
-bitmap has a credit and no hold from its slice. All of its copies then enter
-their slices' lookup stage 1 at the same edge, and the header's reference
-count is loaded with the number of copies. A descriptor that cannot go waits
+bitmap has a credit and a free entry in its slice's lookup stage 1. All of its
+copies then enter their slices' lookup stage 1 at the same edge, and the
+header's reference count is written with the number of copies at the next
+edge (section 4.2). A descriptor that cannot go waits
 in the ingress, and the descriptors behind it wait too.
 
 ing_ready falls when the skid register is full, while CONTROL.hold is set,
@@ -143,23 +145,39 @@ src_port.
 -----------------------
 
 Each destination starts with QUEUE_DEPTH + 3 credits, 7 at depth 4. They
-cover the QUEUE_DEPTH queue entries, the head register and the two entries of
-lookup stage 1. Lookup stages 2 and 3 take no credit of their own, because a
-copy enters them only with a queue or head slot reserved (section 3.2). A
+cover the QUEUE_DEPTH + 1 queue entries, the head among them, and the two
+entries of lookup stage 1. Lookup stages 2 and 3 take no credit of their own,
+because a copy enters them only with a queue entry reserved (section 3.2). A
 credit is taken when a copy is fanned out and returned in the cycle after the
 copy is granted. The derivation of this number is in section 11.1.
 
-2.4 Ordering queue and head register
-------------------------------------
+2.4 Ordering queue and head
+---------------------------
 
-Copies enter their destination's queue in acceptance order and leave it from
-the head register. The head register is a full queue entry and takes part in
-every broadcast. A pop reloads the head from the next entry in the same cycle,
-and a result written to that entry in the same cycle is forwarded into the
-reload, so one destination can be granted on consecutive cycles. Only the head
+Each destination's queue is a ring of QUEUE_DEPTH + 1 entries with one-hot
+read and write pointers. Copies enter it at the write pointer in acceptance
+order, and the head is the entry at the read pointer. The head stays in its
+entry, where it takes part in every broadcast like every other entry, and a
+pop only advances the read pointer and clears the entry's valid bit. The next
+entry is then the head with whatever a broadcast wrote to it in the same
+cycle, so one destination can be granted on consecutive cycles. Only the head
 can be granted, and only in HIT, FAULT or ABORTED. Later copies to the same
 destination stay behind a head that waits for a translation, while other
 destinations keep issuing.
+
+Each entry keeps a copy of its grantable bit (state bit 2 of a valid entry)
+beside the pointers, written with the state at every write and broadcast
+change and cleared by a pop. The request to the arbiter is the grantable bit
+at the read pointer, so the pop reaches only the pointers, the valid and
+grantable bits and the reservation count of section 3.2.
+
+A pop also records the entry that it took. That entry keeps its page and the
+error code in state bits 1:0 through the cycle after the pop, when the egress
+reads them. The write pointer cannot reach it at the pop edge, since the
+queue is then not empty and a full queue takes no copy, and the only
+broadcast that changes a grantable copy, an invalidation of a HIT copy, turns
+it into MISS and leaves its page and bits 1:0 as they were. An assertion
+checks that no entry is written at its own pop.
 
 3. Translation
 ==============
@@ -201,15 +219,19 @@ is written at edge 5 as HIT with the physical page if a valid entry matches
 with write_ok, FAULT if it matches without write_ok, and MISS otherwise.
 
 Stage 1 issues its read only when the cache port is free and a place is
-reserved for the copy. The copies in the queue, the head register and stages
-2 and 3 together must number fewer than QUEUE_DEPTH + 1, and pops of the same
-cycle are not counted. Every copy that has read the cache therefore finds a
-queue entry or the head register free, and stages 2 and 3 never stall. A
+reserved for the copy. The copies in the queue and in stages 2 and 3 together
+must number fewer than QUEUE_DEPTH + 1. Their count is a register that follows
+each issue and pop, and the check is registered from the count's next value,
+so pops of the same cycle are not counted. Every copy that has read the cache
+therefore finds a queue entry free, and stages 2 and 3 never stall. A
 waiting copy stays in stage 1 and takes part in every broadcast there.
 
-Each slice gives the ingress a registered hold, which is high while the spare
-entry of stage 1 is full. The spare entry takes the one copy that is already
-on its way when the hold rises, so no copy is lost or overtaken. This stall
+The ingress counts the two entries of each slice's stage 1. An entry is taken
+when a copy is fanned out and given back at the edge at which the slice
+issues a read from stage 1, which the slice signals with a strobe. A
+destination without a free entry holds the descriptor, so no copy is lost or
+overtaken. The count is the ingress's own register, so the fan-out decision
+does not wait on a signal from across the die. This stall
 replaces the plan's lookup stages that never stalled, with which the queue
 overflowed (section 12.3).
 
@@ -239,10 +261,11 @@ ABORTED     111    Lost its context through cfg_rst_n (section 8.3)        copy_
 3.4 Request selection
 ---------------------
 
-Each slice registers an offer of its oldest MISS copy, the head register
-first. The request selector then works in two stages of one core cycle each.
-In the first, it takes one offer round-robin over the slices and registers its
-context and page. In the second, it searches the outstanding request table for
+Each slice registers an offer of its oldest MISS copy, counted from the head.
+The request selector then works in two stages of one core cycle each. In the
+first, it takes one offer round-robin over the slices' offer valid bits, which
+it registers beside itself a cycle earlier, and registers the chosen slice's
+present context and page. A pick whose slice no longer offers is dropped. In the second, it searches the outstanding request table for
 a busy entry that is not stale and holds the same context and page. If one is
 found, no request is sent. Otherwise the selector takes the lowest free tag,
 writes the context and page into its entry, and stages the request with the
@@ -280,8 +303,8 @@ Responses are taken one at a time in arrival order. Each response passes from
 the response register, on xlat_clk, into the broadcast source register on
 core_clk, and from there into a broadcast register near each slice. The
 broadcast carries a kind, a 16-bit context mask, the page and the result, and
-it is compared with every copy in the block, in the lookup stages, the queues
-and the head registers alike. Invalidations carry a mask because a PASID can
+it is compared with every copy in the block, in the lookup stages and the
+queues alike. Invalidations carry a mask because a PASID can
 be held by several contexts. One bus carries every kind in the following
 table, one broadcast per core cycle.
 
@@ -302,7 +325,10 @@ CLEAR       Held context write                         None                     
 When several sources want the bus in one cycle, it takes them in the order
 COMPLETE, INVALIDATE, ABORT, REQUEUE, CLEAR, MARK. Responses therefore go
 first, so marks and completions reach the slices in the order in which they
-changed the request table.
+changed the request table. Every completion taken from the response register
+holds the other sources for its cycle, also one whose tag is not live, so the
+grants do not wait on the table lookup by tag. That cycle then carries no
+broadcast.
 
 A completion's mask holds the context of the tag's entry, and its page is the
 entry's page. A copy in a lookup stage that takes a completion ignores its own
@@ -355,24 +381,41 @@ so a completion never waits behind one.
 4.1 Arbiter
 -----------
 
-The 17-way round-robin arbiter grants one copy per cycle over the 16 head
-registers and the error path, whenever an output credit is free. The grant
-registers the destination, header index, physical page and state of the
-granted copy, and the header macros sample the read address at the same edge.
-The loop from the head registers through the arbiter to the pop select and
-the head reload is the critical path of the block and cannot take a second
-cycle. Its budget is in section 11.2.
+The 17-way round-robin arbiter grants one copy per cycle over the 16 queue
+heads and the error path, whenever an output credit is free. The grant
+registers a one-hot select and the header index of the granted copy, and the
+header macros sample the read address at the same edge. In the next cycle the
+select takes the physical page and error code from the entry that the granted
+slice popped, which keeps them through that cycle (section 2.4), and gives the
+destination.
+The loop from each slice's read pointer and grantable bits through the
+arbiter and back to the read pointer is the critical path of the block and
+cannot take a second cycle. Its budget is in section 11.2.
 
-The 16 head registers, the queue pointers, the arbiter and the grant
-registers share one clock branch, gated only as a whole, so the launch and
-capture of the loop share their clock path. Each head register sits at the
-inner end of its slice's column, next to the centre line.
+The masked and the plain priority searches run side by side, and the next
+priority mask is the prefix of the search that chose the winner, so it needs
+no logic after the grant. The credit check enters the grant last. Only the
+7-bit header index is selected in the grant cycle, for the header macros, and
+it comes from two trees of two-way selects, one over the masked and one over
+all requests, whose selects are the requests themselves. The trees run beside
+the priority search, so the index does not wait for the one-hot winner and
+its fan-out. The grant is one-hot and each slice's pop is its own bit of it.
+
+The queue pointers, valid bits and grantable bits of the 16 slices, the
+arbiter and the grant registers share one clock branch, gated only as a
+whole, so the launch and capture of the loop share their clock path. Each
+slice's pointers sit at the inner end of its column, next to the centre line.
 
 4.2 Reference counts
 --------------------
 
-Each of the 128 headers has a 5-bit reference count, loaded with the number of
-copies at allocation. The count of a granted header is decremented in the
+Each of the 128 headers has a 5-bit reference count. The header index and the
+copy bitmap are registered at allocation, and the count of the bitmap is
+written from those registers at the next edge, which keeps the fan-out
+decision and the copy count off the 128 count enables. An unmapped
+descriptor's bitmap holds its one beat. The earliest grant of a header, an
+unmapped beat, comes at that edge, so its decrement follows the write. The
+count of a granted header is decremented in the
 cycle after the grant through a decrementer of its own, so consecutive grants
 of one header never read a stale count. The beat whose decrement reaches zero
 carries copy_last, and its header index returns to the free list in the same
@@ -383,8 +426,14 @@ cycle.
 
 The output FIFO holds four beats, and its head is the port register. The
 arbiter holds four credits. A credit is taken at a grant and returns at the
-edge at which its beat leaves. copy_ready reaches only registers, the credit
-counter among them, so copy_ready has a full cycle from its pin. Section 11.3
+edge at which its beat leaves. copy_ready reaches only registers, each through
+a gate or two, so copy_ready has a full cycle from its pin less its outside
+delay. The credit counts with and without a departure are both formed ahead,
+and copy_ready selects one. The port register loads through a leaf gate whose
+enable is the only logic between copy_ready and its 199 bits. A granted beat
+is written at the FIFO's write pointer in every case, and the pointer moves
+only when the beat does not go straight to the port. The fault record follows
+the beat on the port and is kept when that beat leaves. Section 11.3
 shows that four credits keep the port busy every cycle while copy_ready stays
 high.
 
@@ -401,7 +450,7 @@ unchanged.
 An invalidation is matched against every valid context whose PASID equals
 xlat_rsp_pasid, so a PASID held by two contexts is removed from both. A
 global invalidation matches every context and every copy. The broadcast turns
-every matching HIT copy, in a queue or a head register, back to MISS, and
+every matching HIT copy in a queue, its head included, back to MISS, and
 every matching copy in a lookup stage to MISS whatever its lookup finds. MISS,
 REQUESTED and FAULT copies are left as they are. Each slice then clears the
 matching entries from its cache with a page clear, a context walk or a full
@@ -511,7 +560,7 @@ dividers run on that muxed root, ahead of every gate, and restart on the
 core_clk edge that samples div_sync high. cfg_clk and xlat_clk then rise
 together at the next core_clk edge. A second test mux after each divider
 selects the muxed root in test. Root clock gates follow, one for each slice,
-one for the ingress and header store, one for the branch of head registers and
+one for the ingress and header store, one for the branch of queue pointers and
 arbiter, and one for the rest of the egress. Every queue entry has a leaf gate
 of its own, enabled only when the entry is written.
 
@@ -542,7 +591,7 @@ Direction                    Signals
 cfg_clk to core_clk          Tables, CONTROL, counter and fault clears, context-update request, cfg reset
 core_clk to cfg_clk          Counters, fault record, STATUS, context-update done, core reset
 xlat_clk to core_clk         Response register to broadcast registers, transfer strobes, xlat reset
-core_clk to xlat_clk         Request register load, acknowledgement, core reset for the readies
+core_clk to xlat_clk         Request register load, acknowledgement
 ============================ ==========================================================================
 
 The two registers of each crossing path must see clock arrivals within 60 ps.
@@ -563,12 +612,14 @@ domain. The synchronized reset asserts at once and releases at the second own
 clock edge after the pin rises. The logic takes it synchronously, since ASAP7's
 scan flops have no reset pin. Every port ready and valid that the interface
 specification, section 6, lists as low during a reset is gated by that reset's
-synchronized output, so no port accepts a transfer from the assertion on. For
-a port on another clock (xlat_rsp_ready and xlat_req_valid under core_rst_n),
-the gate also takes a copy of the reset registered on the port's own clock, so
-that the port rises again only at an edge of that clock. The path from the
-synchronizer itself to such a port is then an exception in the constraints,
-with that reason. A reset of one domain that other domains must see crosses to
+synchronized output, so no port accepts a transfer from the assertion on. The
+translation ports on xlat_clk (xlat_rsp_ready and xlat_req_valid) are gated
+under core_rst_n by a second synchronizer of core_rst_n, on xlat_clk. It
+asserts with the pin, like the core one, and releases at the second xlat_clk
+edge after the pin rises, never before the core one. These ports are
+therefore driven from xlat_clk registers alone and need no exception, and the
+xlat_clk side of the request and response handshakes takes the same copy. A
+reset of one domain that other domains must see crosses to
 them as a timed synchronous path. Clock gates are forced on while their domain
 is in reset, so gated registers take the reset. In test the synchronized
 resets are held inactive.
@@ -577,7 +628,7 @@ resets are held inactive.
 --------------------
 
 core_rst_n clears the ingress, the header store and its free list, the slices'
-lookup stages, queues and head registers, the arbiter, the output FIFO, the
+lookup stages and queues, the arbiter, the output FIFO, the
 counters and the fault record. The tables keep their contents. Every busy entry
 of the request table becomes stale. A request in the staging register, or in
 the request register and not yet transferred, is withdrawn and its tag freed.
@@ -668,8 +719,9 @@ allows, and every run of the testbench fails if ing_ready takes longer than
 9. Test
 =======
 
-The block has full scan. Every flop is a scan flop except the three reset
-synchronizers, which are asynchronous-clear flops with no scan twin in the kit,
+The block has full scan. Every flop is a scan flop except the four reset
+synchronizers (one for each reset and the xlat_clk copy of core_rst_n), which
+are asynchronous-clear flops with no scan twin in the kit,
 and are kept off the chains so that shift data never reaches a synchronized
 reset. The clock gates take test_mode on their test enable.
 
@@ -704,10 +756,10 @@ the centre band and slice 8 at its west end (section 11.5).
 ----------
 
 Each slice's queue sits between its macros and the horizontal centre line,
-with its head register at the inner end. The centre band carries the ingress
-at the west end, the broadcast bus along the centre line, the translation unit
-under the north pins, and the header store and arbiter at the centroid of the
-head registers. The output FIFO sits at the east edge. Where the outline puts
+with its pointers and grantable bits at the inner end. The centre band carries
+the ingress at the west end, the broadcast bus along the centre line, the
+translation unit under the north pins, and the header store and arbiter at
+the centroid of the slices' inner ends. The output FIFO sits at the east edge. Where the outline puts
 macro pairs at the ends of the centre band, the ingress and the output FIFO sit
 just inside them.
 
@@ -762,10 +814,10 @@ QUEUE_DEPTH   Credits (depth + 3)     Loop         Spare
 ============= ======================= ============ ============
 
 With QUEUE_DEPTH credits alone, depth 4 would allow only four copies in six
-cycles. The head register and the two entries of lookup stage 1, which lie
+cycles. The head entry and the two entries of lookup stage 1, which lie
 outside QUEUE_DEPTH, restore full rate. The credits also bound what a slice
-holds, so no queue can overflow. In a miss stream the queue and the head
-register hold QUEUE_DEPTH + 1 copies that have read the cache, and the last
+holds, so no queue can overflow. In a miss stream the queue holds
+QUEUE_DEPTH + 1 copies that have read the cache, the head among them, and the last
 two credits are copies waiting in stage 1. Stage 1 reads the cache
 only for a copy that has a place reserved (section 3.2), so a hit stream never
 waits there. The credit counter needs 5 bits at depth 14.
@@ -784,45 +836,49 @@ case, because requests and completions need no header.
 -----------------
 
 The core period is 666.7 ps, with 20 ps of setup uncertainty and a 5% derate on
-cells and wires. The following table budgets the loop from a head register
-through the arbiter to the pop select and reload.
+cells and wires. The following table budgets the loop from a slice's read
+pointer and grantable bits through the arbiter and back to the read pointer.
+The pop reaches only the pointers, the valid and grantable bits and the
+reservation count, so it needs no reload mux.
 
 =============================================== ============
 Item                                            ps
 =============================================== ============
-Clock to head register output                   70
+Clock to pointer and grantable bit output       70
+Request select at the read pointer              40
 Wire to the arbiter                             100
 Arbitration                                     170
 Wire back to the slices                         100
-Predecoded pop select, reload mux and setup     120
-Data path, nominal                              560
+Pointer and valid update and setup              70
+Data path, nominal                              550
 5% derate on the data path                      28
 Skew and clock derate inside the shared branch  20
 Setup uncertainty                               20
-Total                                           628
+Total                                           618
 Period                                          666.7
-Margin                                          38.7
+Margin                                          48.7
 =============================================== ============
 
-The data path may grow to about 597 ps nominal before the margin is used up.
-The wires assume a round trip of at most 250 um from a head register to the
+The data path may grow to about 596 ps nominal before the margin is used up.
+The wires assume a round trip of at most 250 um from a slice's pointers to the
 arbiter at the centre. In the outline of section 11.4 the outer columns end
-about 118 um from the centre, so their head registers are placed at the column
-edge nearest the arbiter, and their round trip is then about 236 um plus twice
+about 118 um from the centre, so their pointers are placed at the column edge
+nearest the arbiter, and their round trip is then about 236 um plus twice
 their offset from the centre line. Slices 7 and 8, at the ends of the centre
 band, reach as far sideways and lie almost on the centre line.
 
-The header read address takes the grant through a 17-to-1 index mux to the
-header macros in the same cycle. After 340 ps to the arbiter output, derated
-to 357 ps, the 55 ps derated setup of the macros, 20 ps of uncertainty and up
-to 60 ps of skew to the macros' clock, about 175 ps remain for the mux and its
-wire. This figure rests on the typical-only macro view and is an estimate.
+The header read address reaches the header macros in the same cycle, from
+the select trees of section 4.1, which work beside the priority search. After
+340 ps to the arbiter output, derated to 357 ps, the 55 ps derated setup of
+the macros, 20 ps of uncertainty and up to 60 ps of skew to the macros' clock,
+about 175 ps remain for the last select and its wire. This figure rests on the typical-only macro view and is an estimate.
 
 The worst placed path through the loop at the slow corner is measured in the
 run records. No placed figure of the loop is recorded yet. The trial
-synthesis's worst slack of -727 ps is on a path from the core reset
-synchronizer to the translation interface ports, not on the loop, and rests
-on ideal clocks.
+synthesis's worst slack of -727 ps was on a path from the core reset
+synchronizer to the translation interface ports, not on the loop, and rested
+on ideal clocks. The xlat_clk copy of core_rst_n (section 8.1) removes that
+path.
 
 11.3 Output credit loop
 -----------------------
@@ -1056,7 +1112,7 @@ cycle 8 the third left lookup stage 3 with the queue full. The credits had
 admitted it, so any QUEUE_DEPTH + 1 misses behind a waiting head overflow the
 queue. Credits equal to QUEUE_DEPTH would avoid this but bring back the rate
 loss of design review R6. The design now reserves a place before the cache
-read, with two entries in lookup stage 1 and a hold to the ingress (section
+read, with two entries in lookup stage 1 that the ingress counts (section
 3.2).
 
 Tag lost when core_rst_n withdraws an untaken request. The plan kept every
@@ -1090,8 +1146,8 @@ The models had to decide the following rules, which the design now keeps.
    was in the grant register or the output path at the broadcast.
 6. An invalidation leaves FAULT copies as they are (section 5.1).
 7. A broadcast applies to a copy in whatever place it holds in the broadcast
-   cycle, and the result moves with the copy at that edge, into the queue, the
-   head register or the next lookup stage.
+   cycle, and the result moves with the copy at that edge, into the queue or
+   the next lookup stage.
 8. A completion in a lookup stage gives its result to a copy that has no
    result yet or that an earlier invalidation forced to MISS, and the slice
    fills. An invalidation in a lookup stage forces a copy with no result, or
@@ -1119,6 +1175,13 @@ They rest on the RTL's assertions and on the testbench.
   1 behind it. The RTL stalls in stage 1 before the cache read and reserves a
   place for every read (section 3.2). Its assertions against a lookup stage 1
   overflow and a queue overflow are active in every testbench run.
+- The pipeline model keeps the head in a head register that a pop reloads
+  from the next entry, with the same-cycle broadcast forwarded into the
+  reload. The RTL keeps the head in its queue entry and a pop moves only the
+  read pointer (section 2.4), so there is no reload and no forwarding. The
+  ingress counts each slice's stage 1 entries in place of a hold from the
+  slice (section 3.2). Assertions check the reservation count against the
+  copies held and that no grantable bit stands on an empty entry.
 - The message model keeps tags that core_rst_n leaves busy joinable by a new
   miss on the same page. The RTL makes them stale, which is rule 3 of cfg_rst_n
   applied to core_rst_n and is safe by the same argument.

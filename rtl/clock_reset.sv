@@ -30,7 +30,10 @@ module clock_reset (
   // Synchronized resets, active high, each in its own domain
   output logic        core_reset,
   output logic        cfg_reset,
-  output logic        xlat_reset
+  output logic        xlat_reset,
+
+  // core_rst_n synchronized to xlat_clk, for the translation port handshakes
+  output logic        core_reset_xlat
 );
 
   logic        cfg_divider;
@@ -111,6 +114,17 @@ module clock_reset (
     .reset_n_in (xlat_rst_n),
     .test_mode  (test_mode),
     .reset_out  (xlat_reset)
+  );
+
+  // The translation ports on xlat_clk are gated by core_rst_n too. A copy
+  // synchronized on xlat_clk asserts with the pin, like the core one, but
+  // releases at an xlat_clk edge, so those ports are driven from xlat_clk
+  // registers alone.
+  reset_sync u_core_reset_xlat_sync (
+    .clk        (xlat_root_clk),
+    .reset_n_in (core_rst_n),
+    .test_mode  (test_mode),
+    .reset_out  (core_reset_xlat)
   );
 
   // ==========================================================================

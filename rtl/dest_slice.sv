@@ -18,7 +18,7 @@ module dest_slice
   // Copies from the ingress
   input  logic                 push_valid,
   input  copy_t                push_copy,
-  output logic                 lookup_hold,
+  output logic                 stage1_release,
   input  logic                 ingress_wake,
 
   // Broadcast bus, from the source register in the translation unit
@@ -29,12 +29,12 @@ module dest_slice
   output logic [CONTEXT_W-1:0] offer_context,
   output logic [VPN_W-1:0]     offer_vpn,
 
-  // Head copy to the arbiter
+  // Head copy to the arbiter, and the copy it granted last
   output logic                 head_request,
   output logic [HEADER_W-1:0]  head_header,
-  output logic [PPN_W-1:0]     head_ppn,
-  output logic [2:0]           head_state,
   input  logic                 pop,
+  output logic [PPN_W-1:0]     granted_ppn,
+  output logic [1:0]           granted_error,
 
   // Status
   output logic                 empty,
@@ -45,7 +45,10 @@ module dest_slice
   output logic                 clock_enable
 );
 
-  localparam int OCCUPANCY_W = $clog2(QUEUE_DEPTH + 2);
+  // The queue holds QUEUE_DEPTH copies behind its head, and the head is the
+  // entry at the read pointer
+  localparam int ENTRY_COUNT = QUEUE_DEPTH + 1;
+  localparam int RESERVED_W  = $clog2(ENTRY_COUNT + 1);
 
   localparam logic [2:0] OP_NONE  = 3'd0;
   localparam logic [2:0] OP_FILL  = 3'd1;
@@ -95,11 +98,12 @@ module dest_slice
   copy_t                  lookup2;
   copy_t                  lookup3;
   copy_t                  head;
-  copy_t                  queue_entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [QUEUE_DEPTH-1:0] read_pointer;
-  logic [QUEUE_DEPTH-1:0] write_pointer;
-  logic [OCCUPANCY_W-1:0] queue_count;
+  copy_t                  queue_entry [ENTRY_COUNT];
+  logic [ENTRY_COUNT-1:0] queue_valid;
+  logic [ENTRY_COUNT-1:0] entry_ready;
+  logic [ENTRY_COUNT-1:0] read_pointer;
+  logic [ENTRY_COUNT-1:0] write_pointer;
+  logic [ENTRY_COUNT-1:0] granted_pointer;
 
   logic [63:0]            read_data [2];
   logic                   read_issued;
@@ -118,37 +122,38 @@ module dest_slice
   // Lookup stage 1 issue
   // ==========================================================================
 
-  logic [OCCUPANCY_W+1:0] reserved;
-  logic                   slot_available;
-  logic                   engine_claim;
-  logic                   issue;
+  logic [RESERVED_W-1:0] reserved;
+  logic [RESERVED_W-1:0] reserved_up;
+  logic                  slot_available;
+  logic                  engine_claim;
+  logic                  issue;
 
-  // Every copy that has read the cache must find a place in the queue or
-  // head, so stage 1 reads only when one is free for it. Pops of this cycle
-  // are not counted.
-  assign reserved       = (OCCUPANCY_W+2)'(queue_count)
-                        + (OCCUPANCY_W+2)'(head.valid)
-                        + (OCCUPANCY_W+2)'(lookup2.valid)
-                        + (OCCUPANCY_W+2)'(lookup3.valid);
-  assign slot_available = reserved < (OCCUPANCY_W+2)'(QUEUE_DEPTH + 1);
+  // Every copy that has read the cache must find a place in the queue, so
+  // stage 1 reads only when one is free for it. reserved counts the copies
+  // in stages 2 and 3 and in the queue, and the check is registered from
+  // the count's next value, so pops of this cycle are not counted.
   assign engine_claim   = engine_op != OP_NONE;
   assign issue          = lookup1[0].valid & ~engine_claim & slot_available;
-  assign lookup_hold    = lookup1[1].valid;
+  assign stage1_release = issue;
+  assign reserved_up    = reserved + RESERVED_W'(issue);
 
   // ==========================================================================
   // Lookup stage registers
   // ==========================================================================
 
-  copy_t lookup1_keep [2];
+  copy_t lookup1_applied [2];
   copy_t lookup1_next [2];
+  logic  stage1_free;
 
+  // The broadcast is applied to both slots ahead of the issue select
   always_comb begin
-    lookup1_keep[0] = issue ? lookup1[1] : lookup1[0];
-    lookup1_keep[1] = issue ? '0 : lookup1[1];
-    lookup1_next[0] = broadcast_apply(lookup1_keep[0], broadcast);
-    lookup1_next[1] = broadcast_apply(lookup1_keep[1], broadcast);
+    lookup1_applied[0] = broadcast_apply(lookup1[0], broadcast);
+    lookup1_applied[1] = broadcast_apply(lookup1[1], broadcast);
+    stage1_free        = issue ? ~lookup1[1].valid : ~lookup1[0].valid;
+    lookup1_next[0]    = issue ? lookup1_applied[1] : lookup1_applied[0];
+    lookup1_next[1]    = issue ? '0 : lookup1_applied[1];
     if (push_valid) begin
-      if (!lookup1_keep[0].valid) begin
+      if (stage1_free) begin
         lookup1_next[0] = push_copy;
       end
       else begin
@@ -305,112 +310,102 @@ module dest_slice
   // Ordering queue pointers and head (arbiter branch)
   // ==========================================================================
 
-  logic                 queue_empty;
-  logic                 to_head;
-  logic                 enqueue;
-  logic                 dequeue;
-  copy_t                entry_view [QUEUE_DEPTH];
-  copy_t                next_entry;
-  copy_t                head_next;
+  logic                   enqueue;
+  logic [ENTRY_COUNT-1:0] entry_write;
+  logic [ENTRY_COUNT-1:0] entry_change;
+  logic [2:0]             applied_state [ENTRY_COUNT];
 
   // Both pointers are one-hot, so that selects need no decode
-  function automatic logic [QUEUE_DEPTH-1:0] pointer_step(logic [QUEUE_DEPTH-1:0] pointer);
-    return {pointer[QUEUE_DEPTH-2:0], pointer[QUEUE_DEPTH-1]};
+  function automatic logic [ENTRY_COUNT-1:0] pointer_step(logic [ENTRY_COUNT-1:0] pointer);
+    return {pointer[ENTRY_COUNT-2:0], pointer[ENTRY_COUNT-1]};
   endfunction
 
-  assign queue_empty = queue_count == '0;
-  assign to_head     = lookup3.valid & queue_empty & (~head.valid | pop);
-  assign enqueue     = lookup3.valid & ~to_head;
-  assign dequeue     = pop & ~queue_empty;
+  // Stage 3 writes the tail, which is the head itself when the queue is empty
+  assign enqueue = lookup3.valid;
 
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_view
-    always_comb begin
-      entry_view[index]       = queue_entry[index];
-      entry_view[index].valid = queue_valid[index];
-    end
-  end
-
-  // The reload forwards whatever the broadcast writes into the next entry in
-  // this cycle, so back-to-back grants of one destination see current state.
-  // Each entry's updated value is formed beside its own compare and then
-  // selected.
-  copy_t entry_applied [QUEUE_DEPTH];
-
-  always_comb begin
-    next_entry = '0;
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (read_pointer[index]) begin
-        next_entry = next_entry | entry_applied[index];
-      end
-    end
-  end
-
-  always_comb begin
-    if (pop) begin
-      if (!queue_empty) begin
-        head_next = next_entry;
-      end
-      else begin
-        head_next = lookup3_result;
-      end
-    end
-    else if (!head.valid) begin
-      head_next = lookup3_result;
-    end
-    else begin
-      head_next = broadcast_apply(head, broadcast);
-    end
-  end
-
+  // The head stays in its entry, where it takes part in every broadcast like
+  // the rest, and a pop only moves the read pointer. Each entry keeps a copy
+  // of its grantable bit on this branch, so the loop from the request through
+  // the arbiter and back to the pointer starts and ends here and the pop
+  // fans out to a few flops alone.
   always_ff @(posedge arbiter_clk) begin
     if (reset) begin
-      head          <= '0;
-      queue_valid   <= '0;
-      read_pointer  <= QUEUE_DEPTH'(1);
-      write_pointer <= QUEUE_DEPTH'(1);
-      queue_count   <= '0;
+      queue_valid    <= '0;
+      entry_ready    <= '0;
+      read_pointer    <= ENTRY_COUNT'(1);
+      write_pointer   <= ENTRY_COUNT'(1);
+      granted_pointer <= ENTRY_COUNT'(1);
+      reserved       <= '0;
+      slot_available <= 1'b1;
     end
     else begin
-      head <= head_next;
-      for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        if (dequeue && read_pointer[index]) begin
-          queue_valid[index] <= 1'b0;
-        end
-        if (enqueue && write_pointer[index]) begin
+      for (int index = 0; index < ENTRY_COUNT; index++) begin
+        if (entry_write[index]) begin
           queue_valid[index] <= 1'b1;
+          entry_ready[index] <= lookup3_result.state[2];
+        end
+        else if (entry_change[index]) begin
+          entry_ready[index] <= applied_state[index][2];
+        end
+        if (pop && read_pointer[index]) begin
+          queue_valid[index] <= 1'b0;
+          entry_ready[index] <= 1'b0;
         end
       end
-      if (dequeue) begin
-        read_pointer <= pointer_step(read_pointer);
+      if (pop) begin
+        read_pointer    <= pointer_step(read_pointer);
+        granted_pointer <= read_pointer;
       end
       if (enqueue) begin
         write_pointer <= pointer_step(write_pointer);
       end
-      queue_count <= queue_count + OCCUPANCY_W'(enqueue) - OCCUPANCY_W'(dequeue);
+      reserved       <= pop ? reserved_up - RESERVED_W'(1) : reserved_up;
+      slot_available <= pop | (reserved_up <= RESERVED_W'(QUEUE_DEPTH));
     end
   end
 
-  assign head_request = head.valid & head.state[2];
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < ENTRY_COUNT; index++) begin
+      if (read_pointer[index]) begin
+        head       = head | queue_entry[index];
+        head.valid = queue_valid[index];
+      end
+    end
+  end
+
+  assign head_request = |(read_pointer & entry_ready);
   assign head_header  = head.header;
-  assign head_ppn     = head.ppn;
-  assign head_state   = head.state;
+
+  // The popped entry keeps its page and error code through the cycle after
+  // the pop, where the egress reads them: the write pointer cannot reach it
+  // at the pop edge, and an invalidation at that edge turns HIT into MISS,
+  // which leaves state bits 1:0 and the page as they were.
+  copy_t granted;
+
+  always_comb begin
+    granted = '0;
+    for (int index = 0; index < ENTRY_COUNT; index++) begin
+      if (granted_pointer[index]) begin
+        granted = granted | queue_entry[index];
+      end
+    end
+  end
+
+  assign granted_ppn   = granted.ppn;
+  assign granted_error = granted.state[1:0];
 
   // ==========================================================================
   // Queue entries, each behind its own leaf gate
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0] entry_write;
-  logic [QUEUE_DEPTH-1:0] entry_change;
-  logic                   completion_broadcast;
+  logic completion_broadcast;
 
   assign completion_broadcast = broadcast.kind == BROADCAST_COMPLETE;
 
-  // Stage 3 always writes the tail slot. When the copy goes to the head
-  // instead, the slot stays invalid and the write is harmless, which keeps
-  // the late pop out of the gate enables. Each entry has three leaf gates:
-  // the copy's identity loads only when written, its page also on a
-  // completion, and its state on every change.
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+  // Each entry has three leaf gates: the copy's identity loads only when
+  // written, its page also on a completion, and its state on every change.
+  for (genvar index = 0; index < ENTRY_COUNT; index++) begin : g_entry
     logic                 identity_clk;
     logic                 page_clk;
     logic                 state_clk;
@@ -419,11 +414,16 @@ module dest_slice
     logic [VPN_W-1:0]     stored_vpn;
     logic [PPN_W-1:0]     stored_ppn;
     logic [2:0]           stored_state;
-    logic [2:0]           applied_state;
+    copy_t                entry_view;
 
-    assign entry_write[index]  = lookup3.valid & write_pointer[index];
-    assign entry_change[index] = broadcast_changes(entry_view[index], broadcast);
-    assign applied_state       = broadcast_state(entry_view[index], broadcast);
+    always_comb begin
+      entry_view       = queue_entry[index];
+      entry_view.valid = queue_valid[index];
+    end
+
+    assign entry_write[index]   = lookup3.valid & write_pointer[index];
+    assign entry_change[index]  = broadcast_changes(entry_view, broadcast);
+    assign applied_state[index] = broadcast_state(entry_view, broadcast);
 
     clock_gate u_identity_gate (
       .clk         (slice_clk),
@@ -457,15 +457,7 @@ module dest_slice
     end
 
     always_ff @(posedge state_clk) begin
-      stored_state <= entry_write[index] ? lookup3_result.state : applied_state;
-    end
-
-    always_comb begin
-      entry_applied[index]       = entry_view[index];
-      entry_applied[index].state = applied_state;
-      if (entry_change[index] && completion_broadcast) begin
-        entry_applied[index].ppn = broadcast.ppn;
-      end
+      stored_state <= entry_write[index] ? lookup3_result.state : applied_state[index];
     end
 
     always_comb begin
@@ -483,36 +475,34 @@ module dest_slice
   // Oldest miss offer
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0] miss_vector;
-  logic [QUEUE_DEPTH-1:0] after_read;
-  logic [QUEUE_DEPTH-1:0] miss_after;
-  logic [QUEUE_DEPTH-1:0] miss_chosen;
-  logic [QUEUE_DEPTH-1:0] miss_first;
+  logic [ENTRY_COUNT-1:0] miss_vector;
+  logic [ENTRY_COUNT-1:0] after_read;
+  logic [ENTRY_COUNT-1:0] miss_after;
+  logic [ENTRY_COUNT-1:0] miss_chosen;
+  logic [ENTRY_COUNT-1:0] miss_first;
   copy_t                  miss_entry;
-  logic                   head_miss;
 
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_miss
+  for (genvar index = 0; index < ENTRY_COUNT; index++) begin : g_miss
     assign miss_vector[index] = queue_valid[index] & (queue_entry[index].state == STATE_MISS);
   end
 
   // Entries at or after the read pointer, from a decode of the pointer
   always_comb begin
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      after_read[index] = |(read_pointer & ((QUEUE_DEPTH'(2) << index) - QUEUE_DEPTH'(1)));
+    for (int index = 0; index < ENTRY_COUNT; index++) begin
+      after_read[index] = |(read_pointer & ((ENTRY_COUNT'(2) << index) - ENTRY_COUNT'(1)));
     end
   end
 
   assign miss_after  = miss_vector & after_read;
   assign miss_chosen = (|miss_after) ? miss_after : miss_vector;
-  assign head_miss   = head.valid & (head.state == STATE_MISS);
 
   always_comb begin
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+    for (int index = 0; index < ENTRY_COUNT; index++) begin
       miss_first[index] = miss_chosen[index]
-                        & ~(|(miss_chosen & ((QUEUE_DEPTH'(1) << index) - QUEUE_DEPTH'(1))));
+                        & ~(|(miss_chosen & ((ENTRY_COUNT'(1) << index) - ENTRY_COUNT'(1))));
     end
     miss_entry = '0;
-    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+    for (int index = 0; index < ENTRY_COUNT; index++) begin
       if (miss_first[index]) begin
         miss_entry = miss_entry | queue_entry[index];
       end
@@ -524,19 +514,13 @@ module dest_slice
       offer_valid <= 1'b0;
     end
     else begin
-      offer_valid <= head_miss | (|miss_vector);
+      offer_valid <= |miss_vector;
     end
   end
 
   always_ff @(posedge slice_clk) begin
-    if (head_miss) begin
-      offer_context <= head.context_index;
-      offer_vpn     <= head.vpn;
-    end
-    else begin
-      offer_context <= miss_entry.context_index;
-      offer_vpn     <= miss_entry.vpn;
-    end
+    offer_context <= miss_entry.context_index;
+    offer_vpn     <= miss_entry.vpn;
   end
 
   // ==========================================================================
@@ -561,7 +545,6 @@ module dest_slice
     fill_match = fill_match | broadcast_changes(lookup1[1], broadcast);
     fill_match = fill_match | broadcast_changes(lookup2, broadcast);
     fill_match = fill_match | broadcast_changes(lookup3, broadcast);
-    fill_match = fill_match | broadcast_changes(head, broadcast);
   end
 
   always_comb begin
@@ -758,7 +741,7 @@ module dest_slice
   logic slice_busy;
 
   assign slice_busy = lookup1[0].valid | lookup1[1].valid | lookup2.valid | lookup3.valid
-                    | head.valid | ~queue_empty;
+                    | (|queue_valid);
 
   assign activity = slice_busy | engine_claim | broadcast_valid | offer_valid
                   | miss_event | read_issued;
@@ -789,7 +772,7 @@ module dest_slice
       assert (!((broadcast_op == OP_SET || broadcast_op == OP_WALK)
                 && (engine_op == OP_SET || engine_op == OP_WALK)))
         else $error("cache clear over a running clear");
-      assert (!(enqueue && queue_count == OCCUPANCY_W'(QUEUE_DEPTH)))
+      assert (!(enqueue && (write_pointer & queue_valid) != '0))
         else $error("ordering queue overflow");
     end
   end
@@ -798,6 +781,12 @@ module dest_slice
     if (!reset) begin
       assert (!(pop && !head_request))
         else $error("pop without a finished head");
+      assert (32'(reserved) == 32'(lookup2.valid) + 32'(lookup3.valid) + $countones(queue_valid))
+        else $error("reserved count differs from the copies held");
+      assert ((entry_ready & ~queue_valid) == '0)
+        else $error("grantable bit on an empty entry");
+      assert (!(pop && (entry_write & read_pointer) != '0))
+        else $error("granted entry written at its pop");
     end
   end
 

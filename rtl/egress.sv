@@ -18,9 +18,9 @@ module egress
   // Slice heads
   input  logic [DEST_COUNT-1:0]                head_request,
   input  logic [DEST_COUNT-1:0][HEADER_W-1:0]  head_header,
-  input  logic [DEST_COUNT-1:0][PPN_W-1:0]     head_ppn,
-  input  logic [DEST_COUNT-1:0][2:0]           head_state,
   output logic [DEST_COUNT-1:0]                pop,
+  input  logic [DEST_COUNT-1:0][PPN_W-1:0]     granted_ppn,
+  input  logic [DEST_COUNT-1:0][1:0]           granted_error,
 
   // Unmapped descriptors from the ingress
   input  logic                                 error_push_valid,
@@ -120,8 +120,9 @@ module egress
   logic [REQUEST_COUNT-1:0] masked_request;
   logic [REQUEST_COUNT-1:0] lower_masked;
   logic [REQUEST_COUNT-1:0] lower_request;
+  logic [REQUEST_COUNT-1:0] winner;
+  logic [REQUEST_COUNT-1:0] above_winner;
   logic [REQUEST_COUNT-1:0] grant;
-  logic [REQUEST_COUNT-1:0] above_grant;
   logic                     grant_any;
 
   assign request        = {error_request, head_request};
@@ -129,54 +130,93 @@ module egress
   assign grant_any      = (|request) & credit_ok;
 
   // Both priority searches run side by side, each prefix its own OR tree,
-  // and the credit enters last, to keep the loop through the heads shallow
+  // and the credit enters last, to keep the loop through the heads shallow.
+  // The mask above the winner is the prefix of the search that chose it, so
+  // the next mask needs no logic after the grant.
   always_comb begin
     for (int index = 0; index < REQUEST_COUNT; index++) begin
       lower_masked[index]  = |(masked_request & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
       lower_request[index] = |(request & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
-      above_grant[index]   = |(grant & ((REQUEST_COUNT'(1) << index) - REQUEST_COUNT'(1)));
     end
   end
 
-  assign grant = ((|masked_request) ? (masked_request & ~lower_masked) : (request & ~lower_request))
-               & {REQUEST_COUNT{credit_ok}};
-  assign pop       = grant[DEST_COUNT-1:0];
-  assign error_pop = grant[DEST_COUNT];
+  assign winner       = (|masked_request) ? (masked_request & ~lower_masked) : (request & ~lower_request);
+  assign above_winner = (|masked_request) ? lower_masked : lower_request;
+  assign grant        = winner & {REQUEST_COUNT{credit_ok}};
+  assign pop          = grant[DEST_COUNT-1:0];
+  assign error_pop    = grant[DEST_COUNT];
 
   // ==========================================================================
   // Grant multiplexer and header read address
   // ==========================================================================
 
-  logic [HEADER_W-1:0] select_header;
-  logic [PPN_W-1:0]    select_ppn;
-  logic [2:0]          select_state;
-  logic [DEST_W-1:0]   select_dest;
+  // Only the header index is selected in the grant cycle, for the header
+  // macros. Without a credit nothing loads or reads. Page, error code and
+  // destination are selected in the next cycle by the registered one-hot
+  // grant, from the entry that each slice popped last.
 
-  always_comb begin
-    select_header = grant[DEST_COUNT] ? error_header[error_read_pointer] : '0;
-    select_ppn    = '0;
-    select_state  = grant[DEST_COUNT] ? STATE_UNMAPPED : 3'b000;
-    select_dest   = grant[DEST_COUNT] ? error_dest[error_read_pointer] : '0;
-    for (int index = 0; index < DEST_COUNT; index++) begin
-      if (grant[index]) begin
-        select_header = select_header | head_header[index];
-        select_ppn    = select_ppn | head_ppn[index];
-        select_state  = select_state | head_state[index];
-        select_dest   = select_dest | DEST_W'(index);
+  // Index of the lowest requester, by a tree of two-way selects whose
+  // selects are the requests themselves. The masked and the plain tree run
+  // beside the priority search, so the index never waits for the one-hot
+  // winner and its fan-out.
+  function automatic logic [HEADER_W-1:0] first_header(
+    logic [REQUEST_COUNT-1:0]               valid,
+    logic [REQUEST_COUNT-1:0][HEADER_W-1:0] header
+  );
+    logic [31:0]               level_valid;
+    logic [31:0][HEADER_W-1:0] level_header;
+    level_valid  = 32'(valid);
+    level_header = '0;
+    for (int index = 0; index < REQUEST_COUNT; index++) begin
+      level_header[index] = header[index];
+    end
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int index = 0; index < width; index++) begin
+        level_header[index] = level_valid[2*index] ? level_header[2*index] : level_header[2*index+1];
+        level_valid[index]  = level_valid[2*index] | level_valid[2*index+1];
       end
     end
-  end
+    return level_header[0];
+  endfunction
+
+  logic [REQUEST_COUNT-1:0][HEADER_W-1:0] request_header;
+  logic [HEADER_W-1:0]                    select_header;
+
+  assign request_header = {error_header[error_read_pointer], head_header};
+  assign select_header  = (|masked_request) ? first_header(masked_request, request_header)
+                                            : first_header(request, request_header);
 
   // The header macros sample this address at the grant edge
   assign header_read_enable  = grant_any;
   assign header_read_address = select_header;
 
-  logic [PPN_W-1:0]  grant_ppn;
-  logic [1:0]        grant_error;
-  logic [DEST_W-1:0] grant_dest;
-  logic              leave;
+  logic [REQUEST_COUNT-1:0] grant_select;
+  logic [DEST_W-1:0]        grant_error_dest;
+  logic [PPN_W-1:0]         grant_ppn;
+  logic [1:0]               grant_error;
+  logic [DEST_W-1:0]        grant_dest;
+  logic                     port_valid;
+  logic                     leave;
 
   assign leave = copy_valid & copy_ready;
+
+  // copy_ready arrives late from the crossbar, so both credit counts are
+  // formed ahead and copy_ready only selects between them
+  logic [2:0] credits_stay;
+  logic [2:0] credits_leave;
+  logic       credit_ok_stay;
+  logic       credit_ok_leave;
+
+  always_comb begin
+    credits_stay    = grant_any ? output_credits - 3'd1 : output_credits;
+    credit_ok_stay  = grant_any ? output_credits > 3'd1 : credit_ok;
+    credits_leave   = credits_stay;
+    credit_ok_leave = credit_ok_stay;
+    if (port_valid) begin
+      credits_leave   = grant_any ? output_credits : output_credits + 3'd1;
+      credit_ok_leave = 1'b1;
+    end
+  end
 
   always_ff @(posedge arbiter_clk) begin
     if (reset) begin
@@ -188,19 +228,31 @@ module egress
     else begin
       grant_valid <= grant_any;
       if (grant_any) begin
-        priority_mask <= above_grant;
+        priority_mask <= above_winner;
       end
-      output_credits <= output_credits - 3'(grant_any) + 3'(leave);
-      credit_ok      <= (output_credits - 3'(grant_any) + 3'(leave)) != 3'd0;
+      output_credits <= copy_ready ? credits_leave : credits_stay;
+      credit_ok      <= copy_ready ? credit_ok_leave : credit_ok_stay;
     end
   end
 
   always_ff @(posedge arbiter_clk) begin
     if (grant_any) begin
-      grant_header <= select_header;
-      grant_ppn    <= select_ppn;
-      grant_error  <= select_state[1:0];
-      grant_dest   <= select_dest;
+      grant_header     <= select_header;
+      grant_select     <= winner;
+      grant_error_dest <= error_dest[error_read_pointer];
+    end
+  end
+
+  always_comb begin
+    grant_ppn   = '0;
+    grant_error = grant_select[DEST_COUNT] ? STATE_UNMAPPED[1:0] : 2'b00;
+    grant_dest  = grant_select[DEST_COUNT] ? grant_error_dest : '0;
+    for (int index = 0; index < DEST_COUNT; index++) begin
+      if (grant_select[index]) begin
+        grant_ppn   = grant_ppn | granted_ppn[index];
+        grant_error = grant_error | granted_error[index];
+        grant_dest  = grant_dest | DEST_W'(index);
+      end
     end
   end
 
@@ -227,7 +279,6 @@ module egress
 
   localparam int BODY_DEPTH = OUTPUT_CREDITS - 1;
 
-  logic              port_valid;
   logic [DESC_W-1:0] body_desc [BODY_DEPTH];
   logic [DEST_W-1:0] body_dest [BODY_DEPTH];
   logic              body_last [BODY_DEPTH];
@@ -236,6 +287,8 @@ module egress
   logic [1:0]        body_write_pointer;
   logic [1:0]        body_count;
   logic              port_free;
+  logic              port_load;
+  logic              port_clk;
   logic              body_empty;
   logic              body_push;
   logic              body_pop;
@@ -247,7 +300,10 @@ module egress
     return pointer + 2'd1;
   endfunction
 
+  // copy_ready reaches only the pointers, the valid bit and the port
+  // register's leaf gate, each through a gate or two
   assign port_free  = ~port_valid | copy_ready;
+  assign port_load  = port_free & (~body_empty | grant_valid);
   assign body_empty = body_count == 2'd0;
   assign body_pop   = port_free & ~body_empty;
   assign body_push  = grant_valid & ~(port_free & body_empty);
@@ -273,24 +329,31 @@ module egress
     end
   end
 
-  always_ff @(posedge egress_clk) begin
-    if (port_free) begin
-      if (!body_empty) begin
-        copy_desc  <= body_desc[body_read_pointer];
-        copy_dest  <= body_dest[body_read_pointer];
-        copy_last  <= body_last[body_read_pointer];
-        copy_error <= body_error[body_read_pointer];
-      end
-      else if (grant_valid) begin
-        copy_desc  <= beat_desc;
-        copy_dest  <= grant_dest;
-        copy_last  <= grant_last;
-        copy_error <= beat_error;
-      end
+  clock_gate u_port_gate (
+    .clk         (egress_clk),
+    .enable      (port_load),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!body_empty) begin
+      copy_desc  <= body_desc[body_read_pointer];
+      copy_dest  <= body_dest[body_read_pointer];
+      copy_last  <= body_last[body_read_pointer];
+      copy_error <= body_error[body_read_pointer];
+    end
+    else begin
+      copy_desc  <= beat_desc;
+      copy_dest  <= grant_dest;
+      copy_last  <= grant_last;
+      copy_error <= beat_error;
     end
   end
 
-  // Each beat behind the port register has its own leaf gate
+  // Each beat behind the port register has its own leaf gate. A granted beat
+  // is always written at the write pointer, which stays put when the beat
+  // goes straight to the port, so copy_ready stays out of these enables.
   for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_body
     logic              slot_clk;
     logic [DESC_W-1:0] slot_desc;
@@ -300,7 +363,7 @@ module egress
 
     clock_gate u_slot_gate (
       .clk         (egress_clk),
-      .enable      (body_push & (body_write_pointer == 2'(slot))),
+      .enable      (grant_valid & (body_write_pointer == 2'(slot))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -353,8 +416,10 @@ module egress
     end
   end
 
+  // The record follows the presented beat, so copy_ready does not enable
+  // it. fault_capture marks the edge at which that beat left.
   always_ff @(posedge core_clk) begin
-    if (leave) begin
+    if (copy_valid) begin
       fault_error  <= copy_error;
       fault_dest   <= copy_dest;
       fault_handle <= copy_desc[HANDLE_MSB:HANDLE_LSB];
@@ -366,10 +431,23 @@ module egress
   // Invariants
   // ==========================================================================
 
+  logic [HEADER_W-1:0] winner_header;
+
+  always_comb begin
+    winner_header = '0;
+    for (int index = 0; index < REQUEST_COUNT; index++) begin
+      if (winner[index]) begin
+        winner_header = winner_header | request_header[index];
+      end
+    end
+  end
+
   always_ff @(posedge arbiter_clk) begin
     if (!reset) begin
       assert ((grant & (grant - 1'b1)) == '0)
         else $error("arbiter grant not one-hot");
+      assert (!grant_any || select_header == winner_header)
+        else $error("header index differs from the winner's");
       assert (!(grant_any && output_credits == 3'd0))
         else $error("output credit underflow");
       assert (!(error_push_valid && error_count == (ERROR_POINTER_W+1)'(ERROR_DEPTH)))

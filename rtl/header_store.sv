@@ -6,28 +6,28 @@
 module header_store
   import lebrija_mcr_pkg::*;
 (
-  input  logic                core_clk,
-  input  logic                ingress_clk,
-  input  logic                arbiter_clk,
-  input  logic                test_mode,
-  input  logic                reset,
+  input  logic                  core_clk,
+  input  logic                  ingress_clk,
+  input  logic                  arbiter_clk,
+  input  logic                  test_mode,
+  input  logic                  reset,
 
   // Allocation and header write from the ingress
-  output logic                free_valid,
-  output logic [HEADER_W-1:0] free_index,
-  input  logic                allocate,
-  input  logic [COUNT_W-1:0]  allocate_count,
-  input  logic [DESC_W-1:0]   write_data,
+  output logic                  free_valid,
+  output logic [HEADER_W-1:0]   free_index,
+  input  logic                  allocate,
+  input  logic [DEST_COUNT-1:0] allocate_copies,
+  input  logic [DESC_W-1:0]     write_data,
 
   // Header read at the grant edge
-  input  logic                read_enable,
-  input  logic [HEADER_W-1:0] read_address,
-  output logic [DESC_W-1:0]   read_data,
+  input  logic                  read_enable,
+  input  logic [HEADER_W-1:0]   read_address,
+  output logic [DESC_W-1:0]     read_data,
 
   // Release in the cycle after each grant
-  input  logic                release_valid,
-  input  logic [HEADER_W-1:0] release_header,
-  output logic                release_last
+  input  logic                  release_valid,
+  input  logic [HEADER_W-1:0]   release_header,
+  output logic                  release_last
 );
 
   // ==========================================================================
@@ -54,13 +54,17 @@ module header_store
   logic [COUNT_W-1:0]      reference_count [HEADER_COUNT];
   logic [HEADER_COUNT-1:0] free_bits;
   logic [HEADER_COUNT-1:0] release_decode;
-  logic [HEADER_COUNT-1:0] allocate_decode;
+  logic [HEADER_COUNT-1:0] load_decode;
   logic [HEADER_COUNT-1:0] reference_one;
   logic [HEADER_COUNT-1:0] first_free;
   logic [HEADER_W-1:0]     first_free_index;
   logic                    reserve_load;
+  logic                    load_valid;
+  logic [HEADER_W-1:0]     load_index;
+  logic [DEST_COUNT-1:0]   load_copies;
+  logic [COUNT_W-1:0]      load_count;
 
-  assign count_enable = allocate | release_valid | ~free_valid | reset;
+  assign count_enable = allocate | load_valid | release_valid | ~free_valid | reset;
 
   clock_gate u_count_gate (
     .clk         (core_clk),
@@ -71,7 +75,7 @@ module header_store
 
   for (genvar index = 0; index < HEADER_COUNT; index++) begin : g_decode
     assign release_decode[index]  = release_valid & (release_header == HEADER_W'(index));
-    assign allocate_decode[index] = allocate & (free_index == HEADER_W'(index));
+    assign load_decode[index] = load_valid & (load_index == HEADER_W'(index));
     assign reference_one[index]   = reference_count[index] == COUNT_W'(1);
   end
 
@@ -150,12 +154,39 @@ module header_store
     end
   end
 
+  // The count is written one edge after allocation, from registers, so the
+  // copy count and the fan-out decision stay off the 128 count enables, and
+  // the copies are counted here from the registered bitmap. The earliest
+  // release, of an unmapped beat, decrements one edge after that.
+  always_ff @(posedge count_clk) begin
+    if (reset) begin
+      load_valid <= 1'b0;
+    end
+    else begin
+      load_valid <= allocate;
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (allocate) begin
+      load_index  <= free_index;
+      load_copies <= allocate_copies;
+    end
+  end
+
+  always_comb begin
+    load_count = '0;
+    for (int index = 0; index < DEST_COUNT; index++) begin
+      load_count = load_count + COUNT_W'(load_copies[index]);
+    end
+  end
+
   // Each count has its own decrementer, so consecutive grants of one header
   // never see a stale value
   always_ff @(posedge count_clk) begin
     for (int index = 0; index < HEADER_COUNT; index++) begin
-      if (allocate_decode[index]) begin
-        reference_count[index] <= allocate_count;
+      if (load_decode[index]) begin
+        reference_count[index] <= load_count;
       end
       else if (release_decode[index]) begin
         reference_count[index] <= reference_count[index] - 1'b1;
@@ -173,6 +204,8 @@ module header_store
         else $error("header allocated from an empty free list");
       assert (!(release_valid && reference_count[release_header] == '0))
         else $error("reference count underflow");
+      assert (!(release_valid && load_valid && release_header == load_index))
+        else $error("release of a header before its count was written");
     end
   end
 

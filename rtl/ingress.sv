@@ -29,7 +29,9 @@ module ingress
   // Holds
   input  logic                              accept_hold,
   input  logic                              context_hold,
-  input  logic [DEST_COUNT-1:0]             lookup_hold,
+
+  // Copies that left each slice's lookup stage 1
+  input  logic [DEST_COUNT-1:0]             stage1_release,
 
   // Credits returned by the arbiter, one per slice and one for the error path
   input  logic [DEST_COUNT:0]               credit_return,
@@ -38,7 +40,7 @@ module ingress
   input  logic                              free_valid,
   input  logic [HEADER_W-1:0]               free_index,
   output logic                              allocate,
-  output logic [COUNT_W-1:0]                allocate_count,
+  output logic [DEST_COUNT-1:0]             allocate_copies,
   output logic [DESC_W-1:0]                 header_data,
 
   // Copies to the slices
@@ -207,22 +209,36 @@ module ingress
     end
   end
 
-  always_ff @(posedge ingress_clk) begin
-    if (stage1_load) begin
-      stage1_desc     <= main_desc;
-      stage1_bitmap   <= bitmap;
-      stage1_context  <= context_index;
-      stage1_unmapped <= unmapped;
-    end
+  logic stage1_clk;
+
+  // The fan-out decision reaches these through the gate alone
+  clock_gate u_stage1_gate (
+    .clk         (ingress_clk),
+    .enable      (stage1_load),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_desc     <= main_desc;
+    stage1_bitmap   <= bitmap;
+    stage1_context  <= context_index;
+    stage1_unmapped <= unmapped;
   end
 
   // ==========================================================================
   // Credits (ungated branch, leaf gate)
   // ==========================================================================
 
+  // Besides the destination credits, each slice's two stage 1 slots are
+  // counted here from the slice's issue strobe, so the fan-out decision
+  // uses local registers alone and only the push crosses the die.
+
   logic                 credit_clk;
   logic [CREDIT_W-1:0]  credit [DEST_COUNT];
   logic [DEST_COUNT-1:0] credit_ok;
+  logic [1:0]           slot [DEST_COUNT];
+  logic [DEST_COUNT-1:0] slot_ok;
   logic [ERROR_W-1:0]   error_credit;
   logic                 error_credit_ok;
   logic [DEST_COUNT-1:0] take;
@@ -231,9 +247,29 @@ module ingress
   assign take       = {DEST_COUNT{go & ~stage1_unmapped}} & stage1_bitmap;
   assign error_take = go & stage1_unmapped;
 
+  // The fan-out decision comes late, so each count is formed with and
+  // without a take and the decision only selects
+  logic [CREDIT_W-1:0]   credit_keep [DEST_COUNT];
+  logic [CREDIT_W-1:0]   credit_less [DEST_COUNT];
+  logic [1:0]            slot_keep [DEST_COUNT];
+  logic [1:0]            slot_less [DEST_COUNT];
+  logic [ERROR_W-1:0]    error_keep;
+  logic [ERROR_W-1:0]    error_less;
+
+  always_comb begin
+    for (int index = 0; index < DEST_COUNT; index++) begin
+      credit_keep[index] = credit[index] + CREDIT_W'(credit_return[index]);
+      credit_less[index] = credit_keep[index] - CREDIT_W'(1);
+      slot_keep[index]   = slot[index] + 2'(stage1_release[index]);
+      slot_less[index]   = slot_keep[index] - 2'd1;
+    end
+    error_keep = error_credit + ERROR_W'(credit_return[DEST_COUNT]);
+    error_less = error_keep - ERROR_W'(1);
+  end
+
   clock_gate u_credit_gate (
     .clk         (core_clk),
-    .enable      (go | (|credit_return) | reset),
+    .enable      (go | (|credit_return) | (|stage1_release) | reset),
     .test_enable (test_mode),
     .gated_clk   (credit_clk)
   );
@@ -244,16 +280,22 @@ module ingress
         credit[index] <= CREDIT_W'(CREDIT_COUNT);
       end
       credit_ok       <= '1;
+      for (int index = 0; index < DEST_COUNT; index++) begin
+        slot[index] <= 2'd2;
+      end
+      slot_ok         <= '1;
       error_credit    <= ERROR_W'(ERROR_DEPTH);
       error_credit_ok <= 1'b1;
     end
     else begin
       for (int index = 0; index < DEST_COUNT; index++) begin
-        credit[index]    <= credit[index] - CREDIT_W'(take[index]) + CREDIT_W'(credit_return[index]);
-        credit_ok[index] <= (credit[index] - CREDIT_W'(take[index]) + CREDIT_W'(credit_return[index])) != '0;
+        credit[index]    <= take[index] ? credit_less[index] : credit_keep[index];
+        credit_ok[index] <= take[index] ? credit_less[index] != '0 : credit_keep[index] != '0;
+        slot[index]      <= take[index] ? slot_less[index] : slot_keep[index];
+        slot_ok[index]   <= take[index] ? slot_less[index] != 2'd0 : slot_keep[index] != 2'd0;
       end
-      error_credit    <= error_credit - ERROR_W'(error_take) + ERROR_W'(credit_return[DEST_COUNT]);
-      error_credit_ok <= (error_credit - ERROR_W'(error_take) + ERROR_W'(credit_return[DEST_COUNT])) != '0;
+      error_credit    <= error_take ? error_less : error_keep;
+      error_credit_ok <= error_take ? error_less != '0 : error_keep != '0;
     end
   end
 
@@ -263,19 +305,13 @@ module ingress
 
   logic destinations_ready;
 
-  assign destinations_ready = &(~stage1_bitmap | (credit_ok & ~lookup_hold));
+  assign destinations_ready = &(~stage1_bitmap | (credit_ok & slot_ok));
   assign go = stage1_valid & free_valid
             & (stage1_unmapped ? error_credit_ok : destinations_ready);
 
-  always_comb begin
-    allocate_count = '0;
-    for (int index = 0; index < DEST_COUNT; index++) begin
-      allocate_count = allocate_count + COUNT_W'(stage1_bitmap[index]);
-    end
-    if (stage1_unmapped) begin
-      allocate_count = COUNT_W'(1);
-    end
-  end
+  // One bit for each copy of the header, counted in the header store. An
+  // unmapped descriptor has its one beat.
+  assign allocate_copies = stage1_unmapped ? DEST_COUNT'(1) : stage1_bitmap;
 
   assign allocate    = go;
   assign header_data = stage1_desc;

@@ -92,6 +92,7 @@ module lebrija_mcr
   logic                  core_reset;
   logic                  cfg_reset;
   logic                  xlat_reset;
+  logic                  core_reset_xlat;
   logic [DEST_COUNT-1:0] slice_clock_enable;
   logic                  ingress_clock_enable;
   logic                  arbiter_clock_enable;
@@ -118,7 +119,8 @@ module lebrija_mcr
     .egress_clk           (egress_clk),
     .core_reset           (core_reset),
     .cfg_reset            (cfg_reset),
-    .xlat_reset           (xlat_reset)
+    .xlat_reset           (xlat_reset),
+    .core_reset_xlat      (core_reset_xlat)
   );
 
   // Chains are stitched after placement
@@ -188,12 +190,12 @@ module lebrija_mcr
   logic                  ingress_empty;
   logic                  ingress_wake;
   logic                  context_hold;
-  logic [DEST_COUNT-1:0] lookup_hold;
+  logic [DEST_COUNT-1:0] stage1_release;
   logic [DEST_COUNT:0]   credit_return;
   logic                  free_valid;
   logic [HEADER_W-1:0]   free_index;
   logic                  allocate;
-  logic [COUNT_W-1:0]    allocate_count;
+  logic [DEST_COUNT-1:0] allocate_copies;
   logic [DESC_W-1:0]     header_write_data;
   logic [DEST_COUNT-1:0] push_valid;
   copy_pkg::copy_t       push_copy;
@@ -221,12 +223,12 @@ module lebrija_mcr
     .context_pasid     (context_pasid),
     .accept_hold       (accept_hold),
     .context_hold      (context_hold),
-    .lookup_hold       (lookup_hold),
+    .stage1_release    (stage1_release),
     .credit_return     (credit_return),
     .free_valid        (free_valid),
     .free_index        (free_index),
     .allocate          (allocate),
-    .allocate_count    (allocate_count),
+    .allocate_copies   (allocate_copies),
     .header_data       (header_write_data),
     .push_valid        (push_valid),
     .push_copy         (push_copy),
@@ -247,22 +249,22 @@ module lebrija_mcr
   logic                grant_last;
 
   header_store u_header_store (
-    .core_clk       (core_root_clk),
-    .ingress_clk    (ingress_clk),
-    .arbiter_clk    (arbiter_clk),
-    .test_mode      (test_mode),
-    .reset          (core_reset),
-    .free_valid     (free_valid),
-    .free_index     (free_index),
-    .allocate       (allocate),
-    .allocate_count (allocate_count),
-    .write_data     (header_write_data),
-    .read_enable    (header_read_enable),
-    .read_address   (header_read_address),
-    .read_data      (header_read_data),
-    .release_valid  (grant_valid),
-    .release_header (grant_header),
-    .release_last   (grant_last)
+    .core_clk        (core_root_clk),
+    .ingress_clk     (ingress_clk),
+    .arbiter_clk     (arbiter_clk),
+    .test_mode       (test_mode),
+    .reset           (core_reset),
+    .free_valid      (free_valid),
+    .free_index      (free_index),
+    .allocate        (allocate),
+    .allocate_copies (allocate_copies),
+    .write_data      (header_write_data),
+    .read_enable     (header_read_enable),
+    .read_address    (header_read_address),
+    .read_data       (header_read_data),
+    .release_valid   (grant_valid),
+    .release_header  (grant_header),
+    .release_last    (grant_last)
   );
 
   // ==========================================================================
@@ -275,8 +277,8 @@ module lebrija_mcr
   logic [DEST_COUNT-1:0][VPN_W-1:0]       offer_vpn;
   logic [DEST_COUNT-1:0]                  head_request;
   logic [DEST_COUNT-1:0][HEADER_W-1:0]    head_header;
-  logic [DEST_COUNT-1:0][PPN_W-1:0]       head_ppn;
-  logic [DEST_COUNT-1:0][2:0]             head_state;
+  logic [DEST_COUNT-1:0][PPN_W-1:0]       granted_ppn;
+  logic [DEST_COUNT-1:0][1:0]             granted_error;
   logic [DEST_COUNT-1:0]                  pop;
   logic [DEST_COUNT-1:0]                  slice_empty;
   logic [DEST_COUNT-1:0]                  slice_engine_idle;
@@ -286,32 +288,32 @@ module lebrija_mcr
 
   for (genvar dest = 0; dest < DEST_COUNT; dest++) begin : g_slice
     dest_slice #(
-      .QUEUE_DEPTH (QUEUE_DEPTH)
+      .QUEUE_DEPTH    (QUEUE_DEPTH)
     ) u_slice (
-      .core_clk      (core_root_clk),
-      .slice_clk     (slice_clk[dest]),
-      .arbiter_clk   (arbiter_clk),
-      .test_mode     (test_mode),
-      .reset         (core_reset),
-      .push_valid    (push_valid[dest]),
-      .push_copy     (push_copy),
-      .lookup_hold   (lookup_hold[dest]),
-      .ingress_wake  (ingress_wake),
-      .broadcast_in  (broadcast),
-      .offer_valid   (offer_valid[dest]),
-      .offer_context (offer_context[dest]),
-      .offer_vpn     (offer_vpn[dest]),
-      .head_request  (head_request[dest]),
-      .head_header   (head_header[dest]),
-      .head_ppn      (head_ppn[dest]),
-      .head_state    (head_state[dest]),
-      .pop           (pop[dest]),
-      .empty         (slice_empty[dest]),
-      .engine_idle   (slice_engine_idle[dest]),
-      .clearing      (slice_clearing[dest]),
-      .miss_event    (slice_miss[dest]),
-      .activity      (slice_activity[dest]),
-      .clock_enable  (slice_clock_enable[dest])
+      .core_clk       (core_root_clk),
+      .slice_clk      (slice_clk[dest]),
+      .arbiter_clk    (arbiter_clk),
+      .test_mode      (test_mode),
+      .reset          (core_reset),
+      .push_valid     (push_valid[dest]),
+      .push_copy      (push_copy),
+      .stage1_release (stage1_release[dest]),
+      .ingress_wake   (ingress_wake),
+      .broadcast_in   (broadcast),
+      .offer_valid    (offer_valid[dest]),
+      .offer_context  (offer_context[dest]),
+      .offer_vpn      (offer_vpn[dest]),
+      .head_request   (head_request[dest]),
+      .head_header    (head_header[dest]),
+      .pop            (pop[dest]),
+      .granted_ppn    (granted_ppn[dest]),
+      .granted_error  (granted_error[dest]),
+      .empty          (slice_empty[dest]),
+      .engine_idle    (slice_engine_idle[dest]),
+      .clearing       (slice_clearing[dest]),
+      .miss_event     (slice_miss[dest]),
+      .activity       (slice_activity[dest]),
+      .clock_enable   (slice_clock_enable[dest])
     );
   end
 
@@ -338,9 +340,9 @@ module lebrija_mcr
     .reset                (core_reset),
     .head_request         (head_request),
     .head_header          (head_header),
-    .head_ppn             (head_ppn),
-    .head_state           (head_state),
     .pop                  (pop),
+    .granted_ppn          (granted_ppn),
+    .granted_error        (granted_error),
     .error_push_valid     (error_push_valid),
     .error_push_header    (error_push_header),
     .error_push_dest      (error_push_dest),
@@ -387,6 +389,7 @@ module lebrija_mcr
     .core_reset               (core_reset),
     .cfg_reset                (cfg_reset),
     .xlat_reset               (xlat_reset),
+    .core_reset_xlat          (core_reset_xlat),
     .xlat_req_valid           (xlat_req_valid),
     .xlat_req_ready           (xlat_req_ready),
     .xlat_req_tag             (xlat_req_tag),

@@ -13,6 +13,7 @@ module xlat_unit
   input  logic                                core_reset,
   input  logic                                cfg_reset,
   input  logic                                xlat_reset,
+  input  logic                                core_reset_xlat,
 
   // Translation requests
   output logic                                xlat_req_valid,
@@ -119,8 +120,8 @@ module xlat_unit
   // Request port (xlat_clk)
   // ==========================================================================
 
-  assign request_transfer = request_valid & xlat_req_ready & ~core_reset;
-  assign request_load     = staging_valid & ~core_reset & (~request_valid | request_transfer);
+  assign request_transfer = xlat_req_valid & xlat_req_ready;
+  assign request_load     = staging_valid & ~core_reset_xlat & (~request_valid | request_transfer);
 
   always_ff @(posedge xlat_clk) begin
     if (xlat_reset) begin
@@ -132,7 +133,7 @@ module xlat_unit
       if (request_transfer) begin
         sent_toggle <= ~sent_toggle;
       end
-      if (request_transfer || core_reset) begin
+      if (request_transfer || core_reset_xlat) begin
         request_valid <= 1'b0;
       end
       if (request_load) begin
@@ -151,14 +152,15 @@ module xlat_unit
   end
 
   // A request not yet sent when core_rst_n asserts is withdrawn, and its tag
-  // freed, since no copy will wait for it after the reset
-  assign xlat_req_valid = request_valid & ~core_reset & ~xlat_reset;
+  // freed, since no copy will wait for it after the reset. The xlat_clk copy
+  // of core_rst_n asserts with core_reset and never releases before it.
+  assign xlat_req_valid = request_valid & ~core_reset_xlat & ~xlat_reset;
 
   // ==========================================================================
   // Response register and acknowledgement (xlat_clk)
   // ==========================================================================
 
-  assign xlat_rsp_ready           = response_ready & ~core_reset & ~xlat_reset;
+  assign xlat_rsp_ready           = response_ready & ~core_reset_xlat & ~xlat_reset;
   assign response_capture         = xlat_rsp_valid & xlat_rsp_ready;
   assign done_transfer            = done_valid & xlat_done_ready;
   assign invalidation_active_next = (invalidation_active & ~done_transfer)
@@ -315,12 +317,21 @@ module xlat_unit
     assign table_vpn[tag]     = entry_vpn;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (allocate) begin
-      staging_tag   <= allocate_tag;
-      staging_pasid <= context_pasid[pick_context*PASID_W +: PASID_W];
-      staging_vpn   <= pick_vpn;
-    end
+  logic staging_clk;
+
+  // The table search decides the load late, so it reaches the 60 staging
+  // bits through their leaf gate alone
+  clock_gate u_staging_gate (
+    .clk         (core_clk),
+    .enable      (allocate),
+    .test_enable (test_mode),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_tag   <= allocate_tag;
+    staging_pasid <= context_pasid[pick_context*PASID_W +: PASID_W];
+    staging_vpn   <= pick_vpn;
   end
 
   // ==========================================================================
@@ -329,6 +340,7 @@ module xlat_unit
 
   logic [2:0]            quiet_count;
   logic                  selector_enable;
+  logic [DEST_COUNT-1:0] offer_seen;
   logic [DEST_COUNT-1:0] offers;
   logic [DEST_COUNT-1:0] offer_mask;
   logic [DEST_COUNT-1:0] masked_offers;
@@ -339,8 +351,12 @@ module xlat_unit
   logic [CONTEXT_W-1:0]  select_context;
   logic [VPN_W-1:0]      select_vpn;
 
+  // The round robin runs on the offers registered here a cycle earlier, so
+  // the slices' valid bits reach a register across the die before any
+  // logic. The chosen slice's data is taken as it stands now, and the pick
+  // is dropped if that slice no longer offers or the selector is held.
   assign selector_enable = (quiet_count == 3'd0) & ~xlat_reset & ~cfg_reset;
-  assign offers          = offer_valid & {DEST_COUNT{selector_enable}};
+  assign offers          = offer_seen;
   assign masked_offers   = offers & offer_mask;
   assign offer_candidate = (|masked_offers) ? masked_offers : offers;
 
@@ -366,11 +382,13 @@ module xlat_unit
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      offer_seen <= '0;
       pick_valid <= 1'b0;
       offer_mask <= '0;
     end
     else begin
-      pick_valid <= |offers;
+      offer_seen <= offer_valid;
+      pick_valid <= |(offer_grant & offer_valid) & selector_enable;
       if (|offers) begin
         offer_mask <= above_offer;
       end
@@ -443,9 +461,17 @@ module xlat_unit
   logic                     invalidation_request;
   logic                     invalidation_grant;
 
+  logic [CONTEXT_COUNT-1:0] pasid_match_q;
+
   for (genvar index = 0; index < CONTEXT_COUNT; index++) begin : g_pasid
     assign pasid_match[index] = context_valid[index]
                               & (context_pasid[index*PASID_W +: PASID_W] == response_pasid);
+  end
+
+  // The compare is registered on its own. The response register has held the
+  // invalidation for two core cycles when CONVERT takes the mask.
+  always_ff @(posedge core_clk) begin
+    pasid_match_q <= pasid_match;
   end
 
 
@@ -487,7 +513,7 @@ module xlat_unit
   // that leaves from that edge on counts it down.
   always_ff @(posedge core_clk) begin
     if (invalidation_state == INVALIDATION_CONVERT) begin
-      invalidation_mask <= pasid_match;
+      invalidation_mask <= pasid_match_q;
     end
     if (invalidation_state != INVALIDATION_WAIT) begin
       invalidation_wait <= 3'd0;
@@ -637,23 +663,26 @@ module xlat_unit
   assign update_request       = (update_state == UPDATE_CLEAR) & (invalidation_state != INVALIDATION_WAIT);
 
   // Responses go first, so marks and completions reach the slices in the
-  // order in which they changed the table
-  assign invalidation_grant = invalidation_request & ~completion_live;
-  assign abort_grant        = abort_request & ~completion_live & ~invalidation_request;
-  assign requeue_grant      = requeue_request & ~completion_live & ~invalidation_request & ~abort_request;
-  assign update_grant       = update_request & ~completion_live & ~invalidation_request & ~abort_request
+  // order in which they changed the table. Every completion holds the other
+  // sources for its cycle, live or not, which keeps the table lookup by
+  // response_tag out of the grants and the staging enable. A completion that
+  // is not live then leaves an empty broadcast cycle.
+  assign invalidation_grant = invalidation_request & ~completion;
+  assign abort_grant        = abort_request & ~completion & ~invalidation_request;
+  assign requeue_grant      = requeue_request & ~completion & ~invalidation_request & ~abort_request;
+  assign update_grant       = update_request & ~completion & ~invalidation_request & ~abort_request
                             & ~requeue_request;
-  assign selector_grant     = selector_request & ~completion_live & ~invalidation_request & ~abort_request
+  assign selector_grant     = selector_request & ~completion & ~invalidation_request & ~abort_request
                             & ~requeue_request & ~update_request;
   assign allocate           = selector_grant & ~table_hit;
-  assign broadcast_any      = completion_live | invalidation_request | abort_request | requeue_request
-                            | update_request | selector_request;
-  assign payload_enable     = completion_live | invalidation_request | abort_request | requeue_request
+  assign broadcast_any      = completion_live | invalidation_grant | abort_grant | requeue_grant
+                            | update_grant | selector_grant;
+  assign payload_enable     = completion | invalidation_request | abort_request | requeue_request
                             | update_request | pick_valid;
 
   always_comb begin
     broadcast_next = '0;
-    if (completion_live) begin
+    if (completion) begin
       broadcast_next.kind         = BROADCAST_COMPLETE;
       broadcast_next.context_mask = CONTEXT_COUNT'(1) << table_context[response_tag];
       broadcast_next.page_only    = 1'b1;
