@@ -177,6 +177,7 @@ package lebrija_mcr_agents_pkg;
     int          lat_min = 1;
     int          lat_max = 6;
     bit          hold_all;
+    bit          hold_orphans;
     bit          held [longint];
 
     // Requests outstanding
@@ -474,7 +475,7 @@ package lebrija_mcr_agents_pkg;
         end else if (!script_soon) begin
           foreach (out_valid[t]) begin
             if (out_valid[t] && out_due[t] <= k + 4 && !out_scripted[t] &&
-                (out_orphan[t] || (!hold_all && !held.exists(page_key(out_pasid[t], out_vpn[t])))))
+                (out_orphan[t] ? !hold_orphans : (!hold_all && !held.exists(page_key(out_pasid[t], out_vpn[t])))))
               cand.push_back(t);
           end
           if (cand.size() > 0) begin
@@ -500,6 +501,7 @@ package lebrija_mcr_agents_pkg;
     bit [3:0]  strb;
     int        aw_delay;
     int        w_delay;
+    bit        w_early;
     bit        done;
     bit        aborted;
     bit [31:0] rdata;
@@ -532,6 +534,9 @@ package lebrija_mcr_agents_pkg;
     int          bready_pct = 100;
     int          rready_pct = 100;
     int          max_delay  = 2;
+    bit          early_w;
+    bit          early_offer;
+    axi_op       early_op;
 
     axi_op       wq[$];
     axi_op       rq[$];
@@ -582,7 +587,9 @@ package lebrija_mcr_agents_pkg;
         if (wop == null || aw_done) model.error("bench fault: AW accepted with nothing offered");
         aw_done = 1;
       end
-      if (hs_w) begin
+      if (hs_w && early_offer) begin
+        early_op.w_early = 1;
+      end else if (hs_w) begin
         if (wop == null || w_done) model.error("bench fault: W accepted with nothing offered");
         w_done = 1;
       end
@@ -620,6 +627,8 @@ package lebrija_mcr_agents_pkg;
     endfunction
 
     function void cfg_reset();
+      early_op    = null;
+      early_offer = 0;
       if (wop != null && (aw_done || w_done)) begin
         if (aw_done && w_done) model.reg_write_abandon();
         wop.aborted = 1;
@@ -638,7 +647,7 @@ package lebrija_mcr_agents_pkg;
         wop     = wq.pop_front();
         w_age   = 0;
         aw_done = 0;
-        w_done  = 0;
+        w_done  = wop.w_early;
       end else if (wop != null) begin
         w_age++;
       end
@@ -648,6 +657,17 @@ package lebrija_mcr_agents_pkg;
         awaddr = wop.addr;
         wdata  = wop.data;
         wstrb  = wop.strb;
+      end
+
+      // A master may offer the next write's data while the address of the
+      // current one is still to come
+      if (early_op != null && (early_op.w_early || early_op == wop)) early_op = null;
+      if (early_op == null && early_w && wop != null && w_done && !aw_done && wq.size() > 0) early_op = wq[0];
+      early_offer = early_op != null;
+      if (early_offer) begin
+        wvalid = 1;
+        wdata  = early_op.data;
+        wstrb  = early_op.strb;
       end
       bready = rng.percent(bready_pct);
 

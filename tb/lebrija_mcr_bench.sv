@@ -97,6 +97,7 @@ module lebrija_mcr_bench
   localparam int G_TRIO  = 7;
   localparam int G_NINE  = 8;
   localparam int G_SPARE = 9;
+  localparam int G_SPREAD = 16;
 
   localparam bit [15:0] GROUP_INIT [10] = '{16'h00FF, 16'hFF00, 16'hFFFF, 16'h0020, 16'h0204,
                                             16'h0000, 16'h0008, 16'h1402, 16'h0200, 16'h0410};
@@ -406,6 +407,8 @@ module lebrija_mcr_bench
       model.error("xlat_req_valid, xlat_rsp_ready or xlat_done_valid high during xlat_rst_n");
     if (!cfg_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
       model.error("AXI ready high during cfg_rst_n");
+    if (!cfg_rst_n && ing_ready !== 1'b0) model.error("ing_ready high during cfg_rst_n");
+    if (!xlat_rst_n && ing_ready !== 1'b0) model.error("ing_ready high during xlat_rst_n");
   endtask
 
   task automatic step_loop();
@@ -1366,12 +1369,364 @@ module lebrija_mcr_bench
       "tables":       test_tables();
       "resets":       test_resets();
       "random":       test_random();
+      "queues":       test_queues();
+      "caches":       test_caches();
+      "protocol":     test_protocol();
       "stream":       test_stream();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     settle(50);
     finish_run();
   end
+
+  // ==========================================================================
+  // Helpers of the queue, cache and protocol tests
+  // ==========================================================================
+
+  // Groups G_SPREAD + d hold destination d alone, G_SPREAD + 16 + d hold d
+  // and d + 1
+  task automatic setup_spread_groups();
+    for (int d = 0; d < 16; d++) begin
+      axi_write(ADDR_GROUP_BASE + 12'(4 * (G_SPREAD + d)), {16'b0, 16'b1 << d});
+      axi_write(ADDR_GROUP_BASE + 12'(4 * (G_SPREAD + 16 + d)), {16'b0, (16'b1 << d) | (16'b1 << ((d + 1) % 16))});
+    end
+  endtask
+
+  task automatic wait_stalled(int quiet = 80, int limit = 3000);
+    longint last = ingress.accepted;
+    int     still = 0;
+    int     n = 0;
+    while (still < quiet && n < limit) begin
+      next_edge();
+      n++;
+      if (ingress.accepted != last) begin
+        last  = ingress.accepted;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+  endtask
+
+  task automatic wait_request_offered(int limit = 400);
+    int n = 0;
+    while (xlat_req_valid !== 1'b1) begin
+      next_edge();
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("xlat_req_valid not raised within %0d cycles of a miss", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic pulse_core_reset();
+    want_core_rst_n = 0;
+    settle(16);
+    want_core_rst_n = 1;
+    settle(1);
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Test: full queues, requests behind a waiting head, full header buffer
+  // ==========================================================================
+
+  task automatic test_queues();
+    bit [19:0] pa = ctx_pasid(1);
+    bit [35:0] hit_page [4];
+    bit [35:0] head_page;
+    bit [35:0] held_page;
+    bit [35:0] first [16];
+    bit [35:0] second [16];
+    int        tag;
+
+    power_up();
+    setup_tables(0);
+    setup_spread_groups();
+    xlat.lat_min = 1;
+    xlat.lat_max = 12;
+    for (int i = 0; i < 4; i++) begin
+      hit_page[i] = pool_page(i);
+      ingress.push(make_desc(G_ALL, pa, hit_page[i], 0));
+      ingress.push(make_desc(G_ALL, pa, hit_page[i], 15));
+    end
+    drain();
+
+    // Every destination filled past its credits behind a head that waits,
+    // with hits, misses answered out of order and a queued page invalidated.
+    // The last round sends every copy to one page.
+    for (int round = 0; round < 3; round++) begin
+      int src = (round * 7) % 16;
+      head_page = fresh_page();
+      held_page = fresh_page();
+      xlat.hold_page(pa, head_page);
+      xlat.hold_page(pa, held_page);
+      ingress.push(make_desc(G_ALL, pa, head_page, src));
+      for (int i = 0; i < 15; i++) begin
+        bit [35:0] p;
+        if (round == 2) p = head_page;
+        else if (i == 5) p = held_page;
+        else if (i % 3 == 1) p = hit_page[(i + round) % 4];
+        else p = fresh_page();
+        ingress.push(make_desc(G_ALL, pa, p, src));
+      end
+      settle(240);
+      if (round == 1) xlat.schedule_invalidation(KIND_INV_PAGE, pa, hit_page[2], 0);
+      settle(80);
+      xlat.release_page(pa, held_page);
+      settle(60);
+      xlat.release_page(pa, head_page);
+      drain();
+    end
+
+    // Each destination requests its next page while the completion of its
+    // head's page is withheld
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int j = 0; j < 8; j++) begin
+        int d = 8 * batch + j;
+        first[d]  = fresh_page();
+        second[d] = fresh_page();
+        xlat.hold_page(pa, first[d]);
+        xlat.hold_page(pa, second[d]);
+        ingress.push(make_desc(G_SPREAD + d, pa, first[d], (d + 1) % 16));
+        ingress.push(make_desc(G_SPREAD + d, pa, second[d], (d + 1) % 16));
+      end
+      for (int j = 0; j < 8; j++) wait_tag(pa, second[8 * batch + j], tag);
+      for (int j = 0; j < 8; j++) begin
+        xlat.release_page(pa, first[8 * batch + j]);
+        xlat.release_page(pa, second[8 * batch + j]);
+      end
+      drain();
+    end
+
+    // Copy port stopped until the ingress stops. Only the few beats granted
+    // into the output FIFO free their headers then, so each run takes the
+    // header indices nearly in order, and a descriptor of two copies after
+    // single ones gives each high index a count that differs from its
+    // neighbours' at its first use.
+    stopped_port_fill(1, 200, 0);
+    for (int t = 60; t < 124; t++) stopped_port_fill(0, t, 1);
+    stopped_port_fill(2, 200, 0);
+  endtask
+
+  // Pattern 0: singles with a pair last. 1: singles and pairs alternating.
+  // 2: singles with unmapped descriptors among them.
+  task automatic stopped_port_fill(int pattern, int count, bit unmapped_first);
+    bit [19:0] pa = ctx_pasid(1);
+    sink.force_low = 1;
+    if (unmapped_first) begin
+      for (int i = 0; i < 4; i++) ingress.push(make_desc(G_EMPTY, pa, pool_page(i), i));
+    end
+    for (int i = 0; i < count; i++) begin
+      int d = pattern == 0 ? i % 16 : (i * 5) % 16;
+      int g = G_SPREAD + d;
+      if (pattern == 1 && i % 2 == 1) g = G_SPREAD + 16 + d;
+      if (pattern == 2 && i % 29 == 3) g = G_EMPTY;
+      ingress.push(make_desc(g, pa, pool_page(i % 4), (d + 8) % 16));
+    end
+    if (pattern == 0) begin
+      int d = count % 16 == 15 ? 0 : count % 16;
+      ingress.push(make_desc(G_SPREAD + 16 + d, pa, pool_page(count % 4), (d + 8) % 16));
+    end
+    wait_stalled(pattern == 0 ? 16 : 80);
+    sink.force_low = 0;
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: caches of every destination and context
+  // ==========================================================================
+
+  task automatic test_caches();
+    bit [19:0] shared = 20'h0_5A5A;
+    bit [35:0] page [16];
+    bit [35:0] other [16];
+    bit [35:0] p;
+    longint    r0;
+    int        inv_pasid [4] = '{2, 5, 10, 15};
+
+    power_up();
+    setup_tables(0);
+    xlat.lat_min = 1;
+    xlat.lat_max = 6;
+    model.strict_requests = 1;
+
+    // Two contexts of one PASID: copies take the lower, and clearing the
+    // higher leaves the lower's entries
+    axi_write(ADDR_CONTEXT_BASE + 12'(4 * 8), {1'b1, 11'b0, shared});
+    for (int h = 9; h < 16; h++) begin
+      p = fresh_page();
+      axi_write(ADDR_CONTEXT_BASE + 12'(4 * h), {1'b1, 11'b0, shared});
+      warm(G_PAIR, shared, p, 0);
+      axi_write(ADDR_CONTEXT_BASE + 12'(4 * h), 32'h0);
+      r0 = xlat.requests;
+      warm(G_PAIR, shared, p, 0);
+      expect_requests(r0, 0, $sformatf("page of context 8 after context %0d of the same PASID was cleared", h));
+    end
+
+    // Two pages of each context in one set of every destination, so both
+    // ways hold entries, then all of them hit. Each pair drains first,
+    // because a copy still waiting in the ingress for credits is not yet
+    // matched by a completion.
+    for (int c = 8; c < 16; c++) axi_write(ADDR_CONTEXT_BASE + 12'(4 * c), {1'b1, 11'b0, ctx_pasid(c)});
+    for (int c = 0; c < 16; c++) begin
+      page[c]  = fresh_page();
+      other[c] = page[c] + 36'h100;
+    end
+    touch_every_page(page, 0);
+    touch_every_page(other, 1);
+    r0 = xlat.requests;
+    touch_every_page(page, 3);
+    touch_every_page(other, 4);
+    expect_requests(r0, 0, "pages already filled into both ways of every destination");
+
+    // Page, PASID and global invalidations, each followed by every page in
+    // every destination
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: for (int c = 0; c < 16; c++) begin
+          xlat.schedule_invalidation(KIND_INV_PAGE, ctx_pasid(c), page[c], 0);
+          xlat.schedule_invalidation(KIND_INV_PAGE, ctx_pasid(c), other[c], 0);
+        end
+        1: foreach (inv_pasid[i]) xlat.schedule_invalidation(KIND_INV_PASID, ctx_pasid(inv_pasid[i]), 0, 0);
+        default: xlat.schedule_invalidation(KIND_INV_ALL, 0, 0, 0);
+      endcase
+      drain();
+      touch_every_page(page, 5 + step);
+      touch_every_page(other, 8 + step);
+    end
+    model.strict_requests = 0;
+  endtask
+
+  // Two descriptors of each context's page, which between them reach every
+  // destination
+  task automatic touch_every_page(bit [35:0] page [16], int offset);
+    for (int c = 0; c < 16; c++) begin
+      ingress.push(make_desc(G_ALL, ctx_pasid(c), page[c], (c + offset) % 16));
+      ingress.push(make_desc(G_ALL, ctx_pasid(c), page[c], (c + offset + 1) % 16));
+      drain();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: counterexamples of the protocol models
+  // ==========================================================================
+
+  task automatic test_protocol();
+    bit [19:0] pa = ctx_pasid(2);
+    bit [35:0] p;
+    bit [35:0] p1;
+    bit [35:0] pages [16];
+    longint    r0;
+    longint    k;
+    int        tag;
+
+    power_up();
+    setup_tables(0);
+    setup_spread_groups();
+    xlat.lat_min = 1;
+    xlat.lat_max = 6;
+
+    // core_rst_n while a request waits for xlat_req_ready: the request is
+    // withdrawn and its tag freed, so all 16 tags serve later misses
+    for (int round = 0; round < 3; round++) begin
+      xlat.req_ready_pct = 0;
+      ingress.push(make_desc(G_SPREAD + round, pa, fresh_page(), 8));
+      wait_request_offered();
+      settle(rng.range(0, 8));
+      pulse_core_reset();
+      xlat.req_ready_pct = 100;
+      drain();
+    end
+    xlat.hold_all = 1;
+    for (int d = 0; d < 16; d++) begin
+      pages[d] = fresh_page();
+      ingress.push(make_desc(G_SPREAD + d, pa, pages[d], (d + 1) % 16));
+    end
+    for (int d = 0; d < 16; d++) wait_tag(pa, pages[d], tag, 800);
+    xlat.hold_all = 0;
+    drain();
+
+    // A tag that the agent holds across core_rst_n or cfg_rst_n is not
+    // joined by a later miss on its page, whose completion would match nothing
+    for (int which = 0; which < 2; which++) begin
+      p = fresh_page();
+      xlat.hold_page(pa, p);
+      xlat.hold_orphans = 1;
+      ingress.push(make_desc(G_ONE, pa, p, 0));
+      wait_tag(pa, p, tag);
+      if (which == 0) begin
+        pulse_core_reset();
+      end else begin
+        want_cfg_rst_n = 0;
+        settle(32);
+        want_cfg_rst_n = 1;
+        settle(4);
+        wait_ready();
+        setup_tables(0);
+        setup_spread_groups();
+      end
+      ingress.push(make_desc(G_ONE, pa, p, 0));
+      wait_tag(pa, p, tag, 800);
+      xlat.release_page(pa, p);
+      settle(40);
+      xlat.hold_orphans = 0;
+      drain();
+    end
+
+    // xlat_rst_n with a request outstanding: the copy is requested again
+    p = fresh_page();
+    xlat.hold_page(pa, p);
+    ingress.push(make_desc(G_PAIR, pa, p, 0));
+    wait_tag(pa, p, tag);
+    want_xlat_rst_n = 0;
+    settle(64);
+    want_xlat_rst_n = 1;
+    xlat.release_page(pa, p);
+    drain();
+
+    // A second fill of a page that the set already holds, from a copy that
+    // meets the completion in a lookup stage, keeps the other way's page
+    model.strict_requests = 1;
+    for (int o = -12; o <= 4; o += 2) begin
+      p  = fresh_page();
+      p1 = p + 36'h100;
+      warm(G_ONE, pa, p1, 0);
+      warm(G_ONE, pa, p, 0);
+      xlat.hold_page(pa, p1);
+      ingress.push(make_desc(G_NINE, pa, p1, 0));
+      wait_tag(pa, p1, tag);
+      k = next_xlat_edge(edge_count + 20);
+      xlat.schedule_completion(tag, k);
+      xlat.release_page(pa, p1);
+      ingress.push(make_desc(G_ONE, pa, p1, 0), k + o);
+      drain();
+      r0 = xlat.requests;
+      warm(G_ONE, pa, p, 0);
+      warm(G_ONE, pa, p1, 0);
+      expect_requests(r0, 0, "both pages of a set after a second fill of one of them");
+    end
+    model.strict_requests = 0;
+
+    // Registers written by a master that sends the next write's data ahead of
+    // the current write's address
+    axi.early_w = 1;
+    for (int i = 0; i < 4; i++) begin
+      axi_op first_op;
+      axi_op next_op;
+      bit [31:0] data;
+      first_op = axi.write(ADDR_GROUP_BASE + 12'(4 * (48 + i)), {16'b0, 16'h1111 * 16'(i + 1)});
+      first_op.aw_delay = 5;
+      first_op.w_delay  = 0;
+      next_op = axi.write(ADDR_GROUP_BASE + 12'(4 * (52 + i)), {16'b0, 16'h0F0F ^ 16'(i)});
+      wait_op(first_op);
+      wait_op(next_op);
+      read_expect(ADDR_GROUP_BASE + 12'(4 * (48 + i)), {16'b0, 16'h1111 * 16'(i + 1)}, "group written ahead of data for the next write");
+      read_expect(ADDR_GROUP_BASE + 12'(4 * (52 + i)), {16'b0, 16'h0F0F ^ 16'(i)}, "group written after early data was offered");
+    end
+    axi.early_w = 0;
+  endtask
 
   // ==========================================================================
   // Test: single-destination hit stream (run by the queue depth bench)

@@ -114,6 +114,8 @@ package lebrija_mcr_ref_pkg;
     longint    kill_edge  = NEVER;
     longint    reset_edge = NEVER;
     bit        orphan;
+    bit [15:0] filled;
+    bit        filled_known;
   endclass
 
   // ==========================================================================
@@ -226,6 +228,7 @@ package lebrija_mcr_ref_pkg;
     longint      xlat_reset_edge = -1;
     bit          strict_requests;
     bit          dropped_pages [longint];
+    int          fill_pending[$];
 
     // Page table of the translation agent
     bit [29:0]   page_ppn [longint];
@@ -492,7 +495,14 @@ package lebrija_mcr_ref_pkg;
     // Copy beats
     // ========================================================================
 
+    // The destinations that a completion filled are fixed once its window has
+    // passed, before the span lists of a busy page drop the evidence
     function bit filled_into(translation_record t, int dest);
+      if (t.filled_known) return t.filled[dest];
+      return filled_scan(t, dest);
+    endfunction
+
+    function bit filled_scan(translation_record t, int dest);
       longint k = span_key(page_key(t.pasid, t.vpn), dest);
       if (!spans.exists(k)) return 0;
       foreach (spans[k][i]) begin
@@ -733,6 +743,7 @@ package lebrija_mcr_ref_pkg;
         last_supply[key] = now;
       end
       records.push_back(t);
+      fill_pending.push_back(t.id);
       by_ppn[ppn].push_back(t.id);
       by_page[key].push_back(t.id);
     endfunction
@@ -1113,6 +1124,11 @@ package lebrija_mcr_ref_pkg;
         for (longint e = hist_edge + 1; e <= now; e++) hist[i][e % HISTORY] = cum[i];
       end
       hist_edge = now;
+      while (fill_pending.size() > 0 && records[fill_pending[0]].supply_edge + FILL_WINDOW < now) begin
+        translation_record t = records[fill_pending.pop_front()];
+        for (int d = 0; d < DEST_COUNT; d++) t.filled[d] = filled_scan(t, d);
+        t.filled_known = 1;
+      end
       if (clear_lo >= 0 && !base_lo_taken) begin
         for (int i = 0; i < COUNTER_COUNT; i++) base_lo[i] = cum_at(i, clear_lo - 2);
         base_lo_taken = 1;

@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period=0.6667
 runs=(
   "+test=workload"
@@ -19,6 +19,9 @@ runs=(
   "+test=resets +seed=6"
   "+test=random +seed=7"
   "+test=random +seed=8"
+  "+test=queues +seed=9"
+  "+test=caches +seed=10"
+  "+test=protocol +seed=11"
 )
 
 if [ $# -gt 0 ]; then
