@@ -204,6 +204,8 @@ signoff: views
 include model/model.mk
 -include $(wildcard tb/*.mk)
 -include tests/checks.mk
+-include tools/equiv.mk
+include ci.mk
 
 clean:
 	rm -rf $(BUILD)
