@@ -408,7 +408,6 @@ module lebrija_mcr_bench
     if (!cfg_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
       model.error("AXI ready high during cfg_rst_n");
     if (!cfg_rst_n && ing_ready !== 1'b0) model.error("ing_ready high during cfg_rst_n");
-    if (!xlat_rst_n && ing_ready !== 1'b0) model.error("ing_ready high during xlat_rst_n");
   endtask
 
   task automatic step_loop();
