@@ -13,11 +13,15 @@ file mkdir $views
 # Fill and checks
 # ----------------------------------------------------------------------------
 
-# Every row is filled, decaps first where they fit.
-set fill_vt [lindex $vt_tags 0]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  string cat $cell _ASAP7_75t_ $fill_vt
-}]
+# Every row is filled, decaps first where they fit. Fill of each threshold
+# flavour is offered, since the filler keeps to its neighbour's implant.
+set fill_cells {}
+foreach fill_vt $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$fill_vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 set wiring_faults [check_wiring]
