@@ -204,7 +204,7 @@ signoff: views
 include model/model.mk
 -include $(wildcard tb/*.mk)
 -include tests/checks.mk
--include tools/equiv.mk
+include tools/equiv.mk
 include ci.mk
 
 clean:
