@@ -9,7 +9,7 @@ translated copy for each destination port of its group. Every destination has
 its own translation cache, translation pipeline and ordering queue, so a miss
 in one destination does not hold up the others while that destination's queue
 has room. A 17-way arbiter sends one copy per core cycle to the crossbar. The
-block is one flat level on ASAP7 at 1.5 GHz, with 35 SRAM macros and 94,053
+block is one flat level on ASAP7 at 1.5 GHz, with 35 SRAM macros and 82,748
 synthesized cells at QUEUE_DEPTH = 4 (section 1.2).
 
 The ports, descriptor fields, registers, reset outcomes and the outcome of

@@ -1,0 +1,31 @@
+==========
+Run table
+==========
+
+Each row is one run of the flow at full size. WNS and TNS are setup slack at
+the slow corner with 5% derates and the specification's uncertainty, as the
+flow reports them after the stage named, with estimated parasitics before
+routing and extracted ones at the final stage. Hold is the worst hold slack
+at the same point. The commit is the one whose RTL and scripts the run used.
+
+=== ========= ================ ============ ========== =========== ========= ======== ===========
+Run Commit    Stage reached    WNS (ps)     TNS (ns)   Hold (ps)   Overflow  Markers  Cells
+=== ========= ================ ============ ========== =========== ========= ======== ===========
+1   f742464   placement        -820.6       -1,062.1   -42.6       n/a       n/a      167,624
+2   1c9bcf7   placement        -794.1       -447.2     n/a         n/a       n/a      94,053
+3   20c4071   placement        -448.4       -148.7     -30.9       n/a       n/a      82,748
+3   20c4071   clock tree       -444.2       -415.3     0.8         n/a       n/a      82,748
+3   20c4071   global route     -621.8       -905.4     -13.5       0         n/a      82,748
+3   20c4071   detailed route   -516.4       -806.7     -2.5        0         793      82,748
+3   20c4071   ECO              -422.4       -347.7     1.1         0         793      82,748
+3   20c4071   final, extracted -133.1       -5.7       -9.6        0         793      82,748
+=== ========= ================ ============ ========== =========== ========= ======== ===========
+
+Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
+QUEUE_DEPTH = 4 (runs/queue_depth.rst). Run 3 is the RTL after the first
+round of timing changes, taken through every stage to GDS (record
+first_pass.rst). The cell column counts the synthesized netlist. The
+placement of run 3 shows the design at 63.2% utilization in a 308.9 x
+192.2 um core (311.0 x 194.4 um die), with 21,838 flops counted at the scan
+flop's area. Router markers are the detailed router's own count; overflow
+is global routing's.
