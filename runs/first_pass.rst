@@ -58,6 +58,8 @@ slack       open     setup func SS -204 ps (226 endpoints, TNS -10.8 ns),
 electrical  open     SE pins of 8 clock gates at 0.326 ns slew (0.32),
                      133 ports without a buffer
 lvs         open     12 shorts, at the router's markers
+routing     open     end-of-line and cut-spacing markers, M4 to V5
+drc         open     M6.S.2, V4.S and V5.S markers at the same places
 ir          open     configured sources off the rebuilt M9 straps
 gatesim     open     random starts: a beat seen at the edge the resets assert
 bench       fail     the protocol run's ing_ready check during xlat_rst_n,
@@ -89,5 +91,8 @@ The skew comes from gates and branches that the tree builder balances
 coarsely. A script of the project's own for insertion and skew per domain is
 not yet written, so those figures are the flow's report only.
 
-What was not checked: drc, routing, clocks, sdc, constrained, exceptions and
-goals had not reported when this record was written.
+Routing and drc reported after the table above: 18 of 22 routing items and
+3 of 6 drc items fail, all at the pin edges of the header macros (x 151 and
+171 um). The timing audits behind clocks, sdc, constrained, exceptions and
+goals had not reported when this record was written, so those checks are
+unjudged on run 3. The report lines are in first_pass_signoff.txt.
