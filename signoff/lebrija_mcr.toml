@@ -72,6 +72,14 @@ stage  = "layout"
 reason = "The scan flops are swapped in and the chains stitched by location after placement"
 
 [[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "Registers are word aligned, so address bits 1:0 are ignored, and data bits 30:20 are reserved in every writable register (the interface specification, section 5)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock root to another, open while the launching clock is low"
