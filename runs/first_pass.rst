@@ -52,7 +52,8 @@ crossings   pass     every crossing has its listed scheme
 corners     pass     slow, typical and fast
 parasitics  pass     every loaded net annotated
 power       pass     power from the workload's activity
-structure   open     15 unread inputs not yet listed with a reason
+structure   open     15 unread inputs not yet listed with a reason (listed
+                     since; structure then passes on this netlist)
 slack       open     setup func SS -204 ps (226 endpoints, TNS -10.8 ns),
                      setup func TT -51 ps, shift hold -12 to -32 ps
 electrical  open     SE pins of 8 clock gates at 0.326 ns slew (0.32),
