@@ -125,54 +125,150 @@ to_ns    = "load_end_ns"
 # apart, by three points on every M9 strap of its own net under each pad.
 # The points follow the bump list of the floorplan and move with the outline.
 sources.VDD = [
-  ["M9", 19.180, 5.860], ["M9", 19.180, 11.860], ["M9", 19.180, 17.860],
-  ["M9", 19.180, 55.860], ["M9", 19.180, 61.860], ["M9", 19.180, 67.860],
-  ["M9", 19.180, 105.860], ["M9", 19.180, 111.860], ["M9", 19.180, 117.860],
-  ["M9", 19.180, 155.860], ["M9", 19.180, 161.860], ["M9", 19.180, 167.860],
-  ["M9", 69.180, 5.860], ["M9", 69.180, 11.860], ["M9", 69.180, 17.860],
-  ["M9", 69.180, 55.860], ["M9", 69.180, 61.860], ["M9", 69.180, 67.860],
-  ["M9", 69.180, 105.860], ["M9", 69.180, 111.860], ["M9", 69.180, 117.860],
-  ["M9", 69.180, 155.860], ["M9", 69.180, 161.860], ["M9", 69.180, 167.860],
-  ["M9", 119.180, 5.860], ["M9", 119.180, 11.860], ["M9", 119.180, 17.860],
-  ["M9", 119.180, 55.860], ["M9", 119.180, 61.860], ["M9", 119.180, 67.860],
-  ["M9", 119.180, 105.860], ["M9", 119.180, 111.860], ["M9", 119.180, 117.860],
-  ["M9", 119.180, 155.860], ["M9", 119.180, 161.860], ["M9", 119.180, 167.860],
-  ["M9", 169.180, 5.860], ["M9", 169.180, 11.860], ["M9", 169.180, 17.860],
-  ["M9", 169.180, 55.860], ["M9", 169.180, 61.860], ["M9", 169.180, 67.860],
-  ["M9", 169.180, 105.860], ["M9", 169.180, 111.860], ["M9", 169.180, 117.860],
-  ["M9", 169.180, 155.860], ["M9", 169.180, 161.860], ["M9", 169.180, 167.860],
-  ["M9", 219.180, 5.860], ["M9", 219.180, 11.860], ["M9", 219.180, 17.860],
-  ["M9", 219.180, 55.860], ["M9", 219.180, 61.860], ["M9", 219.180, 67.860],
-  ["M9", 219.180, 105.860], ["M9", 219.180, 111.860], ["M9", 219.180, 117.860],
-  ["M9", 219.180, 155.860], ["M9", 219.180, 161.860], ["M9", 219.180, 167.860],
-  ["M9", 269.180, 5.860], ["M9", 269.180, 11.860], ["M9", 269.180, 17.860],
-  ["M9", 269.180, 55.860], ["M9", 269.180, 61.860], ["M9", 269.180, 67.860],
-  ["M9", 269.180, 105.860], ["M9", 269.180, 111.860], ["M9", 269.180, 117.860],
-  ["M9", 269.180, 155.860], ["M9", 269.180, 161.860], ["M9", 269.180, 167.860],
+  ["M9", 17.020, 3.700],
+  ["M9", 17.020, 9.700],
+  ["M9", 17.020, 15.700],
+  ["M9", 17.020, 53.700],
+  ["M9", 17.020, 59.700],
+  ["M9", 17.020, 65.700],
+  ["M9", 17.020, 103.700],
+  ["M9", 17.020, 109.700],
+  ["M9", 17.020, 115.700],
+  ["M9", 17.020, 153.700],
+  ["M9", 17.020, 159.700],
+  ["M9", 17.020, 165.700],
+  ["M9", 67.020, 3.700],
+  ["M9", 67.020, 9.700],
+  ["M9", 67.020, 15.700],
+  ["M9", 67.020, 53.700],
+  ["M9", 67.020, 59.700],
+  ["M9", 67.020, 65.700],
+  ["M9", 67.020, 103.700],
+  ["M9", 67.020, 109.700],
+  ["M9", 67.020, 115.700],
+  ["M9", 67.020, 153.700],
+  ["M9", 67.020, 159.700],
+  ["M9", 67.020, 165.700],
+  ["M9", 117.020, 3.700],
+  ["M9", 117.020, 9.700],
+  ["M9", 117.020, 15.700],
+  ["M9", 117.020, 53.700],
+  ["M9", 117.020, 59.700],
+  ["M9", 117.020, 65.700],
+  ["M9", 117.020, 103.700],
+  ["M9", 117.020, 109.700],
+  ["M9", 117.020, 115.700],
+  ["M9", 117.020, 153.700],
+  ["M9", 117.020, 159.700],
+  ["M9", 117.020, 165.700],
+  ["M9", 167.020, 3.700],
+  ["M9", 167.020, 9.700],
+  ["M9", 167.020, 15.700],
+  ["M9", 167.020, 53.700],
+  ["M9", 167.020, 59.700],
+  ["M9", 167.020, 65.700],
+  ["M9", 167.020, 103.700],
+  ["M9", 167.020, 109.700],
+  ["M9", 167.020, 115.700],
+  ["M9", 167.020, 153.700],
+  ["M9", 167.020, 159.700],
+  ["M9", 167.020, 165.700],
+  ["M9", 217.020, 3.700],
+  ["M9", 217.020, 9.700],
+  ["M9", 217.020, 15.700],
+  ["M9", 217.020, 53.700],
+  ["M9", 217.020, 59.700],
+  ["M9", 217.020, 65.700],
+  ["M9", 217.020, 103.700],
+  ["M9", 217.020, 109.700],
+  ["M9", 217.020, 115.700],
+  ["M9", 217.020, 153.700],
+  ["M9", 217.020, 159.700],
+  ["M9", 217.020, 165.700],
+  ["M9", 267.020, 3.700],
+  ["M9", 267.020, 9.700],
+  ["M9", 267.020, 15.700],
+  ["M9", 267.020, 53.700],
+  ["M9", 267.020, 59.700],
+  ["M9", 267.020, 65.700],
+  ["M9", 267.020, 103.700],
+  ["M9", 267.020, 109.700],
+  ["M9", 267.020, 115.700],
+  ["M9", 267.020, 153.700],
+  ["M9", 267.020, 159.700],
+  ["M9", 267.020, 165.700],
 ]
 sources.VSS = [
-  ["M9", 37.930, 30.860], ["M9", 37.930, 36.860], ["M9", 37.930, 42.860], ["M9", 50.430, 30.860], ["M9", 50.430, 36.860], ["M9", 50.430, 42.860],
-  ["M9", 37.930, 80.860], ["M9", 37.930, 86.860], ["M9", 37.930, 92.860], ["M9", 50.430, 80.860], ["M9", 50.430, 86.860], ["M9", 50.430, 92.860],
-  ["M9", 37.930, 130.860], ["M9", 37.930, 136.860], ["M9", 37.930, 142.860], ["M9", 50.430, 130.860], ["M9", 50.430, 136.860], ["M9", 50.430, 142.860],
-  ["M9", 37.930, 180.860], ["M9", 37.930, 186.860], ["M9", 37.930, 192.860], ["M9", 50.430, 180.860], ["M9", 50.430, 186.860], ["M9", 50.430, 192.860],
-  ["M9", 87.930, 30.860], ["M9", 87.930, 36.860], ["M9", 87.930, 42.860], ["M9", 100.430, 30.860], ["M9", 100.430, 36.860], ["M9", 100.430, 42.860],
-  ["M9", 87.930, 80.860], ["M9", 87.930, 86.860], ["M9", 87.930, 92.860], ["M9", 100.430, 80.860], ["M9", 100.430, 86.860], ["M9", 100.430, 92.860],
-  ["M9", 87.930, 130.860], ["M9", 87.930, 136.860], ["M9", 87.930, 142.860], ["M9", 100.430, 130.860], ["M9", 100.430, 136.860], ["M9", 100.430, 142.860],
-  ["M9", 87.930, 180.860], ["M9", 87.930, 186.860], ["M9", 87.930, 192.860], ["M9", 100.430, 180.860], ["M9", 100.430, 186.860], ["M9", 100.430, 192.860],
-  ["M9", 137.930, 30.860], ["M9", 137.930, 36.860], ["M9", 137.930, 42.860], ["M9", 150.430, 30.860], ["M9", 150.430, 36.860], ["M9", 150.430, 42.860],
-  ["M9", 137.930, 80.860], ["M9", 137.930, 86.860], ["M9", 137.930, 92.860], ["M9", 150.430, 80.860], ["M9", 150.430, 86.860], ["M9", 150.430, 92.860],
-  ["M9", 137.930, 130.860], ["M9", 137.930, 136.860], ["M9", 137.930, 142.860], ["M9", 150.430, 130.860], ["M9", 150.430, 136.860], ["M9", 150.430, 142.860],
-  ["M9", 137.930, 180.860], ["M9", 137.930, 186.860], ["M9", 137.930, 192.860], ["M9", 150.430, 180.860], ["M9", 150.430, 186.860], ["M9", 150.430, 192.860],
-  ["M9", 187.930, 30.860], ["M9", 187.930, 36.860], ["M9", 187.930, 42.860], ["M9", 200.430, 30.860], ["M9", 200.430, 36.860], ["M9", 200.430, 42.860],
-  ["M9", 187.930, 80.860], ["M9", 187.930, 86.860], ["M9", 187.930, 92.860], ["M9", 200.430, 80.860], ["M9", 200.430, 86.860], ["M9", 200.430, 92.860],
-  ["M9", 187.930, 130.860], ["M9", 187.930, 136.860], ["M9", 187.930, 142.860], ["M9", 200.430, 130.860], ["M9", 200.430, 136.860], ["M9", 200.430, 142.860],
-  ["M9", 187.930, 180.860], ["M9", 187.930, 186.860], ["M9", 187.930, 192.860], ["M9", 200.430, 180.860], ["M9", 200.430, 186.860], ["M9", 200.430, 192.860],
-  ["M9", 237.930, 30.860], ["M9", 237.930, 36.860], ["M9", 237.930, 42.860], ["M9", 250.430, 30.860], ["M9", 250.430, 36.860], ["M9", 250.430, 42.860],
-  ["M9", 237.930, 80.860], ["M9", 237.930, 86.860], ["M9", 237.930, 92.860], ["M9", 250.430, 80.860], ["M9", 250.430, 86.860], ["M9", 250.430, 92.860],
-  ["M9", 237.930, 130.860], ["M9", 237.930, 136.860], ["M9", 237.930, 142.860], ["M9", 250.430, 130.860], ["M9", 250.430, 136.860], ["M9", 250.430, 142.860],
-  ["M9", 237.930, 180.860], ["M9", 237.930, 186.860], ["M9", 237.930, 192.860], ["M9", 250.430, 180.860], ["M9", 250.430, 186.860], ["M9", 250.430, 192.860],
-  ["M9", 287.930, 30.860], ["M9", 287.930, 36.860], ["M9", 287.930, 42.860], ["M9", 300.430, 30.860], ["M9", 300.430, 36.860], ["M9", 300.430, 42.860],
-  ["M9", 287.930, 80.860], ["M9", 287.930, 86.860], ["M9", 287.930, 92.860], ["M9", 300.430, 80.860], ["M9", 300.430, 86.860], ["M9", 300.430, 92.860],
-  ["M9", 287.930, 130.860], ["M9", 287.930, 136.860], ["M9", 287.930, 142.860], ["M9", 300.430, 130.860], ["M9", 300.430, 136.860], ["M9", 300.430, 142.860],
-  ["M9", 287.930, 180.860], ["M9", 287.930, 186.860], ["M9", 287.930, 192.860], ["M9", 300.430, 180.860], ["M9", 300.430, 186.860], ["M9", 300.430, 192.860],
+  ["M9", 48.270, 28.700],
+  ["M9", 48.270, 34.700],
+  ["M9", 48.270, 40.700],
+  ["M9", 48.270, 78.700],
+  ["M9", 48.270, 84.700],
+  ["M9", 48.270, 90.700],
+  ["M9", 48.270, 128.700],
+  ["M9", 48.270, 134.700],
+  ["M9", 48.270, 140.700],
+  ["M9", 48.270, 178.700],
+  ["M9", 48.270, 184.700],
+  ["M9", 48.270, 190.700],
+  ["M9", 98.270, 28.700],
+  ["M9", 98.270, 34.700],
+  ["M9", 98.270, 40.700],
+  ["M9", 98.270, 78.700],
+  ["M9", 98.270, 84.700],
+  ["M9", 98.270, 90.700],
+  ["M9", 98.270, 128.700],
+  ["M9", 98.270, 134.700],
+  ["M9", 98.270, 140.700],
+  ["M9", 98.270, 178.700],
+  ["M9", 98.270, 184.700],
+  ["M9", 98.270, 190.700],
+  ["M9", 148.270, 28.700],
+  ["M9", 148.270, 34.700],
+  ["M9", 148.270, 40.700],
+  ["M9", 148.270, 78.700],
+  ["M9", 148.270, 84.700],
+  ["M9", 148.270, 90.700],
+  ["M9", 148.270, 128.700],
+  ["M9", 148.270, 134.700],
+  ["M9", 148.270, 140.700],
+  ["M9", 148.270, 178.700],
+  ["M9", 148.270, 184.700],
+  ["M9", 148.270, 190.700],
+  ["M9", 198.270, 28.700],
+  ["M9", 198.270, 34.700],
+  ["M9", 198.270, 40.700],
+  ["M9", 198.270, 78.700],
+  ["M9", 198.270, 84.700],
+  ["M9", 198.270, 90.700],
+  ["M9", 198.270, 128.700],
+  ["M9", 198.270, 134.700],
+  ["M9", 198.270, 140.700],
+  ["M9", 198.270, 178.700],
+  ["M9", 198.270, 184.700],
+  ["M9", 198.270, 190.700],
+  ["M9", 248.270, 28.700],
+  ["M9", 248.270, 34.700],
+  ["M9", 248.270, 40.700],
+  ["M9", 248.270, 78.700],
+  ["M9", 248.270, 84.700],
+  ["M9", 248.270, 90.700],
+  ["M9", 248.270, 128.700],
+  ["M9", 248.270, 134.700],
+  ["M9", 248.270, 140.700],
+  ["M9", 248.270, 178.700],
+  ["M9", 248.270, 184.700],
+  ["M9", 248.270, 190.700],
+  ["M9", 298.270, 28.700],
+  ["M9", 298.270, 34.700],
+  ["M9", 298.270, 40.700],
+  ["M9", 298.270, 78.700],
+  ["M9", 298.270, 84.700],
+  ["M9", 298.270, 90.700],
+  ["M9", 298.270, 128.700],
+  ["M9", 298.270, 134.700],
+  ["M9", 298.270, 140.700],
+  ["M9", 298.270, 178.700],
+  ["M9", 298.270, 184.700],
+  ["M9", 298.270, 190.700],
 ]
