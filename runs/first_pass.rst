@@ -95,5 +95,10 @@ not yet written, so those figures are the flow's report only.
 Routing and drc reported after the table above: 18 of 22 routing items and
 3 of 6 drc items fail, all at the pin edges of the header macros (x 151 and
 171 um). The timing audits behind clocks, sdc, constrained, exceptions and
-goals had not reported when this record was written, so those checks are
-unjudged on run 3. The report lines are in first_pass_signoff.txt.
+goals reported last: sdc, constrained, exceptions and goals pass, and clocks
+is open on clock-pin slew (148 ps at the typical corner, limit 60) and port
+register skew (up to 243 ps, led by the cfg divider register). Mean clock
+arrival at the slow corner is 381 ps on core_clk, 450 ps on cfg_clk and
+433 ps on xlat_clk, against 380 and 450 ps, with 379 ps of skew. Power on
+the workload's load window is 301.8 mW, 266.4 mW of it the macros' stated
+figures, so it is an estimate. The report lines are in first_pass_signoff.txt.
