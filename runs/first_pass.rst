@@ -61,7 +61,8 @@ electrical  open     SE pins of 8 clock gates at 0.326 ns slew (0.32),
 lvs         open     12 shorts, at the router's markers
 routing     open     end-of-line and cut-spacing markers, M4 to V5
 drc         open     M6.S.2, V4.S and V5.S markers at the same places
-ir          open     configured sources off the rebuilt M9 straps
+ir          open     sources off the straps; with run 3's own bump list
+                     (a4f0550): 4.42% VDD, 4.48% VSS against 2%
 gatesim     open     random starts: a beat seen at the edge the resets assert
 bench       fail     the protocol run's ing_ready check during xlat_rst_n,
                      dropped from the bench at commit 54d95c7
