@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate picture clean FORCE
+.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate check-clocks picture clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -184,6 +184,12 @@ ir-estimate: $(IR_DEF)
 	  --macro-mw fakeram_256x64=3 fakeregfile_128x64=4 --cells-mw 90 --volts 0.7 \
 	  --limit-pct 1.6 --report $(REPORTS)/ir_estimate.rpt
 
+# Insertion delay and skew by clock domain, on the final layout's parasitics
+check-clocks: $(BUILD)/7_final.odb
+	$(CHECK_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" DEF=$(BUILD)/7_final.def SPEF=$(VIEWS)/$(DESIGN).spef \
+	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1; \
+	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(REPORTS)/check_clocks.log; exit $$status
+
 # Pictures of a stage, from its DEF
 PICTURE_STAGE ?= 3_place
 picture: $(BUILD)/$(PICTURE_STAGE).def
@@ -194,8 +200,15 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The command's verdict first, then the project's own checks of the layout;
+# every one runs, and the target fails if any of them fails.
 signoff: views
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory ir-estimate || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Protocol models, benches and checks of other owners

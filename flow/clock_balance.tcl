@@ -107,6 +107,44 @@ foreach clock [all_clocks] {
   }
 }
 
+# A divider of more than one flop (the quarter-rate Johnson counter) moves
+# whole: flops that feed the divider flop's data and are fed by it follow it
+# to the root, or the counter's own paths would miss hold by the tree's depth.
+proc flops_before {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth < 0} {
+    return $found
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return $found
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[flops_before $input [expr {$depth - 1}]]
+    }
+  }
+  lsort -unique $found
+}
+
+foreach pair $divider_path {
+  set flop [lindex $pair 0]
+  foreach partner [flops_before [$flop findITerm D] 3] {
+    if {$partner eq $flop || $flop ni [flops_before [$partner findITerm D] 3]} {
+      continue
+    }
+    set clock_pin [$partner findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $core_root
+    puts "clock balance: divider flop [$partner getName] on the core root"
+  }
+}
+
 # The divider flop and the inverters between it and its mux are clock cells,
 # so they get strong SLVT sizes.
 set fast [lindex $vt_tags end]

@@ -94,9 +94,11 @@ source $flow_dir/clock_balance.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Setup repair leaves the tree as built: its last steps would move clock
+# arrivals, and port registers must stay within 30 ps of their clock's mean.
 # Hold buffers come from the slower thresholds: they need delay, and SLVT
 # cells count against the share of the specification.
-repair_timing -setup
+repair_timing -setup -skip_last_gasp
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

@@ -19,7 +19,7 @@ set ::eco_repaired 0
 stage_hook eco
 if {!$::eco_repaired} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -skip_last_gasp
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   repair_timing -hold -hold_margin 5
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

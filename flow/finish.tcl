@@ -40,6 +40,7 @@ write_sdc $views/$design.sdc
 # are still written for the figures that it needs.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $views/$design.spef
+read_spef $views/$design.spef
 report_stage_timing 7_final
 report_clock_latency -digits 1 > $results/reports/7_final.latency.rpt
 report_clock_skew -digits 1 >> $results/reports/7_final.latency.rpt

@@ -75,8 +75,7 @@ set core_uy [expr {$margin + $core_h}]
 
 # Each slice's two ways face a shared channel: way 0 mirrored on the west,
 # way 1 upright on the east, so both pin edges look into the channel.
-set channel 4.5
-set halo    1.0
+set halo 1.0
 
 set ways {}
 set header_macros {}
@@ -95,14 +94,32 @@ if {[dict size $ways] != 16} {
 set ram      [[dict get $ways 0 0] getMaster]
 set ram_w    [um [$ram getWidth]]
 set ram_h    [um [$ram getHeight]]
-set east_at  [snap_up [expr {$ram_w + $channel}] 0.216]
-set pair_w   [expr {$east_at + $ram_w}]
 set pair_gap [expr {2 * $halo}]
+
+# The power grid's M5 straps come in VDD and VSS pairs every 5.4 um. A pair
+# just in front of a pin edge takes the vias that the pins' M4 wires need to
+# turn; next to the register files it left some 300 shorts and spacing
+# faults on M4. So every pin edge stands on this grid: a west-facing edge
+# 0.31 um west of a pair, an east-facing edge 0.5 um east of one, each time
+# with the pair under the macro and 5 um clear in front of the pins.
+set m5_pitch     5.4
+set m5_offset    0.300
+set west_pins_at -0.310
+set east_pins_at  0.502
+proc strap {k} { expr {$::core_lx + $::m5_offset + $k * $::m5_pitch} }
+proc strap_index {x} { expr {int(round(($x - $::core_lx - $::m5_offset) / $::m5_pitch))} }
+
+# A pair is placed by the strap k at way 0's pin edge; way 1's pins face the
+# next strap, so the channel is 4.59 um.
+set channel [expr {$m5_pitch + $west_pins_at - $east_pins_at}]
+set pair_w  [expr {2 * $ram_w + $channel}]
+if {$channel < 4.5} {
+  error "floorplan: pin channel of $channel um"
+}
 
 # Macro origins go on the M4 track pitch, which puts every signal pin on a
 # track, and inside the core.
-proc place_pair {slice x y} {
-  set x [snap_down $x 0.216]
+proc place_pair {slice k y} {
   if {$y < ($::core_ly + $::core_uy) / 2} {
     set y [snap_up $y 0.048]
   } else {
@@ -110,26 +127,37 @@ proc place_pair {slice x y} {
   }
   set west [dict get $::ways $slice 0]
   set east [dict get $::ways $slice 1]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-  set x_east [expr {$x + $::east_at}]
+  set x_west [expr {[strap $k] + $::east_pins_at - $::ram_w}]
+  set x_east [expr {[strap [expr {$k + 1}]] + $::west_pins_at}]
+  place_macro -macro_name [$west getName] -location [list $x_west $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0 -exact
   foreach inst [list $west $east] {
     $inst setPlacementStatus FIRM
   }
-  dict set ::slice_x $slice [expr {$x + $::pair_w / 2}]
+  dict set ::slice_x $slice [expr {$x_west + $::pair_w / 2}]
 }
+
+# Strap indexes of the westmost and eastmost pairs inside the core, and the
+# step between pairs that leaves the halos free
+set k_first [strap_index [expr {$core_lx + $ram_w - $east_pins_at}]]
+while {[strap $k_first] + $east_pins_at - $ram_w < $core_lx} {
+  incr k_first
+}
+set k_last [strap_index [expr {$core_ux - $ram_w - $west_pins_at}]]
+while {[strap [expr {$k_last + 1}]] + $west_pins_at + $ram_w > $core_ux} {
+  incr k_last -1
+}
+set k_step [expr {int(ceil(($pair_w + $pair_gap) / $m5_pitch))}]
 
 # As many pairs as fit go in each edge row. The rest go to the ends of the
 # centre band, taken from the row's ends in turn.
-set fit [expr {min(8, int(floor(($core_w + $pair_gap) / ($pair_w + $pair_gap))))}]
+set fit [expr {min(8, ($k_last - $k_first) / $k_step + 1)}]
 if {$fit < 4} {
   error "floorplan: only $fit cache pairs fit in a row of $core_w um"
 }
 
 set north_row    {0 1 2 3 4 5 6 7}
 set south_row    {8 9 10 11 12 13 14 15}
-set centre_east  {}
-set centre_west  {}
 set north_centre {}
 set south_centre {}
 for {set k 0} {$k < 8 - $fit} {incr k} {
@@ -146,13 +174,14 @@ for {set k 0} {$k < 8 - $fit} {incr k} {
   }
 }
 
-set row_gap [expr {$fit > 1 ? ($core_w - $fit * $pair_w) / ($fit - 1) : 0}]
+# Edge rows spread over the whole width, first and last pairs at the ends
+set spare [expr {$k_last - $k_first - ($fit - 1) * $k_step}]
 set slice_x {}
-foreach slice $north_row k [lsearch -all $north_row *] {
-  place_pair $slice [expr {$core_lx + $k * ($pair_w + $row_gap)}] [expr {$core_uy - $ram_h}]
-}
-foreach slice $south_row k [lsearch -all $south_row *] {
-  place_pair $slice [expr {$core_lx + $k * ($pair_w + $row_gap)}] $core_ly
+foreach row [list $north_row $south_row] y [list [expr {$core_uy - $ram_h}] $core_ly] {
+  foreach slice $row i [lsearch -all $row *] {
+    set extra [expr {$fit > 1 ? int(round(double($i) * $spare / ($fit - 1))) : 0}]
+    place_pair $slice [expr {$k_first + $i * $k_step + $extra}] $y
+  }
 }
 
 # Centre band ends: north slices in its upper half, south slices in its lower
@@ -161,20 +190,18 @@ set band_bottom [expr {$core_ly + $ram_h + $pair_gap}]
 if {$band_top - $band_bottom < 2 * $ram_h + $pair_gap && [llength $north_centre]} {
   error "floorplan: centre band of [expr {$band_top - $band_bottom}] um holds no two cache pairs"
 }
-set end_count {east 0 west 0}
 foreach {placements y} [list $north_centre [expr {$band_top - $ram_h}] $south_centre $band_bottom] {
+  set end_count {east 0 west 0}
   foreach placement $placements {
     lassign $placement side slice
-    set k [dict get $end_count $side]
+    set i [dict get $end_count $side]
     dict incr end_count $side
     if {$side eq "west"} {
-      set x [expr {$core_lx + $k * ($pair_w + $pair_gap)}]
+      place_pair $slice [expr {$k_first + $i * $k_step}] $y
     } else {
-      set x [expr {$core_ux - ($k + 1) * $pair_w - $k * $pair_gap}]
+      place_pair $slice [expr {$k_last - $i * $k_step}] $y
     }
-    place_pair $slice $x $y
   }
-  set end_count {east 0 west 0}
 }
 
 # ----------------------------------------------------------------------------
@@ -190,20 +217,50 @@ dict for {slice x} $slice_x {
 }
 set head_y [expr {($core_ly + $core_uy) / 2}]
 
-# Each register file brings over 200 pins to its west edge, so its channel
-# is wider than a cache pair's: at 4.5 um the router left shorts on V5 there.
-set header_channel 12.0
+# Each register file brings over 200 pins to one edge at 0.144 um, and the
+# M4 wires that leave them need room on that side before they can turn: a
+# file whose pins faced another file's back across 4.5 or 12 um left some 600
+# shorts and spacing faults on M4 at its pins. So the last file is mirrored,
+# its pins facing east, and sits back to back with the middle one; the first
+# faces west, and the middle one faces a channel of 20 um. The pin sides also
+# keep cells 3 um off. That keep-out is soft, since the rows there hold the
+# taps and end caps of the row pieces. Pin edges stand on the strap grid as
+# the cache macros' do.
+set header_channel 20.0
+set header_keepout 3.0
 set regfile   [[lindex $header_macros 0] getMaster]
 set regfile_w [um [$regfile getWidth]]
 set regfile_h [um [$regfile getHeight]]
 set count     [llength $header_macros]
-set span      [expr {$count * $regfile_w + ($count - 1) * $header_channel}]
+set span      [expr {$count * $regfile_w + ($count - 2) * $header_channel + $pair_gap}]
 set x         [expr {$head_x - $span / 2}]
+set bottom    [snap_down [expr {$head_y - $regfile_h / 2}] 0.048]
+set k 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $header_macros] {
-  place_macro -macro_name [$inst getName] -orientation R0 -exact \
-    -location [list [snap_down $x 0.216] [snap_down [expr {$head_y - $regfile_h / 2}] 0.048]]
+  set orient [expr {$k == $count - 1 ? "MY" : "R0"}]
+  if {$orient eq "R0"} {
+    set pins_at $west_pins_at
+    set offset  0.0
+  } else {
+    set pins_at $east_pins_at
+    set offset  $regfile_w
+  }
+  set index [strap_index [expr {$x + $offset - $pins_at}]]
+  while {[strap $index] + $pins_at - $offset < $x} {
+    incr index
+  }
+  set left [expr {[strap $index] + $pins_at - $offset}]
+  place_macro -macro_name [$inst getName] -orientation $orient -exact -location [list $left $bottom]
   $inst setPlacementStatus FIRM
-  set x [expr {$x + $regfile_w + $header_channel}]
+  if {$orient eq "R0"} {
+    set keep [list [expr {$left - $header_keepout}] $left]
+  } else {
+    set keep [list [expr {$left + $regfile_w}] [expr {$left + $regfile_w + $header_keepout}]]
+  }
+  create_blockage -soft -region [list [lindex $keep 0] [expr {$bottom - $halo}] \
+    [lindex $keep 1] [expr {$bottom + $regfile_h + $halo}]]
+  incr k
+  set x [expr {$left + $regfile_w + ($k == $count - 1 ? $pair_gap : $header_channel)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -12,35 +12,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump sites
 # ----------------------------------------------------------------------------
 
-# Pads of 16 um sit every 25 um along each axis, centred on the die. VDD
-# takes the sites with both indexes even and VSS those with both odd, so each
-# rail has a bump every 50 um and the two are offset by 25 um.
+# Pads of 16 um stand in columns 50 um apart, centred on the die, with the
+# outer columns 5 um or more from its edges. Rows are 25 um apart and
+# alternate VDD and VSS, so each rail has a bump every 50 um both ways and the
+# two are offset by 25 um. Every column carries both rails: with the rails in
+# alternate columns, one rail had no pad near the east edge and the other
+# none near the west, and the cache macros in those corners dropped 4.4% at
+# sign-off.
+set bump_pitch 50.0
 set bump_step  25.0
 set bump_pad   16.0
-set bump_count_x [expr {int(floor(($die_w - $bump_pad) / $bump_step)) + 1}]
-set bump_count_y [expr {int(floor(($die_h - $bump_pad) / $bump_step)) + 1}]
-set bump_x0 [expr {($die_w - ($bump_count_x - 1) * $bump_step) / 2}]
-set bump_y0 [expr {($die_h - ($bump_count_y - 1) * $bump_step) / 2}]
+set bump_edge  5.0
+set bump_columns [expr {int(floor(($die_w - 2 * $bump_edge) / $bump_pitch)) + 1}]
+set bump_rows    [expr {int(floor(($die_h - 2 * $bump_edge) / $bump_step)) + 1}]
+set bump_x0 [expr {($die_w - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_h - ($bump_rows - 1) * $bump_step) / 2}]
 
 # ----------------------------------------------------------------------------
 # Strap sizes
 # ----------------------------------------------------------------------------
 
-# Widths of the mesh come from the floorplan's IR estimate, which held the
-# drop of each rail to 1.6% of the supply. Each rail's mesh straps repeat
-# every 12.5 um, so a VDD strap runs through every VDD pad centre and two VSS
-# straps pass 6.25 um either side of every VSS pad centre.
-set mesh_pitch 12.5
+# The M8 and M9 straps are as wide as M8 allows (2 um), and each rail has
+# one every 6.25 um, the two rails alternating. Two VDD straps then lie
+# under every VDD pad and three VSS straps under every VSS pad. The floorplan's
+# IR estimate sized them (see the run record of the grid).
+set mesh_pitch 6.25
 set mesh_width 2.0
 set m7_width   0.544
 set m7_pitch   10.8
 
-# Strap offsets count from the core's corner, to the strap's edge.
+# Strap offsets count from the core's corner to the strap's centre line.
 proc mesh_offset {centre origin} {
-  expr {fmod($centre - $origin - $::mesh_width / 2 + 10 * $::mesh_pitch, $::mesh_pitch)}
+  expr {fmod($centre - $origin + 100 * $::mesh_pitch, $::mesh_pitch)}
 }
-set m9_offset [mesh_offset $bump_x0 $core_lx]
-set m8_offset [mesh_offset $bump_y0 $core_ly]
+set m9_offset [mesh_offset [expr {$bump_x0 - $mesh_pitch / 2}] $core_lx]
+set m8_offset [mesh_offset [expr {$bump_y0 - $mesh_pitch / 2}] $core_ly]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 
 # ----------------------------------------------------------------------------
@@ -104,19 +110,14 @@ set sources [open $results/reports/power_sources.toml w]
 puts $bumps "# net x_um y_um (pad centres, ${bump_pad} um pads)"
 puts $sources "# Written by the floorplan from its grid: feed points under the bump pads"
 set points {VDD {} VSS {}}
-for {set i 0} {$i < $bump_count_x} {incr i} {
-  for {set j 0} {$j < $bump_count_y} {incr j} {
-    if {$i % 2 == 0 && $j % 2 == 0} {
-      set net VDD
-    } elseif {$i % 2 == 1 && $j % 2 == 1} {
-      set net VSS
-    } else {
-      continue
-    }
-    set x [expr {$bump_x0 + $i * $bump_step}]
+set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
+for {set i 0} {$i < $bump_columns} {incr i} {
+  for {set j 0} {$j < $bump_rows} {incr j} {
+    set net [expr {$j % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$bump_x0 + $i * $bump_pitch}]
     set y [expr {$bump_y0 + $j * $bump_step}]
     puts $bumps [format "%s %.3f %.3f" $net $x $y]
-    foreach strap [m9_straps $net] {
+    foreach strap [dict get $straps $net] {
       lassign $strap low high
       if {$low >= $x - $bump_pad / 2 && $high <= $x + $bump_pad / 2} {
         foreach offset {-6 0 6} {

@@ -160,6 +160,8 @@ proc unfit_end {inst} {
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_[lindex $vt_tags 0]]
+set out_master    [$db findMaster BUFx2_ASAP7_75t_[lindex $vt_tags 0]]
+set out_buffers   {}
 set total   [llength $order]
 set report  [open $results/reports/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\troot"
@@ -202,7 +204,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The scan output leaves its tie cell for the last flop of the chain
+  # The scan output leaves its tie cell for a buffer of its own behind the
+  # last flop. Repair would otherwise be free to merge the flop's functional
+  # output buffer away and leave one net on two ports.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net  [$out_port getNet]
   if {$tie_net ne "NULL"} {
@@ -215,13 +219,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  $out_port connect $from_net
+  set buffer [odb::dbInst_create $block $out_master "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+  set box [$previous getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend out_buffers "scan_out_buffer_$chain"
   incr lockups $chain_lockups
   lappend summary [format "chain %2d: %5d flops, %d lockup latches" $chain $position $chain_lockups]
 }
 close $report
 
 global_connect
+set_dont_touch [get_cells $out_buffers]
 foreach line $summary {
   puts "scan: $line"
 }

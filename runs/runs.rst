@@ -8,18 +8,25 @@ flow reports them after the stage named, with estimated parasitics before
 routing and extracted ones at the final stage. Hold is the worst hold slack
 at the same point. The commit is the one whose RTL and scripts the run used.
 
-=== ========= ================ ============ ========== =========== ========= ======== ===========
-Run Commit    Stage reached    WNS (ps)     TNS (ns)   Hold (ps)   Overflow  Markers  Cells
-=== ========= ================ ============ ========== =========== ========= ======== ===========
-1   f742464   placement        -820.6       -1,062.1   -42.6       n/a       n/a      167,624
-2   1c9bcf7   placement        -794.1       -447.2     n/a         n/a       n/a      94,053
-3   20c4071   placement        -448.4       -148.7     -30.9       n/a       n/a      82,748
-3   20c4071   clock tree       -444.2       -415.3     0.8         n/a       n/a      82,748
-3   20c4071   global route     -621.8       -905.4     -13.5       0         n/a      82,748
-3   20c4071   detailed route   -516.4       -806.7     -2.5        0         793      82,748
-3   20c4071   ECO              -422.4       -347.7     1.1         0         793      82,748
-3   20c4071   final, extracted -133.1       -5.7       -9.6        0         793      82,748
-=== ========= ================ ============ ========== =========== ========= ======== ===========
+=== ========= ================ ======== ========== ========= ========= ======= ======= ==========
+Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers Cells   Area (um2)
+=== ========= ================ ======== ========== ========= ========= ======= ======= ==========
+1   f742464   placement        -820.6   -1,062.1   -42.6     n/a       n/a     167,624 n/a
+2   1c9bcf7   placement        -794.1   -447.2     n/a       n/a       n/a     94,053  n/a
+3   20c4071   placement        -448.4   -148.7     -30.9     n/a       n/a     82,748  n/a
+3   20c4071   clock tree       -444.2   -415.3     0.8       n/a       n/a     82,748  n/a
+3   20c4071   global route     -621.8   -905.4     -13.5     0         n/a     82,748  n/a
+3   20c4071   detailed route   -516.4   -806.7     -2.5      0         793     82,748  n/a
+3   20c4071   ECO              -422.4   -347.7     1.1       0         793     82,748  n/a
+3   20c4071   final, extracted -133.1   -5.7       -9.6      0         793     82,748  n/a
+4   20c4071+  placement        -284.4   -64.0      -32.1     n/a       n/a     82,748  n/a
+4   20c4071+  clock tree       -372.3   -1,115.6   -100.6    n/a       n/a     82,748  n/a
+4   20c4071+  global route     -485.1   -1,535.5   -46.2     0         n/a     82,748  n/a
+4   20c4071+  ECO, extracted   -425.7   -661.8     2.1       0         0       82,748  n/a
+5   20c4071+  clock tree       -389.7   -1,166.4   -89.0     n/a       n/a     82,748  n/a
+5   20c4071+  global route     -564.9   -1,820.1   -37.6     0         n/a     82,748  n/a
+5   20c4071+  final, extracted -439.3   -939.0     1.6       0         0       82,748  41,951
+=== ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
 QUEUE_DEPTH = 4 (runs/queue_depth.rst). Run 3 is the RTL after the first
@@ -29,3 +36,17 @@ placement of run 3 shows the design at 63.2% utilization in a 308.9 x
 192.2 um core (311.0 x 194.4 um die), with 21,838 flops counted at the scan
 flop's area. Router markers are the detailed router's own count; overflow
 is global routing's.
+
+Runs 4 and 5 used the RTL of the working tree after commit 20c4071
+(marked 20c4071+), with one synthesized netlist, and the flow scripts of
+their records. Run 4 is the last of three placements of the header macros
+(record "Router markers at the header macros' pin edges") and the first
+with no router markers. Run 5 adds the power grid with both rails in every
+bump column (record "Power grid sizing and the bump sites"); its final
+figures come from the flow's own extraction, read back before the report.
+The final row of run 3 was read before that fix, with no wires on the nets,
+so its -133.1 ps is not a routed figure. Area is the stage's cell and macro
+area, repair and clock buffers included. Overflow counts gcell edges over
+their full capacity; in run 5, 447 edges exceeded the reduced capacity that
+global routing aims at, all with free tracks. Sign-off was not run on runs 4
+and 5.

@@ -119,19 +119,21 @@ dict for {slice pair} $ways {
   if {($slice < 8) != ([$west_box yMin] + [$west_box yMax] > 2 * $centre_y)} {
     lappend bad "slice $slice in the wrong half"
   }
-  # Edge rows touch the core's top or bottom; pairs moved to the centre band
-  # touch its west or east end.
+  # Edge rows touch the core's top or bottom. Pairs moved to the centre band
+  # stand at its west or east end, within one power strap pitch of the core
+  # edge, as the pin edges keep to the strap grid.
   set near [expr {$dbu / 4}]
+  set end_reach [expr {round(5.5 * $dbu)}]
   set against_edge [expr {abs([$core yMax] - [$west_box yMax]) < $near || abs([$west_box yMin] - [$core yMin]) < $near \
-    || abs([$west_box xMin] - [$core xMin]) < $near || abs([$core xMax] - [$east_box xMax]) < $near}]
+    || [$west_box xMin] - [$core xMin] < $end_reach || [$core xMax] - [$east_box xMax] < $end_reach}]
   if {!$against_edge} {
     lappend bad "slice $slice against no core edge"
   }
 }
 foreach inst $headers {
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0" || [$box yMin] > $centre_y || [$box yMax] < $centre_y} {
-    lappend bad "[$inst getName] not upright across the centre line"
+  if {[$inst getOrient] ni {R0 MY} || [$box yMin] > $centre_y || [$box yMax] < $centre_y} {
+    lappend bad "[$inst getName] turned or off the centre line"
   }
 }
 result macros [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "pairs MY/R0 with channels of at least $channel_um um, slices 0-7 north, header macros on the centre line"}]

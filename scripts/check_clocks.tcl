@@ -1,0 +1,168 @@
+# ============================================================================
+# check_clocks.tcl
+# Insertion delay and skew of each clock domain
+# ============================================================================
+
+# Targets of the specification at the slow corner, in ps. The insertion
+# delay is the mean arrival at the registers' clock pins from the core_clk
+# port; neighbours balance to it, so it is held to a band around the target.
+set targets {
+  core_clk 380
+  cfg_clk  450
+  xlat_clk 450
+}
+set insertion_band 20
+set skew_limit     60
+set crossing_limit 60
+set crossing_paths 2000
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_TAGS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "note: no SPEF given, wires estimated from the placement"
+}
+
+set failures 0
+proc result {name ok figure} {
+  puts [format "%-24s %-4s %s" $name [expr {$ok ? "pass" : "FAIL"}] $figure]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Arrival of the rising edge at a clock pin, midway between early and late
+# as the constraints' port budgets count it, in ps
+proc arrival {pin} {
+  set sum 0.0
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($value < 20 ? $value * 1000.0 : $value)}]
+  }
+  expr {$sum / 2}
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew by domain
+# ----------------------------------------------------------------------------
+
+# Macros and the dividers are no sinks of the tree. A divider flop feeds a
+# divided clock's source; the other flops of its counter share its clock net,
+# which the flow takes straight from the root.
+set not_sinks {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach pin [get_fanin -to [get_property $clock sources] -startpoints_only] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        lappend not_sinks [get_full_name $cell]
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          if {[get_property $clock_pin is_clock]} {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+              lappend not_sinks [get_full_name [get_cells -of_objects $load]]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+set arrivals {}
+dict for {clock target} $targets {
+  set found [get_clocks -quiet $clock]
+  if {![llength $found]} {
+    result "$clock insertion" 0 "clock not in the constraints"
+    continue
+  }
+  set values {}
+  foreach pin [all_registers -clock $found -rise_clock $found -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]] || [get_full_name $cell] in $not_sinks} {
+      continue
+    }
+    set value [arrival $pin]
+    set name [get_full_name $cell]
+    dict set arrivals $name $value
+    lappend values $value
+    if {![info exists early] || $value < [lindex $early 0]} {
+      set early [list $value $name]
+    }
+    if {![info exists late] || $value > [lindex $late 0]} {
+      set late [list $value $name]
+    }
+  }
+  if {![llength $values]} {
+    result "$clock insertion" 0 "no registers"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  result "$clock insertion" [expr {abs($mean - $target) <= $insertion_band}] \
+    [format "%.1f ps mean over %d registers, target %d +- %d" $mean [llength $values] $target $insertion_band]
+  result "$clock skew" [expr {$high - $low <= $skew_limit}] \
+    [format "%.1f ps, limit %d (%s at %.1f, %s at %.1f)" [expr {$high - $low}] $skew_limit \
+      [lindex $early 1] $low [lindex $late 1] $high]
+  unset early late
+}
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and the divided clocks
+# ----------------------------------------------------------------------------
+
+set worst 0.0
+set worst_pair ""
+set counted 0
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk} {
+  foreach delay {max min} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                    -path_delay $delay -group_path_count $crossing_paths -endpoint_path_count 1] {
+      if {[catch {
+        set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        set end   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      }]} {
+        continue
+      }
+      if {![dict exists $arrivals $start] || ![dict exists $arrivals $end]} {
+        continue
+      }
+      set gap [expr {abs([dict get $arrivals $start] - [dict get $arrivals $end])}]
+      incr counted
+      if {$gap > $worst} {
+        set worst $gap
+        set worst_pair "$start -> $end"
+      }
+    }
+  }
+}
+result "crossing skew" [expr {$counted > 0 && $worst <= $crossing_limit}] \
+  [format "%.1f ps over %d crossing paths, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
+
+if {$failures} {
+  puts "check_clocks: FAIL, $failures targets missed"
+  exit 1
+}
+puts "check_clocks: PASS"
+exit 0
