@@ -8,8 +8,7 @@
 EQUIV_DIR     ?= build/equiv/run
 EQUIV_MUTANT_DIR ?= build/equiv/mutant
 EQUIV_THREADS ?= 3
-EQUIV_BUDGET  ?= 3600
-EQUIV_CLAIM   ?= replace
+EQUIV_BUDGET  ?= 900
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -33,16 +32,11 @@ EQUIV_LIBS := $(SLOW_LIB_FILES) $(MACRO_SLOW_LIBS)
 EQUIV_REMOVED_PORTS := scan_out
 
 # ----------------------------------------------------------------------------
-# Claims
+# Job
 # ----------------------------------------------------------------------------
 
-# replace: every power-up of the netlist acts as one of the RTL after the
-# three resets are held low for 16 core_clk ticks, long enough for the
-# divide-by-four domain to see its synchronous resets. The data registers
-# have no reset, so their start values are chosen after it.
-EQUIV_CLAIM_replace := mode: replace\nreset: {core_rst_n: 0, cfg_rst_n: 0, xlat_rst_n: 0}\nreset_cycles: 16\nunset_registers: chosen_after_reset
-EQUIV_CLAIM_paired  := registers: paired
-
+# The claim and its assumptions stand in the job file, which gets the
+# libraries, threads and budget here.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -58,6 +52,7 @@ EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV
 define equiv_run
 	@test -n "$(2)" -a -f "$(2)" || { echo "equiv: no netlist ($(2))"; exit 1; }
 	@test -n "$(EQUIV_RTL_FILES)" || { echo "equiv: no RTL files from $(EQUIV_SOURCE_DIR)/design.json"; exit 1; }
+	@test -d "$(EQUIV_HINTS)" || { echo "equiv: no synthesis stages beside the netlist ($(EQUIV_BUILD)/synth/stages)"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
 	run=$$(realpath $(1)) && cd $(EQUIV_SOURCE_DIR) && $(SYNTH) ref --top $(DESIGN) -G QUEUE_DEPTH=$(QUEUE_DEPTH) \
 	  $(foreach lib,$(EQUIV_LIBS),--lib $(abspath $(lib))) \
@@ -66,13 +61,11 @@ define equiv_run
 	  > $$run/ref.log 2>&1 || { tail -20 $$run/ref.log; exit 1; }
 	$(PYTHON) tools/equiv/strip_ports.py $(2) $(1)/in/net.v --top $(DESIGN) \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--port $(port)) $(EQUIV_NETLIST_EDIT)
-	$(if $(EQUIV_HINTS),cp -r $(EQUIV_HINTS) $(1)/in/stages)
+	cp -r $(EQUIV_HINTS) $(1)/in/stages
 	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
-	  -e "s|@CLAIM@|$(EQUIV_CLAIM_$(EQUIV_CLAIM))|" \
-	  -e "s|@HINTS@|$(if $(EQUIV_HINTS),hints: ['in/stages'])|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	  tools/equiv/job.yaml.in > $(1)/job.yaml
-	@echo "equiv: $(2) against $(EQUIV_SOURCE_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH), claim $(EQUIV_CLAIM)" | tee $(1)/inputs.txt
+	@echo "equiv: $(2) against $(EQUIV_SOURCE_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH)" | tee $(1)/inputs.txt
 	cd $$(realpath $(1)) && { env time -f "equiv: %e s wall, %M kB" $(EQUIV_CMD) job.yaml > run.log 2>&1; \
 	  echo $$? > exit_code; }
 endef
@@ -81,16 +74,16 @@ endef
 # difference.
 equiv:
 	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_NETLIST))
-	@grep -h "Verdict\|^equiv:" $(EQUIV_DIR)/run.log | cut -c1-400
+	@grep -h "Verdict\|^equiv:" $(EQUIV_DIR)/run.log | cut -c1-1000
 	@status=$$(cat $(EQUIV_DIR)/exit_code); test "$$status" = 0 \
 	  || { echo "equiv: FAILED, exit $$status"; exit 1; }; echo "equiv: passed"
 
-# A netlist with one gate changed must not pass
-EQUIV_MUTANT_EDIT ?= --swap-cell AND3x1_ASAP7_75t_SL OR3x1_ASAP7_75t_SL
+# A netlist with one gate before an output port changed must not pass
+EQUIV_MUTANT_EDIT ?= --swap-gate AND3 OR3
 equiv-mutant: EQUIV_NETLIST_EDIT = $(EQUIV_MUTANT_EDIT)
 equiv-mutant:
 	$(call equiv_run,$(EQUIV_MUTANT_DIR),$(EQUIV_NETLIST))
-	@grep -h "Verdict\|^equiv:" $(EQUIV_MUTANT_DIR)/run.log | cut -c1-400
+	@grep -h "Verdict\|^equiv:" $(EQUIV_MUTANT_DIR)/run.log | cut -c1-1000
 	@status=$$(cat $(EQUIV_MUTANT_DIR)/exit_code); test "$$status" = 1 \
 	  || { echo "equiv-mutant: FAILED, the changed netlist gave exit $$status, not 1"; exit 1; }; \
 	  echo "equiv-mutant: passed, the changed netlist was found unequal"

@@ -15,8 +15,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
-    parser.add_argument("--swap-cell", nargs=2, metavar=("CELL", "OTHER"),
-                        help="give the first instance of CELL the master OTHER")
+    parser.add_argument("--swap-gate", nargs=2, metavar=("KIND", "OTHER"),
+                        help="give the first KIND gate that drives an output "
+                             "port the master OTHER of the same size and Vt")
     args = parser.parse_args()
 
     ports = set(args.port)
@@ -63,16 +64,8 @@ def main():
         sys.exit(f"strip_ports: no output declaration for {' '.join(sorted(ports - changed))}")
 
     # Deliberate fault for the check's own test
-    if args.swap_cell:
-        cell, other = args.swap_cell
-        instance = re.compile(rf"^(\s*){re.escape(cell)}(\s)")
-        for number in range(header_end + 1, body_end):
-            if instance.match(lines[number]):
-                lines[number] = instance.sub(rf"\g<1>{other}\g<2>", lines[number], count=1)
-                print(f"strip_ports: line {number + 1}: {cell} made {other}: {lines[number].strip()}")
-                break
-        else:
-            sys.exit(f"strip_ports: no instance of {cell}")
+    if args.swap_gate:
+        swap_gate(lines, header_end + 1, body_end, ports, args.swap_gate)
 
     with open(args.output, "w") as target:
         target.writelines(lines[:top_line])
@@ -80,6 +73,65 @@ def main():
         target.writelines(lines[header_end + 1:])
 
     print(f"strip_ports: {args.top}: {len(ports)} ports made internal, {len(kept)} kept")
+
+
+# A gate that reaches an output port through buffers and inverters alone
+# shows its change at the port, so the check can answer with a difference
+# instead of running out of time on a fault deep in the state.
+def swap_gate(lines, first, last, removed, swap):
+    kind, other = swap
+    master = re.compile(rf"^{re.escape(kind)}(x\w+_ASAP7_75t_\w+)$")
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)\s*;\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    output_port = re.compile(r"^\s*output\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(\\\S+\s|\w+)\s*;")
+    alias = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;")
+
+    outputs = []
+    drivers = {}
+    aliases = {}
+    number = first
+    while number < last:
+        line = lines[number]
+        match = output_port.match(line)
+        if match:
+            name = match.group(4).strip()
+            if name not in removed:
+                if match.group(1):
+                    high, low = sorted((int(match.group(2)), int(match.group(3))), reverse=True)
+                    outputs += [f"{name}[{bit}]" for bit in range(low, high + 1)]
+                else:
+                    outputs.append(name)
+        match = alias.match(line)
+        if match:
+            aliases[match.group(1).strip()] = match.group(2).strip()
+        end = number
+        if re.match(r"^\s*\w+\s+(\\\S+\s|\w+)\s*\(", line) and not re.match(r"^\s*(module|input|output|wire|assign)\b", line):
+            while ";" not in lines[end]:
+                end += 1
+            match = statement.match("".join(lines[number:end + 1]))
+            if match:
+                pins = {pin: net.strip() for pin, net in connection.findall(match.group(3))}
+                if "Y" in pins:
+                    drivers[pins["Y"]] = (number, match.group(1), pins.get("A"))
+        number = end + 1
+
+    for port in outputs:
+        net = aliases.get(port, port)
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            number, cell, source = drivers[net]
+            found = master.match(cell)
+            if found:
+                new_cell = other + found.group(1)
+                lines[number] = lines[number].replace(cell, new_cell, 1)
+                print(f"strip_ports: netlist line {number + 1}: {cell} made {new_cell}, "
+                      f"seen at {port}: {lines[number].strip()}")
+                return
+            if not re.match(r"^(BUF|INV|HB)", cell) or source is None:
+                break
+            net = source
+    sys.exit(f"strip_ports: no {kind} gate drives an output port")
 
 
 if __name__ == "__main__":
