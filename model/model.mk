@@ -21,6 +21,8 @@ model-messages:
 
 model-pipeline:
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline pass
+	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_one_entry pass \
+	  's/^  ENTRIES      : 2;/  ENTRIES      : 1;/'
 
 # Every mutant must be reported by the checker.
 model-mutants:
@@ -36,16 +38,40 @@ model-mutants:
 	  's/inv_busy & !done_valid & !out_before_inv &/inv_busy \& !done_valid \&/'
 	$(MODEL_CHECK) $(MESSAGES) messages_orphan_joinable fail \
 	  's/table\[t\].busy & !table\[t\].orphan & table\[t\].context/table[t].busy \& table[t].context/'
-	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_as_planned fail \
-	  's/hold := new\[s\].stage3.valid & new\[s\].count = DEPTH;/hold := false;/' \
+	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_as_planned fail $(UNRESERVED) \
+	  's/ & old\[s\].available;$$/;/' \
 	  's/^  COPIES       : 2;/  COPIES       : 3;/'
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_head_blind fail \
-	  's/^        compare_copy(new\[s\].entry\[q\], r, matched\[s\]);/        if q > 0 then compare_copy(new[s].entry[q], r, matched[s]); end;/'
+	  's/^        apply_copy(new\[s\].entry\[q\], r);/        if q > 0 then apply_copy(new[s].entry[q], r); end;/'
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_completion_matches_miss_only fail \
-	  's/if c.page = r.page & (c.state = MISS | c.state = REQUESTED) then/if c.page = r.page \& c.state = MISS then/'
+	  's/(state = LOOKUP | state = MISS | state = REQUESTED)/(state = LOOKUP | state = MISS)/'
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_lookup_blind_to_invalidation fail \
-	  's/elsif inv_covers(r.kind, r.page, l.page) & (l.outcome = LOOKUP | l.outcome = TAKEN_HIT) then/elsif false then/'
+	  's/^    if changes(l.state, l.page, r) then/    if changes(l.state, l.page, r) \& r.kind = COMPLETION then/'
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_same_edge_grant_uncounted fail \
 	  's/new_output\[b\].before_inv := true;/new_output[b].before_inv := !granted;/'
 	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_fill_without_read fail \
-	  's/      if !present then/      if true then/'
+	  's/if old\[s\].matched_q\[[01]\] then/if false then/'
+	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_stage2_waits fail $(STAGE2_WAITS)
+	# outputs that keep the last read, as latch-type macro outputs would
+	$(MODEL_CHECK) $(PIPELINE) slice_pipeline_stage2_waits_outputs_held fail $(STAGE2_WAITS) \
+	  's/^    empty_port(new\[s\].port);/    new[s].port := old[s].port;/' \
+	  's/^  COPIES       : 3;/  COPIES       : 4;/' \
+	  's/^  SLICES       : 2;/  SLICES       : 1;/'
+
+# Stall of the plan: stage 3 holds while the queue is full, with stages 2
+# and 1 behind it, and no place is reserved before the cache read.
+STAGE2_WAITS = \
+	  's/^    popping: boolean;/    popping: boolean;\n    held: boolean;/' \
+	  '/-- Stage 3 writes the queue tail/,/^    end;/s/^    if old\[s\].stage3.valid then/    held := old[s].stage3.valid \& new[s].count = ENTRIES;\n    if old[s].stage3.valid \& !held then/' \
+	  '/-- stage 2 registers/,/^    end;/s/^    if old\[s\].stage2.valid then/    if held then\n      apply_lookup(new[s].stage3, r);\n    elsif old[s].stage2.valid then/' \
+	  's/assert old\[s\].count < ENTRIES "queue overflow"/assert new[s].count < ENTRIES "queue overflow"/' \
+	  's/ & old\[s\].available;$$/ \& !(held \& old[s].stage2.valid);/' \
+	  's/^      empty_lookup(new\[s\].stage2);/      if !(held \& old[s].stage2.valid) then empty_lookup(new[s].stage2); end;/' \
+	  $(UNRESERVED) \
+	  's/^  ENTRIES      : 2;/  ENTRIES      : 1;/' \
+	  's/^  COPIES       : 2;/  COPIES       : 3;/'
+
+# No count of reserved places
+UNRESERVED = \
+	  's/^      new\[s\].reserved := .*/      new[s].reserved := 0;/' \
+	  '/reserved count differs/d'

@@ -9,11 +9,17 @@
 
 const
   SLICES       : 2;
-  DEPTH        : 2;
-  PAGES        : 2;
+  -- queue entries with the head, QUEUE_DEPTH + 1
+  ENTRIES      : 2;
+  SETS         : 2;
+  -- pages of one set, which differ in their cache tag only
+  SET_PAGES    : 1;
+  PAGES        : SETS * SET_PAGES;
   WAYS         : 2;
   TAGS         : 2;
-  CREDITS      : DEPTH + 3;
+  -- Ingress credits (QUEUE_DEPTH + 3) bound only the order numbers here,
+  -- since two copies never use them up.
+  CREDITS      : ENTRIES + 2;
   OUTPUT       : 1;
   -- copies in the block at once, cut down to bound the states
   COPIES       : 2;
@@ -24,30 +30,39 @@ const
 
 type
   slice_t      : scalarset(SLICES);
-  page_t       : scalarset(PAGES);
   tag_t        : scalarset(TAGS);
+  -- pages are ordered, because the context walk and full clear step through
+  -- the sets in order
+  page_t       : 0 .. PAGES - 1;
+  set_t        : 0 .. SETS - 1;
+  cache_tag_t  : 0 .. SET_PAGES - 1;
   way_t        : 0 .. WAYS - 1;
-  position_t   : 0 .. DEPTH - 1;
-  count_t      : 0 .. DEPTH;
+  slot_t       : 0 .. 1;
+  slots_t      : 0 .. 2;
+  position_t   : 0 .. ENTRIES - 1;
+  count_t      : 0 .. ENTRIES;
   order_t      : 0 .. CREDITS + OUTPUT;
   out_count_t  : 0 .. OUTPUT;
+  phase_t      : 0 .. 3;
 
-  copy_state_t : enum { MISS, REQUESTED, HIT, FAULT };
-  outcome_t    : enum { LOOKUP, FORCED_MISS, TAKEN_HIT, TAKEN_FAULT };
+  copy_state_t : enum { LOOKUP, MISS, REQUESTED, HIT, FAULT };
   read_t       : enum { READ_MISS, READ_WRITABLE, READ_ONLY };
-  kind_t       : enum { COMPLETION, INV_PAGE, INV_ALL };
+  kind_t       : enum { COMPLETION, INV_PAGE, INV_PASID, INV_ALL };
   result_t     : enum { WRITABLE, NOT_WRITABLE, FAULTED };
-  engine_t     : enum { IDLE, FILL_READ, FILL_WRITE, CLEAR_READ, CLEAR_WRITE };
+  operation_t  : enum { IDLE, FILL, PAGE_CLEAR, WALK, FULL_CLEAR };
 
-  -- stale marks a translation that the invalidation in progress removes,
-  -- and is kept for checking only
+  -- stale marks a translation that the invalidation in progress removes, and
+  -- foreign one read from another set than the copy's own, both kept for
+  -- checking only. In lookup stage 3 a LOOKUP copy holds its registered
+  -- compare result in read, stale and foreign.
 
   lookup_t : record
     valid      : boolean;
     page       : page_t;
-    outcome    : outcome_t;
+    state      : copy_state_t;
     read       : read_t;
     stale      : boolean;
+    foreign    : boolean;
     order      : order_t;
   end;
 
@@ -55,27 +70,46 @@ type
     state      : copy_state_t;
     page       : page_t;
     stale      : boolean;
+    foreign    : boolean;
     order      : order_t;
   end;
 
   way_entry_t : record
     valid      : boolean;
-    page       : page_t;
+    cache_tag  : cache_tag_t;
     write_ok   : boolean;
     stale      : boolean;
   end;
 
-  slice_state_t : record
-    stage1     : lookup_t;
-    stage2     : lookup_t;
-    stage3     : lookup_t;
-    count      : count_t;
-    entry      : array [position_t] of copy_t;
+  -- Macro outputs. They hold the set of a read for the cycle after it and
+  -- are undefined after a cycle without a read. A write also leaves them
+  -- undefined here, because no stage uses its outputs.
+  port_t : record
+    defined    : boolean;
+    set        : set_t;
     way        : array [way_t] of way_entry_t;
-    engine     : engine_t;
-    fill_page  : page_t;
-    fill_write : boolean;
-    fill_stale : boolean;
+  end;
+
+  slice_state_t : record
+    stage1      : array [slot_t] of lookup_t;
+    stage2      : lookup_t;
+    stage3      : lookup_t;
+    count       : count_t;
+    entry       : array [position_t] of copy_t;
+    reserved    : count_t;
+    available   : boolean;
+    slots       : slots_t;
+    cache       : array [set_t] of array [way_t] of way_entry_t;
+    port        : port_t;
+    operation   : operation_t;
+    phase       : phase_t;
+    walk_set    : set_t;
+    engine_page : page_t;
+    fill_write  : boolean;
+    fill_stale  : boolean;
+    fill_match  : boolean;
+    matched_q   : array [way_t] of boolean;
+    vacant_q    : array [way_t] of boolean;
   end;
 
   beat_t : record
@@ -90,7 +124,6 @@ type
     tag        : tag_t;
     page       : page_t;
     result     : result_t;
-    stale      : boolean;
   end;
 
   table_entry_t : record
@@ -120,6 +153,16 @@ var
 -- Helpers
 -- ----------------------------------------------------------------------------
 
+function set_of(page: page_t): set_t;
+begin
+  return page % SETS;
+end;
+
+function tag_of(page: page_t): cache_tag_t;
+begin
+  return page / SETS;
+end;
+
 procedure empty_lookup(var l: lookup_t);
 begin
   undefine l;
@@ -142,17 +185,28 @@ begin
   undefine b;
 end;
 
+procedure empty_port(var p: port_t);
+begin
+  undefine p;
+  p.defined := false;
+end;
+
 procedure idle_engine(var s: slice_state_t);
 begin
-  s.engine := IDLE;
-  undefine s.fill_page;
+  s.operation := IDLE;
+  undefine s.phase;
+  undefine s.walk_set;
+  undefine s.engine_page;
   undefine s.fill_write;
   undefine s.fill_stale;
+  undefine s.fill_match;
+  undefine s.matched_q;
+  undefine s.vacant_q;
 end;
 
 function inv_covers(kind: kind_t; inv_at: page_t; page: page_t): boolean;
 begin
-  return kind = INV_ALL | inv_at = page;
+  return kind != INV_PAGE | inv_at = page;
 end;
 
 function is_requested(page: page_t): boolean;
@@ -165,7 +219,8 @@ function in_slice(x: slice_state_t): order_t;
 var n: order_t;
 begin
   n := x.count;
-  if x.stage1.valid then n := n + 1; end;
+  if x.stage1[0].valid then n := n + 1; end;
+  if x.stage1[1].valid then n := n + 1; end;
   if x.stage2.valid then n := n + 1; end;
   if x.stage3.valid then n := n + 1; end;
   return n;
@@ -183,12 +238,18 @@ end;
 
 function uses_translation(l: lookup_t): boolean;
 begin
-  return l.valid & (l.outcome = TAKEN_HIT | (l.outcome = LOOKUP & l.read = READ_WRITABLE));
+  return l.valid & (l.state = HIT | (l.state = LOOKUP & !isundefined(l.read) & l.read = READ_WRITABLE));
 end;
 
 function engines_idle(): boolean;
 begin
-  return forall s: slice_t do slice[s].engine = IDLE end;
+  return forall s: slice_t do slice[s].operation = IDLE end;
+end;
+
+-- xlat_rsp_ready is low during a full clear or context walk
+function clearing(): boolean;
+begin
+  return exists s: slice_t do slice[s].operation = WALK | slice[s].operation = FULL_CLEAR end;
 end;
 
 function oldest_miss(s: slice_t): count_t;
@@ -200,7 +261,7 @@ begin
       end;
     end;
   end;
-  return DEPTH;
+  return ENTRIES;
 end;
 
 function head_ready(s: slice_t): boolean;
@@ -213,70 +274,107 @@ end;
 -- Broadcast compare
 -- ----------------------------------------------------------------------------
 
-procedure compare_lookup(var l: lookup_t; r: response_t; var matched: boolean);
+function changes(state: copy_state_t; page: page_t; r: response_t): boolean;
 begin
-  if l.valid & r.valid then
-    if r.kind = COMPLETION then
-      if l.page = r.page & (l.outcome = LOOKUP | l.outcome = FORCED_MISS) then
-        matched := true;
-        if r.result = WRITABLE then
-          l.outcome := TAKEN_HIT;
-          l.stale := r.stale;
-        else
-          l.outcome := TAKEN_FAULT;
-        end;
+  if !r.valid then
+    return false;
+  end;
+  if r.kind = COMPLETION then
+    return page = r.page & (state = LOOKUP | state = MISS | state = REQUESTED);
+  end;
+  return inv_covers(r.kind, r.page, page) & (state = HIT | state = LOOKUP);
+end;
+
+procedure apply_lookup(var l: lookup_t; r: response_t);
+begin
+  if l.valid then
+    if changes(l.state, l.page, r) then
+      if r.kind = COMPLETION & r.result = WRITABLE then
+        l.state := HIT;
+      elsif r.kind = COMPLETION then
+        l.state := FAULT;
+      else
+        l.state := MISS;
       end;
-    elsif inv_covers(r.kind, r.page, l.page) & (l.outcome = LOOKUP | l.outcome = TAKEN_HIT) then
-      l.outcome := FORCED_MISS;
+      undefine l.read;
+      l.stale := false;
+      l.foreign := false;
     end;
   end;
 end;
 
-procedure compare_copy(var c: copy_t; r: response_t; var matched: boolean);
+procedure apply_copy(var c: copy_t; r: response_t);
 begin
-  if r.valid then
-    if r.kind = COMPLETION then
-      if c.page = r.page & (c.state = MISS | c.state = REQUESTED) then
-        matched := true;
-        if r.result = WRITABLE then
-          c.state := HIT;
-          c.stale := r.stale;
-        else
-          c.state := FAULT;
-        end;
-      end;
-    elsif inv_covers(r.kind, r.page, c.page) & c.state = HIT then
-      c.state := MISS;
-      c.stale := false;
-    end;
-  end;
-end;
-
--- Lookup stage 3 result, with any broadcast result taking its place
-procedure resolve(l: lookup_t; var c: copy_t);
-begin
-  c.page := l.page;
-  c.order := l.order;
-  c.stale := false;
-  switch l.outcome
-  case TAKEN_HIT:
-    c.state := HIT;
-    c.stale := l.stale;
-  case TAKEN_FAULT:
-    c.state := FAULT;
-  case FORCED_MISS:
-    c.state := MISS;
-  case LOOKUP:
-    switch l.read
-    case READ_WRITABLE:
+  if changes(c.state, c.page, r) then
+    if r.kind = COMPLETION & r.result = WRITABLE then
       c.state := HIT;
-      c.stale := l.stale;
-    case READ_ONLY:
+    elsif r.kind = COMPLETION then
       c.state := FAULT;
     else
       c.state := MISS;
     end;
+    c.stale := false;
+    c.foreign := false;
   end;
+end;
+
+-- Lookup stage 3 result, registered compare first and then the broadcast,
+-- as the queue tail takes it
+procedure resolve(l: lookup_t; r: response_t; var c: copy_t);
+var looked: lookup_t;
+begin
+  looked := l;
+  if l.state = LOOKUP then
+    switch l.read
+    case READ_WRITABLE:
+      looked.state := HIT;
+    case READ_ONLY:
+      looked.state := FAULT;
+    else
+      looked.state := MISS;
+      looked.stale := false;
+      looked.foreign := false;
+    end;
+  end;
+  apply_lookup(looked, r);
+  c.state := looked.state;
+  c.page := looked.page;
+  c.stale := looked.state = HIT & looked.stale;
+  c.foreign := looked.foreign;
+  c.order := looked.order;
+end;
+
+-- Stage 2 compare on the macro outputs: valid and cache tag only, since the
+-- set is the one that the read addressed
+procedure compare(var l: lookup_t; p: port_t);
+var hit_way: boolean;
+begin
+  assert p.defined "lookup compared undefined macro outputs";
+  l.read := READ_MISS;
+  l.stale := false;
+  l.foreign := false;
+  hit_way := false;
+  for v: way_t do
+    if !hit_way & p.way[v].valid then
+      if p.way[v].cache_tag = tag_of(l.page) then
+        hit_way := true;
+        l.foreign := p.set != set_of(l.page);
+        if p.way[v].write_ok then
+          l.read := READ_WRITABLE;
+          l.stale := p.way[v].stale;
+        else
+          l.read := READ_ONLY;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure read_set(var s: slice_state_t; x: slice_state_t; set: set_t);
+begin
+  s.port.defined := true;
+  s.port.set := set;
+  s.port.way := x.cache[set];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -286,16 +384,23 @@ end;
 startstate
 begin
   for s: slice_t do
-    empty_lookup(slice[s].stage1);
+    empty_lookup(slice[s].stage1[0]);
+    empty_lookup(slice[s].stage1[1]);
     empty_lookup(slice[s].stage2);
     empty_lookup(slice[s].stage3);
     slice[s].count := 0;
     for p: position_t do
       empty_copy(slice[s].entry[p]);
     end;
-    for w: way_t do
-      empty_way(slice[s].way[w]);
+    slice[s].reserved := 0;
+    slice[s].available := true;
+    slice[s].slots := 2;
+    for x: set_t do
+      for w: way_t do
+        empty_way(slice[s].cache[x][w]);
+      end;
     end;
+    empty_port(slice[s].port);
     idle_engine(slice[s]);
   end;
   for b: out_count_t do
@@ -321,39 +426,41 @@ end;
 
 -- Inputs of one cycle:
 --   enter      0 none, 1 one slice (target), 2 every slice, with page enter_page
---   response   0 none, 1 to 3 completion of tag (writable, not writable,
---              faulted), 4 page invalidation of response_page, 5 global
+--   response   0 none, 1 to 3 completion of the tag outstanding for
+--              response_page (writable, not writable, faulted), 4 page
+--              invalidation of response_page, 5 PASID invalidation, 6 global
 --              invalidation
 --   grant      the arbiter's choice among ready heads
 --   select     the request selector's choice among slices with a MISS copy
 --   leave      copy_ready for the port register
 ruleset enter: 0 .. 2; target: slice_t; enter_page: page_t;
-        response: 0 .. 5; tag: tag_t; response_page: page_t;
+        response: 0 .. 6; response_page: page_t;
         grant: slice_t; select: slice_t; leave: boolean do
 rule "core clock edge"
   (!draining | (enter = 0 & response <= 3)) &
   (output_count > 0 | !leave) &
   (enter = 1 | target = select) &
-  (response = 4 | response_page = enter_page) &
-  (response = 0 | (!broadcast.valid & !inv_busy & engines_idle())) &
-  (response < 1 | response > 3 | table[tag].busy) &
+  (enter > 0 | enter_page = 0) &
+  (response = 0 | (!broadcast.valid & !inv_busy & !clearing())) &
+  ((response >= 1 & response <= 4) | response_page = enter_page) &
+  (response < 1 | response > 3 | is_requested(response_page)) &
   (head_ready(grant) | (grant = select & forall s: slice_t do !head_ready(s) end)) &
-  (oldest_miss(select) < DEPTH | forall s: slice_t do oldest_miss(s) = DEPTH end)
+  (oldest_miss(select) < ENTRIES | forall s: slice_t do oldest_miss(s) = ENTRIES end)
 ==>
 var old: array [slice_t] of slice_state_t;
     new: array [slice_t] of slice_state_t;
     r: response_t;
     matched: array [slice_t] of boolean;
-    moved: boolean;
-    hold: boolean;
+    issue: boolean;
+    popping: boolean;
+    start: boolean;
+    step: boolean;
     entering: 0 .. SLICES;
     room: boolean;
-    read_page: page_t;
-    hit_way: boolean;
-    present: boolean;
-    keep_stale: boolean;
     n: order_t;
     w: way_t;
+    k: slot_t;
+    set: set_t;
     popped: copy_t;
     granted: boolean;
     granted_slice: slice_t;
@@ -365,7 +472,6 @@ var old: array [slice_t] of slice_state_t;
     credits_ok: boolean;
 begin
   old := slice;
-  new := slice;
   r := broadcast;
 
   -- copy port
@@ -376,13 +482,15 @@ begin
     for s: slice_t do
       if output[0].slice = s then
         for q: position_t do
-          if q < new[s].count then
-            new[s].entry[q].order := new[s].entry[q].order - 1;
+          if q < old[s].count then
+            old[s].entry[q].order := old[s].entry[q].order - 1;
           end;
         end;
-        if new[s].stage1.valid then new[s].stage1.order := new[s].stage1.order - 1; end;
-        if new[s].stage2.valid then new[s].stage2.order := new[s].stage2.order - 1; end;
-        if new[s].stage3.valid then new[s].stage3.order := new[s].stage3.order - 1; end;
+        for k: slot_t do
+          if old[s].stage1[k].valid then old[s].stage1[k].order := old[s].stage1[k].order - 1; end;
+        end;
+        if old[s].stage2.valid then old[s].stage2.order := old[s].stage2.order - 1; end;
+        if old[s].stage3.valid then old[s].stage3.order := old[s].stage3.order - 1; end;
         for b: out_count_t do
           if b > 0 & b < output_count then
             if output[b].slice = s then
@@ -401,6 +509,8 @@ begin
     empty_beat(new_output[new_output_count]);
   end;
 
+  new := old;
+
   -- grant, seen by the arbiter before this cycle's broadcast
   granted := false;
   undefine granted_slice;
@@ -408,30 +518,46 @@ begin
   if credits_ok & head_ready(grant) then
     granted := true;
     granted_slice := grant;
-    popped := new[grant].entry[0];
+    popped := old[grant].entry[0];
+    assert popped.foreign = false "copy granted with the translation of another set";
   end;
 
   for s: slice_t do
-    matched[s] := false;
+    popping := granted & granted_slice = s;
 
-    -- broadcast compare in every stage, the queue and the head register
-    compare_lookup(new[s].stage1, r, matched[s]);
-    compare_lookup(new[s].stage2, r, matched[s]);
-    compare_lookup(new[s].stage3, r, matched[s]);
+    -- broadcast compare in every lookup stage and queue entry, and the fill
+    -- match from the copies as they stood
+    matched[s] := false;
+    for k: slot_t do
+      if old[s].stage1[k].valid then
+        matched[s] := matched[s] | changes(old[s].stage1[k].state, old[s].stage1[k].page, r);
+      end;
+      apply_lookup(new[s].stage1[k], r);
+    end;
+    if old[s].stage2.valid then
+      matched[s] := matched[s] | changes(old[s].stage2.state, old[s].stage2.page, r);
+    end;
+    apply_lookup(new[s].stage2, r);
+    if old[s].stage3.valid then
+      matched[s] := matched[s] | changes(old[s].stage3.state, old[s].stage3.page, r);
+    end;
     for q: position_t do
-      if q < new[s].count then
-        compare_copy(new[s].entry[q], r, matched[s]);
+      if q < old[s].count then
+        matched[s] := matched[s] | changes(old[s].entry[q].state, old[s].entry[q].page, r);
+        apply_copy(new[s].entry[q], r);
       end;
     end;
 
-    -- pop and reload the head register from the updated next entry
-    if granted & granted_slice = s then
+    -- The queue is kept in order from the read pointer. A pop only moves
+    -- that pointer, so the next entry is the head with whatever the broadcast
+    -- wrote to it.
+    if popping then
       for q: position_t do
-        if q + 1 < new[s].count then
+        if q + 1 < old[s].count then
           new[s].entry[q] := new[s].entry[q + 1];
         end;
       end;
-      new[s].count := new[s].count - 1;
+      new[s].count := old[s].count - 1;
       empty_copy(new[s].entry[new[s].count]);
       new_output[new_output_count].slice := s;
       new_output[new_output_count].copy := popped;
@@ -439,108 +565,188 @@ begin
       new_output_count := new_output_count + 1;
     end;
 
-    -- Stage 3 holds while the queue is full, and the stages behind it hold
-    -- too, because the credits admit three copies more than the queue takes.
-    hold := new[s].stage3.valid & new[s].count = DEPTH;
-
-    -- lookup stage 3 writes the queue tail or the empty head register
-    if new[s].stage3.valid & !hold then
-      assert new[s].count < DEPTH "queue overflow";
-      resolve(new[s].stage3, c);
+    -- Stage 3 writes the queue tail, the head entry when empty. The count
+    -- before the pop is checked, since a full queue would write the popped
+    -- entry, which the egress still reads in the next cycle.
+    if old[s].stage3.valid then
+      assert old[s].count < ENTRIES "queue overflow";
+      resolve(old[s].stage3, r, c);
       new[s].entry[new[s].count] := c;
       new[s].count := new[s].count + 1;
     end;
-    if !hold then
+
+    -- stage 2 registers its compare with stage 3
+    if old[s].stage2.valid then
       new[s].stage3 := new[s].stage2;
+      if new[s].stage3.state = LOOKUP then
+        compare(new[s].stage3, old[s].port);
+      end;
+    else
+      empty_lookup(new[s].stage3);
     end;
 
-    -- cache port: fill and clear come before lookups
-    moved := false;
-    switch old[s].engine
-    case FILL_READ:
-      new[s].engine := FILL_WRITE;
-    case FILL_WRITE:
-      present := false;
+    -- stage 1 reads only with the port free and a queue place reserved
+    issue := old[s].stage1[0].valid & old[s].operation = IDLE & old[s].available;
+    if issue then
+      new[s].stage2 := new[s].stage1[0];
+      new[s].stage1[0] := new[s].stage1[1];
+      empty_lookup(new[s].stage1[1]);
+    else
+      empty_lookup(new[s].stage2);
+    end;
+
+    -- cache port
+    empty_port(new[s].port);
+    if issue then
+      read_set(new[s], old[s], set_of(old[s].stage1[0].page));
+    end;
+
+    -- registered way compare of the engine, on the outputs of its own read
+    if ((old[s].operation = FILL | old[s].operation = PAGE_CLEAR) & old[s].phase = 1 & old[s].port.defined) |
+       (old[s].operation = WALK & (old[s].phase = 1 | old[s].phase = 2)) then
       for v: way_t do
-        if old[s].way[v].valid then
-          if old[s].way[v].page = old[s].fill_page then
-            present := true;
-          end;
+        new[s].matched_q[v] := old[s].port.way[v].valid;
+        new[s].vacant_q[v] := !old[s].port.way[v].valid;
+        if (old[s].operation = FILL | old[s].operation = PAGE_CLEAR) & new[s].matched_q[v] then
+          new[s].matched_q[v] := old[s].port.way[v].cache_tag = tag_of(old[s].engine_page);
         end;
       end;
-      if !present then
-        if !old[s].way[0].valid then
+    end;
+
+    -- engine access and step
+    step := true;
+    switch old[s].operation
+    case FILL:
+      set := set_of(old[s].engine_page);
+      switch old[s].phase
+      case 0:
+        if old[s].fill_match then
+          read_set(new[s], old[s], set);
+        else
+          step := false;
+        end;
+      case 2:
+        if old[s].matched_q[0] then
+          w := 0;
+        elsif old[s].matched_q[1] then
+          w := 1;
+        elsif old[s].vacant_q[0] then
           w := 0;
         else
           w := 1;
         end;
-        new[s].way[w].valid := true;
-        new[s].way[w].page := old[s].fill_page;
-        new[s].way[w].write_ok := old[s].fill_write;
-        new[s].way[w].stale := old[s].fill_stale;
-      end;
-      idle_engine(new[s]);
-    case CLEAR_READ:
-      new[s].engine := CLEAR_WRITE;
-    case CLEAR_WRITE:
-      for v: way_t do
-        if old[s].way[v].valid then
-          if inv_covers(inv_kind, inv_page, old[s].way[v].page) then
-            empty_way(new[s].way[v]);
-          end;
-        end;
-      end;
-      idle_engine(new[s]);
-    case IDLE:
-      if old[s].stage1.valid & !hold then
-        moved := true;
-        read_page := old[s].stage1.page;
-        keep_stale := new[s].stage1.stale;
-        new[s].stage1.read := READ_MISS;
-        new[s].stage1.stale := false;
-        hit_way := false;
-        for v: way_t do
-          if !hit_way & old[s].way[v].valid then
-            if old[s].way[v].page = read_page then
-              hit_way := true;
-              if old[s].way[v].write_ok then
-                new[s].stage1.read := READ_WRITABLE;
-                new[s].stage1.stale := old[s].way[v].stale;
-              else
-                new[s].stage1.read := READ_ONLY;
-              end;
-            end;
-          end;
-        end;
-        -- a result taken from a broadcast keeps its own page mark
-        if new[s].stage1.outcome = TAKEN_HIT then
-          new[s].stage1.stale := keep_stale;
-        end;
-      end;
-    end;
-
-    if moved then
-      new[s].stage2 := new[s].stage1;
-      empty_lookup(new[s].stage1);
-    elsif !hold then
-      empty_lookup(new[s].stage2);
-    end;
-
-    -- a broadcast starts this slice's fill or clear
-    if r.valid then
-      if r.kind = COMPLETION then
-        if matched[s] & r.result != FAULTED then
-          new[s].engine := FILL_READ;
-          new[s].fill_page := r.page;
-          new[s].fill_write := r.result = WRITABLE;
-          new[s].fill_stale := r.stale;
-        end;
+        new[s].cache[set][w].valid := true;
+        new[s].cache[set][w].cache_tag := tag_of(old[s].engine_page);
+        new[s].cache[set][w].write_ok := old[s].fill_write;
+        new[s].cache[set][w].stale := old[s].fill_stale;
+        step := false;
       else
-        new[s].engine := CLEAR_READ;
-        undefine new[s].fill_page;
-        undefine new[s].fill_write;
-        undefine new[s].fill_stale;
       end;
+    case PAGE_CLEAR:
+      set := set_of(old[s].engine_page);
+      switch old[s].phase
+      case 0:
+        read_set(new[s], old[s], set);
+      case 2:
+        for v: way_t do
+          if old[s].matched_q[v] then
+            empty_way(new[s].cache[set][v]);
+          end;
+        end;
+        step := false;
+      else
+      end;
+    case WALK:
+      -- read two sets, then write both back
+      set := old[s].walk_set + old[s].phase % 2;
+      if old[s].phase < 2 then
+        read_set(new[s], old[s], set);
+      else
+        for v: way_t do
+          if old[s].matched_q[v] then
+            empty_way(new[s].cache[set][v]);
+          end;
+        end;
+        if old[s].phase = 3 & old[s].walk_set = SETS - 2 then
+          step := false;
+        end;
+      end;
+    case FULL_CLEAR:
+      for v: way_t do
+        empty_way(new[s].cache[old[s].walk_set][v]);
+      end;
+      if old[s].walk_set = SETS - 1 then
+        step := false;
+      end;
+    else
+    end;
+    if old[s].operation != IDLE then
+      if !step then
+        idle_engine(new[s]);
+      elsif old[s].operation = FULL_CLEAR then
+        new[s].walk_set := old[s].walk_set + 1;
+      elsif old[s].operation = WALK & old[s].phase = 3 then
+        new[s].phase := 0;
+        new[s].walk_set := old[s].walk_set + 2;
+      else
+        new[s].phase := old[s].phase + 1;
+      end;
+    end;
+
+    -- A broadcast starts an operation at the next edge. A full clear takes
+    -- over from any operation, any clear from a fill, and a fill needs an
+    -- idle engine.
+    if r.valid then
+      start := false;
+      switch r.kind
+      case COMPLETION:
+        start := r.result != FAULTED & old[s].operation = IDLE;
+      case INV_ALL:
+        start := old[s].operation != FULL_CLEAR;
+      else
+        assert old[s].operation != PAGE_CLEAR & old[s].operation != WALK "cache clear over a running clear";
+        start := old[s].operation = IDLE | old[s].operation = FILL;
+      end;
+      if start then
+        idle_engine(new[s]);
+        new[s].phase := 0;
+        switch r.kind
+        case COMPLETION:
+          new[s].operation := FILL;
+          new[s].engine_page := r.page;
+          new[s].fill_write := r.result = WRITABLE;
+          new[s].fill_stale := false;
+          new[s].fill_match := matched[s];
+        case INV_PAGE:
+          new[s].operation := PAGE_CLEAR;
+          new[s].engine_page := r.page;
+        case INV_PASID:
+          new[s].operation := WALK;
+          new[s].walk_set := 0;
+        else
+          new[s].operation := FULL_CLEAR;
+          new[s].walk_set := 0;
+          undefine new[s].phase;
+        end;
+      end;
+    end;
+
+    -- reservation count, registered from its next value
+    if issue then
+      new[s].reserved := old[s].reserved + 1;
+    end;
+    new[s].available := popping | new[s].reserved <= ENTRIES - 1;
+    if popping then
+      new[s].reserved := new[s].reserved - 1;
+    end;
+    n := new[s].count;
+    if new[s].stage2.valid then n := n + 1; end;
+    if new[s].stage3.valid then n := n + 1; end;
+    assert new[s].reserved = n "reserved count differs from the copies held";
+
+    -- ingress count of free stage 1 entries
+    if issue then
+      new[s].slots := old[s].slots + 1;
     end;
   end;
 
@@ -560,7 +766,7 @@ begin
   end;
 
   -- request selector
-  if oldest_miss(select) < DEPTH then
+  if oldest_miss(select) < ENTRIES then
     p := oldest_miss(select);
     c := old[select].entry[p];
     if granted & granted_slice = select then
@@ -588,19 +794,21 @@ begin
     end;
   end;
 
-  -- ingress into lookup stage 1, within the slice's credits, and every copy
-  -- of a descriptor enters in the same cycle
+  -- ingress into lookup stage 1, within the registered counts of free
+  -- entries and credits, and every copy of a descriptor enters in the same
+  -- cycle
   entering := 0;
   room := true;
   for s: slice_t do
     if enter = 2 | (enter = 1 & s = target) then
       entering := entering + 1;
-      room := room & !new[s].stage1.valid & in_slice(new[s]) < CREDITS;
+      room := room & old[s].slots > 0;
     end;
   end;
   if entering > 0 & room & in_block(new, new_output_count) + entering <= COPIES then
     for s: slice_t do
       if enter = 2 | s = target then
+        assert !new[s].stage1[1].valid "lookup stage 1 overflow";
         n := in_slice(new[s]);
         for b: out_count_t do
           if b < new_output_count then
@@ -609,12 +817,18 @@ begin
             end;
           end;
         end;
-        new[s].stage1.valid := true;
-        new[s].stage1.order := n;
-        new[s].stage1.page := enter_page;
-        new[s].stage1.outcome := LOOKUP;
-        new[s].stage1.read := READ_MISS;
-        new[s].stage1.stale := false;
+        if new[s].stage1[0].valid then
+          k := 1;
+        else
+          k := 0;
+        end;
+        new[s].stage1[k].valid := true;
+        new[s].stage1[k].order := n;
+        new[s].stage1[k].page := enter_page;
+        new[s].stage1[k].state := LOOKUP;
+        new[s].stage1[k].stale := false;
+        new[s].stage1[k].foreign := false;
+        new[s].slots := new[s].slots - 1;
       end;
     end;
   end;
@@ -622,12 +836,14 @@ begin
   -- acknowledgement
   if done_valid then
     for s: slice_t do
-      for v: way_t do
-        if new[s].way[v].valid then
-          assert !new[s].way[v].stale "acknowledged invalidation left a cache entry";
+      for x: set_t do
+        for v: way_t do
+          if new[s].cache[x][v].valid then
+            assert !new[s].cache[x][v].stale "acknowledged invalidation left a cache entry";
+          end;
         end;
       end;
-      assert !(new[s].engine = FILL_READ | new[s].engine = FILL_WRITE) | !new[s].fill_stale
+      assert new[s].operation != FILL | !new[s].fill_stale
         "acknowledged invalidation left a pending fill";
       for q: position_t do
         if q < new[s].count then
@@ -635,8 +851,10 @@ begin
             "acknowledged invalidation left a queued translation";
         end;
       end;
-      assert !(uses_translation(new[s].stage1) & new[s].stage1.stale)
-        "acknowledged invalidation left a lookup in stage 1";
+      for k: slot_t do
+        assert !(uses_translation(new[s].stage1[k]) & new[s].stage1[k].stale)
+          "acknowledged invalidation left a lookup in stage 1";
+      end;
       assert !(uses_translation(new[s].stage2) & new[s].stage2.stale)
         "acknowledged invalidation left a lookup in stage 2";
       assert !(uses_translation(new[s].stage3) & new[s].stage3.stale)
@@ -661,16 +879,19 @@ begin
   output := new_output;
   output_count := new_output_count;
 
-  -- next response: one at a time, and none while a slice fills or clears
+  -- next response: one at a time, and none during a clear
   undefine broadcast;
   broadcast.valid := false;
   if response > 0 then
     broadcast.valid := true;
-    broadcast.stale := false;
     if response <= 3 then
       broadcast.kind := COMPLETION;
-      broadcast.tag := tag;
-      broadcast.page := table[tag].page;
+      for t: tag_t do
+        if table[t].busy & table[t].page = response_page then
+          broadcast.tag := t;
+        end;
+      end;
+      broadcast.page := response_page;
       switch response
       case 1:
         broadcast.result := WRITABLE;
@@ -681,10 +902,13 @@ begin
       end;
     else
       inv_busy := true;
-      if response = 4 then
+      switch response
+      case 4:
         broadcast.kind := INV_PAGE;
         broadcast.page := response_page;
         inv_page := response_page;
+      case 5:
+        broadcast.kind := INV_PASID;
       else
         broadcast.kind := INV_ALL;
       end;
@@ -692,15 +916,26 @@ begin
 
       -- mark what this invalidation removes
       for s: slice_t do
-        for v: way_t do
-          if slice[s].way[v].valid then
-            if inv_covers(inv_kind, response_page, slice[s].way[v].page) then
-              slice[s].way[v].stale := true;
+        for x: set_t do
+          for v: way_t do
+            if slice[s].cache[x][v].valid then
+              if inv_covers(inv_kind, response_page, x + SETS * slice[s].cache[x][v].cache_tag) then
+                slice[s].cache[x][v].stale := true;
+              end;
             end;
           end;
         end;
-        if slice[s].engine = FILL_READ | slice[s].engine = FILL_WRITE then
-          if inv_covers(inv_kind, response_page, slice[s].fill_page) then
+        if slice[s].port.defined then
+          for v: way_t do
+            if slice[s].port.way[v].valid then
+              if inv_covers(inv_kind, response_page, slice[s].port.set + SETS * slice[s].port.way[v].cache_tag) then
+                slice[s].port.way[v].stale := true;
+              end;
+            end;
+          end;
+        end;
+        if slice[s].operation = FILL then
+          if inv_covers(inv_kind, response_page, slice[s].engine_page) then
             slice[s].fill_stale := true;
           end;
         end;
@@ -711,8 +946,10 @@ begin
             end;
           end;
         end;
-        if uses_translation(slice[s].stage1) & inv_covers(inv_kind, response_page, slice[s].stage1.page) then
-          slice[s].stage1.stale := true;
+        for k: slot_t do
+          if uses_translation(slice[s].stage1[k]) & inv_covers(inv_kind, response_page, slice[s].stage1[k].page) then
+            slice[s].stage1[k].stale := true;
+          end;
         end;
         if uses_translation(slice[s].stage2) & inv_covers(inv_kind, response_page, slice[s].stage2.page) then
           slice[s].stage2.stale := true;
@@ -743,8 +980,8 @@ function drained(): boolean;
 begin
   return output_count = 0 & !broadcast.valid & !inv_busy &
     forall s: slice_t do
-      slice[s].count = 0 & !slice[s].stage1.valid & !slice[s].stage2.valid &
-      !slice[s].stage3.valid & slice[s].engine = IDLE
+      slice[s].count = 0 & !slice[s].stage1[0].valid & !slice[s].stage1[1].valid &
+      !slice[s].stage2.valid & !slice[s].stage3.valid & slice[s].operation = IDLE
     end &
     forall t: tag_t do !table[t].busy end;
 end;
@@ -768,9 +1005,10 @@ end;
 -- ----------------------------------------------------------------------------
 
 invariant "a page is held in one way at most"
-  forall s: slice_t do
-    (slice[s].way[0].valid & slice[s].way[1].valid) -> slice[s].way[0].page != slice[s].way[1].page
-  end;
+  forall s: slice_t do forall x: set_t do
+    (slice[s].cache[x][0].valid & slice[s].cache[x][1].valid) ->
+      slice[s].cache[x][0].cache_tag != slice[s].cache[x][1].cache_tag
+  end end;
 
 invariant "every REQUESTED copy has an outstanding tag"
   forall s: slice_t do forall q: position_t do
