@@ -262,3 +262,117 @@ the same form.
        request is waiting at the assertion. A directed run with
        xlat_req_ready held low across core_rst_n, followed by 16 new misses,
        is not yet in the testbench.
+
+3. Findings of the second plan review
+=====================================
+
+A second review of the plan, made in the same way, worked five more cases
+through its lookup stages and resets. Each held for the plan. The following
+table gives them in the same form, with the state of the RTL at the time of
+the review and the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 30 25
+
+   * - No.
+     - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stalled lookup took another set's read data
+     - In the plan, a copy held in lookup stage 2 behind a full queue kept
+       its read data only at the macro outputs. A PASID walk through the same
+       port left set 255 there, and the copy, compared on context and
+       vpn[35:8] alone, became HIT with the page of another set and wrote to
+       the wrong physical page without an error. The planned pipeline model
+       had one set and could not show it.
+     - Serious
+     - Not possible in the RTL. Stage 1 reads only with a queue place
+       reserved, so stages 2 and 3 never stall, and the compare is
+       registered at the first edge after the read, where an engine
+       operation started at the issuing edge makes its first access
+       (specification, section 3.2). An assertion fails if stage 2 holds a
+       copy without a read of its own.
+     - Model slice_pipeline with two sets. +test=caches +seed=10, whose
+       stalled-lookup step holds a queue full behind a miss with copies of
+       one tag in the lookup stages while another PASID's walk passes set
+       255, with the assertion active.
+   * - S2
+     - Asynchronous reset assertion split a transfer
+     - core_rst_n fell 600 ps before an xlat_clk edge with a completion
+       offered. The asynchronous clear dropped xlat_rsp_ready at once, so
+       the block took no transfer, while the agent, with up to 1,200 ps of
+       external delay, sampled ready high and discarded the completion. The
+       tag stayed busy and the next copy of that page blocked its
+       destination. core_clk flops also sampled the xlat_clk reset while it
+       changed. The RTL had the same asynchronous synchronizers and gating.
+     - Serious
+     - Every reset is synchronized for assertion as well as release by two
+       ordinary flops, so each port's valid and ready change only at its own
+       clock edge, and the logic behind takes the reset at the edge where
+       they first read low. The translation ports take core_rst_n through
+       a synchronizer of their own on xlat_clk, and an untaken request is
+       withdrawn only while both core resets are high. The interface
+       specification, section 6.1, gives the edges at which each port
+       falls and how transfers before them count.
+     - +test=resets +seed=6, which checks the port edges of the interface
+       specification, section 6.1, at every reset, with reset pins also
+       changed at points inside a cycle, and the power-up of every run from
+       a random register state.
+   * - S3
+     - xlat_rst_n alone lost an accepted invalidation
+     - An invalidation of a cached page was accepted, then xlat_rst_n came
+       before its broadcast. The plan cleared the request table and requeued
+       REQUESTED copies but kept the caches and HIT copies, so an agent not
+       reset waited for xlat_done for ever, and a reset agent forgot the
+       invalidation while writes went on to the reused page. The RTL
+       dropped the invalidation in the same way.
+     - Serious
+     - From the first cycle of xlat_rst_n the invalidation sequence runs once
+       as a global invalidation without acknowledgement: every cache is
+       cleared, HIT copies not yet granted return to MISS, and granted beats
+       leave before xlat_rsp_ready and the request selector resume. The
+       agent treats every earlier request and invalidation as finished when
+       xlat_rsp_ready rises (specification, section 8.4).
+     - +test=protocol +seed=11, whose step after the invalidation asserts
+       xlat_rst_n with a page invalidation accepted and not yet acknowledged
+       while HIT copies of that page wait in several slices, and
+       +test=resets +seed=6 in mid-traffic.
+   * - S4
+     - HIT copies survived cfg_rst_n
+     - A HIT copy of PASID 7 in context 3 waited with copy_ready low while
+       cfg_rst_n cleared the context table. An invalidation of PASID 7 then
+       matched no context, was acknowledged, and the copy wrote to the
+       reused page. With context 3 rewritten to PASID 9, an invalidate-all
+       sent the copy to PASID 9's address space. The RTL aborted only copies
+       without a result, as the plan did.
+     - Serious
+     - cfg_rst_n sends an INVALIDATE of every entry, then the ABORT, while
+       the reset is asserted and before any register write can reach the
+       tables. Every copy not yet granted leaves with copy_error 3, except
+       FAULT copies, and every cache is cleared. An assertion fails if the
+       reset ends before both were sent (specification, section 8.3).
+     - +test=tables +seed=5, whose step holds HIT copies behind copy_ready
+       low or a REQUESTED head across cfg_rst_n, then invalidates the page or
+       rewrites the context with a global invalidation, and requires
+       copy_error 3 for each. +test=resets +seed=6 in mid-traffic.
+   * - S5
+     - Same PASID in two contexts hung a destination
+     - With PASID 7 in context 3 and a REQUESTED copy of context 3, writing
+       PASID 7 into the invalid context 1 took effect at once. A completion
+       matched by PASID to the lowest context carried context 1, missed the
+       copy and freed the tag, and the later clear of context 3 then waited
+       for ever with the ingress held.
+     - Serious
+     - Not possible in the RTL. A completion carries the context of its
+       request's table entry, not a PASID lookup, and an invalidation
+       carries a mask of every valid context with its PASID. Writing one
+       PASID into several contexts stays legal and answers OKAY, as the
+       interface specification, section 5, now says.
+     - +test=tables +seed=5, whose step writes the PASID of context 3 into
+       context 1 while a copy of context 3 is REQUESTED, requires OKAY, and
+       then invalidates by page and by PASID, and +test=caches +seed=10,
+       which clears the higher of two contexts with one PASID.

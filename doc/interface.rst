@@ -23,9 +23,9 @@ Port           Dir   Width Description
 ============== ===== ===== ===========================================================
 core_clk       in    1     Core clock, 1.5 GHz (666.7 ps)
 div_sync       in    1     Divider alignment pulse, sampled on core_clk
-core_rst_n     in    1     Core domain reset, active low, asynchronous assertion
-cfg_rst_n      in    1     Configuration domain reset, active low
-xlat_rst_n     in    1     Translation interface reset, active low
+core_rst_n     in    1     Core domain reset, active low, asynchronous (section 6)
+cfg_rst_n      in    1     Configuration domain reset, active low, asynchronous
+xlat_rst_n     in    1     Translation interface reset, active low, asynchronous
 scan_clk       in    1     Scan shift clock, 100 MHz, used only when test_mode is 1
 scan_en        in    1     Scan shift enable
 test_mode      in    1     Test mode: selects scan_clk, forces clock gates on, holds resets off
@@ -248,6 +248,9 @@ Invalidation meets a FAULT copy            No change. The copy leaves with copy_
 Completion then invalidation of one page   Applied in order: the copies take the completion, then return to
                                            the miss state and are requested again.
 Invalidation then completion of one page   Applied in order: the completion's result stands.
+Completion for a PASID held by two         The completion carries the context of its request, so it serves
+valid contexts                             only copies of that context. Copies of the other context with the
+                                           same page have a request of their own.
 Completion and the request of one copy in  The completion wins. The copy takes its result and no request is
 one core cycle                             sent for it.
 Group table write under traffic            Takes effect at once. Each descriptor sees the whole old or the whole
@@ -306,6 +309,14 @@ the cache holds no valid entry for its context and page. A copy that took a
 broadcast result during its lookup is not counted, so MISSES can be lower
 than the number of copies that were requested.
 
+One PASID may be valid in several contexts at once, and every such write
+is accepted with OKAY. A descriptor takes the lowest-numbered valid context
+with its PASID. Copies, requests, completions and cache entries are tagged
+with the context, so copies of one PASID in two contexts are translated
+separately and may each have a request outstanding for the same page. A
+PASID or page invalidation applies to every valid context that holds its
+PASID.
+
 CONTROL.hold lowers ing_ready and nothing else. Descriptors accepted before
 it is set, and their copies, proceed as usual, and invalidations, completions
 and register accesses are served while it is set.
@@ -318,47 +329,119 @@ data follows the read address by at least one cfg_clk cycle.
 6. Resets
 =========
 
-Each reset is asserted asynchronously and released synchronously inside the
-block, by a two-stage synchronizer in its own domain. No port accepts a
-transfer while the logic behind it is in reset. Each reset must stay low for
-at least 16 cycles of its own domain's clock (16 core_clk cycles for
-core_rst_n, 32 for cfg_rst_n and 64 for xlat_rst_n).
+6.1 Assertion and release
+-------------------------
+
+Each reset input may change at any time. Inside the block it passes through
+two ordinary flops on its own domain's clock, for assertion and release alike,
+so every port signal changes only at an edge of its own port clock, and the
+agent at a port and the block always agree on which transfers took place. In
+the following, edge 1 is the first edge of the reset's own clock (core_clk for
+core_rst_n, cfg_clk for cfg_rst_n, xlat_clk for xlat_rst_n) at which the reset
+input is sampled low. An input that changes within the setup window of an
+edge can be sampled at that edge or at the next one. Release is counted in the
+same way from the first own edge at which the input is sampled high.
+
+The following table gives, for each reset, the edges from which each port's
+valid and ready are low. A transfer is counted at every edge at which valid
+and ready are both high, also after the reset input has fallen, and the block
+treats it as a transfer made before the reset. From the edge in the last
+column on, no transfer takes place on that port until the reset is released.
+
+=========== ============================================= =====================================================
+Reset       Ports held low                                First edge without a transfer
+=========== ============================================= =====================================================
+core_rst_n  ing_ready, copy_valid                         core_clk edge 3
+core_rst_n  xlat_req_valid, xlat_rsp_ready                xlat_clk edge 3, counted on xlat_clk from the
+                                                          first xlat_clk edge that samples core_rst_n low
+cfg_rst_n   axi_awready, axi_wready, axi_arready,         cfg_clk edge 3
+            axi_bvalid, axi_rvalid
+cfg_rst_n   ing_ready                                     The first core_clk edge after cfg_clk edge 2
+xlat_rst_n  xlat_req_valid, xlat_rsp_ready,               xlat_clk edge 3
+            xlat_done_valid
+=========== ============================================= =====================================================
+
+Transfers in this window have the following effects. A descriptor accepted
+before ing_ready falls under core_rst_n is dropped with no beat, and under
+cfg_rst_n it is handled as the table below gives for cfg_rst_n. A beat that
+leaves has left. A translation request transferred before xlat_req_valid falls
+under core_rst_n is outstanding, and its completion is accepted and frees its
+tag. A response accepted before xlat_rsp_ready falls under core_rst_n is
+processed, so a completion frees its tag and an invalidation is acknowledged
+after the reset. An AXI write or read whose address or data was accepted under
+cfg_rst_n gets no response, and a response taken in the window is complete.
+Under xlat_rst_n, a request transferred in the window is forgotten by both
+sides, since the agent is reset too and the request table is cleared. A
+completion transferred in the window is applied like any other, so its copies
+take its result. A copy that takes a translation from it either leaves with
+that translation before xlat_rsp_ready rises again, or returns to the miss
+state with the rest (section 6.2), and either outcome is correct. A copy that
+takes a fault leaves with copy_error 1. An invalidation transferred in the
+window is never acknowledged, and the clearing of xlat_rst_n covers it. An
+acknowledgement transferred in the window is complete.
+
+Every reset releases at own edge 2 after the input rises. A port's ready or
+valid that the reset held low can be high from just after that edge, so the
+first transfer can take place at own edge 3 of the release. For the
+translation ports under core_rst_n, it is xlat_clk edge 3 counted from the
+first xlat_clk edge that samples core_rst_n high. A level is meaningful only
+at an edge of the port's own clock, so an AXI ready that is high at a core_clk
+edge between two cfg_clk edges transfers nothing. A transfer
+offered in the first cycle after a reset ends is accepted once the port's
+ready rises. Starting from an unknown register state, the port outputs
+are unknown until the first edge without a transfer in the table above, with
+every reset asserted, and the testbench must ignore them up to that edge.
+
+6.2 Effect of each reset alone
+------------------------------
+
+Each reset must stay low for at least 16 cycles of its own domain's clock (16
+core_clk cycles for core_rst_n, 32 for cfg_rst_n and 64 for xlat_rst_n). The
+following table gives the effect of each reset alone, from the first edge
+without a transfer on.
 
 ================ ===================================================================================
 Reset            Effect of this reset alone
 ================ ===================================================================================
 core_rst_n       Drops every descriptor, copy and beat in the block, with no beat for them. Clears
-                 the counters and the fault record. copy_valid, ing_ready, xlat_req_valid and
-                 xlat_rsp_ready are low during the reset. After it, every cache is cleared, and
+                 the counters and the fault record. After the reset every cache is cleared, and
                  ing_ready rises 266 core cycles after the release. A request not yet transferred
                  on xlat_req is withdrawn and its tag is free again. Tags of transferred requests
                  stay busy until their completions arrive, which then match nothing and free them.
                  An invalidation accepted before the reset is acknowledged after the clearing.
                  The tables keep their contents.
-cfg_rst_n        Clears the group and context tables and CONTROL. The AXI readies and ing_ready
-                 are low during the reset, and ing_ready stays low until every cache is cleared.
-                 Every copy that still needs a translation leaves as a beat with copy_error 3,
-                 and so does every copy of a descriptor that was mapped before the tables were
-                 cleared and had not yet entered its destination. A descriptor still in the
-                 input registers when the tables are cleared is unmapped and leaves as one beat
-                 with copy_error 2. Completions of requests outstanding at the reset free their
-                 tags but match nothing. Copies that hold a translation or a fault leave
-                 normally. A held context write is abandoned.
-xlat_rst_n       Clears the table of outstanding requests. The translation agent must be reset
-                 with it and forget every request and invalidation that it holds. Copies waiting
-                 for a completion are requested again, with new tags, after the reset.
-                 xlat_req_valid, xlat_rsp_ready and xlat_done_valid are low during the reset, and
-                 an acknowledgement waiting on xlat_done is withdrawn. An invalidation already
-                 applied to the copies is finished in the caches, and one not yet applied is
-                 dropped. Neither is acknowledged. The ingress and the copy port keep working.
+cfg_rst_n        Clears the group and context tables and CONTROL, and abandons a held context
+                 write. It takes effect in the core at core_clk edge T, the first core_clk edge
+                 after cfg_clk edge 2. A completion transferred before T is applied as usual, and
+                 one transferred at T or later frees its tag and matches nothing. A copy granted to
+                 the copy port up to edge T + 4 leaves as it stands. Every other copy in the block
+                 leaves as a beat with copy_error 3, whether or not it holds a translation, except
+                 a copy that holds a fault, which leaves with copy_error 1. Every copy of a
+                 descriptor that was mapped before the tables were cleared and had not yet entered
+                 its destination also leaves with copy_error 3. A descriptor still in the input
+                 registers is mapped only when it leaves them, with the tables as they are
+                 then. While they are still clear it is unmapped and leaves as one beat with
+                 copy_error 2, and once they have been written again it is replicated and
+                 translated as usual. Every cache is cleared. All of this happens while the
+                 reset is asserted, before any register write can reach the tables. ing_ready
+                 stays low until every cache is cleared.
+xlat_rst_n       Clears the table of outstanding requests and every register of the translation
+                 interface. The translation agent must be reset with it and forget every request,
+                 response and invalidation that it holds. An acknowledgement waiting on xlat_done
+                 is withdrawn, and no invalidation accepted before the reset is acknowledged.
+                 Instead, every cache is cleared, every copy that holds a translation and has not
+                 been granted returns to the miss state, and every copy waiting for a completion
+                 returns to the miss state too. xlat_req_valid and xlat_rsp_ready stay low after
+                 the release until every cache is cleared and every copy granted before the
+                 clear has left the copy port. When xlat_rsp_ready first rises, every request and
+                 invalidation made before the reset is finished: no cache holds a translation
+                 from before the reset and no copy translated before it is still in the block.
+                 Copies in the miss state are then requested again, with new tags. The ingress
+                 and the copy port keep working.
 ================ ===================================================================================
 
-A reset withdraws a valid output of its own domain, or of the core domain for
-the translation channels, without a transfer, and a request withdrawn in this
-way leaves no outstanding tag. ing_ready is low while core_rst_n or cfg_rst_n
-is asserted, and xlat_rst_n alone does not lower it. It rises at most 300 core
-cycles after the end of the last reset when no invalidation or held context
-write is in progress. A transfer offered
-in the first cycle after a reset ends is accepted once the port's ready rises.
-After xlat_rst_n the agent must send no completion for a request made before
-the reset. Unmapped beats and copies to the same copy_dest leave in any order.
+ing_ready is low while core_rst_n or cfg_rst_n is in effect, and xlat_rst_n
+alone does not lower it. It rises at most 300 core cycles after the end of the
+last reset when no invalidation or held context write is in progress. After
+xlat_rst_n the agent must send no completion for a request made before the
+reset. Unmapped beats and copies to the same copy_dest leave in any order.

@@ -98,11 +98,11 @@ Edge Stage
 3    Both ways of the cache sample the address (lookup stage 2)
 4    Read data registered (lookup stage 3)
 5    Compare result written into the queue tail, which is the head entry when the queue is empty
-6    Grant registered as a one-hot select with the header index, and the header macros
-     sample the read address from the arbiter
-7    Header read data, and the physical page and error code read from the granted entry,
-     in the port register, copy_valid high
-8    First copy leaves
+6    Grant registered as a one-hot select, with the header index offered by every requester
+7    Header macros sample the granted index, and the physical page, error code and
+     destination of the granted entry are registered
+8    Header read data with the physical page in the port register, copy_valid high
+9    First copy leaves
 ==== ==========================================================================================
 
 The first copy therefore leaves eight cycles after acceptance, one cycle inside
@@ -226,6 +226,14 @@ so pops of the same cycle are not counted. Every copy that has read the cache
 therefore finds a queue entry free, and stages 2 and 3 never stall. A
 waiting copy stays in stage 1 and takes part in every broadcast there.
 
+The way compare of a copy is registered at the edge at which the copy moves
+from stage 2 to stage 3, which is the first edge after its read. Stage 1
+issues only while the engine is idle, and an operation started at the issuing
+edge makes its first access at the compare edge, so the macro outputs at that
+edge always hold the copy's own set. No copy takes read data from a fill, a
+clear or a walk, and no read is ever repeated. An assertion checks that stage
+2 never holds a copy without a read of its own in the cycle before.
+
 The ingress counts the two entries of each slice's stage 1. An entry is taken
 when a copy is fanned out and given back at the edge at which the slice
 issues a read from stage 1, which the slice signals with a strobe. A
@@ -314,7 +322,9 @@ Kind        Source                                     Effect on matching copies
 COMPLETE    Completion of a busy, not stale tag        LOOKUP, MISS, REQUESTED to HIT with   Fill, unless
                                                        the physical page, or to FAULT        fault is set
 INVALIDATE  Invalidation, mask of the valid contexts   HIT and LOOKUP to MISS                Clear (3.6)
-            that hold its PASID
+            that hold its PASID. Also every entry at
+            cfg_rst_n and xlat_rst_n (sections 8.3,
+            8.4)
 MARK        Request selector                           MISS to REQUESTED                     None
 REQUEUE     End of xlat_rst_n                          Every REQUESTED copy to MISS          None
 ABORT       cfg_rst_n                                  Every LOOKUP, MISS, REQUESTED copy to Full clear
@@ -323,7 +333,8 @@ CLEAR       Held context write                         None                     
 =========== ========================================== ===================================== ================
 
 When several sources want the bus in one cycle, it takes them in the order
-COMPLETE, INVALIDATE, ABORT, REQUEUE, CLEAR, MARK. Responses therefore go
+COMPLETE, INVALIDATE, ABORT, REQUEUE, CLEAR, MARK. The INVALIDATE that
+cfg_rst_n sends ahead of its ABORT takes the ABORT's place in this order. Responses therefore go
 first, so marks and completions reach the slices in the order in which they
 changed the request table. Every completion taken from the response register
 holds the other sources for its cycle, also one whose tag is not live, so the
@@ -371,6 +382,15 @@ Fills are never needed for a correct result, since every matching copy takes
 the completion from the broadcast, so a dropped fill costs only a later miss.
 A fill is done only in a slice that had a matching copy. The match is
 registered, and a slice without one ends the fill after its first cycle.
+
+The engine registers its port command (way enables, write enables and set
+address) one cycle ahead of the access, in registers placed beside the
+macros, so its state reaches the macro pins through one 2:1 mux with the
+lookup's address and enable. Each access still takes place in the cycle that
+the table above gives, so the stage map of section 2.1 is unchanged. A write
+phase takes its ways from the read data at the macro outputs in the cycle
+before it, which holds the set that it writes. Only a fill writes a valid
+entry, so the write data needs no mux of its own.
 
 xlat_rsp_ready stays low while any slice runs a full clear or a context walk,
 so a completion never waits behind one.
@@ -522,6 +542,14 @@ the whole new bitmap.
 6.2 Context table
 -----------------
 
+One PASID may be valid in several contexts. The ingress gives a descriptor
+the lowest-numbered valid context with its PASID. Requests, completions,
+copies and cache entries carry the context, not the PASID: a completion's
+mask is the context of its request's table entry, and an invalidation's mask
+holds every valid context with its PASID. Writing a PASID into a second
+context, which takes effect at once, therefore leaves every copy of the first
+context matched by its own completions and invalidations.
+
 A write that sets an invalid context valid, or leaves a context unchanged,
 takes effect at once. A write that changes or clears a valid context is held,
 and config_regs and the core logic run a four-phase handshake on it. The core
@@ -607,22 +635,59 @@ divided clock to core_clk lose up to 60 ps of setup.
 8.1 Synchronizers
 -----------------
 
-Each reset has a synchronizer of two asynchronous-clear flops in its own
-domain. The synchronized reset asserts at once and releases at the second own
-clock edge after the pin rises. The logic takes it synchronously, since ASAP7's
-scan flops have no reset pin. Every port ready and valid that the interface
-specification, section 6, lists as low during a reset is gated by that reset's
-synchronized output, so no port accepts a transfer from the assertion on. The
-translation ports on xlat_clk (xlat_rsp_ready and xlat_req_valid) are gated
-under core_rst_n by a second synchronizer of core_rst_n, on xlat_clk. It
-asserts with the pin, like the core one, and releases at the second xlat_clk
-edge after the pin rises, never before the core one. These ports are
-therefore driven from xlat_clk registers alone and need no exception, and the
-xlat_clk side of the request and response handshakes takes the same copy. A
-reset of one domain that other domains must see crosses to
-them as a timed synchronous path. Clock gates are forced on while their domain
-is in reset, so gated registers take the reset. In test the synchronized
-resets are held inactive.
+Each reset input passes through two ordinary flops on its own domain's clock,
+for assertion and for release. The synchronized reset therefore rises at the
+second own edge after the input falls and falls at the second own edge after
+it rises, and it is a register of its domain like any other. The logic takes
+it synchronously, since ASAP7's scan flops have no reset pin. Every port ready
+and valid that a reset holds low is the AND of its port register and a
+synchronized reset, all on its port's clock or one aligned with it, so it
+changes only at an edge of the port clock. The logic behind a port takes the
+reset at the same edge at which the port's ready or valid is first low, so no
+transfer is lost between them, and every domain that reads another domain's
+reset reads a register through a timed synchronous path.
+
+The synchronizer flops have no asynchronous clear. A clear would lower a
+ready between two edges, where the agent can still sample it high with its
+1,200 ps of external delay while the block already takes the edge as no
+transfer, so the two sides would disagree on one transfer. The clear is not
+needed to reach the logic either, since every clock runs during reset (the
+dividers have no reset) and the minimum lengths of section 8.5 cover the two
+edges of synchronization.
+
+The translation ports on xlat_clk are also held by core_rst_n, through a
+second synchronizer of core_rst_n on xlat_clk. It asserts up to six core
+cycles after the core one, ten if the pin changes inside a setup window, and
+releases at least three core cycles after it, because both sample the same
+pin and every xlat_clk edge is a core_clk edge. xlat_req_valid and
+xlat_rsp_ready are gated by it, and the core side withdraws an untransferred
+request and frees its tag only while both resets are high, which the minimum
+length of core_rst_n keeps true for at least six core cycles (section 8.2). A
+register on xlat_clk that sampled the synchronized core reset would serve as
+well in hardware, but in simulation a register on a divided clock sees a core
+register's new value at a shared edge, so the ports would fall one xlat_clk
+edge early there.
+
+A reset of one domain that other domains must see crosses to them as a timed
+synchronous path. Clock gates are forced on while their domain is in reset,
+so gated registers take the reset. In test the synchronized resets are held
+inactive.
+
+The interface specification, section 6.1, gives the edges at which each
+port's ready and valid fall. The table below derives them, with edge 1 the
+first own edge that samples the input low.
+
+=========== ================================== ===================================================
+Reset       Synchronized reset high from       Port outputs low from
+=========== ================================== ===================================================
+core_rst_n  After core_clk edge 2              ing_ready, copy_valid: after core_clk edge 2.
+                                               xlat_req_valid, xlat_rsp_ready: after edge 2 of
+                                               the xlat_clk synchronizer of core_rst_n
+cfg_rst_n   After cfg_clk edge 2               AXI readies and valids: after cfg_clk edge 2.
+                                               ing_ready: from the same instant
+xlat_rst_n  After xlat_clk edge 2              xlat_req_valid, xlat_rsp_ready, xlat_done_valid:
+                                               after xlat_clk edge 2
+=========== ================================== ===================================================
 
 8.2 core_rst_n alone
 --------------------
@@ -631,8 +696,11 @@ core_rst_n clears the ingress, the header store and its free list, the slices'
 lookup stages and queues, the arbiter, the output FIFO, the
 counters and the fault record. The tables keep their contents. Every busy entry
 of the request table becomes stale. A request in the staging register, or in
-the request register and not yet transferred, is withdrawn and its tag freed.
-The xlat_clk side keeps an invalidation accepted before the reset, and its
+the request register and not yet transferred, is withdrawn and its tag freed
+once the xlat_clk synchronizer of the reset has closed the request port.
+Between the core reset and that synchronizer, the request register may still
+load and transfer a request, whose tag then stays busy and stale until its
+completion. The xlat_clk side keeps an invalidation accepted before the reset, and its
 sequence restarts after the release and acknowledges it after the clear.
 
 Every slice's engine is held at the start of a full clear during the reset.
@@ -646,17 +714,38 @@ it after its release.
 -------------------
 
 cfg_rst_n clears the AXI slave, CONTROL and both tables, and abandons a held
-context write. The core side sees it at the next core_clk edge and, while the
-reset is still asserted, sends one ABORT broadcast. That broadcast turns every
-copy in LOOKUP, MISS or REQUESTED into ABORTED and starts a full clear in every
-slice. Every busy request entry becomes stale. HIT and FAULT copies leave
-normally.
+context write. The core side sees the synchronized reset from the next
+core_clk edge, edge T of the interface specification, section 6.2, and,
+while the reset is still asserted, sends two broadcasts at the priority of
+ABORT. The first is an INVALIDATE of every entry, which turns
+every HIT and LOOKUP copy into MISS and starts a full clear in every slice.
+The second is the ABORT, which turns every LOOKUP, MISS and REQUESTED copy
+into ABORTED. Together they leave no copy that was not granted holding a
+translation, so no copy can later leave with a page of a context that the
+reset cleared, and none is left for an invalidation to miss or for a new
+context to translate. FAULT copies leave with copy_error 1. Every busy
+request entry becomes stale from the first cycle of the reset, so a
+completion broadcast after it matches nothing, and one broadcast in that
+first cycle comes before the INVALIDATE. The selector is held, so no MARK is
+sent in between.
+
+Each broadcast waits at most for one completion and one invalidation ahead of
+it. The INVALIDATE is therefore granted by edge T + 2 and reaches the queues
+at edge T + 4, where a grant in the same cycle wins, and the ABORT follows
+within a few cycles. The minimum reset of 32 core cycles ends well after
+both. One assertion fails if the INVALIDATE is granted later than T + 2, and
+another if cfg_rst_n is released before both were sent. No register write can reach the
+tables before the release, so no context write meets a copy from before the
+reset.
 
 A descriptor whose group and context were looked up before the tables were
 cleared, and whose copies had not yet entered their slices, sends its copies
 in as ABORTED, so each leaves with copy_error 3. A descriptor still in the
-input or skid register when the tables are cleared finds no valid context and
-leaves as one unmapped beat with copy_error 2. ing_ready stays low from the
+input or skid register is looked up only when it moves to the fan-out stage,
+with the tables as they are then. While they are still clear it finds no
+valid context and leaves as one unmapped beat with copy_error 2, and once
+software has written them again it is replicated as usual. ing_ready stays
+low from the
 assertion until both the release and the clear have finished, because the
 tables behind the ingress are in reset.
 
@@ -665,22 +754,36 @@ tables behind the ingress are in reset.
 
 xlat_rst_n clears the request and response registers, the acknowledgement
 register and the outstanding request table, and the translation agent must be
-reset with it (interface specification, section 6). After the release a
-REQUEUE broadcast returns every REQUESTED copy to MISS, and those copies
-are requested again with new tags. An acknowledgement waiting on
-xlat_done is withdrawn. An invalidation whose broadcast has reached the slices
-finishes its clear but is not acknowledged, and one not yet broadcast is
-dropped. xlat_rsp_ready stays low until any full clear or context walk has
-finished. The ingress, the queues and the copy port go on working during the
-reset.
+reset with it (interface specification, section 6). The agent then forgets
+every invalidation it sent, so the block finishes every one of them on its
+own. From the first core cycle of the synchronized reset, the invalidation
+sequence runs once as a global invalidation without an acknowledgement: an
+INVALIDATE of every entry turns every HIT and LOOKUP copy into MISS and starts
+a full clear in every slice, and the sequence waits, as for an
+acknowledgement, until every engine is idle and every beat granted up to two
+cycles after the broadcast has left. After the release a REQUEUE broadcast
+returns every REQUESTED copy to MISS. The selector is held and
+xlat_rsp_ready stays low until both are done, so the first response and
+request after the reset find every cache clear and no copy translated before
+the reset in the block. An acknowledgement waiting on xlat_done is withdrawn,
+and an invalidation that was accepted before the reset is never
+acknowledged. The ingress, the queues and the copy port go on working during
+the reset.
+
+A completion accepted at xlat_clk edge 1 or 2 of the reset, before
+xlat_rsp_ready falls, can still be broadcast in the first core cycle of the
+reset. The sequence needs three more cycles to send its INVALIDATE, so that
+completion always comes first, and its copies that are not granted by then
+return to MISS.
 
 8.5 Minimum lengths
 -------------------
 
 A reset must last until every register of its domain has taken it, every clock
 that samples it has had an edge, and every handshake with another domain has
-returned to idle. Assertion reaches the logic within one own cycle through the
-synchronizer's clear, and the forced-on gates add one cycle. A transfer from
+returned to idle. Assertion reaches the logic at the second own edge after
+the pin falls, or the third if the pin changes inside a setup window, and the
+forced-on gates add one cycle. A transfer from
 core_clk to xlat_clk is held by the core side for up to four core cycles until
 the next xlat_clk edge takes it, and a transfer to cfg_clk for up to two. The
 following table derives the longest such chain for each reset and compares it
@@ -689,19 +792,22 @@ with the minimum in the interface specification, section 6.
 =========== ========== ================================================= ============ ============= =============
 Reset       Own period Longest chain to clear                            Needed       Minimum       Margin
 =========== ========== ================================================= ============ ============= =============
-core_rst_n  666.7 ps   Gates forced on (2), xlat_clk side sees the reset 10 core      16 core       6 core
-                       at its next edge and clears the response and
-                       request registers one xlat cycle later (8)
-cfg_rst_n   1,333.3 ps Slave cleared at the first cfg edge (1), held     4 cfg        16 cfg        12 cfg
-                       context handshake returns to idle (3)             (8 core)     (32 core)
-xlat_rst_n  2,666.7 ps Interface cleared at the first xlat edge (1),     3 xlat       16 xlat       13 xlat
-                       request table cleared on core_clk in the same     (12 core)    (64 core)
-                       cycle, done channel idle (2)
+core_rst_n  666.7 ps   xlat_clk synchronizer, one edge more if           13 core      16 core       3 core
+                       metastable (3 xlat edges, up to 12 core), then
+                       requests withdrawn while the core reset still
+                       holds (1)
+cfg_rst_n   1,333.3 ps Synchronizer (3 cfg, 6 core), INVALIDATE and      7 cfg        16 cfg        9 cfg
+                       ABORT sent (8 core), held context handshake       (14 core)    (32 core)
+                       returns to idle (1 cfg)
+xlat_rst_n  2,666.7 ps Synchronizer (3), interface and request table     5 xlat       16 xlat       11 xlat
+                       cleared at the next edges (1), done channel idle  (20 core)    (64 core)
+                       (1)
 =========== ========== ================================================= ============ ============= =============
 
-Each reset releases at the second own edge after its pin rises, which takes up
-to 2 core, 4 core and 8 core cycles for core_rst_n, cfg_rst_n and xlat_rst_n,
-plus up to one own period of alignment.
+Each reset asserts and releases at the second own edge after its pin changes,
+which takes up to 2 core, 4 core and 8 core cycles for core_rst_n, cfg_rst_n
+and xlat_rst_n, plus up to one own period of alignment and one more edge if
+the pin changes inside the first flop's setup window.
 
 8.6 Time to ready
 -----------------
@@ -714,16 +820,19 @@ cfg_rst_n the clear starts during the reset, and ing_ready rises about 266
 cycles after the assertion, or a few cycles after the release if the reset is
 longer. Both are within the 300 cycles that the interface specification
 allows, and every run of the testbench fails if ing_ready takes longer than
-300 cycles after a reset. xlat_rst_n starts no clear.
+300 cycles after a reset. xlat_rst_n alone does not lower ing_ready, but its
+full clear holds xlat_rsp_ready and new requests for about 266 core cycles
+from the first cycle of the reset, or until the release if the reset is
+longer, plus the time for the granted beats to leave.
 
 9. Test
 =======
 
-The block has full scan. Every flop is a scan flop except the four reset
-synchronizers (one for each reset and the xlat_clk copy of core_rst_n), which
-are asynchronous-clear flops with no scan twin in the kit,
-and are kept off the chains so that shift data never reaches a synchronized
-reset. The clock gates take test_mode on their test enable.
+The block has full scan. Every flop is a scan flop, the four reset
+synchronizers (one for each reset and the xlat_clk synchronizer of
+core_rst_n) included, since they are ordinary flops. Shift data in them never
+reaches the logic, because test_mode holds every synchronized reset
+inactive. The clock gates take test_mode on their test enable.
 
 Sixteen chains are stitched by location after the first placement, from
 scan_in[15:0] on the south edge to scan_out[15:0]. A lockup latch is inserted
@@ -877,8 +986,8 @@ The worst placed path through the loop at the slow corner is measured in the
 run records. No placed figure of the loop is recorded yet. The trial
 synthesis's worst slack of -727 ps was on a path from the core reset
 synchronizer to the translation interface ports, not on the loop, and rested
-on ideal clocks. The xlat_clk copy of core_rst_n (section 8.1) removes that
-path.
+on ideal clocks. The xlat_clk synchronizer of core_rst_n (section 8.1)
+removes that path.
 
 11.3 Output credit loop
 -----------------------
@@ -1058,6 +1167,20 @@ Response channel                2 deep                   Straight into the
 Copy port                       One beat                 One beat
 =============================== ======================== ========================
 
+Each slice of the pipeline model has a cache of two sets with one page in
+each, and the two pages share their context and cache tag, so a compare on
+data from the wrong set would hit. Fills, page clears, context walks and full
+clears share the single port with the lookups. The macro outputs hold the set
+of a read for the next cycle only, and the model fails any copy granted with
+an entry from another set than its own. Two mutants let lookup stage 2 wait
+behind a full queue, as the plan's stages did. With undefined outputs after a
+cycle without a read, the waiting copy compares undefined data. With outputs
+that keep the last read, a page clear of the other set leaves that set at the
+outputs and the waiting copy is granted with that set's entry. The model sends
+no invalidation of a second context, counts no ingress credits, since two
+copies never use them up, and never fills a set with two pages, so the
+replacement bit is not exercised.
+
 12.2 Results
 ------------
 
@@ -1135,8 +1258,9 @@ The models had to decide the following rules, which the design now keeps.
    reissued tag and the same tag would be outstanding twice.
 2. After xlat_rst_n, REQUESTED copies return to MISS and are requested again
    with tags from an empty table. An acknowledgement waiting on xlat_done is
-   withdrawn. An invalidation being processed finishes in the caches but is
-   not acknowledged.
+   withdrawn. No invalidation accepted before the reset is acknowledged, and
+   the block clears every cache and returns every HIT copy not yet granted to
+   MISS instead (section 8.4), which the models do not include.
 3. cfg_rst_n makes every busy tag stale. Its completion frees the tag, matches
    no copy and fills no cache. A stale tag never counts as already requested,
    so one page may have a stale and a live tag outstanding at once.
@@ -1198,6 +1322,11 @@ They rest on the RTL's assertions and on the testbench.
 - The message model treats a completion for a tag that is not busy as an
   error. The RTL accepts it and ignores it, as the interface specification
   requires.
+- The message model's cfg_rst_n aborts only copies without a result, and its
+  xlat_rst_n keeps the caches and HIT copies. The RTL also invalidates every
+  entry at both resets and, at xlat_rst_n, holds the interface until the
+  granted beats have left (sections 8.3 and 8.4). These steps rest on the
+  RTL's assertions and the testbench's reset runs.
 
 12.6 What the models leave out
 ------------------------------

@@ -116,10 +116,9 @@ module clock_reset (
     .reset_out  (xlat_reset)
   );
 
-  // The translation ports on xlat_clk are gated by core_rst_n too. A copy
-  // synchronized on xlat_clk asserts with the pin, like the core one, but
-  // releases at an xlat_clk edge, so those ports are driven from xlat_clk
-  // registers alone.
+  // The translation ports on xlat_clk are gated by core_rst_n too, through a
+  // synchronizer of the pin on xlat_clk. It releases after the core one, and
+  // the core side frees withdrawn tags only while both are asserted.
   reset_sync u_core_reset_xlat_sync (
     .clk        (xlat_root_clk),
     .reset_n_in (core_rst_n),

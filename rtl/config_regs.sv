@@ -154,7 +154,7 @@ module config_regs
 
   assign axi_awready = ~reset & ~address_held & ~write_response_valid;
   assign axi_wready  = ~reset & ~data_held & ~write_response_valid;
-  assign axi_bvalid  = write_response_valid;
+  assign axi_bvalid  = write_response_valid & ~reset;
   assign axi_bresp   = write_response;
 
   assign context_update_request = update_request;
@@ -299,7 +299,7 @@ module config_regs
   logic [31:0]           counter_word [COUNTER_COUNT];
 
   assign axi_arready = ~reset & ~read_held & ~read_response_valid;
-  assign axi_rvalid  = read_response_valid;
+  assign axi_rvalid  = read_response_valid & ~reset;
   assign axi_rdata   = read_data;
   assign axi_rresp   = read_response;
 

@@ -184,35 +184,26 @@ module dest_slice
   logic [1:0]       way_enable;
   logic [1:0]       way_write;
   logic [SET_W-1:0] cache_address;
-  logic [63:0]      way_write_data [2];
-  logic [1:0]       engine_enable;
-  logic [1:0]       engine_write;
-  logic [SET_W-1:0] engine_address;
-  logic [63:0]      engine_data [2];
+  logic [63:0]      way_write_data;
+  logic             command_valid;
+  logic [1:0]       command_enable;
+  logic [1:0]       command_write;
+  logic [SET_W-1:0] command_address;
+  logic             command_fill;
 
-  always_comb begin
-    if (engine_op != OP_NONE) begin
-      way_enable        = engine_enable;
-      way_write         = engine_write;
-      cache_address     = engine_address;
-      way_write_data[0] = engine_data[0];
-      way_write_data[1] = engine_data[1];
-    end
-    else begin
-      way_enable        = {2{issue}};
-      way_write         = 2'b00;
-      cache_address     = lookup1[0].vpn[SET_W-1:0];
-      way_write_data[0] = '0;
-      way_write_data[1] = '0;
-    end
-  end
+  // The engine's port command is registered a cycle ahead, next to the
+  // macros, so the engine state reaches their pins through one mux alone.
+  // Only a FILL writes a valid entry, and every other write clears one.
+  assign way_enable    = command_valid ? command_enable : {2{issue}};
+  assign way_write     = command_write;
+  assign cache_address = command_valid ? command_address : lookup1[0].vpn[SET_W-1:0];
 
   xlat_cache_ram u_way0 (
     .clk        (slice_clk),
     .enable     (way_enable[0]),
     .write      (way_write[0]),
     .address    (cache_address),
-    .write_data (way_write_data[0]),
+    .write_data (way_write_data),
     .read_data  (read_data[0])
   );
 
@@ -221,7 +212,7 @@ module dest_slice
     .enable     (way_enable[1]),
     .write      (way_write[1]),
     .address    (cache_address),
-    .write_data (way_write_data[1]),
+    .write_data (way_write_data),
     .read_data  (read_data[1])
   );
 
@@ -241,9 +232,6 @@ module dest_slice
   logic             lookup_hit;
   logic             hit_write_ok;
   logic [PPN_W-1:0] hit_ppn;
-  logic [1:0]       present_q;
-  logic [1:0]       vacant_q;
-  logic [1:0]       clear_way_q;
   copy_t            looked_up;
   copy_t            lookup3_result;
 
@@ -275,9 +263,6 @@ module dest_slice
     lookup_hit   <= |way_hit;
     hit_write_ok <= hit_entry[ENTRY_WRITE_OK];
     hit_ppn      <= hit_entry[ENTRY_PPN_LSB +: PPN_W];
-    present_q    <= present;
-    vacant_q     <= vacant;
-    clear_way_q  <= clear_way;
   end
 
   always_comb begin
@@ -534,7 +519,6 @@ module dest_slice
   logic [CONTEXT_W-1:0]    engine_context;
   logic                    fill_way;
   logic                    fill_replaces;
-  logic [63:0]             fill_data;
 
   // A completion fills only the caches of slices that hold a copy it serves.
   // The match is registered and checked in the fill's first phase, so the
@@ -607,19 +591,22 @@ module dest_slice
                           & (tag_match | (engine_op == OP_WALK));
   end
 
-  // A page already present is rewritten in its own way, never twice
+  // A page already present is rewritten in its own way, never twice. The
+  // choice is made from the read data in the cycle before the write.
+  logic fill_replaces_q;
+
   always_comb begin
     fill_replaces = 1'b0;
-    if (present_q[0]) begin
+    if (present[0]) begin
       fill_way = 1'b0;
     end
-    else if (present_q[1]) begin
+    else if (present[1]) begin
       fill_way = 1'b1;
     end
-    else if (vacant_q[0]) begin
+    else if (vacant[0]) begin
       fill_way = 1'b0;
     end
-    else if (vacant_q[1]) begin
+    else if (vacant[1]) begin
       fill_way = 1'b1;
     end
     else begin
@@ -628,92 +615,127 @@ module dest_slice
     end
   end
 
-  assign fill_data = {1'b1, engine_write_ok, engine_context, engine_vpn[VPN_W-1:SET_W], engine_ppn};
+  assign way_write_data = {command_fill, engine_write_ok, engine_context, engine_vpn[VPN_W-1:SET_W], engine_ppn};
 
-  // Port use by operation and phase. FILL and SET read in phase 0, wait in
-  // phase 1 for the read data register, and write in phase 2; a FILL without
-  // a matching copy ends in phase 0. WALK reads two sets in phases 0 and 1
-  // and writes them back in phases 2 and 3. BLIND writes one set a cycle.
+  // Engine steps. FILL and SET read in phase 0, wait in phase 1 for the
+  // read data, and write in phase 2; a FILL without a matching copy ends in
+  // phase 0. WALK reads two sets in phases 0 and 1 and writes them back in
+  // phases 2 and 3. BLIND writes one set a cycle.
   always_comb begin
-    engine_enable  = 2'b00;
-    engine_write   = 2'b00;
-    engine_address = engine_set;
-    engine_data[0] = '0;
-    engine_data[1] = '0;
-    engine_done    = 1'b0;
     case (engine_op)
+      OP_BLIND: engine_done = engine_set == '1;
+      OP_FILL:  engine_done = ((engine_phase == 2'd0) & ~engine_match) | (engine_phase == 2'd2);
+      OP_SET:   engine_done = engine_phase == 2'd2;
+      OP_WALK:  engine_done = (engine_phase == 2'd3) & (engine_set[SET_W-1:1] == '1);
+      default:  engine_done = 1'b0;
+    endcase
+  end
+
+  logic [2:0]       engine_op_next;
+  logic [1:0]       engine_phase_next;
+  logic [SET_W-1:0] engine_set_next;
+  logic [SET_W-1:0] engine_index_next;
+  logic             engine_match_next;
+
+  always_comb begin
+    engine_op_next    = engine_op;
+    engine_phase_next = engine_phase;
+    engine_set_next   = engine_set;
+    if (reset) begin
+      // Every cache is cleared after reset, which also removes whatever the
+      // macros held at power-up
+      engine_op_next    = OP_BLIND;
+      engine_phase_next = '0;
+      engine_set_next   = '0;
+    end
+    else if (engine_start) begin
+      engine_op_next    = broadcast_op;
+      engine_phase_next = '0;
+      engine_set_next   = '0;
+    end
+    else if (engine_op != OP_NONE) begin
+      engine_phase_next = engine_phase + 2'd1;
+      if (engine_op == OP_BLIND) begin
+        engine_set_next = engine_set + SET_W'(1);
+      end
+      if (engine_op == OP_WALK && engine_phase == 2'd3) begin
+        engine_set_next = engine_set + SET_W'(2);
+      end
+      if (engine_done) begin
+        engine_op_next = OP_NONE;
+      end
+    end
+  end
+
+  assign engine_index_next = engine_start ? broadcast.vpn[SET_W-1:0] : engine_vpn[SET_W-1:0];
+  assign engine_match_next = engine_start ? fill_match : engine_match;
+
+  // Port use of the next cycle. A write phase takes its ways from the read
+  // data now at the macro outputs, which is the set that it writes.
+  logic [1:0]       command_enable_next;
+  logic [1:0]       command_write_next;
+  logic [SET_W-1:0] command_address_next;
+
+  always_comb begin
+    command_enable_next  = 2'b00;
+    command_write_next   = 2'b00;
+    command_address_next = engine_set_next;
+    case (engine_op_next)
       OP_BLIND: begin
-        engine_enable = 2'b11;
-        engine_write  = 2'b11;
-        engine_done   = engine_set == '1;
+        command_enable_next = 2'b11;
+        command_write_next  = 2'b11;
       end
       OP_FILL: begin
-        engine_address = engine_vpn[SET_W-1:0];
-        if (engine_phase == 2'd0) begin
-          engine_enable = {2{engine_match}};
-          engine_done   = ~engine_match;
+        command_address_next = engine_index_next;
+        if (engine_phase_next == 2'd0) begin
+          command_enable_next = {2{engine_match_next}};
         end
-        if (engine_phase == 2'd2) begin
-          engine_enable[fill_way] = 1'b1;
-          engine_write[fill_way]  = 1'b1;
-          engine_data[0]          = fill_data;
-          engine_data[1]          = fill_data;
-          engine_done             = 1'b1;
+        if (engine_phase_next == 2'd2) begin
+          command_enable_next[fill_way] = 1'b1;
+          command_write_next[fill_way]  = 1'b1;
         end
       end
       OP_SET: begin
-        engine_address = engine_vpn[SET_W-1:0];
-        if (engine_phase == 2'd0) begin
-          engine_enable = 2'b11;
+        command_address_next = engine_index_next;
+        if (engine_phase_next == 2'd0) begin
+          command_enable_next = 2'b11;
         end
-        if (engine_phase == 2'd2) begin
-          engine_enable = clear_way_q;
-          engine_write  = clear_way_q;
-          engine_done   = 1'b1;
+        if (engine_phase_next == 2'd2) begin
+          command_enable_next = clear_way;
+          command_write_next  = clear_way;
         end
       end
       OP_WALK: begin
-        engine_address = {engine_set[SET_W-1:1], engine_phase[0]};
-        if (engine_phase[1] == 1'b0) begin
-          engine_enable = 2'b11;
+        command_address_next = {engine_set_next[SET_W-1:1], engine_phase_next[0]};
+        if (engine_phase_next[1] == 1'b0) begin
+          command_enable_next = 2'b11;
         end
         else begin
-          engine_enable = clear_way_q;
-          engine_write  = clear_way_q;
-          engine_done   = (engine_phase == 2'd3) & (engine_set[SET_W-1:1] == '1);
+          command_enable_next = clear_way;
+          command_write_next  = clear_way;
         end
       end
       default: begin
-        engine_done = 1'b0;
+        command_enable_next = 2'b00;
       end
     endcase
   end
 
   always_ff @(posedge slice_clk) begin
+    engine_op       <= engine_op_next;
+    engine_phase    <= engine_phase_next;
+    engine_set      <= engine_set_next;
+    command_valid   <= engine_op_next != OP_NONE;
+    command_enable  <= command_enable_next;
+    command_write   <= command_write_next;
+    command_address <= command_address_next;
+    command_fill    <= engine_op_next == OP_FILL;
+    fill_replaces_q <= fill_replaces;
     if (reset) begin
-      // Every cache is cleared after reset, which also removes whatever the
-      // macros held at power-up
-      engine_op    <= OP_BLIND;
-      engine_phase <= '0;
-      engine_set   <= '0;
-      replace_way  <= 1'b0;
+      replace_way <= 1'b0;
     end
-    else if (engine_start) begin
-      engine_op    <= broadcast_op;
-      engine_phase <= '0;
-      engine_set   <= '0;
-    end
-    else if (engine_op != OP_NONE) begin
-      engine_phase <= engine_phase + 1'b1;
-      if (engine_op == OP_BLIND || (engine_op == OP_WALK && engine_phase == 2'd3)) begin
-        engine_set <= engine_set + ((engine_op == OP_WALK) ? SET_W'(2) : SET_W'(1));
-      end
-      if (engine_op == OP_FILL && engine_phase == 2'd2 && fill_replaces) begin
-        replace_way <= ~replace_way;
-      end
-      if (engine_done) begin
-        engine_op <= OP_NONE;
-      end
+    else if (!engine_start && engine_op == OP_FILL && engine_phase == 2'd2 && fill_replaces_q) begin
+      replace_way <= ~replace_way;
     end
   end
 
@@ -774,6 +796,8 @@ module dest_slice
         else $error("cache clear over a running clear");
       assert (!(enqueue && (write_pointer & queue_valid) != '0))
         else $error("ordering queue overflow");
+      assert (!(lookup2.valid && !read_issued))
+        else $error("lookup stage 2 without a read of its own");
     end
   end
 

@@ -10,28 +10,17 @@ module reset_sync (
   output logic reset_out
 );
 
-  logic stage1_qn;
-  logic stage2_qn;
+  logic stage1;
+  logic stage2;
 
-  // The kit's flop has only QN, so the first stage is preset and the second
-  // cleared. Both go to the asserted state at once, and QN of the second
-  // stage is the active-high reset.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK    (clk),
-    .D      (1'b0),
-    .SETN   (reset_n_in),
-    .RESETN (1'b1),
-    .QN     (stage1_qn)
-  );
+  // Assertion is synchronized as well as release, with no asynchronous
+  // clear, so every port gated by the output changes only at an edge of its
+  // own clock and the agent and the block agree on each transfer
+  always_ff @(posedge clk) begin
+    stage1 <= ~reset_n_in;
+    stage2 <= stage1;
+  end
 
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
-    .CLK    (clk),
-    .D      (stage1_qn),
-    .SETN   (1'b1),
-    .RESETN (reset_n_in),
-    .QN     (stage2_qn)
-  );
-
-  assign reset_out = stage2_qn & ~test_mode;
+  assign reset_out = stage2 & ~test_mode;
 
 endmodule

@@ -115,6 +115,8 @@ module xlat_unit
   logic                 pick_valid;
   logic [CONTEXT_W-1:0] pick_context;
   logic [VPN_W-1:0]     pick_vpn;
+  logic                 restart_pending;
+  logic                 withdraw;
 
   // ==========================================================================
   // Request port (xlat_clk)
@@ -152,8 +154,8 @@ module xlat_unit
   end
 
   // A request not yet sent when core_rst_n asserts is withdrawn, and its tag
-  // freed, since no copy will wait for it after the reset. The xlat_clk copy
-  // of core_rst_n asserts with core_reset and never releases before it.
+  // freed, since no copy will wait for it after the reset. The xlat_clk
+  // synchronizer of core_rst_n never releases before core_reset.
   assign xlat_req_valid = request_valid & ~core_reset_xlat & ~xlat_reset;
 
   // ==========================================================================
@@ -167,7 +169,7 @@ module xlat_unit
                                   | (response_capture & (xlat_rsp_kind != KIND_COMPLETION));
 
   // Responses are held while any cache runs a full clear, so a fill never
-  // queues behind one
+  // queues behind one, and until the clear after xlat_rst_n has finished
   always_ff @(posedge xlat_clk) begin
     if (xlat_reset) begin
       response_ready      <= 1'b0;
@@ -177,7 +179,7 @@ module xlat_unit
       done_toggle         <= 1'b0;
     end
     else begin
-      response_ready      <= ~invalidation_active_next & ~clearing_any;
+      response_ready      <= ~invalidation_active_next & ~clearing_any & ~restart_pending;
       invalidation_active <= invalidation_active_next;
       if (response_capture) begin
         response_toggle <= ~response_toggle;
@@ -256,7 +258,11 @@ module xlat_unit
 
   // The table survives core_rst_n and cfg_rst_n. Those make busy tags stale,
   // so late completions free them and match nothing. Tags of requests that
-  // core_rst_n withdraws before they were sent are freed at once.
+  // core_rst_n withdraws before they were sent are freed only once the
+  // xlat_clk synchronizer of the reset has closed the request port, because
+  // until then the request register may still load and send one.
+  assign withdraw = core_reset & core_reset_xlat;
+
   always_ff @(posedge core_clk) begin
     if (xlat_reset) begin
       table_busy    <= '0;
@@ -276,16 +282,16 @@ module xlat_unit
           table_busy[tag]  <= 1'b1;
           table_stale[tag] <= 1'b0;
         end
-        if (core_reset && staging_valid && staging_tag == TAG_W'(tag)) begin
+        if (withdraw && staging_valid && staging_tag == TAG_W'(tag)) begin
           table_busy[tag]  <= 1'b0;
           table_stale[tag] <= 1'b0;
         end
-        if (core_reset && request_valid && xlat_req_tag == TAG_W'(tag)) begin
+        if (withdraw && request_valid && xlat_req_tag == TAG_W'(tag)) begin
           table_busy[tag]  <= 1'b0;
           table_stale[tag] <= 1'b0;
         end
       end
-      if (staging_taken || core_reset) begin
+      if (staging_taken || withdraw) begin
         staging_valid <= 1'b0;
       end
       if (allocate) begin
@@ -476,9 +482,14 @@ module xlat_unit
 
 
   // A core reset restarts the sequence, which then waits for the clear that
-  // follows the reset
+  // follows the reset. The first cycle of xlat_rst_n restarts it too, as a
+  // global invalidation with no acknowledgement (restart below).
+  logic restart_start;
+
+  assign restart_start = xlat_reset & ~restart_pending;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset || !invalidation_active) begin
+    if (core_reset || restart_start || !(invalidation_active || restart_pending)) begin
       invalidation_state  <= INVALIDATION_IDLE;
       acknowledge_request <= 1'b0;
     end
@@ -606,27 +617,38 @@ module xlat_unit
   // ==========================================================================
 
   logic abort_done;
+  logic abort_step;
   logic abort_request;
   logic abort_grant;
+  logic cfg_reset_q;
   logic xlat_reset_q;
   logic requeue_request;
   logic requeue_grant;
 
   assign abort_request = cfg_reset & ~abort_done;
 
+  // cfg_rst_n first invalidates every entry, which turns HIT copies into
+  // MISS and clears the caches, then aborts every copy without a result, so
+  // no copy that was not granted keeps a translation of a cleared context.
+  // A core reset drops every copy itself, so it counts as the abort.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      abort_done      <= 1'b0;
+      abort_done      <= 1'b1;
+      abort_step      <= 1'b0;
+      cfg_reset_q     <= 1'b0;
       xlat_reset_q    <= 1'b0;
       requeue_request <= 1'b0;
       quiet_count     <= 3'd7;
     end
     else begin
+      cfg_reset_q <= cfg_reset;
       if (!cfg_reset) begin
         abort_done <= 1'b0;
+        abort_step <= 1'b0;
       end
       else if (abort_grant) begin
-        abort_done <= 1'b1;
+        abort_step <= 1'b1;
+        abort_done <= abort_step;
       end
       // Copies that waited on the lost table go back to the miss state once
       // the reset ends, and are requested again with new tags
@@ -637,12 +659,24 @@ module xlat_unit
       else if (requeue_grant) begin
         requeue_request <= 1'b0;
       end
-      if (xlat_reset || cfg_reset || requeue_request || abort_request) begin
+      if (xlat_reset || cfg_reset || requeue_request || abort_request || restart_pending) begin
         quiet_count <= 3'd7;
       end
       else if (quiet_count != 3'd0) begin
         quiet_count <= quiet_count - 3'd1;
       end
+    end
+  end
+
+  // The agent forgets its invalidations at xlat_rst_n, so the block finishes
+  // them all itself: every cache is cleared, HIT copies return to MISS and
+  // granted beats leave before the interface takes a response again
+  always_ff @(posedge core_clk) begin
+    if (xlat_reset) begin
+      restart_pending <= 1'b1;
+    end
+    else if (acknowledge_request && !xlat_reset_q && !requeue_request) begin
+      restart_pending <= 1'b0;
     end
   end
 
@@ -694,12 +728,12 @@ module xlat_unit
     else if (invalidation_request) begin
       broadcast_next.kind         = BROADCAST_INVALIDATE;
       broadcast_next.context_mask = invalidation_mask;
-      broadcast_next.every_entry  = response_kind == KIND_INV_ALL;
-      broadcast_next.page_only    = response_kind == KIND_INV_PAGE;
+      broadcast_next.every_entry  = restart_pending | (response_kind == KIND_INV_ALL);
+      broadcast_next.page_only    = ~restart_pending & (response_kind == KIND_INV_PAGE);
       broadcast_next.vpn          = response_vpn;
     end
     else if (abort_request) begin
-      broadcast_next.kind        = BROADCAST_ABORT;
+      broadcast_next.kind        = abort_step ? BROADCAST_ABORT : BROADCAST_INVALIDATE;
       broadcast_next.every_entry = 1'b1;
     end
     else if (requeue_request) begin
@@ -792,9 +826,22 @@ module xlat_unit
   // ==========================================================================
 
   logic [5:0] source_grant;
+  logic [1:0] abort_delay;
 
   assign source_grant = {completion_live, invalidation_grant, abort_grant, requeue_grant, update_grant,
                          selector_grant};
+
+  // Copies granted up to four cycles after cfg_rst_n takes effect may leave
+  // translated, and no later ones, only if its first broadcast is granted
+  // within two cycles
+  always_ff @(posedge core_clk) begin
+    if (!abort_request || abort_step) begin
+      abort_delay <= 2'd0;
+    end
+    else if (abort_delay != 2'd3) begin
+      abort_delay <= abort_delay + 2'd1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset) begin
@@ -802,6 +849,10 @@ module xlat_unit
         else $error("broadcast source conflict");
       assert (!(allocate && staging_valid))
         else $error("request staged over a pending one");
+      assert (!(cfg_reset_q && !cfg_reset && !abort_done))
+        else $error("cfg_rst_n released before its abort was sent");
+      assert (!(abort_request && !abort_step && abort_delay == 2'd3))
+        else $error("cfg_rst_n invalidation later than two cycles after the reset");
     end
   end
 
