@@ -27,7 +27,8 @@ module egress
   input  logic [HEADER_W-1:0]                  error_push_header,
   input  logic [DEST_W-1:0]                    error_push_dest,
 
-  // Header store
+  // Header store: read in the cycle after the grant, release in the cycle
+  // after the read
   output logic                                 header_read_enable,
   output logic [HEADER_W-1:0]                  header_read_address,
   input  logic [DESC_W-1:0]                    header_read_data,
@@ -68,7 +69,7 @@ module egress
 );
 
   localparam int REQUEST_COUNT    = DEST_COUNT + 1;
-  localparam int OUTPUT_CREDITS   = 4;
+  localparam int OUTPUT_CREDITS   = 5;
   localparam int ERROR_POINTER_W  = $clog2(ERROR_DEPTH);
 
   // ==========================================================================
@@ -147,134 +148,144 @@ module egress
   assign error_pop    = grant[DEST_COUNT];
 
   // ==========================================================================
-  // Grant multiplexer and header read address
+  // Grant registers and header read address
   // ==========================================================================
 
-  // Only the header index is selected in the grant cycle, for the header
-  // macros. Without a credit nothing loads or reads. Page, error code and
-  // destination are selected in the next cycle by the registered one-hot
-  // grant, from the entry that each slice popped last.
-
-  // Index of the lowest requester, by a tree of two-way selects whose
-  // selects are the requests themselves. The masked and the plain tree run
-  // beside the priority search, so the index never waits for the one-hot
-  // winner and its fan-out.
-  function automatic logic [HEADER_W-1:0] first_header(
-    logic [REQUEST_COUNT-1:0]               valid,
-    logic [REQUEST_COUNT-1:0][HEADER_W-1:0] header
-  );
-    logic [31:0]               level_valid;
-    logic [31:0][HEADER_W-1:0] level_header;
-    level_valid  = 32'(valid);
-    level_header = '0;
-    for (int index = 0; index < REQUEST_COUNT; index++) begin
-      level_header[index] = header[index];
-    end
-    for (int width = 16; width >= 1; width = width / 2) begin
-      for (int index = 0; index < width; index++) begin
-        level_header[index] = level_valid[2*index] ? level_header[2*index] : level_header[2*index+1];
-        level_valid[index]  = level_valid[2*index] | level_valid[2*index+1];
-      end
-    end
-    return level_header[0];
-  endfunction
+  // The grant edge registers the one-hot winner and every requester's
+  // header index, without an enable, so the arbiter ends at plain register
+  // inputs. The header macros sample the winner's index at the next edge,
+  // and the page, error code and destination of the copy are taken then
+  // from the entry that each slice popped last. The winner is registered
+  // twice, once for the index and once for the pages, to halve the load on
+  // each select.
 
   logic [REQUEST_COUNT-1:0][HEADER_W-1:0] request_header;
-  logic [HEADER_W-1:0]                    select_header;
+  logic [REQUEST_COUNT-1:0][HEADER_W-1:0] offered_header;
+  logic [REQUEST_COUNT-1:0]               grant_select;
+  logic [REQUEST_COUNT-1:0]               page_select;
+  logic [DEST_W-1:0]                      grant_error_dest;
+  logic                                   read_valid;
+  logic [HEADER_W-1:0]                    read_header;
+  logic                                   port_valid;
+  logic                                   leave;
 
   assign request_header = {error_header[error_read_pointer], head_header};
-  assign select_header  = (|masked_request) ? first_header(masked_request, request_header)
-                                            : first_header(request, request_header);
+  assign leave          = copy_valid & copy_ready;
 
-  // The header macros sample this address at the grant edge
-  assign header_read_enable  = grant_any;
-  assign header_read_address = select_header;
+  // A credit comes back from the registered leave, so copy_ready stays at
+  // the east edge. Its count before the grant is formed ahead, and the late
+  // grant only selects.
+  logic [2:0] credits_back;
 
-  logic [REQUEST_COUNT-1:0] grant_select;
-  logic [DEST_W-1:0]        grant_error_dest;
-  logic [PPN_W-1:0]         grant_ppn;
-  logic [1:0]               grant_error;
-  logic [DEST_W-1:0]        grant_dest;
-  logic                     port_valid;
-  logic                     leave;
-
-  assign leave = copy_valid & copy_ready;
-
-  // copy_ready arrives late from the crossbar, so both credit counts are
-  // formed ahead and copy_ready only selects between them
-  logic [2:0] credits_stay;
-  logic [2:0] credits_leave;
-  logic       credit_ok_stay;
-  logic       credit_ok_leave;
-
-  always_comb begin
-    credits_stay    = grant_any ? output_credits - 3'd1 : output_credits;
-    credit_ok_stay  = grant_any ? output_credits > 3'd1 : credit_ok;
-    credits_leave   = credits_stay;
-    credit_ok_leave = credit_ok_stay;
-    if (port_valid) begin
-      credits_leave   = grant_any ? output_credits : output_credits + 3'd1;
-      credit_ok_leave = 1'b1;
-    end
-  end
+  assign credits_back = output_credits + 3'(beat_left);
 
   always_ff @(posedge arbiter_clk) begin
     if (reset) begin
-      grant_valid    <= 1'b0;
+      read_valid     <= 1'b0;
       priority_mask  <= '0;
       output_credits <= 3'(OUTPUT_CREDITS);
       credit_ok      <= 1'b1;
     end
     else begin
-      grant_valid <= grant_any;
+      read_valid <= grant_any;
       if (grant_any) begin
         priority_mask <= above_winner;
       end
-      output_credits <= copy_ready ? credits_leave : credits_stay;
-      credit_ok      <= copy_ready ? credit_ok_leave : credit_ok_stay;
+      output_credits <= grant_any ? credits_back - 3'd1 : credits_back;
+      credit_ok      <= grant_any ? credits_back > 3'd1 : credits_back != 3'd0;
     end
   end
 
   always_ff @(posedge arbiter_clk) begin
-    if (grant_any) begin
-      grant_header     <= select_header;
-      grant_select     <= winner;
-      grant_error_dest <= error_dest[error_read_pointer];
-    end
+    offered_header   <= request_header;
+    grant_select     <= winner;
+    page_select      <= winner;
+    grant_error_dest <= error_dest[error_read_pointer];
   end
 
   always_comb begin
-    grant_ppn   = '0;
-    grant_error = grant_select[DEST_COUNT] ? STATE_UNMAPPED[1:0] : 2'b00;
-    grant_dest  = grant_select[DEST_COUNT] ? grant_error_dest : '0;
-    for (int index = 0; index < DEST_COUNT; index++) begin
+    read_header = '0;
+    for (int index = 0; index < REQUEST_COUNT; index++) begin
       if (grant_select[index]) begin
-        grant_ppn   = grant_ppn | granted_ppn[index];
-        grant_error = grant_error | granted_error[index];
-        grant_dest  = grant_dest | DEST_W'(index);
+        read_header = read_header | offered_header[index];
       end
     end
   end
+
+  assign header_read_enable  = read_valid;
+  assign header_read_address = read_header;
+
+  // ==========================================================================
+  // Beat stage (leaf gate)
+  // ==========================================================================
+
+  logic [PPN_W-1:0]    select_ppn;
+  logic [1:0]          select_error;
+  logic [DEST_W-1:0]   select_dest;
+  logic                beat_clk;
+  logic                beat_valid;
+  logic [HEADER_W-1:0] beat_header;
+  logic [PPN_W-1:0]    beat_ppn;
+  logic [1:0]          beat_error;
+  logic [DEST_W-1:0]   beat_dest;
+
+  always_comb begin
+    select_ppn   = '0;
+    select_error = page_select[DEST_COUNT] ? STATE_UNMAPPED[1:0] : 2'b00;
+    select_dest  = page_select[DEST_COUNT] ? grant_error_dest : '0;
+    for (int index = 0; index < DEST_COUNT; index++) begin
+      if (page_select[index]) begin
+        select_ppn   = select_ppn | granted_ppn[index];
+        select_error = select_error | granted_error[index];
+        select_dest  = select_dest | DEST_W'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge egress_clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end
+    else begin
+      beat_valid <= read_valid;
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (egress_clk),
+    .enable      (read_valid),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_header <= read_header;
+    beat_ppn    <= select_ppn;
+    beat_error  <= select_error;
+    beat_dest   <= select_dest;
+  end
+
+  // The header store releases the beat's header in this cycle and returns
+  // copy_last
+  assign grant_valid  = beat_valid;
+  assign grant_header = beat_header;
 
   // ==========================================================================
   // Beat assembly
   // ==========================================================================
 
   logic [DESC_W-1:0] beat_desc;
-  logic [1:0]        beat_error;
-
-  assign beat_error = grant_error;
 
   // A translated copy carries the physical page in the page number field
   always_comb begin
     beat_desc = header_read_data;
     if (beat_error == ERROR_NONE) begin
-      beat_desc[PAGE_MSB:PAGE_LSB] = (PAGE_MSB - PAGE_LSB + 1)'(grant_ppn);
+      beat_desc[PAGE_MSB:PAGE_LSB] = (PAGE_MSB - PAGE_LSB + 1)'(beat_ppn);
     end
   end
 
   // ==========================================================================
-  // Output FIFO: port register and three beats behind it
+  // Output FIFO: port register and four beats behind it
   // ==========================================================================
 
   localparam int BODY_DEPTH = OUTPUT_CREDITS - 1;
@@ -285,13 +296,10 @@ module egress
   logic [1:0]        body_error [BODY_DEPTH];
   logic [1:0]        body_read_pointer;
   logic [1:0]        body_write_pointer;
-  logic [1:0]        body_count;
-  logic              port_free;
+  logic [2:0]        body_count;
   logic              port_load;
-  logic              port_clk;
   logic              body_empty;
   logic              body_push;
-  logic              body_pop;
 
   function automatic logic [1:0] body_step(logic [1:0] pointer);
     if (pointer == 2'(BODY_DEPTH - 1)) begin
@@ -300,13 +308,48 @@ module egress
     return pointer + 2'd1;
   endfunction
 
-  // copy_ready reaches only the pointers, the valid bit and the port
-  // register's leaf gate, each through a gate or two
-  assign port_free  = ~port_valid | copy_ready;
-  assign port_load  = port_free & (~body_empty | grant_valid);
-  assign body_empty = body_count == 2'd0;
-  assign body_pop   = port_free & ~body_empty;
-  assign body_push  = grant_valid & ~(port_free & body_empty);
+  // Each FIFO control register has its next value formed twice from
+  // registers, once for a departure and once without, and copy_ready selects
+  // between them as the last gate
+  logic       have_beat;
+  logic       push_leave;
+  logic       push_stay;
+  logic       pop_leave;
+  logic       pop_stay;
+  logic       load_leave;
+  logic       load_stay;
+  logic       port_valid_leave;
+  logic       port_valid_stay;
+  logic [1:0] read_pointer_leave;
+  logic [1:0] read_pointer_stay;
+  logic [1:0] write_pointer_leave;
+  logic [1:0] write_pointer_stay;
+  logic [2:0] count_leave;
+  logic [2:0] count_stay;
+
+  assign body_empty = body_count == 3'd0;
+  assign have_beat  = ~body_empty | beat_valid;
+
+  always_comb begin
+    push_leave          = beat_valid & ~body_empty;
+    pop_leave           = ~body_empty;
+    load_leave          = have_beat;
+    port_valid_leave    = have_beat;
+    read_pointer_leave  = pop_leave ? body_step(body_read_pointer) : body_read_pointer;
+    write_pointer_leave = push_leave ? body_step(body_write_pointer) : body_write_pointer;
+    count_leave         = body_count + 3'(push_leave) - 3'(pop_leave);
+
+    push_stay           = beat_valid & (port_valid | ~body_empty);
+    pop_stay            = ~port_valid & ~body_empty;
+    load_stay           = ~port_valid & have_beat;
+    port_valid_stay     = port_valid | have_beat;
+    read_pointer_stay   = pop_stay ? body_step(body_read_pointer) : body_read_pointer;
+    write_pointer_stay  = push_stay ? body_step(body_write_pointer) : body_write_pointer;
+    count_stay          = body_count + 3'(push_stay) - 3'(pop_stay);
+  end
+
+  assign port_load = copy_ready ? load_leave : load_stay;
+  assign body_push = copy_ready ? push_leave : push_stay;
 
   always_ff @(posedge egress_clk) begin
     if (reset) begin
@@ -316,44 +359,58 @@ module egress
       body_count         <= '0;
     end
     else begin
-      if (port_free) begin
-        port_valid <= ~body_empty | grant_valid;
-      end
-      if (body_pop) begin
-        body_read_pointer <= body_step(body_read_pointer);
-      end
-      if (body_push) begin
-        body_write_pointer <= body_step(body_write_pointer);
-      end
-      body_count <= body_count + 2'(body_push) - 2'(body_pop);
+      port_valid         <= copy_ready ? port_valid_leave : port_valid_stay;
+      body_read_pointer  <= copy_ready ? read_pointer_leave : read_pointer_stay;
+      body_write_pointer <= copy_ready ? write_pointer_leave : write_pointer_stay;
+      body_count         <= copy_ready ? count_leave : count_stay;
     end
   end
 
-  clock_gate u_port_gate (
-    .clk         (egress_clk),
-    .enable      (port_load),
-    .test_enable (test_mode),
-    .gated_clk   (port_clk)
-  );
+  // The port register has no gate of its own: copy_ready arrives too late
+  // for a gate enable, so it selects between the new beat and the one held
+  logic [DESC_W-1:0] port_desc;
+  logic [DEST_W-1:0] port_dest;
+  logic              port_last;
+  logic [1:0]        port_error;
 
-  always_ff @(posedge port_clk) begin
+  always_comb begin
     if (!body_empty) begin
-      copy_desc  <= body_desc[body_read_pointer];
-      copy_dest  <= body_dest[body_read_pointer];
-      copy_last  <= body_last[body_read_pointer];
-      copy_error <= body_error[body_read_pointer];
+      port_desc  = body_desc[body_read_pointer];
+      port_dest  = body_dest[body_read_pointer];
+      port_last  = body_last[body_read_pointer];
+      port_error = body_error[body_read_pointer];
     end
     else begin
-      copy_desc  <= beat_desc;
-      copy_dest  <= grant_dest;
-      copy_last  <= grant_last;
-      copy_error <= beat_error;
+      port_desc  = beat_desc;
+      port_dest  = beat_dest;
+      port_last  = grant_last;
+      port_error = beat_error;
     end
   end
 
-  // Each beat behind the port register has its own leaf gate. A granted beat
-  // is always written at the write pointer, which stays put when the beat
-  // goes straight to the port, so copy_ready stays out of these enables.
+  always_ff @(posedge egress_clk) begin
+    if (port_load) begin
+      copy_desc <= port_desc;
+      copy_dest <= port_dest;
+    end
+  end
+
+  // Last and error code are cleared by reset, so they are known before the
+  // first beat
+  always_ff @(posedge egress_clk) begin
+    if (reset) begin
+      copy_last  <= 1'b0;
+      copy_error <= '0;
+    end
+    else if (port_load) begin
+      copy_last  <= port_last;
+      copy_error <= port_error;
+    end
+  end
+
+  // Each beat behind the port register has its own leaf gate. A beat is
+  // always written at the write pointer, which stays put when the beat goes
+  // straight to the port, so copy_ready stays out of these enables.
   for (genvar slot = 0; slot < BODY_DEPTH; slot++) begin : g_body
     logic              slot_clk;
     logic [DESC_W-1:0] slot_desc;
@@ -363,14 +420,14 @@ module egress
 
     clock_gate u_slot_gate (
       .clk         (egress_clk),
-      .enable      (grant_valid & (body_write_pointer == 2'(slot))),
+      .enable      (beat_valid & (body_write_pointer == 2'(slot))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       slot_desc  <= beat_desc;
-      slot_dest  <= grant_dest;
+      slot_dest  <= beat_dest;
       slot_last  <= grant_last;
       slot_error <= beat_error;
     end
@@ -382,8 +439,10 @@ module egress
   end
 
   // The synchronized reset removes the beat from the port at once
-  assign copy_valid  = port_valid & ~reset;
-  assign outstanding = 3'(OUTPUT_CREDITS) - output_credits;
+  assign copy_valid = port_valid & ~reset;
+
+  // A beat that left at the last edge still holds its credit for one cycle
+  assign outstanding = 3'(OUTPUT_CREDITS) - output_credits - 3'(beat_left);
 
   // ==========================================================================
   // Events, credits and enables (ungated branch)
@@ -391,7 +450,7 @@ module egress
 
   logic egress_busy;
 
-  assign egress_busy = port_valid | ~body_empty | grant_valid | error_request;
+  assign egress_busy = port_valid | ~body_empty | read_valid | beat_valid | error_request;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -411,7 +470,8 @@ module egress
       event_copy           <= leave & (copy_error == ERROR_NONE);
       event_error_beat     <= leave & (copy_error != ERROR_NONE);
       fault_capture        <= leave & (copy_error != ERROR_NONE);
-      arbiter_clock_enable <= slice_activity | wake | egress_busy | (output_credits != 3'(OUTPUT_CREDITS));
+      arbiter_clock_enable <= slice_activity | wake | egress_busy | (|head_request)
+                            | (output_credits != 3'(OUTPUT_CREDITS));
       egress_clock_enable  <= egress_busy | (|head_request);
     end
   end
@@ -431,23 +491,10 @@ module egress
   // Invariants
   // ==========================================================================
 
-  logic [HEADER_W-1:0] winner_header;
-
-  always_comb begin
-    winner_header = '0;
-    for (int index = 0; index < REQUEST_COUNT; index++) begin
-      if (winner[index]) begin
-        winner_header = winner_header | request_header[index];
-      end
-    end
-  end
-
   always_ff @(posedge arbiter_clk) begin
     if (!reset) begin
       assert ((grant & (grant - 1'b1)) == '0)
         else $error("arbiter grant not one-hot");
-      assert (!grant_any || select_header == winner_header)
-        else $error("header index differs from the winner's");
       assert (!(grant_any && output_credits == 3'd0))
         else $error("output credit underflow");
       assert (!(error_push_valid && error_count == (ERROR_POINTER_W+1)'(ERROR_DEPTH)))
@@ -457,7 +504,7 @@ module egress
 
   always_ff @(posedge egress_clk) begin
     if (!reset) begin
-      assert (!(body_push && body_count == 2'(BODY_DEPTH)))
+      assert (!(body_push && body_count == 3'(BODY_DEPTH)))
         else $error("output FIFO overflow");
     end
   end

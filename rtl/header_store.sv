@@ -19,12 +19,12 @@ module header_store
   input  logic [DEST_COUNT-1:0] allocate_copies,
   input  logic [DESC_W-1:0]     write_data,
 
-  // Header read at the grant edge
+  // Header read at the edge after the grant
   input  logic                  read_enable,
   input  logic [HEADER_W-1:0]   read_address,
   output logic [DESC_W-1:0]     read_data,
 
-  // Release in the cycle after each grant
+  // Release in the cycle after the read
   input  logic                  release_valid,
   input  logic [HEADER_W-1:0]   release_header,
   output logic                  release_last
@@ -79,7 +79,7 @@ module header_store
     assign reference_one[index]   = reference_count[index] == COUNT_W'(1);
   end
 
-  // The count of the granted header decides copy_last
+  // The count of the released header decides copy_last
   assign release_last = reference_one[release_header];
 
   // Lowest free header, held ready in a register so that allocation never

@@ -115,16 +115,27 @@ module ingress
     end
   end
 
+  // ing_valid arrives too late for a gate enable, so both gates open on
+  // registers alone. While ing_ready is high the skid register is empty, so
+  // it may take the link's data whenever the input register is full. The
+  // input register loads whenever it is free and a descriptor can come, and
+  // main_valid alone says whether one came.
+  logic main_enable;
+  logic skid_enable;
+
+  assign main_enable = main_free & (ready_q | skid_valid);
+  assign skid_enable = ready_q & main_valid;
+
   clock_gate u_main_gate (
     .clk         (core_clk),
-    .enable      (main_load),
+    .enable      (main_enable),
     .test_enable (test_mode),
     .gated_clk   (main_clk)
   );
 
   clock_gate u_skid_gate (
     .clk         (core_clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (test_mode),
     .gated_clk   (skid_clk)
   );

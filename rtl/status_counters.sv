@@ -35,7 +35,6 @@ module status_counters
   logic                     counter_reset;
   logic [4:0]               miss_count;
   logic [COUNTER_COUNT-1:0] counter_event;
-  logic [31:0]              counter_step [COUNTER_COUNT];
   logic [31:0]              count [COUNTER_COUNT];
 
   logic                     record_reset;
@@ -71,19 +70,38 @@ module status_counters
 
   for (genvar index = 0; index < COUNTER_COUNT; index++) begin : g_counter
     if (index == COUNTER_MISSES) begin : g_sum
-      assign counter_step[index] = 32'(miss_count);
+      // The event only selects, so a late event does not ride the carry chain
+      always_ff @(posedge clk) begin
+        if (counter_reset) begin
+          count[index] <= '0;
+        end
+        else if (counter_event[index]) begin
+          count[index] <= count[index] + 32'(miss_count);
+        end
+      end
     end
     else begin : g_increment
-      assign counter_step[index] = 32'd1;
-    end
+      // The upper half steps when the lower half wraps. The wrap is known
+      // one event ahead, so no carry runs across the whole word.
+      logic low_full;
 
-    // The event only selects, so a late event does not ride the carry chain
-    always_ff @(posedge clk) begin
-      if (counter_reset) begin
-        count[index] <= '0;
+      always_ff @(posedge clk) begin
+        if (counter_reset) begin
+          count[index] <= '0;
+          low_full     <= 1'b0;
+        end
+        else if (counter_event[index]) begin
+          count[index][15:0]  <= count[index][15:0] + 16'd1;
+          count[index][31:16] <= count[index][31:16] + 16'(low_full);
+          low_full            <= count[index][15:0] == 16'hFFFE;
+        end
       end
-      else if (counter_event[index]) begin
-        count[index] <= count[index] + counter_step[index];
+
+      always_ff @(posedge clk) begin
+        if (!reset) begin
+          assert (low_full == (count[index][15:0] == 16'hFFFF))
+            else $error("counter wrap flag out of step");
+        end
       end
     end
 
