@@ -86,6 +86,7 @@ package lebrija_mcr_agents_pkg;
     longint      beats;
     longint      last_beat = -1;
     longint      first_beat_edge [bit [15:0]];
+    int          error_of [longint];
 
     function new(mcr_model m, bench_random r);
       model = m;
@@ -103,6 +104,7 @@ package lebrija_mcr_agents_pkg;
         model.beat(s_desc, int'(s_dest), s_error, s_last);
         beats++;
         last_beat = model.now;
+        error_of[{s_desc[HANDLE_MSB:HANDLE_LSB], s_dest}] = int'(s_error);
         if (!first_beat_edge.exists(s_desc[HANDLE_MSB:HANDLE_LSB]))
           first_beat_edge[s_desc[HANDLE_MSB:HANDLE_LSB]] = model.now;
       end
@@ -143,7 +145,6 @@ package lebrija_mcr_agents_pkg;
     bit [19:0] pasid;
     bit [35:0] vpn;
     longint    at_edge;
-    bit        again;
   } xlat_item_t;
 
   class xlat_agent;
@@ -180,6 +181,13 @@ package lebrija_mcr_agents_pkg;
     bit          hold_orphans;
     bit          held [longint];
 
+    // Requests transferred up to this edge serve no copy (core_rst_n,
+    // cfg_rst_n), and transfers up to forget_until are forgotten (xlat_rst_n)
+    longint      orphan_until = -1;
+    longint      forget_until = -1;
+    bit          forget_offer;
+    bit          forget_orphan;
+
     // Requests outstanding
     bit          out_valid  [TAG_COUNT];
     bit [19:0]   out_pasid  [TAG_COUNT];
@@ -197,8 +205,6 @@ package lebrija_mcr_agents_pkg;
     longint      present_since;
     bit [3:0]    inv_tag;
     bit [3:0]    next_inv_tag;
-    xlat_item_t  inv_item;
-    xlat_item_t  present_item;
 
     // Previous offers, for stability
     bit          p_req;
@@ -249,7 +255,6 @@ package lebrija_mcr_agents_pkg;
       it.pasid      = pasid;
       it.vpn        = vpn;
       it.at_edge    = at_edge;
-      it.again      = 0;
       script.push_back(it);
     endfunction
 
@@ -261,7 +266,6 @@ package lebrija_mcr_agents_pkg;
       it.pasid      = 0;
       it.vpn        = 0;
       it.at_edge    = at_edge;
-      it.again      = 0;
       out_scripted[tag] = 1;
       script.push_back(it);
     endfunction
@@ -275,7 +279,24 @@ package lebrija_mcr_agents_pkg;
     // ------------------------------------------------------------------------
 
     function void xlat_edge(bit hs_req, bit hs_rsp, bit hs_done, bit reset_seen);
-      bit blocked = model.in_core_reset() || model.in_xlat_reset();
+      bit req_blocked  = model.port_blocked(P_XREQ, model.now);
+      bit rsp_blocked  = model.port_blocked(P_XRSP, model.now);
+      bit done_blocked = model.port_blocked(P_XDONE, model.now);
+
+      // Both sides forget what transfers before xlat_rst_n takes effect, but
+      // a completion taken then may still reach copies that are granted
+      // before the block clears them, so its page is recorded
+      if (model.now <= forget_until) begin
+        if (hs_rsp && (presenting ? present_dummy : forget_offer) && rsp_kind == KIND_COMPLETION)
+          model.supply(rsp_pasid, rsp_vpn, rsp_ppn, rsp_write_ok, rsp_fault, presenting || forget_orphan);
+        if (hs_rsp) begin
+          presenting   = 0;
+          forget_offer = 0;
+        end
+        p_req  = 0;
+        p_done = 0;
+        return;
+      end
 
       // Stability of the block's offers
       if (p_req && !reset_seen) begin
@@ -291,18 +312,25 @@ package lebrija_mcr_agents_pkg;
 
       // Request
       if (hs_req) begin
-        if (blocked) model.error("translation request transferred during a reset");
+        int same = 0;
+        int last_same = -1;
+        if (req_blocked) model.error("translation request transferred during a reset");
         if (out_valid[s_req_tag])
           model.error($sformatf("request reuses tag %0d, still outstanding since edge %0d", s_req_tag,
                                 out_edge[s_req_tag]));
+        // Each valid context of a PASID may have its own request for a page
         foreach (out_valid[t]) begin
-          if (out_valid[t] && !out_orphan[t] && out_pasid[t] == s_req_pasid && out_vpn[t] == s_req_vpn)
-            model.error($sformatf("request tag %0d repeats PASID %h page %h of outstanding tag %0d",
-                                  s_req_tag, s_req_pasid, s_req_vpn, t));
+          if (out_valid[t] && !out_orphan[t] && out_pasid[t] == s_req_pasid && out_vpn[t] == s_req_vpn) begin
+            same++;
+            last_same = t;
+          end
         end
+        if (same > 0 && same >= model.contexts_of(s_req_pasid))
+          model.error($sformatf("request tag %0d repeats PASID %h page %h of outstanding tag %0d (%0d valid contexts hold the PASID)",
+                                s_req_tag, s_req_pasid, s_req_vpn, last_same, model.contexts_of(s_req_pasid)));
         model.request(s_req_tag, s_req_pasid, s_req_vpn);
         out_valid[s_req_tag]  = 1;
-        out_orphan[s_req_tag] = 0;
+        out_orphan[s_req_tag] = model.now <= orphan_until;
         out_scripted[s_req_tag] = 0;
         out_pasid[s_req_tag]  = s_req_pasid;
         out_vpn[s_req_tag]    = s_req_vpn;
@@ -314,7 +342,7 @@ package lebrija_mcr_agents_pkg;
 
       // Acknowledgement
       if (hs_done) begin
-        if (blocked) model.error("acknowledgement transferred during a reset");
+        if (done_blocked) model.error("acknowledgement transferred during a reset");
         if (!model.inv_pending) model.error($sformatf("acknowledgement tag %0d without an invalidation", s_done_tag));
         else if (s_done_tag != inv_tag)
           model.error($sformatf("acknowledgement tag %0d, invalidation tag %0d", s_done_tag, inv_tag));
@@ -323,13 +351,13 @@ package lebrija_mcr_agents_pkg;
           acks++;
           last_ack = model.now;
         end
-      end else if (model.inv_pending && model.inv_edge < model.now && s_rsp_ready && !blocked) begin
+      end else if (model.inv_pending && model.inv_edge < model.now && s_rsp_ready && !rsp_blocked) begin
         model.error("xlat_rsp_ready high while an invalidation waits for its acknowledgement");
       end
 
       // Response
       if (hs_rsp) begin
-        if (blocked) model.error("translation response accepted during a reset");
+        if (rsp_blocked) model.error("translation response accepted during a reset");
         if (model.inv_pending && !hs_done)
           model.error("response accepted while an invalidation waits for its acknowledgement");
         if (!presenting) model.error("bench fault: response accepted with nothing offered");
@@ -341,10 +369,9 @@ package lebrija_mcr_agents_pkg;
           completions++;
         end else begin
           model.inval_accept(rsp_kind, rsp_pasid, rsp_vpn);
-          inv_item = present_item;
         end
         presenting = 0;
-      end else if (presenting && !blocked && !model.inv_pending && model.now - present_since > 800) begin
+      end else if (presenting && !rsp_blocked && !model.inv_pending && model.now - present_since > 800) begin
         model.error("translation response not accepted for 800 core cycles");
         present_since = model.now;
       end
@@ -365,19 +392,17 @@ package lebrija_mcr_agents_pkg;
       foreach (out_valid[t]) if (out_valid[t]) out_orphan[t] = 1;
     endfunction
 
+    // The agent forgets every request, response and invalidation that it
+    // holds; invalidations scheduled for later are still sent
     function void xlat_reset();
       xlat_item_t keep[$];
       foreach (script[i]) if (!script[i].completion) keep.push_back(script[i]);
       script = keep;
+      forget_offer  = presenting && (present_completion || present_dummy);
+      forget_orphan = present_dummy || (present_completion && out_orphan[rsp_tag]);
       foreach (out_valid[t]) out_valid[t] = 0;
-      if (presenting && (present_completion || present_dummy)) presenting = 0;
-      if (model.inv_pending) begin
-        xlat_item_t it = inv_item;
-        it.again   = 1;
-        it.at_edge = 0;
-        script.push_front(it);
-        model.inval_drop();
-      end
+      presenting = 0;
+      if (model.inv_pending) model.inval_drop();
       p_req  = 0;
       p_done = 0;
     endfunction
@@ -420,23 +445,20 @@ package lebrija_mcr_agents_pkg;
     function void present_invalidation(xlat_item_t it);
       present_completion = 0;
       present_dummy      = 0;
-      present_item       = it;
       rsp_kind           = it.kind;
-      rsp_tag            = it.again ? inv_tag : next_inv_tag;
+      rsp_tag            = next_inv_tag;
       inv_tag            = rsp_tag;
-      if (!it.again) next_inv_tag++;
+      next_inv_tag++;
       rsp_pasid          = it.pasid;
       rsp_vpn            = it.vpn;
       rsp_ppn            = 30'(rng.next64());
       rsp_write_ok       = rng.below(2);
       rsp_fault          = rng.below(2);
-      if (!it.again) begin
-        case (it.kind)
-          KIND_INV_PAGE:  model.remap_page(it.pasid, it.vpn);
-          KIND_INV_PASID: model.remap_pasid(it.pasid);
-          default:        model.remap_all();
-        endcase
-      end
+      case (it.kind)
+        KIND_INV_PAGE:  model.remap_page(it.pasid, it.vpn);
+        KIND_INV_PASID: model.remap_pasid(it.pasid);
+        default:        model.remap_all();
+      endcase
     endfunction
 
     function void present_dummy_completion();
@@ -459,7 +481,12 @@ package lebrija_mcr_agents_pkg;
       req_ready  = blocked ? 1'b1 : rng.percent(req_ready_pct);
       done_ready = blocked ? 1'b1 : rng.percent(done_ready_pct);
 
-      if (!presenting) begin
+      // Under xlat_rst_n the agent offers only completions for tags that the
+      // cleared table cannot hold, once both sides have forgotten the rest
+      if (!presenting && model.in_xlat_reset()) begin
+        if (k + 4 > forget_until) present_dummy_completion();
+        if (presenting) present_since = k;
+      end else if (!presenting) begin
         int cand[$];
         bit script_soon = script.size() > 0 && script[0].at_edge <= k + 8;
         if (script.size() > 0 && script[0].at_edge <= k + 4 &&
@@ -578,7 +605,7 @@ package lebrija_mcr_agents_pkg;
     endfunction
 
     function void cfg_edge(bit hs_aw, bit hs_w, bit hs_b, bit hs_ar, bit hs_r);
-      bit blocked = model.in_cfg_reset();
+      bit blocked = model.port_blocked(P_AXI, model.now);
       bit was_both = aw_done && w_done;
 
       if (blocked && (hs_aw || hs_w || hs_ar)) model.error("AXI transfer accepted during cfg_rst_n");

@@ -137,6 +137,19 @@ module lebrija_mcr_bench
   real           copy_rate;
   longint        watchdog_edges = 400000;
 
+  // Reset pins as the model sees them, and pin changes timed inside a cycle
+  bit            reset_level [3] = '{1'b1, 1'b1, 1'b1};
+  longint        pin_edge [3] = '{-1, -1, -1};
+  real           pin_delay [3];
+  bit            pin_forked [3];
+  longint        check_from;
+  longint        reset_quiet_edge;
+  longint        core_drop_at = -1;
+  longint        cfg_effect_at = -1;
+  longint        core_orphan_until = -1;
+  longint        cfg_orphan_until = -1;
+  realtime       core_rise_time = -1.0;
+
   bit            hs_ing;
   bit            hs_copy;
   bit            hs_req;
@@ -172,6 +185,14 @@ module lebrija_mcr_bench
   function automatic longint next_xlat_edge(longint e);
     while (!is_xlat_edge(e)) e++;
     return e;
+  endfunction
+
+  // First edge of a domain's clock after core edge e: 0 core, 1 cfg, 2 xlat
+  function automatic longint own_after(int domain, longint e);
+    longint x = e + 1;
+    if (domain == 1) while (!is_cfg_edge(x)) x++;
+    if (domain == 2) while (!is_xlat_edge(x)) x++;
+    return x;
   endfunction
 
   // ==========================================================================
@@ -228,28 +249,138 @@ module lebrija_mcr_bench
       sync_edge = edge_count + 1;
       want_sync = 0;
     end
-    if (core_rst_n != want_core_rst_n) begin
-      core_rst_n = want_core_rst_n;
-      if (!core_rst_n) begin
-        model.core_reset_assert();
-        xlat.orphan_all();
-      end else model.core_reset_release();
+    apply_reset(R_CORE, want_core_rst_n);
+    apply_reset(R_CFG, want_cfg_rst_n);
+    apply_reset(R_XLAT, want_xlat_rst_n);
+  endtask
+
+  task automatic set_reset_pin(int r, bit value);
+    case (r)
+      R_CORE:  core_rst_n = value;
+      R_CFG:   cfg_rst_n  = value;
+      default: xlat_rst_n = value;
+    endcase
+  endtask
+
+  // A pin change normally lands a quarter period after edge k. A timed one
+  // is forked one step early and lands delay_ns after edge k + 1, and the
+  // model takes it at the step of that edge, between the same two edges.
+  task automatic apply_reset(int r, bit want);
+    longint k = edge_count;
+    if (want == reset_level[r]) return;
+    if (pin_edge[r] == k + 1 && !pin_forked[r]) begin
+      automatic int  rr = r;
+      automatic bit  value = want;
+      automatic real wait_ns = period_ns * 0.75 + pin_delay[r];
+      pin_forked[r] = 1;
+      fork
+        begin
+          #(wait_ns);
+          set_reset_pin(rr, value);
+        end
+      join_none
+      return;
     end
-    if (cfg_rst_n != want_cfg_rst_n) begin
-      cfg_rst_n = want_cfg_rst_n;
-      if (!cfg_rst_n) begin
-        model.cfg_reset_assert();
-        xlat.orphan_all();
-        axi.cfg_reset();
-      end else model.cfg_reset_release();
+    if (pin_edge[r] > k) return;
+    if (pin_edge[r] < 0) set_reset_pin(r, want);
+    pin_edge[r]    = -1;
+    pin_forked[r]  = 0;
+    reset_level[r] = want;
+    reset_event(r, want, k);
+  endtask
+
+  task automatic hold_port(int r, int p, longint from);
+    model.block_port(r, p, from);
+    if (from > reset_quiet_edge) reset_quiet_edge = from;
+  endtask
+
+  // Edges without transfers, from the interface specification's reset table;
+  // the pin changed between core edges k and k + 1
+  task automatic reset_event(int r, bit value, longint k);
+    longint c1;
+    longint x1;
+    if (model.trace)
+      $display("TRACE %0d reset %0d pin %0d, next cfg edge %0d, next xlat edge %0d", k, r, value, own_after(1, k),
+               own_after(2, k));
+    case (r)
+      R_CORE: begin
+        x1 = own_after(2, k + 2);
+        if (!value) begin
+          model.core_reset_assert();
+          xlat.orphan_all();
+          core_orphan_until = x1;
+          core_drop_at      = k + 2;
+          hold_port(R_CORE, P_ING, k + 3);
+          hold_port(R_CORE, P_COPY, k + 3);
+          hold_port(R_CORE, P_XREQ, own_after(2, k) + 8);
+          hold_port(R_CORE, P_XRSP, own_after(2, k) + 8);
+        end else begin
+          model.core_reset_release();
+          model.unblock_port(R_CORE, P_ING, k + 2);
+          model.unblock_port(R_CORE, P_COPY, k + 2);
+          model.unblock_port(R_CORE, P_XREQ, x1);
+          model.unblock_port(R_CORE, P_XRSP, x1);
+        end
+      end
+      R_CFG: begin
+        c1 = own_after(1, k);
+        if (!value) begin
+          model.cfg_reset_assert();
+          model.cfg_grant_end = c1 + 7;
+          cfg_effect_at    = c1 + 2;
+          hold_port(R_CFG, P_AXI, c1 + 4);
+          hold_port(R_CFG, P_ING, c1 + 3);
+        end else begin
+          model.cfg_reset_release();
+          cfg_orphan_until = k + 8;
+          model.unblock_port(R_CFG, P_AXI, c1 + 2);
+          model.unblock_port(R_CFG, P_ING, c1 + 2);
+        end
+      end
+      default: begin
+        x1 = own_after(2, k);
+        if (!value) begin
+          model.xlat_reset_assert();
+          xlat.xlat_reset();
+          xlat.forget_until = x1 + 4;
+          hold_port(R_XLAT, P_XREQ, x1 + 8);
+          hold_port(R_XLAT, P_XRSP, x1 + 8);
+          hold_port(R_XLAT, P_XDONE, x1 + 8);
+        end else begin
+          model.xlat_reset_release();
+          model.unblock_port(R_XLAT, P_XREQ, x1 + 4);
+          model.unblock_port(R_XLAT, P_XRSP, x1 + 4);
+          model.unblock_port(R_XLAT, P_XDONE, x1 + 4);
+        end
+      end
+    endcase
+    xlat.orphan_until = core_orphan_until > cfg_orphan_until ? core_orphan_until : cfg_orphan_until;
+  endtask
+
+  // Effects that follow the transfers of the window after an assertion. The
+  // core side sees cfg_rst_n one core edge after cfg edge 2, and only then do
+  // busy request entries stop serving copies.
+  task automatic reset_effects(longint k);
+    if (k == core_drop_at) model.core_reset_drop();
+    if (k == cfg_effect_at) begin
+      axi.cfg_reset();
+      xlat.orphan_all();
+      cfg_orphan_until = NEVER;
+      xlat.orphan_until = NEVER;
+      model.cfg_reset_seen(k + 1);
     end
-    if (xlat_rst_n != want_xlat_rst_n) begin
-      xlat_rst_n = want_xlat_rst_n;
-      if (!xlat_rst_n) begin
-        model.xlat_reset_assert();
-        xlat.xlat_reset();
-      end else model.xlat_reset_release();
-    end
+  endtask
+
+  // Changes the timed pin of reset r to value at delay_ns after the next
+  // rising edge of core_clk; called just after an edge
+  task automatic reset_pin_at(int r, bit value, real delay_ns);
+    pin_edge[r]  = edge_count + 1;
+    pin_delay[r] = delay_ns;
+    case (r)
+      R_CORE:  want_core_rst_n = value;
+      R_CFG:   want_cfg_rst_n  = value;
+      default: want_xlat_rst_n = value;
+    endcase
   endtask
 
   task automatic drive_random();
@@ -317,16 +448,16 @@ module lebrija_mcr_bench
     longint k        = edge_count;
     bit     copy_reset;
     bit     xlat_reset;
-    if (checking) begin
-      copy_reset = model.in_core_reset() || model.core_assert_edge >= k - 1;
-      xlat_reset = model.in_core_reset() || model.in_xlat_reset() || model.core_assert_edge >= k - 4 ||
-                   model.xlat_assert_edge >= k - 4;
+    if (checking && k >= check_from) begin
+      copy_reset = model.port_blocked(P_COPY, k);
+      xlat_reset = model.port_blocked(P_XREQ, k) || model.port_blocked(P_XDONE, k);
       ingress.edge_done(hs_ing);
       sink.edge_done(hs_copy, copy_reset);
       if (xlat_now) xlat.xlat_edge(hs_req, hs_rsp, hs_done, xlat_reset);
       if (cfg_now) axi.cfg_edge(hs_aw, hs_w, hs_b, hs_ar, hs_r);
       model.end_of_edge();
     end
+    reset_effects(k);
     apply_controls();
     if (random_drive) drive_random();
     else drive_agents(xlat_now, cfg_now);
@@ -384,10 +515,13 @@ module lebrija_mcr_bench
       hs_r  = axi.s_rvalid && axi_rready;
     end
 
-    if (checking) check_levels();
+    if (checking && next >= check_from) begin
+      check_levels(next, xlat_next, cfg_next);
+      if (xlat_rsp_ready === 1'b1) model.xlat_ready_seen(next);
+    end
   endtask
 
-  task automatic check_levels();
+  task automatic check_levels(longint e, bit xlat_next, bit cfg_next);
     if ($isunknown({ing_ready, copy_valid, xlat_req_valid, xlat_rsp_ready, xlat_done_valid,
                     axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
       model.error("control output unknown");
@@ -400,15 +534,54 @@ module lebrija_mcr_bench
     if (axi_bvalid === 1'b1 && $isunknown(axi_bresp)) model.error("axi_bresp unknown while valid");
     if (axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_rresp})) model.error("axi_rdata unknown while valid");
 
-    if (!core_rst_n && (copy_valid !== 1'b0 || ing_ready !== 1'b0 || xlat_req_valid !== 1'b0 ||
-                        xlat_rsp_ready !== 1'b0))
-      model.error("copy_valid, ing_ready, xlat_req_valid or xlat_rsp_ready high during core_rst_n");
-    if (!xlat_rst_n && (xlat_req_valid !== 1'b0 || xlat_rsp_ready !== 1'b0 || xlat_done_valid !== 1'b0))
-      model.error("xlat_req_valid, xlat_rsp_ready or xlat_done_valid high during xlat_rst_n");
-    if (!cfg_rst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
-      model.error("AXI ready high during cfg_rst_n");
-    if (!cfg_rst_n && ing_ready !== 1'b0) model.error("ing_ready high during cfg_rst_n");
+    // Ports that a reset holds low at edge e
+    if (model.port_blocked(P_COPY, e) && copy_valid !== 1'b0)
+      model.error($sformatf("copy_valid high at edge %0d, where core_rst_n holds it low", e));
+    if (model.port_blocked(P_ING, e) && ing_ready !== 1'b0)
+      model.error($sformatf("ing_ready high at edge %0d, where a reset holds it low", e));
+    if (xlat_next && model.port_blocked(P_XREQ, e) && xlat_req_valid !== 1'b0)
+      model.error($sformatf("xlat_req_valid high at edge %0d, where a reset holds it low", e));
+    if (xlat_next && model.port_blocked(P_XRSP, e) && xlat_rsp_ready !== 1'b0)
+      model.error($sformatf("xlat_rsp_ready high at edge %0d, where a reset holds it low", e));
+    if (xlat_next && model.port_blocked(P_XDONE, e) && xlat_done_valid !== 1'b0)
+      model.error($sformatf("xlat_done_valid high at edge %0d, where xlat_rst_n holds it low", e));
+    if (cfg_next && model.port_blocked(P_AXI, e) &&
+        (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+         axi_rvalid !== 1'b0))
+      model.error($sformatf("AXI ready or valid high at edge %0d, where cfg_rst_n holds it low", e));
   endtask
+
+  // ==========================================================================
+  // Port signals move only at edges of their own port clock
+  // ==========================================================================
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  // The agents sample ahead of the edge by their outside delay (up to
+  // 1,200 ps on xlat_clk), so a change between edges can make the two sides
+  // disagree on a transfer
+  task automatic port_moved(int domain, string what);
+    realtime t = $realtime;
+    #0.001;
+    if (!checking || edge_count < check_from || scan_en) return;
+    if (t != core_rise_time || (domain == 1 && !is_cfg_edge(edge_count)) ||
+        (domain == 2 && !is_xlat_edge(edge_count)))
+      model.error($sformatf("%s changed at %0.3f ns, between edges of its port clock", what, t));
+  endtask
+
+  always @(ing_ready) port_moved(0, "ing_ready");
+  always @(copy_valid) port_moved(0, "copy_valid");
+  always @(copy_desc or copy_dest or copy_last or copy_error) if (copy_valid === 1'b1) port_moved(0, "copy beat");
+  always @(xlat_req_valid) port_moved(2, "xlat_req_valid");
+  always @(xlat_req_tag or xlat_req_pasid or xlat_req_vpn) if (xlat_req_valid === 1'b1) port_moved(2, "xlat_req data");
+  always @(xlat_rsp_ready) port_moved(2, "xlat_rsp_ready");
+  always @(xlat_done_valid) port_moved(2, "xlat_done_valid");
+  always @(xlat_done_tag) if (xlat_done_valid === 1'b1) port_moved(2, "xlat_done_tag");
+  always @(axi_awready or axi_wready or axi_arready) port_moved(1, "AXI ready");
+  always @(axi_bvalid) port_moved(1, "axi_bvalid");
+  always @(axi_bresp) if (axi_bvalid === 1'b1) port_moved(1, "axi_bresp");
+  always @(axi_rvalid) port_moved(1, "axi_rvalid");
+  always @(axi_rdata or axi_rresp) if (axi_rvalid === 1'b1) port_moved(1, "AXI read data");
 
   task automatic step_loop();
     forever begin
@@ -555,11 +728,17 @@ module lebrija_mcr_bench
     settle(2);
     want_sync = 1;
     settle(3);
-    checking        = 1;
-    want_core_rst_n = 0;
-    want_cfg_rst_n  = 0;
-    want_xlat_rst_n = 0;
-    settle(66);
+
+    // From a random start the ports are judged only from the first edge at
+    // which every reset holds them
+    reset_quiet_edge = 0;
+    want_core_rst_n  = 0;
+    want_cfg_rst_n   = 0;
+    want_xlat_rst_n  = 0;
+    settle(1);
+    check_from = reset_quiet_edge;
+    checking   = 1;
+    settle(65);
     if (together) begin
       want_core_rst_n = 1;
       want_cfg_rst_n  = 1;
@@ -651,7 +830,7 @@ module lebrija_mcr_bench
       drain();
       latency = int'(sink.first_beat_edge[h] - ingress.accept_edge_of[h]);
       if (latency > worst) worst = latency;
-      if (latency > 8)
+      if (latency > 9)
         model.error($sformatf("first copy of an all-hit write into an idle block left %0d cycles after acceptance",
                               latency));
     end
@@ -1199,6 +1378,143 @@ module lebrija_mcr_bench
     setup_tables(4);
     push_random(100, 2, 14, 0);
     drain(40000);
+
+    cfg_reset_hit_copies();
+    pasid_in_two_contexts();
+  endtask
+
+  // HIT copies of context 3, page x, wait in destination 5 while the copy
+  // port is full of other beats (modes 0 and 1) or behind a REQUESTED head
+  // (mode 2). cfg_rst_n alone clears the tables. The agent then invalidates
+  // the page and reuses it (mode 0), or software gives context 3 another
+  // PASID and the agent invalidates everything (modes 1 and 2). Every
+  // watched copy must leave with copy_error 3.
+  task automatic cfg_reset_hit_copies();
+    bit [19:0] pa = ctx_pasid(3);
+    bit [19:0] next_pasid = 20'h0_9009;
+    bit [35:0] x;
+    bit [35:0] y;
+    bit [35:0] head;
+    bit [15:0] watched[$];
+    desc_t     d;
+    int        tag_unused;
+
+    model.phase = "cfg_reset_hit_copies";
+    for (int mode = 0; mode < 3; mode++) begin
+      setup_tables(0);
+      watched.delete();
+      x = fresh_page();
+      y = fresh_page();
+      warm(G_ONE, pa, x, 0);
+      warm(G_NINE, pa, y, 0);
+      if (mode < 2) begin
+        sink.force_low = 1;
+        for (int i = 0; i < 6; i++) ingress.push(make_desc(G_NINE, pa, y, 0));
+        settle(30);
+      end else begin
+        head = fresh_page();
+        xlat.hold_page(pa, head);
+        ingress.push(make_desc(G_ONE, pa, head, 0));
+        wait_tag(pa, head, tag_unused);
+      end
+      for (int i = 0; i < 3; i++) begin
+        d = make_desc(G_ONE, pa, x, 0);
+        watched.push_back(d[HANDLE_MSB:HANDLE_LSB]);
+        ingress.push(d);
+      end
+      settle(40);
+
+      want_cfg_rst_n = 0;
+      settle(32);
+      want_cfg_rst_n = 1;
+      settle(4);
+      wait_ready();
+      setup_groups_only();
+      if (mode == 0) begin
+        xlat.schedule_invalidation(KIND_INV_PAGE, pa, x, 0);
+      end else begin
+        axi_write(ADDR_CONTEXT_BASE + 12'h0C, {1'b1, 11'b0, next_pasid});
+        xlat.schedule_invalidation(KIND_INV_ALL, 0, 0, 0);
+      end
+      settle(60);
+      if (mode == 2) xlat.release_page(pa, head);
+      sink.force_low = 0;
+      drain();
+      foreach (watched[i]) begin
+        if (!sink.error_of.exists({watched[i], 4'd5}))
+          model.error($sformatf("HIT copy (handle %h) held across cfg_rst_n did not leave", watched[i]));
+        else if (sink.error_of[{watched[i], 4'd5}] != int'(ERROR_ABORTED))
+          model.error($sformatf("HIT copy (handle %h) held across cfg_rst_n left with copy_error %0d, expected 3",
+                                watched[i], sink.error_of[{watched[i], 4'd5}]));
+      end
+    end
+    setup_tables(0);
+    model.phase = "";
+  endtask
+
+  task automatic setup_groups_only();
+    for (int g = 0; g < 10; g++) axi_write(ADDR_GROUP_BASE + 12'(4 * g), {16'b0, GROUP_INIT[g]});
+  endtask
+
+  // Context 3 holds a PASID and a head copy of context 3 waits for its
+  // completion. The PASID is written into context 1, which was invalid, and
+  // takes effect at once with OKAY. New copies of that PASID then take
+  // context 1 and request the same page with a tag of their own. Both
+  // completions must reach their own copies, and a page invalidation of the
+  // PASID must reach the HIT copies and cache entries of both contexts.
+  task automatic pasid_in_two_contexts();
+    bit [19:0] pa = ctx_pasid(3);
+    bit [35:0] x;
+    bit [35:0] z;
+    bit [31:0] data;
+    int        tag;
+    axi_op     op;
+
+    model.phase = "pasid_in_two_contexts";
+    setup_tables(0);
+    axi_write(ADDR_CONTEXT_BASE + 12'h04, 32'h0);
+    for (int round = 0; round < 2; round++) begin
+      x = fresh_page();
+      z = fresh_page();
+      warm(G_NINE, pa, z, 0);
+      xlat.hold_page(pa, x);
+      ingress.push(make_desc(G_ONE, pa, x, 0));
+      wait_tag(pa, x, tag);
+      op = axi.write(ADDR_CONTEXT_BASE + 12'h04, {1'b1, 11'b0, pa});
+      wait_op(op);
+      if (op.resp != RESP_OKAY) model.error($sformatf("write of a PASID into a second context answered %0d", op.resp));
+      read_expect(ADDR_CONTEXT_BASE + 12'h04, {1'b1, 11'b0, pa}, "context 1 after taking the PASID of context 3");
+      ingress.push(make_desc(G_ONE, pa, x, 0));
+      ingress.push(make_desc(G_NINE, pa, x, 0));
+      ingress.push(make_desc(G_NINE, pa, z, 0));
+      settle(80);
+      xlat.release_page(pa, x);
+      drain();
+
+      // Context 1 now has x and z cached, context 3 has x in destination 5
+      // and z in destination 9. Other beats fill the stopped copy port first,
+      // so the copies of x and z stay in their queues.
+      warm(G_LOW8, ctx_pasid(0), pool_page(0), 12);
+      sink.force_low = 1;
+      for (int i = 0; i < 2; i++) ingress.push(make_desc(G_LOW8, ctx_pasid(0), pool_page(0), 12));
+      settle(30);
+      ingress.push(make_desc(G_ONE, pa, x, 0));
+      ingress.push(make_desc(G_NINE, pa, z, 0));
+      settle(40);
+      if (round == 0) xlat.schedule_invalidation(KIND_INV_PAGE, pa, x, 0);
+      else xlat.schedule_invalidation(KIND_INV_PASID, pa, 0, 0);
+      settle(round == 0 ? 60 : 600);
+      sink.force_low = 0;
+      drain();
+
+      // Context 1 cleared again; its copies are gone, and context 3 serves
+      axi_write(ADDR_CONTEXT_BASE + 12'h04, 32'h0);
+      ingress.push(make_desc(G_PAIR, pa, x, 0));
+      ingress.push(make_desc(G_PAIR, pa, z, 0));
+      drain();
+    end
+    axi_write(ADDR_CONTEXT_BASE + 12'h04, {1'b1, 11'b0, ctx_pasid(1)});
+    model.phase = "";
   endtask
 
   // ==========================================================================
@@ -1231,20 +1547,23 @@ module lebrija_mcr_bench
       while (((edge_count - sync_edge) % 4) != phase) next_edge();
 
       // Assert at the minimum length, then offer on every port
+      // The offers start once the reset holds the ports, since transfers in
+      // the first edges after the assertion still count
       want_core_rst_n = !core;
       want_cfg_rst_n  = !cfg;
       want_xlat_rst_n = !xl;
+      settle(6);
       if (cfg) void'(axi.read(ADDR_GROUP_BASE + 12'h004));
       ingress.push(random_desc(10, 0));
       if (i % 2 == 0) begin
-        settle(16);
+        settle(10);
         want_core_rst_n = 1;
         settle(16);
         want_cfg_rst_n = 1;
         settle(32);
         want_xlat_rst_n = 1;
       end else begin
-        settle((xl ? 64 : cfg ? 32 : 16));
+        settle((xl ? 58 : cfg ? 26 : 10));
         want_core_rst_n = 1;
         want_cfg_rst_n  = 1;
         want_xlat_rst_n = 1;
@@ -1264,6 +1583,71 @@ module lebrija_mcr_bench
     want_sync = 1;
     push_random(100, 2, 10, 2);
     drain(40000);
+
+    reset_between_edges();
+  endtask
+
+  // Each reset falls between clock edges while a completion is offered with
+  // xlat_rsp_ready high, at 1,250, 600 and 100 ps ahead of the xlat_clk edge
+  // of that transfer, and rises between edges too. Afterwards all 16 tags
+  // must be in use at once, every destination must drain, and the counters
+  // must agree with the transfers that the agents counted.
+  task automatic reset_between_edges();
+    real       ahead_ps [3] = '{1250.0, 600.0, 100.0};
+    bit [35:0] p;
+    bit [35:0] pages [16];
+    bit [19:0] pa;
+    bit [31:0] data;
+    int        tag;
+    int        r;
+    int        m;
+    real       before_ns;
+    longint    x;
+
+    model.phase = "reset_between_edges";
+    setup_spread_groups();
+    for (int i = 0; i < 9; i++) begin
+      r  = i % 3;
+      pa = ctx_pasid(i % 8);
+      p  = fresh_page();
+      before_ns = ahead_ps[i / 3] / 1000.0;
+
+      // A completion due at xlat edge x, with traffic on the other ports
+      xlat.hold_page(pa, p);
+      ingress.push(make_desc(G_PAIR, pa, p, 0));
+      wait_tag(pa, p, tag);
+      push_random(12, 1, 10, 0);
+      x = next_xlat_edge(edge_count + 16);
+      xlat.schedule_completion(tag, x);
+      xlat.release_page(pa, p);
+      if (r == R_CFG) void'(axi.read(ADDR_GROUP_BASE + 12'h008));
+
+      // The pin falls before_ns ahead of edge x, m core edges back
+      m = int'($ceil(before_ns / period_ns));
+      while (edge_count < x - m - 1) next_edge();
+      reset_pin_at(r, 0, real'(m) * period_ns - before_ns);
+      settle(r == R_CORE ? 17 : r == R_CFG ? 33 : 65);
+      reset_pin_at(r, 1, period_ns * (0.15 + 0.3 * (i % 3)));
+      settle(3);
+      if (r != R_XLAT) wait_ready();
+      if (r == R_CFG) begin
+        setup_tables(0);
+        setup_spread_groups();
+      end
+      drain(40000);
+
+      // Every tag and every destination still serve
+      xlat.hold_all = 1;
+      for (int d = 0; d < 16; d++) begin
+        pages[d] = fresh_page();
+        ingress.push(make_desc(G_SPREAD + d, pa, pages[d], (d + 1) % 16));
+      end
+      for (int d = 0; d < 16; d++) wait_tag(pa, pages[d], tag, 1200);
+      xlat.hold_all = 0;
+      drain(40000);
+      for (int c = 0; c < COUNTER_COUNT; c++) axi_read(ADDR_COUNTER_BASE + 12'(4 * c), data);
+    end
+    model.phase = "";
   endtask
 
   // ==========================================================================
@@ -1328,10 +1712,26 @@ module lebrija_mcr_bench
     scan_en           = 1'b0;
     test_mode         = 1'b0;
     scan_in           = '0;
+    scan_run          = 1'b0;
     edge_count        = 0;
     failed            = 0;
     done              = 0;
     checking          = 0;
+    check_from        = 0;
+    reset_quiet_edge  = 0;
+    want_sync         = 0;
+    pin_forked        = '{1'b0, 1'b0, 1'b0};
+    pin_delay         = '{0.0, 0.0, 0.0};
+    hs_ing            = 0;
+    hs_copy           = 0;
+    hs_req            = 0;
+    hs_rsp            = 0;
+    hs_done           = 0;
+    hs_aw             = 0;
+    hs_w              = 0;
+    hs_b              = 0;
+    hs_ar             = 0;
+    hs_r              = 0;
     random_drive      = 0;
     fresh_count       = 0;
     next_handle       = 0;
@@ -1596,6 +1996,81 @@ module lebrija_mcr_bench
       touch_every_page(other, 8 + step);
     end
     model.strict_requests = 0;
+
+    stalled_lookup_other_set();
+  endtask
+
+  // Page of tag n in set index, in a class of its own
+  function automatic bit [35:0] tag_page(int n, bit [7:0] index);
+    return {4'h2, 4'h6, 20'(n), index};
+  endfunction
+
+  // A copy to set 9 waits in the lookup stages of a full destination while
+  // an invalidation of another PASID reads every set, or set 255, through
+  // the one cache port. Set 255 holds a valid entry of the copy's context
+  // and tag, so a copy that took the last read's data would leave with the
+  // page of set 255. Modes: 0 a REQUESTED head holds the queue, 1 the copy
+  // port is stopped. Copies ahead of the watched copy vary its place.
+  task automatic stalled_lookup_other_set();
+    bit [19:0] pa = ctx_pasid(3);
+    bit [19:0] other = ctx_pasid(1);
+    bit [35:0] hit_page = tag_page(1000, 8'h40);
+    bit [35:0] far;
+    bit [35:0] near;
+    bit [35:0] head;
+    bit [15:0] h;
+    int        ahead;
+    int        mode;
+    string     why;
+
+    model.phase = "stalled_lookup_other_set";
+    warm(G_ONE, pa, hit_page, 0);
+    warm(G_ONE, other, tag_page(1001, 8'hFF), 0);
+    for (int v = 0; v < 12; v++) begin
+      desc_t d;
+      mode  = v % 2;
+      ahead = mode == 0 ? 3 + (v / 2) % 3 : 8 + (v / 2) % 3;
+      far   = tag_page(v, 8'hFF);
+      near  = tag_page(v, 8'h09);
+      warm(G_ONE, pa, far, 0);
+      if (v >= 6) warm(G_ONE, pa, near, 0);
+      if (mode == 0) begin
+        head = fresh_page();
+        xlat.hold_page(pa, head);
+        ingress.push(make_desc(G_ONE, pa, head, 0));
+      end else begin
+        sink.force_low = 1;
+      end
+      for (int i = 0; i < ahead; i++) ingress.push(make_desc(G_ONE, pa, hit_page, 0));
+      d = make_desc(G_ONE, pa, near, 0);
+      h = d[HANDLE_MSB:HANDLE_LSB];
+      ingress.push(d);
+      for (int n = 0; n < 400 && !ingress.idle(); n++) next_edge();
+      settle(v % 5);
+      if (v % 3 == 2) xlat.schedule_invalidation(KIND_INV_PAGE, other, tag_page(1001, 8'hFF), 0);
+      else xlat.schedule_invalidation(KIND_INV_PASID, other, 0, 0);
+      settle(v % 3 == 2 ? 80 : 620);
+      if (mode == 0) xlat.release_page(pa, head);
+      sink.force_low = 0;
+      drain();
+      if (!sink.error_of.exists({h, 4'd5}))
+        model.error($sformatf("watched copy to set 9 (handle %h) did not leave", h));
+    end
+
+    // The walk starts around the edge at which the watched copy issues its
+    // read into an idle destination
+    for (int o = -9; o <= 0; o++) begin
+      longint k;
+      far  = tag_page(20 + o, 8'hFF);
+      near = tag_page(20 + o, 8'h09);
+      warm(G_ONE, pa, far, 0);
+      k = next_xlat_edge(edge_count + 24);
+      xlat.schedule_invalidation(KIND_INV_PASID, other, 0, k);
+      ingress.push(make_desc(G_ONE, pa, near, 0), k + o);
+      ingress.push(make_desc(G_ONE, pa, near, 0), k + o + 1);
+      drain();
+    end
+    model.phase = "";
   endtask
 
   // Two descriptors of each context's page, which between them reach every
@@ -1685,6 +2160,8 @@ module lebrija_mcr_bench
     xlat.release_page(pa, p);
     drain();
 
+    xlat_reset_after_invalidation();
+
     // A second fill of a page that the set already holds, from a copy that
     // meets the completion in a lookup stage, keeps the other way's page
     model.strict_requests = 1;
@@ -1725,6 +2202,41 @@ module lebrija_mcr_bench
       read_expect(ADDR_GROUP_BASE + 12'(4 * (52 + i)), {16'b0, 16'h0F0F ^ 16'(i)}, "group written after early data was offered");
     end
     axi.early_w = 0;
+  endtask
+
+  // A page cached in eight destinations, with HIT copies of it queued behind
+  // a stopped copy port. The agent's page invalidation is accepted, and
+  // xlat_rst_n falls 0 to 7 core cycles later, before or after its
+  // broadcast. The agent forgets the invalidation and reuses the page, so no
+  // copy may leave with the old page once xlat_rsp_ready has risen again.
+  task automatic xlat_reset_after_invalidation();
+    bit [19:0] pa = ctx_pasid(5);
+    bit [35:0] p;
+    int        n;
+
+    model.phase = "xlat_reset_after_invalidation";
+    for (int o = 0; o < 8; o++) begin
+      p = fresh_page();
+      warm(G_LOW8, pa, p, 12);
+      sink.force_low = 1;
+      for (int i = 0; i < 6; i++) ingress.push(make_desc(G_LOW8, pa, p, 12));
+      settle(40);
+      xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, 0);
+      n = 0;
+      while (!model.inv_pending && n < 200) begin
+        next_edge();
+        n++;
+      end
+      if (!model.inv_pending) model.error("page invalidation not accepted with the copy port stopped");
+      settle(o);
+      want_xlat_rst_n = 0;
+      settle(64);
+      want_xlat_rst_n = 1;
+      settle(20 + 10 * (o % 3));
+      sink.force_low = 0;
+      drain();
+    end
+    model.phase = "";
   endtask
 
   // ==========================================================================

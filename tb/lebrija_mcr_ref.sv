@@ -20,6 +20,19 @@ package lebrija_mcr_ref_pkg;
   localparam int     STATUS_SLACK = 20;
   localparam int     QUICK_WRITE  = 64;
   localparam int     HISTORY      = 32768;
+  localparam int     OUT_CREDITS  = 5;
+
+  // Ports that a reset holds low, and the resets
+  localparam int     P_ING        = 0;
+  localparam int     P_COPY       = 1;
+  localparam int     P_XREQ       = 2;
+  localparam int     P_XRSP       = 3;
+  localparam int     P_XDONE      = 4;
+  localparam int     P_AXI        = 5;
+  localparam int     PORT_COUNT   = 6;
+  localparam int     R_CORE       = 0;
+  localparam int     R_CFG        = 1;
+  localparam int     R_XLAT       = 2;
 
   localparam bit [19:0] DUMMY_PASID = 20'hFFFFF;
   localparam bit [35:0] DUMMY_VPN   = 36'hF_FFFF_FFFF;
@@ -112,6 +125,7 @@ package lebrija_mcr_ref_pkg;
     bit        fault;
     longint    supply_edge;
     longint    kill_edge  = NEVER;
+    bit        killed_by_xlat_reset;
     longint    reset_edge = NEVER;
     bit        orphan;
     bit [15:0] filled;
@@ -255,6 +269,16 @@ package lebrija_mcr_ref_pkg;
     longint      xlat_release_edge = -1;
     int          cfg_reset_count;
     longint      cfg_reset_edges[$];
+    longint      cfg_stale_edges[$];
+    int          cfg_late_beats;
+    longint      cfg_grant_end = NEVER;
+    bit          cfg_remapped [int];
+    bit          xlat_kill_pending;
+
+    // Edges without transfers on each port, for each reset
+    longint      block_from [3][PORT_COUNT];
+    longint      block_to   [3][PORT_COUNT];
+    string       phase = "";
 
     // Counters, one cumulative history entry per core edge
     longint      cum  [COUNTER_COUNT];
@@ -288,20 +312,38 @@ package lebrija_mcr_ref_pkg;
       rng = new(seed ^ 64'h5151_7777_0000_1234);
       foreach (last_seq[i]) last_seq[i] = -1;
       foreach (cum[i]) cum[i] = 0;
+      foreach (block_from[r, p]) begin
+        block_from[r][p] = NEVER;
+        block_to[r][p]   = NEVER;
+      end
     endfunction
 
     function void error(string msg);
-      errors.push_back($sformatf("edge %0d: %s", now, msg));
+      errors.push_back($sformatf("edge %0d%s: %s", now, phase == "" ? "" : {" [", phase, "]"}, msg));
     endfunction
 
-    // A domain counts as in reset from the edge after the assertion to two
-    // edges after the release, while its synchronizer still holds it.
+    // A reset holds a port from its first edge without a transfer until the
+    // port may rise again after the release
+    function void block_port(int r, int p, longint from);
+      block_from[r][p] = from;
+      block_to[r][p]   = NEVER;
+    endfunction
+
+    function void unblock_port(int r, int p, longint to);
+      block_to[r][p] = to;
+    endfunction
+
+    function bit port_blocked(int p, longint e);
+      for (int r = 0; r < 3; r++) begin
+        if (block_from[r][p] <= e && e <= block_to[r][p]) return 1;
+      end
+      return 0;
+    endfunction
+
+    // The agent treats its domain as in reset from the assertion to two
+    // edges after the release
     function bit in_core_reset();
       return core_reset || (core_release_edge >= 0 && now <= core_release_edge + 2);
-    endfunction
-
-    function bit in_cfg_reset();
-      return cfg_reset || (cfg_release_edge >= 0 && now <= cfg_release_edge + 2);
     endfunction
 
     function bit in_xlat_reset();
@@ -352,6 +394,22 @@ package lebrija_mcr_ref_pkg;
     // ========================================================================
     // Table lookup
     // ========================================================================
+
+    // Valid contexts that hold a PASID, the pending write included
+    function int contexts_of(bit [19:0] pasid);
+      int n = 0;
+      int word = int'(write_addr[11:2]);
+      for (int c = 0; c < CONTEXT_COUNT; c++) begin
+        bit        v = ctx_valid[c];
+        bit [19:0] p = ctx_pasid[c];
+        if (write_pending && word == 'h80 + c && write_new[31]) begin
+          v = 1;
+          p = write_new[19:0];
+        end
+        if (v && p == pasid) n++;
+      end
+      return n;
+    endfunction
 
     function bit [31:0] register_value(bit [11:0] addr);
       int word = int'(addr[11:2]);
@@ -441,7 +499,7 @@ package lebrija_mcr_ref_pkg;
     function void accept(desc_t d);
       descriptor_record r;
       bit [15:0] handle = d[HANDLE_MSB:HANDLE_LSB];
-      if (in_core_reset()) error("descriptor accepted while core_rst_n is asserted");
+      if (port_blocked(P_ING, now)) error("descriptor accepted while a reset holds ing_ready low");
       if (hold_enforced) error("descriptor accepted while CONTROL.hold is set");
       if (seq_by_handle.exists(handle)) begin
         error($sformatf("bench reused handle %h while in flight", handle));
@@ -456,11 +514,12 @@ package lebrija_mcr_ref_pkg;
       if (write_pending) r.add_alt(lookup(d, 1, cfg_reset));
       // Just after the assertion of cfg_rst_n the lookup may still see the
       // tables as they were, and the copies then abort.
-      if (cfg_reset && now <= cfg_assert_edge + 4) begin
+      if (cfg_reset && now <= cfg_assert_edge + 6) begin
         swap_saved_tables();
         r.add_alt(lookup(d, 0, 0));
         swap_saved_tables();
-        r.cfg_resets = cfg_reset_count - 1;
+        r.cfg_resets  = cfg_reset_count - 1;
+        r.late_mapped = 1;
       end
       add_spans(r, r.union_mask());
       inflight[r.seq] = r;
@@ -512,9 +571,28 @@ package lebrija_mcr_ref_pkg;
       return 0;
     endfunction
 
+    // Edge from which the core side has seen the first cfg_rst_n after start;
+    // completions broadcast before it still reach copies
     function longint cfg_reset_after(longint start);
-      foreach (cfg_reset_edges[i]) if (cfg_reset_edges[i] >= start) return cfg_reset_edges[i];
+      foreach (cfg_reset_edges[i]) begin
+        if (cfg_reset_edges[i] >= start) return i < cfg_stale_edges.size() ? cfg_stale_edges[i] : NEVER;
+      end
       return NEVER;
+    endfunction
+
+    function void cfg_reset_seen(longint e);
+      cfg_stale_edges.push_back(e);
+    endfunction
+
+    // A completion of the descriptor's page with this page number arrived
+    // after edge e
+    function bit supplied_since(descriptor_record r, bit [29:0] ppn, longint e);
+      if (!by_ppn.exists(ppn)) return 0;
+      foreach (by_ppn[ppn][i]) begin
+        translation_record t = records[by_ppn[ppn][i]];
+        if (t.pasid == r.pasid() && t.vpn == r.vpn() && t.supply_edge > e) return 1;
+      end
+      return 0;
     endfunction
 
     function string check_translated(descriptor_record r, int dest, bit [29:0] ppn);
@@ -529,6 +607,8 @@ package lebrija_mcr_ref_pkg;
           why = "it was supplied without write permission or with a fault";
         else if (t.supply_edge >= now)
           why = "it was supplied later";
+        else if (t.kill_edge <= now && t.killed_by_xlat_reset)
+          why = $sformatf("xlat_rsp_ready rose at edge %0d after xlat_rst_n, when no translation from before the reset may remain", t.kill_edge);
         else if (t.kill_edge <= now)
           why = $sformatf("an invalidation acknowledged at edge %0d removed it", t.kill_edge);
         else if (r.accept_edge > t.reset_edge)
@@ -588,7 +668,7 @@ package lebrija_mcr_ref_pkg;
       else cum[COUNTER_ERROR_BEATS]++;
       note_fault(cd, dest, err);
 
-      if (in_core_reset()) error("copy beat left while core_rst_n is asserted");
+      if (port_blocked(P_COPY, now)) error("copy beat left while core_rst_n holds copy_valid low");
       if (!seq_by_handle.exists(handle)) begin
         error($sformatf("beat of no descriptor in flight: handle %h dest %0d error %0d last %0d",
                         handle, dest, err, last));
@@ -643,6 +723,25 @@ package lebrija_mcr_ref_pkg;
       if (r.seq < last_seq[dest])
         error($sformatf("%s: left after descriptor %0d to the same destination", tag, last_seq[dest]));
       else last_seq[dest] = r.seq;
+
+      // Copies granted up to four core edges after cfg_rst_n takes effect
+      // leave as they stand, and the output credits hold at most four of
+      // them after that edge. Every other copy from before the reset aborts,
+      // except the copies of a descriptor still in the input or skid
+      // register, which is mapped with the tables written after the reset.
+      if (err == ERROR_NONE && r.cfg_resets < cfg_reset_count && now > cfg_grant_end) begin
+        if (r.late_mapped && supplied_since(r, cd[41:12], cfg_stale_edges.size() > 0 ? cfg_stale_edges[$] : NEVER)) begin
+          cfg_remapped[r.seq] = 1;
+          if (cfg_remapped.size() > 2)
+            error($sformatf("%s: %0d descriptors from before the cfg_rst_n at edge %0d were replicated after it, but the input and skid registers hold two",
+                            tag, cfg_remapped.size(), cfg_assert_edge));
+        end else begin
+          cfg_late_beats++;
+          if (cfg_late_beats > OUT_CREDITS)
+            error($sformatf("%s: translated beat of a copy from before the cfg_rst_n at edge %0d; %0d such beats after edge %0d, but only the %0d output credits can hold granted copies",
+                            tag, cfg_assert_edge, cfg_late_beats, cfg_grant_end, OUT_CREDITS));
+        end
+      end
 
       // Translation
       case (err)
@@ -703,7 +802,7 @@ package lebrija_mcr_ref_pkg;
       bit     justified = 0;
       longint key = page_key(pasid, vpn);
       if (trace) $display("TRACE %0d request tag %0d pasid %h page %h", now, tag, pasid, vpn);
-      if (in_core_reset() || in_xlat_reset()) error("translation request accepted during a reset");
+      if (port_blocked(P_XREQ, now)) error("translation request accepted while a reset holds xlat_req_valid low");
       cum[COUNTER_REQUESTS]++;
       foreach (inflight[s]) begin
         descriptor_record r = inflight[s];
@@ -713,7 +812,7 @@ package lebrija_mcr_ref_pkg;
         end
       end
       // A request prepared before core_rst_n may leave just after it
-      if (!found && dropped_pages.exists(key) && now <= core_release_edge + 64) found = 1;
+      if (!found && dropped_pages.exists(key) && (core_reset || now <= core_release_edge + 64)) found = 1;
       if (!found)
         error($sformatf("request tag %0d for PASID %h page %h that no waiting copy needs", tag, pasid, vpn));
       else if (strict_requests && !justified)
@@ -786,8 +885,8 @@ package lebrija_mcr_ref_pkg;
       cum[COUNTER_INVALIDATIONS]++;
     endfunction
 
-    // Reset of the xlat domain leaves the invalidation unacknowledged; the
-    // agent sends it again.
+    // xlat_rst_n leaves the invalidation unacknowledged, and the agent
+    // forgets it
     function void inval_drop();
       inv_pending  = 0;
       inv_last_end = now;
@@ -803,20 +902,26 @@ package lebrija_mcr_ref_pkg;
     endfunction
 
     function void core_reset_assert();
-      int seqs[$];
-      foreach (inflight[s]) dropped_pages[page_key(inflight[s].pasid(), inflight[s].vpn())] = 1;
       if (trace) $display("TRACE %0d core reset assert", now);
       core_reset       = 1;
       core_assert_edge = now;
+      clear_lo      = now;
+      clear_hi      = NEVER;
+      base_lo_taken = 0;
+      base_hi_taken = 0;
+    endfunction
+
+    // Beats and descriptors of the first two core edges after the assertion
+    // are real transfers; the rest of the block is dropped after them
+    function void core_reset_drop();
+      int seqs[$];
+      if (trace) $display("TRACE %0d core reset takes effect", now);
+      foreach (inflight[s]) dropped_pages[page_key(inflight[s].pasid(), inflight[s].vpn())] = 1;
       foreach (inflight[s]) seqs.push_back(s);
       foreach (seqs[i]) retire(inflight[seqs[i]]);
       kill_all_for_new_copies();
       fault_valid   = 0;
       fault_unknown = 0;
-      clear_lo      = now;
-      clear_hi      = NEVER;
-      base_lo_taken = 0;
-      base_hi_taken = 0;
     endfunction
 
     function void core_reset_release();
@@ -845,15 +950,10 @@ package lebrija_mcr_ref_pkg;
         ctx_valid[c] = 0;
         ctx_pasid[c] = 0;
       end
-      hold          = 0;
-      hold_enforced = 0;
-      if (write_pending) begin
-        write_pending = 0;
-        if (write_held) held_end = now;
-        if (write_addr[11:8] == 4'h2) context_write_end = now;
-        if (write_clear_counters) clear_hi = now + 4;
-        if (write_clear_fault) fault_unknown = 1;
-      end
+      hold           = 0;
+      hold_enforced  = 0;
+      cfg_late_beats = 0;
+      cfg_remapped.delete();
       kill_all_for_new_copies();
     endfunction
 
@@ -863,11 +963,29 @@ package lebrija_mcr_ref_pkg;
       cfg_release_edge = now;
     endfunction
 
+    // The agent forgets every invalidation with the reset and may reuse
+    // the pages at once; the block finishes them on its own
     function void xlat_reset_assert();
       if (trace) $display("TRACE %0d xlat reset assert", now);
-      xlat_reset       = 1;
-      xlat_assert_edge = now;
-      xlat_reset_edge  = now;
+      xlat_reset        = 1;
+      xlat_assert_edge  = now;
+      xlat_reset_edge   = now;
+      xlat_kill_pending = 1;
+      remap_all();
+    endfunction
+
+    // When xlat_rsp_ready first rises after xlat_rst_n, no translation from
+    // before the reset is left in the block
+    function void xlat_ready_seen(longint e);
+      if (!xlat_kill_pending || xlat_reset || now <= xlat_release_edge) return;
+      if (trace) $display("TRACE %0d xlat_rsp_ready up after xlat reset", now);
+      foreach (records[i]) begin
+        if (records[i].kill_edge > e) begin
+          records[i].kill_edge = e;
+          records[i].killed_by_xlat_reset = 1;
+        end
+      end
+      xlat_kill_pending = 0;
     endfunction
 
     function void xlat_reset_release();
@@ -900,7 +1018,7 @@ package lebrija_mcr_ref_pkg;
       int        word = int'(addr[11:2]);
       bit [31:0] old;
       bit [31:0] value;
-      if (in_cfg_reset()) error("AXI write accepted while cfg_rst_n is asserted");
+      if (port_blocked(P_AXI, now)) error("AXI write accepted while cfg_rst_n holds the slave");
       if (write_pending) error("bench issued a second AXI write before the response");
       if (trace) $display("TRACE %0d register write %h data %h strobes %h", now, addr, data, strb);
       write_pending        = 1;
@@ -968,6 +1086,9 @@ package lebrija_mcr_ref_pkg;
       last_write_done = now;
       if (write_addr[11:8] == 4'h2) context_write_end = now;
       if (!writable(write_addr)) return;
+      // A response taken after cfg_rst_n fell is complete, but the reset
+      // clears the tables after it
+      if (cfg_reset) return;
       if (word == 0) begin
         hold          = write_new[0];
         hold_enforced = write_new[0];
@@ -1007,6 +1128,8 @@ package lebrija_mcr_ref_pkg;
     function void reg_write_abandon();
       if (write_pending && write_held) held_end = now;
       if (write_pending && write_addr[11:8] == 4'h2) context_write_end = now;
+      if (write_pending && write_clear_counters) clear_hi = now + 4;
+      if (write_pending && write_clear_fault) fault_unknown = 1;
       write_pending = 0;
     endfunction
 
@@ -1020,7 +1143,7 @@ package lebrija_mcr_ref_pkg;
       count_check_t c;
       string        where = $sformatf("read of %h (address at edge %0d)", addr, address_edge);
 
-      if (cfg_reset) error("AXI read answered while cfg_rst_n is asserted");
+      if (port_blocked(P_AXI, now)) error("AXI read answered while cfg_rst_n holds the slave");
       if (now <= address_edge) error($sformatf("%s: data with its address", where));
       if (resp != expected_resp) error($sformatf("%s: response %0d, expected %0d", where, resp, expected_resp));
       if (!readable(addr)) begin
