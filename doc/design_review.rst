@@ -77,10 +77,10 @@ records.
        the grant edge. The first copy left with the second copy's page, and
        the second lost its grant.
      - Serious
-     - The grant registers a one-hot select and the header index. The head
-       is read in place and a pop moves only the read pointer, so the popped
-       entry keeps its page and error code through the next cycle, where the
-       select reads them (sections 2.4 and 4.1).
+     - The grant registers the one-hot winner and the offered header
+       indices. The head is read in place and a pop moves only the read
+       pointer, so the popped entry keeps its page and error code through the
+       next cycle, where the select reads them (sections 2.4 and 4.1).
      - +test=workload (240 back-to-back hits to one destination with distinct
        pages, every beat checked by the reference model).
    * - R5
@@ -89,11 +89,13 @@ records.
        edge 6 gave the beat at edge 8 and a copy leaving at edge 10, against
        the limit of nine.
      - Serious
-     - The header macros sample the address from the arbiter at the grant
-       edge, the first copy leaves at edge 8, and the output credit loop is
-       three cycles with four beats (sections 2.1 and 11.3).
+     - The grant edge registers the winner and the offered header indices,
+       the header macros read at the next edge, and the beat enters the port
+       register at the edge after that, so the first copy leaves at edge 9,
+       at the limit. The output credit loop is five cycles with five credits
+       and five beats (sections 2.1, 4.1, 4.3 and 11.3).
      - +test=workload (first-copy latency of eight writes into an idle block,
-       failed above 8 cycles).
+       failed above 9 cycles, measured 9 cycles at commit 83855e1).
    * - R6
      - Hit throughput fell at QUEUE_DEPTH = 4
      - A queue slot was held from edge 2 to the grant, and the six-cycle
@@ -242,9 +244,9 @@ the same form.
      - Lookup stage 1 has two entries and reads the cache only with a queue
        or head place reserved, and a full spare entry holds the ingress
        (section 3.2).
-     - Model slice_pipeline, and its mutant slice_pipeline_as_planned. The
-       model holds stage 3 instead, so the RTL's form rests on its overflow
-       assertions, active in every testbench run. +test=invalidate +seed=2
+     - Model slice_pipeline, which reserves a place before the read as the
+       RTL does, and its mutant slice_pipeline_as_planned. The RTL's overflow
+       assertions are active in every testbench run. +test=invalidate +seed=2
        (20 missing copies to two destinations with every completion held,
        more than their 7 credits each, then released).
    * - M2
@@ -296,10 +298,15 @@ the review and the change that followed.
        operation started at the issuing edge makes its first access
        (specification, section 3.2). An assertion fails if stage 2 holds a
        copy without a read of its own.
-     - Model slice_pipeline with two sets. +test=caches +seed=10, whose
-       stalled-lookup step holds a queue full behind a miss with copies of
-       one tag in the lookup stages while another PASID's walk passes set
-       255, with the assertion active.
+     - +test=caches +seed=10, phase stalled_lookup_other_set. A copy to set
+       9 waits behind a REQUESTED head or a stopped copy port while a page
+       invalidation or a walk of another PASID reads set 255, which holds an
+       entry of the copy's context and tag, and the walk is also started at
+       ten offsets around the copy's read. The assertion is active throughout.
+       Model slice_pipeline with two sets, and its mutants
+       slice_pipeline_stage2_waits and
+       slice_pipeline_stage2_waits_outputs_held, which put back the plan's
+       stage-2 wait and are reported.
    * - S2
      - Asynchronous reset assertion split a transfer
      - core_rst_n fell 600 ps before an xlat_clk edge with a completion
@@ -318,10 +325,13 @@ the review and the change that followed.
        withdrawn only while both core resets are high. The interface
        specification, section 6.1, gives the edges at which each port
        falls and how transfers before them count.
-     - +test=resets +seed=6, which checks the port edges of the interface
-       specification, section 6.1, at every reset, with reset pins also
-       changed at points inside a cycle, and the power-up of every run from
-       a random register state.
+     - +test=resets +seed=6, phase reset_between_edges. Each reset pin falls
+       1,250, 600 or 100 ps ahead of the xlat_clk edge at which a completion
+       transfers, and rises between edges too. All 16 tags must then be in
+       use at once, every destination must drain, and the counters must
+       agree with the agents' transfers. In every run a monitor fails a ready
+       or valid that changes between its port clock's edges, and the
+       power-up starts from a random register state.
    * - S3
      - xlat_rst_n alone lost an accepted invalidation
      - An invalidation of a cached page was accepted, then xlat_rst_n came
@@ -337,10 +347,12 @@ the review and the change that followed.
        leave before xlat_rsp_ready and the request selector resume. The
        agent treats every earlier request and invalidation as finished when
        xlat_rsp_ready rises (specification, section 8.4).
-     - +test=protocol +seed=11, whose step after the invalidation asserts
-       xlat_rst_n with a page invalidation accepted and not yet acknowledged
-       while HIT copies of that page wait in several slices, and
-       +test=resets +seed=6 in mid-traffic.
+     - +test=protocol +seed=11, phase xlat_reset_after_invalidation. HIT
+       copies of a page cached in eight destinations wait behind a stopped
+       copy port, a page invalidation is accepted, and xlat_rst_n falls 0 to
+       7 core cycles later, before or after its broadcast. The agent reuses
+       the page, and no copy may leave with the old page once xlat_rsp_ready
+       has risen. +test=resets +seed=6 in mid-traffic.
    * - S4
      - HIT copies survived cfg_rst_n
      - A HIT copy of PASID 7 in context 3 waited with copy_ready low while
@@ -355,10 +367,12 @@ the review and the change that followed.
        tables. Every copy not yet granted leaves with copy_error 3, except
        FAULT copies, and every cache is cleared. An assertion fails if the
        reset ends before both were sent (specification, section 8.3).
-     - +test=tables +seed=5, whose step holds HIT copies behind copy_ready
-       low or a REQUESTED head across cfg_rst_n, then invalidates the page or
-       rewrites the context with a global invalidation, and requires
-       copy_error 3 for each. +test=resets +seed=6 in mid-traffic.
+     - +test=tables +seed=5, phase cfg_reset_hit_copies. HIT copies wait
+       behind a full copy port or a REQUESTED head across cfg_rst_n. The
+       agent then invalidates the page and reuses it, or context 3 takes
+       another PASID and the agent invalidates every entry, and every watched
+       copy must leave with copy_error 3. +test=resets +seed=6 in
+       mid-traffic.
    * - S5
      - Same PASID in two contexts hung a destination
      - With PASID 7 in context 3 and a REQUESTED copy of context 3, writing
@@ -372,7 +386,10 @@ the review and the change that followed.
        carries a mask of every valid context with its PASID. Writing one
        PASID into several contexts stays legal and answers OKAY, as the
        interface specification, section 5, now says.
-     - +test=tables +seed=5, whose step writes the PASID of context 3 into
-       context 1 while a copy of context 3 is REQUESTED, requires OKAY, and
-       then invalidates by page and by PASID, and +test=caches +seed=10,
-       which clears the higher of two contexts with one PASID.
+     - +test=tables +seed=5, phase pasid_in_two_contexts. The PASID of
+       context 3 is written into context 1 while a copy of context 3 is
+       REQUESTED, and the write must answer OKAY. Both contexts then take the
+       same page with tags of their own, and a page and then a PASID
+       invalidation must reach the HIT copies and cache entries of both.
+       +test=caches +seed=10, which clears the higher of two contexts with
+       one PASID.

@@ -219,7 +219,7 @@ destination does not stop the others.
 
 While copy_ready stays high, the copy port carries one beat each core cycle
 whenever a translated copy is waiting. The first copy of a write whose copies
-all hit, accepted into an idle block, leaves at the eighth core_clk edge after
+all hit, accepted into an idle block, leaves at the ninth core_clk edge after
 acceptance. A hit stream to one destination runs at one copy a cycle.
 
 4. Outcomes where requests meet
@@ -232,10 +232,12 @@ address or resource. "Order is free" means that either outcome is correct.
 Case                                       Outcome
 ========================================== ==================================================================
 Two destinations miss one page together    One request with one tag is sent. Both copies take its completion.
-Completion meets a copy in a lookup stage  The copy takes the completion's result and its own lookup is ignored.
-                                           No second request is sent.
-Invalidation meets a copy in a lookup      The copy becomes a miss and is requested.
-stage
+Completion meets a copy in a lookup stage  The copy takes the completion's result and its own lookup is ignored,
+                                           or keeps a cache hit that its lookup had already found. Order is
+                                           free. No second request is sent.
+Invalidation meets a copy in a lookup      The copy becomes a miss and is requested. A copy whose lookup had
+stage                                      already found a read-only entry keeps that fault and leaves with
+                                           copy_error 1.
 Invalidation meets a MISS or REQUESTED     No change. A REQUESTED copy takes its completion when it arrives.
 copy
 Invalidation meets a queued HIT copy, or   The copy becomes a miss and is requested again.
@@ -370,15 +372,24 @@ tag. A response accepted before xlat_rsp_ready falls under core_rst_n is
 processed, so a completion frees its tag and an invalidation is acknowledged
 after the reset. An AXI write or read whose address or data was accepted under
 cfg_rst_n gets no response, and a response taken in the window is complete.
-Under xlat_rst_n, a request transferred in the window is forgotten by both
-sides, since the agent is reset too and the request table is cleared. A
-completion transferred in the window is applied like any other, so its copies
-take its result. A copy that takes a translation from it either leaves with
-that translation before xlat_rsp_ready rises again, or returns to the miss
-state with the rest (section 6.2), and either outcome is correct. A copy that
-takes a fault leaves with copy_error 1. An invalidation transferred in the
-window is never acknowledged, and the clearing of xlat_rst_n covers it. An
+Under xlat_rst_n the agent is reset with the block, and both sides forget
+every request, completion and invalidation transferred in the window as far
+as tags and acknowledgements go. A request transferred then is never
+completed, and its tag is free with the cleared request table. An invalidation
+transferred then is never acknowledged, and the clearing of xlat_rst_n covers
+it. The agent may still transfer a completion in the window, such as one that
+it offered before its own reset took effect, and need not withdraw it. The
+block applies such a completion to the copies like any other if its tag was
+outstanding, and otherwise ignores it. A copy that takes a translation from it
+either leaves with that translation before xlat_rsp_ready rises again, or
+returns to the miss state with the rest (section 6.2), and either outcome is
+correct. A copy that takes a fault leaves with copy_error 1. An
 acknowledgement transferred in the window is complete.
+
+REQUESTS and INVALIDATIONS count a request or an acknowledgement transferred
+at xlat_clk edge 1 of xlat_rst_n, and do not count one transferred at edge 2,
+because the reset reaches the core side of the crossing before that event
+does.
 
 Every reset releases at own edge 2 after the input rises. A port's ready or
 valid that the reset held low can be high from just after that edge, so the
@@ -414,17 +425,21 @@ cfg_rst_n        Clears the group and context tables and CONTROL, and abandons a
                  write. It takes effect in the core at core_clk edge T, the first core_clk edge
                  after cfg_clk edge 2. A completion transferred before T is applied as usual, and
                  one transferred at T or later frees its tag and matches nothing. A copy granted to
-                 the copy port up to edge T + 4 leaves as it stands. Every other copy in the block
-                 leaves as a beat with copy_error 3, whether or not it holds a translation, except
-                 a copy that holds a fault, which leaves with copy_error 1. Every copy of a
-                 descriptor that was mapped before the tables were cleared and had not yet entered
-                 its destination also leaves with copy_error 3. A descriptor still in the input
-                 registers is mapped only when it leaves them, with the tables as they are
-                 then. While they are still clear it is unmapped and leaves as one beat with
-                 copy_error 2, and once they have been written again it is replicated and
-                 translated as usual. Every cache is cleared. All of this happens while the
-                 reset is asserted, before any register write can reach the tables. ing_ready
-                 stays low until every cache is cleared.
+                 the copy port up to edge T + 4 leaves as it stands. A beat leaves three or more
+                 edges after its grant, so one granted at T + 4 leaves at T + 7 at the earliest.
+                 At most five such beats, one for each output credit, leave after edge T + 4.
+                 Every other copy in the block leaves as a beat with copy_error 3, whether or
+                 not it holds a translation, except a copy that holds a fault, which leaves with
+                 copy_error 1. Every copy of a descriptor that was mapped before the tables were
+                 cleared and had not yet entered its destination also leaves with copy_error 3.
+                 A descriptor still in the input registers is mapped only when it leaves them,
+                 with the tables as they are then. While they are still clear it is unmapped
+                 and leaves as one beat with copy_error 2, and once they have been written
+                 again it is replicated and translated as usual. Only the input register and
+                 the skid register behind it hold such descriptors, so at most two of them are
+                 replicated with the rewritten tables after each reset. Every cache is cleared.
+                 All of this happens while the reset is asserted, before any register write can
+                 reach the tables. ing_ready stays low until every cache is cleared.
 xlat_rst_n       Clears the table of outstanding requests and every register of the translation
                  interface. The translation agent must be reset with it and forget every request,
                  response and invalidation that it holds. An acknowledgement waiting on xlat_done
@@ -442,6 +457,7 @@ xlat_rst_n       Clears the table of outstanding requests and every register of 
 
 ing_ready is low while core_rst_n or cfg_rst_n is in effect, and xlat_rst_n
 alone does not lower it. It rises at most 300 core cycles after the end of the
-last reset when no invalidation or held context write is in progress. After
-xlat_rst_n the agent must send no completion for a request made before the
-reset. Unmapped beats and copies to the same copy_dest leave in any order.
+last reset when no invalidation or held context write is in progress. From
+xlat_clk edge 3 of xlat_rst_n on, the agent must send no completion for a
+request made before the reset (section 6.1 gives the window before it).
+Unmapped beats and copies to the same copy_dest leave in any order.

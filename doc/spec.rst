@@ -9,8 +9,9 @@ translated copy for each destination port of its group. Every destination has
 its own translation cache, translation pipeline and ordering queue, so a miss
 in one destination does not hold up the others while that destination's queue
 has room. A 17-way arbiter sends one copy per core cycle to the crossbar. The
-block is one flat level on ASAP7 at 1.5 GHz, with 35 SRAM macros and 82,748
-synthesized cells at QUEUE_DEPTH = 4 (section 1.2).
+block is one flat level on ASAP7 at 1.5 GHz, with 35 SRAM macros and 84,267
+synthesized cells at QUEUE_DEPTH = 4 (synthesis of commit 4960645, section
+1.2).
 
 The ports, descriptor fields, registers, reset outcomes and the outcome of
 every pair of requests that can meet are given in the interface specification.
@@ -68,15 +69,16 @@ QUEUE_DEPTH Cells        Area with macros (um2)
 12          133,715      43,313
 =========== ============ ================================
 
-An entry costs about 310 cells, so the queues take about 20,000 cells at
-depth 4 and the rest of the block about 74,000. No depth in the accepted range comes near
-84,000 cells, so the depth is set to 4, the nearest, and the planned size is
-corrected to about 94,000 cells. At depth 12 the block would pass the 110,000
-cells that one sign-off run fits. Depth 4 saves about 30% of the cells of
-depth 12, not the 40% expected. At depth 4 a destination holds at most five
-copies that have read the cache (four queued and one at the head),
-so at most five misses wait in one destination. Hit throughput is unchanged
-(section 11.1).
+An entry costs about 310 cells, so the queues take about 20,000 cells at depth
+4 and the rest of the block about 74,000. No depth in the accepted range comes
+near 84,000 cells, so the depth is set to 4, the nearest, and the planned size
+is corrected to about 94,000 cells. At depth 12 the block would pass the
+110,000 cells that one sign-off run fits. Later timing changes brought depth 4
+to 82,748 cells, and it is 84,267 cells in the synthesis of commit 4960645.
+Depth 4 saves about 30% of the cells of depth 12, not the 40% expected. At
+depth 4 a destination holds at most five copies that have read the cache (four
+queued and one at the head), so at most five misses wait in one destination.
+Hit throughput is unchanged (section 11.1).
 
 2. Pipeline
 ===========
@@ -105,12 +107,14 @@ Edge Stage
 9    First copy leaves
 ==== ==========================================================================================
 
-The first copy therefore leaves eight cycles after acceptance, one cycle inside
-the limit of nine. The header macros take their read address directly from the
-arbiter's index mux in the grant cycle, because a registered read address
-would add two edges and miss the limit. The other copies of the write follow
-one per cycle. A copy leaves lookup stage 1 at edge 2 only if its slice's
-cache port is free and a queue entry is reserved for it (section 3.2).
+The first copy therefore leaves nine cycles after acceptance, within the limit
+of nine and with no cycle to spare. The header macros sample a read address
+that the grant edge registered, not one taken from the arbiter in the grant
+cycle, since the arbitration and the macros' setup do not fit one core period
+together. The registered read address adds the one edge between grant and
+read. The other copies of the write follow one per cycle. A copy leaves lookup
+stage 1 at edge 2 only if its slice's cache port is free and a queue entry is
+reserved for it (section 3.2).
 
 2.2 Ingress
 -----------
@@ -118,7 +122,10 @@ cache port is free and a queue entry is reserved for it (section 3.2).
 The input register and ing_ready are on an ungated clock branch, so the first
 descriptor into an idle block is captured. A skid register behind the input
 register takes the descriptor accepted in the cycle in which ing_ready falls,
-since ing_ready is driven from a register. Between edges 0 and 1 the group
+since ing_ready is driven from a register. The leaf gates of both registers
+open on registers alone, because ing_valid arrives too late for a gate enable.
+The input register loads whenever it is free and a descriptor can arrive, and
+its valid bit alone says whether one did. Between edges 0 and 1 the group
 table gives the 16-bit bitmap, the context table gives the lowest-numbered
 valid context whose PASID matches, and the bit of src_port is cleared. At
 edge 1 a free header index and the destination credits are registered.
@@ -342,12 +349,14 @@ grants do not wait on the table lookup by tag. That cycle then carries no
 broadcast.
 
 A completion's mask holds the context of the tag's entry, and its page is the
-entry's page. A copy in a lookup stage that takes a completion ignores its own
-lookup result. The result is HIT with xlat_rsp_ppn, or FAULT when
-xlat_rsp_fault is set or xlat_rsp_write_ok is clear. Unless fault is set, each
-slice that had a matching copy then fills its cache (section 3.6). A
-completion for a tag that is not busy, or whose entry is stale, matches
-nothing.
+entry's page. A copy in lookup stage 1 or 2 that takes a completion ignores
+its own lookup result. In stage 3 the copy's lookup is resolved first and the
+broadcast is applied to that result, so a completion serves a copy whose read
+missed and leaves a read hit as it is (section 5.3). The result is HIT with
+xlat_rsp_ppn, or FAULT when xlat_rsp_fault is set or xlat_rsp_write_ok is
+clear. Unless fault is set, each slice that had a matching copy then fills its
+cache (section 3.6). A completion for a tag that is not busy, or whose entry
+is stale, matches nothing.
 
 The tag's entry stops matching the selector's search at the edge at which the
 completion is broadcast. A copy that misses after that edge therefore sends a
@@ -402,24 +411,25 @@ so a completion never waits behind one.
 -----------
 
 The 17-way round-robin arbiter grants one copy per cycle over the 16 queue
-heads and the error path, whenever an output credit is free. The grant
-registers a one-hot select and the header index of the granted copy, and the
-header macros sample the read address at the same edge. In the next cycle the
-select takes the physical page and error code from the entry that the granted
-slice popped, which keeps them through that cycle (section 2.4), and gives the
-destination.
-The loop from each slice's read pointer and grantable bits through the
+heads and the error path, whenever an output credit is free. The grant edge
+registers the one-hot winner twice, and the 17 header indices that the
+requesters offer, all without an enable, so the arbiter ends at plain register
+inputs. In the next cycle one copy of the winner selects the granted header
+index, which the header macros sample at the following edge. The other copy
+selects the physical page and error code from the entry that the granted slice
+popped, which keeps them through that cycle (section 2.4), and gives the
+destination. Each select therefore drives half the load. The page, error code,
+destination and header index are registered in a beat stage at the edge at
+which the macros read, and the header is released from that stage (section
+4.2). The loop from each slice's read pointer and grantable bits through the
 arbiter and back to the read pointer is the critical path of the block and
 cannot take a second cycle. Its budget is in section 11.2.
 
 The masked and the plain priority searches run side by side, and the next
 priority mask is the prefix of the search that chose the winner, so it needs
-no logic after the grant. The credit check enters the grant last. Only the
-7-bit header index is selected in the grant cycle, for the header macros, and
-it comes from two trees of two-way selects, one over the masked and one over
-all requests, whose selects are the requests themselves. The trees run beside
-the priority search, so the index does not wait for the one-hot winner and
-its fan-out. The grant is one-hot and each slice's pop is its own bit of it.
+no logic after the grant. The credit check enters the grant last. Nothing is
+selected by the winner in the grant cycle, so the loop ends at the pops. The
+grant is one-hot and each slice's pop is its own bit of it.
 
 The queue pointers, valid bits and grantable bits of the 16 slices, the
 arbiter and the grant registers share one clock branch, gated only as a
@@ -434,28 +444,35 @@ copy bitmap are registered at allocation, and the count of the bitmap is
 written from those registers at the next edge, which keeps the fan-out
 decision and the copy count off the 128 count enables. An unmapped
 descriptor's bitmap holds its one beat. The earliest grant of a header, an
-unmapped beat, comes at that edge, so its decrement follows the write. The
-count of a granted header is decremented in the
-cycle after the grant through a decrementer of its own, so consecutive grants
-of one header never read a stale count. The beat whose decrement reaches zero
-carries copy_last, and its header index returns to the free list in the same
-cycle.
+unmapped beat, comes at that edge, and its decrement two edges later. The
+count of a granted header is decremented in the cycle after the header read,
+from the beat stage of section 4.1, through a decrementer of its own, so
+consecutive grants of one header never read a stale count. The beat whose
+decrement reaches zero carries copy_last, and its header index returns to the
+free list in the same cycle.
 
 4.3 Output FIFO and credits
 ---------------------------
 
-The output FIFO holds four beats, and its head is the port register. The
-arbiter holds four credits. A credit is taken at a grant and returns at the
-edge at which its beat leaves. copy_ready reaches only registers, each through
-a gate or two, so copy_ready has a full cycle from its pin less its outside
-delay. The credit counts with and without a departure are both formed ahead,
-and copy_ready selects one. The port register loads through a leaf gate whose
-enable is the only logic between copy_ready and its 199 bits. A granted beat
-is written at the FIFO's write pointer in every case, and the pointer moves
-only when the beat does not go straight to the port. The fault record follows
-the beat on the port and is kept when that beat leaves. Section 11.3
-shows that four credits keep the port busy every cycle while copy_ready stays
-high.
+The output FIFO holds five beats, the port register and four behind it, and
+the arbiter holds five credits. A credit is taken at a grant and returns one
+edge after its beat leaves, from a register of the departure, so copy_ready
+reaches neither the credit counter nor the arbiter. The credit count is formed
+ahead with and without a grant, and the grant only selects one.
+
+copy_ready reaches only registers of the output path, each through a gate or
+two, so it has a full cycle from its pin less its outside delay. The next
+values of the FIFO's pointers, count and port valid bit are formed ahead for a
+departure and for none, and copy_ready selects one. The port register has no
+leaf gate, because copy_ready arrives too late for a gate enable. It loads
+through a 2:1 data mux ahead of each of its 199 bits, with which copy_ready
+selects between the held beat and the next one. Every beat from the beat stage
+is written at the FIFO's write pointer, through that entry's leaf gate, and
+the pointer moves only when the beat does not go straight to the port, so no
+gate enable holds copy_ready. copy_last and copy_error are reset, so they are
+known before the first beat. The fault record follows the beat on the port and
+is kept when that beat leaves. Section 11.3 shows that five credits keep the
+port busy every cycle while copy_ready stays high.
 
 A translated beat carries the header with bits 47:12 replaced by the
 zero-extended physical page. FAULT, ABORTED and unmapped beats carry the header
@@ -468,13 +485,14 @@ unchanged.
 -----------------
 
 An invalidation is matched against every valid context whose PASID equals
-xlat_rsp_pasid, so a PASID held by two contexts is removed from both. A
-global invalidation matches every context and every copy. The broadcast turns
-every matching HIT copy in a queue, its head included, back to MISS, and
-every matching copy in a lookup stage to MISS whatever its lookup finds. MISS,
-REQUESTED and FAULT copies are left as they are. Each slice then clears the
-matching entries from its cache with a page clear, a context walk or a full
-clear (section 3.6).
+xlat_rsp_pasid, so a PASID held by two contexts is removed from both. A global
+invalidation matches every context and every copy. The broadcast turns every
+matching HIT copy in a queue, its head included, back to MISS, and every
+matching copy in lookup stage 1 or 2 to MISS whatever its lookup finds. In
+stage 3 the lookup is resolved first, so a read hit becomes MISS and a
+read-only hit stays FAULT (section 5.3). MISS, REQUESTED and FAULT copies are
+left as they are. Each slice then clears the matching entries from its cache
+with a page clear, a context walk or a full clear (section 3.6).
 
 xlat_rsp_ready stays low from the acceptance of an invalidation until its
 acknowledgement has transferred. The acknowledgement is offered on xlat_done
@@ -487,16 +505,20 @@ at the first xlat_clk edge after all of the following hold:
 
 The third condition is kept by a count of the beats that the output path
 holds, taken two cycles after the broadcast reaches the slices, which includes
-a grant made in the compare cycle. Each beat that leaves from then on counts it
-down. A cache read issued before the clear needs no wait of its own, because
-its copy is in a lookup stage and takes part in the broadcast, and stages 2
-and 3 are empty two cycles later. An invalidation accepted before core_rst_n
-restarts its sequence after the reset and waits for the post-reset clear.
+a grant made in the compare cycle. Each beat that leaves from then on counts
+it down. A cache read issued before the clear needs no wait of its own,
+because its copy is in a lookup stage and takes part in the broadcast, and
+stages 2 and 3 are empty two cycles later. A read hit resolved in stage 3 in
+the broadcast cycle is MISS when it enters the queue, so only the granted
+beats can still carry the removed page. An invalidation accepted before
+core_rst_n restarts its sequence after the reset and waits for the post-reset
+clear.
 
-A FAULT copy that took its result from a read-only cache entry keeps it, so it
-can leave with copy_error 1 after the acknowledgement of an invalidation that
-removed that entry. The rule that no copy leaves with a removed translation
-covers translated copies only.
+A FAULT copy that took its result from a read-only cache entry keeps it, also
+when its lookup is resolved in the invalidation's own cycle, so it can leave
+with copy_error 1 after the acknowledgement of an invalidation that removed
+that entry. The rule that no copy leaves with a removed translation covers
+translated copies only.
 
 5.2 Order of operations
 -----------------------
@@ -518,16 +540,34 @@ outcome. The pipeline model checks each rule (section 12).
 ================================================= ============================================================
 Events in one cycle                               Outcome
 ================================================= ============================================================
-Completion and a lookup result                    Completion's result, lookup result ignored
-Invalidation and a lookup hit                     MISS
+Completion and a copy in lookup stage 1 or 2      Completion's result, lookup result ignored
+Completion and a lookup result in stage 3         Lookup resolved first. A read hit stays HIT or FAULT with the
+                                                  cached entry, and a read miss takes the completion's result
+Invalidation and a copy in lookup stage 1 or 2    MISS
+Invalidation and a lookup result in stage 3       Lookup resolved first. A read hit becomes MISS, and a
+                                                  read-only hit stays FAULT
 Completion and the selector's pick of the copy    Completion's result. The MARK is not sent, and the copy is
                                                   not marked REQUESTED
-Broadcast and a pop that reloads the head         The reloaded head takes the broadcast's result
+Broadcast and a pop                               The next entry becomes the head with the broadcast's result
 Invalidation and a grant of the matching copy     The grant wins. The copy leaves with its old translation,
                                                   counts as granted before the invalidation, and the
                                                   acknowledgement waits for its beat
 Completion broadcast and the selector's search    The search no longer finds the tag
 ================================================= ============================================================
+
+Lookup stage 3 resolves its lookup before it applies the broadcast of its
+cycle, which is the order in which the copy would meet that broadcast in the
+queue one cycle later. The order is settled and correct for both kinds. A
+completion that meets a read hit is a translation of the same context and page
+as the cached entry, and no invalidation broadcast before the read removed
+that entry, since it would have cleared the entry before the read or turned
+the copy into MISS. The hit is therefore as valid as the completion, and
+unless the completion is a fault the slice still fills, which rewrites the
+page in its own way. An invalidation that meets a read hit turns it into MISS
+before it enters the queue, so the copy is requested again and the
+acknowledgement needs to wait only for granted beats (section 5.1). A
+read-only hit stays FAULT, which is safe because a FAULT copy writes nothing.
+Its beat carries the header unchanged with copy_error 1.
 
 6. Configuration tables
 =======================
@@ -732,22 +772,28 @@ sent in between.
 Each broadcast waits at most for one completion and one invalidation ahead of
 it. The INVALIDATE is therefore granted by edge T + 2 and reaches the queues
 at edge T + 4, where a grant in the same cycle wins, and the ABORT follows
-within a few cycles. The minimum reset of 32 core cycles ends well after
-both. One assertion fails if the INVALIDATE is granted later than T + 2, and
-another if cfg_rst_n is released before both were sent. No register write can reach the
-tables before the release, so no context write meets a copy from before the
-reset.
+within a few cycles. The minimum reset of 32 core cycles ends well after both.
+A copy granted up to edge T + 4 leaves with what it holds. The grant is the
+edge at which its slice pops, so the registered header read of section 4.1
+delays such a beat by one edge, to T + 7 at the earliest for a grant at T + 4,
+but does not move the bound. The five output credits leave at most five such
+beats in the output path after edge T + 4. One assertion fails if the
+INVALIDATE is granted later than T + 2, and another if cfg_rst_n is released
+before both were sent. No register write can reach the tables before the
+release, so no context write meets a copy from before the reset.
 
 A descriptor whose group and context were looked up before the tables were
 cleared, and whose copies had not yet entered their slices, sends its copies
 in as ABORTED, so each leaves with copy_error 3. A descriptor still in the
 input or skid register is looked up only when it moves to the fan-out stage,
-with the tables as they are then. While they are still clear it finds no
-valid context and leaves as one unmapped beat with copy_error 2, and once
-software has written them again it is replicated as usual. ing_ready stays
-low from the
-assertion until both the release and the clear have finished, because the
-tables behind the ingress are in reset.
+with the tables as they are then. While they are still clear it finds no valid
+context and leaves as one unmapped beat with copy_error 2, and once software
+has written them again it is replicated as usual. Only those two registers
+hold descriptors that have not been looked up, and a descriptor that reaches
+the fan-out stage while the reset is asserted is sent in as ABORTED, so at
+most two descriptors of each cfg_rst_n are replicated with the rewritten
+tables. ing_ready stays low from the assertion until both the release and the
+clear have finished, because the tables behind the ingress are in reset.
 
 8.4 xlat_rst_n alone
 --------------------
@@ -770,11 +816,22 @@ and an invalidation that was accepted before the reset is never
 acknowledged. The ingress, the queues and the copy port go on working during
 the reset.
 
-A completion accepted at xlat_clk edge 1 or 2 of the reset, before
-xlat_rsp_ready falls, can still be broadcast in the first core cycle of the
-reset. The sequence needs three more cycles to send its INVALIDATE, so that
-completion always comes first, and its copies that are not granted by then
-return to MISS.
+Both sides forget every request, completion and invalidation transferred at
+xlat_clk edge 1 or 2 of the reset, before the ports fall, as far as tags and
+acknowledgements go (interface specification, section 6.1). The agent may
+still transfer a completion there. If its tag is outstanding, the block
+broadcasts it by the first core cycle of the reset, from the table as it
+stood before the clear. The sequence needs three more cycles to send its
+INVALIDATE, so that completion always comes first. Its copies that took a
+translation and are not granted by then return to MISS, those granted leave
+before xlat_rsp_ready rises again, and those that took a fault leave with
+copy_error 1.
+
+The core side of the crossing takes the reset at the core_clk edge after
+xlat_clk edge 2, the same edge at which it would register a transfer made at
+xlat_clk edge 2. A request or acknowledgement transferred at edge 1 is
+therefore counted in REQUESTS or INVALIDATIONS, and one transferred at edge 2
+is not.
 
 8.5 Minimum lengths
 -------------------
@@ -976,11 +1033,16 @@ nearest the arbiter, and their round trip is then about 236 um plus twice
 their offset from the centre line. Slices 7 and 8, at the ends of the centre
 band, reach as far sideways and lie almost on the centre line.
 
-The header read address reaches the header macros in the same cycle, from
-the select trees of section 4.1, which work beside the priority search. After
-340 ps to the arbiter output, derated to 357 ps, the 55 ps derated setup of
-the macros, 20 ps of uncertainty and up to 60 ps of skew to the macros' clock,
-about 175 ps remain for the last select and its wire. This figure rests on the typical-only macro view and is an estimate.
+The header read address is outside the loop. The grant edge registers the
+winner and the 17 offered header indices (section 4.1), and in the next cycle
+the index select and its wire to the header macros have the period less 70 ps
+from clock to output, the macros' 55 ps derated setup, 20 ps of uncertainty
+and up to 60 ps of skew to the macros' clock, about 460 ps. Taken from the
+arbiter in the grant cycle, the address had about 175 ps after 357 ps of
+derated arbitration by the same budget, and the placed design's worst setup
+paths ran into it (run record "Router markers at the header macros' pin
+edges"), so it is registered at the cost of one edge (section 2.1). These
+figures rest on the typical-only macro view and are estimates.
 
 The worst placed path through the loop at the slow corner is measured in the
 run records. No placed figure of the loop is recorded yet. The trial
@@ -992,12 +1054,15 @@ removes that path.
 11.3 Output credit loop
 -----------------------
 
-A credit taken at the grant at edge 6 returns at edge 8, when its beat leaves,
-and serves the grant at edge 9. Each credit is therefore out for three grant
-cycles, so three credits keep one grant per cycle and the fourth is one beat of
-margin. If copy_ready were registered before the credit counter, the loop
-would grow to four cycles, and four credits would still keep full rate with no
-margin. The sustained copy rate is measured in the run records.
+A credit taken at the grant at edge 6 goes with the beat that leaves at edge
+9. The departure is registered at that edge, the credit is counted again at
+edge 10, and it serves the grant at edge 11. Each credit is therefore out for
+five grant cycles (edges 6 to 10), so the five credits keep one grant per
+cycle with no margin, and the five FIFO entries hold every beat that they
+allow. The registered departure costs one credit against a return at the
+leaving edge, and it keeps copy_ready away from the credit counter and the
+arbiter (section 4.3). The testbench's workload measured the full copy rate
+(section 11.8).
 
 11.4 Core size
 ---------------
@@ -1100,17 +1165,17 @@ cells, and their share is measured in the run records.
 11.8 Latency and rate
 ---------------------
 
-The first copy of an all-hit write into an idle block leaves 8 cycles after
-acceptance (5.3 ns), against the limit of 9. A hit stream at one copy per
+The first copy of an all-hit write into an idle block leaves 9 cycles after
+acceptance (6.0 ns), at the limit of 9. A hit stream at one copy per
 core cycle is 1.5 G copies per second, and a write to eight destinations takes
 eight output cycles. Translation requests leave at most once per xlat_clk
 cycle, 375 M per second. The testbench's sustained workload (+test=workload)
-measured the figures in the following table on the RTL.
+measured the figures in the following table on the RTL of commit 83855e1.
 
 =================================================== ============ ============
 Figure                                              Limit        Measured
 =================================================== ============ ============
-First copy after acceptance, worst of eight writes  9 cycles     8 cycles
+First copy after acceptance, worst of eight writes  9 cycles     9 cycles
 Single-destination hit stream                       one a cycle  100.0%
 All-hit workload to eight destinations              one a cycle  100.0%
 =================================================== ============ ============
@@ -1123,14 +1188,15 @@ All-hit workload to eight destinations              one a cycle  100.0%
 
 The message protocol and the slice pipeline were model-checked in Murphi
 before their RTL was written, at the smallest size at which requests collide.
-make model runs both models and twelve mutated copies outside CI, each with a
-limit of five minutes. The message model (messages) covers requests,
-completions, invalidations, acknowledgements and the three resets between the
-block and the translation agent, and treats a message that a state does not
-expect as an error. The pipeline model (slice_pipeline) steps the slices one
-core cycle per rule, with their lookup stages, queues, head registers, cache
-set, fill and clear engine, the request table and the copy port, and with only
-the stalls and bypasses of sections 3 to 5.
+make model runs both models, a second configuration of the pipeline model and
+fourteen mutated copies outside CI, each with a limit of five minutes. The
+message model (messages) covers requests, completions, invalidations,
+acknowledgements and the three resets between the block and the translation
+agent, and treats a message that a state does not expect as an error. The
+pipeline model (slice_pipeline) steps the slices one core cycle per rule, with
+their lookup stages, reservation count, queues, two cache sets and the macro
+outputs, the fill and clear engine, the request table and the copy port, and
+with only the stalls and bypasses of sections 3 to 5.
 
 Both models check the properties in the following table.
 
@@ -1139,12 +1205,15 @@ Property        Check
 =============== ===========================================================================
 Order           No copy leaves ahead of an older copy to its destination
 Data            After an acknowledgement, no cache entry, queued or granted copy holds a
-                translation that the acknowledged invalidation removed
+                translation that the acknowledged invalidation removed. No copy is granted
+                with an entry read from another set than its own (pipeline model)
 Tags            No tag is reused while outstanding, every REQUESTED copy has an outstanding
                 tag, one page has at most one live tag, and the agent holds only tags that
                 the table holds (message model)
 Cache           A page is held in one way at most (pipeline model)
-Queue           No queue takes more copies than it has places (pipeline model)
+Queue           No queue takes more copies than it has places, checked on the count before
+                the pop, and the reservation count equals the copies in stages 2 and 3
+                and the queue (pipeline model)
 Progress        In a drain mode with no new descriptors, invalidations or resets, every
                 state reaches an empty block
 =============== ===========================================================================
@@ -1155,10 +1224,13 @@ The sizes of the two models are given in the following table.
 Size                            messages                 slice_pipeline
 =============================== ======================== ========================
 Slices                          2                        2
-Queue places in each slice      2                        2 (head and one entry)
+Queue places in each slice      2                        2 (head and one entry),
+                                                         1 in the second
+                                                         configuration
 Contexts                        1                        1
 Pages                           2                        2
-Cache                           1 set of 2 ways          1 set of 2 ways
+Cache                           1 set of 2 ways          2 sets of 2 ways, one
+                                                         page each
 Request tags                    2                        2
 Invalidations at a time         1                        1
 Copies in the block at once     2                        2
@@ -1184,18 +1256,20 @@ replacement bit is not exercised.
 12.2 Results
 ------------
 
-The run of make model at two threads gave the results in the following
-table. Each mutant puts back one fault of the plan or breaks one rule of
-section 12.4, and the checker must report it. The whole target took 8 min
-20 s.
+The run of make model at two threads on the models of commit ac4f61c gave
+the results in the following table. Each mutant puts back one fault of the
+plan or breaks one rule of section 12.4, and the checker must report it. The
+whole target took 13 min 25 s. The pipeline model takes 365 s at one thread,
+over the five-minute limit, so make model runs every model at two threads.
 
 =============================================== ============ ============ ============== ========
 Model                                           Result       States       Rules fired    Time
 =============================================== ============ ============ ============== ========
-messages                                        No error     6,101,002    39,236,568     114 s
-slice_pipeline                                  No error     490,340      16,635,967     219 s
-Twelve mutants                                  Each         214 to       Not recorded   0 to
-                                                reported     138,338                     12 s
+messages                                        No error     6,101,002    39,236,568     109 s
+slice_pipeline (2 queue places, 2 copies)       No error     608,540      9,901,523      173 s
+slice_pipeline_one_entry (1 queue place)        No error     638,452      9,807,999      167 s
+Fourteen mutants                                Each         216 to       550 to         0 to
+                                                reported     238,290      1,940,052      34 s
 =============================================== ============ ============ ============== ========
 
 The mutants and the checker's reports are given in the following table.
@@ -1211,13 +1285,18 @@ messages_ack_ignores_granted                  Acknowledgement does not wait for 
                                                                                                     granted copy
 messages_orphan_joinable                      A stale tag counts as already requested               REQUESTED copy without a tag
 slice_pipeline_as_planned                     Lookup stages never stall, three copies (plan)        Queue overflow
-slice_pipeline_head_blind                     Head register not in broadcasts (R1)                  REQUESTED copy without a tag
+slice_pipeline_head_blind                     Head entry not in broadcasts (R1)                     REQUESTED copy without a tag
 slice_pipeline_completion_matches_miss_only   Completion matches MISS copies only (R3)              REQUESTED copy without a tag
 slice_pipeline_lookup_blind_to_invalidation   Invalidation ignores the lookup stages (R2)           Acknowledged invalidation left a
                                                                                                     granted copy
 slice_pipeline_same_edge_grant_uncounted      Grant at the broadcast edge not waited for            Acknowledged invalidation left a
                                                                                                     granted copy
 slice_pipeline_fill_without_read              Fill writes without reading the set (R2)              A page held in both ways
+slice_pipeline_stage2_waits                   Stage 2 waits behind a full queue with no place       Lookup compared undefined macro
+                                              reserved (plan), macro outputs undefined after a      outputs
+                                              cycle without a read
+slice_pipeline_stage2_waits_outputs_held      As above, with macro outputs that keep the last       Copy granted with the translation of
+                                              read                                                  another set, 18 cycles deep
 ============================================= ===================================================== =========================================
 
 12.3 Counterexamples
@@ -1275,8 +1354,10 @@ The models had to decide the following rules, which the design now keeps.
 8. A completion in a lookup stage gives its result to a copy that has no
    result yet or that an earlier invalidation forced to MISS, and the slice
    fills. An invalidation in a lookup stage forces a copy with no result, or
-   with a HIT taken from a completion, to MISS, and leaves a FAULT taken from
-   a completion.
+   with a HIT taken from a completion, to MISS, and leaves a FAULT as it is.
+   In stage 3 the lookup is resolved before the broadcast of the same cycle
+   applies, so a completion leaves a read hit as it is, and an invalidation
+   turns a read hit into MISS and leaves a read-only hit FAULT (section 5.3).
 9. A grant at the edge that ends an invalidation's broadcast cycle wins, and
    the copy counts as granted before the invalidation.
 10. A completion and the request selector on one copy in one cycle: the
@@ -1295,26 +1376,9 @@ The RTL keeps every rule of section 12.4 but implements some of them in
 another form than the models. The differences below are not model-checked.
 They rest on the RTL's assertions and on the testbench.
 
-- The pipeline model holds stage 3 while the queue is full, with stages 2 and
-  1 behind it. The RTL stalls in stage 1 before the cache read and reserves a
-  place for every read (section 3.2). Its assertions against a lookup stage 1
-  overflow and a queue overflow are active in every testbench run.
-- The pipeline model keeps the head in a head register that a pop reloads
-  from the next entry, with the same-cycle broadcast forwarded into the
-  reload. The RTL keeps the head in its queue entry and a pop moves only the
-  read pointer (section 2.4), so there is no reload and no forwarding. The
-  ingress counts each slice's stage 1 entries in place of a hold from the
-  slice (section 3.2). Assertions check the reservation count against the
-  copies held and that no grantable bit stands on an empty entry.
 - The message model keeps tags that core_rst_n leaves busy joinable by a new
   miss on the same page. The RTL makes them stale, which is rule 3 of cfg_rst_n
   applied to core_rst_n and is safe by the same argument.
-- The pipeline model writes a fill only when its page is absent. The RTL
-  rewrites a present page in its own way. Both keep a page in one way.
-- The pipeline model sends a new response only when every fill and clear is
-  idle. The RTL lets a clear take over a fill and drops a fill that finds the
-  engine busy (section 3.6), and holds xlat_rsp_ready low only during full
-  clears, context walks and invalidations.
 - The pipeline model marks the selected copy REQUESTED in the selection cycle.
   The RTL selects in two stages and marks every matching copy with a MARK
   broadcast, with the skip of stale offers (section 3.4). The testbench's
@@ -1340,9 +1404,11 @@ reset's length and the cycles inside it are not modelled. It has no held
 context write (design review R10), no reference count or copy_last, and no
 unmapped descriptors. The pipeline model has no resets, and its agent answers
 straight into the broadcast register, with no response register or clock
-crossing, and accepts requests at once. It walks a PASID or global
-invalidation as one set, and never exercises the replacement bit, since two
-pages always fit two ways. Its arbiter and selector choose freely.
+crossing, and accepts requests at once. It walks both sets for a PASID
+invalidation, two sets read and then written back as in the RTL's context
+walk, and clears both for a global invalidation, one set a cycle. It never
+exercises the replacement bit, since one page of each set always fits two
+ways. Its arbiter and selector choose freely.
 
 Progress is checked as deadlock detection in the drain mode, so a stuck state
 is found but a livelock cycle is not. The checker's liveness check did not
