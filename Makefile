@@ -99,10 +99,12 @@ synth: $(NETLIST)
 LAYOUT_ENV = FLOW_DIR=flow RESULTS=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
              SHIFT_SDC="$(SHIFT_SDC)"
 
-FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+# The thread count stays out of the stamps, so that a check run with another
+# count does not rebuild the layout under it.
+FLOW_COMMON := flow/setup.tcl $(FLOW_SDC) $(SHIFT_SDC) tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 define layout_stage
-SETTINGS_$(1) := $(THREADS) $(VT_TAGS) $(FLOW_SDC)
+SETTINGS_$(1) := $(VT_TAGS) $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_$(1)   := $(FLOW_COMMON) $(3) $(4)
 $(STAMPS)/$(1).sha: $(3) $(4)
 
@@ -116,7 +118,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(eval $(call layout_stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl))
-$(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl))
+$(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl))
 $(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
 $(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl))
 $(eval $(call layout_stage,finish,7_final,$(BUILD)/6_eco.odb,flow/finish.tcl))
@@ -153,16 +155,25 @@ finish: $(BUILD)/7_final.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Abstract, constraints, parasitics and netlist come from the finish stage.
-# Each corner's timing model is written in a session of its own.
+# Abstract, parasitics and netlist come from the finish stage. Each mode and
+# corner gets its timing model in a session of its own, and each mode its
+# constraints as timed on the layout.
+VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast typical
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
-	$(LAYOUT_ENV) CORNERS=$* VIEW_CORNER=$* $(LAYOUT_CMD) flow/views.tcl > $(LOGS)/8_view_$*.log 2>&1 \
-	  || { tail -20 $(LOGS)/8_view_$*.log; exit 1; }
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-views: finish $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-	@ls -l $(VIEWS) $(BUILD)/7_final.gds $(BUILD)/7_final.v
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(LAYOUT_ENV) CORNERS=$(call view_corner,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) \
+	  $(LAYOUT_CMD) flow/views.tcl > $(LOGS)/8_view_$*.log 2>&1 || { tail -20 $(LOGS)/8_view_$*.log; exit 1; }
+
+views: finish $(VIEW_LIBS)
+	@for view in $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+	  $(notdir $(VIEW_LIBS)); do \
+	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
+	@ls -l $(VIEWS) $(BUILD)/7_final.gds
 
 # ----------------------------------------------------------------------------
 # Project checks of the layout
@@ -184,9 +195,10 @@ ir-estimate: $(IR_DEF)
 	  --macro-mw fakeram_256x64=3 fakeregfile_128x64=4 --cells-mw 90 --volts 0.7 \
 	  --limit-pct 1.6 --report $(REPORTS)/ir_estimate.rpt
 
-# Insertion delay and skew by clock domain, on the final layout's parasitics
+# Insertion delay and skew by clock domain at both corners, on the final
+# layout's parasitics
 check-clocks: $(BUILD)/7_final.odb
-	$(CHECK_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" DEF=$(BUILD)/7_final.def SPEF=$(VIEWS)/$(DESIGN).spef \
+	$(CHECK_ENV) DEF=$(BUILD)/7_final.def SPEF=$(VIEWS)/$(DESIGN).spef \
 	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1; \
 	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(REPORTS)/check_clocks.log; exit $$status
 
@@ -200,14 +212,21 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command's verdict first, then the project's own checks of the layout;
-# every one runs, and the target fails if any of them fails.
+# The command's verdict first, then the project's own checks on the routed
+# layout and its netlist; every one runs, and the target fails if any of them
+# fails or cannot measure.
+ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/7_final.v SLVT_INPUT=$(BUILD)/7_final.def \
+                POWER_NETLIST=$(BUILD)/7_final.v POWER_SPEF=$(VIEWS)/$(DESIGN).spef
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory ir-estimate || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory slvt $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-check $(ROUTED_CHECKS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

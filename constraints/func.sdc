@@ -106,9 +106,10 @@ set_output_delay {*}$core_outside -min   0.0 $copy_outputs
 
 # Divider sync, north edge
 # The chip spreads one pulse to every block that divides core_clk, so the
-# outside takes 60% of the period. Inside, the pulse only has to reach the
-# divider flops beside the north pins.
-set_input_delay  {*}$core_outside -max 400.0 [get_ports div_sync]
+# outside takes 45% of the period. The divider flops are clocked from the
+# root, ahead of the registers' mean arrival by the depth of the tree, which
+# the inside half loses.
+set_input_delay  {*}$core_outside -max 300.0 [get_ports div_sync]
 set_input_delay  {*}$core_outside -min   0.0 [get_ports div_sync]
 
 # Scan ports, south edge

@@ -72,11 +72,28 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  if {$best ne ""} {
-    $iterm connect [$best getNet]
-  } else {
+  if {$best eq ""} {
     $iterm connect $net
+    continue
   }
+
+  # The macro's clock pin gets a buffer of its own, fed from the net ahead of
+  # that flop's leaf buffer, so it arrives with the flops and its load stays
+  # off their leaf net. On the leaf net itself, three header macros slowed
+  # their flops' clock edge to 186 ps and made them the latest in the tree.
+  set leaf_net [$best getNet]
+  set driver [$leaf_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [[[$driver getInst] findITerm A] getNet] ne "NULL"} {
+    $iterm connect [[[$driver getInst] findITerm A] getNet]
+  } else {
+    $iterm connect $leaf_net
+  }
+  lassign [centre $best] bx by
+  set macro_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -load_pins [list $macro_pin] -buffer_cell [lindex $tree_cells 0] \
+    -buffer_name macro_clock -net_name macro_clock_net \
+    -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
 }
 
 # ----------------------------------------------------------------------------
@@ -89,6 +106,8 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 source $flow_dir/clock_balance.tcl
+source $flow_dir/port_clocks.tcl
+trim_port_clocks $core_root
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -99,6 +118,8 @@ source $flow_dir/clock_balance.tcl
 # Hold buffers come from the slower thresholds: they need delay, and SLVT
 # cells count against the share of the specification.
 repair_timing -setup -skip_last_gasp
+limit_slvt
+add_shift_mode
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

@@ -30,6 +30,10 @@ if {!$::eco_repaired} {
     -output_drc $results/reports/6_eco.drc.rpt
 }
 
+# Threshold swaps need no new wires, since every flavour of a cell has the
+# same pins
+limit_slvt
+
 save_stage 6_eco
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage_timing 6_eco

@@ -34,7 +34,7 @@ puts "finish: $wiring_faults wiring faults"
 # Written ahead of extraction, which drops the router's patches
 save_stage 7_final
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-write_sdc $views/$design.sdc
+write_verilog $views/$design.v
 
 # A layout fault only warns here: sign-off judges the layout, and the views
 # are still written for the figures that it needs.

@@ -25,8 +25,33 @@ stage_hook place
 global_placement -timing_driven -density $density -skip_initial_place
 source $flow_dir/clock_root.tcl
 
-# scan_en is held by case analysis in the functional mode, so its port is
-# buffered only with -case_ports.
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own at its pin, which later
+# repair keeps. The cell is named, since the smallest usable one would be a
+# hold delay cell. buffer_ports leaves out the ports under case analysis, so
+# scan_en and test_mode get theirs by hand, and repair builds their trees
+# behind it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_[lindex $vt_tags 0]
+
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set y [expr {max($y, [ord::dbu_to_microns [[$block getCoreArea] yMin]])}]
+  insert_buffer -net $port -buffer_cell BUFx4f_ASAP7_75t_[lindex $vt_tags 0] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered -location [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+# scan_en and test_mode are held by case analysis in the functional mode, so
+# their nets are buffered only with -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -22,6 +22,7 @@ report_stage_timing 5_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
+limit_slvt
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

@@ -204,9 +204,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The scan output leaves its tie cell for a buffer of its own behind the
-  # last flop. Repair would otherwise be free to merge the flop's functional
-  # output buffer away and leave one net on two ports.
+  # The scan output leaves its tie cell for a buffer of its own at the port.
+  # Repair would otherwise be free to merge the flop's functional output
+  # buffer away and leave one net on two ports. The buffer stands at the pin,
+  # so the long wire from the last flop lies on a net that repair may buffer.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net  [$out_port getNet]
   if {$tie_net ne "NULL"} {
@@ -224,8 +225,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $from_net
   [$buffer findITerm Y] connect $out_net
   $out_port connect $out_net
-  set box [$previous getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  set box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
   $buffer setPlacementStatus PLACED
   lappend out_buffers "scan_out_buffer_$chain"
   incr lockups $chain_lockups

@@ -76,11 +76,27 @@ proc stage_hook {name} {
   }
 }
 
+# The functional constraints form the mode func. It must be named before
+# any other mode is made, which would otherwise take over the default mode
+# and drop its constraints.
 proc read_constraints {} {
+  set_mode func
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
   }
   stage_hook constraints
+}
+
+# Shift mode beside the functional one, so that hold repair also covers the
+# scan clock. Its scenes exist before its constraints are read, because the
+# port budgets count from the mean arrival of scan_clk in those scenes.
+proc add_shift_mode {} {
+  set macro_libs [lmap macro $::env(MACROS) { string cat $::platform/lib/NLDM/$macro.lib }]
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB_FILES) $macro_libs]
+  define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $macro_libs]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode func
 }
 
 proc set_wire_values {} {
@@ -100,13 +116,82 @@ proc set_layers {} {
 
 # Stages from the clock tree on read the constraints with propagated clocks
 proc load_stage {name} {
-  if {[regexp {^[4-9]_} $name]} {
-    set ::clock_tree_built 1
-  }
+  set ::clock_tree_built [regexp {^[4-9]_} $name]
   read_db $::results/$name.odb
   read_constraints
+  if {$::clock_tree_built} {
+    add_shift_mode
+  }
   set_wire_values
   set_layers
+}
+
+# SLVT share of the standard cells, held under the specification's 32% with
+# room for the later stages. Repair swaps cells to SLVT wherever a path
+# misses, so the SLVT cells with the most slack go back to LVT, which is
+# unrestricted, until the share is down to the cap. Clock cells keep theirs.
+proc limit_slvt {{cap_pct 30.0}} {
+  set cells 0
+  set slvt  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+      continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {$vt eq "SL" && ![$inst isDoNotTouch]} {
+      lappend slvt [list $inst $base]
+    }
+  }
+  set excess [expr {[llength $slvt] - int(floor($cap_pct / 100.0 * $cells))}]
+  if {$excess <= 0} {
+    puts [format "slvt: %d of %d cells, %.1f%%" [llength $slvt] $cells [expr {100.0 * [llength $slvt] / $cells}]]
+    return
+  }
+
+  set ranked {}
+  foreach item $slvt {
+    lassign $item inst base
+    set slack 1e30
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      if {[sta::is_clock $pin]} {
+        set clock 1
+        break
+      }
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value]} {
+        set slack [expr {min($slack, $value)}]
+      }
+    }
+    if {!$clock} {
+      lappend ranked [list $slack $inst $base]
+    }
+  }
+
+  set swapped 0
+  foreach item [lsort -real -decreasing -index 0 $ranked] {
+    if {$swapped >= $excess} {
+      break
+    }
+    lassign $item slack inst base
+    if {[replace_cell [$inst getName] ${base}L]} {
+      incr swapped
+    }
+  }
+  set left [expr {[llength $slvt] - $swapped}]
+  puts [format "slvt: %d cells back to LVT, %d of %d cells left, %.1f%%" $swapped $left $cells \
+    [expr {100.0 * $left / $cells}]]
 }
 
 proc save_stage {name} {
@@ -138,6 +223,12 @@ proc report_stage_timing {name} {
   set tns  [total_negative_slack -max -scene slow]
   set hold [worst_slack -min -scene fast]
   set line [format "timing %s: wns %.1f tns %.1f hold %.1f" $name $wns $tns $hold]
+  if {"shift_fast" in [lmap scene [sta::scenes] { $scene name }]} {
+    report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 10 \
+      -format full_clock -digits 1 >> $report
+    set shift_hold [expr {min([worst_slack -min -scene shift_slow], [worst_slack -min -scene shift_fast])}]
+    append line [format " shift hold %.1f" $shift_hold]
+  }
   puts $line
   set summary [open $::results/reports/$name.summary w]
   puts $summary $line

@@ -1,16 +1,24 @@
 # ============================================================================
 # views.tcl
-# Timing model of the routed block, one corner
+# Timing model and constraints of the routed block, one mode and corner
 # ============================================================================
 
 # One corner a session: with several loaded, each view gets the slow
 # clock-to-output. The constraints lose their driving cells, which the model
-# would count into every arc.
+# would count into every arc, and which name the library of one corner.
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
+set views  $results/views
 
-set clean $results/views/${design}_model.sdc
-set source [open [lindex $::env(FLOW_SDC) 0]]
+switch -- $mode {
+  func    { set sdc [lindex $::env(FLOW_SDC) 0] }
+  shift   { set sdc $::env(SHIFT_SDC) }
+  default { error "views: no constraints for mode $mode" }
+}
+
+set clean $views/${design}_${mode}_model.sdc
+set source [open $sdc]
 set target [open $clean w]
 while {[gets $source line] >= 0} {
   if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -20,9 +28,19 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 
+# The port budgets pick their reference pin from the extracted arrivals, and
+# the loads that the constraints set take effect once the parasitics are
+# read again.
 set ::clock_tree_built 1
 read_db $results/7_final.odb
+read_spef $views/$design.spef
 read_sdc $clean
-read_spef $results/views/$design.spef
-write_timing_model -corner $corner -library_name ${design}_$corner \
-  $results/views/${design}_$corner.lib
+read_spef $views/$design.spef
+
+write_timing_model -corner $corner -library_name ${design}_${mode}_$corner \
+  $views/${design}_${mode}_$corner.lib
+
+# Hand-off constraints of the mode, as timed here
+if {$corner eq "slow"} {
+  write_sdc $views/${design}_$mode.sdc
+}

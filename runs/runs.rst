@@ -26,6 +26,15 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 5   20c4071+  clock tree       -389.7   -1,166.4   -89.0     n/a       n/a     82,748  n/a
 5   20c4071+  global route     -564.9   -1,820.1   -37.6     0         n/a     82,748  n/a
 5   20c4071+  final, extracted -439.3   -939.0     1.6       0         0       82,748  41,951
+6   5384008+  placement        -289.9   -310.9     -32.1     n/a       n/a     84,812  n/a
+7   5384008+  placement        -394.0   -371.1     -32.2     n/a       n/a     84,416  n/a
+7   5384008+  clock tree       -241.6   -138.4     0.8       n/a       n/a     84,416  n/a
+7   5384008+  global route     -383.3   -793.4     -32.6     0         n/a     84,416  n/a
+7   5384008+  final, extracted -248.5   -149.9     1.3       0         0       84,416  41,166
+8   5384008+  placement        -258.4   -258.8     -32.3     n/a       n/a     84,730  n/a
+8   5384008+  clock tree       -203.3   -409.5     0.9       n/a       n/a     84,730  n/a
+8   5384008+  global route     -346.9   -774.1     -20.4     0         n/a     84,730  n/a
+8   5384008+  ECO, extracted   -255.5   -266.5     1.8       0         0       84,730  41,340
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -50,3 +59,16 @@ area, repair and clock buffers included. Overflow counts gcell edges over
 their full capacity; in run 5, 447 edges exceeded the reduced capacity that
 global routing aims at, all with free tracks. Sign-off was not run on runs 4
 and 5.
+
+Runs 6 to 8 used the RTL of the working tree after commit 5384008 as it
+stood at the start of each run, which the RTL's own changes moved between
+runs, and the flow scripts of the record "Port buffers, shift hold, SLVT
+share and clocks". From run 6 on, hold is the worse of the functional and
+the shift mode, and the SLVT share is held under 30% after every setup
+repair. Run 6 was stopped in its clock tree stage, once its port buffers
+were seen to be HB1xp67 delay cells, and run 7 replaced it. Run 8 is a
+rebuild through the ECO stage that a make call with another thread count
+started on run 7's folder, with the RTL of that moment; its finish stage did
+not run, and the stamps no longer count the thread count. A partial
+sign-off (slack, electrical, clocks) judged run 7's final layout.
+

@@ -3,9 +3,10 @@
 # Insertion delay and skew of each clock domain
 # ============================================================================
 
-# Targets of the specification at the slow corner, in ps. The insertion
-# delay is the mean arrival at the registers' clock pins from the core_clk
-# port; neighbours balance to it, so it is held to a band around the target.
+# Targets of the specification, in ps. The insertion delay is the mean
+# arrival at the registers' clock pins from the core_clk port at the slow
+# corner; neighbours balance to it, so it is held to a band around the
+# target. Skew is held at the slow and the fast corner alike.
 set targets {
   core_clk 380
   cfg_clk  450
@@ -24,11 +25,20 @@ foreach vt $::env(VT_TAGS) {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+  if {![llength $libs]} {
+    puts "check_clocks: FAIL, no libraries of the $corner corner"
+    exit 1
+  }
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
@@ -52,16 +62,15 @@ proc result {name ok figure} {
 
 # Arrival of the rising edge at a clock pin, midway between early and late
 # as the constraints' port budgets count it, in ps
-proc arrival {pin} {
-  set sum 0.0
-  foreach property {arrival_max_rise arrival_min_rise} {
-    set value [get_property $pin $property]
-    if {![string is double -strict $value]} {
-      error "no arrival at [get_full_name $pin]"
-    }
-    set sum [expr {$sum + ($value < 20 ? $value * 1000.0 : $value)}]
+proc arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of [get_name $clock] at [get_full_name $pin] in the $corner corner"
   }
-  expr {$sum / 2}
+  set value [expr {($early + $late) / 2}]
+  expr {$value < 20 ? $value * 1000.0 : $value}
 }
 
 # ----------------------------------------------------------------------------
@@ -90,75 +99,94 @@ foreach clock [all_clocks] {
 }
 
 set arrivals {}
-dict for {clock target} $targets {
-  set found [get_clocks -quiet $clock]
-  if {![llength $found]} {
-    result "$clock insertion" 0 "clock not in the constraints"
-    continue
-  }
-  set values {}
-  foreach pin [all_registers -clock $found -rise_clock $found -clock_pins -edge_triggered] {
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]] || [get_full_name $cell] in $not_sinks} {
+set elsewhere {}
+foreach corner $corners {
+  dict for {clock target} $targets {
+    set found [get_clocks -quiet $clock]
+    if {![llength $found]} {
+      result "$clock insertion" 0 "clock not in the constraints"
       continue
     }
-    set value [arrival $pin]
-    set name [get_full_name $cell]
-    dict set arrivals $name $value
-    lappend values $value
-    if {![info exists early] || $value < [lindex $early 0]} {
-      set early [list $value $name]
+    set values {}
+    foreach pin [all_registers -clock $found -rise_clock $found -clock_pins -edge_triggered] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]] || [get_full_name $cell] in $not_sinks} {
+        continue
+      }
+      # A register that all_registers gives under this clock but that the
+      # edge of another clock reaches is counted there
+      if {[catch {arrival $pin $corner $found} value]} {
+        dict incr elsewhere $clock
+        continue
+      }
+      set name [get_full_name $cell]
+      dict set arrivals $corner $name $value
+      lappend values $value
+      if {![info exists early] || $value < [lindex $early 0]} {
+        set early [list $value $name]
+      }
+      if {![info exists late] || $value > [lindex $late 0]} {
+        set late [list $value $name]
+      }
     }
-    if {![info exists late] || $value > [lindex $late 0]} {
-      set late [list $value $name]
+    if {![llength $values]} {
+      result "$clock insertion" 0 "no registers"
+      continue
     }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$corner eq "slow"} {
+      result "$clock insertion" [expr {abs($mean - $target) <= $insertion_band}] \
+        [format "%.1f ps mean over %d registers, target %d +- %d" $mean [llength $values] $target $insertion_band]
+    } else {
+      puts [format "%-24s      %.1f ps mean over %d registers at the fast corner" "$clock insertion" $mean [llength $values]]
+    }
+    result "$clock skew $corner" [expr {$high - $low <= $skew_limit}] \
+      [format "%.1f ps, limit %d (%s at %.1f, %s at %.1f)" [expr {$high - $low}] $skew_limit \
+        [lindex $early 1] $low [lindex $late 1] $high]
+    unset early late
   }
-  if {![llength $values]} {
-    result "$clock insertion" 0 "no registers"
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set low  [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  result "$clock insertion" [expr {abs($mean - $target) <= $insertion_band}] \
-    [format "%.1f ps mean over %d registers, target %d +- %d" $mean [llength $values] $target $insertion_band]
-  result "$clock skew" [expr {$high - $low <= $skew_limit}] \
-    [format "%.1f ps, limit %d (%s at %.1f, %s at %.1f)" [expr {$high - $low}] $skew_limit \
-      [lindex $early 1] $low [lindex $late 1] $high]
-  unset early late
+}
+
+dict for {clock count} $elsewhere {
+  puts "note: $clock reaches [expr {$count / [llength $corners]}] of its registers only by another clock's edge"
 }
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and the divided clocks
 # ----------------------------------------------------------------------------
 
-set worst 0.0
-set worst_pair ""
-set counted 0
-foreach {from to} {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk} {
-  foreach delay {max min} {
-    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                    -path_delay $delay -group_path_count $crossing_paths -endpoint_path_count 1] {
-      if {[catch {
-        set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-        set end   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-      }]} {
-        continue
-      }
-      if {![dict exists $arrivals $start] || ![dict exists $arrivals $end]} {
-        continue
-      }
-      set gap [expr {abs([dict get $arrivals $start] - [dict get $arrivals $end])}]
-      incr counted
-      if {$gap > $worst} {
-        set worst $gap
-        set worst_pair "$start -> $end"
+foreach corner $corners {
+  set worst 0.0
+  set worst_pair ""
+  set counted 0
+  set times [dict get $arrivals $corner]
+  foreach {from to} {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk} {
+    foreach delay {max min} {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes $corner \
+                      -path_delay $delay -group_path_count $crossing_paths -endpoint_path_count 1] {
+        if {[catch {
+          set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+          set end   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        }]} {
+          continue
+        }
+        if {![dict exists $times $start] || ![dict exists $times $end]} {
+          continue
+        }
+        set gap [expr {abs([dict get $times $start] - [dict get $times $end])}]
+        incr counted
+        if {$gap > $worst} {
+          set worst $gap
+          set worst_pair "$start -> $end"
+        }
       }
     }
   }
+  result "crossing skew $corner" [expr {$counted > 0 && $worst <= $crossing_limit}] \
+    [format "%.1f ps over %d crossing paths, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
 }
-result "crossing skew" [expr {$counted > 0 && $worst <= $crossing_limit}] \
-  [format "%.1f ps over %d crossing paths, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
 
 if {$failures} {
   puts "check_clocks: FAIL, $failures targets missed"

@@ -7,10 +7,15 @@ include  = "signoff/lebrija_mcr.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The build folder of the layout under judgement; another one is named with
+# -D build=FOLDER
+[vars]
+build = "build/lebrija_mcr"
+
 [files]
-synth = "build/lebrija_mcr/synth/lebrija_mcr.v"
-def   = "build/lebrija_mcr/7_final.def"
-gds   = "build/lebrija_mcr/7_final.gds"
+synth = "$build/synth/lebrija_mcr.v"
+def   = "$build/7_final.def"
+gds   = "$build/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -31,7 +36,11 @@ sdc  = ["constraints/shift.sdc"]
 [[timing.port]]
 name     = "div_sync"
 modes    = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.300]
+
+[[timing.offset]]
+name   = ["u_clock_reset.cfg_divider*", "u_clock_reset.xlat_divider*"]
+reason = "The divider flops take core_clk straight from the root, ahead of the tree, so that the divided clocks start early enough to reach 450 ps; div_sync, their only port, has its outside budget cut by that lead"
 
 [[timing.port]]
 name     = "scan_in*"
@@ -123,152 +132,406 @@ to_ns    = "load_end_ns"
 
 # Each rail is fed at its 16 um bump pads, 50 um apart with VDD and VSS 25 um
 # apart, by three points on every M9 strap of its own net under each pad.
-# The points follow the bump list of the floorplan and move with the outline.
+# Both rails stand in every bump column. The points are the floorplan's own
+# list (reports/power_sources.toml of the build), copied here for the
+# outline of the layout under judgement; they move when the outline does.
 sources.VDD = [
-  ["M9", 17.020, 3.700],
-  ["M9", 17.020, 9.700],
-  ["M9", 17.020, 15.700],
-  ["M9", 17.020, 53.700],
-  ["M9", 17.020, 59.700],
-  ["M9", 17.020, 65.700],
-  ["M9", 17.020, 103.700],
-  ["M9", 17.020, 109.700],
-  ["M9", 17.020, 115.700],
-  ["M9", 17.020, 153.700],
-  ["M9", 17.020, 159.700],
-  ["M9", 17.020, 165.700],
-  ["M9", 67.020, 3.700],
-  ["M9", 67.020, 9.700],
-  ["M9", 67.020, 15.700],
-  ["M9", 67.020, 53.700],
-  ["M9", 67.020, 59.700],
-  ["M9", 67.020, 65.700],
-  ["M9", 67.020, 103.700],
-  ["M9", 67.020, 109.700],
-  ["M9", 67.020, 115.700],
-  ["M9", 67.020, 153.700],
-  ["M9", 67.020, 159.700],
-  ["M9", 67.020, 165.700],
-  ["M9", 117.020, 3.700],
-  ["M9", 117.020, 9.700],
-  ["M9", 117.020, 15.700],
-  ["M9", 117.020, 53.700],
-  ["M9", 117.020, 59.700],
-  ["M9", 117.020, 65.700],
-  ["M9", 117.020, 103.700],
-  ["M9", 117.020, 109.700],
-  ["M9", 117.020, 115.700],
-  ["M9", 117.020, 153.700],
-  ["M9", 117.020, 159.700],
-  ["M9", 117.020, 165.700],
-  ["M9", 167.020, 3.700],
-  ["M9", 167.020, 9.700],
-  ["M9", 167.020, 15.700],
-  ["M9", 167.020, 53.700],
-  ["M9", 167.020, 59.700],
-  ["M9", 167.020, 65.700],
-  ["M9", 167.020, 103.700],
-  ["M9", 167.020, 109.700],
-  ["M9", 167.020, 115.700],
-  ["M9", 167.020, 153.700],
-  ["M9", 167.020, 159.700],
-  ["M9", 167.020, 165.700],
-  ["M9", 217.020, 3.700],
-  ["M9", 217.020, 9.700],
-  ["M9", 217.020, 15.700],
-  ["M9", 217.020, 53.700],
-  ["M9", 217.020, 59.700],
-  ["M9", 217.020, 65.700],
-  ["M9", 217.020, 103.700],
-  ["M9", 217.020, 109.700],
-  ["M9", 217.020, 115.700],
-  ["M9", 217.020, 153.700],
-  ["M9", 217.020, 159.700],
-  ["M9", 217.020, 165.700],
-  ["M9", 267.020, 3.700],
-  ["M9", 267.020, 9.700],
-  ["M9", 267.020, 15.700],
-  ["M9", 267.020, 53.700],
-  ["M9", 267.020, 59.700],
-  ["M9", 267.020, 65.700],
-  ["M9", 267.020, 103.700],
-  ["M9", 267.020, 109.700],
-  ["M9", 267.020, 115.700],
-  ["M9", 267.020, 153.700],
-  ["M9", 267.020, 159.700],
-  ["M9", 267.020, 165.700],
+  ["M9", 2.827, 4.780],
+  ["M9", 2.827, 10.780],
+  ["M9", 2.827, 16.780],
+  ["M9", 9.077, 4.780],
+  ["M9", 9.077, 10.780],
+  ["M9", 9.077, 16.780],
+  ["M9", 2.827, 54.780],
+  ["M9", 2.827, 60.780],
+  ["M9", 2.827, 66.780],
+  ["M9", 9.077, 54.780],
+  ["M9", 9.077, 60.780],
+  ["M9", 9.077, 66.780],
+  ["M9", 2.827, 104.780],
+  ["M9", 2.827, 110.780],
+  ["M9", 2.827, 116.780],
+  ["M9", 9.077, 104.780],
+  ["M9", 9.077, 110.780],
+  ["M9", 9.077, 116.780],
+  ["M9", 2.827, 154.780],
+  ["M9", 2.827, 160.780],
+  ["M9", 2.827, 166.780],
+  ["M9", 9.077, 154.780],
+  ["M9", 9.077, 160.780],
+  ["M9", 9.077, 166.780],
+  ["M9", 52.827, 4.780],
+  ["M9", 52.827, 10.780],
+  ["M9", 52.827, 16.780],
+  ["M9", 59.077, 4.780],
+  ["M9", 59.077, 10.780],
+  ["M9", 59.077, 16.780],
+  ["M9", 52.827, 54.780],
+  ["M9", 52.827, 60.780],
+  ["M9", 52.827, 66.780],
+  ["M9", 59.077, 54.780],
+  ["M9", 59.077, 60.780],
+  ["M9", 59.077, 66.780],
+  ["M9", 52.827, 104.780],
+  ["M9", 52.827, 110.780],
+  ["M9", 52.827, 116.780],
+  ["M9", 59.077, 104.780],
+  ["M9", 59.077, 110.780],
+  ["M9", 59.077, 116.780],
+  ["M9", 52.827, 154.780],
+  ["M9", 52.827, 160.780],
+  ["M9", 52.827, 166.780],
+  ["M9", 59.077, 154.780],
+  ["M9", 59.077, 160.780],
+  ["M9", 59.077, 166.780],
+  ["M9", 102.827, 4.780],
+  ["M9", 102.827, 10.780],
+  ["M9", 102.827, 16.780],
+  ["M9", 109.077, 4.780],
+  ["M9", 109.077, 10.780],
+  ["M9", 109.077, 16.780],
+  ["M9", 102.827, 54.780],
+  ["M9", 102.827, 60.780],
+  ["M9", 102.827, 66.780],
+  ["M9", 109.077, 54.780],
+  ["M9", 109.077, 60.780],
+  ["M9", 109.077, 66.780],
+  ["M9", 102.827, 104.780],
+  ["M9", 102.827, 110.780],
+  ["M9", 102.827, 116.780],
+  ["M9", 109.077, 104.780],
+  ["M9", 109.077, 110.780],
+  ["M9", 109.077, 116.780],
+  ["M9", 102.827, 154.780],
+  ["M9", 102.827, 160.780],
+  ["M9", 102.827, 166.780],
+  ["M9", 109.077, 154.780],
+  ["M9", 109.077, 160.780],
+  ["M9", 109.077, 166.780],
+  ["M9", 152.827, 4.780],
+  ["M9", 152.827, 10.780],
+  ["M9", 152.827, 16.780],
+  ["M9", 159.077, 4.780],
+  ["M9", 159.077, 10.780],
+  ["M9", 159.077, 16.780],
+  ["M9", 152.827, 54.780],
+  ["M9", 152.827, 60.780],
+  ["M9", 152.827, 66.780],
+  ["M9", 159.077, 54.780],
+  ["M9", 159.077, 60.780],
+  ["M9", 159.077, 66.780],
+  ["M9", 152.827, 104.780],
+  ["M9", 152.827, 110.780],
+  ["M9", 152.827, 116.780],
+  ["M9", 159.077, 104.780],
+  ["M9", 159.077, 110.780],
+  ["M9", 159.077, 116.780],
+  ["M9", 152.827, 154.780],
+  ["M9", 152.827, 160.780],
+  ["M9", 152.827, 166.780],
+  ["M9", 159.077, 154.780],
+  ["M9", 159.077, 160.780],
+  ["M9", 159.077, 166.780],
+  ["M9", 202.827, 4.780],
+  ["M9", 202.827, 10.780],
+  ["M9", 202.827, 16.780],
+  ["M9", 209.077, 4.780],
+  ["M9", 209.077, 10.780],
+  ["M9", 209.077, 16.780],
+  ["M9", 202.827, 54.780],
+  ["M9", 202.827, 60.780],
+  ["M9", 202.827, 66.780],
+  ["M9", 209.077, 54.780],
+  ["M9", 209.077, 60.780],
+  ["M9", 209.077, 66.780],
+  ["M9", 202.827, 104.780],
+  ["M9", 202.827, 110.780],
+  ["M9", 202.827, 116.780],
+  ["M9", 209.077, 104.780],
+  ["M9", 209.077, 110.780],
+  ["M9", 209.077, 116.780],
+  ["M9", 202.827, 154.780],
+  ["M9", 202.827, 160.780],
+  ["M9", 202.827, 166.780],
+  ["M9", 209.077, 154.780],
+  ["M9", 209.077, 160.780],
+  ["M9", 209.077, 166.780],
+  ["M9", 252.827, 4.780],
+  ["M9", 252.827, 10.780],
+  ["M9", 252.827, 16.780],
+  ["M9", 259.077, 4.780],
+  ["M9", 259.077, 10.780],
+  ["M9", 259.077, 16.780],
+  ["M9", 252.827, 54.780],
+  ["M9", 252.827, 60.780],
+  ["M9", 252.827, 66.780],
+  ["M9", 259.077, 54.780],
+  ["M9", 259.077, 60.780],
+  ["M9", 259.077, 66.780],
+  ["M9", 252.827, 104.780],
+  ["M9", 252.827, 110.780],
+  ["M9", 252.827, 116.780],
+  ["M9", 259.077, 104.780],
+  ["M9", 259.077, 110.780],
+  ["M9", 259.077, 116.780],
+  ["M9", 252.827, 154.780],
+  ["M9", 252.827, 160.780],
+  ["M9", 252.827, 166.780],
+  ["M9", 259.077, 154.780],
+  ["M9", 259.077, 160.780],
+  ["M9", 259.077, 166.780],
+  ["M9", 302.827, 4.780],
+  ["M9", 302.827, 10.780],
+  ["M9", 302.827, 16.780],
+  ["M9", 309.077, 4.780],
+  ["M9", 309.077, 10.780],
+  ["M9", 309.077, 16.780],
+  ["M9", 302.827, 54.780],
+  ["M9", 302.827, 60.780],
+  ["M9", 302.827, 66.780],
+  ["M9", 309.077, 54.780],
+  ["M9", 309.077, 60.780],
+  ["M9", 309.077, 66.780],
+  ["M9", 302.827, 104.780],
+  ["M9", 302.827, 110.780],
+  ["M9", 302.827, 116.780],
+  ["M9", 309.077, 104.780],
+  ["M9", 309.077, 110.780],
+  ["M9", 309.077, 116.780],
+  ["M9", 302.827, 154.780],
+  ["M9", 302.827, 160.780],
+  ["M9", 302.827, 166.780],
+  ["M9", 309.077, 154.780],
+  ["M9", 309.077, 160.780],
+  ["M9", 309.077, 166.780],
 ]
 sources.VSS = [
-  ["M9", 48.270, 28.700],
-  ["M9", 48.270, 34.700],
-  ["M9", 48.270, 40.700],
-  ["M9", 48.270, 78.700],
-  ["M9", 48.270, 84.700],
-  ["M9", 48.270, 90.700],
-  ["M9", 48.270, 128.700],
-  ["M9", 48.270, 134.700],
-  ["M9", 48.270, 140.700],
-  ["M9", 48.270, 178.700],
-  ["M9", 48.270, 184.700],
-  ["M9", 48.270, 190.700],
-  ["M9", 98.270, 28.700],
-  ["M9", 98.270, 34.700],
-  ["M9", 98.270, 40.700],
-  ["M9", 98.270, 78.700],
-  ["M9", 98.270, 84.700],
-  ["M9", 98.270, 90.700],
-  ["M9", 98.270, 128.700],
-  ["M9", 98.270, 134.700],
-  ["M9", 98.270, 140.700],
-  ["M9", 98.270, 178.700],
-  ["M9", 98.270, 184.700],
-  ["M9", 98.270, 190.700],
-  ["M9", 148.270, 28.700],
-  ["M9", 148.270, 34.700],
-  ["M9", 148.270, 40.700],
-  ["M9", 148.270, 78.700],
-  ["M9", 148.270, 84.700],
-  ["M9", 148.270, 90.700],
-  ["M9", 148.270, 128.700],
-  ["M9", 148.270, 134.700],
-  ["M9", 148.270, 140.700],
-  ["M9", 148.270, 178.700],
-  ["M9", 148.270, 184.700],
-  ["M9", 148.270, 190.700],
-  ["M9", 198.270, 28.700],
-  ["M9", 198.270, 34.700],
-  ["M9", 198.270, 40.700],
-  ["M9", 198.270, 78.700],
-  ["M9", 198.270, 84.700],
-  ["M9", 198.270, 90.700],
-  ["M9", 198.270, 128.700],
-  ["M9", 198.270, 134.700],
-  ["M9", 198.270, 140.700],
-  ["M9", 198.270, 178.700],
-  ["M9", 198.270, 184.700],
-  ["M9", 198.270, 190.700],
-  ["M9", 248.270, 28.700],
-  ["M9", 248.270, 34.700],
-  ["M9", 248.270, 40.700],
-  ["M9", 248.270, 78.700],
-  ["M9", 248.270, 84.700],
-  ["M9", 248.270, 90.700],
-  ["M9", 248.270, 128.700],
-  ["M9", 248.270, 134.700],
-  ["M9", 248.270, 140.700],
-  ["M9", 248.270, 178.700],
-  ["M9", 248.270, 184.700],
-  ["M9", 248.270, 190.700],
-  ["M9", 298.270, 28.700],
-  ["M9", 298.270, 34.700],
-  ["M9", 298.270, 40.700],
-  ["M9", 298.270, 78.700],
-  ["M9", 298.270, 84.700],
-  ["M9", 298.270, 90.700],
-  ["M9", 298.270, 128.700],
-  ["M9", 298.270, 134.700],
-  ["M9", 298.270, 140.700],
-  ["M9", 298.270, 178.700],
-  ["M9", 298.270, 184.700],
-  ["M9", 298.270, 190.700],
+  ["M9", 12.202, 29.780],
+  ["M9", 12.202, 35.780],
+  ["M9", 12.202, 41.780],
+  ["M9", 5.952, 29.780],
+  ["M9", 5.952, 35.780],
+  ["M9", 5.952, 41.780],
+  ["M9", 12.202, 79.780],
+  ["M9", 12.202, 85.780],
+  ["M9", 12.202, 91.780],
+  ["M9", 5.952, 79.780],
+  ["M9", 5.952, 85.780],
+  ["M9", 5.952, 91.780],
+  ["M9", 12.202, 129.780],
+  ["M9", 12.202, 135.780],
+  ["M9", 12.202, 141.780],
+  ["M9", 5.952, 129.780],
+  ["M9", 5.952, 135.780],
+  ["M9", 5.952, 141.780],
+  ["M9", 12.202, 179.780],
+  ["M9", 12.202, 185.780],
+  ["M9", 12.202, 191.780],
+  ["M9", 5.952, 179.780],
+  ["M9", 5.952, 185.780],
+  ["M9", 5.952, 191.780],
+  ["M9", 49.702, 29.780],
+  ["M9", 49.702, 35.780],
+  ["M9", 49.702, 41.780],
+  ["M9", 55.952, 29.780],
+  ["M9", 55.952, 35.780],
+  ["M9", 55.952, 41.780],
+  ["M9", 62.202, 29.780],
+  ["M9", 62.202, 35.780],
+  ["M9", 62.202, 41.780],
+  ["M9", 49.702, 79.780],
+  ["M9", 49.702, 85.780],
+  ["M9", 49.702, 91.780],
+  ["M9", 55.952, 79.780],
+  ["M9", 55.952, 85.780],
+  ["M9", 55.952, 91.780],
+  ["M9", 62.202, 79.780],
+  ["M9", 62.202, 85.780],
+  ["M9", 62.202, 91.780],
+  ["M9", 49.702, 129.780],
+  ["M9", 49.702, 135.780],
+  ["M9", 49.702, 141.780],
+  ["M9", 55.952, 129.780],
+  ["M9", 55.952, 135.780],
+  ["M9", 55.952, 141.780],
+  ["M9", 62.202, 129.780],
+  ["M9", 62.202, 135.780],
+  ["M9", 62.202, 141.780],
+  ["M9", 49.702, 179.780],
+  ["M9", 49.702, 185.780],
+  ["M9", 49.702, 191.780],
+  ["M9", 55.952, 179.780],
+  ["M9", 55.952, 185.780],
+  ["M9", 55.952, 191.780],
+  ["M9", 62.202, 179.780],
+  ["M9", 62.202, 185.780],
+  ["M9", 62.202, 191.780],
+  ["M9", 105.952, 29.780],
+  ["M9", 105.952, 35.780],
+  ["M9", 105.952, 41.780],
+  ["M9", 112.202, 29.780],
+  ["M9", 112.202, 35.780],
+  ["M9", 112.202, 41.780],
+  ["M9", 99.702, 29.780],
+  ["M9", 99.702, 35.780],
+  ["M9", 99.702, 41.780],
+  ["M9", 105.952, 79.780],
+  ["M9", 105.952, 85.780],
+  ["M9", 105.952, 91.780],
+  ["M9", 112.202, 79.780],
+  ["M9", 112.202, 85.780],
+  ["M9", 112.202, 91.780],
+  ["M9", 99.702, 79.780],
+  ["M9", 99.702, 85.780],
+  ["M9", 99.702, 91.780],
+  ["M9", 105.952, 129.780],
+  ["M9", 105.952, 135.780],
+  ["M9", 105.952, 141.780],
+  ["M9", 112.202, 129.780],
+  ["M9", 112.202, 135.780],
+  ["M9", 112.202, 141.780],
+  ["M9", 99.702, 129.780],
+  ["M9", 99.702, 135.780],
+  ["M9", 99.702, 141.780],
+  ["M9", 105.952, 179.780],
+  ["M9", 105.952, 185.780],
+  ["M9", 105.952, 191.780],
+  ["M9", 112.202, 179.780],
+  ["M9", 112.202, 185.780],
+  ["M9", 112.202, 191.780],
+  ["M9", 99.702, 179.780],
+  ["M9", 99.702, 185.780],
+  ["M9", 99.702, 191.780],
+  ["M9", 149.702, 29.780],
+  ["M9", 149.702, 35.780],
+  ["M9", 149.702, 41.780],
+  ["M9", 155.952, 29.780],
+  ["M9", 155.952, 35.780],
+  ["M9", 155.952, 41.780],
+  ["M9", 162.202, 29.780],
+  ["M9", 162.202, 35.780],
+  ["M9", 162.202, 41.780],
+  ["M9", 149.702, 79.780],
+  ["M9", 149.702, 85.780],
+  ["M9", 149.702, 91.780],
+  ["M9", 155.952, 79.780],
+  ["M9", 155.952, 85.780],
+  ["M9", 155.952, 91.780],
+  ["M9", 162.202, 79.780],
+  ["M9", 162.202, 85.780],
+  ["M9", 162.202, 91.780],
+  ["M9", 149.702, 129.780],
+  ["M9", 149.702, 135.780],
+  ["M9", 149.702, 141.780],
+  ["M9", 155.952, 129.780],
+  ["M9", 155.952, 135.780],
+  ["M9", 155.952, 141.780],
+  ["M9", 162.202, 129.780],
+  ["M9", 162.202, 135.780],
+  ["M9", 162.202, 141.780],
+  ["M9", 149.702, 179.780],
+  ["M9", 149.702, 185.780],
+  ["M9", 149.702, 191.780],
+  ["M9", 155.952, 179.780],
+  ["M9", 155.952, 185.780],
+  ["M9", 155.952, 191.780],
+  ["M9", 162.202, 179.780],
+  ["M9", 162.202, 185.780],
+  ["M9", 162.202, 191.780],
+  ["M9", 199.702, 29.780],
+  ["M9", 199.702, 35.780],
+  ["M9", 199.702, 41.780],
+  ["M9", 205.952, 29.780],
+  ["M9", 205.952, 35.780],
+  ["M9", 205.952, 41.780],
+  ["M9", 212.202, 29.780],
+  ["M9", 212.202, 35.780],
+  ["M9", 212.202, 41.780],
+  ["M9", 199.702, 79.780],
+  ["M9", 199.702, 85.780],
+  ["M9", 199.702, 91.780],
+  ["M9", 205.952, 79.780],
+  ["M9", 205.952, 85.780],
+  ["M9", 205.952, 91.780],
+  ["M9", 212.202, 79.780],
+  ["M9", 212.202, 85.780],
+  ["M9", 212.202, 91.780],
+  ["M9", 199.702, 129.780],
+  ["M9", 199.702, 135.780],
+  ["M9", 199.702, 141.780],
+  ["M9", 205.952, 129.780],
+  ["M9", 205.952, 135.780],
+  ["M9", 205.952, 141.780],
+  ["M9", 212.202, 129.780],
+  ["M9", 212.202, 135.780],
+  ["M9", 212.202, 141.780],
+  ["M9", 199.702, 179.780],
+  ["M9", 199.702, 185.780],
+  ["M9", 199.702, 191.780],
+  ["M9", 205.952, 179.780],
+  ["M9", 205.952, 185.780],
+  ["M9", 205.952, 191.780],
+  ["M9", 212.202, 179.780],
+  ["M9", 212.202, 185.780],
+  ["M9", 212.202, 191.780],
+  ["M9", 249.702, 29.780],
+  ["M9", 249.702, 35.780],
+  ["M9", 249.702, 41.780],
+  ["M9", 255.952, 29.780],
+  ["M9", 255.952, 35.780],
+  ["M9", 255.952, 41.780],
+  ["M9", 262.202, 29.780],
+  ["M9", 262.202, 35.780],
+  ["M9", 262.202, 41.780],
+  ["M9", 249.702, 79.780],
+  ["M9", 249.702, 85.780],
+  ["M9", 249.702, 91.780],
+  ["M9", 255.952, 79.780],
+  ["M9", 255.952, 85.780],
+  ["M9", 255.952, 91.780],
+  ["M9", 262.202, 79.780],
+  ["M9", 262.202, 85.780],
+  ["M9", 262.202, 91.780],
+  ["M9", 249.702, 129.780],
+  ["M9", 249.702, 135.780],
+  ["M9", 249.702, 141.780],
+  ["M9", 255.952, 129.780],
+  ["M9", 255.952, 135.780],
+  ["M9", 255.952, 141.780],
+  ["M9", 262.202, 129.780],
+  ["M9", 262.202, 135.780],
+  ["M9", 262.202, 141.780],
+  ["M9", 249.702, 179.780],
+  ["M9", 249.702, 185.780],
+  ["M9", 249.702, 191.780],
+  ["M9", 255.952, 179.780],
+  ["M9", 255.952, 185.780],
+  ["M9", 255.952, 191.780],
+  ["M9", 262.202, 179.780],
+  ["M9", 262.202, 185.780],
+  ["M9", 262.202, 191.780],
+  ["M9", 299.702, 29.780],
+  ["M9", 299.702, 35.780],
+  ["M9", 299.702, 41.780],
+  ["M9", 305.952, 29.780],
+  ["M9", 305.952, 35.780],
+  ["M9", 305.952, 41.780],
+  ["M9", 299.702, 79.780],
+  ["M9", 299.702, 85.780],
+  ["M9", 299.702, 91.780],
+  ["M9", 305.952, 79.780],
+  ["M9", 305.952, 85.780],
+  ["M9", 305.952, 91.780],
+  ["M9", 299.702, 129.780],
+  ["M9", 299.702, 135.780],
+  ["M9", 299.702, 141.780],
+  ["M9", 305.952, 129.780],
+  ["M9", 305.952, 135.780],
+  ["M9", 305.952, 141.780],
+  ["M9", 299.702, 179.780],
+  ["M9", 299.702, 185.780],
+  ["M9", 299.702, 191.780],
+  ["M9", 305.952, 179.780],
+  ["M9", 305.952, 185.780],
+  ["M9", 305.952, 191.780],
 ]
