@@ -597,7 +597,8 @@ side first stops the ingress. Then it waits until the whole block has drained
 (the input registers, the lookup stages, the queues and the output path), and
 requests sent meanwhile still carry the old PASID. Every slice then clears
 that context from its cache with a CLEAR broadcast and a context walk of 512
-cycles. Only then does the write take effect and its response return. An
+cycles. Only then does the write take effect and its response return, at the
+second cfg_clk edge after the core side reports the update done. An
 invalidation and a context clear never run in the caches together. STATUS bit
 1 is set while a held write is in progress.
 

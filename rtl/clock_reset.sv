@@ -32,6 +32,10 @@ module clock_reset (
   output logic        cfg_reset,
   output logic        xlat_reset,
 
+  // Copies of core_reset and cfg_reset for the ing_ready gate alone
+  output logic        core_port_reset,
+  output logic        cfg_port_reset,
+
   // core_rst_n synchronized to xlat_clk, for the translation port handshakes
   output logic        core_reset_xlat
 );
@@ -95,35 +99,43 @@ module clock_reset (
   // Reset synchronizers
   // ==========================================================================
 
-  reset_sync u_core_reset_sync (
-    .clk        (core_root_clk),
-    .reset_n_in (core_rst_n),
-    .test_mode  (test_mode),
-    .reset_out  (core_reset)
+  reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_core_reset_sync (
+    .clk            (core_root_clk),
+    .reset_n_in     (core_rst_n),
+    .test_mode      (test_mode),
+    .reset_out      (core_reset),
+    .port_reset_out (core_port_reset)
   );
 
-  reset_sync u_cfg_reset_sync (
-    .clk        (cfg_root_clk),
-    .reset_n_in (cfg_rst_n),
-    .test_mode  (test_mode),
-    .reset_out  (cfg_reset)
+  reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_cfg_reset_sync (
+    .clk            (cfg_root_clk),
+    .reset_n_in     (cfg_rst_n),
+    .test_mode      (test_mode),
+    .reset_out      (cfg_reset),
+    .port_reset_out (cfg_port_reset)
   );
 
   reset_sync u_xlat_reset_sync (
-    .clk        (xlat_root_clk),
-    .reset_n_in (xlat_rst_n),
-    .test_mode  (test_mode),
-    .reset_out  (xlat_reset)
+    .clk            (xlat_root_clk),
+    .reset_n_in     (xlat_rst_n),
+    .test_mode      (test_mode),
+    .reset_out      (xlat_reset),
+    .port_reset_out ()
   );
 
   // The translation ports on xlat_clk are gated by core_rst_n too, through a
   // synchronizer of the pin on xlat_clk. It releases after the core one, and
   // the core side frees withdrawn tags only while both are asserted.
   reset_sync u_core_reset_xlat_sync (
-    .clk        (xlat_root_clk),
-    .reset_n_in (core_rst_n),
-    .test_mode  (test_mode),
-    .reset_out  (core_reset_xlat)
+    .clk            (xlat_root_clk),
+    .reset_n_in     (core_rst_n),
+    .test_mode      (test_mode),
+    .reset_out      (core_reset_xlat),
+    .port_reset_out ()
   );
 
   // ==========================================================================

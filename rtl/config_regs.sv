@@ -179,9 +179,11 @@ module config_regs
   // A write that changes or clears a valid context waits for the core's drain
   assign context_write_held = (write_kind == REGISTER_CONTEXT) & old_valid & (~new_valid | (new_pasid != old_pasid));
 
-  // A new request waits for done to fall from the previous one
+  // A new request waits for done to fall from the previous one. Done is
+  // registered here before the held write applies, which keeps the core's
+  // handshake off the table enables, so the write takes effect one cfg_clk
+  // edge after it is seen.
   assign update_start  = write_pending & context_write_held & ~context_update_done;
-  assign update_finish = update_request & context_update_done;
   assign write_apply   = (write_pending & ~context_write_held) | update_finish;
 
   always_comb begin
@@ -203,8 +205,11 @@ module config_regs
       write_response       <= RESP_OKAY;
       update_request       <= 1'b0;
       update_index         <= '0;
+      update_finish        <= 1'b0;
     end
     else begin
+      update_finish <= update_request & context_update_done & ~update_finish;
+
       if (axi_awvalid & axi_awready) begin
         address_held <= 1'b1;
       end

@@ -103,7 +103,6 @@ module dest_slice
   logic [ENTRY_COUNT-1:0] entry_ready;
   logic [ENTRY_COUNT-1:0] read_pointer;
   logic [ENTRY_COUNT-1:0] write_pointer;
-  logic [ENTRY_COUNT-1:0] granted_pointer;
 
   logic [63:0]            read_data [2];
   logic                   read_issued;
@@ -132,8 +131,14 @@ module dest_slice
   // stage 1 reads only when one is free for it. reserved counts the copies
   // in stages 2 and 3 and in the queue, and the check is registered from
   // the count's next value, so pops of this cycle are not counted.
+  //
+  // The issue strobe goes straight back to the ingress's slot count, so it
+  // is formed from registers alone, engine_busy being a copy of the
+  // engine's claim on the port
+  logic engine_busy;
+
   assign engine_claim   = engine_op != OP_NONE;
-  assign issue          = lookup1[0].valid & ~engine_claim & slot_available;
+  assign issue          = lookup1[0].valid & ~engine_busy & slot_available;
   assign stage1_release = issue;
   assign reserved_up    = reserved + RESERVED_W'(issue);
 
@@ -141,23 +146,31 @@ module dest_slice
   // Lookup stage registers
   // ==========================================================================
 
-  copy_t lookup1_applied [2];
-  copy_t lookup1_next [2];
-  logic  stage1_free;
+  copy_t      lookup1_applied [2];
+  copy_t      lookup1_kept [2];
+  copy_t      lookup1_next [2];
+  logic [1:0] landing;
 
   // The broadcast is applied to both slots ahead of the issue select
   always_comb begin
     lookup1_applied[0] = broadcast_apply(lookup1[0], broadcast);
     lookup1_applied[1] = broadcast_apply(lookup1[1], broadcast);
-    stage1_free        = issue ? ~lookup1[1].valid : ~lookup1[0].valid;
-    lookup1_next[0]    = issue ? lookup1_applied[1] : lookup1_applied[0];
-    lookup1_next[1]    = issue ? '0 : lookup1_applied[1];
-    if (push_valid) begin
-      if (stage1_free) begin
-        lookup1_next[0] = push_copy;
-      end
-      else begin
-        lookup1_next[1] = push_copy;
+    lookup1_kept[0]    = issue ? lookup1_applied[1] : lookup1_applied[0];
+    lookup1_kept[1]    = issue ? '0 : lookup1_applied[1];
+  end
+
+  // The slot that a copy would land in is known from local registers, so
+  // an empty slot loads the ingress's copy in every cycle and push_valid
+  // only sets its valid bit. This keeps the late push off the data selects.
+  assign landing[0] = ~lookup1_kept[0].valid;
+  assign landing[1] = lookup1_kept[0].valid & ~lookup1_kept[1].valid;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      lookup1_next[slot] = lookup1_kept[slot];
+      if (landing[slot]) begin
+        lookup1_next[slot]       = push_copy;
+        lookup1_next[slot].valid = push_valid;
       end
     end
   end
@@ -317,9 +330,8 @@ module dest_slice
     if (reset) begin
       queue_valid    <= '0;
       entry_ready    <= '0;
-      read_pointer    <= ENTRY_COUNT'(1);
-      write_pointer   <= ENTRY_COUNT'(1);
-      granted_pointer <= ENTRY_COUNT'(1);
+      read_pointer   <= ENTRY_COUNT'(1);
+      write_pointer  <= ENTRY_COUNT'(1);
       reserved       <= '0;
       slot_available <= 1'b1;
     end
@@ -338,8 +350,7 @@ module dest_slice
         end
       end
       if (pop) begin
-        read_pointer    <= pointer_step(read_pointer);
-        granted_pointer <= read_pointer;
+        read_pointer <= pointer_step(read_pointer);
       end
       if (enqueue) begin
         write_pointer <= pointer_step(write_pointer);
@@ -362,23 +373,13 @@ module dest_slice
   assign head_request = |(read_pointer & entry_ready);
   assign head_header  = head.header;
 
-  // The popped entry keeps its page and error code through the cycle after
-  // the pop, where the egress reads them: the write pointer cannot reach it
-  // at the pop edge, and an invalidation at that edge turns HIT into MISS,
-  // which leaves state bits 1:0 and the page as they were.
-  copy_t granted;
-
-  always_comb begin
-    granted = '0;
-    for (int index = 0; index < ENTRY_COUNT; index++) begin
-      if (granted_pointer[index]) begin
-        granted = granted | queue_entry[index];
-      end
-    end
+  // The head's page and error code are registered in every cycle, so after
+  // a pop the register holds the granted copy's while the egress takes them
+  // in the cycle after the grant, and the egress selects among registers.
+  always_ff @(posedge arbiter_clk) begin
+    granted_ppn   <= head.ppn;
+    granted_error <= head.state[1:0];
   end
-
-  assign granted_ppn   = granted.ppn;
-  assign granted_error = granted.state[1:0];
 
   // ==========================================================================
   // Queue entries, each behind its own leaf gate
@@ -723,6 +724,7 @@ module dest_slice
 
   always_ff @(posedge slice_clk) begin
     engine_op       <= engine_op_next;
+    engine_busy     <= engine_op_next != OP_NONE;
     engine_phase    <= engine_phase_next;
     engine_set      <= engine_set_next;
     command_valid   <= engine_op_next != OP_NONE;
@@ -798,6 +800,8 @@ module dest_slice
         else $error("ordering queue overflow");
       assert (!(lookup2.valid && !read_issued))
         else $error("lookup stage 2 without a read of its own");
+      assert (engine_busy == engine_claim)
+        else $error("engine_busy differs from the engine state");
     end
   end
 

@@ -155,9 +155,9 @@ module egress
   // header index, without an enable, so the arbiter ends at plain register
   // inputs. The header macros sample the winner's index at the next edge,
   // and the page, error code and destination of the copy are taken then
-  // from the entry that each slice popped last. The winner is registered
-  // twice, once for the index and once for the pages, to halve the load on
-  // each select.
+  // from the page registers that each slice loads from its head. The winner
+  // is registered twice, once for the index and once for the pages, to
+  // halve the load on each select.
 
   logic [REQUEST_COUNT-1:0][HEADER_W-1:0] request_header;
   logic [REQUEST_COUNT-1:0][HEADER_W-1:0] offered_header;

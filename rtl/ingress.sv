@@ -15,6 +15,8 @@ module ingress
   input  logic                              test_mode,
   input  logic                              reset,
   input  logic                              cfg_reset,
+  input  logic                              port_reset,
+  input  logic                              cfg_port_reset,
 
   // Ingress link
   input  logic                              ing_valid,
@@ -82,10 +84,12 @@ module ingress
   logic              skid_clk;
   logic              stage1_valid;
   logic              go;
+  logic              go_mapped;
 
   // The synchronized resets drop ready at once, so nothing is accepted from
-  // the assertion on
-  assign ing_ready   = ready_q & ~reset & ~cfg_reset;
+  // the assertion on. The port takes them from copies of the synchronizers'
+  // last stage, which change at the same edges as reset and cfg_reset.
+  assign ing_ready   = ready_q & ~port_reset & ~cfg_port_reset;
   assign accept      = ing_valid & ing_ready;
   assign stage1_load = main_valid & (~stage1_valid | go);
   assign main_free   = ~main_valid | stage1_load;
@@ -140,8 +144,23 @@ module ingress
     .gated_clk   (skid_clk)
   );
 
+  // The group number is split in two halves, each decoded on the way in, so
+  // the table select in the next cycle starts from one-hot registers
+  localparam int GROUP_HALF_W = GROUP_W / 2;
+  localparam int GROUP_HALF   = 1 << GROUP_HALF_W;
+
+  logic [DESC_W-1:0]     load_desc;
+  logic [GROUP_W-1:0]    load_group;
+  logic [GROUP_HALF-1:0] main_group_high;
+  logic [GROUP_HALF-1:0] main_group_low;
+
+  assign load_desc  = skid_valid ? skid_desc : ing_desc;
+  assign load_group = load_desc[GROUP_MSB:GROUP_LSB];
+
   always_ff @(posedge main_clk) begin
-    main_desc <= skid_valid ? skid_desc : ing_desc;
+    main_desc       <= load_desc;
+    main_group_high <= GROUP_HALF'(1) << load_group[GROUP_W-1:GROUP_HALF_W];
+    main_group_low  <= GROUP_HALF'(1) << load_group[GROUP_HALF_W-1:0];
   end
 
   always_ff @(posedge skid_clk) begin
@@ -152,7 +171,6 @@ module ingress
   // Group bitmap and context
   // ==========================================================================
 
-  logic [GROUP_W-1:0]       group;
   logic [DEST_W-1:0]        source_port;
   logic [PASID_W-1:0]       pasid;
   logic [DEST_COUNT-1:0]    group_bitmap;
@@ -162,10 +180,17 @@ module ingress
   logic [CONTEXT_W-1:0]     context_index;
   logic                     unmapped;
 
-  assign group        = main_desc[GROUP_MSB:GROUP_LSB];
-  assign source_port  = main_desc[SRC_PORT_MSB:SRC_PORT_LSB];
-  assign pasid        = main_desc[PASID_MSB:PASID_LSB];
-  assign group_bitmap = group_table[group*DEST_COUNT +: DEST_COUNT];
+  assign source_port = main_desc[SRC_PORT_MSB:SRC_PORT_LSB];
+  assign pasid       = main_desc[PASID_MSB:PASID_LSB];
+
+  always_comb begin
+    group_bitmap = '0;
+    for (int index = 0; index < GROUP_COUNT; index++) begin
+      if (main_group_high[index >> GROUP_HALF_W] && main_group_low[index % GROUP_HALF]) begin
+        group_bitmap = group_bitmap | group_table[index*DEST_COUNT +: DEST_COUNT];
+      end
+    end
+  end
 
   always_comb begin
     bitmap = group_bitmap;
@@ -198,6 +223,7 @@ module ingress
 
   logic [DESC_W-1:0]     stage1_desc;
   logic [DEST_COUNT-1:0] stage1_bitmap;
+  logic [DEST_COUNT-1:0] stage1_push_bitmap;
   logic [CONTEXT_W-1:0]  stage1_context;
   logic                  stage1_unmapped;
   logic                  stage1_abort;
@@ -230,11 +256,14 @@ module ingress
     .gated_clk   (stage1_clk)
   );
 
+  // The bitmap is kept twice: one copy stays beside the credit counters for
+  // the fan-out decision, the other only gates the pushes to the slices
   always_ff @(posedge stage1_clk) begin
-    stage1_desc     <= main_desc;
-    stage1_bitmap   <= bitmap;
-    stage1_context  <= context_index;
-    stage1_unmapped <= unmapped;
+    stage1_desc        <= main_desc;
+    stage1_bitmap      <= bitmap;
+    stage1_push_bitmap <= bitmap;
+    stage1_context     <= context_index;
+    stage1_unmapped    <= unmapped;
   end
 
   // ==========================================================================
@@ -255,15 +284,19 @@ module ingress
   logic [DEST_COUNT-1:0] take;
   logic                 error_take;
 
-  assign take       = {DEST_COUNT{go & ~stage1_unmapped}} & stage1_bitmap;
+  assign take       = {DEST_COUNT{go_mapped}} & stage1_bitmap;
   assign error_take = go & stage1_unmapped;
 
   // The fan-out decision comes late, so each count is formed with and
-  // without a take and the decision only selects
+  // without a take and the decision only selects. A slot count is also
+  // formed for each value of the slice's issue strobe, which crosses the
+  // die and selects last.
   logic [CREDIT_W-1:0]   credit_keep [DEST_COUNT];
   logic [CREDIT_W-1:0]   credit_less [DEST_COUNT];
-  logic [1:0]            slot_keep [DEST_COUNT];
-  logic [1:0]            slot_less [DEST_COUNT];
+  logic [1:0]            slot_held [DEST_COUNT];
+  logic [1:0]            slot_returned [DEST_COUNT];
+  logic [1:0]            slot_next [DEST_COUNT];
+  logic                  slot_ok_next [DEST_COUNT];
   logic [ERROR_W-1:0]    error_keep;
   logic [ERROR_W-1:0]    error_less;
 
@@ -271,8 +304,11 @@ module ingress
     for (int index = 0; index < DEST_COUNT; index++) begin
       credit_keep[index] = credit[index] + CREDIT_W'(credit_return[index]);
       credit_less[index] = credit_keep[index] - CREDIT_W'(1);
-      slot_keep[index]   = slot[index] + 2'(stage1_release[index]);
-      slot_less[index]   = slot_keep[index] - 2'd1;
+      slot_held[index]     = take[index] ? slot[index] - 2'd1 : slot[index];
+      slot_returned[index] = take[index] ? slot[index] : slot[index] + 2'd1;
+      slot_next[index]     = stage1_release[index] ? slot_returned[index] : slot_held[index];
+      slot_ok_next[index]  = stage1_release[index] ? ~take[index] | (slot[index] != 2'd0)
+                                                   : (take[index] ? slot[index] > 2'd1 : slot[index] != 2'd0);
     end
     error_keep = error_credit + ERROR_W'(credit_return[DEST_COUNT]);
     error_less = error_keep - ERROR_W'(1);
@@ -302,8 +338,8 @@ module ingress
       for (int index = 0; index < DEST_COUNT; index++) begin
         credit[index]    <= take[index] ? credit_less[index] : credit_keep[index];
         credit_ok[index] <= take[index] ? credit_less[index] != '0 : credit_keep[index] != '0;
-        slot[index]      <= take[index] ? slot_less[index] : slot_keep[index];
-        slot_ok[index]   <= take[index] ? slot_less[index] != 2'd0 : slot_keep[index] != 2'd0;
+        slot[index]      <= slot_next[index];
+        slot_ok[index]   <= slot_ok_next[index];
       end
       error_credit    <= error_take ? error_less : error_keep;
       error_credit_ok <= error_take ? error_less != '0 : error_keep != '0;
@@ -320,13 +356,16 @@ module ingress
   assign go = stage1_valid & free_valid
             & (stage1_unmapped ? error_credit_ok : destinations_ready);
 
+  // The same decision for mapped descriptors alone, which gates the copies
+  assign go_mapped = stage1_valid & free_valid & ~stage1_unmapped & destinations_ready;
+
   // One bit for each copy of the header, counted in the header store. An
   // unmapped descriptor has its one beat.
   assign allocate_copies = stage1_unmapped ? DEST_COUNT'(1) : stage1_bitmap;
 
   assign allocate    = go;
   assign header_data = stage1_desc;
-  assign push_valid  = take;
+  assign push_valid  = {DEST_COUNT{go_mapped}} & stage1_push_bitmap;
 
   always_comb begin
     push_copy               = '0;
@@ -368,6 +407,8 @@ module ingress
     if (!reset) begin
       assert (!(accept && skid_valid))
         else $error("descriptor accepted with a full skid register");
+      assert (port_reset == reset && cfg_port_reset == cfg_reset)
+        else $error("port gating reset differs from its synchronizer");
     end
   end
 

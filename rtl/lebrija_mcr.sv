@@ -93,6 +93,8 @@ module lebrija_mcr
   logic                  cfg_reset;
   logic                  xlat_reset;
   logic                  core_reset_xlat;
+  logic                  core_port_reset;
+  logic                  cfg_port_reset;
   logic [DEST_COUNT-1:0] slice_clock_enable;
   logic                  ingress_clock_enable;
   logic                  arbiter_clock_enable;
@@ -120,6 +122,8 @@ module lebrija_mcr
     .core_reset           (core_reset),
     .cfg_reset            (cfg_reset),
     .xlat_reset           (xlat_reset),
+    .core_port_reset      (core_port_reset),
+    .cfg_port_reset       (cfg_port_reset),
     .core_reset_xlat      (core_reset_xlat)
   );
 
@@ -215,6 +219,8 @@ module lebrija_mcr
     .test_mode         (test_mode),
     .reset             (core_reset),
     .cfg_reset         (cfg_reset),
+    .port_reset        (core_port_reset),
+    .cfg_port_reset    (cfg_port_reset),
     .ing_valid         (ing_valid),
     .ing_ready         (ing_ready),
     .ing_desc          (ing_desc),

@@ -3,11 +3,14 @@
 // Two-stage reset synchronizer, held off in test
 // ============================================================================
 
-module reset_sync (
+module reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_out
+  output logic reset_out,
+  output logic port_reset_out
 );
 
   logic stage1;
@@ -22,5 +25,20 @@ module reset_sync (
   end
 
   assign reset_out = stage2 & ~test_mode;
+
+  // Port gating copy of the second stage. It changes at the same edges as
+  // stage2 and drives only a port's gate, away from the reset tree's load.
+  if (PORT_COPY) begin : g_port
+    logic port_stage2;
+
+    always_ff @(posedge clk) begin
+      port_stage2 <= stage1;
+    end
+
+    assign port_reset_out = port_stage2 & ~test_mode;
+  end
+  else begin : g_no_port
+    assign port_reset_out = 1'b0;
+  end
 
 endmodule

@@ -552,6 +552,7 @@ module xlat_unit
 
   logic [2:0] update_state;
   logic [2:0] update_count;
+  logic       update_done;
   logic       drained;
   logic       update_request;
   logic       update_grant;
@@ -562,6 +563,7 @@ module xlat_unit
     if (core_reset) begin
       update_state <= UPDATE_IDLE;
       update_count <= 3'd0;
+      update_done  <= 1'b0;
     end
     else begin
       case (update_state)
@@ -598,11 +600,13 @@ module xlat_unit
           end
           else if (update_count >= 3'd5 && (&slice_engine_idle)) begin
             update_state <= UPDATE_DONE;
+            update_done  <= 1'b1;
           end
         end
         default: begin
           if (!context_update_request) begin
             update_state <= UPDATE_IDLE;
+            update_done  <= 1'b0;
           end
         end
       endcase
@@ -610,7 +614,9 @@ module xlat_unit
   end
 
   assign context_hold        = update_state != UPDATE_IDLE;
-  assign context_update_done = update_state == UPDATE_DONE;
+  // Done crosses to cfg_clk from a register of its own, away from the state
+  // decode
+  assign context_update_done = update_done;
 
   // ==========================================================================
   // Configuration and translation interface resets
@@ -853,6 +859,8 @@ module xlat_unit
         else $error("cfg_rst_n released before its abort was sent");
       assert (!(abort_request && !abort_step && abort_delay == 2'd3))
         else $error("cfg_rst_n invalidation later than two cycles after the reset");
+      assert (update_done == (update_state == UPDATE_DONE))
+        else $error("context update done differs from its state");
     end
   end
 
