@@ -2253,6 +2253,12 @@ module lebrija_mcr_bench
     for (int i = 0; i < 400; i++) ingress.push(make_desc(G_ONE, ctx_pasid(0), pool_page(i % 16), 0));
     measure_rate(300, copy_rate, t0, t1);
     drain();
+
+    // Copy port stopped until the ingress stops. At depth 4 the credits stop
+    // it, but at depth 12 every header is in use first, so the free list
+    // must hold the descriptor that finds none free.
+    setup_spread_groups();
+    stopped_port_fill(0, 200, 0);
   endtask
 
 endmodule
