@@ -7,6 +7,7 @@ module config_regs
   import lebrija_mcr_pkg::*;
 (
   input  logic                               clk,
+  input  logic                               test_mode,
   input  logic                               reset,
 
   // AXI4-Lite slave
@@ -265,7 +266,31 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tables change only when a held write applies, so their clocks are
+  // gated on that and on reset. Both enables come from cfg_clk registers.
+  logic group_enable;
+  logic context_enable;
+  logic group_clk;
+  logic context_clk;
+
+  assign group_enable   = reset | (write_apply & (write_kind == REGISTER_GROUP));
+  assign context_enable = reset | (write_apply & (write_kind == REGISTER_CONTEXT));
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (test_mode),
+    .gated_clk   (group_clk)
+  );
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_mode),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     for (int group = 0; group < GROUP_COUNT; group++) begin
       if (reset) begin
         group_entry[group] <= '0;
@@ -276,7 +301,7 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     for (int entry = 0; entry < CONTEXT_COUNT; entry++) begin
       if (reset) begin
         context_entry_valid[entry] <= 1'b0;

@@ -152,6 +152,7 @@ module lebrija_mcr
 
   config_regs u_config_regs (
     .clk                      (cfg_root_clk),
+    .test_mode                (test_mode),
     .reset                    (cfg_reset),
     .axi_awvalid              (axi_awvalid),
     .axi_awready              (axi_awready),
@@ -451,6 +452,7 @@ module lebrija_mcr
 
   status_counters u_status_counters (
     .clk                (core_root_clk),
+    .test_mode          (test_mode),
     .reset              (core_reset),
     .counters_clear     (counters_clear),
     .fault_clear        (fault_clear),

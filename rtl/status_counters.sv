@@ -7,6 +7,7 @@ module status_counters
   import lebrija_mcr_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         test_mode,
   input  logic                         reset,
   input  logic                         counters_clear,
   input  logic                         fault_clear,
@@ -68,10 +69,21 @@ module status_counters
   assign counter_event[COUNTER_REQUESTS]      = event_request;
   assign counter_event[COUNTER_INVALIDATIONS] = event_invalidation;
 
+  // Each counter is clocked only for its own event and its reset. The
+  // events all leave registers, which keeps the gate enables short.
   for (genvar index = 0; index < COUNTER_COUNT; index++) begin : g_counter
+    logic count_clk;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (counter_reset | counter_event[index]),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
     if (index == COUNTER_MISSES) begin : g_sum
       // The event only selects, so a late event does not ride the carry chain
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (counter_reset) begin
           count[index] <= '0;
         end
@@ -85,7 +97,7 @@ module status_counters
       // one event ahead, so no carry runs across the whole word.
       logic low_full;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (counter_reset) begin
           count[index] <= '0;
           low_full     <= 1'b0;
@@ -114,7 +126,17 @@ module status_counters
 
   assign record_reset = reset | fault_clear;
 
-  always_ff @(posedge clk) begin
+  // Only the first fault after a clear is kept
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_reset | (fault_capture & ~record_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (record_reset) begin
       record_valid  <= 1'b0;
       record_error  <= '0;

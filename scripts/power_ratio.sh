@@ -121,10 +121,12 @@ done
 
 POWER_NETLIST=$netlist POWER_TOP=$DESIGN POWER_LIBS="$TYPICAL_LIB_FILES $MACRO_LIBS" POWER_SDC=$FUNC_SDC \
 POWER_SPEF=${POWER_SPEF:-} POWER_SCOPE="$BENCH_TOP/dut" POWER_IDLE_VCD=$out/idle.vcd POWER_LOAD_VCD=$out/load.vcd \
+POWER_IDLE_NS=$(awk -v from="$idle_start" -v to="$idle_end" 'BEGIN { print to - from }') \
+POWER_LOAD_NS=$(awk -v from="$load_start" -v to="$load_end" 'BEGIN { print to - from }') \
 POWER_LIMIT_PCT=$POWER_LIMIT_PCT POWER_OUT=$out \
   $STA -no_init -no_splash -threads ${POWER_THREADS:-3} -exit scripts/power_ratio.tcl > "$out/power.log" 2>&1
 status=$?
-grep -v '^Warning' "$out/power.log" | grep -E '^(window|idle|full|Idle|Full-load|POWER|power_ratio)'
+grep -v '^Warning' "$out/power.log" | grep -E '^(window|idle|full|clock|Idle|Full-load|POWER|power_ratio)'
 if ! grep -q '^power_ratio: \(PASS\|FAIL\)' "$out/power.log"; then
   echo "power_ratio: not measured, the power run ended without a result (exit $status, $out/power.log)"
   exit 2

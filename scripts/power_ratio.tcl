@@ -10,7 +10,7 @@ proc give_up {message} {
 }
 
 foreach name {POWER_NETLIST POWER_TOP POWER_LIBS POWER_SDC POWER_SCOPE POWER_IDLE_VCD POWER_LOAD_VCD
-              POWER_LIMIT_PCT POWER_OUT} {
+              POWER_IDLE_NS POWER_LOAD_NS POWER_LIMIT_PCT POWER_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
@@ -47,6 +47,98 @@ if {$spef ne ""} {
     give_up "parasitics $spef not found"
   }
   read_spef $spef
+}
+
+# ----------------------------------------------------------------------------
+# Clocks of each window
+# ----------------------------------------------------------------------------
+
+# The power tool takes a clock port's activity from its definition, not from
+# the VCD, so a stopped clock would still be counted as running. The edges of
+# each clock's source net are counted in the VCD itself instead.
+proc clock_nets {} {
+  # Periods of generated clocks are only known once they are updated
+  sta::update_generated_clks
+  set nets {}
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+      give_up "clock [get_name $clock] has [llength $sources] sources"
+    }
+    set source [lindex $sources 0]
+    if {[llength [get_ports -quiet [get_full_name $source]]]} {
+      set net [get_full_name $source]
+    } else {
+      set net [get_full_name [get_nets -of_objects $source]]
+    }
+    set period [get_property $clock period]
+    if {![string is double -strict $period] || $period <= 0} {
+      give_up "clock [get_name $clock] has no period"
+    }
+    lappend nets [get_name $clock] $period $net
+  }
+  if {[llength $nets] == 0} {
+    give_up "the constraints define no clock"
+  }
+  return $nets
+}
+
+set count_edges {
+  BEGIN { split(names, list, " "); for (i in list) { wanted[list[i]] = 1 } }
+  /^\$scope/ { scope[++depth] = $3; next }
+  /^\$upscope/ { depth--; next }
+  /^\$var/ && !body {
+    path = scope[1]
+    for (i = 2; i <= depth; i++) { path = path "/" scope[i] }
+    name = $5
+    sub(/^\\/, "", name)
+    if (path == top && (name in wanted)) { code[$4] = name }
+    next
+  }
+  /^\$enddefinitions/ { body = 1; next }
+  body && /^[01xz]/ && (substr($0, 2) in code) { edges[code[substr($0, 2)]]++ }
+  END { for (name in wanted) { print name, ((name in edges) ? edges[name] : "missing") } }
+}
+
+# Every clock must run at its own rate over the whole window, within 10%.
+# Periods are in ps, the unit of the constraints.
+proc check_clocks {name vcd window_ns} {
+  global count_edges
+  set names {}
+  foreach {clock period net} [clock_nets] {
+    lappend names [string trimleft $net "\\"]
+  }
+  if {[catch {exec awk -v top=$::env(POWER_SCOPE) -v names=[join $names " "] $count_edges $vcd} counts]} {
+    give_up "the clock edges of the $name window can't be counted: $counts"
+  }
+  set counts [dict create {*}$counts]
+  set stopped 0
+  foreach {clock period net} [clock_nets] {
+    set net [string trimleft $net "\\"]
+    if {![dict exists $counts $net] || ![string is integer -strict [dict get $counts $net]]} {
+      give_up "clock $clock (net $net) is not in the $name window's VCD"
+    }
+    set edges [dict get $counts $net]
+    set expected [expr {2.0 * $window_ns * 1e3 / $period}]
+    puts [format "clock %-10s %-8s %8d edges, %8.0f expected" $clock $name $edges $expected]
+    if {$edges < 0.9 * $expected || $edges > 1.1 * $expected} {
+      puts "POWER ERROR: clock $clock does not run at its rate in the $name window"
+      set stopped 1
+    }
+  }
+  return $stopped
+}
+
+foreach name {POWER_IDLE_NS POWER_LOAD_NS} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)] || $::env($name) <= 0} {
+    give_up "$name is not a window length"
+  }
+}
+set stopped [check_clocks idle $::env(POWER_IDLE_VCD) $::env(POWER_IDLE_NS)]
+incr stopped [check_clocks load $::env(POWER_LOAD_VCD) $::env(POWER_LOAD_NS)]
+if {$stopped} {
+  puts "power_ratio: FAIL, a clock does not run in a window"
+  exit 1
 }
 
 # ----------------------------------------------------------------------------
