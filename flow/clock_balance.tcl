@@ -6,7 +6,10 @@
 # Mean insertion delay at the slow corner, from the core_clk port, in ps
 set insertion_target {core_clk 380 cfg_clk 450 xlat_clk 450}
 set insertion_slack  10
-set pad_cell         BUFx12f_ASAP7_75t_[lindex $vt_tags 0]
+
+# Pad buffers take the tree's own flavour. LVT pads behind the divided muxes
+# slowed less than the SLVT tree from the slow to the fast corner.
+set pad_cell         BUFx12f_ASAP7_75t_[lindex $vt_tags end]
 
 set block [ord::get_db_block]
 
@@ -123,6 +126,12 @@ proc flops_before {iterm depth} {
   set inst [$driver getInst]
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     return [list $inst]
+  }
+
+  # Repair buffers on the counter's nets cost no depth: with them, the xlat
+  # partner flop lay four cells behind its divider and stayed on the tree.
+  if {[is_buffer $inst]} {
+    return [flops_before [signal_input $inst] $depth]
   }
   foreach input [$inst getITerms] {
     if {[$input isInputSignal]} {

@@ -43,6 +43,47 @@ for {set depth 0} {$depth < 16} {incr depth} {
   }
 }
 
+# Flops within a few gates ahead of a flop's data input, buffers not counted
+proc flops_ahead {inst depth} {
+  set found {}
+  if {$depth < 0} {
+    return $found
+  }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" ||
+        [[$input getMTerm] getName] in {CLK SI SE}} {
+      continue
+    }
+    foreach other [[$input getNet] getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        lappend found $driver
+      } elseif {[root_is_buffer $driver]} {
+        lappend found {*}[flops_ahead $driver $depth]
+      } else {
+        lappend found {*}[flops_ahead $driver [expr {$depth - 1}]]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# The other flop of a counter (the quarter-rate Johnson counter) stands with
+# its divider: the clock stage puts it on the root net, and placed apart it
+# hung 157 um of wire there.
+proc counter_partners {flop} {
+  set partners {}
+  foreach other [flops_ahead $flop 3] {
+    if {$other ne $flop && $flop in [flops_ahead $other 3]} {
+      lappend partners $other
+    }
+  }
+  return $partners
+}
+
 # Divided clock muxes, and the flops and inverters that feed them
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
@@ -77,6 +118,7 @@ foreach clock [all_clocks] {
       }
       if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
         lappend root_cells $driver
+        lappend root_cells {*}[counter_partners $driver]
       }
       break
     }

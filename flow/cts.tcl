@@ -108,6 +108,7 @@ estimate_parasitics -placement
 source $flow_dir/clock_balance.tcl
 source $flow_dir/port_clocks.tcl
 trim_port_clocks $core_root
+trim_crossing_clocks $core_root
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -1,6 +1,6 @@
 # ============================================================================
 # port_clocks.tcl
-# Port registers brought to their clock's mean arrival
+# Port and crossing registers trimmed against their clocks
 # ============================================================================
 
 # Port budgets count from the mean arrival of each clock, and sign-off holds
@@ -14,6 +14,10 @@
 set port_band   15
 set port_passes 3
 set port_delay  BUFx2_ASAP7_75t_[lindex $vt_tags 0]
+
+# A delay buffer drives at most this many clock pins. One BUFx2 on 24 to 27
+# pins gave 78 ps of clock-pin slew at the typical corner (limit 60 ps).
+set delay_group 8
 
 # Clocks, ports held by case analysis, and the raw resets, whose paths are
 # bounded by set_max_delay and count as no port path
@@ -130,27 +134,147 @@ proc trim_port_clocks {root_net} {
       }
     }
 
+    set buffers 0
     dict for {net members} $early {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        lassign $member inst clock_pin
-        lappend pins [sta::find_pin [$inst getName]/CLK]
-        set box [$inst getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set count [llength $members]
-      set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-      insert_buffer -load_pins $pins -buffer_cell $::port_delay -buffer_name port_clock_delay \
-        -net_name port_clock_delay_net -location $location
+      incr buffers [delay_clock_pins $members port_clock_delay]
     }
-    puts "port clocks pass $pass: [dict size $early] delay buffers"
-    if {![dict size $early]} {
+    puts "port clocks pass $pass: $buffers delay buffers"
+    if {!$buffers} {
       break
     }
   }
   estimate_parasitics -placement
   report_port_offsets [port_offsets $registers] final
+}
+
+# Delay buffers ahead of the clock pins of one leaf net's members, in groups
+# of neighbours no larger than delay_group, each buffer at its group's centre
+proc delay_clock_pins {members tag} {
+  set placed {}
+  foreach member $members {
+    set box [[lindex $member 0] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [lindex $member 0]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {int(ceil([llength $placed] / double($::delay_group)))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item [lrange $placed $first [expr {$first + $size - 1}]] {
+      lassign $item x y inst
+      lappend pins [sta::find_pin [$inst getName]/CLK]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -load_pins $pins -buffer_cell $::port_delay -buffer_name $tag \
+      -net_name ${tag}_net -location $location
+  }
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Crossing registers
+# ----------------------------------------------------------------------------
+
+# The divided clocks' insertion target lies 70 ps after core_clk's, and the
+# registers at the two ends of a crossing may differ by 60 ps at most. So
+# core_clk registers on crossing paths are delayed until they lie no more
+# than crossing_reach before the mean of the divided clock they meet. Port
+# registers among them stay within port_room after core_clk's mean, since
+# sign-off holds them to 33 ps of it.
+set crossing_reach  48
+set port_room       22
+set crossing_passes 4
+
+proc find_crossing_registers {root_net} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    set divided [get_name $clock]
+    foreach {from to point} [list core_clk $divided startpoint $divided core_clk endpoint] {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes slow \
+                      -path_delay max -group_path_count 100000 -endpoint_path_count 4 \
+                      -unique_paths_to_endpoint] {
+        set pin [get_property $path $point]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] ||
+            [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set clock_pin [clock_pin_of $inst]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net} {
+          continue
+        }
+        if {![dict exists $found $name] || $divided ni [dict get $found $name]} {
+          dict lappend found $name $divided
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trim_crossing_clocks {root_net} {
+  set block [ord::get_db_block]
+  set crossing [find_crossing_registers $root_net]
+  set port_names {}
+  foreach register [find_port_registers $root_net] {
+    dict set port_names [[lindex $register 0] getName] 1
+  }
+
+  for {set pass 0} {$pass <= $::crossing_passes} {incr pass} {
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival core_clk slow]
+    set floors {}
+    foreach clock [lsort -unique [concat {*}[dict values $crossing]]] {
+      dict set floors $clock [expr {[mean_clock_arrival $clock slow] - $::crossing_reach}]
+    }
+
+    set early {}
+    set worst 0.0
+    set worst_name ""
+    dict for {name divided} $crossing {
+      set floor [tcl::mathfunc::max {*}[lmap clock $divided { dict get $floors $clock }]]
+      if {[dict exists $port_names $name]} {
+        set floor [expr {min($floor, $core_mean + $::port_room)}]
+      }
+      set value [arrival_at [sta::find_pin $name/CLK] core_clk slow]
+      if {$value eq "" || $value >= $floor} {
+        continue
+      }
+      if {$floor - $value > $worst} {
+        set worst [expr {$floor - $value}]
+        set worst_name $name
+      }
+      set inst [$block findInst $name]
+      set clock_pin [clock_pin_of $inst]
+      dict lappend early [[$clock_pin getNet] getName] [list $inst $clock_pin]
+    }
+    set count 0
+    dict for {net members} $early {
+      incr count [llength $members]
+    }
+    puts [format "crossing clocks pass %d: %d core_clk registers, %d early, worst %.1f ps at %s" \
+      $pass [dict size $crossing] $count $worst $worst_name]
+    if {$pass == $::crossing_passes || !$count} {
+      break
+    }
+    set buffers 0
+    dict for {net members} $early {
+      incr buffers [delay_clock_pins $members crossing_clock_delay]
+    }
+    puts "crossing clocks pass $pass: $buffers delay buffers"
+  }
 }

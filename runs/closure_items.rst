@@ -155,3 +155,144 @@ power, against 0.58% for run 5. The static drop therefore stays unjudged by
 sign-off. The idle power ratio on run 7's routed netlist with its parasitics read
 17.5% (6.378 of 36.475 mW, limit 15%) and fails; the power-ratio script does not yet check that
 every clock toggles in its idle window.
+
+==========================================
+Clock check per corner, crossings and slew
+==========================================
+
+Run 7's own clock check failed the insertion delay of both divided clocks
+and the crossing skew at the fast corner, and sign-off's clocks check failed
+the clock-pin slew and one port register of core_clk. This record gives
+their causes, the changes to the clock stage and the clock check, and the
+figures of run 9, a rebuild with these changes of the flow and RTL of
+commit 9067e1a, from synthesis on.
+
+1. Causes
+=========
+
+**Corners mixed in the clock check.** The clock check timed both corners in
+one session. There a divided clock's latency up to its divider mixes the
+corners, so the midway arrival read the divided clocks about 45 ps early at
+the slow corner and as much late at the fast one. Run 7's layout read in a
+session for each corner gives::
+
+  cfg_clk insertion        pass 448.5 ps mean over 1456 registers, target 450 +- 20
+  xlat_clk insertion       pass 440.0 ps mean over 170 registers, target 450 +- 20
+  crossing skew slow       FAIL 81.4 ps over 4226 crossing paths, limit 60
+
+against 403.5 and 392.6 ps read in one session. Sign-off's own mean
+arrivals of run 7 (443.7 and 435.8 ps at SS) agree with the new figures. The
+balance of the divided clocks on estimated wires therefore stands, and the
+apparent loss of 50 ps on extraction was the check's own error. The check now
+runs each corner in a session of its own.
+
+**Crossing registers.** With the divided clocks at their target, 70 ps after
+core_clk's, the registers at the ends of a crossing differed by up to 81.4 ps
+at SS. The architecture plan (section on clocks) puts the core_clk registers
+of crossings late in their domain, which the clock stage did not do.
+
+**Clock-pin slew.** The 77 clock pins over 60 ps at TT sat behind three of the
+delay buffers that the clock stage puts ahead of early port registers. Each
+was a BUFx2 driving every early register of its leaf net, 24, 25 and 27 clock
+pins (u_ingress.main_desc[124] behind port_clock_delay23910). The same kind
+of buffer with 13 pins made u_egress.copy_desc[147] the latest core_clk
+register (423.9 ps), and sign-off's third failing clocks item::
+
+  fail port_skew/func/SS/core_clk: 0.035993 ns (at most 0.033334),
+  u_egress.copy_desc[147]$_DFFE_PP_/CLK at 0.4191, mean 0.3831
+
+**The xlat divider's partner flop.** Repair buffers on the counter's nets put
+xlat_divider[0] four cells behind xlat_divider[1], beyond the clock stage's
+search depth, so it stayed on the tree. The placement stage did not place it
+at the root either: once moved to the root net it hung 157 um of wire there,
+the root mux's slew rose to 190 ps and the whole tree came 40 ps later.
+
+2. Changes
+==========
+
+* The clock check (scripts/check_clocks.tcl) starts one session for each
+  corner and fails if either fails or cannot run. The worst crossing names
+  both registers with their arrivals.
+* The clock-root placement puts the divider's partner flops with the divider
+  at the root, and the clock stage follows buffers and inverters without
+  counting them when it looks for those flops.
+* The pad buffers that set the insertion delay take the tree's own flavour
+  (SLVT) instead of LVT, so that they scale with corner as the tree does.
+* A delay buffer ahead of early port registers drives at most 8 clock pins;
+  a leaf net's early registers are split by position into groups.
+* After the port registers, the clock stage delays every core_clk register
+  on a crossing path that lies more than 48 ps before the mean of the divided
+  clock that it meets, with the same grouped buffers. Port registers among
+  them go no later than 22 ps after core_clk's mean.
+
+3. Figures
+==========
+
+The following table compares run 7 with run 9. Clock figures are the
+project's clock check on the routed netlist with the finish stage's
+parasitics, each corner in a session of its own (run 7 also as first read,
+with both corners in one session). Insertion is at SS, skew at SS and FF,
+in ps.
+
+=========================== ===================== ============ ====================
+Figure                      Run 7, one session    Run 7        Run 9
+=========================== ===================== ============ ====================
+core_clk insertion          385.8                 385.8        379.5
+cfg_clk insertion           403.5 (fail)          448.5        436.0
+xlat_clk insertion          392.6 (fail)          440.0        422.1 (fail)
+core_clk skew SS, FF        59.8, 35.2            59.8, 35.1   71.4 (fail), 43.2
+cfg_clk skew SS, FF         12.9, 11.9            12.9, 11.7   23.2, 15.7
+xlat_clk skew SS, FF        12.1, 10.2            12.1, 9.8    12.4, 10.2
+crossing skew SS            36.4                  81.4 (fail)  59.2
+crossing skew FF            111.9 (fail)          62.3 (fail)  53.0
+flow WNS at finish          -248.5                -248.5       -205.3
+flow hold, shift hold       1.3, 1.4              1.3, 1.4     1.3, 1.1
+=========================== ===================== ============ ====================
+
+Both crossings now pass, led at both corners by
+u_clock_reset.u_cfg_reset_sync.stage2 into u_xlat_unit.broadcast_payload[39]
+(447.3 against 388.1 ps at SS). In run 9 the flow's delay buffers drive at
+most 8 clock pins (55 ahead of port registers, 80 ahead of crossing
+registers), and the 16 pad buffers are BUFx12f in SLVT.
+
+The following table gives sign-off's partial run on run 9's final layout
+(slack and electrical, slack in ps) beside run 7's. Its clocks check was
+started too, but it takes about 45 minutes and had not ended when this
+record was written, so clock-pin slew and port-register skew of run 9 are
+not judged yet.
+
+============================== ========================= ==========================
+Item                           Run 7                     Run 9
+============================== ========================= ==========================
+setup func SS                  -132.3 (232 endpoints)    -94.1 (218 endpoints)
+setup func TT                  -1.8                      +18.5
+setup func FF                  +63.1                     +77.6
+hold func SS, TT, FF           +36.6, +22.3, +13.5       +22.2, +14.8, +8.7
+hold shift SS, TT, FF          met                       +22.2, +14.8, +8.7
+slew func and shift SS         pass                      12 pins over, 335.8 ps
+clock-pin slew TT              78.2 ps on 77 pins        not judged yet
+port-register skew SS          36.0 ps (limit 33.3)      not judged yet
+============================== ========================= ==========================
+
+The setup miss at SS still runs from copy_ready into the egress
+(u_egress.copy_desc[59]). The new slew fault lies on a data net, where the
+repair cell rebuffer916 (INVx1) drives 11 loads, among them rebuffer923 and
+rebuffer924 at 335.8 ps (limit 320 ps); no clock net is involved.
+
+4. Still open
+=============
+
+xlat_clk misses its band by 7.9 ps. Its balance stopped at 440.7 ps on
+estimated wires, inside the 10 ps margin of the loop, and the extracted tree
+came 18.6 ps earlier (run 7: 5.6 ps). The balance should aim closer to the
+target or be repeated on extracted wires, which the flow does not do yet.
+
+core_clk skew at SS rose to 71.4 ps (g_slice[1].u_slice.lookup1[0][56] at
+358.7 ps, g_slice[7].u_slice.engine_vpn[20] at 430.1 ps). The late register
+hangs on a plain leaf of the tree, behind none of the new delay buffers, so
+the tree itself, built with -max_skew 45 on estimated wires, came out wider
+than in run 7. It is not mended.
+
+The data-net slew fault at SS is new in run 9 and not mended. Run 9 was
+built with 5 threads, and its tree is not the same as run 7's, so
+part of each difference comes from the tree builder.

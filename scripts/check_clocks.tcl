@@ -17,6 +17,26 @@ set skew_limit     60
 set crossing_limit 60
 set crossing_paths 2000
 
+# Each corner is timed in a session of its own. With both corners loaded in
+# one session, a divided clock's latency up to its divider mixed them: the
+# slow corner read about 45 ps early and the fast one as much late.
+set corners {slow fast}
+if {![info exists ::env(CHECK_CORNER)]} {
+  set failures 0
+  foreach corner $corners {
+    if {[catch {exec env CHECK_CORNER=$corner [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr}]} {
+      incr failures
+    }
+  }
+  if {$failures} {
+    puts "check_clocks: FAIL at $failures of [llength $corners] corners"
+    exit 1
+  }
+  puts "check_clocks: PASS"
+  exit 0
+}
+set corners [list $::env(CHECK_CORNER)]
+
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(VT_TAGS) {
@@ -25,7 +45,6 @@ foreach vt $::env(VT_TAGS) {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-set corners {slow fast}
 define_corners {*}$corners
 foreach corner $corners {
   set libs $::env([string toupper $corner]_LIB_FILES)
@@ -179,7 +198,8 @@ foreach corner $corners {
         incr counted
         if {$gap > $worst} {
           set worst $gap
-          set worst_pair "$start -> $end"
+          set worst_pair [format "%s at %.1f, %s at %.1f, %s to %s" $start [dict get $times $start] \
+            $end [dict get $times $end] $from $to]
         }
       }
     }
@@ -189,8 +209,8 @@ foreach corner $corners {
 }
 
 if {$failures} {
-  puts "check_clocks: FAIL, $failures targets missed"
+  puts "check_clocks: FAIL, $failures targets missed at the $corners corner"
   exit 1
 }
-puts "check_clocks: PASS"
+puts "check_clocks: $corners corner met"
 exit 0
