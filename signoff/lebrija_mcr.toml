@@ -136,402 +136,402 @@ to_ns    = "load_end_ns"
 # list (reports/power_sources.toml of the build), copied here for the
 # outline of the layout under judgement; they move when the outline does.
 sources.VDD = [
-  ["M9", 2.827, 4.780],
-  ["M9", 2.827, 10.780],
-  ["M9", 2.827, 16.780],
-  ["M9", 9.077, 4.780],
-  ["M9", 9.077, 10.780],
-  ["M9", 9.077, 16.780],
-  ["M9", 2.827, 54.780],
-  ["M9", 2.827, 60.780],
-  ["M9", 2.827, 66.780],
-  ["M9", 9.077, 54.780],
-  ["M9", 9.077, 60.780],
-  ["M9", 9.077, 66.780],
-  ["M9", 2.827, 104.780],
-  ["M9", 2.827, 110.780],
-  ["M9", 2.827, 116.780],
-  ["M9", 9.077, 104.780],
-  ["M9", 9.077, 110.780],
-  ["M9", 9.077, 116.780],
-  ["M9", 2.827, 154.780],
-  ["M9", 2.827, 160.780],
-  ["M9", 2.827, 166.780],
-  ["M9", 9.077, 154.780],
-  ["M9", 9.077, 160.780],
-  ["M9", 9.077, 166.780],
-  ["M9", 52.827, 4.780],
-  ["M9", 52.827, 10.780],
-  ["M9", 52.827, 16.780],
-  ["M9", 59.077, 4.780],
-  ["M9", 59.077, 10.780],
-  ["M9", 59.077, 16.780],
-  ["M9", 52.827, 54.780],
-  ["M9", 52.827, 60.780],
-  ["M9", 52.827, 66.780],
-  ["M9", 59.077, 54.780],
-  ["M9", 59.077, 60.780],
-  ["M9", 59.077, 66.780],
-  ["M9", 52.827, 104.780],
-  ["M9", 52.827, 110.780],
-  ["M9", 52.827, 116.780],
-  ["M9", 59.077, 104.780],
-  ["M9", 59.077, 110.780],
-  ["M9", 59.077, 116.780],
-  ["M9", 52.827, 154.780],
-  ["M9", 52.827, 160.780],
-  ["M9", 52.827, 166.780],
-  ["M9", 59.077, 154.780],
-  ["M9", 59.077, 160.780],
-  ["M9", 59.077, 166.780],
-  ["M9", 102.827, 4.780],
-  ["M9", 102.827, 10.780],
-  ["M9", 102.827, 16.780],
-  ["M9", 109.077, 4.780],
-  ["M9", 109.077, 10.780],
-  ["M9", 109.077, 16.780],
-  ["M9", 102.827, 54.780],
-  ["M9", 102.827, 60.780],
-  ["M9", 102.827, 66.780],
-  ["M9", 109.077, 54.780],
-  ["M9", 109.077, 60.780],
-  ["M9", 109.077, 66.780],
-  ["M9", 102.827, 104.780],
-  ["M9", 102.827, 110.780],
-  ["M9", 102.827, 116.780],
-  ["M9", 109.077, 104.780],
-  ["M9", 109.077, 110.780],
-  ["M9", 109.077, 116.780],
-  ["M9", 102.827, 154.780],
-  ["M9", 102.827, 160.780],
-  ["M9", 102.827, 166.780],
-  ["M9", 109.077, 154.780],
-  ["M9", 109.077, 160.780],
-  ["M9", 109.077, 166.780],
-  ["M9", 152.827, 4.780],
-  ["M9", 152.827, 10.780],
-  ["M9", 152.827, 16.780],
-  ["M9", 159.077, 4.780],
-  ["M9", 159.077, 10.780],
-  ["M9", 159.077, 16.780],
-  ["M9", 152.827, 54.780],
-  ["M9", 152.827, 60.780],
-  ["M9", 152.827, 66.780],
-  ["M9", 159.077, 54.780],
-  ["M9", 159.077, 60.780],
-  ["M9", 159.077, 66.780],
-  ["M9", 152.827, 104.780],
-  ["M9", 152.827, 110.780],
-  ["M9", 152.827, 116.780],
-  ["M9", 159.077, 104.780],
-  ["M9", 159.077, 110.780],
-  ["M9", 159.077, 116.780],
-  ["M9", 152.827, 154.780],
-  ["M9", 152.827, 160.780],
-  ["M9", 152.827, 166.780],
-  ["M9", 159.077, 154.780],
-  ["M9", 159.077, 160.780],
-  ["M9", 159.077, 166.780],
-  ["M9", 202.827, 4.780],
-  ["M9", 202.827, 10.780],
-  ["M9", 202.827, 16.780],
-  ["M9", 209.077, 4.780],
-  ["M9", 209.077, 10.780],
-  ["M9", 209.077, 16.780],
-  ["M9", 202.827, 54.780],
-  ["M9", 202.827, 60.780],
-  ["M9", 202.827, 66.780],
-  ["M9", 209.077, 54.780],
-  ["M9", 209.077, 60.780],
-  ["M9", 209.077, 66.780],
-  ["M9", 202.827, 104.780],
-  ["M9", 202.827, 110.780],
-  ["M9", 202.827, 116.780],
-  ["M9", 209.077, 104.780],
-  ["M9", 209.077, 110.780],
-  ["M9", 209.077, 116.780],
-  ["M9", 202.827, 154.780],
-  ["M9", 202.827, 160.780],
-  ["M9", 202.827, 166.780],
-  ["M9", 209.077, 154.780],
-  ["M9", 209.077, 160.780],
-  ["M9", 209.077, 166.780],
-  ["M9", 252.827, 4.780],
-  ["M9", 252.827, 10.780],
-  ["M9", 252.827, 16.780],
-  ["M9", 259.077, 4.780],
-  ["M9", 259.077, 10.780],
-  ["M9", 259.077, 16.780],
-  ["M9", 252.827, 54.780],
-  ["M9", 252.827, 60.780],
-  ["M9", 252.827, 66.780],
-  ["M9", 259.077, 54.780],
-  ["M9", 259.077, 60.780],
-  ["M9", 259.077, 66.780],
-  ["M9", 252.827, 104.780],
-  ["M9", 252.827, 110.780],
-  ["M9", 252.827, 116.780],
-  ["M9", 259.077, 104.780],
-  ["M9", 259.077, 110.780],
-  ["M9", 259.077, 116.780],
-  ["M9", 252.827, 154.780],
-  ["M9", 252.827, 160.780],
-  ["M9", 252.827, 166.780],
-  ["M9", 259.077, 154.780],
-  ["M9", 259.077, 160.780],
-  ["M9", 259.077, 166.780],
-  ["M9", 302.827, 4.780],
-  ["M9", 302.827, 10.780],
-  ["M9", 302.827, 16.780],
-  ["M9", 309.077, 4.780],
-  ["M9", 309.077, 10.780],
-  ["M9", 309.077, 16.780],
-  ["M9", 302.827, 54.780],
-  ["M9", 302.827, 60.780],
-  ["M9", 302.827, 66.780],
-  ["M9", 309.077, 54.780],
-  ["M9", 309.077, 60.780],
-  ["M9", 309.077, 66.780],
-  ["M9", 302.827, 104.780],
-  ["M9", 302.827, 110.780],
-  ["M9", 302.827, 116.780],
-  ["M9", 309.077, 104.780],
-  ["M9", 309.077, 110.780],
-  ["M9", 309.077, 116.780],
-  ["M9", 302.827, 154.780],
-  ["M9", 302.827, 160.780],
-  ["M9", 302.827, 166.780],
-  ["M9", 309.077, 154.780],
-  ["M9", 309.077, 160.780],
-  ["M9", 309.077, 166.780],
+  ["M9", 3.043, 4.780],
+  ["M9", 3.043, 10.780],
+  ["M9", 3.043, 16.780],
+  ["M9", 9.293, 4.780],
+  ["M9", 9.293, 10.780],
+  ["M9", 9.293, 16.780],
+  ["M9", 3.043, 54.780],
+  ["M9", 3.043, 60.780],
+  ["M9", 3.043, 66.780],
+  ["M9", 9.293, 54.780],
+  ["M9", 9.293, 60.780],
+  ["M9", 9.293, 66.780],
+  ["M9", 3.043, 104.780],
+  ["M9", 3.043, 110.780],
+  ["M9", 3.043, 116.780],
+  ["M9", 9.293, 104.780],
+  ["M9", 9.293, 110.780],
+  ["M9", 9.293, 116.780],
+  ["M9", 3.043, 154.780],
+  ["M9", 3.043, 160.780],
+  ["M9", 3.043, 166.780],
+  ["M9", 9.293, 154.780],
+  ["M9", 9.293, 160.780],
+  ["M9", 9.293, 166.780],
+  ["M9", 53.043, 4.780],
+  ["M9", 53.043, 10.780],
+  ["M9", 53.043, 16.780],
+  ["M9", 59.293, 4.780],
+  ["M9", 59.293, 10.780],
+  ["M9", 59.293, 16.780],
+  ["M9", 53.043, 54.780],
+  ["M9", 53.043, 60.780],
+  ["M9", 53.043, 66.780],
+  ["M9", 59.293, 54.780],
+  ["M9", 59.293, 60.780],
+  ["M9", 59.293, 66.780],
+  ["M9", 53.043, 104.780],
+  ["M9", 53.043, 110.780],
+  ["M9", 53.043, 116.780],
+  ["M9", 59.293, 104.780],
+  ["M9", 59.293, 110.780],
+  ["M9", 59.293, 116.780],
+  ["M9", 53.043, 154.780],
+  ["M9", 53.043, 160.780],
+  ["M9", 53.043, 166.780],
+  ["M9", 59.293, 154.780],
+  ["M9", 59.293, 160.780],
+  ["M9", 59.293, 166.780],
+  ["M9", 103.043, 4.780],
+  ["M9", 103.043, 10.780],
+  ["M9", 103.043, 16.780],
+  ["M9", 109.293, 4.780],
+  ["M9", 109.293, 10.780],
+  ["M9", 109.293, 16.780],
+  ["M9", 103.043, 54.780],
+  ["M9", 103.043, 60.780],
+  ["M9", 103.043, 66.780],
+  ["M9", 109.293, 54.780],
+  ["M9", 109.293, 60.780],
+  ["M9", 109.293, 66.780],
+  ["M9", 103.043, 104.780],
+  ["M9", 103.043, 110.780],
+  ["M9", 103.043, 116.780],
+  ["M9", 109.293, 104.780],
+  ["M9", 109.293, 110.780],
+  ["M9", 109.293, 116.780],
+  ["M9", 103.043, 154.780],
+  ["M9", 103.043, 160.780],
+  ["M9", 103.043, 166.780],
+  ["M9", 109.293, 154.780],
+  ["M9", 109.293, 160.780],
+  ["M9", 109.293, 166.780],
+  ["M9", 153.043, 4.780],
+  ["M9", 153.043, 10.780],
+  ["M9", 153.043, 16.780],
+  ["M9", 159.293, 4.780],
+  ["M9", 159.293, 10.780],
+  ["M9", 159.293, 16.780],
+  ["M9", 153.043, 54.780],
+  ["M9", 153.043, 60.780],
+  ["M9", 153.043, 66.780],
+  ["M9", 159.293, 54.780],
+  ["M9", 159.293, 60.780],
+  ["M9", 159.293, 66.780],
+  ["M9", 153.043, 104.780],
+  ["M9", 153.043, 110.780],
+  ["M9", 153.043, 116.780],
+  ["M9", 159.293, 104.780],
+  ["M9", 159.293, 110.780],
+  ["M9", 159.293, 116.780],
+  ["M9", 153.043, 154.780],
+  ["M9", 153.043, 160.780],
+  ["M9", 153.043, 166.780],
+  ["M9", 159.293, 154.780],
+  ["M9", 159.293, 160.780],
+  ["M9", 159.293, 166.780],
+  ["M9", 203.043, 4.780],
+  ["M9", 203.043, 10.780],
+  ["M9", 203.043, 16.780],
+  ["M9", 209.293, 4.780],
+  ["M9", 209.293, 10.780],
+  ["M9", 209.293, 16.780],
+  ["M9", 203.043, 54.780],
+  ["M9", 203.043, 60.780],
+  ["M9", 203.043, 66.780],
+  ["M9", 209.293, 54.780],
+  ["M9", 209.293, 60.780],
+  ["M9", 209.293, 66.780],
+  ["M9", 203.043, 104.780],
+  ["M9", 203.043, 110.780],
+  ["M9", 203.043, 116.780],
+  ["M9", 209.293, 104.780],
+  ["M9", 209.293, 110.780],
+  ["M9", 209.293, 116.780],
+  ["M9", 203.043, 154.780],
+  ["M9", 203.043, 160.780],
+  ["M9", 203.043, 166.780],
+  ["M9", 209.293, 154.780],
+  ["M9", 209.293, 160.780],
+  ["M9", 209.293, 166.780],
+  ["M9", 253.043, 4.780],
+  ["M9", 253.043, 10.780],
+  ["M9", 253.043, 16.780],
+  ["M9", 259.293, 4.780],
+  ["M9", 259.293, 10.780],
+  ["M9", 259.293, 16.780],
+  ["M9", 253.043, 54.780],
+  ["M9", 253.043, 60.780],
+  ["M9", 253.043, 66.780],
+  ["M9", 259.293, 54.780],
+  ["M9", 259.293, 60.780],
+  ["M9", 259.293, 66.780],
+  ["M9", 253.043, 104.780],
+  ["M9", 253.043, 110.780],
+  ["M9", 253.043, 116.780],
+  ["M9", 259.293, 104.780],
+  ["M9", 259.293, 110.780],
+  ["M9", 259.293, 116.780],
+  ["M9", 253.043, 154.780],
+  ["M9", 253.043, 160.780],
+  ["M9", 253.043, 166.780],
+  ["M9", 259.293, 154.780],
+  ["M9", 259.293, 160.780],
+  ["M9", 259.293, 166.780],
+  ["M9", 303.043, 4.780],
+  ["M9", 303.043, 10.780],
+  ["M9", 303.043, 16.780],
+  ["M9", 309.293, 4.780],
+  ["M9", 309.293, 10.780],
+  ["M9", 309.293, 16.780],
+  ["M9", 303.043, 54.780],
+  ["M9", 303.043, 60.780],
+  ["M9", 303.043, 66.780],
+  ["M9", 309.293, 54.780],
+  ["M9", 309.293, 60.780],
+  ["M9", 309.293, 66.780],
+  ["M9", 303.043, 104.780],
+  ["M9", 303.043, 110.780],
+  ["M9", 303.043, 116.780],
+  ["M9", 309.293, 104.780],
+  ["M9", 309.293, 110.780],
+  ["M9", 309.293, 116.780],
+  ["M9", 303.043, 154.780],
+  ["M9", 303.043, 160.780],
+  ["M9", 303.043, 166.780],
+  ["M9", 309.293, 154.780],
+  ["M9", 309.293, 160.780],
+  ["M9", 309.293, 166.780],
 ]
 sources.VSS = [
-  ["M9", 12.202, 29.780],
-  ["M9", 12.202, 35.780],
-  ["M9", 12.202, 41.780],
-  ["M9", 5.952, 29.780],
-  ["M9", 5.952, 35.780],
-  ["M9", 5.952, 41.780],
-  ["M9", 12.202, 79.780],
-  ["M9", 12.202, 85.780],
-  ["M9", 12.202, 91.780],
-  ["M9", 5.952, 79.780],
-  ["M9", 5.952, 85.780],
-  ["M9", 5.952, 91.780],
-  ["M9", 12.202, 129.780],
-  ["M9", 12.202, 135.780],
-  ["M9", 12.202, 141.780],
-  ["M9", 5.952, 129.780],
-  ["M9", 5.952, 135.780],
-  ["M9", 5.952, 141.780],
-  ["M9", 12.202, 179.780],
-  ["M9", 12.202, 185.780],
-  ["M9", 12.202, 191.780],
-  ["M9", 5.952, 179.780],
-  ["M9", 5.952, 185.780],
-  ["M9", 5.952, 191.780],
-  ["M9", 49.702, 29.780],
-  ["M9", 49.702, 35.780],
-  ["M9", 49.702, 41.780],
-  ["M9", 55.952, 29.780],
-  ["M9", 55.952, 35.780],
-  ["M9", 55.952, 41.780],
-  ["M9", 62.202, 29.780],
-  ["M9", 62.202, 35.780],
-  ["M9", 62.202, 41.780],
-  ["M9", 49.702, 79.780],
-  ["M9", 49.702, 85.780],
-  ["M9", 49.702, 91.780],
-  ["M9", 55.952, 79.780],
-  ["M9", 55.952, 85.780],
-  ["M9", 55.952, 91.780],
-  ["M9", 62.202, 79.780],
-  ["M9", 62.202, 85.780],
-  ["M9", 62.202, 91.780],
-  ["M9", 49.702, 129.780],
-  ["M9", 49.702, 135.780],
-  ["M9", 49.702, 141.780],
-  ["M9", 55.952, 129.780],
-  ["M9", 55.952, 135.780],
-  ["M9", 55.952, 141.780],
-  ["M9", 62.202, 129.780],
-  ["M9", 62.202, 135.780],
-  ["M9", 62.202, 141.780],
-  ["M9", 49.702, 179.780],
-  ["M9", 49.702, 185.780],
-  ["M9", 49.702, 191.780],
-  ["M9", 55.952, 179.780],
-  ["M9", 55.952, 185.780],
-  ["M9", 55.952, 191.780],
-  ["M9", 62.202, 179.780],
-  ["M9", 62.202, 185.780],
-  ["M9", 62.202, 191.780],
-  ["M9", 105.952, 29.780],
-  ["M9", 105.952, 35.780],
-  ["M9", 105.952, 41.780],
-  ["M9", 112.202, 29.780],
-  ["M9", 112.202, 35.780],
-  ["M9", 112.202, 41.780],
-  ["M9", 99.702, 29.780],
-  ["M9", 99.702, 35.780],
-  ["M9", 99.702, 41.780],
-  ["M9", 105.952, 79.780],
-  ["M9", 105.952, 85.780],
-  ["M9", 105.952, 91.780],
-  ["M9", 112.202, 79.780],
-  ["M9", 112.202, 85.780],
-  ["M9", 112.202, 91.780],
-  ["M9", 99.702, 79.780],
-  ["M9", 99.702, 85.780],
-  ["M9", 99.702, 91.780],
-  ["M9", 105.952, 129.780],
-  ["M9", 105.952, 135.780],
-  ["M9", 105.952, 141.780],
-  ["M9", 112.202, 129.780],
-  ["M9", 112.202, 135.780],
-  ["M9", 112.202, 141.780],
-  ["M9", 99.702, 129.780],
-  ["M9", 99.702, 135.780],
-  ["M9", 99.702, 141.780],
-  ["M9", 105.952, 179.780],
-  ["M9", 105.952, 185.780],
-  ["M9", 105.952, 191.780],
-  ["M9", 112.202, 179.780],
-  ["M9", 112.202, 185.780],
-  ["M9", 112.202, 191.780],
-  ["M9", 99.702, 179.780],
-  ["M9", 99.702, 185.780],
-  ["M9", 99.702, 191.780],
-  ["M9", 149.702, 29.780],
-  ["M9", 149.702, 35.780],
-  ["M9", 149.702, 41.780],
-  ["M9", 155.952, 29.780],
-  ["M9", 155.952, 35.780],
-  ["M9", 155.952, 41.780],
-  ["M9", 162.202, 29.780],
-  ["M9", 162.202, 35.780],
-  ["M9", 162.202, 41.780],
-  ["M9", 149.702, 79.780],
-  ["M9", 149.702, 85.780],
-  ["M9", 149.702, 91.780],
-  ["M9", 155.952, 79.780],
-  ["M9", 155.952, 85.780],
-  ["M9", 155.952, 91.780],
-  ["M9", 162.202, 79.780],
-  ["M9", 162.202, 85.780],
-  ["M9", 162.202, 91.780],
-  ["M9", 149.702, 129.780],
-  ["M9", 149.702, 135.780],
-  ["M9", 149.702, 141.780],
-  ["M9", 155.952, 129.780],
-  ["M9", 155.952, 135.780],
-  ["M9", 155.952, 141.780],
-  ["M9", 162.202, 129.780],
-  ["M9", 162.202, 135.780],
-  ["M9", 162.202, 141.780],
-  ["M9", 149.702, 179.780],
-  ["M9", 149.702, 185.780],
-  ["M9", 149.702, 191.780],
-  ["M9", 155.952, 179.780],
-  ["M9", 155.952, 185.780],
-  ["M9", 155.952, 191.780],
-  ["M9", 162.202, 179.780],
-  ["M9", 162.202, 185.780],
-  ["M9", 162.202, 191.780],
-  ["M9", 199.702, 29.780],
-  ["M9", 199.702, 35.780],
-  ["M9", 199.702, 41.780],
-  ["M9", 205.952, 29.780],
-  ["M9", 205.952, 35.780],
-  ["M9", 205.952, 41.780],
-  ["M9", 212.202, 29.780],
-  ["M9", 212.202, 35.780],
-  ["M9", 212.202, 41.780],
-  ["M9", 199.702, 79.780],
-  ["M9", 199.702, 85.780],
-  ["M9", 199.702, 91.780],
-  ["M9", 205.952, 79.780],
-  ["M9", 205.952, 85.780],
-  ["M9", 205.952, 91.780],
-  ["M9", 212.202, 79.780],
-  ["M9", 212.202, 85.780],
-  ["M9", 212.202, 91.780],
-  ["M9", 199.702, 129.780],
-  ["M9", 199.702, 135.780],
-  ["M9", 199.702, 141.780],
-  ["M9", 205.952, 129.780],
-  ["M9", 205.952, 135.780],
-  ["M9", 205.952, 141.780],
-  ["M9", 212.202, 129.780],
-  ["M9", 212.202, 135.780],
-  ["M9", 212.202, 141.780],
-  ["M9", 199.702, 179.780],
-  ["M9", 199.702, 185.780],
-  ["M9", 199.702, 191.780],
-  ["M9", 205.952, 179.780],
-  ["M9", 205.952, 185.780],
-  ["M9", 205.952, 191.780],
-  ["M9", 212.202, 179.780],
-  ["M9", 212.202, 185.780],
-  ["M9", 212.202, 191.780],
-  ["M9", 249.702, 29.780],
-  ["M9", 249.702, 35.780],
-  ["M9", 249.702, 41.780],
-  ["M9", 255.952, 29.780],
-  ["M9", 255.952, 35.780],
-  ["M9", 255.952, 41.780],
-  ["M9", 262.202, 29.780],
-  ["M9", 262.202, 35.780],
-  ["M9", 262.202, 41.780],
-  ["M9", 249.702, 79.780],
-  ["M9", 249.702, 85.780],
-  ["M9", 249.702, 91.780],
-  ["M9", 255.952, 79.780],
-  ["M9", 255.952, 85.780],
-  ["M9", 255.952, 91.780],
-  ["M9", 262.202, 79.780],
-  ["M9", 262.202, 85.780],
-  ["M9", 262.202, 91.780],
-  ["M9", 249.702, 129.780],
-  ["M9", 249.702, 135.780],
-  ["M9", 249.702, 141.780],
-  ["M9", 255.952, 129.780],
-  ["M9", 255.952, 135.780],
-  ["M9", 255.952, 141.780],
-  ["M9", 262.202, 129.780],
-  ["M9", 262.202, 135.780],
-  ["M9", 262.202, 141.780],
-  ["M9", 249.702, 179.780],
-  ["M9", 249.702, 185.780],
-  ["M9", 249.702, 191.780],
-  ["M9", 255.952, 179.780],
-  ["M9", 255.952, 185.780],
-  ["M9", 255.952, 191.780],
-  ["M9", 262.202, 179.780],
-  ["M9", 262.202, 185.780],
-  ["M9", 262.202, 191.780],
-  ["M9", 299.702, 29.780],
-  ["M9", 299.702, 35.780],
-  ["M9", 299.702, 41.780],
-  ["M9", 305.952, 29.780],
-  ["M9", 305.952, 35.780],
-  ["M9", 305.952, 41.780],
-  ["M9", 299.702, 79.780],
-  ["M9", 299.702, 85.780],
-  ["M9", 299.702, 91.780],
-  ["M9", 305.952, 79.780],
-  ["M9", 305.952, 85.780],
-  ["M9", 305.952, 91.780],
-  ["M9", 299.702, 129.780],
-  ["M9", 299.702, 135.780],
-  ["M9", 299.702, 141.780],
-  ["M9", 305.952, 129.780],
-  ["M9", 305.952, 135.780],
-  ["M9", 305.952, 141.780],
-  ["M9", 299.702, 179.780],
-  ["M9", 299.702, 185.780],
-  ["M9", 299.702, 191.780],
-  ["M9", 305.952, 179.780],
-  ["M9", 305.952, 185.780],
-  ["M9", 305.952, 191.780],
+  ["M9", 12.418, 29.780],
+  ["M9", 12.418, 35.780],
+  ["M9", 12.418, 41.780],
+  ["M9", 6.168, 29.780],
+  ["M9", 6.168, 35.780],
+  ["M9", 6.168, 41.780],
+  ["M9", 12.418, 79.780],
+  ["M9", 12.418, 85.780],
+  ["M9", 12.418, 91.780],
+  ["M9", 6.168, 79.780],
+  ["M9", 6.168, 85.780],
+  ["M9", 6.168, 91.780],
+  ["M9", 12.418, 129.780],
+  ["M9", 12.418, 135.780],
+  ["M9", 12.418, 141.780],
+  ["M9", 6.168, 129.780],
+  ["M9", 6.168, 135.780],
+  ["M9", 6.168, 141.780],
+  ["M9", 12.418, 179.780],
+  ["M9", 12.418, 185.780],
+  ["M9", 12.418, 191.780],
+  ["M9", 6.168, 179.780],
+  ["M9", 6.168, 185.780],
+  ["M9", 6.168, 191.780],
+  ["M9", 49.918, 29.780],
+  ["M9", 49.918, 35.780],
+  ["M9", 49.918, 41.780],
+  ["M9", 56.168, 29.780],
+  ["M9", 56.168, 35.780],
+  ["M9", 56.168, 41.780],
+  ["M9", 62.418, 29.780],
+  ["M9", 62.418, 35.780],
+  ["M9", 62.418, 41.780],
+  ["M9", 49.918, 79.780],
+  ["M9", 49.918, 85.780],
+  ["M9", 49.918, 91.780],
+  ["M9", 56.168, 79.780],
+  ["M9", 56.168, 85.780],
+  ["M9", 56.168, 91.780],
+  ["M9", 62.418, 79.780],
+  ["M9", 62.418, 85.780],
+  ["M9", 62.418, 91.780],
+  ["M9", 49.918, 129.780],
+  ["M9", 49.918, 135.780],
+  ["M9", 49.918, 141.780],
+  ["M9", 56.168, 129.780],
+  ["M9", 56.168, 135.780],
+  ["M9", 56.168, 141.780],
+  ["M9", 62.418, 129.780],
+  ["M9", 62.418, 135.780],
+  ["M9", 62.418, 141.780],
+  ["M9", 49.918, 179.780],
+  ["M9", 49.918, 185.780],
+  ["M9", 49.918, 191.780],
+  ["M9", 56.168, 179.780],
+  ["M9", 56.168, 185.780],
+  ["M9", 56.168, 191.780],
+  ["M9", 62.418, 179.780],
+  ["M9", 62.418, 185.780],
+  ["M9", 62.418, 191.780],
+  ["M9", 106.168, 29.780],
+  ["M9", 106.168, 35.780],
+  ["M9", 106.168, 41.780],
+  ["M9", 112.418, 29.780],
+  ["M9", 112.418, 35.780],
+  ["M9", 112.418, 41.780],
+  ["M9", 99.918, 29.780],
+  ["M9", 99.918, 35.780],
+  ["M9", 99.918, 41.780],
+  ["M9", 106.168, 79.780],
+  ["M9", 106.168, 85.780],
+  ["M9", 106.168, 91.780],
+  ["M9", 112.418, 79.780],
+  ["M9", 112.418, 85.780],
+  ["M9", 112.418, 91.780],
+  ["M9", 99.918, 79.780],
+  ["M9", 99.918, 85.780],
+  ["M9", 99.918, 91.780],
+  ["M9", 106.168, 129.780],
+  ["M9", 106.168, 135.780],
+  ["M9", 106.168, 141.780],
+  ["M9", 112.418, 129.780],
+  ["M9", 112.418, 135.780],
+  ["M9", 112.418, 141.780],
+  ["M9", 99.918, 129.780],
+  ["M9", 99.918, 135.780],
+  ["M9", 99.918, 141.780],
+  ["M9", 106.168, 179.780],
+  ["M9", 106.168, 185.780],
+  ["M9", 106.168, 191.780],
+  ["M9", 112.418, 179.780],
+  ["M9", 112.418, 185.780],
+  ["M9", 112.418, 191.780],
+  ["M9", 99.918, 179.780],
+  ["M9", 99.918, 185.780],
+  ["M9", 99.918, 191.780],
+  ["M9", 149.918, 29.780],
+  ["M9", 149.918, 35.780],
+  ["M9", 149.918, 41.780],
+  ["M9", 156.168, 29.780],
+  ["M9", 156.168, 35.780],
+  ["M9", 156.168, 41.780],
+  ["M9", 162.418, 29.780],
+  ["M9", 162.418, 35.780],
+  ["M9", 162.418, 41.780],
+  ["M9", 149.918, 79.780],
+  ["M9", 149.918, 85.780],
+  ["M9", 149.918, 91.780],
+  ["M9", 156.168, 79.780],
+  ["M9", 156.168, 85.780],
+  ["M9", 156.168, 91.780],
+  ["M9", 162.418, 79.780],
+  ["M9", 162.418, 85.780],
+  ["M9", 162.418, 91.780],
+  ["M9", 149.918, 129.780],
+  ["M9", 149.918, 135.780],
+  ["M9", 149.918, 141.780],
+  ["M9", 156.168, 129.780],
+  ["M9", 156.168, 135.780],
+  ["M9", 156.168, 141.780],
+  ["M9", 162.418, 129.780],
+  ["M9", 162.418, 135.780],
+  ["M9", 162.418, 141.780],
+  ["M9", 149.918, 179.780],
+  ["M9", 149.918, 185.780],
+  ["M9", 149.918, 191.780],
+  ["M9", 156.168, 179.780],
+  ["M9", 156.168, 185.780],
+  ["M9", 156.168, 191.780],
+  ["M9", 162.418, 179.780],
+  ["M9", 162.418, 185.780],
+  ["M9", 162.418, 191.780],
+  ["M9", 199.918, 29.780],
+  ["M9", 199.918, 35.780],
+  ["M9", 199.918, 41.780],
+  ["M9", 206.168, 29.780],
+  ["M9", 206.168, 35.780],
+  ["M9", 206.168, 41.780],
+  ["M9", 212.418, 29.780],
+  ["M9", 212.418, 35.780],
+  ["M9", 212.418, 41.780],
+  ["M9", 199.918, 79.780],
+  ["M9", 199.918, 85.780],
+  ["M9", 199.918, 91.780],
+  ["M9", 206.168, 79.780],
+  ["M9", 206.168, 85.780],
+  ["M9", 206.168, 91.780],
+  ["M9", 212.418, 79.780],
+  ["M9", 212.418, 85.780],
+  ["M9", 212.418, 91.780],
+  ["M9", 199.918, 129.780],
+  ["M9", 199.918, 135.780],
+  ["M9", 199.918, 141.780],
+  ["M9", 206.168, 129.780],
+  ["M9", 206.168, 135.780],
+  ["M9", 206.168, 141.780],
+  ["M9", 212.418, 129.780],
+  ["M9", 212.418, 135.780],
+  ["M9", 212.418, 141.780],
+  ["M9", 199.918, 179.780],
+  ["M9", 199.918, 185.780],
+  ["M9", 199.918, 191.780],
+  ["M9", 206.168, 179.780],
+  ["M9", 206.168, 185.780],
+  ["M9", 206.168, 191.780],
+  ["M9", 212.418, 179.780],
+  ["M9", 212.418, 185.780],
+  ["M9", 212.418, 191.780],
+  ["M9", 249.918, 29.780],
+  ["M9", 249.918, 35.780],
+  ["M9", 249.918, 41.780],
+  ["M9", 256.168, 29.780],
+  ["M9", 256.168, 35.780],
+  ["M9", 256.168, 41.780],
+  ["M9", 262.418, 29.780],
+  ["M9", 262.418, 35.780],
+  ["M9", 262.418, 41.780],
+  ["M9", 249.918, 79.780],
+  ["M9", 249.918, 85.780],
+  ["M9", 249.918, 91.780],
+  ["M9", 256.168, 79.780],
+  ["M9", 256.168, 85.780],
+  ["M9", 256.168, 91.780],
+  ["M9", 262.418, 79.780],
+  ["M9", 262.418, 85.780],
+  ["M9", 262.418, 91.780],
+  ["M9", 249.918, 129.780],
+  ["M9", 249.918, 135.780],
+  ["M9", 249.918, 141.780],
+  ["M9", 256.168, 129.780],
+  ["M9", 256.168, 135.780],
+  ["M9", 256.168, 141.780],
+  ["M9", 262.418, 129.780],
+  ["M9", 262.418, 135.780],
+  ["M9", 262.418, 141.780],
+  ["M9", 249.918, 179.780],
+  ["M9", 249.918, 185.780],
+  ["M9", 249.918, 191.780],
+  ["M9", 256.168, 179.780],
+  ["M9", 256.168, 185.780],
+  ["M9", 256.168, 191.780],
+  ["M9", 262.418, 179.780],
+  ["M9", 262.418, 185.780],
+  ["M9", 262.418, 191.780],
+  ["M9", 299.918, 29.780],
+  ["M9", 299.918, 35.780],
+  ["M9", 299.918, 41.780],
+  ["M9", 306.168, 29.780],
+  ["M9", 306.168, 35.780],
+  ["M9", 306.168, 41.780],
+  ["M9", 299.918, 79.780],
+  ["M9", 299.918, 85.780],
+  ["M9", 299.918, 91.780],
+  ["M9", 306.168, 79.780],
+  ["M9", 306.168, 85.780],
+  ["M9", 306.168, 91.780],
+  ["M9", 299.918, 129.780],
+  ["M9", 299.918, 135.780],
+  ["M9", 299.918, 141.780],
+  ["M9", 306.168, 129.780],
+  ["M9", 306.168, 135.780],
+  ["M9", 306.168, 141.780],
+  ["M9", 299.918, 179.780],
+  ["M9", 299.918, 185.780],
+  ["M9", 299.918, 191.780],
+  ["M9", 306.168, 179.780],
+  ["M9", 306.168, 185.780],
+  ["M9", 306.168, 191.780],
 ]
