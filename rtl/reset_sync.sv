@@ -26,16 +26,10 @@ module reset_sync #(
 
   assign reset_out = stage2 & ~test_mode;
 
-  // Port gating copy of the second stage. It changes at the same edges as
-  // stage2 and drives only a port's gate, away from the reset tree's load.
+  // Port gating output. The first stage may feed only the second, so the
+  // port gates take the second stage's own output.
   if (PORT_COPY) begin : g_port
-    logic port_stage2;
-
-    always_ff @(posedge clk) begin
-      port_stage2 <= stage1;
-    end
-
-    assign port_reset_out = port_stage2 & ~test_mode;
+    assign port_reset_out = stage2 & ~test_mode;
   end
   else begin : g_no_port
     assign port_reset_out = 1'b0;
