@@ -101,25 +101,19 @@ reason = "Lockup latches where a scan chain passes from one clock root to anothe
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "Asserted asynchronously, released through the two-stage synchronizer on core_clk"
+reason = "Asserted and released through the two-stage synchronizers on core_clk and, for the translation ports, on xlat_clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
 modes  = ["func"]
-reason = "Asserted asynchronously, released through the two-stage synchronizer on cfg_clk"
+reason = "Asserted and released through the two-stage synchronizer on cfg_clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["xlat_rst_n"]
 modes  = ["func"]
-reason = "Asserted asynchronously, released through the two-stage synchronizer on xlat_clk"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n", "xlat_rst_n"]
-modes  = ["shift"]
-reason = "In shift test_mode holds every synchronized reset off, so the raw resets reach no register that shifts"
+reason = "Asserted and released through the two-stage synchronizer on xlat_clk"
 
 # ------------------------------------------------------------------------------
 # Power
