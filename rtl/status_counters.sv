@@ -36,7 +36,6 @@ module status_counters
   logic                     counter_reset;
   logic [4:0]               miss_count;
   logic [COUNTER_COUNT-1:0] counter_event;
-  logic [31:0]              count [COUNTER_COUNT];
 
   logic                     record_reset;
   logic                     record_valid;
@@ -72,7 +71,8 @@ module status_counters
   // Each counter is clocked only for its own event and its reset. The
   // events all leave registers, which keeps the gate enables short.
   for (genvar index = 0; index < COUNTER_COUNT; index++) begin : g_counter
-    logic count_clk;
+    logic        count_clk;
+    logic [31:0] count;
 
     clock_gate u_count_gate (
       .clk         (clk),
@@ -85,10 +85,10 @@ module status_counters
       // The event only selects, so a late event does not ride the carry chain
       always_ff @(posedge count_clk) begin
         if (counter_reset) begin
-          count[index] <= '0;
+          count <= '0;
         end
         else if (counter_event[index]) begin
-          count[index] <= count[index] + 32'(miss_count);
+          count <= count + 32'(miss_count);
         end
       end
     end
@@ -99,25 +99,25 @@ module status_counters
 
       always_ff @(posedge count_clk) begin
         if (counter_reset) begin
-          count[index] <= '0;
+          count <= '0;
           low_full     <= 1'b0;
         end
         else if (counter_event[index]) begin
-          count[index][15:0]  <= count[index][15:0] + 16'd1;
-          count[index][31:16] <= count[index][31:16] + 16'(low_full);
-          low_full            <= count[index][15:0] == 16'hFFFE;
+          count[15:0]  <= count[15:0] + 16'd1;
+          count[31:16] <= count[31:16] + 16'(low_full);
+          low_full     <= count[15:0] == 16'hFFFE;
         end
       end
 
       always_ff @(posedge clk) begin
         if (!reset) begin
-          assert (low_full == (count[index][15:0] == 16'hFFFF))
+          assert (low_full == (count[15:0] == 16'hFFFF))
             else $error("counter wrap flag out of step");
         end
       end
     end
 
-    assign counter_values[index*32 +: 32] = count[index];
+    assign counter_values[index*32 +: 32] = count;
   end
 
   // ==========================================================================
