@@ -150,13 +150,39 @@ proc output_net {inst} {
   return $net
 }
 
-# A chain may not end on a synchronizer stage, nor on a flop whose output is
-# already a port.
+# A chain may not end on a synchronizer stage, nor on a flop whose output
+# reaches a port, directly or through the port's buffers and inverters.
+proc drives_port {net depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        if {[drives_port [$pin getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc unfit_end {inst} {
   if {[regexp -nocase {sync} [$inst getName]]} {
     return 1
   }
-  expr {[llength [[output_net $inst] getBTerms]] > 0}
+  drives_port [output_net $inst] 4
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_[lindex $vt_tags 0]]
