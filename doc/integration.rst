@@ -3,9 +3,9 @@ Lebrija-MCR integration notes
 =============================
 
 Lebrija-MCR is delivered as one flat hard block on ASAP7. Its core is a 1.6:1
-rectangle, about 312 x 195 um at QUEUE_DEPTH = 4 by the estimate of the
-specification, section 11.4, and fixed at RTL freeze. It holds 35 SRAM macros
-and 82,748 synthesized cells (run 3 of the run records). It runs
+rectangle of 310.176 x 194.400 um in a die of 312.336 x 196.560 um, fixed
+at RTL freeze (specification, section 10.5). It holds 35 SRAM macros and
+85,158 synthesized cells (run 11 of the run records). It runs
 on core_clk at 1.5 GHz and divides cfg_clk (/2) and xlat_clk (/4) from it on
 the block. Signals route on M1 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds through bumps on M9. The ports and their behaviour

@@ -960,6 +960,35 @@ a 16 um pad, and sign-off feeds each rail at its pads. Via stacks run from the
 mesh down to the M1 rails and to the macros' M4 supply pins. The strap widths
 and pitches come from the floorplan IR estimate of section 11.6.
 
+10.5 RTL freeze
+---------------
+
+The RTL is frozen at commit edfbaeb. The outline was fixed from that day's
+netlist by the rule of section 11.4, with every flop counted at the area of
+its scan flop, and later RTL changes need a reason from a report, a review or
+a failing test. The following table gives the frozen figures, from the
+floorplan report of run 11 in the run records.
+
+=============================================== ===================
+Figure                                          Value
+=============================================== ===================
+Synthesized cells (QUEUE_DEPTH = 4)             85,158
+Flops                                           22,844
+Cell area, flops at scan area                   14,571.0 um2
+Macro area                                      23,314.4 um2
+Core                                            310.176 x 194.400 um
+Aspect ratio                                    1.596:1
+Die                                             312.336 x 196.560 um
+Starting utilization                            62.8%
+=============================================== ===================
+
+The planned size of 84,000 cells is corrected to the measured 85,158. The
+later timing changes added the per-slice head page registers (about 430
+flops) and the grant registers, and nothing was padded or cut. Commit
+c245d3b after the freeze gives each status counter its own register, because
+the sign-off's RTL reader took the array of counters on separate gated
+clocks for an unmapped memory, and changes no function.
+
 11. Sizes and margins
 =====================
 
