@@ -35,6 +35,17 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 8   5384008+  clock tree       -203.3   -409.5     0.9       n/a       n/a     84,730  n/a
 8   5384008+  global route     -346.9   -774.1     -20.4     0         n/a     84,730  n/a
 8   5384008+  ECO, extracted   -255.5   -266.5     1.8       0         0       84,730  41,340
+9   9067e1a+  final, extracted -205.3   n/a        1.3       0         0       84,730  n/a
+10  18b5a3f   placement        -222.5   -26.3      -31.8     n/a       n/a     85,217  n/a
+10  18b5a3f   clock tree       -256.2   -284.9     -130.5    n/a       n/a     85,217  n/a
+10  18b5a3f   global route     -257.3   -443.4     -146.4    0         n/a     85,217  n/a
+10  18b5a3f   ECO              -205.7   -135.5     -11.4     0         0       85,217  n/a
+10  18b5a3f   final, extracted -206.1   -136.3     -11.5     0         0       85,217  n/a
+11  5ebf3ed   placement        -248.9   -59.8      -34.8     n/a       n/a     85,158  n/a
+11  5ebf3ed   clock tree       -212.7   -130.5     -14.9     n/a       n/a     85,158  n/a
+11  5ebf3ed   global route     -296.3   -230.6     -22.0     0         n/a     85,158  n/a
+11  5ebf3ed   ECO              -219.0   -86.5      1.2       0         0       85,158  n/a
+11  5ebf3ed   final, extracted -219.3   -87.0      1.2       0         0       85,158  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -72,3 +83,16 @@ started on run 7's folder, with the RTL of that moment; its finish stage did
 not run, and the stamps no longer count the thread count. A partial
 sign-off (slack, electrical, clocks) judged run 7's final layout.
 
+Run 9 is the rebuild of record "Port buffers, shift hold, SLVT share and
+clocks", section "Clock check per corner, crossings and slew", on the RTL
+and flow of commit 9067e1a with that record's clock changes. Run 10 took
+commit 18b5a3f through every stage, and its whole sign-off run was stopped
+after the routing checks, once the crossing check had failed on the
+synchronizers' duplicate second stage (commit edfbaeb removed it). Run 11
+took commit 5ebf3ed through every stage and the whole sign-off
+(record "Second full pass and whole sign-off"). The flow's own final
+reading was far worse than sign-off's in run 10 (-206.1 against -40.4 ps at
+SS). The flow loads both corners in one session, which is known to mix the
+divided clocks' latency, but that cause of the gap was not confirmed. Overflow is 0 in every run; run 11's
+global route left 117 gcell edges over the reduced capacity, all with free
+tracks.
