@@ -1,0 +1,21 @@
+name,figure,value
+lebrija_mcr,bench_copy_rate_pct,100
+lebrija_mcr,bench_first_copy_cycles,9
+lebrija_mcr,bench_idle_end_ns,2356
+lebrija_mcr,bench_idle_start_ns,1357
+lebrija_mcr,bench_load_end_ns,4398.2
+lebrija_mcr,bench_load_start_ns,2398.1
+lebrija_mcr,bench_single_dest_copy_rate_pct,100
+lebrija_mcr,cell_area_um2,17522.8
+lebrija_mcr,core_area_um2,60298.2
+lebrija_mcr,die_area_um2,61392.8
+lebrija_mcr,excepted_endpoints,16
+lebrija_mcr,exceptions,16
+lebrija_mcr,hold_slack_ns,0.00865
+lebrija_mcr,max_delays_ns,4.66672
+lebrija_mcr,period_ns,0.666675
+lebrija_mcr,power_mw,300.962
+lebrija_mcr,setup_slack_ns,-0.109437
+lebrija_mcr,synth_cells,85123
+lebrija_mcr,timed_endpoints,98063
+lebrija_mcr,wire_length_um,936479
