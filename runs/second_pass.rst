@@ -126,3 +126,8 @@ the port register's data select, on a path that also carries hold buffers
 for the same registers' short paths; the egress registers clock 62 ps before
 the reference arrival from which the port budget counts. The IR drop peaks
 at the centre header macro, which sits between bump columns.
+
+The steps of ``make signoff`` were run one by one on run 11 (``make finish``,
+``make views``, the sign-off run with ``--record``, then the project's
+checks on the routed layout); ``make signoff`` itself was not run as one
+command in this pass.
