@@ -87,3 +87,9 @@ min    = 99.0
 [[goal]]
 figure = "bench_first_copy_cycles"
 max    = 9
+
+# Outline fixed at RTL freeze: 63% starting utilization in a 1.6:1 rectangle,
+# core 310.176 x 194.400 um in a die of 312.336 x 196.560 um
+[[goal]]
+figure = "die_area_um2"
+max    = 61393.0
