@@ -46,17 +46,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.63
-set aspect      1.6
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width on a multiple of eight sites and of the M5 pitch, height on a
-# multiple of eight rows
-set core_w [snap [expr {sqrt($core_area * $aspect)}] 0.432]
-set core_h [snap [expr {$core_area / $core_w}] 2.16]
+# The outline was fixed at RTL freeze from 63% utilization of the frozen
+# netlist in a 1.6:1 rectangle (specification, floorplan section). It stays
+# put from here, and the utilization it gives is reported.
+set core_w 310.176
+set core_h 194.400
 set margin 1.08
 set die_w  [expr {$core_w + 2 * $margin}]
 set die_h  [expr {$core_h + 2 * $margin}]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%% with flops at scan area" \
+  $core_w $core_h [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_w $die_h] \
