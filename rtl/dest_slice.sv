@@ -212,21 +212,23 @@ module dest_slice
   assign cache_address = command_valid ? command_address : lookup1[0].vpn[SET_W-1:0];
 
   xlat_cache_ram u_way0 (
-    .clk        (slice_clk),
-    .enable     (way_enable[0]),
-    .write      (way_write[0]),
-    .address    (cache_address),
-    .write_data (way_write_data),
-    .read_data  (read_data[0])
+    .clk         (slice_clk),
+    .test_enable (test_mode),
+    .enable      (way_enable[0]),
+    .write       (way_write[0]),
+    .address     (cache_address),
+    .write_data  (way_write_data),
+    .read_data   (read_data[0])
   );
 
   xlat_cache_ram u_way1 (
-    .clk        (slice_clk),
-    .enable     (way_enable[1]),
-    .write      (way_write[1]),
-    .address    (cache_address),
-    .write_data (way_write_data),
-    .read_data  (read_data[1])
+    .clk         (slice_clk),
+    .test_enable (test_mode),
+    .enable      (way_enable[1]),
+    .write       (way_write[1]),
+    .address     (cache_address),
+    .write_data  (way_write_data),
+    .read_data   (read_data[1])
   );
 
   // ==========================================================================

@@ -44,8 +44,8 @@ module egress
   output logic                                 copy_last,
   output logic [1:0]                           copy_error,
 
-  // Credits back to the ingress, one per slice and one for the error path
-  output logic [DEST_COUNT:0]                  credit_return,
+  // Error path credit back to the ingress
+  output logic                                 error_credit_return,
 
   // Beats granted and not yet left, for invalidation acknowledgement
   output logic [2:0]                           outstanding,
@@ -366,8 +366,11 @@ module egress
     end
   end
 
-  // The port register has no gate of its own: copy_ready arrives too late
-  // for a gate enable, so it selects between the new beat and the one held
+  // The port register has a leaf gate of its own, and copy_ready reaches
+  // only that gate's enable and the FIFO control registers. As a hold select
+  // on every data bit, it needed hold buffers at the fast corner that the
+  // slow corner's setup could not pay for.
+  logic              port_clk;
   logic [DESC_W-1:0] port_desc;
   logic [DEST_W-1:0] port_dest;
   logic              port_last;
@@ -388,21 +391,26 @@ module egress
     end
   end
 
-  always_ff @(posedge egress_clk) begin
-    if (port_load) begin
-      copy_desc <= port_desc;
-      copy_dest <= port_dest;
-    end
+  clock_gate u_port_gate (
+    .clk         (egress_clk),
+    .enable      (port_load | reset),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    copy_desc <= port_desc;
+    copy_dest <= port_dest;
   end
 
   // Last and error code are cleared by reset, so they are known before the
   // first beat
-  always_ff @(posedge egress_clk) begin
+  always_ff @(posedge port_clk) begin
     if (reset) begin
       copy_last  <= 1'b0;
       copy_error <= '0;
     end
-    else if (port_load) begin
+    else begin
       copy_last  <= port_last;
       copy_error <= port_error;
     end
@@ -454,7 +462,7 @@ module egress
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      credit_return        <= '0;
+      error_credit_return  <= 1'b0;
       beat_left            <= 1'b0;
       empty                <= 1'b1;
       event_copy           <= 1'b0;
@@ -464,7 +472,7 @@ module egress
       egress_clock_enable  <= 1'b1;
     end
     else begin
-      credit_return        <= grant;
+      error_credit_return  <= grant[DEST_COUNT];
       beat_left            <= leave;
       empty                <= ~egress_busy;
       event_copy           <= leave & (copy_error == ERROR_NONE);

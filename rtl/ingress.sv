@@ -35,8 +35,8 @@ module ingress
   // Copies that left each slice's lookup stage 1
   input  logic [DEST_COUNT-1:0]             stage1_release,
 
-  // Credits returned by the arbiter, one per slice and one for the error path
-  input  logic [DEST_COUNT:0]               credit_return,
+  // Error path credit returned by the arbiter
+  input  logic                              error_credit_return,
 
   // Header store
   input  logic                              free_valid,
@@ -61,9 +61,7 @@ module ingress
   output logic                              event_descriptor
 );
 
-  localparam int CREDIT_COUNT = QUEUE_DEPTH + 3;
-  localparam int CREDIT_W     = $clog2(CREDIT_COUNT + 1);
-  localparam int ERROR_W      = $clog2(ERROR_DEPTH + 1);
+  localparam int ERROR_W = $clog2(ERROR_DEPTH + 1);
 
   // ==========================================================================
   // Input register and skid (ungated branch, leaf gates)
@@ -256,7 +254,7 @@ module ingress
     .gated_clk   (stage1_clk)
   );
 
-  // The bitmap is kept twice: one copy stays beside the credit counters for
+  // The bitmap is kept twice: one copy stays beside the slot counters for
   // the fan-out decision, the other only gates the pushes to the slices
   always_ff @(posedge stage1_clk) begin
     stage1_desc        <= main_desc;
@@ -267,16 +265,16 @@ module ingress
   end
 
   // ==========================================================================
-  // Credits (ungated branch, leaf gate)
+  // Stage 1 slots and error credits (ungated branch, leaf gate)
   // ==========================================================================
 
-  // Besides the destination credits, each slice's two stage 1 slots are
-  // counted here from the slice's issue strobe, so the fan-out decision
-  // uses local registers alone and only the push crosses the die.
+  // Each slice's two stage 1 slots are counted here from the slice's issue
+  // strobe, so the fan-out decision uses local registers alone and only the
+  // push crosses the die. A copy leaves stage 1 only with a queue entry
+  // reserved, so the slots also bound what a slice holds and the
+  // destinations need no credits of their own.
 
   logic                 credit_clk;
-  logic [CREDIT_W-1:0]  credit [DEST_COUNT];
-  logic [DEST_COUNT-1:0] credit_ok;
   logic [1:0]           slot [DEST_COUNT];
   logic [DEST_COUNT-1:0] slot_ok;
   logic [ERROR_W-1:0]   error_credit;
@@ -291,8 +289,6 @@ module ingress
   // without a take and the decision only selects. A slot count is also
   // formed for each value of the slice's issue strobe, which crosses the
   // die and selects last.
-  logic [CREDIT_W-1:0]   credit_keep [DEST_COUNT];
-  logic [CREDIT_W-1:0]   credit_less [DEST_COUNT];
   logic [1:0]            slot_held [DEST_COUNT];
   logic [1:0]            slot_returned [DEST_COUNT];
   logic [1:0]            slot_next [DEST_COUNT];
@@ -302,31 +298,25 @@ module ingress
 
   always_comb begin
     for (int index = 0; index < DEST_COUNT; index++) begin
-      credit_keep[index] = credit[index] + CREDIT_W'(credit_return[index]);
-      credit_less[index] = credit_keep[index] - CREDIT_W'(1);
       slot_held[index]     = take[index] ? slot[index] - 2'd1 : slot[index];
       slot_returned[index] = take[index] ? slot[index] : slot[index] + 2'd1;
       slot_next[index]     = stage1_release[index] ? slot_returned[index] : slot_held[index];
       slot_ok_next[index]  = stage1_release[index] ? ~take[index] | (slot[index] != 2'd0)
                                                    : (take[index] ? slot[index] > 2'd1 : slot[index] != 2'd0);
     end
-    error_keep = error_credit + ERROR_W'(credit_return[DEST_COUNT]);
+    error_keep = error_credit + ERROR_W'(error_credit_return);
     error_less = error_keep - ERROR_W'(1);
   end
 
   clock_gate u_credit_gate (
     .clk         (core_clk),
-    .enable      (go | (|credit_return) | (|stage1_release) | reset),
+    .enable      (go | error_credit_return | (|stage1_release) | reset),
     .test_enable (test_mode),
     .gated_clk   (credit_clk)
   );
 
   always_ff @(posedge credit_clk) begin
     if (reset) begin
-      for (int index = 0; index < DEST_COUNT; index++) begin
-        credit[index] <= CREDIT_W'(CREDIT_COUNT);
-      end
-      credit_ok       <= '1;
       for (int index = 0; index < DEST_COUNT; index++) begin
         slot[index] <= 2'd2;
       end
@@ -336,8 +326,6 @@ module ingress
     end
     else begin
       for (int index = 0; index < DEST_COUNT; index++) begin
-        credit[index]    <= take[index] ? credit_less[index] : credit_keep[index];
-        credit_ok[index] <= take[index] ? credit_less[index] != '0 : credit_keep[index] != '0;
         slot[index]      <= slot_next[index];
         slot_ok[index]   <= slot_ok_next[index];
       end
@@ -352,7 +340,7 @@ module ingress
 
   logic destinations_ready;
 
-  assign destinations_ready = &(~stage1_bitmap | (credit_ok & slot_ok));
+  assign destinations_ready = &(~stage1_bitmap | slot_ok);
   assign go = stage1_valid & free_valid
             & (stage1_unmapped ? error_credit_ok : destinations_ready);
 

@@ -196,7 +196,7 @@ module lebrija_mcr
   logic                  ingress_wake;
   logic                  context_hold;
   logic [DEST_COUNT-1:0] stage1_release;
-  logic [DEST_COUNT:0]   credit_return;
+  logic                  error_credit_return;
   logic                  free_valid;
   logic [HEADER_W-1:0]   free_index;
   logic                  allocate;
@@ -231,7 +231,7 @@ module lebrija_mcr
     .accept_hold       (accept_hold),
     .context_hold      (context_hold),
     .stage1_release    (stage1_release),
-    .credit_return     (credit_return),
+    .error_credit_return (error_credit_return),
     .free_valid        (free_valid),
     .free_index        (free_index),
     .allocate          (allocate),
@@ -365,7 +365,7 @@ module lebrija_mcr
     .copy_dest            (copy_dest),
     .copy_last            (copy_last),
     .copy_error           (copy_error),
-    .credit_return        (credit_return),
+    .error_credit_return  (error_credit_return),
     .outstanding          (egress_outstanding),
     .beat_left            (egress_beat_left),
     .empty                (egress_empty),
