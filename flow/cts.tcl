@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
       }
       lappend sinks $other
     }
+
+    # A macro behind a clock gate of its own stays on the gate's output
+    if {![llength $sinks]} {
+      continue
+    }
     lappend macro_clocks [list $iterm $net $sinks]
     $iterm disconnect
   }

@@ -13,11 +13,12 @@
 # flops are left out, since they are clocked from the root on purpose.
 set port_band   15
 set port_passes 3
-set port_delay  BUFx2_ASAP7_75t_[lindex $vt_tags 0]
+set port_delay  BUFx4_ASAP7_75t_[lindex $vt_tags 0]
 
 # A delay buffer drives at most this many clock pins. One BUFx2 on 24 to 27
-# pins gave 78 ps of clock-pin slew at the typical corner (limit 60 ps).
-set delay_group 8
+# pins gave 78 ps of clock-pin slew at the typical corner (limit 60 ps), and
+# one on four pins spread over 16 fF still gave 73 ps.
+set delay_group 3
 
 # Clocks, ports held by case analysis, and the raw resets, whose paths are
 # bounded by set_max_delay and count as no port path
@@ -186,9 +187,9 @@ proc delay_clock_pins {members tag} {
 # core_clk registers on crossing paths are delayed until they lie no more
 # than crossing_reach before the mean of the divided clock they meet. Port
 # registers among them stay within port_room after core_clk's mean, since
-# sign-off holds them to 33 ps of it.
+# sign-off holds them to 33 ps of it and routing added 12 ps to one of them.
 set crossing_reach  48
-set port_room       22
+set port_room       14
 set crossing_passes 4
 
 proc find_crossing_registers {root_net} {
