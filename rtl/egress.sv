@@ -366,11 +366,8 @@ module egress
     end
   end
 
-  // The port register has a leaf gate of its own, and copy_ready reaches
-  // only that gate's enable and the FIFO control registers. As a hold select
-  // on every data bit, it needed hold buffers at the fast corner that the
-  // slow corner's setup could not pay for.
-  logic              port_clk;
+  // The port register has no gate of its own: copy_ready arrives too late
+  // for a gate enable, so it selects between the new beat and the one held
   logic [DESC_W-1:0] port_desc;
   logic [DEST_W-1:0] port_dest;
   logic              port_last;
@@ -391,26 +388,21 @@ module egress
     end
   end
 
-  clock_gate u_port_gate (
-    .clk         (egress_clk),
-    .enable      (port_load | reset),
-    .test_enable (test_mode),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    copy_desc <= port_desc;
-    copy_dest <= port_dest;
+  always_ff @(posedge egress_clk) begin
+    if (port_load) begin
+      copy_desc <= port_desc;
+      copy_dest <= port_dest;
+    end
   end
 
   // Last and error code are cleared by reset, so they are known before the
   // first beat
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge egress_clk) begin
     if (reset) begin
       copy_last  <= 1'b0;
       copy_error <= '0;
     end
-    else begin
+    else if (port_load) begin
       copy_last  <= port_last;
       copy_error <= port_error;
     end
