@@ -37,7 +37,7 @@ Unit              Function                                                     C
 ================= ============================================================ ================== ===========
 clock_reset       Test muxes, dividers, root clock gates, reset synchronizers  core_clk           200
 ingress           Input register, group and PASID lookup, header allocation,   core_clk           4,000
-                  copy fan-out with destination credits
+                  copy fan-out with stage 1 slot counts
 header_store      Three 128x64 two-port macros, 128 reference counts,          core_clk           3,000
                   free list
 dest_slice (16)   Translation cache of two 256x64 macros, three lookup         core_clk           4,000 each
@@ -94,7 +94,7 @@ copy leaves at the edge at which copy_valid and copy_ready are both high.
 Edge Stage
 ==== ==========================================================================================
 0    Descriptor captured in the input register
-1    Group bitmap, context, source-port mask, free header index and destination credits
+1    Group bitmap, context, source-port mask, free header index and stage 1 slots
      registered
 2    Header written, each copy in lookup stage 1 of its slice with its cache read address
 3    Both ways of the cache sample the address (lookup stage 2)
@@ -128,10 +128,10 @@ The input register loads whenever it is free and a descriptor can arrive, and
 its valid bit alone says whether one did. Between edges 0 and 1 the group
 table gives the 16-bit bitmap, the context table gives the lowest-numbered
 valid context whose PASID matches, and the bit of src_port is cleared. At
-edge 1 a free header index and the destination credits are registered.
+edge 1 a free header index and the stage 1 slot counts are registered.
 
 A descriptor is fanned out when a header is free and every destination in its
-bitmap has a credit and a free entry in its slice's lookup stage 1. All of its
+bitmap has a free entry in its slice's lookup stage 1. All of its
 copies then enter their slices' lookup stage 1 at the same edge, and the
 header's reference count is written with the number of copies at the next
 edge (section 4.2). A descriptor that cannot go waits
@@ -148,15 +148,16 @@ seventeenth input. The error path is a queue of four entries with four
 credits of its own. Its beat carries copy_error 2 and copy_dest equal to
 src_port.
 
-2.3 Destination credits
------------------------
+2.3 Stage 1 slots
+-----------------
 
-Each destination starts with QUEUE_DEPTH + 3 credits, 7 at depth 4. They
-cover the QUEUE_DEPTH + 1 queue entries, the head among them, and the two
-entries of lookup stage 1. Lookup stages 2 and 3 take no credit of their own,
-because a copy enters them only with a queue entry reserved (section 3.2). A
-credit is taken when a copy is fanned out and returned in the cycle after the
-copy is granted. The derivation of this number is in section 11.1.
+The ingress counts the two entries of each slice's lookup stage 1. A slot is
+taken when a copy is fanned out and returned when the slice issues that copy
+to lookup stage 2, which it does only with a queue entry reserved
+(section 3.2). A slice therefore never holds more than QUEUE_DEPTH + 1 copies
+that have read the cache, the head among them, and two in stage 1, and the
+destinations need no credits of their own. The derivation of this bound is
+in section 11.1.
 
 2.4 Ordering queue and head
 ---------------------------
@@ -464,7 +465,9 @@ copy_ready reaches only registers of the output path, each through a gate or
 two, so it has a full cycle from its pin less its outside delay. The next
 values of the FIFO's pointers, count and port valid bit are formed ahead for a
 departure and for none, and copy_ready selects one. The port register has no
-leaf gate, because copy_ready arrives too late for a gate enable. It loads
+leaf gate, because copy_ready arrives too late for a gate enable: a gate's
+enable check comes about 50 ps ahead of a flop's, at a clock edge that
+arrives some 150 ps before the registers behind it (run 12). It loads
 through a 2:1 data mux ahead of each of its 199 bits, with which copy_ready
 selects between the held beat and the next one. Every beat from the beat stage
 is written at the FIFO's write pointer, through that entry's leaf gate, and
@@ -631,7 +634,11 @@ together at the next core_clk edge. A second test mux after each divider
 selects the muxed root in test. Root clock gates follow, one for each slice,
 one for the ingress and header store, one for the branch of queue pointers and
 arbiter, and one for the rest of the egress. Every queue entry has a leaf gate
-of its own, enabled only when the entry is written.
+of its own, enabled only when the entry is written. Each cache macro is
+clocked through a gate of its own, enabled in the cycles that read or write
+it, because the macro's clock pin draws its energy at every edge. Its read
+data is used only in the cycle after an access, so a macro that holds its
+output while its clock is stopped changes no function.
 
 The gates sit downstream of the dividers, so closing a gate never moves the
 phase of a divided clock, and every timed crossing keeps its alignment.
@@ -644,6 +651,14 @@ one cycle before the first register behind the gate loads. The ingress input
 register, ing_ready, the response register of the translation interface and
 the enable registers are therefore on ungated branches. Gates are forced on
 during reset and in test.
+
+The block is idle when no descriptor is offered or held, no copy is in a
+slice or the output path, no translation request, response or acknowledgement
+is outstanding, no invalidation, cache operation, held context write or
+register access is in progress, and no reset is asserted. From the eighth core
+cycle after the block becomes idle, and for as long as it stays idle with every
+clock running, the enable and the test enable of every root gate and of every
+leaf gate of the queue entries are low.
 
 7.4 Crossings
 -------------
@@ -992,38 +1007,43 @@ clocks for an unmapped memory, and changes no function.
 11. Sizes and margins
 =====================
 
-11.1 Queue depth and credits
-----------------------------
+11.1 Queue depth and stage 1 slots
+----------------------------------
 
-A credit is checked at edge 1 and returned when the copy is granted at edge 6,
-so the credit check for the descriptor after that grant happens at edge 7. The
-loop is six cycles. A single-destination hit stream at one copy per cycle
-needs six credits in flight. The following table compares the credits of each
-depth with that loop. Depth 4 is the set value.
+A copy takes a stage 1 slot when it is fanned out and a queue place when it
+leaves lookup stage 1, and it frees the place when it is granted. The
+QUEUE_DEPTH + 1 places, the head among them, and the two stage 1 slots bound
+what a slice holds to QUEUE_DEPTH + 3 copies, 7 at depth 4, so no queue can
+overflow. With QUEUE_DEPTH places alone, depth 4 would allow only four copies
+in the six cycles from fan-out to grant and lose rate (design review R6). The
+head entry and the two entries of lookup stage 1 restore full rate. In a miss
+stream the queue holds QUEUE_DEPTH + 1 copies that have read the cache, the
+head among them, and two more wait in stage 1. Stage 1 reads the cache only
+for a copy that has a place reserved (section 3.2), so a hit stream never
+waits there.
 
-============= ======================= ============ ============
-QUEUE_DEPTH   Credits (depth + 3)     Loop         Spare
-============= ======================= ============ ============
-4             7                       6            1
-12            15                      6            9
-14            17                      6            11
-============= ======================= ============ ============
+The plan also gave each destination QUEUE_DEPTH + 3 credits, taken at the
+fan-out and returned in the cycle after the grant. A slot comes back only
+after its copy has a place, and a place only after a grant, so a slice whose
+places and slots are all taken holds exactly the QUEUE_DEPTH + 3 copies that
+such a counter allows, and the counter never limited a fan-out. The counters
+were removed, and the error path, which has no stage 1, keeps four credits
+of its own.
 
-With QUEUE_DEPTH credits alone, depth 4 would allow only four copies in six
-cycles. The head entry and the two entries of lookup stage 1, which lie
-outside QUEUE_DEPTH, restore full rate. The credits also bound what a slice
-holds, so no queue can overflow. In a miss stream the queue holds
-QUEUE_DEPTH + 1 copies that have read the cache, the head among them, and the last
-two credits are copies waiting in stage 1. Stage 1 reads the cache
-only for a copy that has a place reserved (section 3.2), so a hit stream never
-waits there. The credit counter needs 5 bits at depth 14.
+============= ================================ ============ ============
+QUEUE_DEPTH   Places and slots (depth + 3)     Loop         Spare
+============= ================================ ============ ============
+4             7                                6            1
+12            15                               6            9
+14            17                               6            11
+============= ================================ ============ ============
 
 The queue-depth testbench runs a single-destination hit stream at depths 4
 and 12, and both ran at 100.0% of the copy port.
 
-Copies in flight are bounded by 16 x (QUEUE_DEPTH + 3), which is 112 at depth
+Copies in the slices are bounded by 16 x (QUEUE_DEPTH + 3), which is 112 at depth
 4, and the error path adds four. Both together stay below the 128 headers, so
-at depth 4 the credits, not the free list, stop the ingress. At depth 12 the
+at depth 4 the slots and queue places, not the free list, stop the ingress. At depth 12 the
 bound would be 240, and the free list would stop the ingress when many
 single-destination writes wait behind misses. No deadlock follows in either
 case, because requests and completions need no header.
@@ -1279,8 +1299,8 @@ behind a full queue, as the plan's stages did. With undefined outputs after a
 cycle without a read, the waiting copy compares undefined data. With outputs
 that keep the last read, a page clear of the other set leaves that set at the
 outputs and the waiting copy is granted with that set's entry. The model sends
-no invalidation of a second context, counts no ingress credits, since two
-copies never use them up, and never fills a set with two pages, so the
+no invalidation of a second context, does not count the ingress's stage 1
+slots, since two copies never use them up, and never fills a set with two pages, so the
 replacement bit is not exercised.
 
 12.2 Results
