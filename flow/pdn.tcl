@@ -82,6 +82,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# The header macros draw their current from bars 96 nm wide and 8.3 um long,
+# which the core's 5.4 um strap pitch crossed once or twice. In run 12 the
+# centre one read 16.1 mV of drop against 12.5 mV at the cells beside it, so
+# their own grid crosses every bar five times, clear of the pin edges.
+# With no halo the rows beside them keep the core's straps: a halo of 1 um
+# left the rail just above each macro with no via up.
+define_pdn_grid -name header_macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid header_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 2.4 \
+  -number_of_straps 5
+add_pdn_connect -grid header_macros -layers {M4 M5}
+add_pdn_connect -grid header_macros -layers {M5 M6}
+
 pdngen
 
 # ----------------------------------------------------------------------------
