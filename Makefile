@@ -218,9 +218,11 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/7_final.v SLVT_INPUT=$(BUILD)/7_final.def \
                 POWER_NETLIST=$(BUILD)/7_final.v POWER_SPEF=$(VIEWS)/$(DESIGN).spef
 
+SIGNOFF_JOBS ?= 8
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory ir-estimate || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
