@@ -76,6 +76,7 @@ puts "clock balance: core root [$core_root getName], driven by [[$next getMaster
 # can and the tree below them sets their delay.
 set divided {}
 set divider_path {}
+set divider_flops {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
     continue
@@ -103,6 +104,7 @@ foreach clock [all_clocks] {
         $clock_pin disconnect
         $clock_pin connect $core_root
         lappend divider_path [list $inst $mux]
+        dict lappend divider_flops [get_name $clock] $inst
         puts "clock balance: divider [$inst getName] of [get_name $clock] on the core root"
       }
       break
@@ -147,6 +149,11 @@ foreach pair $divider_path {
     if {$partner eq $flop || $flop ni [flops_before [$partner findITerm D] 3]} {
       continue
     }
+    dict for {name flops} $divider_flops {
+      if {$flop in $flops} {
+        dict lappend divider_flops $name $partner
+      }
+    }
     set clock_pin [$partner findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $core_root
@@ -190,8 +197,12 @@ foreach pair $divider_path {
 # ----------------------------------------------------------------------------
 
 # Delay is added in whole buffers: at the core_clk port for every clock, then
-# at each divided clock's mux for that clock alone. A clock that comes out
-# late is reported, as no step here can take delay out.
+# ahead of each divided clock's divider flops for that clock alone. Padded
+# there rather than at the mux, the divider flops take their clock later, and
+# div_sync, whose budget counts from the tree's mean arrival, keeps its inside
+# time: in run 13 the dividers took the root's edge 263 ps before the mean
+# and div_sync missed setup by 72 ps. A clock that comes out late is
+# reported, as no step here can take delay out.
 proc pad_net {net count tag} {
   for {set k 0} {$k < $count} {incr k} {
     set driver [driver_of $net]
@@ -211,18 +222,32 @@ proc pad_net {net count tag} {
   }
 }
 
+proc pad_pins {insts count tag} {
+  set pins [lmap inst $insts { sta::find_pin [$inst getName]/CLK }]
+  set box [[lindex $insts 0] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -load_pins $pins -buffer_cell $::pad_cell -buffer_name clock_pad_$tag \
+      -net_name clock_pad_${tag}_net -location $location
+  }
+}
+
 proc measure {clock} {
   estimate_parasitics -placement
   mean_clock_arrival $clock slow
 }
 
-proc balance {clock net tag} {
+proc balance {clock net tag {flops {}}} {
   set target [dict get $::insertion_target $clock]
   set latency [measure $clock]
   set step 0.0
   for {set round 0} {$round < 12 && $latency < $target - $::insertion_slack} {incr round} {
     set count [expr {$step > 0 ? min(4, max(1, int(floor(($target - $latency) / $step)))) : 1}]
-    pad_net $net $count $tag
+    if {[llength $flops]} {
+      pad_pins $flops $count $tag
+    } else {
+      pad_net $net $count $tag
+    }
     set before $latency
     set latency [measure $clock]
     puts [format "clock balance: %s %d buffers, %.1f to %.1f ps" $clock $count $before $latency]
@@ -236,5 +261,5 @@ proc balance {clock net tag} {
 
 balance core_clk [[$block findBTerm core_clk] getNet] core
 dict for {clock net} $divided {
-  balance $clock $net $clock
+  balance $clock $net $clock [lsort -unique [dict get $divider_flops $clock]]
 }

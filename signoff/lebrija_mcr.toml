@@ -40,7 +40,7 @@ input_ns = [0.0, 0.300]
 
 [[timing.offset]]
 name   = ["u_clock_reset.cfg_divider*", "u_clock_reset.xlat_divider*"]
-reason = "The divider flops take core_clk straight from the root, ahead of the tree, so that the divided clocks start early enough to reach 450 ps; div_sync, their only port, has its outside budget cut by that lead"
+reason = "The divider flops take core_clk from the root through their own pad buffers, ahead of the tree, so that the divided clocks reach 450 ps; div_sync, their only port, has its outside budget cut by that lead"
 
 [[timing.port]]
 name     = "scan_in*"
