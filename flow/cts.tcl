@@ -112,6 +112,14 @@ read_constraints
 estimate_parasitics -placement
 source $flow_dir/clock_balance.tcl
 source $flow_dir/port_clocks.tcl
+set trimmed {}
+foreach register [find_port_registers $core_root] {
+  dict set trimmed [[lindex $register 0] getName] 1
+}
+dict for {name divided} [find_crossing_registers $core_root] {
+  dict set trimmed $name 1
+}
+trim_early_leaves $core_root core_clk $trimmed
 trim_port_clocks $core_root
 trim_crossing_clocks $core_root
 

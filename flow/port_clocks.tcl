@@ -279,3 +279,81 @@ proc trim_crossing_clocks {root_net} {
     puts "crossing clocks pass $pass: $buffers delay buffers"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder balances gated branches only coarsely. In run 13 the
+# earliest core_clk leaves (slice lookup registers at 348.9 ps) lay 26 ps
+# before the mean and 85 ps before the crossing registers that must follow
+# the divided clocks, against a skew limit of 60 ps. Each leaf net whose
+# registers come early by more than leaf_band at the slow corner gets a copy
+# of its driver ahead of those registers. Port and crossing registers keep
+# their own trims.
+set leaf_band   20
+set leaf_passes 2
+
+proc trim_early_leaves {root_net clock skip} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < $::leaf_passes} {incr pass} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    set leaves {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skip [$inst getName]]} {
+        continue
+      }
+      set clock_pin [clock_pin_of $inst]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [$clock_pin getNet] eq $root_net} {
+        continue
+      }
+      set value [arrival_at $pin $clock slow]
+      if {$value ne ""} {
+        dict lappend leaves [[$clock_pin getNet] getName] [list $inst $value]
+      }
+    }
+
+    set moved 0
+    set nets 0
+    dict for {name members} $leaves {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      if {$sum / [llength $members] >= $mean - $::leaf_band} {
+        continue
+      }
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $cell]} {
+        set cell BUFx6f_ASAP7_75t_[lindex $::vt_tags end]
+      }
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set box [[lindex $member 0] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend pins [sta::find_pin [[lindex $member 0] getName]/CLK]
+      }
+      set count [llength $pins]
+      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name leaf_clock_delay \
+        -net_name leaf_clock_delay_net \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      incr moved $count
+      incr nets
+    }
+    puts [format "early leaves pass %d: %s mean %.1f ps, %d leaf nets and %d registers delayed" \
+      $pass $clock $mean $nets $moved]
+    if {!$nets} {
+      break
+    }
+  }
+}
