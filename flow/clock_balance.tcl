@@ -161,6 +161,15 @@ foreach pair $divider_path {
   }
 }
 
+# The divider flops keep the clock they are given here: the port and
+# crossing trims that follow leave them out.
+set divider_names {}
+dict for {name flops} $divider_flops {
+  foreach flop $flops {
+    dict set divider_names [$flop getName] $name
+  }
+}
+
 # The divider flop and the inverters between it and its mux are clock cells,
 # so they get strong SLVT sizes.
 set fast [lindex $vt_tags end]

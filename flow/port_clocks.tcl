@@ -10,7 +10,9 @@
 # buffer ahead of their clock pins, one for the early ones of each leaf net.
 # Late ones are only reported: moving them up the tree loaded the upper nets
 # and shifted their neighbours, and the passes did not settle. The divider
-# flops are left out, since they are clocked from the root on purpose.
+# flops are left out, since they are clocked ahead of the tree on purpose:
+# delayed as crossing registers in run 14, they took their divided clocks
+# along, and each pass raised the floors it was meant to reach.
 set port_band   15
 set port_passes 3
 set port_delay  BUFx4_ASAP7_75t_[lindex $vt_tags 0]
@@ -65,6 +67,9 @@ proc find_port_registers {root_net} {
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
       puts "port clocks: $name is a clock gate on a port path, left as it is"
+      continue
+    }
+    if {[dict exists $::divider_names [$inst getName]]} {
       continue
     }
     set clock_pin [clock_pin_of $inst]
@@ -215,7 +220,8 @@ proc find_crossing_registers {root_net} {
           continue
         }
         set clock_pin [clock_pin_of $inst]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net} {
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net ||
+            [dict exists $::divider_names $name]} {
           continue
         }
         if {![dict exists $found $name] || $divided ni [dict get $found $name]} {
@@ -291,7 +297,7 @@ proc trim_crossing_clocks {root_net} {
 # registers come early by more than leaf_band at the slow corner gets a copy
 # of its driver ahead of those registers. Port and crossing registers keep
 # their own trims.
-set leaf_band   20
+set leaf_band   15
 set leaf_passes 2
 
 proc trim_early_leaves {root_net clock skip} {
@@ -306,7 +312,8 @@ proc trim_early_leaves {root_net clock skip} {
         continue
       }
       set clock_pin [clock_pin_of $inst]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [$clock_pin getNet] eq $root_net} {
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [$clock_pin getNet] eq $root_net ||
+          [dict exists $::divider_names [$inst getName]]} {
         continue
       }
       set value [arrival_at $pin $clock slow]
