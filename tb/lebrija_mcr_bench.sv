@@ -10,8 +10,9 @@ module lebrija_mcr_bench
   import lebrija_mcr_ref_pkg::*;
   import lebrija_mcr_agents_pkg::*;
 #(
-  parameter string FIXED_TEST = "",
-  parameter bit    STANDALONE = 1'b1
+  parameter string FIXED_TEST  = "",
+  parameter bit    STANDALONE  = 1'b1,
+  parameter int    QUEUE_DEPTH = 4
 ) (
   // Clocks, resets and divider sync
   output logic                core_clk,
@@ -104,6 +105,12 @@ module lebrija_mcr_bench
 
   localparam bit [19:0] UNKNOWN_PASID = 20'h0ABCD;
 
+  // Places that hold copies: a slice's queue and lookup stage 1, the output
+  // path's credits, and the ingress's input, skid and fan-out registers
+  localparam int SLICE_PLACES   = QUEUE_DEPTH + 3;
+  localparam int OUTPUT_CREDITS = 5;
+  localparam int INGRESS_PLACES = 3;
+
   function automatic bit [19:0] ctx_pasid(int c);
     return 20'h1_0000 + 20'(c * 'h111);
   endfunction
@@ -135,6 +142,7 @@ module lebrija_mcr_bench
   int            fresh_count;
   bit [15:0]     next_handle;
   real           copy_rate;
+  bit            idle_expected;
   longint        watchdog_edges = 400000;
 
   // Reset pins as the model sees them, and pin changes timed inside a cycle
@@ -1064,6 +1072,10 @@ module lebrija_mcr_bench
     xlat.schedule_invalidation(KIND_INV_PAGE, UNKNOWN_PASID, pool_page(3), 0);
     drain();
 
+    setup_spread_groups();
+    completion_by_page();
+    invalidation_at_stage3();
+
     // Random traffic under random invalidations
     sink.ready_pct = 85;
     xlat.lat_max = 10;
@@ -1073,6 +1085,121 @@ module lebrija_mcr_bench
       random_invalidations(3000, 40, 160);
     join
     drain(40000);
+  endtask
+
+  // Waits until the agent has taken n acknowledgements since the count a
+  task automatic wait_acknowledged(longint a, int n = 1, int limit = 2000);
+    int waited = 0;
+    while (xlat.acks < a + n) begin
+      next_edge();
+      waited++;
+      if (waited > limit) begin
+        model.error($sformatf("invalidation not acknowledged within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Destinations 6 and 7 each queue a head of page first, a copy of page
+  // second, a HIT of a cached page, a second copy of first and a FAULT of a
+  // read-only page. Only first is completed. Its copies must take its page
+  // and no other copy may change. After the head has left, an invalidation
+  // of first must return only the queued copy of first to MISS, which then
+  // leaves with the page mapped after the invalidation, and the order of the
+  // five copies at the copy port is kept.
+  task automatic completion_by_page();
+    bit [19:0] pa = ctx_pasid(6);
+    int        g = G_SPREAD + 16 + 6;
+    bit [35:0] first;
+    bit [35:0] second;
+    bit [35:0] cached;
+    bit [35:0] read_only;
+    bit [15:0] head_handle;
+    desc_t     d;
+    longint    a;
+    int        tag;
+    int        n;
+
+    model.phase = "completion_by_page";
+    model.strict_requests = 1;
+    for (int round = 0; round < 2; round++) begin
+      first     = fresh_page();
+      second    = fresh_page();
+      cached    = fresh_page();
+      read_only = fresh_page(4'hE);
+      warm(g, pa, cached, 0);
+      warm(g, pa, read_only, 0);
+      xlat.hold_page(pa, first);
+      xlat.hold_page(pa, second);
+      d = make_desc(g, pa, first, 0);
+      head_handle = d[HANDLE_MSB:HANDLE_LSB];
+      ingress.push(d);
+      ingress.push(make_desc(g, pa, second, 0));
+      ingress.push(make_desc(g, pa, cached, 0));
+      ingress.push(make_desc(g, pa, first, 0));
+      ingress.push(make_desc(g, pa, read_only, 0));
+      wait_tag(pa, first, tag);
+      wait_tag(pa, second, tag);
+      settle(20 + 10 * round);
+
+      // Completion of first alone
+      xlat.release_page(pa, first);
+      n = 0;
+      while (!(sink.error_of.exists({head_handle, 4'd6}) && sink.error_of.exists({head_handle, 4'd7}))
+             && n < 400) begin
+        next_edge();
+        n++;
+      end
+      if (n >= 400) model.error("head copies of the completed page did not leave");
+      settle(20);
+
+      // Invalidation of first while second heads both queues
+      a = xlat.acks;
+      xlat.schedule_invalidation(KIND_INV_PAGE, pa, first, 0);
+      wait_acknowledged(a);
+      settle(30);
+      xlat.release_page(pa, second);
+      drain();
+    end
+    model.strict_requests = 0;
+    model.phase = "";
+  endtask
+
+  // A copy of a cached page meets an invalidation of that page in each
+  // lookup stage, in destinations 6 and 7, behind a head whose completion is
+  // withheld until the invalidation has been acknowledged. A read hit that
+  // meets the invalidation in lookup stage 3 must become MISS, so no copy may
+  // leave with the page that the invalidation removed.
+  task automatic invalidation_at_stage3();
+    bit [19:0] pa = ctx_pasid(6);
+    int        g = G_SPREAD + 16 + 6;
+    bit [35:0] p;
+    bit [35:0] head;
+    longint    k;
+    longint    a;
+    int        tag;
+
+    model.phase = "invalidation_at_stage3";
+    model.strict_requests = 1;
+    for (int o = -14; o <= 4; o++) begin
+      p    = fresh_page();
+      head = fresh_page();
+      warm(g, pa, p, 0);
+      xlat.hold_page(pa, head);
+      ingress.push(make_desc(g, pa, head, 0));
+      wait_tag(pa, head, tag);
+      a = xlat.acks;
+      k = next_xlat_edge(edge_count + 24);
+      xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, k);
+      ingress.push(make_desc(g, pa, p, 0), k + o);
+      ingress.push(make_desc(g, pa, p, 0), k + o + 1);
+      wait_acknowledged(a);
+      settle(8);
+      xlat.release_page(pa, head);
+      drain();
+    end
+    model.strict_requests = 0;
+    model.phase = "";
   endtask
 
   task automatic random_invalidations(int cycles, int gap_min, int gap_max);
@@ -1733,6 +1860,7 @@ module lebrija_mcr_bench
     hs_ar             = 0;
     hs_r              = 0;
     random_drive      = 0;
+    idle_expected     = 0;
     fresh_count       = 0;
     next_handle       = 0;
 
@@ -1772,6 +1900,7 @@ module lebrija_mcr_bench
       "caches":       test_caches();
       "protocol":     test_protocol();
       "stream":       test_stream();
+      "idle":         test_idle();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     settle(50);
@@ -1907,6 +2036,68 @@ module lebrija_mcr_bench
     stopped_port_fill(1, 200, 0);
     for (int t = 60; t < 124; t++) stopped_port_fill(0, t, 1);
     stopped_port_fill(2, 200, 0);
+
+    // What one destination and the whole block hold with the copy port
+    // stopped
+    single_destination_fill(7, 1);
+    single_destination_fill(0, 1);
+    single_destination_fill(7, 0);
+    every_destination_fill();
+  endtask
+
+  // A stream to one destination with the copy port stopped, of misses whose
+  // completions are withheld or of hits. The ingress stops when the slice
+  // holds its queue entries and its two lookup stage 1 entries. A miss is
+  // never granted, and a hit stream fills the output path's credits first,
+  // so beyond those and the ingress's own registers no descriptor may be
+  // accepted. One copy more would mean a place taken without reservation.
+  task automatic single_destination_fill(int dest, bit misses);
+    bit [19:0] pa = ctx_pasid(1);
+    bit [35:0] hit_page [4];
+    longint    start;
+    longint    held;
+    int        limit = SLICE_PLACES + INGRESS_PLACES + (misses ? 0 : OUTPUT_CREDITS);
+    string     kind = "hits";
+
+    if (misses) kind = "misses";
+    for (int i = 0; i < 4; i++) begin
+      hit_page[i] = fresh_page();
+      if (!misses) warm(G_SPREAD + dest, pa, hit_page[i], (dest + 8) % 16);
+    end
+    start = ingress.accepted;
+    sink.force_low = 1;
+    xlat.hold_all = misses;
+    for (int i = 0; i < 3 * limit; i++)
+      ingress.push(make_desc(G_SPREAD + dest, pa, misses ? fresh_page() : hit_page[i % 4], (dest + 8) % 16));
+    wait_stalled(80);
+    held = ingress.accepted - start;
+    $display("FIGURE %s_to_destination_%0d_accepted %0d", kind, dest, held);
+    if (held > limit)
+      model.error($sformatf("%0d descriptors to destination %0d accepted with the copy port stopped (%s), but its slice, the output credits and the ingress registers hold %0d",
+                            held, dest, kind, limit));
+    xlat.hold_all = 0;
+    sink.force_low = 0;
+    drain();
+  endtask
+
+  // Single-destination writes to every destination in turn with the copy
+  // port stopped, until the ingress stops
+  task automatic every_destination_fill();
+    longint start = ingress.accepted;
+    longint held;
+    int     limit = DEST_COUNT * SLICE_PLACES + OUTPUT_CREDITS + INGRESS_PLACES;
+
+    sink.force_low = 1;
+    for (int i = 0; i < 160; i++)
+      ingress.push(make_desc(G_SPREAD + i % 16, ctx_pasid(1), pool_page(i % 4), (i + 8) % 16));
+    wait_stalled(80);
+    held = ingress.accepted - start;
+    $display("FIGURE every_destination_accepted %0d", held);
+    if (held > limit)
+      model.error($sformatf("%0d single-destination descriptors accepted with the copy port stopped, but the slices, the output credits and the ingress registers hold %0d",
+                            held, limit));
+    sink.force_low = 0;
+    drain();
   endtask
 
   // Pattern 0: singles with a pair last. 1: singles and pairs alternating.
@@ -2237,6 +2428,39 @@ module lebrija_mcr_bench
       drain();
     end
     model.phase = "";
+  endtask
+
+  // ==========================================================================
+  // Test: traffic and idle windows (run by the clock gate bench)
+  // ==========================================================================
+
+  // The block first stays idle once the tables are written. Each round then
+  // opens every gate with copies to every destination, hits, misses and an
+  // invalidation, and leaves the block idle with every clock running.
+  // idle_expected is set from the edge after the drain.
+  task automatic test_idle();
+    bit [19:0] pa = ctx_pasid(2);
+
+    power_up();
+    setup_tables(0);
+    setup_spread_groups();
+    xlat.lat_min = 1;
+    xlat.lat_max = 6;
+    drain();
+    idle_expected = 1;
+    settle(240);
+    idle_expected = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 12; i++)
+        ingress.push(make_desc(G_ALL, pa, round == 0 ? fresh_page() : pool_page(i % 6), i % 16));
+      push_random(120, 2, 16, 2);
+      if (round == 1) xlat.schedule_invalidation(KIND_INV_PAGE, pa, pool_page(1), 0);
+      if (round == 2) xlat.schedule_invalidation(KIND_INV_PASID, pa, 0, 0);
+      drain();
+      idle_expected = 1;
+      settle(240);
+      idle_expected = 0;
+    end
   endtask
 
   // ==========================================================================

@@ -48,6 +48,12 @@ echo tests/queue_depth_tb.sv >> "$build/queue_depth.f"
   --top-module queue_depth_tb --Mdir "$build/queue_depth" -f "$build/queue_depth.f" "${cell_models[@]}" \
   > "$build/log/build_queue_depth.log" 2>&1 || { echo "build of queue_depth_tb failed"; tail -20 "$build/log/build_queue_depth.log"; exit 1; }
 
+grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/clock_gates.f"
+echo tests/clock_gates_tb.sv >> "$build/clock_gates.f"
+[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module clock_gates_tb --Mdir "$build/clock_gates" -f "$build/clock_gates.f" "${cell_models[@]}" \
+  > "$build/log/build_clock_gates.log" 2>&1 || { echo "build of clock_gates_tb failed"; tail -20 "$build/log/build_clock_gates.log"; exit 1; }
+
 # Runs
 failures=0
 run_one() {
@@ -70,6 +76,7 @@ for plusargs in "${runs[@]}"; do
   run_one "$name" "$build/main/Vlebrija_mcr_tb" $plusargs +period_ns=$period
 done
 run_one queue_depth "$build/queue_depth/Vqueue_depth_tb" +period_ns=$period
+run_one clock_gates "$build/clock_gates/Vclock_gates_tb" +period_ns=$period
 
 echo "$failures failing runs"
 [ "$failures" -eq 0 ]

@@ -67,7 +67,7 @@ module queue_depth_harness #(
 
   lebrija_mcr #(.QUEUE_DEPTH(QUEUE_DEPTH)) dut (.*);
 
-  lebrija_mcr_bench #(.FIXED_TEST("stream"), .STANDALONE(1'b0)) bench (.*);
+  lebrija_mcr_bench #(.FIXED_TEST("stream"), .STANDALONE(1'b0), .QUEUE_DEPTH(QUEUE_DEPTH)) bench (.*);
 
 endmodule
 
