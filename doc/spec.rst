@@ -633,8 +633,10 @@ core_clk edge that samples div_sync high. cfg_clk and xlat_clk then rise
 together at the next core_clk edge. A second test mux after each divider
 selects the muxed root in test. Root clock gates follow, one for each slice,
 one for the ingress and header store, one for the branch of queue pointers and
-arbiter, and one for the rest of the egress. Every queue entry has a leaf gate
-of its own, enabled only when the entry is written. Each cache macro is
+arbiter, and one for the rest of the egress. Every queue entry has three
+leaf gates of its own: the identity fields' gate opens only when the entry is
+written, the page fields' when it is written or completed, and the state
+fields' when it is written or a broadcast changes its state. Each cache macro is
 clocked through a gate of its own, enabled in the cycles that read or write
 it, because the macro's clock pin draws its energy at every edge. Its read
 data is used only in the cycle after an access, so a macro that holds its
