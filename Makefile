@@ -229,6 +229,7 @@ signoff: views
 	$(MAKE) --no-print-directory slvt $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-check $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory benches || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

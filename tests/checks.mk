@@ -3,7 +3,7 @@
 # Unknown outputs, scan chains, SLVT share and idle power
 # ============================================================================
 
-.PHONY: xcheck scan-check slvt power-ratio check-cells
+.PHONY: xcheck scan-check slvt power-ratio check-cells benches
 
 CHECKS := build/checks
 
@@ -106,3 +106,12 @@ POWER_ENV = STA="$(STA)" SIM_TWO_STATE_OPTIONS="$(SIM_TWO_STATE_OPTIONS)" RTL_FI
 
 power-ratio: check-cells
 	$(SIM_ENV) $(POWER_ENV) bash scripts/power_ratio.sh $(POWER_NETLIST) $(CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# Benches outside sign-off's draw
+# ----------------------------------------------------------------------------
+
+# The twelve runs again, the single-destination stream at depths 4 and 12,
+# and the clock gates closed in idle, which reach inside the design
+benches:
+	FLOW_HOME=$(FLOW_HOME) BENCH_BUILD=$(BUILD)/bench bash tb/run.sh
