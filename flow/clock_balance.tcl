@@ -206,12 +206,12 @@ foreach pair $divider_path {
 # ----------------------------------------------------------------------------
 
 # Delay is added in whole buffers: at the core_clk port for every clock, then
-# ahead of each divided clock's divider flops for that clock alone. Padded
-# there rather than at the mux, the divider flops take their clock later, and
-# div_sync, whose budget counts from the tree's mean arrival, keeps its inside
-# time: in run 13 the dividers took the root's edge 263 ps before the mean
-# and div_sync missed setup by 72 ps. A clock that comes out late is
-# reported, as no step here can take delay out.
+# ahead of the divider flops, and at each divided clock's mux for that clock
+# alone. Padded ahead of the dividers rather than at the muxes, the divider
+# flops take their clock later, and div_sync, whose budget counts from the
+# tree's mean arrival, keeps its inside time: in run 13 the dividers took the
+# root's edge 263 ps before the mean and div_sync missed setup by 72 ps. A
+# clock that comes out late is reported, as no step here can take delay out.
 proc pad_net {net count tag} {
   for {set k 0} {$k < $count} {incr k} {
     set driver [driver_of $net]
@@ -246,17 +246,13 @@ proc measure {clock} {
   mean_clock_arrival $clock slow
 }
 
-proc balance {clock net tag {flops {}}} {
+proc balance {clock net tag} {
   set target [dict get $::insertion_target $clock]
   set latency [measure $clock]
   set step 0.0
   for {set round 0} {$round < 12 && $latency < $target - $::insertion_slack} {incr round} {
     set count [expr {$step > 0 ? min(4, max(1, int(floor(($target - $latency) / $step)))) : 1}]
-    if {[llength $flops]} {
-      pad_pins $flops $count $tag
-    } else {
-      pad_net $net $count $tag
-    }
+    pad_net $net $count $tag
     set before $latency
     set latency [measure $clock]
     puts [format "clock balance: %s %d buffers, %.1f to %.1f ps" $clock $count $before $latency]
@@ -269,6 +265,32 @@ proc balance {clock net tag {flops {}}} {
 }
 
 balance core_clk [[$block findBTerm core_clk] getNet] core
+# The divider flops of both clocks share one pad chain, since the restart
+# logic runs from one divider flop to the other: with a chain each, run 14's
+# cfg_clk divider launched 16.5 ps of hold miss into the xlat_clk divider.
+# The chain grows until the first divided clock reaches its target, and the
+# other clock takes the rest at its mux.
+proc balance_dividers {clocks flops} {
+  set step 0.0
+  for {set round 0} {$round < 12} {incr round} {
+    set gap [tcl::mathfunc::min {*}[lmap clock $clocks {
+      expr {[dict get $::insertion_target $clock] - [measure $clock]}
+    }]]
+    if {$gap <= $::insertion_slack} {
+      break
+    }
+    set count [expr {$step > 0 ? min(4, max(1, int(floor($gap / $step)))) : 1}]
+    set before $gap
+    pad_pins $flops $count dividers
+    set after [tcl::mathfunc::min {*}[lmap clock $clocks {
+      expr {[dict get $::insertion_target $clock] - [measure $clock]}
+    }]]
+    puts [format "clock balance: dividers %d buffers, %.1f to %.1f ps short" $count $before $after]
+    set step [expr {max(10.0, ($before - $after) / $count)}]
+  }
+}
+
+balance_dividers [dict keys $divided] [lsort -unique [concat {*}[dict values $divider_flops]]]
 dict for {clock net} $divided {
-  balance $clock $net $clock [lsort -unique [dict get $divider_flops $clock]]
+  balance $clock $net $clock
 }
