@@ -269,17 +269,19 @@ balance core_clk [[$block findBTerm core_clk] getNet] core
 # logic runs from one divider flop to the other: with a chain each, run 14's
 # cfg_clk divider launched 16.5 ps of hold miss into the xlat_clk divider.
 # The chain grows until the first divided clock reaches its target, and the
-# other clock takes the rest at its mux.
+# other clock takes the rest at its mux. It stops at the target itself, not
+# within the slack the muxes allow: run 15 stopped 5 ps short, and div_sync
+# missed setup by 3.9 ps.
 proc balance_dividers {clocks flops} {
   set step 0.0
   for {set round 0} {$round < 12} {incr round} {
     set gap [tcl::mathfunc::min {*}[lmap clock $clocks {
       expr {[dict get $::insertion_target $clock] - [measure $clock]}
     }]]
-    if {$gap <= $::insertion_slack} {
+    if {$gap <= 0} {
       break
     }
-    set count [expr {$step > 0 ? min(4, max(1, int(floor($gap / $step)))) : 1}]
+    set count [expr {$step > 0 ? min(4, max(1, int(ceil($gap / $step)))) : 1}]
     set before $gap
     pad_pins $flops $count dividers
     set after [tcl::mathfunc::min {*}[lmap clock $clocks {
