@@ -230,6 +230,7 @@ signoff: views
 	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-check $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory benches || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
