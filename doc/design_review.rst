@@ -393,3 +393,59 @@ the review and the change that followed.
        invalidation must reach the HIT copies and cache entries of both.
        +test=caches +seed=10, which clears the higher of two contexts with
        one PASID.
+
+4. Changes after RTL freeze
+===========================
+
+Three changes were made to the frozen RTL during closure, each for a report
+line or a finding of the closure work, and one of them was taken out again.
+The following table gives each with the case that led to it or that was
+checked for it, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 7 30 25
+
+   * - No.
+     - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Destination credits that never limit
+     - With copy_ready low and a single-destination stream, the ingress stops
+       on the stage 1 slots at exactly QUEUE_DEPTH + 3 copies in the slice,
+       the count that the credits allowed, because a slot comes back only
+       after its copy has a queue place. A broken credit counter could not
+       be seen at any port.
+     - Minor
+     - The per-destination credit counters are removed. The error path keeps
+       its four credits (specification, sections 2.3 and 11.1).
+     - +test=queues +seed=9, cases single_destination_fill and
+       every_destination_fill: the ingress must stop at 10, 15 and 120
+       accepted descriptors, and one place too many fails them.
+   * - C2
+     - Cache macro clock gated by its access
+     - A macro whose clock stops holds its read data, where the model gave
+       unknown data after a cycle without an access. A read result used one
+       cycle late would then pass unseen.
+     - Minor
+     - Each cache way's macro is clocked through a gate enabled by that
+       way's access, and lookup stage 3 registers the compare at the edge
+       after the read (specification, sections 3.2 and 7.2).
+     - All twelve bench runs, gate-level runs of sign-off and the pipeline
+       model's mutant of a stalled stage 2 (specification, section 12).
+   * - C3
+     - Copy port register behind a clock gate
+     - The gate's enable check comes about 50 ps ahead of a flop's, at an
+       edge that reaches the gate some 150 ps before the registers behind
+       it. copy_ready then missed the enable check by 111.7 ps at the slow
+       corner (run 12).
+     - Serious
+     - Taken out again. The port register stays on its data select, and the
+       hold buffers that had cost its setup came from the layout tool's
+       timing margins, which now match sign-off (record "Closure runs 12 to
+       16").
+     - Sign-off setup at func SS on run 13 and later: every copy_ready path
+       meets.

@@ -1006,6 +1006,13 @@ c245d3b after the freeze gives each status counter its own register, because
 the sign-off's RTL reader took the array of counters on separate gated
 clocks for an unmapped memory, and changes no function.
 
+Closure changed the frozen RTL twice more (design review, section 4).
+Commit a0f7f87 clocks each cache macro through a gate of its own and removes
+the destination credit counters, and commit 1b6f743 takes back the copy port
+register's gate that a0f7f87 had added. Synthesis then gives 84,750 cells.
+The floorplan keeps the frozen core and die, which this netlist fills to the
+same 62.8%.
+
 11. Sizes and margins
 =====================
 
@@ -1186,6 +1193,15 @@ remaining 0.4% covers the error of the estimate and the share of the levels
 above the block (integration notes, section 4). The floorplan estimate is
 made by the project's IR estimate script on the floorplan's grid. Both its
 figure and the sign-off figure are measured in the run records.
+
+The worst point is the centre header macro, whose supply pins are 45 M4
+bars, 96 nm wide and 8.3 um long. The core's M5 straps at a 5.4 um pitch
+crossed each bar once or twice, and the drop built along the bars, so the
+header macros have a grid of their own with five M5 straps per rail across
+each macro, joined to the core's M6 straps. Sign-off's IR analysis adds
+each macro's clock-pin energy from its Liberty model to the estimates
+above, which is why the cache macros are clocked only when accessed
+(section 7.2).
 
 11.7 Power
 ----------

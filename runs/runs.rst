@@ -46,6 +46,31 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 11  5ebf3ed   global route     -296.3   -230.6     -22.0     0         n/a     85,158  n/a
 11  5ebf3ed   ECO              -219.0   -86.5      1.2       0         0       85,158  n/a
 11  5ebf3ed   final, extracted -219.3   -87.0      1.2       0         0       85,158  n/a
+12  71386d0   placement        -245.5   -17.4      -32.4     n/a       n/a     84,656  n/a
+12  71386d0   clock tree       -230.5   -100.6     -19.9     n/a       n/a     84,656  n/a
+12  71386d0   global route     -336.2   -301.8     -29.2     0         n/a     84,656  n/a
+12  71386d0   ECO              -241.0   -98.7      1.4       0         0       84,656  n/a
+12  71386d0   final, extracted -241.1   -100.1     1.4       0         0       84,656  n/a
+13  0c2137d   placement        -17.3    -0.1       -4.2      n/a       n/a     84,750  n/a
+13  0c2137d   clock tree       -102.5   -0.3       -2.1      n/a       n/a     84,750  n/a
+13  0c2137d   global route     -91.6    -1.0       -11.7     0         n/a     84,750  n/a
+13  0c2137d   ECO              -66.7    -0.2       8.9       0         0       84,750  n/a
+13  0c2137d   final, extracted -66.8    -0.2       8.9       0         0       84,750  n/a
+14  09d59b0   placement        -17.3    -0.1       -4.2      n/a       n/a     84,750  n/a
+14  09d59b0   clock tree       -21.1    -0.1       -16.4     n/a       n/a     84,750  n/a
+14  09d59b0   global route     -75.0    -0.4       -20.7     0         n/a     84,750  n/a
+14  09d59b0   ECO              1.0      0.0        -16.5     0         0       84,750  n/a
+14  09d59b0   final, extracted 0.8      0.0        -16.5     0         0       84,750  n/a
+15  307df01   placement        -17.3    -0.1       -4.2      n/a       n/a     84,750  n/a
+15  307df01   clock tree       -34.4    -0.2       -17.2     n/a       n/a     84,750  n/a
+15  307df01   global route     -71.4    -1.2       -23.2     0         n/a     84,750  n/a
+15  307df01   ECO              5.9      0.0        9.8       0         0       84,750  n/a
+15  307df01   final, extracted 3.7      0.0        9.8       0         0       84,750  n/a
+16  15ca885   placement        -17.3    -0.1       -4.2      n/a       n/a     84,750  n/a
+16  15ca885   clock tree       -25.9    -0.1       -11.5     n/a       n/a     84,750  n/a
+16  15ca885   global route     -52.2    -0.5       -9.5      0         n/a     84,750  n/a
+16  15ca885   ECO              5.7      0.0        10.0      0         0       84,750  n/a
+16  15ca885   final, extracted 5.5      0.0        10.0      0         0       84,750  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -96,3 +121,12 @@ SS). The flow loads both corners in one session, which is known to mix the
 divided clocks' latency, but that cause of the gap was not confirmed. Overflow is 0 in every run; run 11's
 global route left 117 gcell edges over the reduced capacity, all with free
 tracks.
+
+Runs 12 to 16 are the closure runs of record "Closure runs 12 to 16". From
+run 13 on, the layout tool times by the Liberty tables alone, as sign-off
+does. Its figures before that carried a crosstalk-aware margin, which is why
+run 12's flow read -241.1 ps where sign-off read -144.3 ps, and why the
+placement figures of runs 1 to 12 lie far below those of runs 13 to 16. Run 14 is its second start; the first was
+stopped in its clock tree stage. Sign-off judged each of these runs by
+single checks, not by a whole run.
+
