@@ -130,3 +130,9 @@ placement figures of runs 1 to 12 lie far below those of runs 13 to 16. Run 14 i
 stopped in its clock tree stage. Sign-off judged each of these runs by
 single checks, not by a whole run.
 
+The trial netlist's checkpoint of a placed WNS of about -33 ps was missed by
+runs 1 to 12, at best -222.5 ps (run 10), with the crosstalk-aware margin in
+the reading. With the table-only reading the placement of runs 13 to 16 read
+-17.3 ps, and routed setup passes sign-off from run 16 on, so the checkpoint
+is no longer listed as open.
+
