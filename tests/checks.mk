@@ -1,9 +1,9 @@
 # ============================================================================
 # checks.mk
-# Unknown outputs, scan chains, SLVT share and idle power
+# Unknown outputs, scan chains, SLVT share, idle power and views
 # ============================================================================
 
-.PHONY: xcheck scan-check slvt power-ratio check-cells benches
+.PHONY: xcheck scan-check slvt power-ratio check-cells check-views picture-small benches
 
 CHECKS := build/checks
 
@@ -115,3 +115,61 @@ power-ratio: check-cells
 # and the clock gates closed in idle, which reach inside the design
 benches:
 	FLOW_HOME=$(FLOW_HOME) BENCH_BUILD=$(BUILD)/bench bash tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the layout and the specification
+# ----------------------------------------------------------------------------
+
+# The views are read where make views left them and are never rebuilt here.
+# Each file may be given on the command line, such as a changed copy.
+VIEW_LEF     ?= $(VIEWS)/$(DESIGN).lef
+VIEW_GDS     ?= $(BUILD)/7_final.gds
+VIEW_LIB_DIR ?= $(VIEWS)
+VIEW_OUT     ?= $(CHECKS)/views
+
+VIEW_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+VIEW_ENV = DESIGN=$(DESIGN) VIEWS=$(VIEWS) VIEW_LIB_DIR=$(VIEW_LIB_DIR) VIEW_OUT=$(VIEW_OUT) \
+           MACROS="$(MACROS)" MACRO_LIBS="$(MACRO_SLOW_LIBS)" CELL_LEFS="$(VIEW_CELL_LEFS)"
+
+check-views:
+	@mkdir -p $(VIEW_OUT)
+	@status=0; \
+	$(PYTHON) scripts/check_views.py --lef $(VIEW_LEF) --gds $(VIEW_GDS) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(VIEW_TECH_LEF) --design design.json || status=1; \
+	$(VIEW_ENV) CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
+	  > $(VIEW_OUT)/timing_slow.log 2>&1 || status=1; \
+	grep -v '^Warning' $(VIEW_OUT)/timing_slow.log; \
+	$(VIEW_ENV) CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
+	  > $(VIEW_OUT)/timing_fast.log 2>&1 || status=1; \
+	grep -v '^Warning' $(VIEW_OUT)/timing_fast.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Small picture of the final layout for the README
+# ----------------------------------------------------------------------------
+
+# Rendered 800 pixels wide, then cut to two bits a colour channel (64
+# colours), which keeps the PNG well under 200 KB
+PICTURE_DEF   ?= $(BUILD)/7_final.def
+PICTURE_SMALL ?= $(CHECKS)/layout_small.png
+
+define reduce_colours
+import sys
+from klayout.lay import PixelBuffer
+image = PixelBuffer.read_png(sys.argv[1])
+for y in range(image.height()):
+    for x in range(image.width()):
+        pixel = image.pixel(x, y) & 0xc0c0c0
+        image.set_pixel(x, y, 0xff000000 | pixel | pixel >> 2)
+image.write_png(sys.argv[2])
+endef
+export reduce_colours
+
+picture-small:
+	@mkdir -p $(dir $(PICTURE_SMALL))
+	$(CHECK_ENV) QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(PICTURE_SMALL:.png=_full.png) WIDTH=800 \
+	  $(OPENROAD) -exit scripts/picture.tcl > $(PICTURE_SMALL:.png=.log) 2>&1 || { tail $(PICTURE_SMALL:.png=.log); exit 1; }
+	$(PYTHON) -c "$$reduce_colours" $(PICTURE_SMALL:.png=_full.png) $(PICTURE_SMALL)
+	@ls -l $(PICTURE_SMALL)
