@@ -5,7 +5,7 @@ Lebrija-MCR integration notes
 Lebrija-MCR is delivered as one flat hard block on ASAP7. Its core is a 1.6:1
 rectangle of 310.176 x 194.400 um in a die of 312.336 x 196.560 um, fixed
 at RTL freeze (specification, section 10.5). It holds 35 SRAM macros and
-85,158 synthesized cells (run 11 of the run records). It runs
+84,715 synthesized cells (release run of the run records). It runs
 on core_clk at 1.5 GHz and divides cfg_clk (/2) and xlat_clk (/4) from it on
 the block. Signals route on M1 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds through bumps on M9. The ports and their behaviour
@@ -31,6 +31,24 @@ cfg_clk    1,333.3 ps   Divider by 2 of core_clk on the block  450 ps
 xlat_clk   2,666.7 ps   Divider by 4 of core_clk on the block  450 ps
 scan_clk   10 ns        Pin, chip test controller, shift only  not balanced
 ========== ============ ====================================== ==============
+
+The following table gives the insertion delay and skew that the project's
+clock check measured on the routed layout of the release run at the slow
+corner.
+
+========== ============== ============== ==================================
+Clock      Target         Release run    Skew (target 60 ps)
+========== ============== ============== ==================================
+core_clk   380 ps         374.9 ps       72.0 ps
+cfg_clk    450 ps         456.0 ps       17.8 ps
+xlat_clk   450 ps         435.5 ps       13.6 ps
+Crossings                                51.3 ps
+========== ============== ============== ==================================
+
+The core_clk skew at the slow corner is above its target, and five port
+registers of the ingress arrive up to 39.6 ps after core_clk's mean at the
+slow corner, against sign-off's 33.3 ps. At the fast corner every figure
+meets its target.
 
 1.2 Divider phase
 -----------------
@@ -68,7 +86,7 @@ Ingress link             West   core_clk   194   270 ps in and on ing_ready 396.
 Copy output              East   core_clk   201   330 ps out and on          336.7 ps
                                                  copy_ready
 Translation interface    North  xlat_clk   164   1,200 ps in and out        1,466.7 ps
-AXI4-Lite                North  cfg_clk    108   730 ps in and out          603.3 ps
+AXI4-Lite                North  cfg_clk    106   730 ps in and out          603.3 ps
 core_clk, div_sync,      North  core_clk   5     Set in the constraints
 resets
 Test                     South  scan_clk   35    Set in the constraints
@@ -82,9 +100,30 @@ constraints. The resets are asynchronous inputs and have no budget.
 -----------------
 
 West and east pins lie along the middle of their edges, between the two macro
-rows. North pins lie across the north edge and cross the north macro row on
-M5 to M7 inside the block, so the chip can reach them from above on any
-signal layer. The pin positions are given by the LEF abstract.
+rows, on the horizontal layers M4 and M6. North and south pins are on the
+vertical layers M5 and M7, and north pins cross the north macro row on M5 to
+M7 inside the block, so the chip can reach them from above on any signal
+layer. The following table gives the pin map of the LEF abstract, in which
+run 11 and the release run place the pins alike. The span is the range of
+pin centres along the edge, from the south-west corner.
+
+============= ====== ===== ===== ===== ===== ===== ==================
+Pins          Edge   M4    M5    M6    M7    Total Span (um)
+============= ====== ===== ===== ===== ===== ===== ==================
+``ing_*``     West   107         87          194   91.6 to 141.5
+``copy_*``    East   119         82          201   76.0 to 186.5
+``xlat_*``    North        100         64    164   154.1 to 237.0
+``axi_*``     North        61          45    106   10.0 to 243.2
+core_clk      North                    1     1     95.6
+div_sync      North        1                 1     219.5
+Resets        North        2           1     3     184.8 to 212.0
+Test          South        21          14    35    10.0 to 155.9
+============= ====== ===== ===== ===== ===== ===== ==================
+
+The exact position of each pin is given by the LEF abstract. The GDS has the
+same pins on the same layers and at the same places, and the pin set equals
+the ports of the RTL top, 705 signal bits in all (view checks on run 11 and
+the release run).
 
 3. Reset sequencing
 ===================
@@ -146,22 +185,66 @@ reset pins do.
 4. Power and IR drop
 ====================
 
-The block has one supply, VDD and VSS. Its M8 and M9 mesh is fed at bump sites
-on M9, at a 50 um pitch for each rail with VDD and VSS offset by 25 um, under
-16 um pads. The chip's bump map over the block must land on these sites, which
-the LEF abstract shows as the block's supply pins.
+4.1 Supply and bumps
+--------------------
 
-The block's power at full load is estimated at 198 mW, of which 90 mW is
-standard cells and 108 mW macros, about 3.3 W/mm2 over the estimated core. Its idle standard-cell
-power, with every clock running, is at most 15% of the full-load cell power.
-The measured figures are in the run records.
+The block has one supply, VDD and VSS. Its M8 and M9 mesh is fed at bump
+sites on M9 under 16 um pads. The sites form seven columns at x = 6.168 um
+and every 50 um after it, and in each column VDD and VSS alternate every
+25 um, as the following table gives. The chip's bump map over the block must
+land on these sites. The LEF abstract gives the M9 straps (2 um wide, 50 for
+VDD and 49 for VSS) as the supply pins, and the sites lie on them.
 
-Static IR drop is limited to 2% of the supply on each rail. In a hierarchy the
-drops of the levels add, so the limit is shared between them. The block's drop
-is counted from its own bump sites, and the block is designed for 1.6%, which
-leaves 0.4% for the package and the chip grid above it when the chip holds 2%
-in all. The block's signed-off drop is measured in the run records, and the
-chip's share is the limit less that figure.
+====== ================================= ==========================
+Net    Pad centres, y (um)               Sites
+====== ================================= ==========================
+VDD    10.78, 60.78, 110.78, 160.78      28 (7 columns of 4)
+VSS    35.78, 85.78, 135.78, 185.78      28 (7 columns of 4)
+====== ================================= ==========================
+
+4.2 Static drop
+---------------
+
+Static IR drop is limited to 2% of the supply on each rail. In a hierarchy
+the drops of the levels add, so the limit is shared between them. The block's
+drop is counted from its own bump sites, and the block is designed for 1.6%,
+which leaves 0.4% for the package and the chip grid above it when the chip
+holds 2% in all. The following table gives the sign-off figures of the
+release run.
+
+====== ============= =========== ============================================
+Rail   Release run   Block share Remark
+====== ============= =========== ============================================
+VDD    1.84%         1.6%        Within the limit, 178.4 mW in all
+VSS    1.88%         1.6%        Within the limit
+====== ============= =========== ============================================
+
+The block meets the 2% limit alone but not its 1.6% share, so it leaves the
+chip 0.12% on VSS. The worst point is the centre header macro. The drop rests
+on the macro power estimates of section 7.
+
+4.3 Power
+---------
+
+The block's power at full load was planned at 198 mW, of which 90 mW is
+standard cells and 108 mW macros. Its idle standard-cell power, with every
+clock running and no traffic, may be at most 15% of the full-load cell
+power. The following table gives the figures that the project's power check
+measured on the release run's routed netlist and parasitics at the typical
+corner,
+with the testbench's workload.
+
+=========================== ============ ============ ============
+Figure                      Full load    Idle         Ratio
+=========================== ============ ============ ============
+Standard cells              34.001 mW    4.030 mW     11.9%
+Macros (estimate)           36.915 mW    4.524 mW
+=========================== ============ ============ ============
+
+Sign-off's IR analysis of the release run took 178.4 mW in all, 145.0 mW
+of it macros, since it adds each macro's clock-pin energy to the estimates.
+The cache macros are clocked only when accessed. The macro figures
+rest on the typical-only macro views and are estimates.
 
 5. Scan
 =======
@@ -184,32 +267,63 @@ In the shift mode, test_mode and scan_en are 1 and only scan_clk runs, at
 on the chains, so their phase is lost in test. Before functional operation
 resumes, div_sync must be pulsed again and the block reset as at power-up.
 
-The sixteen chains are stitched by location and contain every flop except the
-three reset synchronizers. The length of each chain, whether it inverts, and
-the element at its end are measured in the run records. Only shift is a
-signed-off mode, and capture timing is not checked.
+The sixteen chains are stitched by location and contain every flop, the
+reset synchronizers included. In the release run they hold 22,764 flops,
+1,422 to 1,423 a chain. The inversion of each chain and the element at its end are
+measured in the run records. Only shift is a signed-off mode, and capture
+timing is not checked.
 
 6. Hand-off views
 =================
 
-The Makefile builds the views in the following table from the routed layout.
+6.1 Views
+---------
 
-=============== ================================================================ ====================
-View            Content                                                          Per
-=============== ================================================================ ====================
-GDS             Routed layout. Each macro is an empty cell of its name, whose    One
-                layout the chip's merge supplies
-LEF abstract    Outline, pins, routing obstructions and M9 supply pins           One
-Liberty         Timing model of the block, each corner written on its own        Slow and fast corner
-Netlist         Routed Verilog netlist with scan chains and clock tree           One
-SPEF            Parasitics of the routed layout                                  Slow and fast corner
-SDC             Constraints with the reason for every exception                  func and shift mode
-=============== ================================================================ ====================
+The Makefile builds the views in the following table from the routed layout.
+The project's view check (``make check-views``) compares them with the
+layout and with the specification.
+
+=============== ====================================== ==================================================
+View            Use                                    What it leaves out
+=============== ====================================== ==================================================
+GDS             Routed layout for the chip's merge     Macro layouts: each macro is an empty cell of its
+                                                       name, which the chip's merge supplies
+LEF abstract    Chip floorplan and routing             Everything inside the block but pins and supply
+                                                       straps: every layer M1 to M9 is obstructed over
+                                                       the whole die
+Liberty         Chip timing, func and shift at the     Paths inside the block, and every clock but
+                slow, fast and typical corners         core_clk: each port is related to core_clk
+Netlist         Chip netlist, simulation, LVS          Timing views of the 153,552 fill, decap and tap
+                                                       cells, which connect nothing
+SPEF            Flat timing of the block in the chip   A second set of rules: one file serves every
+                                                       corner, since the kit has one set
+SDC             Constraints of each mode with the      The chip's own clocks and budgets
+                reason for every exception
+=============== ====================================== ==================================================
 
 The slow corner is SS at 0.63 V and 100 C, with a 5% derate, and is used for
-setup. Hold is checked at the slow and the fast corner. The kit has one set of
-extraction rules, so both SPEF files come from the same rules at their own
-corner.
+setup. Hold is checked at the slow and the fast corner.
+
+6.2 Using the Liberty views
+---------------------------
+
+Each port's arcs are related to the core_clk pin, the translation and
+AXI4-Lite ports included, and the arcs hold the block's own tree. The chip
+therefore times the block with its clock propagated to the core_clk pin, and
+a port on a divided clock needs the chip's own /2 or /4 clock at the
+neighbour and a multicycle relation to core_clk at the block. The setup and
+hold arcs hold the block's 5% derate, and the delay arcs take the chip's
+derate.
+
+The view check compared eight ports of the release run's views with the
+block's own timing of the same ports, at the slow and the fast corner
+(runs record "Hand-off views and power check"). Every compared arc agreed
+within 5.5 ps except ing_ready's clock-to-output, which leaves out the
+launch from the cfg_clk reset synchronizer and is 77.0 ps short at the slow
+corner and 67.0 ps at the fast one. The chip must time ing_ready from that
+synchronizer as well, or take the longer figure from the block's own
+reports. Earlier views (run 11) carried the layout tool's crosstalk margin
+in every arc and were 30 to 250 ps pessimistic.
 
 7. Estimates
 ============

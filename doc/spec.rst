@@ -961,7 +961,7 @@ Edge    Ports                                        Pins
 West    Ingress link (``ing_*``)                     194
 East    Copy output (``copy_*``)                     201
 North   Translation interface (``xlat_*``)           164
-North   AXI4-Lite (``axi_*``)                        108
+North   AXI4-Lite (``axi_*``)                        106
 North   core_clk, div_sync, three resets             5
 South   scan_clk, scan_en, test_mode, scan_in,       35
         scan_out

@@ -119,8 +119,7 @@ The static drop passes: 1.84% on VDD (12.9 mV) and 1.88% on VSS (13.1 mV),
 still worst at the centre header macro, whose pins now read 12.9 mV against
 16.1 mV in run 12. Total power in the analysis was 178 mW.
 
-Every copy_ready path now meets setup at SS, and no hold buffer stands on
-copy_ready's fan-out. The next path class is div_sync into the three divider
+Every copy_ready path now meets setup at SS. The next path class is div_sync into the three divider
 flops. It was there in runs 11 and 12 as well (-81.3 and -53.3 ps in the
 sign-off timer's slack table), behind the worse copy_ready paths. The
 divider flops take the root's edge, 263 ps before the tree's mean from which
@@ -242,14 +241,16 @@ shift FF        +590.4       +9.9
 =============== ============ ============
 
 The worst setup path at func SS is copy_ready into u_egress.copy_desc[35],
-the path class that run 11 missed by 109.4 ps, now without hold buffers.
+the path class that run 11 missed by 109.4 ps. It now carries one buffer
+from hold repair (BUFx2, 55.7 ps) in place of 137 ps of hold delay cells.
 
 6. Summary of classes
 =====================
 
 The following table gives each class of run 11's open items before and
-after these runs. The final figures are those of the whole sign-off run in
-the record "Final sign-off run".
+after these runs. The figures after are those of the whole sign-off run of
+the same layout (record "Final sign-off run") where run 16 had no such
+check, and run 13's for the IR drop, which that run confirmed.
 
 =============================== ======================== ========================
 Item                            Run 11                   Run 16
@@ -257,9 +258,9 @@ Item                            Run 11                   Run 16
 Setup, func SS                  -109.4 ps, 173 endpoints +4.7 ps
 Hold, worst of both modes       +8.7 ps                  +9.9 ps
 div_sync into the dividers      -81.3 ps (masked)        met
-Static IR drop, VDD / VSS       2.356% / 2.173%          1.84% / 1.88% (run 13)
+Static IR drop, VDD / VSS       2.356% / 2.173%          1.84% / 1.88%
 Clock-pin slew at TT            72.8 ps on 4 pins        met (run 12)
-Port-register skew              34.1 ps (limit 33.3)     see the final record
-core_clk skew at SS (own)       84.9 ps                  75.3 ps (run 15)
-Crossing skew at SS (own)       64.3 ps                  51.8 ps (run 15)
+Port-register skew              34.1 ps (limit 33.3)     39.6 ps on 5 registers
+core_clk skew at SS (own)       84.9 ps                  72.0 ps
+Crossing skew at SS (own)       64.3 ps                  51.3 ps
 =============================== ======================== ========================

@@ -1,21 +1,25 @@
 name,figure,value
 lebrija_mcr,bench_copy_rate_pct,100
+lebrija_mcr,bench_every_destination_accepted,120
 lebrija_mcr,bench_first_copy_cycles,9
+lebrija_mcr,bench_hits_to_destination_7_accepted,15
 lebrija_mcr,bench_idle_end_ns,2356
 lebrija_mcr,bench_idle_start_ns,1357
 lebrija_mcr,bench_load_end_ns,4398.2
 lebrija_mcr,bench_load_start_ns,2398.1
+lebrija_mcr,bench_misses_to_destination_0_accepted,10
+lebrija_mcr,bench_misses_to_destination_7_accepted,10
 lebrija_mcr,bench_single_dest_copy_rate_pct,100
-lebrija_mcr,cell_area_um2,17522.8
+lebrija_mcr,cell_area_um2,15906.2
 lebrija_mcr,core_area_um2,60298.2
 lebrija_mcr,die_area_um2,61392.8
 lebrija_mcr,excepted_endpoints,16
 lebrija_mcr,exceptions,16
-lebrija_mcr,hold_slack_ns,0.00865
+lebrija_mcr,hold_slack_ns,0.009873
 lebrija_mcr,max_delays_ns,4.66672
 lebrija_mcr,period_ns,0.666675
-lebrija_mcr,power_mw,300.962
-lebrija_mcr,setup_slack_ns,-0.109437
-lebrija_mcr,synth_cells,85123
-lebrija_mcr,timed_endpoints,98063
-lebrija_mcr,wire_length_um,936479
+lebrija_mcr,power_mw,178.399
+lebrija_mcr,setup_slack_ns,0.004654
+lebrija_mcr,synth_cells,84715
+lebrija_mcr,timed_endpoints,97807
+lebrija_mcr,wire_length_um,901435

@@ -1,0 +1,137 @@
+==============================
+Hand-off views and power check
+==============================
+
+This record gives the first runs of the view check (``make check-views``)
+on run 11's hand-off views, a trial of it on a changed abstract, and a trial
+of the idle power check on a netlist whose root clock gates are held open.
+Both checks were run with the files of run 11 given on make's command line,
+so that nothing was rebuilt.
+
+1. View check on run 11
+=======================
+
+The check compares the LEF abstract with the GDS (outline, pin names, layers
+and shapes, supply pins, obstructions), the pins with the RTL top and with
+the edges of the specification's floorplan, and eight ports of the Liberty
+views with the routed netlist and its parasitics under the hand-off
+constraints, at the slow and the fast corner.
+
+Every item of the abstract and the GDS passed (18 of 18). The netlist linked
+with no unresolved cell: 121,640 instances are timed, 35 of them macros, and
+153,552 are fill, decap and tap cells, which the kit gives no timing view
+and which connect nothing. Four drivers have no parasitics, all on nets
+without a load (three unused adder outputs and one tie cell).
+
+The timing items failed at both corners (3 of 19 passed at each, the link
+and parasitics items). A few lines of the slow corner::
+
+  slow ing_valid setup       FAIL liberty    80.1 ps, layout   -50.2 ps, difference +130.3 ps
+  slow xlat_rsp_valid setup  FAIL liberty   867.2 ps, layout   618.8 ps, difference +248.4 ps
+  slow copy_valid max        FAIL liberty   742.1 ps, layout   656.3 ps, difference  +85.8 ps
+  slow copy_valid min        FAIL liberty   506.4 ps, layout   561.3 ps, difference  -54.9 ps
+
+The layout figures are sound: the same reading with the hand-off port delays
+gave the output slacks of sign-off's own run 11 report within 5 ps
+(copy_valid setup 58.8 against 61.2 ps, xlat_req_valid hold 212.0 against
+209.4 ps). Every Liberty figure is pessimistic, by 30 to 250 ps.
+
+The cause is the timing aim that the layout tool keeps in the final
+database for its repairs. The session that writes the views reads that
+database, so the aim's factors on late and early data enter every arc. A
+slow view written again from the same database and constraints reproduced
+the hand-off view exactly, and one written with the aim turned off agreed
+with the layout within 7.5 ps on every item except one:
+
+=========================== ============= ============= ===============
+Item (slow corner)          Hand-off view Aim off       Layout
+=========================== ============= ============= ===============
+ing_valid setup             80.1          -50.2         -50.2
+copy_ready setup            105.3         26.7          19.2
+xlat_rsp_valid setup        867.2         618.3         618.8
+xlat_rsp_valid hold         214.8         123.5         117.9
+copy_valid max              742.1         656.5         656.3
+axi_rdata[0] max            823.8         689.5         689.5
+ing_ready max               790.5         695.4         717.3
+=========================== ============= ============= ===============
+
+The figures are in ps. With the aim off, ing_ready's clock-to-output is
+21.9 ps short of the layout. Its worst path starts at the cfg_clk reset
+synchronizer (717.3 ps), while the view keeps the core_clk path through the
+ready register (695.5 ps in the layout), so the view drops the second launch
+clock of an output. The views of run 11 therefore fail this check. The fix
+belongs to the view step (turn the aim off before the model is written), and
+the ing_ready arc needs a reason or a change. Neither was made here.
+
+The view's output arcs carry no derate, while its setup and hold arcs hold
+the block's 5% derate. The check applies the constraints' global derates to
+the model as the chip would, which is what brought the aim-off output arcs
+within 1 ps. The tolerance of 10 ps is half the core_clk setup uncertainty.
+
+2. View check on a bad abstract
+===============================
+
+A copy of run 11's LEF with copy_valid's pin moved from the east edge
+(x = 312.252 um) to the west edge was given as ``VIEW_LEF``. The check
+failed on exactly the two items that the move breaks::
+
+  pin shapes             FAIL 1 of 705 signal pins differ (copy_valid)
+  pin edges              FAIL 194 west, 201 east, 275 north, 35 south; 1 off their edge (copy_valid west)
+  check-views layout: 16 passed, 2 failed
+
+The aim-off slow view above, given as ``VIEW_LIB_DIR``, is the trial of the
+timing items in the other direction: 18 of 19 passed there, and ing_ready
+max failed by 21.9 ps.
+
+3. Idle power check on a bad netlist
+====================================
+
+The power-ratio check had failed before on a real design (run 7, 17.5%,
+record "Port buffers, shift hold, SLVT share and clocks", section 4), but
+not on an input made bad on purpose. A copy of run 11's routed netlist with
+the enable of each of the 19 root clock gates tied to 1 was run through
+``make power-ratio`` with run 11's parasitics. The workload still passed on
+it, and the check failed::
+
+  idle               28.797        157.995    469177 100.0%
+  full               34.957        158.080    469177 100.0%
+  Idle to full-load ratio: 82.4% (limit 15%)
+  power_ratio: FAIL, above the limit
+
+The following table compares the trial with run 11's own netlist.
+
+======================== ============= ============= ========
+Netlist                  Idle (mW)     Full (mW)     Ratio
+======================== ============= ============= ========
+Run 11, as routed        4.099         34.957        11.7%
+Root gates held open     28.797        34.957        82.4%
+======================== ============= ============= ========
+
+The macros' idle power rose from 4.5 to 158.0 mW in the trial, because the
+macros are clocked behind the root gates. Macro power rests on the
+typical-only macro views and is an estimate.
+
+4. View check on the release run
+================================
+
+``make check-views`` on the release run's views (record "Final sign-off
+run"), built by ``make views`` with the table-only timing aim, passed every
+item of the abstract and the GDS (18 of 18: die 312.336 x 196.560 um, 705
+signal pins on their edges, 194 west, 201 east, 275 north and 35 south). The
+netlist linked with no unresolved cell (101,239 timed instances, 35 of them
+macros). At each corner 18 of 19 timing items passed, with differences of
+5.5 ps at most. One failed at both corners::
+
+  slow ing_ready max         FAIL liberty   615.7 ps, layout   692.7 ps, difference  -77.0 ps
+  fast ing_ready max         FAIL liberty   373.0 ps, layout   440.0 ps, difference  -67.0 ps
+
+The view's clock-to-output of ing_ready keeps the core_clk launch only. The
+block's own worst path to ing_ready starts at the cfg_clk reset
+synchronizer, whose launch the timing model leaves out. The check exits
+non-zero, and the miss is listed as open.
+
+5. Not run
+==========
+
+The shift-mode views and the typical views were not compared, and the
+Liberty was not checked on a changed arc beyond the aim-off copy.
