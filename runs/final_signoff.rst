@@ -90,4 +90,14 @@ u_egress.copy_desc[35], the path class that run 11 missed by 109.4 ps through
 3. Release run
 ==============
 
-@RELEASE@
+``signoff run --release`` on the same build, from the same checkout with
+the record just written, ended::
+
+  FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.039622 ns (at most 0.033334)
+  PASS  record       26 of 26 items passed
+  SIGNOFF FAIL lebrija_mcr (not signed off): 28 passed; failed: clocks;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars fail the open item, as they must. Every other check
+passed, and every recorded figure lay within 2% of runs/signoff.csv.
