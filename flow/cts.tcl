@@ -112,9 +112,10 @@ read_constraints
 estimate_parasitics -placement
 source $flow_dir/clock_balance.tcl
 source $flow_dir/port_clocks.tcl
+pull_crossing_partners $core_root
 set trimmed {}
 foreach register [find_port_registers $core_root] {
-  dict set trimmed [[lindex $register 0] getName] 1
+  dict set trimmed [plain_name [[lindex $register 0] getName]] 1
 }
 dict for {name divided} [find_crossing_registers $core_root] {
   dict set trimmed $name 1

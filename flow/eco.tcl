@@ -12,6 +12,11 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage_timing 6_eco_start
 
+# Port registers that routing left late get faster clock cells, ahead of the
+# repair rounds, which then see the new clock arrivals
+source $flow_dir/port_eco.tcl
+speed_late_port_clocks
+
 # A repair round of the layout tool itself, where it has one, sets
 # ::eco_repaired. Otherwise a plain round follows: repair on the extracted
 # wires, reroute what moved.

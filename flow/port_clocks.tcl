@@ -26,6 +26,14 @@ set delay_group 3
 # bounded by set_max_delay and count as no port path
 set port_skip {core_clk scan_clk scan_en test_mode core_rst_n cfg_rst_n xlat_rst_n}
 
+# The database escapes the brackets of a register's name, and the timer's
+# names have none. Names are compared in the timer's form: with the two
+# mixed, ingress and translation registers with an index escaped the port
+# room and the leaf trims' skip list up to run 16.
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+
 proc clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -135,7 +143,7 @@ proc trim_port_clocks {root_net} {
     set early {}
     foreach offset $offsets {
       lassign $offset gap inst clock_pin clock
-      if {$gap < -$::port_band} {
+      if {$gap < -$::port_band && ![dict exists $::pulled_partners [plain_name [$inst getName]]]} {
         dict lappend early [[$clock_pin getNet] getName] [list $inst $clock_pin]
       }
     }
@@ -195,11 +203,31 @@ proc delay_clock_pins {members tag} {
 # sign-off holds them to 33 ps of it and routing added 12 ps to one of them.
 set crossing_reach  48
 set port_room       14
+
+# A delay buffer adds about this much at the slow corner. A port register
+# that it would take beyond port_room stays where it is: in runs 12 to 16 the
+# ingress port registers that met the cfg_clk reset synchronizer were lifted
+# from about the mean to 26 ps after it, and routing left them 36 to 42 ps
+# after it, beyond sign-off's port band.
+set crossing_step   28
 set crossing_passes 4
+
+# The registers at the far end of each core_clk register's crossing paths
+# are kept in ::crossing_partners, by name, with their clock and with "in"
+# where they launch into it. The search takes up to crossing_path_count
+# paths to each endpoint: four, as up to run 16, named 86 of the 334 core_clk
+# registers that launch into the divided clocks, and 1,024 names nearly all.
+# Where a port or a macro stands at the far end, or the search stopped at
+# its count, ::crossing_at_mean holds the pair, and the divided clock's mean
+# counts. Only port registers take their floors from their partners.
+set crossing_path_count 1024
 
 proc find_crossing_registers {root_net} {
   set block [ord::get_db_block]
   set found {}
+  set ::crossing_partners {}
+  set ::crossing_at_mean {}
+  set paths_to {}
   foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} {
       continue
@@ -207,7 +235,7 @@ proc find_crossing_registers {root_net} {
     set divided [get_name $clock]
     foreach {from to point} [list core_clk $divided startpoint $divided core_clk endpoint] {
       foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes slow \
-                      -path_delay max -group_path_count 100000 -endpoint_path_count 4 \
+                      -path_delay max -group_path_count 100000 -endpoint_path_count $::crossing_path_count \
                       -unique_paths_to_endpoint] {
         set pin [get_property $path $point]
         if {[get_property $pin is_port]} {
@@ -221,11 +249,35 @@ proc find_crossing_registers {root_net} {
         }
         set clock_pin [clock_pin_of $inst]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net ||
-            [dict exists $::divider_names $name]} {
+            [dict exists $::divider_names [$inst getName]]} {
           continue
         }
         if {![dict exists $found $name] || $divided ni [dict get $found $name]} {
           dict lappend found $name $divided
+        }
+        set partner ""
+        set far [get_property $path [expr {$point eq "endpoint" ? "startpoint" : "endpoint"}]]
+        if {![get_property $far is_port]} {
+          set partner [get_full_name [get_cells -of_objects $far]]
+        }
+        set direction [expr {$point eq "endpoint" ? "in" : "out"}]
+        dict incr paths_to "[expr {$point eq "endpoint" ? $name : $partner}] $divided"
+        if {$partner eq ""} {
+          dict set ::crossing_at_mean "$name $divided" 1
+        } elseif {![dict exists $::crossing_partners $name] ||
+                  [list $partner $divided $direction] ni [dict get $::crossing_partners $name]} {
+          dict lappend ::crossing_partners $name [list $partner $divided $direction]
+        }
+      }
+    }
+  }
+  dict for {pair count} $paths_to {
+    if {$count >= $::crossing_path_count} {
+      puts "crossing registers: the search stopped at $count paths to $pair"
+      lassign $pair end divided
+      dict for {name partners} $::crossing_partners {
+        if {$name eq $end || [lsearch -exact -index 0 $partners $end] >= 0} {
+          dict set ::crossing_at_mean "$name $divided" 1
         }
       }
     }
@@ -233,12 +285,41 @@ proc find_crossing_registers {root_net} {
   return $found
 }
 
+# A register's floor counts from the registers that launch into it from a
+# divided clock, each at its own arrival, and from that clock's mean where
+# ::crossing_at_mean holds the pair or a partner has no clock pin (a macro).
+proc crossing_floor {name divided floors times_name} {
+  upvar 1 $times_name times
+  set reach {}
+  set clocks_seen {}
+  if {[dict exists $::crossing_partners $name]} {
+    foreach entry [dict get $::crossing_partners $name] {
+      lassign $entry partner clock direction
+      if {![dict exists $times $partner]} {
+        set pin [sta::find_pin $partner/CLK]
+        dict set times $partner [expr {$pin eq "" || $pin eq "NULL" ? "" : [arrival_at $pin $clock slow]}]
+      }
+      set time [dict get $times $partner]
+      if {$time ne ""} {
+        lappend reach [expr {$time - $::crossing_reach}]
+        lappend clocks_seen $clock
+      }
+    }
+  }
+  foreach clock $divided {
+    if {$clock ni $clocks_seen || [dict exists $::crossing_at_mean "$name $clock"]} {
+      lappend reach [dict get $floors $clock]
+    }
+  }
+  tcl::mathfunc::max {*}$reach
+}
+
 proc trim_crossing_clocks {root_net} {
   set block [ord::get_db_block]
   set crossing [find_crossing_registers $root_net]
   set port_names {}
   foreach register [find_port_registers $root_net] {
-    dict set port_names [[lindex $register 0] getName] 1
+    dict set port_names [plain_name [[lindex $register 0] getName]] 1
   }
 
   for {set pass 0} {$pass <= $::crossing_passes} {incr pass} {
@@ -252,13 +333,21 @@ proc trim_crossing_clocks {root_net} {
     set early {}
     set worst 0.0
     set worst_name ""
+    set held 0
+    set partner_times {}
     dict for {name divided} $crossing {
-      set floor [tcl::mathfunc::max {*}[lmap clock $divided { dict get $floors $clock }]]
       if {[dict exists $port_names $name]} {
+        set floor [crossing_floor $name $divided $floors partner_times]
         set floor [expr {min($floor, $core_mean + $::port_room)}]
+      } else {
+        set floor [tcl::mathfunc::max {*}[lmap clock $divided { dict get $floors $clock }]]
       }
       set value [arrival_at [sta::find_pin $name/CLK] core_clk slow]
       if {$value eq "" || $value >= $floor} {
+        continue
+      }
+      if {[dict exists $port_names $name] && $value + $::crossing_step > $core_mean + $::port_room} {
+        incr held
         continue
       }
       if {$floor - $value > $worst} {
@@ -273,8 +362,8 @@ proc trim_crossing_clocks {root_net} {
     dict for {net members} $early {
       incr count [llength $members]
     }
-    puts [format "crossing clocks pass %d: %d core_clk registers, %d early, worst %.1f ps at %s" \
-      $pass [dict size $crossing] $count $worst $worst_name]
+    puts [format "crossing clocks pass %d: %d core_clk registers, %d early, worst %.1f ps at %s, %d port registers held" \
+      $pass [dict size $crossing] $count $worst $worst_name $held]
     if {$pass == $::crossing_passes || !$count} {
       break
     }
@@ -308,7 +397,7 @@ proc trim_early_leaves {root_net clock skip} {
     set leaves {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skip [$inst getName]]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $skip [plain_name [$inst getName]]]} {
         continue
       }
       set clock_pin [clock_pin_of $inst]
@@ -363,4 +452,121 @@ proc trim_early_leaves {root_net clock skip} {
       break
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Crossing partners
+# ----------------------------------------------------------------------------
+
+# In runs 11 to 16, the ingress port registers that meet the cfg_clk reset
+# synchronizer's output were lifted by the crossing trims towards cfg_clk's
+# mean, 80 ps after core_clk's, and routing left five of them 36 to 42 ps
+# after core_clk's mean, beyond sign-off's port band of 33.3 ps. Port
+# registers now keep within port_room (crossing_step above), and the
+# divided-clock registers at the far end of their crossing paths come
+# partner_lead ahead of their own clock's mean instead, onto a net higher up
+# their own branch, behind the same gates. Sign-off's port band is 5% of a
+# register's own period, 66.7 ps on cfg_clk and 133.3 ps on xlat_clk, and
+# cfg_clk's registers span 18 ps at the slow corner, so a partner that is a
+# port register itself, or one of its domain's earliest, stays within both
+# bands and the 60 ps of skew. The port trims leave the partners there.
+set partner_lead    35
+set partner_band    12
+set pulled_partners {}
+
+proc pull_crossing_partners {root_net} {
+  set block [ord::get_db_block]
+  set crossing [find_crossing_registers $root_net]
+  set port_names {}
+  foreach register [find_port_registers $root_net] {
+    dict set port_names [plain_name [[lindex $register 0] getName]] 1
+  }
+  set counts {}
+  set clock_of {}
+  dict for {name partners} $::crossing_partners {
+    if {![dict exists $port_names $name]} {
+      continue
+    }
+    foreach entry [lsort -unique $partners] {
+      lassign $entry partner clock direction
+      dict incr counts $partner
+      dict set clock_of $partner $clock
+    }
+  }
+
+  estimate_parasitics -placement
+  set means {}
+  set pulled {}
+  dict for {partner count} $counts {
+    set clock [dict get $clock_of $partner]
+    set inst [$block findInst $partner]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $::divider_names [$inst getName]]} {
+      puts "crossing partners: $partner ($count registers) left as it is"
+      continue
+    }
+    set clock_pin [clock_pin_of $inst]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    set target [expr {[dict get $means $clock] - $::partner_lead}]
+    set before [arrival_at [sta::find_pin $partner/CLK] $clock slow]
+    if {$before eq "" || $before - $target < $::partner_band} {
+      continue
+    }
+
+    # Up the branch through buffers only, so that no gate is passed
+    set net [$clock_pin getNet]
+    set choice ""
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set time [arrival_at [sta::find_pin [[$driver getInst] getName]/A] $clock slow]
+      if {$time eq ""} {
+        break
+      }
+      set choice [list [$input getNet] $time]
+      set net [$input getNet]
+      if {$time <= $target + $::partner_band / 2} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts "crossing partners: $partner ($count registers) has no buffer above it"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $choice 0]
+    dict set ::pulled_partners $partner 1
+    lappend pulled [list $partner $clock $count $before $target $inst $clock_pin]
+  }
+
+  # Those that came out well before their target get a delay buffer
+  estimate_parasitics -placement
+  set delayed 0
+  foreach entry $pulled {
+    lassign $entry partner clock count before target inst clock_pin
+    set after [arrival_at [sta::find_pin $partner/CLK] $clock slow]
+    if {$after ne "" && $after < $target - $::partner_band} {
+      incr delayed [delay_clock_pins [list [list $inst $clock_pin]] partner_clock_delay]
+    }
+  }
+  if {$delayed} {
+    estimate_parasitics -placement
+  }
+  foreach entry $pulled {
+    lassign $entry partner clock count before target
+    set after [arrival_at [sta::find_pin $partner/CLK] $clock slow]
+    puts [format "crossing partners: %s (%s, %d registers) from %.1f to %s ps, target %.1f" \
+      $partner $clock $count $before $after $target]
+  }
+  puts "crossing partners: [llength $pulled] registers pulled ahead, $delayed delay buffers"
 }
