@@ -120,7 +120,7 @@ $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/floorplan.tcl f
 $(eval $(call layout_stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl))
 $(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl))
 $(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
-$(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl))
+$(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl flow/hold_surplus.tcl))
 $(eval $(call layout_stage,finish,7_final,$(BUILD)/6_eco.odb,flow/finish.tcl))
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,8 @@ report_stage_timing 6_eco_start
 # repair rounds, which then see the new clock arrivals
 source $flow_dir/port_eco.tcl
 speed_late_port_clocks
+source $flow_dir/hold_surplus.tcl
+trim_hold_surplus
 
 # A repair round of the layout tool itself, where it has one, sets
 # ::eco_repaired. Otherwise a plain round follows: repair on the extracted

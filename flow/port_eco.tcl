@@ -13,7 +13,11 @@
 # buffer of the trims) swapped to SLVT. Every flavour of a cell has the same
 # pins, so no wire changes. A cell is left as it is if it also clocks a port
 # register earlier than early_guard, which the swap would move further out.
-set late_band   20
+# The band leaves 8 ps of sign-off's for its extraction. A swap moves the
+# gate's input registers earlier, which their input paths pay in setup: the
+# ingress main gate's took 10 ps off ing_desc into main_desc in run 17
+# at a band of 20 ps, where its registers lay at +23.2 ps.
+set late_band   25
 set early_guard 18
 set late_passes 3
 
