@@ -39,16 +39,18 @@ corner.
 ========== ============== ============== ==================================
 Clock      Target         Release run    Skew (target 60 ps)
 ========== ============== ============== ==================================
-core_clk   380 ps         374.9 ps       72.0 ps
-cfg_clk    450 ps         456.0 ps       17.8 ps
-xlat_clk   450 ps         435.5 ps       13.6 ps
-Crossings                                51.3 ps
+core_clk   380 ps         381.3 ps       67.5 ps
+cfg_clk    450 ps         455.4 ps       40.2 ps
+xlat_clk   450 ps         438.2 ps       14.3 ps
+Crossings                                45.9 ps
 ========== ============== ============== ==================================
 
-The core_clk skew at the slow corner is above its target, and five port
-registers of the ingress arrive up to 39.6 ps after core_clk's mean at the
-slow corner, against sign-off's 33.3 ps. At the fast corner every figure
-meets its target.
+The core_clk skew at the slow corner is above its target. Every port
+register lies within sign-off's band of its clock's mean (at most 24.4 ps
+from core_clk's, against 33.3 ps). The cfg_clk reset synchronizer's output
+and u_config_regs.control_hold are clocked about 31 ps ahead of cfg_clk's
+mean, so that the ingress registers that they meet stay near core_clk's.
+At the fast corner every figure meets its target.
 
 1.2 Divider phase
 -----------------
@@ -237,7 +239,7 @@ with the testbench's workload.
 =========================== ============ ============ ============
 Figure                      Full load    Idle         Ratio
 =========================== ============ ============ ============
-Standard cells              34.001 mW    4.030 mW     11.9%
+Standard cells              34.014 mW    4.037 mW     11.9%
 Macros (estimate)           36.915 mW    4.524 mW
 =========================== ============ ============ ============
 
@@ -317,10 +319,11 @@ derate.
 
 The view check compared eight ports of the release run's views with the
 block's own timing of the same ports, at the slow and the fast corner
-(runs record "Hand-off views and power check"). Every compared arc agreed
-within 5.5 ps except ing_ready's clock-to-output, which leaves out the
-launch from the cfg_clk reset synchronizer and is 77.0 ps short at the slow
-corner and 67.0 ps at the fast one. The chip must time ing_ready from that
+(runs record "Hand-off views and power check", method; figures of the
+release run). Every compared arc agreed within 4.2 ps except ing_ready's
+clock-to-output, which leaves out the launch from the cfg_clk reset
+synchronizer and is 18.8 ps short at the slow corner and 33.8 ps at the
+fast one. The chip must time ing_ready from that
 synchronizer as well, or take the longer figure from the block's own
 reports. Earlier views (run 11) carried the layout tool's crosstalk margin
 in every arc and were 30 to 250 ps pessimistic.

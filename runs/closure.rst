@@ -1,5 +1,5 @@
 =====================
-Closure runs 12 to 16
+Closure runs 12 to 18
 =====================
 
 These runs burn down what run 11 (commit 5ebf3ed, record "Second full pass
@@ -7,8 +7,10 @@ and whole sign-off") left open: setup at func SS, the clock checks, the
 static IR drop and the project's own clock skew check. Each run took its
 commit through every stage to GDS on 8 threads, and was then judged by
 sign-off runs of single checks (``--only slack,electrical``, ``--only ir``,
-and for run 12 ``--only clocks``) and by the project's clock check on the
-routed layout. None of them is a whole sign-off run.
+and for runs 12 and 17 ``--only clocks``) and by the project's clock check on
+the routed layout. None of runs 12 to 17 had a whole sign-off run; run 18's
+layout is the one that a whole ``make signoff`` built and judged (record
+"Final sign-off run").
 
 1. Run 12, commit 71386d0
 =========================
@@ -244,23 +246,152 @@ The worst setup path at func SS is copy_ready into u_egress.copy_desc[35],
 the path class that run 11 missed by 109.4 ps. It now carries one buffer
 from hold repair (BUFx2, 55.7 ps) in place of 137 ps of hold delay cells.
 
-6. Summary of classes
+6. Run 17, commit 205ae3a
+=========================
+
+6.1 Diagnosis
+-------------
+
+Run 16's five late port registers (u_ingress.skid_valid, ready_q,
+main_valid, clock_enable and event_descriptor, 38.9 to 41.5 ps after
+core_clk's mean of 374.9 ps at SS on the layout tool's extraction) sit
+behind crossing delay buffers (BUFx4, 30.6 ps). Four of them have one
+crossing partner, the cfg_clk reset synchronizer's output
+(u_clock_reset.u_cfg_reset_sync.stage2, at 455.0 ps), which also gates
+ing_ready; the same query found none for main_valid. The
+crossing trim lifted them towards cfg_clk's mean less 48 ps, capped at
+core_clk's mean plus 14 ps, but one 28 ps delay buffer took each from about
+the mean to the cap and beyond, and routing added about 25 ps more.
+
+Two more findings came out of the same reading. The database escapes the
+brackets of a register's name and the timer does not, so indexed port
+registers were never held to the port room and indexed crossing registers
+were not kept out of the leaf trims. And the search for crossing partners,
+at four paths an endpoint, named 86 of the 334 core_clk registers that
+launch into the divided clocks on a trial layout (1,024 paths an endpoint
+named 331).
+
+A partial sign-off of run 16's layout with -v gave the port bands by clock:
+33.3 ps on core_clk, 66.7 ps on cfg_clk and 133.3 ps on xlat_clk, 5% of each
+clock's own period.
+
+6.2 Changes
+-----------
+
+- A port register is never delayed beyond core_clk's mean plus 14 ps; its
+  crossing floor counts from its partners' own arrivals (up to 1,024 paths
+  an endpoint).
+- The divided-clock registers at the far end of port registers' crossing
+  paths (the cfg_clk reset synchronizer's output and
+  u_config_regs.control_hold) are taken 35 ps ahead of their clock's mean,
+  onto a net higher up their own branch, behind the same gates. The port
+  trims leave them there.
+- On the routed database, before the repair rounds, each port register
+  later than 20 ps after its clock's mean has the first cell of its clock
+  path that is not SLVT swapped to SLVT, which changes no wire.
+- Register names are compared in the timer's form.
+
+Three trials on the run-16 placement had gone before, and were not judged
+by sign-off. Pulling every divided-clock register that launches into 16 or
+more core_clk registers, with the partners' arrivals standing for the
+divided clocks' means for every core_clk register, put core_clk skew at
+87.4 to 102.3 ps and crossing skew at 73.5 to 85.1 ps in the project's
+clock check, since a core_clk register that launches into a divided
+register then lost its floor, and the port trims delayed the translation
+response registers (port registers of xlat_clk) back after they had been
+pulled. Only port registers now take their floors from their partners, and
+only port registers' partners are pulled.
+
+6.3 Results
+-----------
+
+The flow read -23.2 ps after the clock tree, +5.7 ps after the ECO stage and
++3.6 ps of setup and +9.6 ps of hold at its end, with no router markers. The
+routed ECO swapped one cell, the ingress main gate (ICGx2, RVT to SLVT), whose
+registers had come out 23.2 ps after the mean. A partial sign-off
+(``--only clocks,slack,electrical``) gave:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 315 s
+  FAIL  slack        35 of 36 items passed, 317 s
+        fail setup/func/SS: -0.005113 ns (at least 0), ing_desc[59] to
+        u_ingress.skid_desc[59]$_DFF_P_/D; 19 of 48580 endpoints miss, by
+        0.04523 ns in all
+  FAIL  clocks       16 of 17 items passed, 2037 s
+        fail pending/*: nothing fails under the pending row
+        lebrija_mcr:clocks: remove the row
+
+Every clock item passed. On the layout tool's extraction the core_clk port
+registers lay between -15.3 and +13.0 ps of the mean (run 16: up to
++41.5 ps), and the pulled cfg_clk reset synchronizer 30.4 ps before
+cfg_clk's mean, within its 66.7 ps band. The project's clock check read
+core_clk skew 67.5 ps at SS (the core reset synchronizer's first stage at
+363.8 ps, u_ingress.stage1_bitmap[5] at 431.3 ps), crossing skew 45.9 ps at
+SS and 50.1 ps at FF, and insertion 381.2, 455.4 and 438.2 ps.
+
+The setup miss is the ingress input class that run 14 missed by 2.4 ps. The
+failing path carries four hold cells (244 ps at SS) and had 75.7 ps of hold
+slack left at FF; the ingress main gate's swap to SLVT also took about
+10 ps of setup off ing_desc into main_desc.
+
+7. Run 18, commit 119527c
+=========================
+
+7.1 Changes
+-----------
+
+The routed ECO stage removes, from each endpoint within 25 ps of setup at
+SS, the hold cells with a single load that its worst hold slack over every
+scene can spare, keeping 15 ps, before the repair rounds. The late port
+registers' band goes from 20 to 25 ps, so that the ingress main gate, whose
+registers lie at +23.2 ps, keeps its RVT cell and its input paths their
+setup. The clock tree and routing stages are run 17's (the flow read the
+same figures up to the ECO stage's start).
+
+7.2 Results
+-----------
+
+The ECO stage removed 140 hold cells and swapped no clock cell. The flow
+read +17.3 ps of setup and +9.7 ps of hold at its end, with no router
+markers. The whole ``make signoff`` of record "Final sign-off run" rebuilt
+this layout from synthesis on, at commit 3770645 (run 18's flow, with the
+clock check's pending row removed), and gave ``SIGNOFF PASS lebrija_mcr: 27
+passed``:
+
+::
+
+  PASS  slack        36 of 36 items passed, 450 s
+        pass setup/func/SS: 0.007289 ns (at least 0), ing_desc[19] to
+        u_ingress.skid_desc[19]$_DFF_P_/D
+  PASS  clocks       16 of 16 items passed, 2404 s
+        pass port_skew/func/SS/core_clk: 0.024429 ns (at most 0.033334),
+        u_ingress.main_group_high[0]$_DFF_P_/CLK at 0.4068, mean 0.3824; 0
+        of 647 port registers over
+        pass port_skew/func/SS/cfg_clk: 0.030698 ns (at most 0.066668),
+        u_clock_reset.u_cfg_reset_sync.stage2$_DFF_P_/CLK at 0.4233, mean
+        0.454; 0 of 89 port registers over
+
+Setup meets by 7.3 ps at func SS and hold by 8.9 ps at FF. The project's
+clock check read core_clk skew 67.5 ps at SS, crossing skew 45.9 ps at SS
+and 50.1 ps at FF, and insertion 381.3, 455.4 and 438.2 ps, as in run 17.
+
+8. Summary of classes
 =====================
 
 The following table gives each class of run 11's open items before and
 after these runs. The figures after are those of the whole sign-off run of
-the same layout (record "Final sign-off run") where run 16 had no such
-check, and run 13's for the IR drop, which that run confirmed.
+run 18's layout (record "Final sign-off run").
 
 =============================== ======================== ========================
-Item                            Run 11                   Run 16
+Item                            Run 11                   Run 18
 =============================== ======================== ========================
-Setup, func SS                  -109.4 ps, 173 endpoints +4.7 ps
-Hold, worst of both modes       +8.7 ps                  +9.9 ps
+Setup, func SS                  -109.4 ps, 173 endpoints +7.3 ps
+Hold, worst of both modes       +8.7 ps                  +8.9 ps
 div_sync into the dividers      -81.3 ps (masked)        met
 Static IR drop, VDD / VSS       2.356% / 2.173%          1.84% / 1.88%
-Clock-pin slew at TT            72.8 ps on 4 pins        met (run 12)
-Port-register skew              34.1 ps (limit 33.3)     39.6 ps on 5 registers
-core_clk skew at SS (own)       84.9 ps                  72.0 ps
-Crossing skew at SS (own)       64.3 ps                  51.3 ps
+Clock-pin slew at TT            72.8 ps on 4 pins        37.6 ps
+Port-register skew, core_clk    34.1 ps (limit 33.3)     24.4 ps
+core_clk skew at SS (own)       84.9 ps                  67.5 ps
+Crossing skew at SS (own)       64.3 ps                  45.9 ps
 =============================== ======================== ========================

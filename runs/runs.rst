@@ -71,6 +71,12 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 16  15ca885   global route     -52.2    -0.5       -9.5      0         n/a     84,750  n/a
 16  15ca885   ECO              5.7      0.0        10.0      0         0       84,750  n/a
 16  15ca885   final, extracted 5.5      0.0        10.0      0         0       84,750  n/a
+17  205ae3a   clock tree       -23.2    -0.1       -11.5     n/a       n/a     84,750  n/a
+17  205ae3a   global route     -27.9    -0.2       -22.5     0         n/a     84,750  n/a
+17  205ae3a   ECO              5.7      0.0        9.6       0         0       84,750  n/a
+17  205ae3a   final, extracted 3.6      0.0        9.6       0         0       84,750  n/a
+18  119527c   ECO              17.5     0.0        9.6       0         0       84,750  n/a
+18  119527c   final, extracted 17.3     0.0        9.7       0         0       84,750  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -122,17 +128,21 @@ divided clocks' latency, but that cause of the gap was not confirmed. Overflow i
 global route left 117 gcell edges over the reduced capacity, all with free
 tracks.
 
-Runs 12 to 16 are the closure runs of record "Closure runs 12 to 16". From
+Runs 12 to 18 are the closure runs of record "Closure runs 12 to 18". From
 run 13 on, the layout tool times by the Liberty tables alone, as sign-off
 does. Its figures before that carried a crosstalk-aware margin, which is why
 run 12's flow read -241.1 ps where sign-off read -144.3 ps, and why the
 placement figures of runs 1 to 12 lie far below those of runs 13 to 16. Run 14 is its second start; the first was
-stopped in its clock tree stage. Sign-off judged each of these runs by
-single checks, not by a whole run.
+stopped in its clock tree stage. Sign-off judged runs 12 to 17 by single
+checks, not by a whole run. Run 17 took its placement from run 16, which
+the same netlist and scripts rebuild unchanged, and run 18 took run 17's
+routed database, which its commit rebuilds unchanged up to the ECO stage;
+the whole ``make signoff`` of record "Final sign-off run" rebuilt run 18
+from synthesis on and read the same figures at every stage.
 
 The trial netlist's checkpoint of a placed WNS of about -33 ps was missed by
 runs 1 to 12, at best -222.5 ps (run 10), with the crosstalk-aware margin in
-the reading. With the table-only reading the placement of runs 13 to 16 read
--17.3 ps, and routed setup passes sign-off from run 16 on, so the checkpoint
-is no longer listed as open.
+the reading. With the table-only reading the placement of runs 13 to 18 read
+-17.3 ps, and routed setup passed sign-off in runs 16 and 18 (run 17 missed
+it by 5.1 ps), so the checkpoint is no longer listed as open.
 

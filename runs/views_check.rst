@@ -3,10 +3,10 @@ Hand-off views and power check
 ==============================
 
 This record gives the first runs of the view check (``make check-views``)
-on run 11's hand-off views, a trial of it on a changed abstract, and a trial
-of the idle power check on a netlist whose root clock gates are held open.
-Both checks were run with the files of run 11 given on make's command line,
-so that nothing was rebuilt.
+on run 11's hand-off views, a trial of it on a changed abstract, a trial of
+the idle power check on a netlist whose root clock gates are held open, and
+the view check on the release layouts. The trials were run with the files
+of run 11 given on make's command line, so that nothing was rebuilt.
 
 1. View check on run 11
 =======================
@@ -130,7 +130,23 @@ block's own worst path to ing_ready starts at the cfg_clk reset
 synchronizer, whose launch the timing model leaves out. The check exits
 non-zero, and the miss is listed as open.
 
-5. Not run
+5. View check on run 18
+=======================
+
+``make check-views`` on the views of run 18 (record "Final sign-off run",
+commit 3770645) again passed every item of the abstract and the GDS (18 of
+18). The netlist linked with no unresolved cell (100,946 timed instances, 35
+of them macros). At each corner 18 of 19 timing items passed, with
+differences of 4.2 ps at most, and ing_ready's clock-to-output failed again::
+
+  slow ing_ready max         FAIL liberty   648.0 ps, layout   666.8 ps, difference  -18.8 ps
+  fast ing_ready max         FAIL liberty   388.8 ps, layout   422.7 ps, difference  -33.8 ps
+
+The cause is the same. The cfg_clk reset synchronizer's output now comes
+about 31 ps ahead of cfg_clk's mean (record "Closure runs 12 to 18", run
+17), which shortens the block's own path to ing_ready and narrows the gap.
+
+6. Not run
 ==========
 
 The shift-mode views and the typical views were not compared, and the
