@@ -397,10 +397,10 @@ the review and the change that followed.
 4. Changes after RTL freeze
 ===========================
 
-Three changes were made to the frozen RTL during closure, each for a report
+Four changes were made to the frozen RTL during closure, each for a report
 line or a finding of the closure work, and one of them was taken out again.
-The following table gives each with the case that led to it or that was
-checked for it, in the same form.
+One more finding changed only the documents. The following table gives each
+with the case that led to it or that was checked for it, in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +449,43 @@ checked for it, in the same form.
        16").
      - Sign-off setup at func SS on run 13 and later: every copy_ready path
        meets.
+   * - C4
+     - ing_ready launched from two clocks
+     - ing_ready was the AND of its core_clk ready register and a copy of the
+       cfg_clk reset synchronizer's output. The block's Liberty view keeps one
+       launch clock for each output, so its clock-to-output of ing_ready left
+       out the cfg_clk launch. The project's view check found it 18.8 ps short
+       of the block's own timing at the slow corner and 33.8 ps at the fast
+       one (run 18), so a chip timed from that view would be optimistic on
+       ing_ready by as much.
+     - Serious
+     - ing_ready is driven from core_clk registers alone. cfg_rst_n reaches it
+       through the ingress ready register over the timed crossing, one core
+       cycle later, so its first edge without a transfer is the second
+       core_clk edge after cfg_clk edge 2 (specification, section 8.1, and
+       interface specification, section 6.1).
+     - +test=ready_resets +seed=12 (ing_ready high up to edge T and low from
+       T + 1 in both cfg_clk phases, and the descriptors accepted at T - 1
+       and T leave with copy_error 3). The view check, which has not yet been
+       run on views built from the changed RTL.
+   * - C5
+     - Documents left ing_ready high under xlat_rst_n
+     - The specification, the interface specification and the integration
+       notes said that xlat_rst_n alone leaves ing_ready high. ing_ready
+       follows STATUS.ready, which is clear while any slice runs a full clear,
+       and xlat_rst_n starts one in every slice. A check written from the
+       documents failed on the RTL in every xlat_clk phase, with ing_ready low
+       from xlat_clk edge 1 + 17.
+     - Minor
+     - The documents are corrected. ing_ready falls through STATUS.ready once
+       the full clear has started, about 13 core cycles after xlat_clk edge 2,
+       and rises about 278 core cycles after xlat_clk edge 1 whatever the
+       length of the reset. Global and PASID invalidations lower it in the
+       same way. The RTL is unchanged. Its hold keeps every new copy out of
+       the slices until every cache is clear, which is what STATUS.ready
+       states (specification, sections 8.4 and 8.6).
+     - +test=ready_resets +seed=12, which checks the fall of ing_ready and its
+       rise within 300 core cycles under each reset, xlat_rst_n in all four
+       xlat_clk phases at the minimum length and once at 340 core cycles, and
+       that every descriptor offered across xlat_rst_n is accepted once and
+       translated. No run checks ing_ready during an invalidation.

@@ -141,7 +141,9 @@ The chip brings the block out of reset in the following order:
    minimum lengths and then released in any order.
 4. ing_ready rises, and STATUS bit 0 is set, within 300 core cycles of the
    last release, once every translation cache has been cleared. After
-   core_rst_n this takes 266 core cycles.
+   core_rst_n the first descriptor is accepted 268 core cycles after the
+   first core_clk edge that samples the release (specification, section
+   8.6).
 
 The minimum lengths are 16 cycles of each reset's own clock, as the following
 table gives.
@@ -173,10 +175,21 @@ port.
   and invalidation that it holds and send no response for them after the
   reset. An acknowledgement waiting on xlat_done is withdrawn, so the agent
   must not wait for it, and it may send the invalidation again.
-- xlat_rst_n alone does not stop the ingress or the copy port. Copies that
-  waited for a completion are requested again after the reset.
+- xlat_rst_n alone does not stop the copy port. It closes the ingress while
+  its cache clear runs, because ing_ready follows STATUS.ready. ing_ready is
+  low from about 13 core cycles after xlat_clk edge 2 until about 278 core
+  cycles after xlat_clk edge 1, whatever the length of the reset (interface
+  specification, section 6.2). Copies that waited for a completion are
+  requested again after the reset.
+- A global invalidation closes the ingress in the same way for about 260
+  core cycles, and a PASID invalidation for about 520 while its context walk
+  runs (interface specification, section 3.3).
 - While core_rst_n or cfg_rst_n is asserted, and until the caches are cleared
   after it, ing_ready is low and xlat_rsp_ready is low.
+- Under cfg_rst_n, ing_ready falls one core cycle later than the AXI4-Lite
+  readies, and both ports make their last transfer before cfg_clk edge 3
+  (interface specification, section 6.1). A descriptor accepted at the last
+  core_clk edge before it can leave with copy_error 3 or 2.
 - A transfer that completes at the clock edge at which a reset asserts can be
   seen by one side only. The chip asserts a block reset together with the
   reset of the unit at the other end of the port, or while that port is idle.
@@ -318,15 +331,17 @@ hold arcs hold the block's 5% derate, and the delay arcs take the chip's
 derate.
 
 The view check compared eight ports of the release run's views with the
-block's own timing of the same ports, at the slow and the fast corner
-(runs record "Hand-off views and power check", method; figures of the
-release run). Every compared arc agreed within 4.2 ps except ing_ready's
-clock-to-output, which leaves out the launch from the cfg_clk reset
-synchronizer and is 18.8 ps short at the slow corner and 33.8 ps at the
-fast one. The chip must time ing_ready from that
-synchronizer as well, or take the longer figure from the block's own
-reports. Earlier views (run 11) carried the layout tool's crosstalk margin
-in every arc and were 30 to 250 ps pessimistic.
+block's own timing of the same ports, at the slow and the fast corner (runs
+record "Hand-off views and power check", method; figures of the release run).
+Every compared arc agreed within 4.2 ps except ing_ready's clock-to-output,
+which leaves out the launch from the cfg_clk reset synchronizer and is 18.8 ps
+short at the slow corner and 33.8 ps at the fast one. With these views the
+chip must time ing_ready from that synchronizer as well, or take the longer
+figure from the block's own reports. The RTL now launches ing_ready from
+core_clk registers alone (specification, section 8.1), which removes that
+launch, but the view check has not yet been run on views built from it.
+Earlier views (run 11) carried the layout tool's crosstalk margin in every arc
+and were 30 to 250 ps pessimistic.
 
 7. Estimates
 ============

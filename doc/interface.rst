@@ -200,13 +200,21 @@ before the acknowledgement. The acknowledgement on xlat_done carries the
 invalidation's tag and is sent once every cache is clear of the page and no
 copy granted before the invalidation is still in the block. Only one
 invalidation is processed at a time, and responses are processed strictly in
-arrival order: xlat_rsp_ready stays low from the acceptance of an
-invalidation until its acknowledgement is accepted. xlat_rsp_ready is also low
-while any translation cache is cleared whole or walked for one context, which
-happens after core_rst_n and cfg_rst_n, for a global or PASID invalidation and
-for a held context write. An invalidation applies to
-every valid context that holds its PASID. An invalidation whose PASID matches
-no valid context removes nothing but is acknowledged.
+arrival order: xlat_rsp_ready stays low from the acceptance of an invalidation
+until its acknowledgement is accepted. xlat_rsp_ready is also low while any
+translation cache is cleared whole or walked for one context, which happens at
+each reset, for a global or PASID invalidation and for a held context write.
+An invalidation applies to every valid context that holds its PASID. An
+invalidation whose PASID matches no valid context removes nothing but is
+acknowledged.
+
+STATUS.ready is clear while a cache is cleared whole or walked (section 5),
+so ing_ready is low too. For a global or PASID invalidation
+accepted at xlat_clk edge A, the first core_clk edge without a transfer on the
+ingress link is A + 11, and a descriptor can be accepted again from A + 272
+after a global invalidation and from A + 528 after a PASID invalidation, when
+no other broadcast delays the clear. A page invalidation, and a PASID
+invalidation that matches no valid context, leave ing_ready as it is.
 
 3.4 Ordering and rate
 ---------------------
@@ -287,8 +295,8 @@ Register         Offset Access Fields
 ================ ====== ====== =================================================================
 CONTROL          0x000  RW     0: hold (ingress accepts nothing while 1). 1: clear counters,
                                write 1, reads 0
-STATUS           0x004  RO     0: ready (core out of reset and caches cleared). 1: context update
-                               in progress. 2: invalidation in progress
+STATUS           0x004  RO     0: ready (core out of reset and no cache clear running, below).
+                               1: context update in progress. 2: invalidation in progress
 FAULT_INFO       0x008  RW     31: valid. 25:24: copy_error. 19:16: copy_dest. 15:0: handle.
                                Writing 1 to bit 31 clears the record
 FAULT_ADDR_LO    0x00C  RO     vaddr 31:0 of the recorded beat
@@ -302,6 +310,10 @@ INVALIDATIONS    0x034  RO     Invalidations acknowledged
 GROUP[g]         0x100  RW     15:0: destination bitmap of group g, at 0x100 + 4 g, g 0 to 63
 CONTEXT[c]       0x200  RW     31: valid. 19:0: PASID of context c, at 0x200 + 4 c, c 0 to 15
 ================ ====== ====== =================================================================
+
+STATUS.ready is clear during core_rst_n and cfg_rst_n, while any translation
+cache is cleared whole or walked for one context, and for a few core cycles
+after. ing_ready is low while it is clear (sections 3.3 and 6.2).
 
 The fault record holds the first beat with copy_error not 0 after it was last
 cleared, with its fields sampled when the beat leaves. The counters count
@@ -358,20 +370,30 @@ core_rst_n  xlat_req_valid, xlat_rsp_ready                xlat_clk edge 3, count
                                                           first xlat_clk edge that samples core_rst_n low
 cfg_rst_n   axi_awready, axi_wready, axi_arready,         cfg_clk edge 3
             axi_bvalid, axi_rvalid
-cfg_rst_n   ing_ready                                     The first core_clk edge after cfg_clk edge 2
+cfg_rst_n   ing_ready                                     The second core_clk edge after cfg_clk edge 2,
+                                                          which coincides with cfg_clk edge 3
 xlat_rst_n  xlat_req_valid, xlat_rsp_ready,               xlat_clk edge 3
             xlat_done_valid
 =========== ============================================= =====================================================
 
+xlat_rst_n has no port edge on ing_ready. It lowers ing_ready later, through
+STATUS.ready, once its cache clear has started (section 6.2).
+
 Transfers in this window have the following effects. A descriptor accepted
 before ing_ready falls under core_rst_n is dropped with no beat, and under
-cfg_rst_n it is handled as the table below gives for cfg_rst_n. A beat that
-leaves has left. A translation request transferred before xlat_req_valid falls
-under core_rst_n is outstanding, and its completion is accepted and frees its
-tag. A response accepted before xlat_rsp_ready falls under core_rst_n is
-processed, so a completion frees its tag and an invalidation is acknowledged
-after the reset. An AXI write or read whose address or data was accepted under
-cfg_rst_n gets no response, and a response taken in the window is complete.
+cfg_rst_n it is handled as the table below gives for cfg_rst_n. Under
+cfg_rst_n, ing_ready falls one core cycle after the reset takes effect in the
+core, so a descriptor can still be accepted at edge T of section 6.2. It is
+handled like any descriptor still in the input registers. If it leaves them
+at the next edge, it is mapped with the tables as they stood, and each of its
+copies leaves with copy_error 3, or its unmapped beat with copy_error 2. A
+beat that leaves has left. A translation request transferred before
+xlat_req_valid falls under core_rst_n is outstanding, and its completion is
+accepted and frees its tag. A response accepted before xlat_rsp_ready falls
+under core_rst_n is processed, so a completion frees its tag and an
+invalidation is acknowledged after the reset. An AXI write or read whose
+address or data was accepted under cfg_rst_n gets no response, and a response
+taken in the window is complete.
 Under xlat_rst_n the agent is reset with the block, and both sides forget
 every request, completion and invalidation transferred in the window as far
 as tags and acknowledgements go. A request transferred then is never
@@ -416,9 +438,10 @@ Reset            Effect of this reset alone
 ================ ===================================================================================
 core_rst_n       Drops every descriptor, copy and beat in the block, with no beat for them. Clears
                  the counters and the fault record. After the reset every cache is cleared, and
-                 ing_ready rises 266 core cycles after the release. A request not yet transferred
-                 on xlat_req is withdrawn and its tag is free again. Tags of transferred requests
-                 stay busy until their completions arrive, which then match nothing and free them.
+                 a descriptor can be accepted again from release edge 269, 268 core cycles
+                 after release edge 1. A request not yet transferred on xlat_req is withdrawn
+                 and its tag is free again. Tags of transferred requests stay busy until their
+                 completions arrive, which then match nothing and free them.
                  An invalidation accepted before the reset is acknowledged after the clearing.
                  The tables keep their contents.
 cfg_rst_n        Clears the group and context tables and CONTROL, and abandons a held context
@@ -439,7 +462,12 @@ cfg_rst_n        Clears the group and context tables and CONTROL, and abandons a
                  the skid register behind it hold such descriptors, so at most two of them are
                  replicated with the rewritten tables after each reset. Every cache is cleared.
                  All of this happens while the reset is asserted, before any register write can
-                 reach the tables. ing_ready stays low until every cache is cleared.
+                 reach the tables. ing_ready stays low until every cache is cleared and the
+                 reset has ended. At the minimum length a descriptor can be accepted again 272
+                 or 273 core cycles after the first core_clk edge that samples the input low,
+                 depending on the cfg_clk phase. A reset whose cfg_clk edge 2 of the release
+                 comes later than T + 260 holds ing_ready low until 9 core cycles after that
+                 edge.
 xlat_rst_n       Clears the table of outstanding requests and every register of the translation
                  interface. The translation agent must be reset with it and forget every request,
                  response and invalidation that it holds. An acknowledgement waiting on xlat_done
@@ -451,13 +479,22 @@ xlat_rst_n       Clears the table of outstanding requests and every register of 
                  clear has left the copy port. When xlat_rsp_ready first rises, every request and
                  invalidation made before the reset is finished: no cache holds a translation
                  from before the reset and no copy translated before it is still in the block.
-                 Copies in the miss state are then requested again, with new tags. The ingress
-                 and the copy port keep working.
+                 Copies in the miss state are then requested again, with new tags. The copy
+                 port keeps working. The ingress stops while the caches are cleared, because
+                 STATUS.ready is clear then. This is not a port edge of the reset, and its
+                 first edge is not fixed. ing_ready is low from about 13 core cycles after
+                 xlat_clk edge 2 (X2), and the first core_clk edge without a transfer is
+                 X2 + 12 or X2 + 13. A descriptor can be accepted again 277 or 278 core cycles
+                 after xlat_clk edge 1, whatever the length of the reset. Descriptors accepted
+                 before ing_ready falls are replicated and handled like the copies above.
 ================ ===================================================================================
 
-ing_ready is low while core_rst_n or cfg_rst_n is in effect, and xlat_rst_n
-alone does not lower it. It rises at most 300 core cycles after the end of the
-last reset when no invalidation or held context write is in progress. From
+ing_ready is low while core_rst_n or cfg_rst_n is in effect and while
+STATUS.ready is clear, which the cache clear of every reset causes, that of
+xlat_rst_n included. When no invalidation or held context write is in
+progress, ing_ready rises at most 300 core cycles after the end of the last
+reset, and under xlat_rst_n alone at most 300 core cycles after its xlat_clk
+edge 1. From
 xlat_clk edge 3 of xlat_rst_n on, the agent must send no completion for a
 request made before the reset (section 6.1 gives the window before it).
 Unmapped beats and copies to the same copy_dest leave in any order.

@@ -139,8 +139,11 @@ in the ingress, and the descriptors behind it wait too.
 
 ing_ready falls when the skid register is full, while CONTROL.hold is set,
 while STATUS.ready is clear, while a held context write is in progress, and
-while core_rst_n or cfg_rst_n is asserted. CONTROL.hold stops only the
-acceptance of new descriptors. Descriptors already accepted go on.
+while core_rst_n or cfg_rst_n is asserted. STATUS.ready is clear while any
+slice clears its whole cache or walks it for one context, whatever started
+the clear, so xlat_rst_n and global and PASID invalidations also lower
+ing_ready (section 8.6). CONTROL.hold stops only the acceptance of new
+descriptors. Descriptors already accepted go on.
 
 An unmapped descriptor (no valid context for its PASID, or an empty bitmap)
 takes a header with a count of one and goes to the error path, the arbiter's
@@ -403,7 +406,8 @@ before it, which holds the set that it writes. Only a fill writes a valid
 entry, so the write data needs no mux of its own.
 
 xlat_rsp_ready stays low while any slice runs a full clear or a context walk,
-so a completion never waits behind one.
+so a completion never waits behind one. STATUS.ready is clear for the same
+time, which holds ing_ready low (section 8.6).
 
 4. Arbiter loop, reference counts and output
 ============================================
@@ -495,7 +499,11 @@ matching copy in lookup stage 1 or 2 to MISS whatever its lookup finds. In
 stage 3 the lookup is resolved first, so a read hit becomes MISS and a
 read-only hit stays FAULT (section 5.3). MISS, REQUESTED and FAULT copies are
 left as they are. Each slice then clears the matching entries from its cache
-with a page clear, a context walk or a full clear (section 3.6).
+with a page clear, a context walk or a full clear (section 3.6). The full
+clear of a global invalidation and the context walk of a PASID invalidation
+clear STATUS.ready while they run, so ing_ready is low for about 260 core
+cycles after a global invalidation and about 520 after a PASID invalidation
+(section 8.6). A page clear leaves ing_ready as it is.
 
 xlat_rsp_ready stays low from the acceptance of an invalidation until its
 acknowledgement has transferred. The acknowledgement is offered on xlat_done
@@ -698,12 +706,21 @@ for assertion and for release. The synchronized reset therefore rises at the
 second own edge after the input falls and falls at the second own edge after
 it rises, and it is a register of its domain like any other. The logic takes
 it synchronously, since ASAP7's scan flops have no reset pin. Every port ready
-and valid that a reset holds low is the AND of its port register and a
-synchronized reset, all on its port's clock or one aligned with it, so it
-changes only at an edge of the port clock. The logic behind a port takes the
-reset at the same edge at which the port's ready or valid is first low, so no
-transfer is lost between them, and every domain that reads another domain's
-reset reads a register through a timed synchronous path.
+and valid that a reset holds low is the AND of its port register and a reset
+synchronized on the port's own clock, so it changes only at an edge of the
+port clock. The logic behind a port takes the reset at the same edge at which
+the port's ready or valid is first low, so no transfer is lost between them,
+and every domain that reads another domain's reset reads a register through a
+timed synchronous path.
+
+ing_ready is the exception. It is the AND of its port register and the core
+reset alone, and cfg_rst_n, whose synchronizer is on cfg_clk, reaches it
+through the port register over the timed crossing of section 7.4. ing_ready
+therefore falls one core cycle after the core side sees that reset. A gate by
+the cfg_clk reset at the port would launch ing_ready from two clocks through
+logic, and the block's Liberty view keeps only one launch clock for each
+output. The first core_clk edge without a transfer then coincides with cfg_clk
+edge 3, at which the tables take the reset (section 8.3).
 
 The synchronizer flops have no asynchronous clear. A clear would lower a
 ready between two edges, where the agent can still sample it high with its
@@ -742,10 +759,14 @@ core_rst_n  After core_clk edge 2              ing_ready, copy_valid: after core
                                                xlat_req_valid, xlat_rsp_ready: after edge 2 of
                                                the xlat_clk synchronizer of core_rst_n
 cfg_rst_n   After cfg_clk edge 2               AXI readies and valids: after cfg_clk edge 2.
-                                               ing_ready: from the same instant
+                                               ing_ready: after the first core_clk edge after
+                                               cfg_clk edge 2, through its port register
 xlat_rst_n  After xlat_clk edge 2              xlat_req_valid, xlat_rsp_ready, xlat_done_valid:
                                                after xlat_clk edge 2
 =========== ================================== ===================================================
+
+xlat_rst_n has no port edge on ing_ready. It lowers ing_ready later, through
+STATUS.ready, once its full clear has started (section 8.4).
 
 8.2 core_rst_n alone
 --------------------
@@ -764,9 +785,9 @@ sequence restarts after the release and acknowledges it after the clear.
 Every slice's engine is held at the start of a full clear during the reset.
 The clear writes both ways of one set invalid per core cycle from the first
 edge after the synchronized reset falls, so all 256 sets take 256 cycles. This
-also removes whatever the macros held at power-up. ing_ready and STATUS bit 0
-rise when every slice has finished. A new core_rst_n during the walk restarts
-it after its release.
+also removes whatever the macros held at power-up. STATUS bit 0 and then
+ing_ready rise once every slice has finished (section 8.6). A new core_rst_n
+during the walk restarts it after its release.
 
 8.3 cfg_rst_n alone
 -------------------
@@ -810,8 +831,19 @@ has written them again it is replicated as usual. Only those two registers
 hold descriptors that have not been looked up, and a descriptor that reaches
 the fan-out stage while the reset is asserted is sent in as ABORTED, so at
 most two descriptors of each cfg_rst_n are replicated with the rewritten
-tables. ing_ready stays low from the assertion until both the release and the
-clear have finished, because the tables behind the ingress are in reset.
+tables.
+
+ing_ready falls after edge T, at which its port register samples the reset
+(section 8.1), so a descriptor can still be accepted at edge T and edge T + 1
+is the first without a transfer. That descriptor enters the input register,
+or the skid register if the input register is full, and is handled like the
+descriptors already there. If the fan-out stage is free, it moves there at
+edge T + 1 and is looked up with the tables as they were, since they are
+cleared at that same edge (cfg_clk edge 3). It is then sent in as ABORTED, so
+each of its copies leaves with copy_error 3, or as an unmapped beat with
+copy_error 2 if it found no mapping. ing_ready stays low until both the
+release and the clear have finished, because the tables behind the ingress
+are in reset.
 
 8.4 xlat_rst_n alone
 --------------------
@@ -831,8 +863,18 @@ xlat_rsp_ready stays low until both are done, so the first response and
 request after the reset find every cache clear and no copy translated before
 the reset in the block. An acknowledgement waiting on xlat_done is withdrawn,
 and an invalidation that was accepted before the reset is never
-acknowledged. The ingress, the queues and the copy port go on working during
-the reset.
+acknowledged. The queues and the copy port go on working during the reset.
+
+The ingress stops while the full clear runs, because STATUS.ready is clear
+then (section 8.6). This is the STATUS.ready hold that every full clear
+gives, not a port-reset edge of xlat_rst_n, and its first edge is not fixed.
+ing_ready is low from about 13 core cycles after xlat_clk edge 2, and the
+first descriptor is accepted again about 278 core cycles after xlat_clk
+edge 1. The clear runs once, at the start of the reset, so a longer reset
+does not move the rise, and copies that miss after it wait for the release
+to be requested. The hold keeps every new copy out of the slices until every cache
+is clear. Descriptors accepted before ing_ready falls are replicated as usual,
+and their copies are handled as above.
 
 Both sides forget every request, completion and invalidation transferred at
 xlat_clk edge 1 or 2 of the reset, before the ports fall, as far as tags and
@@ -887,18 +929,82 @@ the pin changes inside the first flop's setup window.
 8.6 Time to ready
 -----------------
 
-After core_rst_n, ing_ready rises when the clear has finished. The release
-takes 2 synchronizer cycles, the clear 256, and the status path from the
-slices' clearing flags to ing_ready 8 more, so ing_ready rises 266 core cycles
-after core_rst_n is released. The testbench measured 266 cycles. After
-cfg_rst_n the clear starts during the reset, and ing_ready rises about 266
-cycles after the assertion, or a few cycles after the release if the reset is
-longer. Both are within the 300 cycles that the interface specification
-allows, and every run of the testbench fails if ing_ready takes longer than
-300 cycles after a reset. xlat_rst_n alone does not lower ing_ready, but its
-full clear holds xlat_rsp_ready and new requests for about 266 core cycles
-from the first cycle of the reset, or until the release if the reset is
-longer, plus the time for the granted beats to leave.
+STATUS.ready is a core_clk register of the translation unit. It is clear
+during core_rst_n, and otherwise while the core sees cfg_rst_n, while any
+slice runs a full clear or a context walk, and through a six-cycle tail
+after the last of these. The ingress takes it into its ready register together with
+CONTROL.hold, so ing_ready is low for every full clear and context walk,
+whatever started it. The following table gives the core_clk edges of a full
+clear, counted from edge G, at which the broadcast that starts it enters the
+broadcast source register.
+
+========= ============================================================
+Edge      Step
+========= ============================================================
+G         INVALIDATE in the broadcast source register
+G + 1     INVALIDATE in the broadcast register of every slice
+G + 2     Full clear starts in every slice, one set each cycle
+G + 3     Clearing flag of every slice set
+G + 4     Any-slice clearing flag set
+G + 6     STATUS.ready clear
+G + 7     Ingress ready register clear, ing_ready low
+G + 8     First edge without a transfer
+G + 259   Clearing flags clear after the 256 sets
+G + 260   Any-slice clearing flag clear, six-cycle tail starts
+G + 267   STATUS.ready set
+G + 268   Ingress ready register set, ing_ready high
+G + 269   First edge at which a descriptor can be accepted
+========= ============================================================
+
+A context walk takes 512 cycles instead of 256, so after a PASID
+invalidation STATUS.ready is set at G + 523 and the first descriptor is
+accepted at G + 525.
+
+After core_rst_n no broadcast is needed, because every engine is held at the
+start of its clear during the reset (section 8.2). Release edge 2, at which
+the synchronized reset falls, stands for G + 2. ing_ready therefore rises just
+after release edge 268, which is 266 core cycles after release edge 2 (256 of
+clear and 10 of status path), and the first descriptor is accepted at release
+edge 269, 268 core cycles after release edge 1. The testbench run
++test=ready_resets +seed=12 measured 268 core cycles from release edge 1 to
+the first edge with ing_ready high.
+
+After cfg_rst_n, G is edge T, at which the INVALIDATE is sent, or at most two
+edges later if a completion and an invalidation go first (section 8.3). At
+the minimum length the reset ends long before the clear, so the first
+descriptor is accepted at T + 269. T comes three or four core cycles after
+the first core_clk edge that samples the input low, depending on the cfg_clk
+phase, which gives 272 or 273 core cycles from that edge. When cfg_clk edge 2
+of the release comes later than T + 260, the reset itself holds STATUS.ready,
+and the first descriptor is accepted 9 core cycles after that edge. The same
+run measured 272 and 273 core cycles at the minimum length in the two cfg_clk
+phases, and 11 core cycles from the first core_clk edge that samples the
+input high after a reset of 340 core cycles.
+
+After xlat_rst_n, G is X2 + 4, where X2 is xlat_clk edge 2, or X2 + 5 when a
+completion from the response register holds the broadcast bus in that cycle
+(section 3.5). The first edge without a transfer is then X2 + 12 or X2 + 13,
+and the first descriptor is accepted at X2 + 273 or X2 + 274, which is 277 or
+278 core cycles after xlat_clk edge 1. STATUS.ready does not wait for the
+release of xlat_rst_n, so a longer reset moves neither edge. The same run
+measured X2 + 13 and 278 core cycles in all four xlat_clk phases at the
+minimum length and after a reset of 340 core cycles.
+
+For a global or PASID invalidation accepted at xlat_clk edge A, G is A + 3
+when no other broadcast holds the bus, so the first edge without a transfer
+is A + 11. The first descriptor is accepted again at A + 272 after a global
+invalidation and at A + 528 after a PASID invalidation. These edges are
+derived from the RTL, and no testbench run checks ing_ready during an
+invalidation.
+
+Every reset figure is within the 300 core cycles that the interface
+specification allows, and the testbench fails a run in which ing_ready stays
+low longer after a reset. ing_ready rises through its port register after
+every reset, so its later fall under cfg_rst_n (section 8.1) moves none of
+these times. The full clear of xlat_rst_n also holds xlat_rsp_ready and new
+requests for about 266 core cycles from the first cycle of the reset, or until
+the release if the reset is longer, plus the time for the granted beats to
+leave.
 
 9. Test
 =======

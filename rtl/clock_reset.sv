@@ -32,9 +32,8 @@ module clock_reset (
   output logic        cfg_reset,
   output logic        xlat_reset,
 
-  // Copies of core_reset and cfg_reset for the ing_ready gate alone
+  // Copy of core_reset for the ing_ready gate alone
   output logic        core_port_reset,
-  output logic        cfg_port_reset,
 
   // core_rst_n synchronized to xlat_clk, for the translation port handshakes
   output logic        core_reset_xlat
@@ -109,14 +108,12 @@ module clock_reset (
     .port_reset_out (core_port_reset)
   );
 
-  reset_sync #(
-    .PORT_COPY (1'b1)
-  ) u_cfg_reset_sync (
+  reset_sync u_cfg_reset_sync (
     .clk            (cfg_root_clk),
     .reset_n_in     (cfg_rst_n),
     .test_mode      (test_mode),
     .reset_out      (cfg_reset),
-    .port_reset_out (cfg_port_reset)
+    .port_reset_out ()
   );
 
   reset_sync u_xlat_reset_sync (

@@ -16,7 +16,6 @@ module ingress
   input  logic                              reset,
   input  logic                              cfg_reset,
   input  logic                              port_reset,
-  input  logic                              cfg_port_reset,
 
   // Ingress link
   input  logic                              ing_valid,
@@ -84,10 +83,12 @@ module ingress
   logic              go;
   logic              go_mapped;
 
-  // The synchronized resets drop ready at once, so nothing is accepted from
-  // the assertion on. The port takes them from copies of the synchronizers'
-  // last stage, which change at the same edges as reset and cfg_reset.
-  assign ing_ready   = ready_q & ~port_reset & ~cfg_port_reset;
+  // The core reset drops ready at once, through a copy of its synchronizer's
+  // last stage. cfg_reset stays off the port so that ing_ready is launched by
+  // core_clk registers alone. It lowers ready_q through accept_hold, so the
+  // port falls one edge after cfg_reset rather than with it, and a descriptor
+  // taken at that edge is treated like the others still in the input registers.
+  assign ing_ready   = ready_q & ~port_reset;
   assign accept      = ing_valid & ing_ready;
   assign stage1_load = main_valid & (~stage1_valid | go);
   assign main_free   = ~main_valid | stage1_load;
@@ -395,7 +396,7 @@ module ingress
     if (!reset) begin
       assert (!(accept && skid_valid))
         else $error("descriptor accepted with a full skid register");
-      assert (port_reset == reset && cfg_port_reset == cfg_reset)
+      assert (port_reset == reset)
         else $error("port gating reset differs from its synchronizer");
     end
   end

@@ -94,7 +94,6 @@ module lebrija_mcr
   logic                  xlat_reset;
   logic                  core_reset_xlat;
   logic                  core_port_reset;
-  logic                  cfg_port_reset;
   logic [DEST_COUNT-1:0] slice_clock_enable;
   logic                  ingress_clock_enable;
   logic                  arbiter_clock_enable;
@@ -123,7 +122,6 @@ module lebrija_mcr
     .cfg_reset            (cfg_reset),
     .xlat_reset           (xlat_reset),
     .core_port_reset      (core_port_reset),
-    .cfg_port_reset       (cfg_port_reset),
     .core_reset_xlat      (core_reset_xlat)
   );
 
@@ -210,6 +208,9 @@ module lebrija_mcr
   logic                  event_descriptor;
   logic                  accept_hold;
 
+  // control_hold and cfg_reset are cfg_clk registers that ready_q samples
+  // through a timed crossing, like the tables. cfg_rst_n reaches ing_ready
+  // through this hold alone, with no gate at the port.
   assign accept_hold = control_hold | ~status_ready | cfg_reset;
 
   ingress #(
@@ -221,7 +222,6 @@ module lebrija_mcr
     .reset             (core_reset),
     .cfg_reset         (cfg_reset),
     .port_reset        (core_port_reset),
-    .cfg_port_reset    (cfg_port_reset),
     .ing_valid         (ing_valid),
     .ing_ready         (ing_ready),
     .ing_desc          (ing_desc),
