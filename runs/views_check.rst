@@ -151,3 +151,103 @@ about 31 ps ahead of cfg_clk's mean (record "Closure runs 12 to 18", run
 
 The shift-mode views and the typical views were not compared, and the
 Liberty was not checked on a changed arc beyond the aim-off copy.
+
+7. All six views on the build of commit b4317aa
+===============================================
+
+The view check now reads every Liberty view that ``make views`` writes, both
+modes at the slow, fast and typical corners, in one timer session per view.
+Each corner is timed with its own cell libraries (the typical corner with
+the kit's TT set) and with the typical-only macro views, as at every other
+corner. A view must also carry the library name of its file, so that a view
+copied from another mode or corner fails at once. The following table gives
+the compared ports of each mode.
+
+====== ========= ======================================== ========================================
+Mode   Clock     Inputs (setup and hold)                  Outputs (max and min clock-to-output)
+====== ========= ======================================== ========================================
+func   core_clk  ing_valid, copy_ready, xlat_rsp_valid,   ing_ready, copy_valid, xlat_req_valid,
+                 axi_awaddr[2]                            axi_rdata[0]
+shift  scan_clk  scan_in[0], scan_en                      scan_out[0]
+====== ========= ======================================== ========================================
+
+Shift mode creates scan_clk alone and times every scan port on it, so one
+chain's input and output and the scan enable were chosen. The tolerance
+stays at 10 ps in both modes.
+
+The check was run as ``make check-views BUILD=<build> CHECKS=<output>`` on
+the build of commit b4317aa (run 18's layout), with the views that its own
+``make views`` wrote. The abstract and GDS passed every item (18 of 18), and
+every session linked 100,946 timed instances (35 macros) with no unresolved
+cell and no loaded driver without parasitics. The following table gives the
+timing items of each view, with the largest difference among the passing
+arcs.
+
+============= ====== ====== ============ ================= ===================
+View          Passed Failed Not compared Largest pass (ps) ing_ready max (ps)
+============= ====== ====== ============ ================= ===================
+func slow     18     1      0            4.2               -18.8 (FAIL)
+func fast     18     1      0            2.7               -33.8 (FAIL)
+func typical  18     1      0            3.0               -27.9 (FAIL)
+shift slow    7      0      2            0.8               not a shift port
+shift fast    7      0      2            0.8               not a shift port
+shift typical 7      0      2            0.8               not a shift port
+============= ====== ====== ============ ================= ===================
+
+The functional figures at the slow and fast corners agree with section 5
+(ing_ready short by 18.8 and 33.8 ps, every other arc within 4.2 ps).
+ing_ready's clock-to-output fails at the typical corner too, for the cause
+given in section 4, so the check still exits non-zero::
+
+  func_typical ing_ready max         FAIL liberty   480.3 ps, layout   508.2 ps, difference  -27.9 ps
+  shift_slow scan_in[0] setup        pass liberty  -124.2 ps, layout  -124.1 ps, difference   -0.1 ps
+  shift_slow scan_out[0] max         pass liberty   826.8 ps, layout   827.3 ps, difference   -0.5 ps
+
+7.1 Not compared
+----------------
+
+The shift constraints hold scan_en at 1 by case analysis, so the shift views
+have no arc at scan_en and the layout has no path from it. Its setup and
+hold are reported as not compared at each corner (6 items), and they would
+fail if either side had a timed path while the other had none. test_mode is
+held in the same way and is not among the compared ports. The functional
+ports, which shift mode also times on scan_clk, and the other 15 chains are
+not compared.
+
+7.2 Clock gates in the shift layout
+-----------------------------------
+
+The first run of the extended check read the shift layout under the
+hand-off constraints as they stand, and every scan arc failed with no
+layout path::
+
+  shift_slow scan_in[0] setup        FAIL liberty -124.2 ps, layout none
+
+The kit's clock gate has a rise arc from CLK to GCLK without a condition and
+fall arcs under ENA + SE. With test_mode tied, SE is 1, the condition
+evaluates to 1, and the check's timer then disables the unconditional rise
+arc. No rising-edge flop behind a clock gate is clocked in shift mode, and
+the first flop of chain 0 sits behind two. The views hold rising-edge arcs
+at scan_in[0] and scan_out[0], so the tool that wrote them kept the rise
+arc. The check therefore reads the shift layout without the case analysis
+on test_mode, and prints a line saying so. Shift defines scan_clk alone, so
+the test clock muxes still carry only scan_clk, and the scan arcs then agree
+within 0.8 ps at every corner. The functional mode ties test_mode to 0 and
+is not affected.
+
+7.3 Views made bad on purpose
+-----------------------------
+
+A folder with the shift slow view, a copy of it named as the fast view, and
+a typical view whose setup constraint tables of scan_in[0] were raised by
+25 ps was given as ``VIEW_LIB_DIR``, with ``VIEW_MODES=shift``. The slow
+view passed as before (7 passed, 2 not compared), and the check failed on
+the two others::
+
+  liberty shift_fast                 FAIL lebrija_mcr_shift_slow/lebrija_mcr, 53 ports
+  shift_fast scan_out[0] max         FAIL liberty   826.8 ps, layout   420.6 ps, difference +406.2 ps
+  shift_typical scan_in[0] setup     FAIL liberty   -80.8 ps, layout  -105.8 ps, difference  +24.9 ps
+
+A folder without the view fails on it as well::
+
+  liberty shift_typical              FAIL cannot read lebrija_mcr from <folder>/lebrija_mcr_shift_typical.lib: Error: cannot read file <folder>/lebrija_mcr_shift_typical.lib.

@@ -4,15 +4,40 @@
 # ============================================================================
 
 set design  $::env(DESIGN)
+set mode    $::env(MODE)
 set corner  $::env(CORNER)
+set view    ${mode}_$corner
 set views   $::env(VIEWS)
 set out_dir $::env(VIEW_OUT)
-set model   [file join $::env(VIEW_LIB_DIR) ${design}_func_$corner.lib]
+set model   [file join $::env(VIEW_LIB_DIR) ${design}_$view.lib]
 
 # One port of each interface and direction, compared as setup and hold
 # requirements at the inputs and as clock-to-output at the outputs
-set inputs  {ing_valid copy_ready xlat_rsp_valid axi_awaddr[2]}
-set outputs {ing_ready copy_valid xlat_req_valid axi_rdata[0]}
+switch -- $mode {
+  func {
+    set clock   core_clk
+    set inputs  {ing_valid copy_ready xlat_rsp_valid axi_awaddr[2]}
+    set outputs {ing_ready copy_valid xlat_req_valid axi_rdata[0]}
+    set untied  {}
+  }
+  shift {
+    # Shift mode creates scan_clk alone and times every scan port on it, so
+    # one chain's input and output and scan_en are compared on scan_clk.
+    set clock   scan_clk
+    set inputs  {scan_in[0] scan_en}
+    set outputs {scan_out[0]}
+
+    # The kit's clock gate has an unconditional rise arc from CLK to GCLK
+    # and fall arcs under ENA + SE. With test_mode tied, SE is 1 and the
+    # timer drops the rise arc, so no rising flop behind a gate is clocked.
+    # The layout is therefore read with test_mode free. Shift defines
+    # scan_clk alone, so the test clock muxes still pass only scan_clk.
+    set untied  {test_mode}
+  }
+  default {
+    error "check_views: no ports for mode $mode"
+  }
+}
 
 # Both readings use the same clock, slew and load, so they differ only by
 # table interpolation and by the merging of many endpoints into one arc,
@@ -25,9 +50,10 @@ set port_load_ff 4.0
 
 set failures 0
 set passes   0
+set skipped  0
 
 proc result {name ok figure} {
-  puts [format "%-26s %-4s %s" $name [expr {$ok ? "pass" : "FAIL"}] $figure]
+  puts [format "%-34s %-4s %s" $name [expr {$ok ? "pass" : "FAIL"}] $figure]
   if {$ok} {
     incr ::passes
   } else {
@@ -35,12 +61,17 @@ proc result {name ok figure} {
   }
 }
 
+proc not_compared {name reason} {
+  puts [format "%-34s %s" $name "not compared: $reason"]
+  incr ::skipped
+}
+
 proc finish {} {
-  puts "check-views timing $::corner: $::passes passed, $::failures failed"
+  puts "check-views timing $::view: $::passes passed, $::failures failed, $::skipped not compared"
   exit [expr {$::failures ? 1 : 0}]
 }
 
-# Worst slack of the paths through one port, or an error if none is timed
+# Worst slack of the paths through one port, empty if none is timed
 proc port_slack {port delay_type} {
   if {[get_property [get_ports $port] direction] eq "input"} {
     set paths [find_timing_paths -from [get_ports $port] -path_delay $delay_type -group_path_count 1]
@@ -48,35 +79,39 @@ proc port_slack {port delay_type} {
     set paths [find_timing_paths -to [get_ports $port] -path_delay $delay_type -group_path_count 1]
   }
   if {[llength $paths] == 0} {
-    error "no $delay_type path through $port"
+    return ""
   }
   return [get_property [lindex $paths 0] slack]
 }
 
 # Setup and hold requirements at an input, clock-to-output at an output,
-# from a clock edge at the core_clk pin
+# from a clock edge at the mode's clock pin. An arc without a timed path
+# is left empty.
 proc port_figures {ports period} {
   set figures {}
   foreach port $ports {
+    if {[llength [get_ports -quiet $port]] != 1} {
+      error "no port $port"
+    }
     set late  [port_slack $port max]
     set early [port_slack $port min]
     if {[get_property [get_ports $port] direction] eq "input"} {
-      dict set figures "$port setup" [expr {$period - $late}]
-      dict set figures "$port hold"  [expr {-$early}]
+      dict set figures "$port setup" [expr {$late eq "" ? "" : $period - $late}]
+      dict set figures "$port hold"  [expr {$early eq "" ? "" : -$early}]
     } else {
-      dict set figures "$port max" [expr {$period - $late}]
+      dict set figures "$port max" [expr {$late eq "" ? "" : $period - $late}]
       dict set figures "$port min" $early
     }
   }
   return $figures
 }
 
-# Port delays of 0 ps on core_clk, so that the slack of a port path is its
-# own arc, and no uncertainty
+# Port delays of 0 ps on the mode's clock, so that the slack of a port path
+# is its own arc, and no uncertainty
 proc port_context {inputs outputs} {
   set_clock_uncertainty 0 [all_clocks]
-  set_input_delay  0 -clock core_clk [get_ports $inputs]
-  set_output_delay 0 -clock core_clk [get_ports $outputs]
+  set_input_delay  0 -clock $::clock [get_ports $inputs]
+  set_output_delay 0 -clock $::clock [get_ports $outputs]
   set_load $::port_load_ff [get_ports $outputs]
 }
 
@@ -87,7 +122,7 @@ proc port_context {inputs outputs} {
 # The model is read before the netlist, whose module of the same name would
 # otherwise take the wrapper's instance.
 if {[catch {read_liberty $model} message] || [llength [get_lib_cells -quiet */$design]] != 1} {
-  result "liberty $corner" 0 "cannot read $design from $model: $message"
+  result "liberty $view" 0 "cannot read $design from $model: $message"
   finish
 }
 set cell [lindex [get_lib_cells */$design] 0]
@@ -111,7 +146,7 @@ while {[$ports has_next]} {
 $ports finish
 
 file mkdir $out_dir
-set wrapper [file join $out_dir view_top_$corner.v]
+set wrapper [file join $out_dir view_top_$view.v]
 set file [open $wrapper w]
 puts $file "module view_top ([join $names {, }]);"
 puts $file [join $declarations \n]
@@ -121,19 +156,27 @@ close $file
 
 read_verilog $wrapper
 link_design view_top
+# A view written for another mode or corner still links, so its library
+# name is held to the file's.
 set linked [get_property [get_cells u_block] liberty_cell]
-result "liberty $corner" [expr {$linked ne "NULL"}] "[get_full_name $cell], [llength $names] ports"
+set library [get_name [$cell liberty_library]]
+result "liberty $view" [expr {$linked ne "NULL" && $library eq "${design}_$view"}] \
+  "$library/[get_name $cell], [llength $names] ports"
 
-# The core_clk period of the hand-off constraints. The pin clock is
+# The clock period of the mode's hand-off constraints. The pin clock is
 # propagated, so the model's own tree stays in its arcs.
-set file [open $views/${design}_func.sdc]
-set constraints [read $file]
-close $file
-if {![regexp {create_clock -name core_clk -period ([0-9.]+)} $constraints -> period]} {
-  result "constraints $corner" 0 "no core_clk in $views/${design}_func.sdc"
+set constraints_file $views/${design}_$mode.sdc
+if {[catch {open $constraints_file} file]} {
+  result "constraints $view" 0 $file
   finish
 }
-create_clock -name core_clk -period $period [get_ports core_clk]
+set constraints [read $file]
+close $file
+if {![regexp "create_clock -name $clock -period (\[0-9.\]+)" $constraints -> period]} {
+  result "constraints $view" 0 "no $clock in $constraints_file"
+  finish
+}
+create_clock -name $clock -period $period [get_ports $clock]
 set_propagated_clock [all_clocks]
 port_context $inputs $outputs
 
@@ -145,7 +188,7 @@ foreach line [split $constraints \n] {
   }
 }
 if {[catch {port_figures [concat $inputs $outputs] $period} from_model]} {
-  result "liberty $corner" 0 $from_model
+  result "liberty $view" 0 $from_model
   finish
 }
 
@@ -153,7 +196,13 @@ if {[catch {port_figures [concat $inputs $outputs] $period} from_model]} {
 # Routed netlist with its parasitics and constraints
 # ----------------------------------------------------------------------------
 
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+# The corner's cell libraries, as the Makefile exports them
+set cell_libs [string toupper $corner]_LIB_FILES
+if {![info exists ::env($cell_libs)] || [llength $::env($cell_libs)] == 0} {
+  result "link $view" 0 "no $cell_libs"
+  finish
+}
+foreach lib [concat $::env($cell_libs) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_verilog $views/$design.v
@@ -188,7 +237,7 @@ foreach instance [get_cells *] {
     dict incr unresolved $master
   }
 }
-result "link $corner" [expr {[dict size $unresolved] == 0 && $timed > 0}] \
+result "link $view" [expr {[dict size $unresolved] == 0 && $timed > 0}] \
   "$timed timed instances ($macros macros), $physical_count physical-only, [tcl::mathop::+ 0 {*}[dict values $unresolved]] unresolved [lrange [dict keys $unresolved] 0 3]"
 
 read_spef $views/$design.spef
@@ -210,26 +259,39 @@ if {[regexp {Found (\d+) unannotated drivers(.*)Found (\d+) partially unannotate
       incr dangling
     }
   }
-  result "parasitics $corner" [expr {[llength $loaded] == 0}] \
+  result "parasitics $view" [expr {[llength $loaded] == 0}] \
     "[llength $loaded] loaded drivers without full parasitics [lrange $loaded 0 3], $dangling without a load"
 } else {
-  result "parasitics $corner" 0 "unread annotation report: [string range [string trim $annotation] 0 200]"
+  result "parasitics $view" 0 "unread annotation report: [string range [string trim $annotation] 0 200]"
+}
+
+# Ports that the mode's constraints tie to a constant
+set case_line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]}
+set held {}
+foreach {-> value port} [regexp -all -inline -line $case_line $constraints] {
+  dict set held $port $value
 }
 
 # The hand-off constraints without their port delays, which the timer
-# cannot replace once they name a reference pin
-set filtered [file join $out_dir ${design}_func_clocks_$corner.sdc]
+# cannot replace once they name a reference pin, and without the mode's
+# untied case analysis
+set filtered [file join $out_dir ${design}_${mode}_clocks_$corner.sdc]
 set file [open $filtered w]
 foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_(input|output)_delay\s} $line]} {
-    puts $file $line
+  if {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+    continue
   }
+  if {[regexp $case_line $line -> value port] && $port in $untied} {
+    puts [format "%-34s %s" "constraints $view" "$port untied in the layout reading"]
+    continue
+  }
+  puts $file $line
 }
 close $file
 read_sdc $filtered
 port_context $inputs $outputs
 if {[catch {port_figures [concat $inputs $outputs] $period} from_layout]} {
-  result "layout $corner" 0 $from_layout
+  result "layout $view" 0 $from_layout
   finish
 }
 
@@ -237,11 +299,22 @@ if {[catch {port_figures [concat $inputs $outputs] $period} from_layout]} {
 # Agreement
 # ----------------------------------------------------------------------------
 
+# An arc missing on both sides is only accepted at a held port
 dict for {item layout_ps} $from_layout {
   set model_ps [dict get $from_model $item]
-  set difference [expr {$model_ps - $layout_ps}]
-  result "$corner [lindex $item 0] [lindex $item 1]" [expr {abs($difference) <= $tolerance_ps}] \
-    [format "liberty %7.1f ps, layout %7.1f ps, difference %+6.1f ps" $model_ps $layout_ps $difference]
+  set name "$view [lindex $item 0] [lindex $item 1]"
+  if {$model_ps ne "" && $layout_ps ne ""} {
+    set difference [expr {$model_ps - $layout_ps}]
+    result $name [expr {abs($difference) <= $tolerance_ps}] \
+      [format "liberty %7.1f ps, layout %7.1f ps, difference %+6.1f ps" $model_ps $layout_ps $difference]
+  } elseif {$model_ps eq "" && $layout_ps eq "" && [dict exists $held [lindex $item 0]]} {
+    not_compared $name "held at [dict get $held [lindex $item 0]] by set_case_analysis, so neither liberty nor layout times it"
+  } else {
+    set figures [lmap value [list $model_ps $layout_ps] {
+      expr {$value eq "" ? "none" : [format "%.1f ps" $value]}
+    }]
+    result $name 0 "liberty [lindex $figures 0], layout [lindex $figures 1]"
+  }
 }
 
 finish

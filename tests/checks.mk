@@ -133,17 +133,23 @@ VIEW_CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 VIEW_ENV = DESIGN=$(DESIGN) VIEWS=$(VIEWS) VIEW_LIB_DIR=$(VIEW_LIB_DIR) VIEW_OUT=$(VIEW_OUT) \
            MACROS="$(MACROS)" MACRO_LIBS="$(MACRO_SLOW_LIBS)" CELL_LEFS="$(VIEW_CELL_LEFS)"
 
+# Every mode and corner of make views, one timer session each. The script
+# takes the corner's cell libraries from the lists that the Makefile exports.
 check-views:
 	@mkdir -p $(VIEW_OUT)
 	@status=0; \
 	$(PYTHON) scripts/check_views.py --lef $(VIEW_LEF) --gds $(VIEW_GDS) \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(VIEW_TECH_LEF) --design design.json || status=1; \
-	$(VIEW_ENV) CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
-	  > $(VIEW_OUT)/timing_slow.log 2>&1 || status=1; \
-	grep -v '^Warning' $(VIEW_OUT)/timing_slow.log; \
-	$(VIEW_ENV) CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
-	  > $(VIEW_OUT)/timing_fast.log 2>&1 || status=1; \
-	grep -v '^Warning' $(VIEW_OUT)/timing_fast.log; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_OUT)/timing_$${mode}_$$corner.log; \
+	    $(VIEW_ENV) MODE=$$mode CORNER=$$corner $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -v '^Warning' $$log; \
+	    grep -q '^check-views timing' $$log || \
+	      { status=1; echo "check-views timing $${mode}_$$corner: FAIL, the session stopped before its summary"; }; \
+	  done; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
