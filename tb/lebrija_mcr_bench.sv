@@ -337,7 +337,7 @@ module lebrija_mcr_bench
           model.cfg_grant_end = c1 + 7;
           cfg_effect_at    = c1 + 2;
           hold_port(R_CFG, P_AXI, c1 + 4);
-          hold_port(R_CFG, P_ING, c1 + 3);
+          hold_port(R_CFG, P_ING, c1 + 4);
         end else begin
           model.cfg_reset_release();
           cfg_orphan_until = k + 8;
@@ -1778,6 +1778,290 @@ module lebrija_mcr_bench
   endtask
 
   // ==========================================================================
+  // Test: ing_ready at the edges of each reset
+  // ==========================================================================
+
+  bit        ready_watch;
+  bit        ready_at [longint];
+  bit [15:0] burst_handle [$];
+  int        burst_dest [$];
+
+  always @(negedge core_clk) if (ready_watch) ready_at[edge_count + 1] = (ing_ready === 1'b1);
+
+  task automatic ready_tables();
+    axi_write(ADDR_CONTEXT_BASE, {1'b1, 11'b0, ctx_pasid(0)});
+    for (int d = 0; d < 16; d++) axi_write(ADDR_GROUP_BASE + 12'(4 * (G_SPREAD + d)), {16'b0, 16'b1 << d});
+  endtask
+
+  // One descriptor per destination in turn. Two such bursts into a drained
+  // block put at most two copies in any slice, and its lookup stage 1 holds
+  // two even while a full clear owns the cache port, so the fan-out never
+  // stalls and ing_ready stays high unless a reset lowers it.
+  task automatic offer_burst(int count);
+    desc_t d;
+    for (int i = 0; i < count; i++) begin
+      d = make_desc(G_SPREAD + i % 16, ctx_pasid(0), pool_page(i % 16), (i + 1) % 16);
+      burst_handle.push_back(d[HANDLE_MSB:HANDLE_LSB]);
+      burst_dest.push_back(i % 16);
+      ingress.push(d);
+    end
+  endtask
+
+  function automatic int burst_at(longint e);
+    foreach (burst_handle[i]) begin
+      if (ingress.accept_edge_of.exists(burst_handle[i]) && ingress.accept_edge_of[burst_handle[i]] == e) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic string edge_name(longint e, longint base, string base_name);
+    if (e == base) return base_name;
+    if (base_name == "edge 1" && e > base) return $sformatf("edge %0d", e - base + 1);
+    if (e < base) return $sformatf("%s - %0d", base_name, base - e);
+    return $sformatf("%s + %0d", base_name, e - base);
+  endfunction
+
+  task automatic expect_ready(longint from, longint to, bit level, longint base, string base_name);
+    longint first = -1;
+    int     wrong = 0;
+    string  seen;
+    string  wanted;
+    for (longint e = from; e <= to; e++) begin
+      if (!ready_at.exists(e) || ready_at[e] != level) begin
+        if (first < 0) first = e;
+        wrong++;
+      end
+    end
+    if (first < 0) return;
+    if (!ready_at.exists(first)) seen = "not sampled";
+    else if (ready_at[first]) seen = "high";
+    else seen = "low";
+    if (level) wanted = "high";
+    else wanted = "low";
+    model.error($sformatf("ing_ready %s at edge %0d (%s), expected %s; wrong at %0d of the %0d edges from %s to %s",
+                          seen, first, edge_name(first, base, base_name), wanted, wrong, to - from + 1,
+                          edge_name(from, base, base_name), edge_name(to, base, base_name)));
+  endtask
+
+  task automatic expect_copy(int i, bit [1:0] err, string what);
+    bit [15:0] h    = burst_handle[i];
+    int        dest = err == ERROR_UNMAPPED ? (burst_dest[i] + 1) % 16 : burst_dest[i];
+    if (!sink.error_of.exists({h, 4'(dest)}))
+      model.error($sformatf("%s (handle %h) left no beat at port %0d", what, h, dest));
+    else if (sink.error_of[{h, 4'(dest)}] != int'(err))
+      model.error($sformatf("%s (handle %h) left with copy_error %0d, expected %0d", what, h,
+                            sink.error_of[{h, 4'(dest)}], err));
+  endtask
+
+  task automatic expect_burst_accept(longint e, string what, output int i);
+    i = burst_at(e);
+    if (i < 0) model.error($sformatf("no descriptor accepted at edge %0d (%s) although ing_valid was high", e, what));
+  endtask
+
+  // First edge from the release on at which ing_ready is high
+  task automatic ready_rise(longint released, output longint rise);
+    while (ing_ready !== 1'b1 && edge_count < released + 310) next_edge();
+    settle(1);
+    rise = released;
+    while (rise <= edge_count && !(ready_at.exists(rise) && ready_at[rise])) rise++;
+    if (rise - released > 300)
+      model.error($sformatf("ing_ready still low %0d core cycles after the release", rise - released));
+  endtask
+
+  task automatic new_burst(int count);
+    burst_handle.delete();
+    burst_dest.delete();
+    offer_burst(count);
+  endtask
+
+  // Edge 1 is k + 1. Descriptors accepted at edges 1 and 2 are dropped.
+  task automatic ready_core_reset();
+    longint k;
+    longint r;
+    longint rise;
+    int     i;
+
+    model.phase = "ready_resets core_rst_n";
+    drain();
+    new_burst(16);
+    settle(4);
+    k = edge_count;
+    want_core_rst_n = 0;
+    settle(16);
+    r = edge_count;
+    want_core_rst_n = 1;
+    ready_rise(r + 1, rise);
+    $display("FIGURE ready_after_core_release_cycles %0d", rise - (r + 1));
+    drain();
+
+    expect_ready(k - 2, k + 2, 1'b1, k + 1, "edge 1");
+    expect_ready(k + 3, rise - 1, 1'b0, k + 1, "edge 1");
+    if (rise - (r + 1) < 256)
+      model.error($sformatf("ing_ready rose %0d core cycles after the release, before every cache could be cleared",
+                            rise - (r + 1)));
+    for (int e = 1; e <= 2; e++) begin
+      expect_burst_accept(k + e, $sformatf("edge %0d", e), i);
+      if (i >= 0 && sink.first_beat_edge.exists(burst_handle[i]))
+        model.error($sformatf("descriptor accepted at edge %0d (handle %h) left a beat, but core_rst_n drops it",
+                              e, burst_handle[i]));
+    end
+    expect_burst_accept(rise, "first edge with ing_ready high after the release", i);
+    if (i >= 0) expect_copy(i, ERROR_NONE, "descriptor offered across the release");
+    model.phase = "";
+  endtask
+
+  // T is the first core_clk edge after cfg_clk edge 2. The descriptors
+  // accepted at T - 1 and T leave the input register while the tables still
+  // hold their old contents, and their copies enter as ABORTED.
+  task automatic ready_cfg_reset(int phase, bit long_reset);
+    longint k;
+    longint t;
+    longint r;
+    longint release_cfg;
+    longint rise;
+    int     i;
+
+    model.phase = long_reset ? "ready_resets long cfg_rst_n" : $sformatf("ready_resets cfg_rst_n phase %0d", phase);
+    drain();
+    while (((edge_count + 4 - sync_edge) % 2) != phase) next_edge();
+    new_burst(16);
+    settle(4);
+    k = edge_count;
+    t = own_after(1, k) + 3;
+    want_cfg_rst_n = 0;
+    settle(long_reset ? 340 : 32);
+    r = edge_count;
+    release_cfg = own_after(1, r);
+    want_cfg_rst_n = 1;
+    settle(1);
+
+    // Tables are written again while the caches clear, except after the
+    // long reset, whose first descriptors must find them clear
+    if (!long_reset) ready_tables();
+    ready_rise(r + 1, rise);
+    if (long_reset) begin
+      settle(20);
+      ready_tables();
+      $display("FIGURE ready_after_long_cfg_release_cycles %0d", rise - (r + 1));
+    end else begin
+      $display("FIGURE ready_after_cfg_assert_cycles_phase%0d %0d", phase, rise - (k + 1));
+    end
+    drain();
+
+    expect_ready(k - 2, t, 1'b1, t, "T");
+    expect_ready(t + 1, rise - 1, 1'b0, t, "T");
+    if (!long_reset && rise < t + 256)
+      model.error($sformatf("ing_ready rose at T + %0d, before every cache could be cleared", rise - t));
+    if (long_reset && rise < release_cfg + 3)
+      model.error($sformatf("ing_ready rose at edge %0d, before the first core_clk edge after cfg_clk edge 2 of the release (edge %0d)",
+                            rise, release_cfg + 3));
+    expect_burst_accept(t - 1, "T - 1", i);
+    if (i >= 0) expect_copy(i, ERROR_ABORTED, "descriptor accepted at T - 1");
+    expect_burst_accept(t, "T", i);
+    if (i >= 0) expect_copy(i, ERROR_ABORTED, "descriptor accepted at T");
+    expect_burst_accept(rise, "first edge with ing_ready high after the release", i);
+    if (i >= 0 && long_reset) expect_copy(i, ERROR_UNMAPPED, "descriptor accepted with the tables still clear");
+    model.phase = "";
+  endtask
+
+  // xlat_rst_n with a descriptor offered at every edge across the assertion.
+  // X2 is xlat_clk edge 2. ing_ready has no port edge for this reset and
+  // falls through STATUS.ready once the full clear has started, so with no
+  // invalidation in progress the first edge without a transfer is X2 + 12 or
+  // X2 + 13. It rises 277 or 278 core cycles after xlat_clk edge 1 whatever
+  // the length of the reset, so it is high again before a long reset ends.
+  localparam int XLAT_FALL_FIRST = 12;
+  localparam int XLAT_FALL_LAST  = 13;
+  localparam int XLAT_RISE_FIRST = 277;
+  localparam int XLAT_RISE_LAST  = 278;
+  localparam int XLAT_RISE_LIMIT = 300;
+  localparam int XLAT_SETTLED    = 16;
+
+  task automatic ready_xlat_reset(int phase, bit long_reset);
+    longint k;
+    longint x1;
+    longint x2;
+    longint r;
+    longint release_x2;
+    longint fall;
+    longint rise;
+    longint latest;
+    int     i;
+
+    model.phase = long_reset ? "ready_resets long xlat_rst_n" : $sformatf("ready_resets xlat_rst_n phase %0d", phase);
+    drain();
+    while (((edge_count + 4 - sync_edge) % 4) != phase) next_edge();
+    new_burst(32);
+    settle(4);
+    k  = edge_count;
+    x1 = own_after(2, k);
+    x2 = x1 + 4;
+    want_xlat_rst_n = 0;
+    settle(long_reset ? 340 : 64);
+    r = edge_count;
+    release_x2 = own_after(2, r) + 4;
+    want_xlat_rst_n = 1;
+
+    // Long enough for a late rise and the settled window behind it
+    latest = x1 + XLAT_RISE_LIMIT;
+    if (release_x2 > latest) latest = release_x2;
+    while (edge_count < latest + XLAT_SETTLED + 2) next_edge();
+    drain();
+
+    // Fall and rise as sampled
+    fall = k - 2;
+    while (fall <= edge_count && ready_at.exists(fall) && ready_at[fall]) fall++;
+    rise = fall;
+    while (rise <= edge_count && !(ready_at.exists(rise) && ready_at[rise])) rise++;
+    $display("FIGURE ready_xlat_fall_after_x2_%s %0d", long_reset ? "long" : $sformatf("phase%0d", phase), fall - x2);
+    $display("FIGURE ready_xlat_rise_after_x1_%s %0d", long_reset ? "long" : $sformatf("phase%0d", phase), rise - x1);
+
+    // High and accepting until the clear can have started
+    expect_ready(k - 2, x2 + XLAT_FALL_FIRST - 1, 1'b1, x2, "X2");
+    for (longint e = k - 2; e < fall && e < x2 + XLAT_FALL_LAST; e++)
+      expect_burst_accept(e, edge_name(e, x2, "X2"), i);
+
+    // Low from the fall, high again once the clear is over
+    if (fall > x2 + XLAT_FALL_LAST)
+      model.error($sformatf("ing_ready high at every edge from X2 - %0d to X2 + %0d, although the full clear has started by then",
+                            x2 - (k - 2), XLAT_FALL_LAST));
+    else if (rise > edge_count)
+      model.error($sformatf("ing_ready low from X2 + %0d to the end of the run", fall - x2));
+    else begin
+      if (rise < x1 + XLAT_RISE_FIRST || rise > x1 + XLAT_RISE_LAST)
+        model.error($sformatf("ing_ready rose at xlat edge 1 + %0d, expected + %0d or + %0d when the full clear ends",
+                              rise - x1, XLAT_RISE_FIRST, XLAT_RISE_LAST));
+      if (rise > x1 + XLAT_RISE_LIMIT)
+        model.error($sformatf("ing_ready still low %0d core cycles after xlat edge 1", rise - x1));
+      expect_ready(rise, (rise > release_x2 ? rise : release_x2) + XLAT_SETTLED, 1'b1, x2, "X2");
+      expect_burst_accept(rise, "first edge with ing_ready high after the clear", i);
+    end
+
+    // Every descriptor accepted once and translated as usual
+    foreach (burst_handle[j]) begin
+      if (!ingress.accept_edge_of.exists(burst_handle[j]))
+        model.error($sformatf("descriptor %0d of the burst (handle %h) was never accepted", j, burst_handle[j]));
+      else
+        expect_copy(j, ERROR_NONE, "descriptor offered across xlat_rst_n");
+    end
+    model.phase = "";
+  endtask
+
+  task automatic test_ready_resets();
+    power_up();
+    ready_tables();
+    xlat.lat_min = 1;
+    xlat.lat_max = 4;
+    ready_watch = 1;
+    ready_core_reset();
+    for (int phase = 0; phase < 2; phase++) ready_cfg_reset(phase, 1'b0);
+    ready_cfg_reset(0, 1'b1);
+    for (int phase = 0; phase < 4; phase++) ready_xlat_reset(phase, 1'b0);
+    ready_xlat_reset(0, 1'b1);
+    ready_watch = 0;
+  endtask
+
+  // ==========================================================================
   // Test: everything at random
   // ==========================================================================
 
@@ -1895,6 +2179,7 @@ module lebrija_mcr_bench
       "axi":          test_axi();
       "tables":       test_tables();
       "resets":       test_resets();
+      "ready_resets": test_ready_resets();
       "random":       test_random();
       "queues":       test_queues();
       "caches":       test_caches();

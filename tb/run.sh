@@ -22,6 +22,7 @@ runs=(
   "+test=queues +seed=9"
   "+test=caches +seed=10"
   "+test=protocol +seed=11"
+  "+test=ready_resets +seed=12"
 )
 
 if [ $# -gt 0 ]; then
