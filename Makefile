@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate check-clocks picture clean FORCE
+.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -120,7 +120,7 @@ $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/floorplan.tcl f
 $(eval $(call layout_stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl))
 $(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl))
 $(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
-$(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl flow/hold_surplus.tcl))
+$(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl flow/port_clocks.tcl flow/clock_eco.tcl flow/hold_surplus.tcl))
 $(eval $(call layout_stage,finish,7_final,$(BUILD)/6_eco.odb,flow/finish.tcl))
 
 # ----------------------------------------------------------------------------
@@ -201,6 +201,17 @@ check-clocks: $(BUILD)/7_final.odb
 	$(CHECK_ENV) DEF=$(BUILD)/7_final.def SPEF=$(VIEWS)/$(DESIGN).spef \
 	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1; \
 	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(REPORTS)/check_clocks.log; exit $$status
+
+# Earliest and latest registers of a clock at one corner, with their branches
+# and crossing partners
+RECORD_DEF    ?= $(BUILD)/7_final.def
+RECORD_SPEF   ?= $(VIEWS)/$(DESIGN).spef
+RECORD_CORNER ?= slow
+RECORD_OUT    ?= $(REPORTS)/clock_record_$(RECORD_CORNER).txt
+clock-record:
+	$(CHECK_ENV) DEF=$(RECORD_DEF) SPEF=$(RECORD_SPEF) SDC=$(FUNC_SDC) CHECK_CORNER=$(RECORD_CORNER) \
+	  $(OPENROAD) -exit scripts/clock_record.tcl > $(RECORD_OUT) 2>&1; \
+	  status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|license' $(RECORD_OUT); exit $$status
 
 # Pictures of a stage, from its DEF
 PICTURE_STAGE ?= 3_place

@@ -3,8 +3,14 @@
 # Dividers at the root, insertion delay to target
 # ============================================================================
 
-# Mean insertion delay at the slow corner, from the core_clk port, in ps
-set insertion_target {core_clk 380 cfg_clk 450 xlat_clk 450}
+# Mean insertion delay at the slow corner, from the core_clk port, in ps.
+# The specification's targets are 380 and 450 ps, each within 20 ps. cfg_clk
+# is balanced on the early side of its band: its configuration tables and
+# update registers launch into core_clk registers that must lie within 60 ps
+# of them and within 60 ps of core_clk's earliest registers. With cfg_clk
+# at 458.5 ps in run 18, the update index registers stood at 466 ps and
+# their readers could not be delayed far enough.
+set insertion_target {core_clk 380 cfg_clk 445 xlat_clk 450}
 set insertion_slack  10
 
 # Pad buffers take the tree's own flavour. LVT pads behind the divided muxes
@@ -198,6 +204,21 @@ foreach pair $divider_path {
       default { set size BUFx6f }
     }
     replace_cell [$inst getName] ${size}_ASAP7_75t_$fast
+  }
+}
+
+# The other flops of a divider take div_sync at the root's early edge as
+# well, so they get the same strong SLVT flop. Left at SDFHx1 RVT, the
+# quarter-rate counter's second flop missed setup from div_sync by 4.6 ps
+# once cfg_clk was balanced 5 ps earlier, since its clock then came earlier
+# too.
+set sized [lmap pair $divider_path { lindex $pair 0 }]
+dict for {name flops} $divider_flops {
+  foreach flop $flops {
+    if {$flop ni $sized && [string match SDFH* [[$flop getMaster] getName]]} {
+      replace_cell [$flop getName] SDFHx4_ASAP7_75t_$fast
+      lappend sized $flop
+    }
   }
 }
 

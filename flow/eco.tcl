@@ -12,9 +12,13 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_stage_timing 6_eco_start
 
-# Port registers that routing left late get faster clock cells, ahead of the
-# repair rounds, which then see the new clock arrivals
+# core_clk's spread and crossing skew, then port registers that routing
+# left late, get other flavours of their clock cells, ahead of the repair
+# rounds, which then see the new clock arrivals
 source $flow_dir/port_eco.tcl
+source $flow_dir/port_clocks.tcl
+source $flow_dir/clock_eco.tcl
+trim_clock_spread
 speed_late_port_clocks
 source $flow_dir/hold_surplus.tcl
 trim_hold_surplus

@@ -28,7 +28,14 @@ proc trim_hold_surplus {} {
 
   set chosen {}
   foreach end $ends {
-    set pin [get_pins $end]
+    # An output port can end a path too
+    set pin [get_pins -quiet $end]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $end]
+    }
+    if {![llength $pin]} {
+      continue
+    }
     set hold [get_property $pin slack_min]
     if {![string is double -strict $hold] || $hold <= $::surplus_keep} {
       continue

@@ -163,7 +163,10 @@ proc trim_port_clocks {root_net} {
 
 # Delay buffers ahead of the clock pins of one leaf net's members, in groups
 # of neighbours no larger than delay_group, each buffer at its group's centre
-proc delay_clock_pins {members tag} {
+proc delay_clock_pins {members tag {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::port_delay
+  }
   set placed {}
   foreach member $members {
     set box [[lindex $member 0] getBBox]
@@ -185,7 +188,7 @@ proc delay_clock_pins {members tag} {
     }
     set count [llength $pins]
     set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-    insert_buffer -load_pins $pins -buffer_cell $::port_delay -buffer_name $tag \
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $tag \
       -net_name ${tag}_net -location $location
   }
   return $groups
@@ -198,19 +201,15 @@ proc delay_clock_pins {members tag} {
 # The divided clocks' insertion target lies 70 ps after core_clk's, and the
 # registers at the two ends of a crossing may differ by 60 ps at most. So
 # core_clk registers on crossing paths are delayed until they lie no more
-# than crossing_reach before the mean of the divided clock they meet. Port
-# registers among them stay within port_room after core_clk's mean, since
-# sign-off holds them to 33 ps of it and routing added 12 ps to one of them.
+# than crossing_reach before the latest register of a divided clock that
+# they meet. Port registers among them stay within port_room after core_clk's
+# mean, since sign-off holds them to 33 ps of it and routing added 12 ps to
+# one of them: in runs 12 to 16 the ingress port registers that met the
+# cfg_clk reset synchronizer were lifted from about the mean to 26 ps after
+# it, and routing left them 36 to 42 ps after it, beyond sign-off's port band.
 set crossing_reach  48
 set port_room       14
-
-# A delay buffer adds about this much at the slow corner. A port register
-# that it would take beyond port_room stays where it is: in runs 12 to 16 the
-# ingress port registers that met the cfg_clk reset synchronizer were lifted
-# from about the mean to 26 ps after it, and routing left them 36 to 42 ps
-# after it, beyond sign-off's port band.
-set crossing_step   28
-set crossing_passes 4
+set crossing_passes 6
 
 # The registers at the far end of each core_clk register's crossing paths
 # are kept in ::crossing_partners, by name, with their clock and with "in"
@@ -219,7 +218,7 @@ set crossing_passes 4
 # registers that launch into the divided clocks, and 1,024 names nearly all.
 # Where a port or a macro stands at the far end, or the search stopped at
 # its count, ::crossing_at_mean holds the pair, and the divided clock's mean
-# counts. Only port registers take their floors from their partners.
+# counts.
 set crossing_path_count 1024
 
 proc find_crossing_registers {root_net} {
@@ -290,6 +289,8 @@ proc find_crossing_registers {root_net} {
 # ::crossing_at_mean holds the pair or a partner has no clock pin (a macro).
 proc crossing_floor {name divided floors times_name} {
   upvar 1 $times_name times
+  set ::floor_partner ""
+  set ::floor_partner_time -1e9
   set reach {}
   set clocks_seen {}
   if {[dict exists $::crossing_partners $name]} {
@@ -303,6 +304,10 @@ proc crossing_floor {name divided floors times_name} {
       if {$time ne ""} {
         lappend reach [expr {$time - $::crossing_reach}]
         lappend clocks_seen $clock
+        if {$time - $::crossing_reach > $::floor_partner_time} {
+          set ::floor_partner [list $partner $clock $time]
+          set ::floor_partner_time [expr {$time - $::crossing_reach}]
+        }
       }
     }
   }
@@ -314,6 +319,63 @@ proc crossing_floor {name divided floors times_name} {
   tcl::mathfunc::max {*}$reach
 }
 
+# Delay cells for the crossing registers, in order of their delay at the
+# slow corner behind a BUFx12f on three flop clock pins and 3 fF, in ps, as
+# the timer reads the kit's Liberty. A register is delayed by the cell that
+# brings it nearest above its floor, and a delay cell already in place is
+# swapped for the next one up or down the list, with no wire change. Up to
+# run 18 every step was a BUFx4 of about 28 ps: the readers of the cfg_clk
+# group table needed 407 ps at the slow corner and came out at 427 to 431
+# ps, 67.5 ps after core_clk's earliest register.
+set delay_ladder {
+  BUFx6f_ASAP7_75t_SL 15.8
+  BUFx4f_ASAP7_75t_SL 18.0
+  BUFx6f_ASAP7_75t_L  18.9
+  BUFx3_ASAP7_75t_SL  19.8
+  BUFx4f_ASAP7_75t_L  21.4
+  BUFx3_ASAP7_75t_L   23.6
+  BUFx6f_ASAP7_75t_R  23.9
+  BUFx4_ASAP7_75t_SL  25.2
+  BUFx4f_ASAP7_75t_R  27.2
+  BUFx2_ASAP7_75t_L   28.3
+  BUFx4_ASAP7_75t_L   29.6
+  BUFx3_ASAP7_75t_R   30.0
+  BUFx5_ASAP7_75t_R   32.1
+  BUFx2_ASAP7_75t_R   35.9
+  BUFx4_ASAP7_75t_R   37.7
+}
+
+# No crossing register is delayed beyond crossing_window after core_clk's
+# earliest register, which keeps it within the 60 ps of skew with room for
+# routing: from this estimate to the routed layout, core_clk's earliest
+# registers came 12 ps earlier and the delayed crossing registers 4 ps
+# earlier. One that lies less than crossing_slack before its floor stays.
+set crossing_window 46
+set crossing_slack  4
+
+# Nominal delay of a ladder cell, and the cell nearest a wanted delay within
+# a bound
+proc ladder_delay {cell} {
+  if {[dict exists $::delay_ladder $cell]} {
+    return [dict get $::delay_ladder $cell]
+  }
+  return ""
+}
+
+proc ladder_pick {want bound} {
+  set pick ""
+  dict for {cell delay} $::delay_ladder {
+    if {$delay > $bound} {
+      break
+    }
+    set pick $cell
+    if {$delay >= $want} {
+      break
+    }
+  }
+  return $pick
+}
+
 proc trim_crossing_clocks {root_net} {
   set block [ord::get_db_block]
   set crossing [find_crossing_registers $root_net]
@@ -322,6 +384,8 @@ proc trim_crossing_clocks {root_net} {
     dict set port_names [plain_name [[lindex $register 0] getName]] 1
   }
 
+  set earliest [lindex [clock_spread core_clk] 1 0]
+  set ceiling [expr {$earliest + $::crossing_window}]
   for {set pass 0} {$pass <= $::crossing_passes} {incr pass} {
     estimate_parasitics -placement
     set core_mean [mean_clock_arrival core_clk slow]
@@ -330,24 +394,31 @@ proc trim_crossing_clocks {root_net} {
       dict set floors $clock [expr {[mean_clock_arrival $clock slow] - $::crossing_reach}]
     }
 
+    # Need and room of every crossing register, from its own partners
+    set partner_times {}
+    set needs {}
+    set rooms {}
     set early {}
+    set held 0
+    set held_names {}
+    set setters {}
     set worst 0.0
     set worst_name ""
-    set held 0
-    set partner_times {}
     dict for {name divided} $crossing {
+      set floor [crossing_floor $name $divided $floors partner_times]
+      dict set setters $name $::floor_partner
+      set top $ceiling
       if {[dict exists $port_names $name]} {
-        set floor [crossing_floor $name $divided $floors partner_times]
         set floor [expr {min($floor, $core_mean + $::port_room)}]
-      } else {
-        set floor [tcl::mathfunc::max {*}[lmap clock $divided { dict get $floors $clock }]]
+        set top [expr {$core_mean + $::port_room}]
       }
       set value [arrival_at [sta::find_pin $name/CLK] core_clk slow]
-      if {$value eq "" || $value >= $floor} {
+      if {$value eq ""} {
         continue
       }
-      if {[dict exists $port_names $name] && $value + $::crossing_step > $core_mean + $::port_room} {
-        incr held
+      dict set needs $name [expr {$floor - $value}]
+      dict set rooms $name [expr {$top - $value}]
+      if {$floor - $value <= $::crossing_slack} {
         continue
       }
       if {$floor - $value > $worst} {
@@ -358,21 +429,126 @@ proc trim_crossing_clocks {root_net} {
       set clock_pin [clock_pin_of $inst]
       dict lappend early [[$clock_pin getNet] getName] [list $inst $clock_pin]
     }
+
+    # A delay cell that drives crossing registers alone moves up or down the
+    # ladder, by the least need of its early loads or the least room of all
+    set swapped 0
+    set late 0
+    foreach inst [$block getInsts] {
+      set cell [[$inst getMaster] getName]
+      if {![string match crossing_clock_delay* [$inst getName]] || [ladder_delay $cell] eq ""} {
+        continue
+      }
+      set output [output_of $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set need -1e9
+      set room 1e9
+      set others 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set name [plain_name [[$iterm getInst] getName]]
+        if {![dict exists $needs $name]} {
+          incr others
+          continue
+        }
+        set need [expr {max($need, [dict get $needs $name])}]
+        set room [expr {min($room, [dict get $rooms $name])}]
+      }
+      if {$others || $room == 1e9} {
+        continue
+      }
+      set now [ladder_delay $cell]
+      if {$room < 0} {
+        set choice [ladder_pick -1 [expr {$now + $room}]]
+        incr late
+      } elseif {$need > $::crossing_slack} {
+        set choice [ladder_pick [expr {$now + $need}] [expr {$now + $room}]]
+      } else {
+        continue
+      }
+      if {$choice ne "" && $choice ne $cell} {
+        replace_cell [$inst getName] $choice
+        incr swapped
+        set net [[$output getNet] getName]
+        if {[dict exists $early $net]} {
+          dict unset early $net
+        }
+      }
+    }
+
+    # Early registers behind other cells get a delay cell of their own
     set count 0
-    dict for {net members} $early {
-      incr count [llength $members]
-    }
-    puts [format "crossing clocks pass %d: %d core_clk registers, %d early, worst %.1f ps at %s, %d port registers held" \
-      $pass [dict size $crossing] $count $worst $worst_name $held]
-    if {$pass == $::crossing_passes || !$count} {
-      break
-    }
     set buffers 0
     dict for {net members} $early {
-      incr buffers [delay_clock_pins $members crossing_clock_delay]
+      incr count [llength $members]
+      set need 0.0
+      set room 1e9
+      set kept {}
+      foreach member $members {
+        set name [plain_name [[lindex $member 0] getName]]
+        set need [expr {max($need, [dict get $needs $name])}]
+        set room [expr {min($room, [dict get $rooms $name])}]
+      }
+      set cell [ladder_pick $need $room]
+      if {$cell eq "" || [ladder_delay $cell] > $room} {
+        incr held [llength $members]
+        foreach member $members {
+          set name [plain_name [[lindex $member 0] getName]]
+          lappend held_names [list [dict get $needs $name] $name [dict get $setters $name]]
+        }
+        continue
+      }
+      incr buffers [delay_clock_pins $members crossing_clock_delay $cell]
     }
-    puts "crossing clocks pass $pass: $buffers delay buffers"
+    puts [format "crossing clocks pass %d: %d core_clk registers, %d early, worst %.1f ps at %s, ceiling %.1f ps, %d held, %d delay cells swapped (%d late), %d added" \
+      $pass [dict size $crossing] $count $worst $worst_name $ceiling $held $swapped $late $buffers]
+    if {$pass == $::crossing_passes || (!$buffers && !$swapped)} {
+      break
+    }
   }
+  foreach item [lrange [lsort -real -decreasing -index 0 $held_names] 0 9] {
+    lassign $item need name setter
+    puts [format "crossing clocks: %s held %.1f ps short of its floor, set by %s" $name $need $setter]
+  }
+  report_clock_spread core_clk
+}
+
+# Mean, earliest and latest register of a clock at the slow corner, from the
+# placement's estimate
+proc clock_spread {clock} {
+  estimate_parasitics -placement
+  set dividers [lmap name [dict keys $::divider_names] { plain_name $name }]
+  set values {}
+  set low {1e9 ""}
+  set high {-1e9 ""}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]] || [get_full_name $cell] in $dividers} {
+      continue
+    }
+    set value [arrival_at $pin $clock slow]
+    if {$value eq ""} {
+      continue
+    }
+    lappend values $value
+    if {$value < [lindex $low 0]} {
+      set low [list $value [get_full_name $cell]]
+    }
+    if {$value > [lindex $high 0]} {
+      set high [list $value [get_full_name $cell]]
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high [llength $values]
+}
+
+proc report_clock_spread {clock} {
+  lassign [clock_spread $clock] mean low high count
+  puts [format "clock spread %s: %d registers, mean %.1f ps, earliest %.1f (%s), latest %.1f (%s), spread %.1f ps" \
+    $clock $count $mean {*}$low {*}$high [expr {[lindex $high 0] - [lindex $low 0]}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -385,7 +561,10 @@ proc trim_crossing_clocks {root_net} {
 # the divided clocks, against a skew limit of 60 ps. Each leaf net whose
 # registers come early by more than leaf_band at the slow corner gets a copy
 # of its driver ahead of those registers. Port and crossing registers keep
-# their own trims.
+# their own trims. A band of 10 ps raised core_clk's mean by 3.5 ps, which
+# div_sync's budget, counted from that mean, paid in setup (run 21: -0.5 ps
+# in sign-off); the routed clock trim moves the leaves that routing leaves
+# early instead.
 set leaf_band   15
 set leaf_passes 2
 
@@ -462,10 +641,10 @@ proc trim_early_leaves {root_net clock skip} {
 # synchronizer's output were lifted by the crossing trims towards cfg_clk's
 # mean, 80 ps after core_clk's, and routing left five of them 36 to 42 ps
 # after core_clk's mean, beyond sign-off's port band of 33.3 ps. Port
-# registers now keep within port_room (crossing_step above), and the
-# divided-clock registers at the far end of their crossing paths come
-# partner_lead ahead of their own clock's mean instead, onto a net higher up
-# their own branch, behind the same gates. Sign-off's port band is 5% of a
+# registers now keep within port_room, and the divided-clock registers at the
+# far end of their crossing paths come partner_lead ahead of their own
+# clock's mean instead, onto a net higher up their own branch, behind the
+# same gates. Sign-off's port band is 5% of a
 # register's own period, 66.7 ps on cfg_clk and 133.3 ps on xlat_clk, and
 # cfg_clk's registers span 18 ps at the slow corner, so a partner that is a
 # port register itself, or one of its domain's earliest, stays within both
