@@ -71,12 +71,14 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-# Worst slack of the paths through one port, empty if none is timed
+# Worst slack of the paths through one port, empty if none is timed. The
+# paths are sorted across groups, since a port whose paths reach registers
+# of two clocks has a group for each.
 proc port_slack {port delay_type} {
   if {[get_property [get_ports $port] direction] eq "input"} {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay $delay_type -group_path_count 1]
+    set paths [find_timing_paths -from [get_ports $port] -path_delay $delay_type -group_path_count 1 -sort_by_slack]
   } else {
-    set paths [find_timing_paths -to [get_ports $port] -path_delay $delay_type -group_path_count 1]
+    set paths [find_timing_paths -to [get_ports $port] -path_delay $delay_type -group_path_count 1 -sort_by_slack]
   }
   if {[llength $paths] == 0} {
     return ""
