@@ -33,24 +33,26 @@ scan_clk   10 ns        Pin, chip test controller, shift only  not balanced
 ========== ============ ====================================== ==============
 
 The following table gives the insertion delay and skew that the project's
-clock check measured on the routed layout of the release run at the slow
-corner.
+clock check measured on the routed layout of release 1.2 (run 22).
 
-========== ============== ============== ==================================
-Clock      Target         Release run    Skew (target 60 ps)
-========== ============== ============== ==================================
-core_clk   380 ps         381.3 ps       67.5 ps
-cfg_clk    450 ps         455.4 ps       40.2 ps
-xlat_clk   450 ps         438.2 ps       14.3 ps
-Crossings                                45.9 ps
-========== ============== ============== ==================================
+========== ============ ============ ============ ============ ==================
+Clock      Target       Slow corner  Fast corner  Skew, slow   Skew, fast
+========== ============ ============ ============ ============ ==================
+core_clk   380 ps       380.0 ps     232.8 ps     51.3 ps      35.1 ps
+cfg_clk    450 ps       443.3 ps     281.1 ps     56.0 ps      33.9 ps
+xlat_clk   450 ps       438.2 ps     278.5 ps     10.6 ps      9.8 ps
+Crossings                                         53.9 ps      53.0 ps
+========== ============ ============ ============ ============ ==================
 
-The core_clk skew at the slow corner is above its target. Every port
-register lies within sign-off's band of its clock's mean (at most 24.4 ps
-from core_clk's, against 33.3 ps). The cfg_clk reset synchronizer's output
-and u_config_regs.control_hold are clocked about 31 ps ahead of cfg_clk's
-mean, so that the ingress registers that they meet stay near core_clk's.
-At the fast corner every figure meets its target.
+Skew and crossing skew meet the target of 60 ps at both corners. Every port
+register lies within sign-off's band of its clock's mean (at most 22.2 ps
+from core_clk's, against 33.3 ps, and 39.6 ps from cfg_clk's, against 66.7
+ps). The cfg_clk reset synchronizer's output and u_config_regs.control_hold,
+which the ingress ready register samples, are clocked about 40 ps ahead of
+cfg_clk's mean. cfg_clk is balanced on the early side of its band, so that
+the core_clk registers that read its tables lie within 60 ps of both
+domains, and its insertion is 6.7 ps below the 450 ps that a neighbour on
+the AXI4-Lite port is balanced to.
 
 1.2 Divider phase
 -----------------
@@ -330,16 +332,18 @@ neighbour and a multicycle relation to core_clk at the block. The setup and
 hold arcs hold the block's 5% derate, and the delay arcs take the chip's
 derate.
 
-The view check compared eight ports of the release run's views with the
-block's own timing of the same ports, at the slow and the fast corner (runs
-record "Hand-off views and power check", method; figures of the release run).
-Every compared arc agreed within 4.2 ps except ing_ready's clock-to-output,
-which leaves out the launch from the cfg_clk reset synchronizer and is 18.8 ps
-short at the slow corner and 33.8 ps at the fast one. With these views the
-chip must time ing_ready from that synchronizer as well, or take the longer
-figure from the block's own reports. The RTL now launches ing_ready from
-core_clk registers alone (specification, section 8.1), which removes that
-launch, but the view check has not yet been run on views built from it.
+The view check compares one port of each interface and direction in every
+view that ``make views`` writes, both modes at the slow, fast and typical
+corners, with the block's own timing of the same ports (runs record
+"Hand-off views and power check", section 8, run 22). ing_ready is now
+launched by core_clk registers alone (specification, section 8.1), and its
+clock-to-output agrees within 1.1 ps at every corner; in release 1.1 it was
+18.8 ps short at the slow corner and 33.8 ps at the fast one. Every compared
+arc agrees within 5.1 ps except axi_awaddr[2]'s hold requirement, which the
+functional views give 17.2 ps (slow) and 12.4 ps (typical) larger than the
+block's own timing, and 9.5 ps at the fast corner. That arc is pessimistic,
+so a chip timed from the views meets hold at the port with that much to
+spare. The check's tolerance is 10 ps, and the miss is listed as open.
 Earlier views (run 11) carried the layout tool's crosstalk margin in every arc
 and were 30 to 250 ps pessimistic.
 

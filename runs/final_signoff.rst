@@ -2,15 +2,16 @@
 Final sign-off run
 ==================
 
-The release layout was built and judged by one ``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout of commit 3770645, with 8
+Release 1.2 was built and judged by one ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 6711339, with 8
 threads for the flow and for sign-off. The make call went through
 synthesis, every layout stage to GDS and the views, the whole ``signoff
-run`` with ``--record``, and the project's checks, in 67 minutes. The layout
-is run 18's (the flow read the same figures at every stage as that run,
-record "Closure runs 12 to 18"). The verdict lines and the checks' summaries
-are in runs/final_signoff.txt, made from the make log by
-scripts/signoff_excerpt.sh, and the recorded figures in runs/signoff.csv.
+run`` with ``--record``, and the project's checks, in 71 minutes. The layout
+is run 22's (the flow read the same figures at every stage as that run,
+record "Clock plan: core_clk skew and the crossings"). The verdict lines and
+the checks' summaries are in runs/final_signoff.txt, made from the make log
+by scripts/signoff_excerpt.sh, and the recorded figures in runs/signoff.csv.
+Release 1.1 (commit 3770645, run 18) is given beside it.
 
 1. Verdict
 ==========
@@ -20,73 +21,82 @@ scripts/signoff_excerpt.sh, and the recorded figures in runs/signoff.csv.
   SIGNOFF PASS lebrija_mcr: 27 passed; not applicable: lock, frozen,
   antenna, rebuilt, levels, faults, record
 
-Every sign-off check passed. In this checkout the lock check had nothing to
-compare with; ``signoff lock`` in the working repository gave ``LOCK PASS``
-(no locked file missing or changed). The project's checks passed but the
-clock check's core_clk skew at the slow corner, which stands in
-signoff/pending with its four attempts:
+Every sign-off check passed, and the make call ended without error: every
+project check in it passed, the clock check at both corners included. In
+this checkout the lock check had nothing to compare with; ``signoff lock``
+in the working repository gave ``LOCK PASS`` (0 of 1 locked files missing or
+changed).
 
 ::
 
-  core_clk skew slow       FAIL 67.5 ps, limit 60
-  crossing skew slow       pass 45.9 ps over 1526 crossing paths, limit 60
+  core_clk skew slow       pass 51.3 ps, limit 60
+  crossing skew slow       pass 53.9 ps over 1518 crossing paths, limit 60
   check_clocks: fast corner met
-  Idle to full-load ratio: 11.9% (limit 15%)
-  SLVT share: 15.1% (limit 32%)
+  Idle to full-load ratio: 11.5% (limit 15%)
+  SLVT share: 14.9% (limit 32%)
   check_floorplan: PASS
   ir_estimate_pct   0.59 (limit 1.60) pass
   scan-check: PASS
-  0 failing runs          (benches: twelve runs, queue depth, clock gates)
+  0 failing runs          (benches: thirteen runs, queue depth, clock gates)
   PASS  xcheck rtl, PASS  xcheck netlist
 
-The make call itself ends with an error, since it fails on any failing
-project check.
+The view check is not part of ``make signoff``. Run on the same layout's
+views (record "Hand-off views and power check", section 8), it agrees on
+ing_ready within 1.1 ps and fails on axi_awaddr[2]'s hold requirement, which
+the views give 17.2 ps (slow) and 12.4 ps (typical) too large. That item
+stands in signoff/pending.
 
 2. Figures
 ==========
 
-The following table gives the main figures of the run.
+The following table gives the main figures of the run, with release 1.1's.
 
-=================================== ==========================================
-Figure                              Value
-=================================== ==========================================
-Synthesized cells                   84,715 (22,764 registers)
-Placed cells, fill and taps aside   100,911
-Die, core                           312.336 x 196.560 um, 310.176 x 194.400 um
-Setup slack, func SS / TT / FF      +7.3 / +90.3 / +133.4 ps
-Setup slack, shift SS / TT / FF     +492.2 / +554.0 / +587.5 ps
-Hold slack, worst (func and shift)  +8.9 ps (FF), +14.9 (TT), +25.6 (SS)
-Router markers, DRC deck            0, 0
-Static IR drop, VDD / VSS           1.84% / 1.88% (12.9 / 13.2 mV)
-Power in the IR analysis            178.4 mW, 145.0 mW of it macros
-Clock-pin slew at TT                37.6 ps (limit 60)
-Port-register skew, core_clk        24.4 ps SS, 18.1 ps TT, 15.1 ps FF (33.3)
-Port-register skew, cfg_clk         30.7 ps SS, 22.9 ps TT, 19.2 ps FF (66.7)
-Port-register skew, xlat_clk        8.7 ps SS, 7.0 ps TT, 5.8 ps FF (133.3)
-Insertion, core / cfg / xlat (SS)   381.3 / 455.4 / 438.2 ps (own check)
-Idle and full-load cell power       4.037 and 34.014 mW, 11.9%
-Coverage, lines / branches          99.6% / 98.9%
-Mutants caught, all / control       93.3% / 90.0%
-First copy, copy rate               9 cycles, 100%
-=================================== ==========================================
+=================================== ================================ ================================
+Figure                              Release 1.2 (run 22)             Release 1.1 (run 18)
+=================================== ================================ ================================
+Synthesized cells                   84,823 (84,715 logic, 22,764     84,715 (22,764 registers)
+                                    registers)
+Placed cells, fill and taps aside   100,829                          100,911
+Die, core                           312.336 x 196.560 um, same core  312.336 x 196.560 um
+Setup slack, func SS / TT / FF      +5.5 / +96.0 / +142.6 ps         +7.3 / +90.3 / +133.4 ps
+Setup slack, shift SS / TT / FF     +515.0 / +568.6 / +596.7 ps      +492.2 / +554.0 / +587.5 ps
+Hold slack, worst                   +7.9 ps (func FF)                +8.9 ps (FF)
+Router markers, DRC deck            0, 0                             0, 0
+Static IR drop, VDD / VSS           1.84% / 1.88% (12.9 / 13.2 mV)   1.84% / 1.88%
+Power in the IR analysis            177.9 mW, 145.0 mW of it macros  178.4 mW, 145.0 mW
+Clock-pin slew at TT                33.9 ps (limit 60)               37.6 ps
+Port-register skew, core_clk        22.2 ps SS, 19.9 TT, 22.3 FF     24.4 / 18.1 / 15.1 ps
+Port-register skew, cfg_clk         39.6 ps SS, 29.0 TT, 23.4 FF     30.7 / 22.9 / 19.2 ps
+                                    (limit 66.7)
+Port-register skew, xlat_clk        7.1 ps SS, 6.3 TT, 5.9 FF        8.7 / 7.0 / 5.8 ps
+core_clk skew, own check SS / FF    51.3 / 35.1 ps                   67.5 / 40.1 ps
+Crossing skew, own check SS / FF    53.9 / 53.0 ps                   45.9 / 50.1 ps
+Insertion, core / cfg / xlat (SS)   380.0 / 443.3 / 438.2 ps         381.3 / 455.4 / 438.2 ps
+Idle to full-load cell power        11.5%                            11.9%
+Coverage, lines / branches          99.6% / 98.9%                    99.6% / 98.9%
+Mutants caught, all / control       93.3% / 90.0%                    93.3% / 90.0%
+First copy, copy rate               9 cycles, 100%                   9 cycles, 100%
+=================================== ================================ ================================
 
-The worst setup path at func SS runs from ing_desc[19] into
-u_ingress.skid_desc[19], the ingress input class that run 17 missed by
-5.1 ps. The routed ECO stage took spare hold cells off this class (140 in
-all); this path still carries five HB1 cells (176 ps at SS) and meets by
-7.3 ps::
+The worst setup path at func SS runs from div_sync into the quarter-rate
+divider's second flop and carries no hold cell. div_sync's budget counts
+300 ps outside the block from core_clk's mean arrival, and the divider
+flops take the root's edge, so the path has about 100 ps inside::
 
-  0.2700    0.6824 ^ input external delay
-  0.0030    0.6855 ^ ing_desc[19] (in)
-  0.0473    0.7328 ^ rebuffer10184/Y (BUFx4_ASAP7_75t_R)
-  0.0440    0.7767 ^ hold18580/Y (HB1xp67_ASAP7_75t_R)
-  0.0456    0.8223 ^ rebuffer14232/Y (BUFx2_ASAP7_75t_L)
-  0.0474    0.8698 ^ hold19546/Y (HB1xp67_ASAP7_75t_R)
-  0.0286    0.8983 ^ hold19782/Y (HB1xp67_ASAP7_75t_R)
-  0.0273    0.9256 ^ hold21188/Y (HB1xp67_ASAP7_75t_R)
-  0.0290    0.9546 ^ hold20657/Y (HB1xp67_ASAP7_75t_R)
-  0.0000    0.9546 ^ u_ingress.skid_desc[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-            0.0073   slack (MET)
+  0.3000    0.7086 v input external delay
+  0.0048    0.7134 v div_sync (in)
+  0.0211    0.7345 v input11987/Y (BUFx6f_ASAP7_75t_SL)
+  0.0342    0.7687 v _106532_/Y (OR2x6_ASAP7_75t_SL)
+  0.0172    0.7859 ^ rebuffer14014/Y (INVx8_ASAP7_75t_SL)
+  0.0161    0.8019 v rebuffer14015/Y (INVx8_ASAP7_75t_SL)
+  0.0070    0.8090 v u_clock_reset.xlat_divider[0]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)
+            0.0055   slack (MET)
+
+In release 1.1 it was ing_desc[19] into u_ingress.skid_desc[19], +7.3 ps
+with five HB1 cells carrying 176 ps. No ing_desc path is among the 19 worst
+setup paths of the report now (the best listed is +72.7 ps). The mutant
+survivors are the four of release 1.1, with the same reasons (README,
+section 3), so the changed RTL brought no new survivor.
 
 3. Release run
 ==============

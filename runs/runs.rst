@@ -77,6 +77,20 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 17  205ae3a   final, extracted 3.6      0.0        9.6       0         0       84,750  n/a
 18  119527c   ECO              17.5     0.0        9.6       0         0       84,750  n/a
 18  119527c   final, extracted 17.3     0.0        9.7       0         0       84,750  n/a
+19  b4317aa+  clock tree       -27.0    -0.1       10.0      n/a       n/a     84,750  n/a
+19  b4317aa+  global route     -31.9    -0.5       -13.8     0         n/a     84,750  n/a
+19  b4317aa+  final, extracted 7.0      0.0        10.0      0         0       84,750  n/a
+20  b4317aa+  ECO              5.5      0.0        10.0      0         0       84,750  n/a
+20  b4317aa+  final, extracted 6.6      0.0        10.0      0         0       84,750  n/a
+21  8d9972c+  placement        -45.5    -0.3       -10.0     n/a       n/a     84,823  n/a
+21  8d9972c+  clock tree       -13.5    -0.1       10.0      n/a       n/a     84,823  n/a
+21  8d9972c+  global route     -25.6    -0.2       -5.5      0         n/a     84,823  n/a
+21  8d9972c+  ECO              9.1      0.0        9.3       0         0       84,823  n/a
+21  8d9972c+  final, extracted 9.0      0.0        9.2       0         0       84,823  n/a
+22  6711339   clock tree       -13.5    -0.1       10.0      n/a       n/a     84,823  n/a
+22  6711339   global route     -28.3    -0.4       -5.2      0         n/a     84,823  n/a
+22  6711339   ECO              1.9      0.0        8.7       0         0       84,823  n/a
+22  6711339   final, extracted 1.8      0.0        8.7       0         0       84,823  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -146,3 +160,15 @@ the reading. With the table-only reading the placement of runs 13 to 18 read
 -17.3 ps, and routed setup passed sign-off in runs 16 and 18 (run 17 missed
 it by 5.1 ps), so the checkpoint is no longer listed as open.
 
+Runs 19 to 22 are the clock plan runs of record "Clock plan: core_clk skew
+and the crossings". Run 19 took commit b4317aa's RTL through the clock tree
+stage's new crossing trims in three variants, of which the table gives the
+last, and run 20 took the same database on through the routed clock trim.
+Run 21 took the changed RTL of commit 8d9972c with the early-leaf band of 10
+ps; its rows are the version with the trim of flavours alone. Run 22 is
+commit 6711339, whose whole ``make signoff`` on a clean checkout rebuilt it
+from synthesis on and read the same figures at every stage (record "Final
+sign-off run", release 1.2). The flow's final reading of run 22 (+1.8 ps)
+lies below sign-off's (+5.4 ps), where run 21's (+9.0 ps) lay above it
+(-0.5 ps), both on div_sync into the divider flops. Their cell count is
+sign-off's count of synthesized cells, 84,823 with 84,715 logic cells.

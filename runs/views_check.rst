@@ -251,3 +251,43 @@ the two others::
 A folder without the view fails on it as well::
 
   liberty shift_typical              FAIL cannot read lebrija_mcr from <folder>/lebrija_mcr_shift_typical.lib: Error: cannot read file <folder>/lebrija_mcr_shift_typical.lib.
+
+8. Release 1.2 views (run 22)
+=============================
+
+ing_ready is now launched by core_clk registers alone. The check was run as
+in section 7 on run 22's views (the flow of commit 6711339 on the RTL of
+commit 8d9972c). Before the run, the port figures were made to take the
+worst path across path groups, since a port whose paths reach registers of
+two clocks has a group for each; on run 22 that changed no figure. The
+abstract and GDS passed every item. The following table gives the timing
+items of each view.
+
+============= ====== ====== ============ ================= ===================
+View          Passed Failed Not compared Largest pass (ps) ing_ready max (ps)
+============= ====== ====== ============ ================= ===================
+func slow     18     1      0            5.1               -1.1
+func fast     19     0      0            9.5               -1.0
+func typical  18     1      0            3.3               -0.1
+shift slow    7      0      2            1.4               not a shift port
+shift fast    7      0      2            0.9               not a shift port
+shift typical 7      0      2            1.0               not a shift port
+============= ====== ====== ============ ================= ===================
+
+ing_ready's clock-to-output agrees within 1.1 ps in every functional view,
+against 18.8, 33.8 and 27.9 ps short in section 7. A new miss appeared at
+axi_awaddr[2]'s hold requirement::
+
+  func_slow axi_awaddr[2] hold       FAIL liberty   280.9 ps, layout   263.7 ps, difference  +17.2 ps
+  func_typical axi_awaddr[2] hold    FAIL liberty   234.2 ps, layout   221.8 ps, difference  +12.4 ps
+  func_fast axi_awaddr[2] hold       pass liberty   210.8 ps, layout   201.3 ps, difference   +9.5 ps
+
+The views ask more hold time than the layout needs, so the arc is
+pessimistic. The layout's worst path is a falling input into
+u_config_regs.write_word[0] through two HB2 cells, captured at 475.9 ps of
+cfg_clk latency. The view's falling-input table gives 280.9 ps at the
+smallest slew and its rising-input table 257.9 ps. On run 18's views the same
+arc agreed within 0.3 ps. Run 22's routed clock trim changed the threshold
+flavour of some cfg_clk leaf drivers, but no link between that and the
+timing model's figure was found, and no attempt has been aimed at it. The
+item is open in signoff/pending.
