@@ -109,5 +109,6 @@ the record just written, ended::
   SIGNOFF PASS lebrija_mcr: 28 passed; not applicable: lock, frozen,
   antenna, rebuilt, levels, faults
 
-The release bars pass: nothing is open, and every recorded figure lay
-within 2% of runs/signoff.csv.
+The release bars pass: no sign-off item is open, and every recorded figure
+lay within 2% of runs/signoff.csv. Release 1.1's release run gave the same
+verdict on run 18.
