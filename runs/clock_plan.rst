@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Clock plan: core_clk skew and the crossings
-=========================================
+===========================================
 
 Release 1.1 (run 18, commit 119527c) met every sign-off item, but the
 project's clock check measured core_clk's skew at the slow corner as 67.5 ps
