@@ -101,14 +101,14 @@ from 370.1 to 422.0 ps (mean 385.5 ps), a spread of 51.9 ps, against 67.5
 ps for run 18 on the routed layout. The routed layouts of run 19's variants
 did not keep it, as the following table shows.
 
-========================================== ======== ======== ======== ============ =========================
-Run 19 variant                             Skew SS  Crossing cfg_clk  Setup (flow) Result
+========================================== ======== ======== ========= ============ =========================
+Run 19 variant                             Skew SS  Crossing cfg_clk   Setup (flow) Result
                                            (ps)     SS (ps)  mean (ps) final (ps)
-========================================== ======== ======== ======== ============ =========================
-Floors, ladder, cfg_clk at 445 ps          65.0     58.2     440.6    +7.2         skew missed
-Leaf band 10 ps as well                    51.3     49.7     435.6    -4.6         div_sync setup missed
-Divider partner flop SDFHx4 SLVT as well   63.3     63.0     444.3    +7.0         skew and crossing missed
-========================================== ======== ======== ======== ============ =========================
+========================================== ======== ======== ========= ============ =========================
+Floors, ladder, cfg_clk at 445 ps          65.0     58.2     440.6     +7.2         skew missed
+Leaf band 10 ps as well                    51.3     49.7     435.6     -4.6         div_sync setup missed
+Divider partner flop SDFHx4 SLVT as well   63.3     63.0     444.3     +7.0         skew and crossing missed
+========================================== ======== ======== ========= ============ =========================
 
 The second and third variants differ only in one flop's cell, and their
 routed arrivals differ by up to 9 ps (cfg_clk's mean by 8.7 ps). From the
