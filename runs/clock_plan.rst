@@ -30,9 +30,9 @@ Earliest core reset synchronizer, first stage  363.8 ps    core root, BUFx4 SLVT
 Earliest slice entry and lookup registers (18) 364.5 to    slice and identity gates,       none
          and one translation register          365.4 ps    BUFx6f and BUFx16f SLVT leaves
 Latest   u_ingress.stage1_bitmap and           427.0 to    stage 1 gate, BUFx4 LVT delay   group_entry (cfg_clk),
-         stage1_push_bitmap (13)               431.3 ps    cells of the crossing trim      454.0 to 457.0 ps
+         stage1_push_bitmap (12)               431.3 ps    cells of the crossing trim      454.0 to 457.0 ps
 Latest   u_status_counters record and          427.1 to    record and counter gates,       read_data and counters_clear
-         counter registers (7)                 427.3 ps    BUFx4 LVT delay cells           (cfg_clk), 455.7 to 457.4 ps
+         counter registers (8)                 427.3 ps    BUFx4 LVT delay cells           (cfg_clk), 455.7 to 457.4 ps
 ======== ===================================== =========== =============================== ==============================
 
 The late class is made of crossing registers, every one of them behind a
