@@ -364,3 +364,48 @@ Full-load and idle power        The testbench's workload at the typical corner  
 Outline                         Trial synthesis at QUEUE_DEPTH = 4, every flop   Floorplan run, and the
                                 at its scan twin's area                          netlist at RTL freeze
 =============================== ================================================ ===========================
+
+8. Destination link down
+========================
+
+8.1 Taking a port out and back
+------------------------------
+
+When the link of a destination port goes down, firmware takes that port out
+of every multicast group with one write to DEST_ENABLE, and the 64 group
+entries stay as they are. A DEST_ENABLE write is not ordered against the
+descriptors in flight (interface specification, section 4), so firmware
+holds the ingress around it. The sequence is:
+
+1. Write CONTROL.hold = 1.
+2. Wait until the block has drained, which is when the beat with copy_last
+   of every descriptor accepted before ing_ready fell has left the copy
+   port.
+3. Write DEST_ENABLE with the port's bit cleared.
+4. Write CONTROL.hold = 0.
+
+After step 2 no copy for the port is left in the block, and after step 3 no
+new one can enter, so the port has had every copy that it will get when the
+hold is released. Bringing the port back is the single write of step 3 with
+its bit set. A descriptor in flight may then be replicated to the port or
+not, and either outcome is correct.
+
+The block has no status bit that shows it is empty. The beat with copy_last
+is the last beat of its descriptor to leave, so the drain is seen where the
+switch frees the payloads: every handle of the descriptors accepted before
+the hold has been freed.
+
+The following points concern the switch and firmware around the sequence.
+
+- Copies to the port that were fanned out before step 3 leave normally. The
+  crossbar must keep accepting beats for that copy_dest until the drain ends,
+  and may discard them, because a beat that is not accepted holds the copy
+  port for every destination.
+- A descriptor whose group holds no enabled destination other than its
+  src_port is unmapped. It leaves as one beat with copy_error 2 to src_port,
+  counts in ERROR_BEATS and can be held in the fault record.
+- A write changes every byte whose strobe is set, so firmware writes all 16
+  enable bits (wstrb 0x3) from a copy of the register that it keeps or reads
+  first.
+- cfg_rst_n sets every bit of DEST_ENABLE. A port whose link is still down
+  must be disabled again before the group table is written back.

@@ -161,11 +161,12 @@ unchanged.
 
 At acceptance the block looks up the descriptor's group in the group table,
 giving a 16-bit destination bitmap, and its PASID in the context table, giving
-the lowest-numbered valid context with that PASID. The bit of src_port is
-cleared from the bitmap. Each remaining destination gets one copy. A
-descriptor whose PASID matches no valid context, or whose bitmap is empty
-after src_port is removed, is unmapped: it leaves as exactly one beat with
-copy_error 2, copy_dest equal to src_port and copy_last set.
+the lowest-numbered valid context with that PASID. The bitmap is masked with
+DEST_ENABLE, and the bit of src_port is cleared from it. Each remaining
+destination gets one copy. A descriptor whose PASID matches no valid context,
+or whose bitmap is empty after disabled destinations and src_port are
+removed, is unmapped: it leaves as exactly one beat with copy_error 2,
+copy_dest equal to src_port and copy_last set.
 
 3.2 Translation
 ---------------
@@ -265,6 +266,10 @@ Completion and the request of one copy in  The completion wins. The copy takes i
 one core cycle                             sent for it.
 Group table write under traffic            Takes effect at once. Each descriptor sees the whole old or the whole
                                            new bitmap. Order against a descriptor in flight is free.
+DEST_ENABLE write under traffic            Takes effect at once. Each descriptor is masked with the whole old or
+                                           the whole new value. Order against a descriptor in flight is free.
+                                           Copies fanned out before the write leave normally, also those to a
+                                           destination that it disables.
 Context write that changes or clears a     Held: ingress stops accepting, the whole block drains (input
 valid context                              registers, lookup stages, queues and copy port), every cache
                                            clears that context, then the write takes effect and its
@@ -286,9 +291,10 @@ CONTROL.hold set under traffic             ing_ready falls at the next core_clk 
 All registers are 32 bits wide. Reserved bits read 0 and ignore writes. A read
 of an unmapped address returns 0 with SLVERR. A write to an unmapped or
 read-only address is ignored and answered with SLVERR. Write strobes select
-the bytes that a write changes. The tables and CONTROL are on cfg_clk and are
-cleared by cfg_rst_n. The counters and the fault record run on core_clk and
-are cleared by core_rst_n.
+the bytes that a write changes. The tables, DEST_ENABLE and CONTROL are on
+cfg_clk. cfg_rst_n clears the tables and CONTROL and sets every bit of
+DEST_ENABLE. The counters and the fault record run on core_clk and are
+cleared by core_rst_n.
 
 ================ ====== ====== =================================================================
 Register         Offset Access Fields
@@ -301,6 +307,8 @@ FAULT_INFO       0x008  RW     31: valid. 25:24: copy_error. 19:16: copy_dest. 1
                                Writing 1 to bit 31 clears the record
 FAULT_ADDR_LO    0x00C  RO     vaddr 31:0 of the recorded beat
 FAULT_ADDR_HI    0x010  RO     15:0: vaddr 47:32 of the recorded beat
+DEST_ENABLE      0x014  RW     15:0: bit d enables copies to destination d (copy_dest d).
+                               Reset value 0xFFFF
 DESCRIPTORS      0x020  RO     Descriptors accepted
 COPIES           0x024  RO     Beats left with copy_error 0
 ERROR_BEATS      0x028  RO     Beats left with copy_error not 0
@@ -330,6 +338,11 @@ with the context, so copies of one PASID in two contexts are translated
 separately and may each have a request outstanding for the same page. A
 PASID or page invalidation applies to every valid context that holds its
 PASID.
+
+A destination whose DEST_ENABLE bit is 0 gets no copy of any group (section
+3.1). wstrb[0] writes bits 7:0 and wstrb[1] bits 15:8. The integration notes,
+section 8, give the sequence that takes a destination out when its link goes
+down.
 
 CONTROL.hold lowers ing_ready and nothing else. Descriptors accepted before
 it is set, and their copies, proceed as usual, and invalidations, completions
@@ -443,31 +456,30 @@ core_rst_n       Drops every descriptor, copy and beat in the block, with no bea
                  and its tag is free again. Tags of transferred requests stay busy until their
                  completions arrive, which then match nothing and free them.
                  An invalidation accepted before the reset is acknowledged after the clearing.
-                 The tables keep their contents.
-cfg_rst_n        Clears the group and context tables and CONTROL, and abandons a held context
-                 write. It takes effect in the core at core_clk edge T, the first core_clk edge
-                 after cfg_clk edge 2. A completion transferred before T is applied as usual, and
-                 one transferred at T or later frees its tag and matches nothing. A copy granted to
-                 the copy port up to edge T + 4 leaves as it stands. A beat leaves three or more
-                 edges after its grant, so one granted at T + 4 leaves at T + 7 at the earliest.
-                 At most five such beats, one for each output credit, leave after edge T + 4.
-                 Every other copy in the block leaves as a beat with copy_error 3, whether or
-                 not it holds a translation, except a copy that holds a fault, which leaves with
-                 copy_error 1. Every copy of a descriptor that was mapped before the tables were
-                 cleared and had not yet entered its destination also leaves with copy_error 3.
-                 A descriptor still in the input registers is mapped only when it leaves them,
-                 with the tables as they are then. While they are still clear it is unmapped
-                 and leaves as one beat with copy_error 2, and once they have been written
-                 again it is replicated and translated as usual. Only the input register and
-                 the skid register behind it hold such descriptors, so at most two of them are
-                 replicated with the rewritten tables after each reset. Every cache is cleared.
-                 All of this happens while the reset is asserted, before any register write can
-                 reach the tables. ing_ready stays low until every cache is cleared and the
-                 reset has ended. At the minimum length a descriptor can be accepted again 272
-                 or 273 core cycles after the first core_clk edge that samples the input low,
-                 depending on the cfg_clk phase. A reset whose cfg_clk edge 2 of the release
-                 comes later than T + 260 holds ing_ready low until 9 core cycles after that
-                 edge.
+                 The tables and DEST_ENABLE keep their contents.
+cfg_rst_n        Clears the group and context tables and CONTROL, sets DEST_ENABLE to 0xFFFF, and
+                 abandons a held context write. It takes effect in the core at core_clk edge T, the
+                 first core_clk edge after cfg_clk edge 2. A completion transferred before T is
+                 applied as usual, and one transferred at T or later frees its tag and matches
+                 nothing. A copy granted to the copy port up to edge T + 4 leaves as it stands. A
+                 beat leaves three or more edges after its grant, so one granted at T + 4 leaves at
+                 T + 7 at the earliest. At most five such beats, one for each output credit, leave
+                 after edge T + 4. Every other copy in the block leaves as a beat with copy_error 3,
+                 whether or not it holds a translation, except a copy that holds a fault, which
+                 leaves with copy_error 1. Every copy of a descriptor that was mapped before the
+                 tables were cleared and had not yet entered its destination also leaves with
+                 copy_error 3. A descriptor still in the input registers is mapped only when it
+                 leaves them, with the tables as they are then. While they are still clear it is
+                 unmapped and leaves as one beat with copy_error 2, and once they have been written
+                 again it is replicated and translated as usual. Only the input register and the
+                 skid register behind it hold such descriptors, so at most two of them are
+                 replicated with the rewritten tables after each reset. Every cache is cleared. All
+                 of this happens while the reset is asserted, before any register write can reach
+                 the tables. ing_ready stays low until every cache is cleared and the reset has
+                 ended. At the minimum length a descriptor can be accepted again 272 or 273 core
+                 cycles after the first core_clk edge that samples the input low, depending on the
+                 cfg_clk phase. A reset whose cfg_clk edge 2 of the release comes later than T + 260
+                 holds ing_ready low until 9 core cycles after that edge.
 xlat_rst_n       Clears the table of outstanding requests and every register of the translation
                  interface. The translation agent must be reset with it and forget every request,
                  response and invalidation that it holds. An acknowledgement waiting on xlat_done

@@ -47,7 +47,8 @@ xlat_unit         Request selection, outstanding request table, response       c
                   broadcast, crossings to xlat_clk
 egress            17-way round-robin arbiter, header read, output FIFO and     core_clk           3,000
                   credits
-config_regs       AXI4-Lite slave, group and context tables                    cfg_clk            2,000
+config_regs       AXI4-Lite slave, group and context tables, destination       cfg_clk            2,000
+                  enables
 status_counters   Event counters and fault record                              core_clk           1,500
 ================= ============================================================ ================== ===========
 
@@ -94,8 +95,8 @@ copy leaves at the edge at which copy_valid and copy_ready are both high.
 Edge Stage
 ==== ==========================================================================================
 0    Descriptor captured in the input register
-1    Group bitmap, context, source-port mask, free header index and stage 1 slots
-     registered
+1    Group bitmap masked by DEST_ENABLE and without src_port, context, free header
+     index and stage 1 slots registered
 2    Header written, each copy in lookup stage 1 of its slice with its cache read address
 3    Both ways of the cache sample the address (lookup stage 2)
 4    Read data registered (lookup stage 3)
@@ -127,8 +128,9 @@ open on registers alone, because ing_valid arrives too late for a gate enable.
 The input register loads whenever it is free and a descriptor can arrive, and
 its valid bit alone says whether one did. Between edges 0 and 1 the group
 table gives the 16-bit bitmap, the context table gives the lowest-numbered
-valid context whose PASID matches, and the bit of src_port is cleared. At
-edge 1 a free header index and the stage 1 slot counts are registered.
+valid context whose PASID matches, and the bitmap is masked with
+DEST_ENABLE and has the bit of src_port cleared (section 6.3). At edge 1 a
+free header index and the stage 1 slot counts are registered.
 
 A descriptor is fanned out when a header is free and every destination in its
 bitmap has a free entry in its slice's lookup stage 1. All of its
@@ -145,8 +147,8 @@ the clear, so xlat_rst_n and global and PASID invalidations also lower
 ing_ready (section 8.6). CONTROL.hold stops only the acceptance of new
 descriptors. Descriptors already accepted go on.
 
-An unmapped descriptor (no valid context for its PASID, or an empty bitmap)
-takes a header with a count of one and goes to the error path, the arbiter's
+An unmapped descriptor (no valid context for its PASID, or a bitmap left
+empty by the masks) takes a header with a count of one and goes to the error path, the arbiter's
 seventeenth input. The error path is a queue of four entries with four
 credits of its own. Its beat carries copy_error 2 and copy_dest equal to
 src_port.
@@ -613,6 +615,33 @@ second cfg_clk edge after the core side reports the update done. An
 invalidation and a context clear never run in the caches together. STATUS bit
 1 is set while a held write is in progress.
 
+6.3 Destination enables
+-----------------------
+
+DEST_ENABLE holds one enable bit for each destination port, so that a port
+whose link is down can be taken out of every group with one write. Its 16
+flops sit in config_regs on the group table's gated clock, whose enable
+opens for a GROUP or DEST_ENABLE write and during cfg_rst_n, which sets every
+bit. The lookup masks the group entry with it and clears the bit of src_port
+in the same step::
+
+   bitmap = GROUP[group] & DEST_ENABLE & ~(1 << src_port)
+
+A disabled destination therefore gets no copy from any group, and a
+descriptor whose bitmap is left empty is unmapped (section 2.2). The mask is
+one more gate in the lookup between edges 0 and 1 and adds no stage, so the
+stage map of section 2.1 and the copy rate are unchanged. DEST_ENABLE reaches
+the core_clk lookup over the same timed crossing as the group table (section
+7.4). No run in the run records includes the mask, so that path has not yet
+been timed on a layout.
+
+A write takes effect at the cfg_clk edge that writes it. A descriptor is
+masked at the edge at which it moves from the input register to the fan-out
+stage, with the whole old or the whole new value, so its order against a
+write is free, as for a group-table write. Copies already fanned out keep
+their destinations and leave normally, also those to a destination that the
+write disables.
+
 7. Clocks
 =========
 
@@ -682,7 +711,8 @@ constraints with its reason.
 ============================ ==========================================================================
 Direction                    Signals
 ============================ ==========================================================================
-cfg_clk to core_clk          Tables, CONTROL, counter and fault clears, context-update request, cfg reset
+cfg_clk to core_clk          Group and context tables, DEST_ENABLE, CONTROL, counter and fault clears,
+                             context-update request, cfg reset
 core_clk to cfg_clk          Counters, fault record, STATUS, context-update done, core reset
 xlat_clk to core_clk         Response register to broadcast registers, transfer strobes, xlat reset
 core_clk to xlat_clk         Request register load, acknowledgement
@@ -772,9 +802,9 @@ STATUS.ready, once its full clear has started (section 8.4).
 --------------------
 
 core_rst_n clears the ingress, the header store and its free list, the slices'
-lookup stages and queues, the arbiter, the output FIFO, the
-counters and the fault record. The tables keep their contents. Every busy entry
-of the request table becomes stale. A request in the staging register, or in
+lookup stages and queues, the arbiter, the output FIFO, the counters and the
+fault record. The tables and DEST_ENABLE keep their contents. Every busy
+entry of the request table becomes stale. A request in the staging register, or in
 the request register and not yet transferred, is withdrawn and its tag freed
 once the xlat_clk synchronizer of the reset has closed the request port.
 Between the core reset and that synchronizer, the request register may still
@@ -792,8 +822,8 @@ during the walk restarts it after its release.
 8.3 cfg_rst_n alone
 -------------------
 
-cfg_rst_n clears the AXI slave, CONTROL and both tables, and abandons a held
-context write. The core side sees the synchronized reset from the next
+cfg_rst_n clears the AXI slave, CONTROL and both tables, sets every bit of
+DEST_ENABLE, and abandons a held context write. The core side sees the synchronized reset from the next
 core_clk edge, edge T of the interface specification, section 6.2, and,
 while the reset is still asserted, sends two broadcasts at the priority of
 ABORT. The first is an INVALIDATE of every entry, which turns
@@ -1576,9 +1606,12 @@ PASID and a global invalidation coincide and only global ones are sent. It
 takes lookups as one atomic step and resets as single-step pulses, so a
 reset's length and the cycles inside it are not modelled. It has no held
 context write (design review R10), no reference count or copy_last, and no
-unmapped descriptors. The pipeline model has no resets, and its agent answers
-straight into the broadcast register, with no response register or clock
-crossing, and accepts requests at once. It walks both sets for a PASID
+unmapped descriptors. Neither model has the group lookup. A descriptor goes
+to one destination or to both, which are all the bitmaps that two
+destinations allow, so the group table, the DEST_ENABLE mask and the removal
+of src_port are not model-checked. The pipeline model has no resets, and its
+agent answers straight into the broadcast register, with no response
+register or clock crossing, and accepts requests at once. It walks both sets for a PASID
 invalidation, two sets read and then written back as in the RTL's context
 walk, and clears both for a global invalidation, one set a cycle. It never
 exercises the replacement bit, since one page of each set always fits two

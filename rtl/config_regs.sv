@@ -31,6 +31,7 @@ module config_regs
 
   // Tables and control, read by core_clk logic
   output logic [GROUP_COUNT*DEST_COUNT-1:0]  group_table,
+  output logic [DEST_COUNT-1:0]              dest_enable,
   output logic [CONTEXT_COUNT-1:0]           context_valid,
   output logic [CONTEXT_COUNT*PASID_W-1:0]   context_pasid,
   output logic                               control_hold,
@@ -61,6 +62,7 @@ module config_regs
     REGISTER_FAULT_INFO,
     REGISTER_FAULT_ADDRESS_LOW,
     REGISTER_FAULT_ADDRESS_HIGH,
+    REGISTER_DEST_ENABLE,
     REGISTER_COUNTER,
     REGISTER_GROUP,
     REGISTER_CONTEXT,
@@ -72,6 +74,7 @@ module config_regs
   localparam logic [9:0] WORD_FAULT_INFO    = ADDR_FAULT_INFO[11:2];
   localparam logic [9:0] WORD_FAULT_ADDR_L  = ADDR_FAULT_ADDR_L[11:2];
   localparam logic [9:0] WORD_FAULT_ADDR_H  = ADDR_FAULT_ADDR_H[11:2];
+  localparam logic [9:0] WORD_DEST_ENABLE   = ADDR_DEST_ENABLE[11:2];
   localparam logic [9:0] WORD_COUNTER_FIRST = ADDR_COUNTER_BASE[11:2];
   localparam logic [9:0] WORD_COUNTER_LAST  = WORD_COUNTER_FIRST + 10'(COUNTER_COUNT - 1);
   localparam logic [3:0] PAGE_GROUP         = ADDR_GROUP_BASE[11:8];
@@ -95,6 +98,9 @@ module config_regs
     else if (word == WORD_FAULT_ADDR_H) begin
       kind = REGISTER_FAULT_ADDRESS_HIGH;
     end
+    else if (word == WORD_DEST_ENABLE) begin
+      kind = REGISTER_DEST_ENABLE;
+    end
     else if (word >= WORD_COUNTER_FIRST && word <= WORD_COUNTER_LAST) begin
       kind = REGISTER_COUNTER;
     end
@@ -112,12 +118,15 @@ module config_regs
   // ==========================================================================
 
   logic [DEST_COUNT-1:0] group_entry         [GROUP_COUNT];
+  logic [DEST_COUNT-1:0] destination_enable;
   logic                  context_entry_valid [CONTEXT_COUNT];
   logic [PASID_W-1:0]    context_entry_pasid [CONTEXT_COUNT];
 
   for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_group_out
     assign group_table[group*DEST_COUNT +: DEST_COUNT] = group_entry[group];
   end
+
+  assign dest_enable = destination_enable;
 
   for (genvar entry = 0; entry < CONTEXT_COUNT; entry++) begin : g_context_out
     assign context_valid[entry]                    = context_entry_valid[entry];
@@ -189,11 +198,12 @@ module config_regs
 
   always_comb begin
     case (write_kind)
-      REGISTER_CONTROL:    write_allowed = 1'b1;
-      REGISTER_FAULT_INFO: write_allowed = 1'b1;
-      REGISTER_GROUP:      write_allowed = 1'b1;
-      REGISTER_CONTEXT:    write_allowed = 1'b1;
-      default:             write_allowed = 1'b0;
+      REGISTER_CONTROL:     write_allowed = 1'b1;
+      REGISTER_FAULT_INFO:  write_allowed = 1'b1;
+      REGISTER_DEST_ENABLE: write_allowed = 1'b1;
+      REGISTER_GROUP:       write_allowed = 1'b1;
+      REGISTER_CONTEXT:     write_allowed = 1'b1;
+      default:              write_allowed = 1'b0;
     endcase
   end
 
@@ -268,12 +278,13 @@ module config_regs
 
   // The tables change only when a held write applies, so their clocks are
   // gated on that and on reset. Both enables come from cfg_clk registers.
+  // The destination enables share the group table's gate.
   logic group_enable;
   logic context_enable;
   logic group_clk;
   logic context_clk;
 
-  assign group_enable   = reset | (write_apply & (write_kind == REGISTER_GROUP));
+  assign group_enable   = reset | (write_apply & ((write_kind == REGISTER_GROUP) | (write_kind == REGISTER_DEST_ENABLE)));
   assign context_enable = reset | (write_apply & (write_kind == REGISTER_CONTEXT));
 
   clock_gate u_group_gate (
@@ -297,6 +308,20 @@ module config_regs
       end
       else if (write_apply & (write_kind == REGISTER_GROUP) & (write_group == GROUP_W'(group))) begin
         group_entry[group] <= new_bitmap;
+      end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      destination_enable <= '1;
+    end
+    else if (write_apply & (write_kind == REGISTER_DEST_ENABLE)) begin
+      if (write_strobe[0]) begin
+        destination_enable[7:0] <= write_data[7:0];
+      end
+      if (write_strobe[1]) begin
+        destination_enable[15:8] <= write_data[15:8];
       end
     end
   end
@@ -348,6 +373,7 @@ module config_regs
       REGISTER_FAULT_INFO:         read_value = fault_info;
       REGISTER_FAULT_ADDRESS_LOW:  read_value = fault_address_low;
       REGISTER_FAULT_ADDRESS_HIGH: read_value = {16'd0, fault_address_high};
+      REGISTER_DEST_ENABLE:        read_value = {16'd0, destination_enable};
       REGISTER_COUNTER:            read_value = counter_word[read_word[2:0]];
       REGISTER_GROUP:              read_value = {16'd0, group_entry[read_word[GROUP_W-1:0]]};
       REGISTER_CONTEXT:            read_value = {context_entry_valid[read_word[CONTEXT_W-1:0]], 11'd0, context_entry_pasid[read_word[CONTEXT_W-1:0]]};

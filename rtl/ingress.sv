@@ -24,6 +24,7 @@ module ingress
 
   // Tables
   input  logic [GROUP_COUNT*DEST_COUNT-1:0] group_table,
+  input  logic [DEST_COUNT-1:0]             dest_enable,
   input  logic [CONTEXT_COUNT-1:0]          context_valid,
   input  logic [CONTEXT_COUNT*PASID_W-1:0]  context_pasid,
 
@@ -192,7 +193,7 @@ module ingress
   end
 
   always_comb begin
-    bitmap = group_bitmap;
+    bitmap = group_bitmap & dest_enable;
     bitmap[source_port] = 1'b0;
   end
 

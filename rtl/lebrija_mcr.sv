@@ -133,6 +133,7 @@ module lebrija_mcr
   // ==========================================================================
 
   logic [GROUP_COUNT*DEST_COUNT-1:0] group_table;
+  logic [DEST_COUNT-1:0]             dest_enable;
   logic [CONTEXT_COUNT-1:0]          context_valid;
   logic [CONTEXT_COUNT*PASID_W-1:0]  context_pasid;
   logic                              control_hold;
@@ -170,6 +171,7 @@ module lebrija_mcr
     .axi_rdata                (axi_rdata),
     .axi_rresp                (axi_rresp),
     .group_table              (group_table),
+    .dest_enable              (dest_enable),
     .context_valid            (context_valid),
     .context_pasid            (context_pasid),
     .control_hold             (control_hold),
@@ -226,6 +228,7 @@ module lebrija_mcr
     .ing_ready         (ing_ready),
     .ing_desc          (ing_desc),
     .group_table       (group_table),
+    .dest_enable       (dest_enable),
     .context_valid     (context_valid),
     .context_pasid     (context_pasid),
     .accept_hold       (accept_hold),

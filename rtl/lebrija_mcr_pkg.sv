@@ -75,6 +75,7 @@ package lebrija_mcr_pkg;
   localparam logic [11:0] ADDR_FAULT_INFO   = 12'h008;
   localparam logic [11:0] ADDR_FAULT_ADDR_L = 12'h00C;
   localparam logic [11:0] ADDR_FAULT_ADDR_H = 12'h010;
+  localparam logic [11:0] ADDR_DEST_ENABLE  = 12'h014;
   localparam logic [11:0] ADDR_COUNTER_BASE = 12'h020;
   localparam logic [11:0] ADDR_GROUP_BASE   = 12'h100;
   localparam logic [11:0] ADDR_CONTEXT_BASE = 12'h200;
