@@ -22,7 +22,8 @@ EQUIV_RTL_FILES  ?= $(shell cd $(EQUIV_SOURCE_DIR) && $(PYTHON) -c 'import json;
 
 # The newest netlist of the flow. A stage netlist older than the one before
 # it is left over from an earlier run, so age decides and not the stage name.
-EQUIV_STAGES  := synth/$(DESIGN).v 2_floorplan.v 3_place.v 4_cts.v 5_route.v 6_eco.v 7_final.v
+EQUIV_STAGES  := synth/$(DESIGN).v 2_floorplan.v 3_place.v 4_cts.v 5_route.v 6_eco.v 6_1_change.v \
+                 6_2_change_route.v 6_3_change_repair.v 7_final.v
 EQUIV_NETLIST ?= $(firstword $(shell ls -t $(wildcard $(addprefix $(EQUIV_BUILD)/,$(EQUIV_STAGES))) 2>/dev/null))
 EQUIV_HINTS   ?= $(wildcard $(EQUIV_BUILD)/synth/stages)
 
