@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: synth floorplan place cts route eco finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
+.PHONY: base base-check synth floorplan place cts route eco change change_route change_repair finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -91,13 +91,48 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # ----------------------------------------------------------------------------
+# Release 1.2, the base of the ECO
+# ----------------------------------------------------------------------------
+
+# The routed layout that chip integration holds is rebuilt from the
+# repository's history by its own makefile, in a folder of its own. Its
+# content stamps keep it from being redone once built.
+BASE_COMMIT := 6711339375f1903670db8c23350bddde97f0bc32
+BASE_DIR    ?= build/base
+BASE_BUILD  ?= $(BASE_DIR)/build/$(DESIGN)
+
+$(BASE_DIR)/Makefile:
+	@mkdir -p $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+
+base: $(BASE_DIR)/Makefile
+	cd $(BASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u BUILD \
+	  $(MAKE) --no-print-directory finish BUILD=build/$(DESIGN) THREADS=$(THREADS)
+
+$(BASE_BUILD)/6_eco.odb:
+	$(MAKE) --no-print-directory base
+
+# The rebuilt base against release 1.2's recorded clock figures (run 22),
+# which name every register's arrival at both corners
+base-check: $(BASE_BUILD)/6_eco.odb
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory clock-record RECORD_DEF=$(BASE_BUILD)/7_final.def \
+	    RECORD_SPEF=$(BASE_BUILD)/views/$(DESIGN).spef RECORD_CORNER=$$corner RECORD_WATCH='u_ingress.skid_desc*' \
+	    RECORD_OUT=$(BASE_BUILD)/reports/clock_record_$$corner.txt > /dev/null || exit 1; \
+	  diff runs/clock_record_run22_$$corner.txt $(BASE_BUILD)/reports/clock_record_$$corner.txt \
+	    || { echo "base-check: $$corner clock record differs from run 22"; exit 1; }; \
+	  echo "base-check: $$corner clock record equals run 22's"; done
+
+$(BASE_BUILD)/reports/scan_chains.tsv: $(BASE_BUILD)/6_eco.odb
+
+# ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 
 # Each stage starts from the database of the one before and writes its own
 # database, a DEF and a netlist.
 LAYOUT_ENV = FLOW_DIR=flow RESULTS=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
-             SHIFT_SDC="$(SHIFT_SDC)"
+             SHIFT_SDC="$(SHIFT_SDC)" BASE_RESULTS=$(BASE_BUILD) FINISH_FROM=$(FINISH_FROM)
 
 # The thread count stays out of the stamps, so that a check run with another
 # count does not rebuild the layout under it.
@@ -121,7 +156,17 @@ $(eval $(call layout_stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/place.tcl
 $(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl flow/port_clocks.tcl))
 $(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
 $(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl flow/port_clocks.tcl flow/clock_eco.tcl flow/hold_surplus.tcl))
-$(eval $(call layout_stage,finish,7_final,$(BUILD)/6_eco.odb,flow/finish.tcl))
+
+# Release 1.3 is release 1.2's routed database with the destination enable
+# register added by ECO: edits and placement, routing of the touched nets,
+# repair of the changed paths, then fill as before. The stages above are
+# the full implementation from the RTL, by which release 1.2 was built.
+$(eval $(call layout_stage,change,6_1_change,$(BASE_BUILD)/6_eco.odb,flow/change.tcl flow/change_place.tcl $(BASE_BUILD)/reports/scan_chains.tsv))
+$(eval $(call layout_stage,change_route,6_2_change_route,$(BUILD)/6_1_change.odb,flow/change_route.tcl))
+$(eval $(call layout_stage,change_repair,6_3_change_repair,$(BUILD)/6_2_change_route.odb,flow/change_repair.tcl))
+
+FINISH_FROM := 6_3_change_repair
+$(eval $(call layout_stage,finish,7_final,$(BUILD)/$(FINISH_FROM).odb,flow/finish.tcl))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -182,13 +227,13 @@ views: finish $(VIEW_LIBS)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_TAGS="$(VT_TAGS)" MACROS="$(MACROS)" FLOW_DIR=flow
 
 # Floorplan and scan targets of a placed DEF, for CI
-FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+FLOORPLAN_DEF ?= $(BUILD)/$(FINISH_FROM).def
 check-floorplan: $(FLOORPLAN_DEF)
 	$(CHECK_ENV) DEF=$(FLOORPLAN_DEF) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|license' $(REPORTS)/check_floorplan.log; exit $$status
 
 # Static IR estimate of the floorplan's grid at full load
-IR_DEF ?= $(BUILD)/2_floorplan.def
+IR_DEF ?= $(BASE_BUILD)/2_floorplan.def
 ir-estimate: $(IR_DEF)
 	$(PYTHON) scripts/ir_estimate.py $(IR_DEF) --bumps $(REPORTS)/bumps.txt \
 	  --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -196,11 +241,14 @@ ir-estimate: $(IR_DEF)
 	  --limit-pct 1.6 --report $(REPORTS)/ir_estimate.rpt
 
 # Insertion delay and skew by clock domain at both corners, on the final
-# layout's parasitics
+# layout's parasitics. An earlier stage's routed DEF and SPEF may be given.
+CLOCKS_DEF  ?= $(BUILD)/7_final.def
+CLOCKS_SPEF ?= $(VIEWS)/$(DESIGN).spef
+CLOCKS_LOG  ?= $(REPORTS)/check_clocks.log
 check-clocks: $(BUILD)/7_final.odb
-	$(CHECK_ENV) DEF=$(BUILD)/7_final.def SPEF=$(VIEWS)/$(DESIGN).spef \
-	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(REPORTS)/check_clocks.log 2>&1; \
-	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(REPORTS)/check_clocks.log; exit $$status
+	$(CHECK_ENV) DEF=$(CLOCKS_DEF) SPEF=$(CLOCKS_SPEF) \
+	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(CLOCKS_LOG) 2>&1; \
+	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(CLOCKS_LOG); exit $$status
 
 # Earliest and latest registers of a clock at one corner, with their branches
 # and crossing partners

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 6_eco
+load_stage $::env(FINISH_FROM)
 
 set views $results/views
 file mkdir $views

@@ -115,9 +115,12 @@ proc set_layers {} {
 }
 
 # Stages from the clock tree on read the constraints with propagated clocks
-proc load_stage {name} {
+proc load_stage {name {folder ""}} {
+  if {$folder eq ""} {
+    set folder $::results
+  }
   set ::clock_tree_built [regexp {^[4-9]_} $name]
-  read_db $::results/$name.odb
+  read_db $folder/$name.odb
   read_constraints
   if {$::clock_tree_built} {
     add_shift_mode
@@ -192,6 +195,37 @@ proc limit_slvt {{cap_pct 30.0}} {
   set left [expr {[llength $slvt] - $swapped}]
   puts [format "slvt: %d cells back to LVT, %d of %d cells left, %.1f%%" $swapped $left $cells \
     [expr {100.0 * $left / $cells}]]
+}
+
+# Paths through the destination enable ECO: out of its register into the
+# ingress lookup (a cfg_clk to core_clk crossing), through the lookup mask,
+# and into the read path, setup at the slow corner and hold at the fast one
+proc report_change_paths {name} {
+  set report $::results/reports/$name.change.rpt
+  set registers [get_cells -quiet *destination_enable*]
+  set masks [get_pins -quiet dest_enable_mask_*/Y]
+  if {![llength $registers] || ![llength $masks]} {
+    error "report_change_paths: no destination enable cells"
+  }
+  report_checks -path_delay max -scenes slow -from $registers -group_path_count 5 \
+    -format full_clock -digits 1 > $report
+  report_checks -path_delay max -scenes slow -through $masks -group_path_count 5 \
+    -format full_clock -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -from $registers -group_path_count 5 \
+    -format full_clock -digits 1 >> $report
+  set crossing [worst_slack_of [find_timing_paths -path_delay max -scenes slow -from $registers \
+    -to [get_clocks core_clk]]]
+  set lookup [worst_slack_of [find_timing_paths -path_delay max -scenes slow -through $masks]]
+  set hold [worst_slack_of [find_timing_paths -path_delay min -scenes fast -from $registers]]
+  puts [format "change paths %s: crossing setup %.1f lookup setup %.1f hold %.1f" $name $crossing $lookup $hold]
+}
+
+proc worst_slack_of {paths} {
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
 }
 
 proc save_stage {name} {

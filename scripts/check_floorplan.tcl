@@ -316,25 +316,34 @@ result chains [expr {![llength $chain_faults]}] \
 # Routing layers
 # ----------------------------------------------------------------------------
 
-# Signal wires of the DEF, if routed, and the layer settings of the flow
+# Signal wires of the DEF, if routed, and the layer settings of the flow.
+# The NETS section is read as text: a routed net names the layer of each
+# of its segments after ROUTED or NEW.
 set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
 set above 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+set in_nets 0
+set net_above 0
+set file [open $::env(DEF)]
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS [0-9]+} $line]
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[regexp {^END NETS} $line]} {
+    break
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  if {[regexp {^\s*-\s} $line]} {
+    set net_above 0
+  }
+  if {!$net_above && [regexp {(?:ROUTED|NEW) (\S+)} $line -> layer_name]} {
+    set layer [[$block getTech] findLayer $layer_name]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr above
-      break
+      set net_above 1
     }
   }
 }
+close $file
 set settings_ok 1
 set setup [open $::env(FLOW_DIR)/setup.tcl]
 set text [read $setup]

@@ -20,6 +20,14 @@ if {![info exists ::env(SHOW_GRID)]} {
     lappend options -display_option [list $control false]
   }
 }
+# Cells named by HIGHLIGHT (glob patterns) are drawn in the first
+# highlight colour, such as the cells of an ECO
+if {[info exists ::env(HIGHLIGHT)]} {
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 if {[info exists ::env(AREA)]} {
   save_image -area $::env(AREA) -width $::env(WIDTH) {*}$options $::env(IMAGE)

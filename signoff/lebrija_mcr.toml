@@ -11,11 +11,21 @@ patience = 3
 # -D build=FOLDER
 [vars]
 build = "build/lebrija_mcr"
+base  = "build/base/build/lebrija_mcr"
 
 [files]
 synth = "$build/synth/lebrija_mcr.v"
 def   = "$build/7_final.def"
 gds   = "$build/7_final.gds"
+
+# ------------------------------------------------------------------------------
+# Release 1.3 is an ECO on release 1.2's routed layout
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$base/6_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "Chip integration holds release 1.2's abstract, pins and placement; the destination enable register is added by ECO in free sites, so no base cell moves and the outline and pins stay. The start is release 1.2's routed and repaired database before fill, rebuilt from its commit; fill is placed again around the new cells."
 
 # ------------------------------------------------------------------------------
 # Modes
