@@ -56,9 +56,9 @@ proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-# A gate whose output is a new net of the same name
+# A gate and its output net, named after it
 proc gate {name master args} {
-  set net [new_net $name]
+  set net [new_net ${name}_y]
   add $name $master {*}$args Y $net
   return $net
 }
@@ -231,7 +231,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  set masked [new_net dest_enable_mask_$bit]
+  set masked [new_net dest_enable_mask_${bit}_y]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       move_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $masked
