@@ -210,7 +210,7 @@ VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.gds flow/views.tcl $(wildcard $(LAYOUT_HOOKS)/views.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 	$(LAYOUT_ENV) CORNERS=$(call view_corner,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) \
 	  $(LAYOUT_CMD) flow/views.tcl > $(LOGS)/8_view_$*.log 2>&1 || { tail -20 $(LOGS)/8_view_$*.log; exit 1; }
 

@@ -36,6 +36,7 @@ read_db $results/7_final.odb
 read_spef $views/$design.spef
 read_sdc $clean
 read_spef $views/$design.spef
+stage_hook views
 
 write_timing_model -corner $corner -library_name ${design}_${mode}_$corner \
   $views/${design}_${mode}_$corner.lib
