@@ -20,15 +20,32 @@ if {![info exists ::env(SHOW_GRID)]} {
     lappend options -display_option [list $control false]
   }
 }
-# Cells named by HIGHLIGHT (glob patterns) are drawn in the first
-# highlight colour, such as the cells of an ECO
+# Cells named by HIGHLIGHT (glob patterns), such as those of an ECO, are
+# listed with their centres as fractions of the die, for marks drawn on the
+# picture afterwards. The picture then covers exactly the die.
+set block [ord::get_db_block]
 if {[info exists ::env(HIGHLIGHT)]} {
-  foreach pattern $::env(HIGHLIGHT) {
-    select -type Inst -name $pattern -highlight 0
+  set die [$block getDieArea]
+  set marks [open $::env(IMAGE).marks w]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(HIGHLIGHT) {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        puts $marks [format "%.5f %.5f" \
+          [expr {([$box xMin] + [$box xMax] - 2.0 * [$die xMin]) / (2.0 * [$die dx])}] \
+          [expr {([$box yMin] + [$box yMax] - 2.0 * [$die yMin]) / (2.0 * [$die dy])}]]
+        incr count
+        break
+      }
+    }
   }
+  close $marks
+  puts "picture: $count cells marked"
+  set ::env(AREA) [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 }
 
-set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+set width [ord::dbu_to_microns [[$block getBBox] getDX]]
 if {[info exists ::env(AREA)]} {
   save_image -area $::env(AREA) -width $::env(WIDTH) {*}$options $::env(IMAGE)
 } else {

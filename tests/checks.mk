@@ -160,6 +160,7 @@ check-views:
 # colours), which keeps the PNG well under 200 KB
 PICTURE_DEF   ?= $(BUILD)/7_final.def
 PICTURE_SMALL ?= $(CHECKS)/layout_small.png
+HIGHLIGHT     ?=
 
 define reduce_colours
 import sys
@@ -173,9 +174,30 @@ image.write_png(sys.argv[2])
 endef
 export reduce_colours
 
+# A white ring edged in black around each marked cell, from the picture
+# script's list of centres as fractions of the die
+define mark_cells
+import sys
+from klayout.lay import PixelBuffer
+image = PixelBuffer.read_png(sys.argv[1])
+width, height = image.width(), image.height()
+for line in open(sys.argv[2]):
+    fx, fy = (float(value) for value in line.split())
+    cx, cy = int(fx * (width - 1)), int((1.0 - fy) * (height - 1))
+    for dy in range(-7, 8):
+        for dx in range(-7, 8):
+            distance = dx * dx + dy * dy
+            if 0 <= cx + dx < width and 0 <= cy + dy < height and 16 <= distance <= 49:
+                colour = 0xffffffff if 20 <= distance <= 36 else 0xff000000
+                image.set_pixel(cx + dx, cy + dy, colour)
+image.write_png(sys.argv[1])
+endef
+export mark_cells
+
 picture-small:
 	@mkdir -p $(dir $(PICTURE_SMALL))
 	$(CHECK_ENV) QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(PICTURE_SMALL:.png=_full.png) WIDTH=800 \
 	  $(OPENROAD) -exit scripts/picture.tcl > $(PICTURE_SMALL:.png=.log) 2>&1 || { tail $(PICTURE_SMALL:.png=.log); exit 1; }
 	$(PYTHON) -c "$$reduce_colours" $(PICTURE_SMALL:.png=_full.png) $(PICTURE_SMALL)
+	@if [ -n "$(HIGHLIGHT)" ]; then $(PYTHON) -c "$$mark_cells" $(PICTURE_SMALL) $(PICTURE_SMALL:.png=_full.png).marks; fi
 	@ls -l $(PICTURE_SMALL)
