@@ -290,4 +290,87 @@ smallest slew and its rising-input table 257.9 ps. On run 18's views the same
 arc agreed within 0.3 ps. Run 22's routed clock trim changed the threshold
 flavour of some cfg_clk leaf drivers, but no link between that and the
 timing model's figure was found, and no attempt has been aimed at it. The
-item is open in signoff/pending.
+item was open in signoff/pending until the fix of section 9.
+
+9. Tied gate inputs in the views (run 22)
+=========================================
+
+The hold arc of axi_awaddr[2] in the functional views was traced to the
+session that writes them. The port buffer of axi_awaddr[2] drives pins A2
+and A3 of one AO32 (``_134994_``), the enable mux in front of
+u_config_regs.write_word[0]. The layout tool times inputs of a gate that
+share one net as switching together, and then reads that gate's falling
+output 18.5 ps early at the slow corner. Sign-off and the chip's timer take
+each arc alone. In run 18's netlist the same port drove the single pin B1,
+so the arc agreed there. Synthesis ties two inputs of AO32, OA332 and similar
+cells in 24,342 of the 100,864 timed cells, so any new netlist can move the
+effect to another port.
+
+The view's figure is the table point at zero clock and data slew, so no
+interpolation enters. The arc has one endpoint (write_word[0], through two
+HB2 cells), and its clock path is the same in both readings. The following
+lines give the falling path at the slow corner.
+
+============================ ============ ============ ==========
+Item (slow corner, ps)       Old view     Sign-off     New view
+============================ ============ ============ ==========
+AO32 A2 to Y, fall           40.1         58.5         58.5
+Data arrival at D            197.7        216.4        216.5
+Clock latency at CLK         474.3        475.9        474.3
+Library hold                 4.2          4.2          4.2
+Hold requirement             280.9        263.7        262.1
+============================ ============ ============ ==========
+
+The fix turns the joint reading off in the view sessions (hook views.tcl).
+The following table gives the view check's axi_awaddr[2] hold item before
+and after, on run 22's layout, with the largest difference of any other
+compared item.
+
+============= ================= ================= ==================
+View          Before (ps)       After (ps)        Largest other (ps)
+============= ================= ================= ==================
+func slow     +17.2 (FAIL)      -1.6              -1.4
+func typical  +12.4 (FAIL)      -0.8              -0.6
+func fast     +9.5              -0.5              -1.0
+============= ================= ================= ==================
+
+Every view passed after the fix (19 of 19 functional items, 7 of 7 shift
+items with 2 not compared). The shift items did not change. The remaining
+difference of about -1.6 ps at the slow corner is the cfg_clk latency,
+which the layout tool's delay calculation puts 1.6 ps earlier than the
+check's timer.
+
+Beyond the check's ports, every data port was compared once by edge with
+the same two readings (2,732 items at each corner, a one-off comparison
+that is not part of the project's checks). Before the fix, seven items at
+the slow corner were off by more than 10 ps, all pessimistic and all
+through tied pins: axi_awaddr[2], xlat_rsp_pasid[9] and xlat_rsp_pasid[10]
+(hold fall and setup rise) and xlat_done_ready (setup fall). After it,
+every item lay between -2.7 and +0.6 ps. The shift views were not compared
+so.
+
+The raw reset inputs were not compared, because the layout reads them
+under set_max_delay with the clock latency ignored, which a Liberty arc
+cannot state.
+
+10. Release 1.3 views
+=====================
+
+The views of release 1.3 (the destination enable ECO on run 22's layout,
+commit 1819504's flow) were written with the hook of section 9 and checked
+as in section 8. The abstract and GDS passed every item, and every timing
+item of the six views passed, as the following table gives.
+
+============= ====== ====== ============ ======================= ===================
+View          Passed Failed Not compared axi_awaddr[2] hold (ps) ing_ready max (ps)
+============= ====== ====== ============ ======================= ===================
+func slow     19     0      0            -1.6                    -1.1
+func fast     19     0      0            -0.5                    -1.0
+func typical  19     0      0            -0.8                    -0.1
+shift slow    7      0      2            not a shift port        not a shift port
+shift fast    7      0      2            not a shift port        not a shift port
+shift typical 7      0      2            not a shift port        not a shift port
+============= ====== ====== ============ ======================= ===================
+
+The largest difference of any item is 1.6 ps. The open item of section 8
+is closed.
