@@ -1256,7 +1256,7 @@ module lebrija_mcr_bench
 
   task automatic test_axi();
     bit [31:0] data;
-    bit [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC,
+    bit [11:0] unmapped [12] = '{12'h040, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC,
                                  12'h240, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
     bit [11:0] read_only [9] = '{12'h004, 12'h00C, 12'h010, 12'h020, 12'h024, 12'h028, 12'h02C,
                                  12'h030, 12'h034};
@@ -1285,6 +1285,7 @@ module lebrija_mcr_bench
     for (int a = 'h100; a < 'h240; a += 4) axi_read(12'(a), data);
     axi_write(12'h105, 32'hFFFF_FFFF, 4'b0010);
     axi_read(12'h104, data);
+    enable_strobes();
 
     // Read-only and unmapped writes
     foreach (read_only[i]) axi_write(read_only[i], 32'hFFFF_FFFF);
@@ -1436,6 +1437,20 @@ module lebrija_mcr_bench
     join
     drain(40000);
 
+    // Destination enables under traffic
+    fork
+      begin
+        longint at = edge_count;
+        for (int i = 0; i < 200; i++) begin
+          at += rng.range(0, 3);
+          ingress.push(make_desc(rng.below(14), ctx_pasid(rng.below(8)), random_page(32, 0), rng.below(16)), at);
+        end
+      end
+      enable_writes(1000);
+    join
+    drain(40000);
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FFFF);
+
     // Context rewrite from PASID x to y under traffic
     for (int i = 0; i < 16; i++) ingress.push(make_desc(G_LOW8, x, pool_page(i), 12));
     drain();
@@ -1485,6 +1500,7 @@ module lebrija_mcr_bench
     // cfg_rst_n under traffic with requests outstanding and a held context write
     for (int round = 0; round < 4; round++) begin
       setup_tables(4);
+      axi_write(ADDR_DEST_ENABLE, {16'b0, 16'(rng.next64()) | 16'h0204});
       p = fresh_page();
       xlat.hold_page(ctx_pasid(2), p);
       ingress.push(make_desc(G_PAIR, ctx_pasid(2), p, 0));
@@ -1501,6 +1517,7 @@ module lebrija_mcr_bench
       settle(40);
       xlat.release_page(ctx_pasid(2), p);
       drain(40000);
+      read_expect(ADDR_DEST_ENABLE, 32'h0000_FFFF, "DEST_ENABLE after cfg_rst_n");
     end
     setup_tables(4);
     push_random(100, 2, 14, 0);
@@ -1641,6 +1658,327 @@ module lebrija_mcr_bench
       drain();
     end
     axi_write(ADDR_CONTEXT_BASE + 12'h04, {1'b1, 11'b0, ctx_pasid(1)});
+    model.phase = "";
+  endtask
+
+  // ==========================================================================
+  // Test: destination enables
+  // ==========================================================================
+
+  desc_t enable_sent [$];
+
+  task automatic enable_writes(int cycles);
+    longint stop = edge_count + cycles;
+    while (edge_count < stop) begin
+      settle(rng.range(10, 40));
+      axi_write(ADDR_DEST_ENABLE, 32'(rng.next64() | rng.next64()), 4'(rng.below(16)));
+    end
+  endtask
+
+  // Each byte lane alone, none, and the reserved lanes and bits
+  task automatic enable_strobes();
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_0000, 4'b0001);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_FF00, "DEST_ENABLE after clearing byte 0 alone");
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_0000, 4'b0010);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_0000, "DEST_ENABLE after clearing byte 1 alone");
+    axi_write(ADDR_DEST_ENABLE, 32'hFFFF_5AA5, 4'b0001);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_00A5, "DEST_ENABLE after writing byte 0 alone");
+    axi_write(ADDR_DEST_ENABLE, 32'hFFFF_5AC3, 4'b0010);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_5AA5, "DEST_ENABLE after writing byte 1 alone");
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_0000, 4'b0000);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_5AA5, "DEST_ENABLE after a write without strobes");
+    axi_write(ADDR_DEST_ENABLE, 32'hFFFF_0000, 4'b1100);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_5AA5, "DEST_ENABLE after a write of the reserved bytes alone");
+    axi_write(ADDR_DEST_ENABLE, 32'hFFFF_C33C);
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_C33C, "DEST_ENABLE after a write with reserved bits set");
+    axi_write(ADDR_DEST_ENABLE + 12'h3, 32'hFFFF_FFFF, 4'b0011);
+    read_expect(ADDR_DEST_ENABLE + 12'h2, 32'h0000_FFFF, "DEST_ENABLE through an unaligned address");
+  endtask
+
+  // Bitmaps that setup_tables and setup_spread_groups write
+  function automatic bit [15:0] group_bitmap(int group);
+    int d = (group - G_SPREAD) % 16;
+    if (group < 10) return GROUP_INIT[group];
+    if (group >= G_SPREAD && group < G_SPREAD + 16) return 16'b1 << d;
+    if (group >= G_SPREAD + 16 && group < G_SPREAD + 32) return (16'b1 << d) | (16'b1 << ((d + 1) % 16));
+    return 16'h0000;
+  endfunction
+
+  function automatic bit [15:0] expected_ports(desc_t d, bit [15:0] enable);
+    return group_bitmap(int'(d[GROUP_MSB:GROUP_LSB])) & enable & ~(16'b1 << d[SRC_PORT_MSB:SRC_PORT_LSB]);
+  endfunction
+
+  // A drained descriptor left copies with copy_error 0 at exactly the ports
+  // of mask, or with mask empty one unmapped beat at src_port
+  task automatic expect_ports(desc_t d, bit [15:0] mask, string what);
+    bit [15:0] h = d[HANDLE_MSB:HANDLE_LSB];
+    int        src = int'(d[SRC_PORT_MSB:SRC_PORT_LSB]);
+    bit        due;
+    int        err;
+    for (int p = 0; p < DEST_COUNT; p++) begin
+      due = mask == 0 ? p == src : mask[p];
+      err = mask == 0 ? int'(ERROR_UNMAPPED) : int'(ERROR_NONE);
+      if (!sink.error_of.exists({h, 4'(p)})) begin
+        if (due) model.error($sformatf("%s (handle %h): no beat at port %0d", what, h, p));
+      end else if (!due) begin
+        model.error($sformatf("%s (handle %h): beat at port %0d, expected only %h", what, h, p, mask));
+      end else if (sink.error_of[{h, 4'(p)}] != err) begin
+        model.error($sformatf("%s (handle %h): beat at port %0d with copy_error %0d, expected %0d", what, h, p,
+                              sink.error_of[{h, 4'(p)}], err));
+      end
+    end
+  endtask
+
+  task automatic enable_case(int group, int src, bit [15:0] enable, string what);
+    desc_t d = make_desc(group, ctx_pasid(2), pool_page(rng.below(4)), src);
+    axi_write(ADDR_DEST_ENABLE, {16'hFFFF, enable});
+    ingress.push(d);
+    drain();
+    expect_ports(d, expected_ports(d, enable), what);
+  endtask
+
+  task automatic wait_drained(int limit = 20000);
+    int n = 0;
+    while (model.inflight_count() != 0 && n < limit) begin
+      next_edge();
+      n++;
+    end
+    if (model.inflight_count() != 0)
+      model.error($sformatf("no drain under CONTROL.hold in %0d cycles: %s", limit, model.drain_report()));
+  endtask
+
+  // Firmware's sequence for a port whose link goes down or comes back
+  task automatic set_enables_drained(bit [15:0] value, output longint done_edge);
+    axi_op op;
+    axi_write(ADDR_CONTROL, 32'h1);
+    wait_drained();
+    op = axi.write(ADDR_DEST_ENABLE, {16'b0, value});
+    wait_op(op);
+    done_edge = op.done_edge;
+    axi_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // Descriptors at random gaps to groups that hold destination dest
+  task automatic enable_traffic(int dest, int count, int gap_max);
+    int     groups [5];
+    longint at = edge_count;
+    desc_t  d;
+    groups = '{G_ALL, dest < 8 ? G_LOW8 : G_HIGH8, G_SPREAD + dest, G_SPREAD + 16 + dest, G_PAIR};
+    enable_sent.delete();
+    for (int i = 0; i < count; i++) begin
+      at += rng.range(0, gap_max);
+      d = make_desc(groups[rng.below(5)], ctx_pasid(rng.below(8)), random_page(32, 0), rng.below(16));
+      enable_sent.push_back(d);
+      ingress.push(d, at);
+    end
+  endtask
+
+  task automatic test_dest_enable();
+    bit [19:0] pa = ctx_pasid(2);
+    int        ports [2] = '{4, 13};
+    int        dest;
+    int        tag;
+    int        latency;
+    bit [15:0] h;
+    bit [15:0] enables;
+    bit [35:0] p;
+    desc_t     d;
+    desc_t     batch [$];
+    axi_op     op;
+    longint    a;
+    longint    f;
+    longint    off_edge;
+    longint    on_edge;
+    longint    off_issue;
+    longint    on_issue;
+
+    power_up();
+    read_expect(ADDR_DEST_ENABLE, 32'h0000_FFFF, "DEST_ENABLE after reset");
+    enable_strobes();
+    setup_tables(0);
+    setup_spread_groups();
+    xlat.lat_min = 1;
+    xlat.lat_max = 6;
+    for (int i = 0; i < 4; i++) begin
+      warm(G_ALL, pa, pool_page(i), 0);
+      warm(G_ALL, pa, pool_page(i), 15);
+    end
+
+    // Each destination disabled alone, then enabled alone
+    model.phase = "one destination";
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 16; i++) begin
+        enables = e == 0 ? ~(16'b1 << i) : 16'b1 << i;
+        enable_case(G_ALL, (i + 5) % 16, enables, $sformatf("G_ALL with DEST_ENABLE %h", enables));
+      end
+    end
+
+    // src_port and the enables together
+    model.phase = "src_port";
+    enable_case(G_ALL, 7, 16'hFF7F, "G_ALL from port 7 with port 7 disabled");
+    enable_case(G_ALL, 7, 16'h0080, "G_ALL from port 7 with port 7 enabled alone");
+    enable_case(G_ALL, 7, 16'h0180, "G_ALL from port 7 with ports 7 and 8 enabled");
+    enable_case(G_ALL, 7, 16'h0000, "G_ALL with every port disabled");
+    enable_case(G_PAIR, 2, 16'hFDFF, "G_PAIR from port 2 with port 9 disabled");
+    enable_case(G_PAIR, 5, 16'hFFFB, "G_PAIR from port 5 with port 2 disabled");
+    enable_case(G_ONE, 5, 16'hFFDF, "G_ONE from its own disabled port");
+    enable_case(G_SELF, 3, 16'hFFFF, "G_SELF from its own port");
+    enable_case(G_TRIO, 10, 16'hEFFD, "G_TRIO from port 10 with ports 1 and 12 disabled");
+    enable_case(G_TRIO, 10, 16'hFFFD, "G_TRIO from port 10 with port 1 disabled");
+    enable_case(G_TRIO, 1, 16'hFBFF, "G_TRIO from port 1 with port 10 disabled");
+
+    // Every destination of a group disabled, among mapped descriptors
+    model.phase = "group disabled";
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FF00);
+    batch.delete();
+    for (int i = 0; i < 16; i++) begin
+      d = make_desc(i % 2 ? G_HIGH8 : G_LOW8, pa, pool_page(i % 4), i);
+      batch.push_back(d);
+      ingress.push(d);
+    end
+    drain();
+    foreach (batch[i]) expect_ports(batch[i], expected_ports(batch[i], 16'hFF00), "G_LOW8 and G_HIGH8 with ports 0 to 7 disabled");
+
+    // First copy of an all-hit write with some of its ports disabled
+    model.phase = "first copy";
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FF0F);
+    for (int i = 0; i < 4; i++) begin
+      d = make_desc(G_LOW8, pa, pool_page(i), 12);
+      h = d[HANDLE_MSB:HANDLE_LSB];
+      settle(40);
+      ingress.push(d);
+      drain();
+      expect_ports(d, 16'h000F, "G_LOW8 with ports 4 to 7 disabled");
+      latency = int'(sink.first_beat_edge[h] - ingress.accept_edge_of[h]);
+      if (latency > 9)
+        model.error($sformatf("first copy of an all-hit write with ports disabled left %0d cycles after acceptance",
+                              latency));
+    end
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FFFF);
+
+    // A port taken out and put back under traffic by the drain sequence
+    foreach (ports[i]) begin
+      dest = ports[i];
+      model.phase = $sformatf("drained change of port %0d", dest);
+      enable_traffic(dest, 150, 4);
+      settle(150);
+      set_enables_drained(~(16'b1 << dest), off_edge);
+      settle(200);
+      set_enables_drained(16'hFFFF, on_edge);
+      drain(40000);
+      foreach (enable_sent[j]) begin
+        h   = enable_sent[j][HANDLE_MSB:HANDLE_LSB];
+        a   = ingress.accept_edge_of[h];
+        enables = a > off_edge && a < on_edge ? ~(16'b1 << dest) : 16'hFFFF;
+        expect_ports(enable_sent[j], expected_ports(enable_sent[j], enables),
+                     $sformatf("descriptor accepted at edge %0d, port %0d disabled at %0d and enabled at %0d", a, dest,
+                               off_edge, on_edge));
+      end
+    end
+
+    // The same without hold. Descriptors with a beat before the write keep
+    // the old enables, and those accepted after its response take the new
+    // ones. The rest may take either.
+    dest = 9;
+    model.phase = "free change of port 9";
+    enable_traffic(dest, 150, 3);
+    settle(100);
+    off_issue = edge_count;
+    op = axi.write(ADDR_DEST_ENABLE, {16'b0, ~(16'b1 << dest)});
+    wait_op(op);
+    off_edge = op.done_edge;
+    settle(150);
+    on_issue = edge_count;
+    op = axi.write(ADDR_DEST_ENABLE, 32'h0000_FFFF);
+    wait_op(op);
+    on_edge = op.done_edge;
+    drain(40000);
+    foreach (enable_sent[j]) begin
+      h = enable_sent[j][HANDLE_MSB:HANDLE_LSB];
+      a = ingress.accept_edge_of[h];
+      f = sink.first_beat_edge[h];
+      if (f < off_issue || a > on_edge) enables = 16'hFFFF;
+      else if (a > off_edge && f < on_issue) enables = ~(16'b1 << dest);
+      else continue;
+      expect_ports(enable_sent[j], expected_ports(enable_sent[j], enables),
+                   $sformatf("descriptor accepted at edge %0d, port %0d disabled at %0d and enabled at %0d without hold",
+                             a, dest, off_edge, on_edge));
+    end
+
+    // Copies fanned out before their ports are disabled still leave, from
+    // behind a withheld completion and from a stopped copy port
+    model.phase = "fanned out";
+    p = fresh_page();
+    xlat.hold_page(pa, p);
+    batch.delete();
+    for (int i = 0; i < 3; i++) begin
+      d = make_desc(G_SPREAD + 16 + 6, pa, p, 0);
+      batch.push_back(d);
+      ingress.push(d);
+    end
+    wait_tag(pa, p, tag);
+    settle(30);
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FF3F);
+    d = make_desc(G_SPREAD + 16 + 6, pa, p, 0);
+    ingress.push(d);
+    settle(30);
+    xlat.release_page(pa, p);
+    drain();
+    foreach (batch[i]) expect_ports(batch[i], 16'h00C0, "copy waiting for its completion when its port was disabled");
+    expect_ports(d, 16'h0000, "descriptor accepted after every port of its group was disabled");
+
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FFFF);
+    sink.force_low = 1;
+    batch.delete();
+    for (int i = 0; i < 3; i++) begin
+      d = make_desc(G_LOW8, pa, pool_page(i), 12);
+      batch.push_back(d);
+      ingress.push(d);
+    end
+    for (int n = 0; n < 400 && !ingress.idle(); n++) next_edge();
+    settle(20);
+    axi_write(ADDR_DEST_ENABLE, 32'h0000_FF00);
+    d = make_desc(G_LOW8, pa, pool_page(3), 12);
+    ingress.push(d);
+    settle(20);
+    sink.force_low = 0;
+    drain();
+    foreach (batch[i]) expect_ports(batch[i], 16'h00FF, "copy at the stopped copy port when its port was disabled");
+    expect_ports(d, 16'h0000, "descriptor accepted after every port of its group was disabled");
+
+    // cfg_rst_n sets every enable again, also when it cuts a write to
+    // DEST_ENABLE short
+    for (int round = 0; round < 2; round++) begin
+      model.phase = $sformatf("cfg_rst_n round %0d", round);
+      axi_write(ADDR_DEST_ENABLE, 32'h0000_1234);
+      push_random(20, 2, 10, 0);
+      settle(20);
+      if (round == 1) begin
+        void'(axi.write(ADDR_DEST_ENABLE, 32'h0000_0000));
+        settle(rng.range(0, 6));
+      end
+      want_cfg_rst_n = 0;
+      settle(32);
+      want_cfg_rst_n = 1;
+      settle(4);
+      wait_ready();
+      drain(40000);
+      read_expect(ADDR_DEST_ENABLE, 32'h0000_FFFF, "DEST_ENABLE after cfg_rst_n");
+      setup_tables(0);
+      setup_spread_groups();
+      d = make_desc(G_ALL, pa, pool_page(0), 9);
+      ingress.push(d);
+      drain();
+      expect_ports(d, 16'hFDFF, "G_ALL after cfg_rst_n");
+    end
+
+    // Enables written at random under random traffic
+    model.phase = "random";
+    fork
+      push_random(300, 3, 16, 2);
+      enable_writes(1500);
+    join
+    drain(40000);
     model.phase = "";
   endtask
 
@@ -2081,6 +2419,7 @@ module lebrija_mcr_bench
         for (int i = 0; i < 12; i++) begin
           settle(rng.range(100, 400));
           axi_write(ADDR_GROUP_BASE + 12'(4 * (10 + rng.below(6))), 32'(rng.next64()));
+          if (i % 3 == 1) axi_write(ADDR_DEST_ENABLE, 32'(rng.next64() | rng.next64()));
         end
       end
     join
@@ -2181,6 +2520,7 @@ module lebrija_mcr_bench
       "resets":       test_resets();
       "ready_resets": test_ready_resets();
       "random":       test_random();
+      "dest_enable":  test_dest_enable();
       "queues":       test_queues();
       "caches":       test_caches();
       "protocol":     test_protocol();

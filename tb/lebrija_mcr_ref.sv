@@ -200,11 +200,13 @@ package lebrija_mcr_ref_pkg;
 
     // Register view
     bit [15:0]   group_map [GROUP_COUNT];
+    bit [15:0]   dest_enable = 16'hFFFF;
     bit          ctx_valid [CONTEXT_COUNT];
     bit [19:0]   ctx_pasid [CONTEXT_COUNT];
     bit          hold;
     bit          hold_enforced;
     bit [15:0]   saved_group [GROUP_COUNT];
+    bit [15:0]   saved_enable;
     bit          saved_valid [CONTEXT_COUNT];
     bit [19:0]   saved_pasid [CONTEXT_COUNT];
 
@@ -414,6 +416,7 @@ package lebrija_mcr_ref_pkg;
     function bit [31:0] register_value(bit [11:0] addr);
       int word = int'(addr[11:2]);
       if (word == 0) return {31'b0, hold};
+      if (word == 5) return {16'b0, dest_enable};
       if (word >= 'h40 && word < 'h80) return {16'b0, group_map[word - 'h40]};
       if (word >= 'h80 && word < 'h90) return {ctx_valid[word - 'h80], 11'b0, ctx_pasid[word - 'h80]};
       return 0;
@@ -433,6 +436,8 @@ package lebrija_mcr_ref_pkg;
       bitmap = group_map[g];
       word = int'(write_addr[11:2]);
       if (with_pending && write_pending && word == 'h40 + g) bitmap = write_new[15:0];
+      if (with_pending && write_pending && word == 5) bitmap &= write_new[15:0];
+      else bitmap &= dest_enable;
       for (int c = 0; c < CONTEXT_COUNT; c++) begin
         bit        v = ctx_valid[c];
         bit [19:0] p = ctx_pasid[c];
@@ -458,6 +463,9 @@ package lebrija_mcr_ref_pkg;
       bit [15:0] g;
       bit        v;
       bit [19:0] p;
+      g            = dest_enable;
+      dest_enable  = saved_enable;
+      saved_enable = g;
       foreach (group_map[i]) begin
         g            = group_map[i];
         group_map[i] = saved_group[i];
@@ -942,10 +950,12 @@ package lebrija_mcr_ref_pkg;
       cfg_reset_edges.push_back(now);
       widen_unresolved(1);
       foreach (inflight[s]) if (!inflight[s].first_seen) inflight[s].late_mapped = 1;
-      saved_group = group_map;
-      saved_valid = ctx_valid;
-      saved_pasid = ctx_pasid;
+      saved_group  = group_map;
+      saved_enable = dest_enable;
+      saved_valid  = ctx_valid;
+      saved_pasid  = ctx_pasid;
       foreach (group_map[g]) group_map[g] = 0;
+      dest_enable = 16'hFFFF;
       foreach (ctx_valid[c]) begin
         ctx_valid[c] = 0;
         ctx_pasid[c] = 0;
@@ -1000,12 +1010,12 @@ package lebrija_mcr_ref_pkg;
 
     function bit writable(bit [11:0] addr);
       int word = int'(addr[11:2]);
-      return word == 0 || word == 2 || (word >= 'h40 && word < 'h90);
+      return word == 0 || word == 2 || word == 5 || (word >= 'h40 && word < 'h90);
     endfunction
 
     function bit readable(bit [11:0] addr);
       int word = int'(addr[11:2]);
-      return word <= 4 || (word >= 8 && word <= 13) || (word >= 'h40 && word < 'h90);
+      return word <= 5 || (word >= 8 && word <= 13) || (word >= 'h40 && word < 'h90);
     endfunction
 
     function bit [31:0] apply_strobes(bit [31:0] old, bit [31:0] data, bit [3:0] strb);
@@ -1098,6 +1108,8 @@ package lebrija_mcr_ref_pkg;
           fault_clearing = 0;
           fault_valid    = 0;
         end
+      end else if (word == 5) begin
+        dest_enable = write_new[15:0];
       end else if (word < 'h80) begin
         group_map[word - 'h40] = write_new[15:0];
       end else begin

@@ -23,6 +23,7 @@ runs=(
   "+test=caches +seed=10"
   "+test=protocol +seed=11"
   "+test=ready_resets +seed=12"
+  "+test=dest_enable +seed=13"
 )
 
 if [ $# -gt 0 ]; then
