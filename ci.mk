@@ -12,9 +12,10 @@ ci-function:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Release 1.2 rebuilt from its commit and checked against its record, and
-# the ECO through its routed repair
-ci-layout: change_repair base-check
+# The new RTL's synthesis, which the equivalence check pairs with, release
+# 1.2 rebuilt from its commit and checked against its record, and the ECO
+# through its routed repair
+ci-layout: synth change_repair base-check
 
 # Constraints and taps of the placed ECO, before its routing
 ci-early: change
