@@ -281,7 +281,7 @@ ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/7_final.v SLVT_INPU
 
 SIGNOFF_JOBS ?= 8
 
-signoff: views
+signoff: synth views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
