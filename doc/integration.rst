@@ -5,12 +5,20 @@ Lebrija-MCR integration notes
 Lebrija-MCR is delivered as one flat hard block on ASAP7. Its core is a 1.6:1
 rectangle of 310.176 x 194.400 um in a die of 312.336 x 196.560 um, fixed
 at RTL freeze (specification, section 10.5). It holds 35 SRAM macros and
-84,715 synthesized cells (release run of the run records). It runs
+84,566 synthesized logic cells (release 1.3, whose destination enable
+register was added by ECO to release 1.2's layout of 84,715). It runs
 on core_clk at 1.5 GHz and divides cfg_clk (/2) and xlat_clk (/4) from it on
 the block. Signals route on M1 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds through bumps on M9. The ports and their behaviour
 are given in the interface specification, and the design in the
 specification. The frozen outline is measured in the run records.
+
+Release 1.3 is release 1.2's routed layout with the DEST_ENABLE register
+added by ECO (runs record "ECO run: destination enable (release 1.3)"). Its
+outline, pins, pin order and the place of every release 1.2 cell are those
+of release 1.2, as sign-off's frozen check found, and 118 cells were added
+in free sites. Every view (abstract, netlist, parasitics, constraints and
+Liberty) is written again from the new layout and replaces release 1.2's.
 
 1. Clocks and phase
 ===================
@@ -33,25 +41,27 @@ scan_clk   10 ns        Pin, chip test controller, shift only  not balanced
 ========== ============ ====================================== ==============
 
 The following table gives the insertion delay and skew that the project's
-clock check measured on the routed layout of release 1.2 (run 22).
+clock check measured on the routed layout of release 1.3 (run 24).
 
 ========== ============ ============ ============ ============ ==================
 Clock      Target       Slow corner  Fast corner  Skew, slow   Skew, fast
 ========== ============ ============ ============ ============ ==================
-core_clk   380 ps       380.0 ps     232.8 ps     51.3 ps      35.1 ps
-cfg_clk    450 ps       443.3 ps     281.1 ps     56.0 ps      33.9 ps
+core_clk   380 ps       380.0 ps     232.8 ps     51.3 ps      35.2 ps
+cfg_clk    450 ps       443.8 ps     281.4 ps     56.2 ps      34.0 ps
 xlat_clk   450 ps       438.2 ps     278.5 ps     10.6 ps      9.8 ps
-Crossings                                         53.9 ps      53.0 ps
+Crossings                                         54.6 ps      53.3 ps
 ========== ============ ============ ============ ============ ==================
 
 Skew and crossing skew meet the target of 60 ps at both corners. Every port
-register lies within sign-off's band of its clock's mean (at most 22.2 ps
-from core_clk's, against 33.3 ps, and 39.6 ps from cfg_clk's, against 66.7
-ps). The cfg_clk reset synchronizer's output and u_config_regs.control_hold,
-which the ingress ready register samples, are clocked about 40 ps ahead of
+register lies within sign-off's band of its clock's mean (at most 22.1 ps
+from core_clk's, against 33.3 ps, and 39.3 ps from cfg_clk's, against 66.7
+ps). The 16 DEST_ENABLE registers hang on the four earliest leaves of the
+group table's clock, at 441.2 to 443.0 ps at the slow corner. The cfg_clk
+reset synchronizer's output and u_config_regs.control_hold, which the
+ingress ready register samples, are clocked about 40 ps ahead of
 cfg_clk's mean. cfg_clk is balanced on the early side of its band, so that
 the core_clk registers that read its tables lie within 60 ps of both
-domains, and its insertion is 6.7 ps below the 450 ps that a neighbour on
+domains, and its insertion is 6.2 ps below the 450 ps that a neighbour on
 the AXI4-Lite port is balanced to.
 
 1.2 Divider phase
@@ -335,15 +345,13 @@ derate.
 The view check compares one port of each interface and direction in every
 view that ``make views`` writes, both modes at the slow, fast and typical
 corners, with the block's own timing of the same ports (runs record
-"Hand-off views and power check", section 8, run 22). ing_ready is now
-launched by core_clk registers alone (specification, section 8.1), and its
-clock-to-output agrees within 1.1 ps at every corner; in release 1.1 it was
-18.8 ps short at the slow corner and 33.8 ps at the fast one. Every compared
-arc agrees within 5.1 ps except axi_awaddr[2]'s hold requirement, which the
-functional views give 17.2 ps (slow) and 12.4 ps (typical) larger than the
-block's own timing, and 9.5 ps at the fast corner. That arc is pessimistic,
-so a chip timed from the views meets hold at the port with that much to
-spare. The check's tolerance is 10 ps, and the miss is listed as open.
+"Hand-off views and power check", section 10, release 1.3). Every compared
+arc agrees within 1.6 ps, ing_ready's clock-to-output within 1.1 ps and
+axi_awaddr[2]'s hold requirement within 1.6 ps. The views are written with
+each input arc of a gate timed alone, as a chip-level timer reads them. In
+release 1.2 the view sessions timed two inputs of one gate on the same net
+as switching together, and the functional views asked 17.2 ps (slow) and
+12.4 ps (typical) more hold at axi_awaddr[2] than the block needs.
 Earlier views (run 11) carried the layout tool's crosstalk margin in every arc
 and were 30 to 250 ps pessimistic.
 

@@ -1149,6 +1149,13 @@ register's gate that a0f7f87 had added. Synthesis then gives 84,750 cells.
 The floorplan keeps the frozen core and die, which this netlist fills to the
 same 62.8%.
 
+Release 1.3 adds the destination enables (section 6.3) as a change of the
+specification after release. The RTL holds them, and its synthesis (84,672
+cells, 84,566 logic cells) is the reference of the equivalence check, but
+the layout is not implemented from it again. The change is made by ECO on
+release 1.2's routed database, which keeps the outline, the pins and the
+place of every release 1.2 cell and adds 118 cells.
+
 11. Sizes and margins
 =====================
 
