@@ -233,9 +233,10 @@ check-floorplan: $(FLOORPLAN_DEF)
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|license' $(REPORTS)/check_floorplan.log; exit $$status
 
 # Static IR estimate of the floorplan's grid at full load
-IR_DEF ?= $(BASE_BUILD)/2_floorplan.def
+IR_DEF   ?= $(BASE_BUILD)/2_floorplan.def
+IR_BUMPS ?= $(dir $(IR_DEF))reports/bumps.txt
 ir-estimate: $(IR_DEF)
-	$(PYTHON) scripts/ir_estimate.py $(IR_DEF) --bumps $(REPORTS)/bumps.txt \
+	$(PYTHON) scripts/ir_estimate.py $(IR_DEF) --bumps $(IR_BUMPS) \
 	  --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --macro-mw fakeram_256x64=3 fakeregfile_128x64=4 --cells-mw 90 --volts 0.7 \
 	  --limit-pct 1.6 --report $(REPORTS)/ir_estimate.rpt
