@@ -91,6 +91,13 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 22  6711339   global route     -28.3    -0.4       -5.2      0         n/a     84,823  n/a
 22  6711339   ECO              1.9      0.0        8.7       0         0       84,823  n/a
 22  6711339   final, extracted 1.8      0.0        8.7       0         0       84,823  n/a
+23  5aa1a9c-  ECO placed       -47.1    -0.2       7.4       n/a       n/a     84,672  n/a
+23  5aa1a9c-  ECO routed       -27.7    -0.1       8.7       n/a       0       84,672  n/a
+23  5aa1a9c-  ECO repaired     1.4      0.0        10.6      n/a       0       84,672  n/a
+24  3fe4ba4   ECO placed       -6.7     -0.0       7.5       n/a       n/a     84,672  n/a
+24  3fe4ba4   ECO routed       1.9      0.0        8.7       n/a       0       84,672  n/a
+24  3fe4ba4   ECO repaired     1.9      0.0        8.7       n/a       0       84,672  n/a
+24  3fe4ba4   final, extracted 1.8      0.0        8.7       n/a       0       84,672  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -172,3 +179,19 @@ sign-off run", release 1.2). The flow's final reading of run 22 (+1.8 ps)
 lies below sign-off's (+5.4 ps), where run 21's (+9.0 ps) lay above it
 (-0.5 ps), both on div_sync into the divider flops. Their cell count is
 sign-off's count of synthesized cells, 84,823 with 84,715 logic cells.
+
+Runs 23 and 24 are release 1.3, the destination enable register added by
+ECO to run 22's routed database (record "ECO run: destination enable
+(release 1.3)"), which ``make base`` rebuilt from commit 6711339 byte for
+byte. Run 23 gathers the trials of that record's section 4 with scripts
+before commit 5aa1a9c (marked 5aa1a9c-). Its placed row has the mask
+gates in size x2 and all 16 new registers on the nearest leaf; the routed
+and repaired rows have the x4 gates and the nearest leaves, four registers
+each, and hold repair at a 5 ps margin, whose clock check then failed
+(cfg_clk skew 64.6 ps, crossing skew 63.2 ps at SS). Run 24 is the release layout, whose whole ``make signoff``
+on a clean checkout of commit 3fe4ba4 rebuilt the base and the ECO and read
+the same figures at every stage. Its cell count is sign-off's count of the
+new RTL's synthesized cells; the ECO adds 118 cells to the base's layout.
+The placed rows read every net with the global router's estimate, and the
+routed rows extracted wires. Overflow is not read in an ECO, whose router
+works only on the touched nets.
