@@ -303,8 +303,9 @@ CONTROL          0x000  RW     0: hold (ingress accepts nothing while 1). 1: cle
                                write 1, reads 0
 STATUS           0x004  RO     0: ready (core out of reset and no cache clear running, below).
                                1: context update in progress. 2: invalidation in progress
-FAULT_INFO       0x008  RW     31: valid. 25:24: copy_error. 19:16: copy_dest. 15:0: handle.
-                               Writing 1 to bit 31 clears the record
+FAULT_INFO       0x008  RW     31: valid. 30: overflow, read-only. 25:24: copy_error.
+                               19:16: copy_dest. 15:0: handle. Writing 1 to bit 31 clears the
+                               record, overflow included
 FAULT_ADDR_LO    0x00C  RO     vaddr 31:0 of the recorded beat
 FAULT_ADDR_HI    0x010  RO     15:0: vaddr 47:32 of the recorded beat
 DEST_ENABLE      0x014  RW     15:0: bit d enables copies to destination d (copy_dest d).
@@ -324,7 +325,44 @@ cache is cleared whole or walked for one context, and for a few core cycles
 after. ing_ready is low while it is clear (sections 3.3 and 6.2).
 
 The fault record holds the first beat with copy_error not 0 after it was last
-cleared, with its fields sampled when the beat leaves. The counters count
+cleared, with its fields sampled when the beat leaves. FAULT_INFO bit 30,
+overflow, tells one fault from several: it is set when a beat with
+copy_error not 0 leaves while valid is already set, and it keeps no field of
+that beat. It is read-only. A write of 1 to bit 31 clears it with the rest of
+the record, and core_rst_n clears it. cfg_rst_n alone leaves it as it is, as
+it leaves the rest of the record (section 6.2). Releases up to 1.4 read bit 30
+as 0.
+
+The record takes a beat at the first core_clk edge after the beat leaves on
+the copy port. A clear takes effect at the two core_clk edges that follow the
+cfg_clk edge at which the write's bvalid rises. A read of FAULT_INFO returns
+the record as it stood after the core_clk edge just before the cfg_clk edge
+at which rvalid rises, valid, overflow and the fields from that one edge. The
+outcomes where requests meet on the record:
+
+=============================================== ==============================================================
+Case                                            Outcome
+=============================================== ==============================================================
+First beat with copy_error not 0 after a clear  Valid is set and the beat's fields are recorded. Overflow stays
+or a core reset                                 clear.
+A further beat with copy_error not 0            Overflow is set. Valid and the fields keep the first beat.
+A beat taken at an edge at which a clear takes  The clear wins, as it does for valid: after the edge valid and
+effect                                          overflow are both clear and the beat is not recorded. The next
+                                                beat with copy_error not 0 is the first after the clear.
+Clear with overflow set                         Valid, overflow and the fields are all cleared at once.
+core_rst_n, alone or under traffic              Valid, overflow and the fields are clear from the first core_clk
+                                                edge under the reset. A read in the first cycles after the reset
+                                                ends returns 0 in both bits. No beat leaves then, since the reset
+                                                drops every beat; the first beat with copy_error not 0 after it
+                                                sets valid and not overflow.
+cfg_rst_n alone                                 No change to valid, overflow or the fields.
+Read of FAULT_INFO that meets a capture         The read returns the record as it stood after the core_clk edge
+                                                just before its data: a beat taken at that edge or earlier shows,
+                                                with valid and overflow from the same edge; one taken later shows
+                                                in the next read.
+=============================================== ==============================================================
+
+The counters count
 modulo 2 to the power 32. MISSES counts a lookup when its copy reaches the
 last lookup stage without a result from a completion or an invalidation, and
 the cache holds no valid entry for its context and page. A copy that took a

@@ -1161,6 +1161,15 @@ cells) to release 1.3's routed database, so that a later logic fix can be
 made in metal alone. The RTL, its synthesis and the function are those of
 release 1.3. The integration notes, section 9, give the plan.
 
+Release 1.5 adds FAULT_INFO bit 30, overflow (interface specification,
+section 5), as a change of the specification after release, and makes it in
+metal alone on release 1.4's final layout: spare cells of the islands build
+the set logic, the flop and its read path, and every cell, fill included,
+keeps its master, place and orientation. The repository's RTL and bench stay
+those of release 1.4; the change to both stands as patches beside the edit
+list of the metal change, and the patched RTL is the reference of the
+equivalence check and the source of the bench for release 1.5.
+
 11. Sizes and margins
 =====================
 
