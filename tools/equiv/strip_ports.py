@@ -18,6 +18,10 @@ def main():
     parser.add_argument("--swap-gate", nargs=2, metavar=("KIND", "OTHER"),
                         help="give the first KIND gate that drives an output "
                              "port the master OTHER of the same size and Vt")
+    parser.add_argument("--names", help="file of instance names, each line OLD NEW, that the copy "
+                        "gives the RTL's names, such as a spare flop wired in by a metal change")
+    parser.add_argument("--master", nargs=2, metavar=("INSTANCE", "MASTER"),
+                        help="give one instance another master with the same pins")
     args = parser.parse_args()
 
     ports = set(args.port)
@@ -63,7 +67,12 @@ def main():
     if changed != ports:
         sys.exit(f"strip_ports: no output declaration for {' '.join(sorted(ports - changed))}")
 
-    # Deliberate fault for the check's own test
+    if args.names:
+        rename(lines, header_end + 1, body_end, args.names)
+
+    # Deliberate faults for the check's own test
+    if args.master:
+        swap_master(lines, header_end + 1, body_end, *args.master)
     if args.swap_gate:
         swap_gate(lines, header_end + 1, body_end, ports, args.swap_gate)
 
@@ -73,6 +82,48 @@ def main():
         target.writelines(lines[header_end + 1:])
 
     print(f"strip_ports: {args.top}: {len(ports)} ports made internal, {len(kept)} kept")
+
+
+# Each listed instance must occur exactly once, as an instance name, and
+# the new name must be free, so that a stale list stops the run
+def rename(lines, first, last, path):
+    pairs = []
+    for number, text in enumerate(open(path), 1):
+        words = text.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            sys.exit(f"strip_ports: {path} line {number}: expected OLD NEW")
+        pairs.append(words)
+    if not pairs:
+        sys.exit(f"strip_ports: {path} names no instance")
+    for old, new in pairs:
+        instance = re.compile(r"^(\s*\w+\s+)" + re.escape(verilog_name(old)) + r"(\s*\()")
+        hits = [number for number in range(first, last) if instance.match(lines[number])]
+        taken = re.compile(r"^\s*\w+\s+" + re.escape(verilog_name(new)) + r"\s*\(")
+        if len(hits) != 1:
+            sys.exit(f"strip_ports: {old} is the name of {len(hits)} instances, not one")
+        if any(taken.match(lines[number]) for number in range(first, last)):
+            sys.exit(f"strip_ports: {new} is already an instance")
+        lines[hits[0]] = instance.sub(lambda match: match.group(1) + verilog_name(new) + match.group(2), lines[hits[0]])
+        print(f"strip_ports: instance {old} named {new}")
+
+
+def swap_master(lines, first, last, name, master):
+    instance = re.compile(r"^(\s*)(\w+)(\s+" + re.escape(verilog_name(name)) + r"\s*\()")
+    hits = [number for number in range(first, last) if instance.match(lines[number])]
+    if len(hits) != 1:
+        sys.exit(f"strip_ports: {name} is the name of {len(hits)} instances, not one")
+    old = instance.match(lines[hits[0]]).group(2)
+    lines[hits[0]] = instance.sub(lambda match: match.group(1) + master + match.group(3), lines[hits[0]])
+    print(f"strip_ports: instance {name} made {master}, was {old}")
+
+
+# A plain identifier stays as it is; any other is escaped and ends in a blank
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
 
 
 # A gate that reaches an output port through buffers and inverters alone
