@@ -118,6 +118,7 @@ foreach clock [all_clocks] {
 }
 
 set arrivals {}
+set domains {}
 set elsewhere {}
 foreach corner $corners {
   dict for {clock target} $targets {
@@ -140,6 +141,7 @@ foreach corner $corners {
       }
       set name [get_full_name $cell]
       dict set arrivals $corner $name $value
+      dict set domains $name $clock
       lappend values $value
       if {![info exists early] || $value < [lindex $early 0]} {
         set early [list $value $name]
@@ -181,6 +183,8 @@ foreach corner $corners {
   set worst_pair ""
   set counted 0
   set times [dict get $arrivals $corner]
+  set pairs {}
+  set read_ends {}
   foreach {from to} {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk} {
     foreach delay {max min} {
       foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes $corner \
@@ -194,18 +198,46 @@ foreach corner $corners {
         if {![dict exists $times $start] || ![dict exists $times $end]} {
           continue
         }
-        set gap [expr {abs([dict get $times $start] - [dict get $times $end])}]
-        incr counted
-        if {$gap > $worst} {
-          set worst $gap
-          set worst_pair [format "%s at %.1f, %s at %.1f, %s to %s" $start [dict get $times $start] \
-            $end [dict get $times $end] $from $to]
+        dict set pairs [list $start $end] [list $from $to]
+        if {$from eq "core_clk" && $to eq "cfg_clk"} {
+          dict set read_ends [get_full_name [get_property $path endpoint]] 1
         }
       }
     }
   }
+
+  # The cfg_clk registers that read core_clk state take it from many
+  # registers each, of which the paths above give only the latest. Every
+  # core_clk register in their fan-in is a crossing register too.
+  foreach end_pin [dict keys $read_ends] {
+    set end [get_full_name [get_cells -of_objects [get_pins $end_pin]]]
+    foreach pin [get_fanin -to [get_pins $end_pin] -startpoints_only] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        set start [get_full_name $cell]
+        if {[dict exists $domains $start] && [dict get $domains $start] eq "core_clk" && [dict exists $times $start]} {
+          dict set pairs [list $start $end] {core_clk cfg_clk}
+        }
+      }
+    }
+  }
+
+  set watch [expr {[info exists ::env(CHECK_WATCH)] ? $::env(CHECK_WATCH) : ""}]
+  dict for {pair clocks} $pairs {
+    lassign $pair start end
+    set gap [expr {abs([dict get $times $start] - [dict get $times $end])}]
+    incr counted
+    if {$watch ne "" && ([string match $watch $start] || [string match $watch $end])} {
+      puts [format "note: crossing %s at %.1f, %s at %.1f, %s to %s, %.1f ps apart" $start \
+        [dict get $times $start] $end [dict get $times $end] {*}$clocks $gap]
+    }
+    if {$gap > $worst} {
+      set worst $gap
+      set worst_pair [format "%s at %.1f, %s at %.1f, %s to %s" $start [dict get $times $start] \
+        $end [dict get $times $end] {*}$clocks]
+    }
+  }
   result "crossing skew $corner" [expr {$counted > 0 && $worst <= $crossing_limit}] \
-    [format "%.1f ps over %d crossing paths, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
+    [format "%.1f ps over %d crossing pairs, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
 }
 
 if {$failures} {

@@ -52,6 +52,7 @@ def parse_args():
     parser.add_argument("--halo-um", type=float, default=1.0)
     parser.add_argument("--report", help="copy of the report")
     parser.add_argument("--islands", help="TSV of the islands, name and bounding box in um")
+    parser.add_argument("--in-use", help="spares wired in by a metal ECO, one 'CELL MASTER' a line")
     return parser.parse_args()
 
 
@@ -435,6 +436,37 @@ def read_leakage(paths, wanted):
 
 
 # ----------------------------------------------------------------------------
+# Spares in use
+# ----------------------------------------------------------------------------
+
+def read_in_use(path, design, spares):
+    """Listed spares that the DEF holds, by name, with the listed master, and
+    the faults of the list."""
+    if not Path(path).is_file():
+        raise Unmeasured(f"list of spares in use {path} not found")
+    listed, faults = {}, []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            faults.append(f"{path}:{number}: 'CELL MASTER' expected")
+            continue
+        name, master = words
+        if name in listed:
+            faults.append(f"{name} is listed twice")
+        elif name not in design.components:
+            faults.append(f"{name} is not in the DEF")
+        elif name not in spares:
+            faults.append(f"{name} is not a spare by name")
+        else:
+            listed[name] = master
+            if spares[name].master != master:
+                faults.append(f"{name} is {spares[name].master}, listed as {master}")
+    return listed, faults
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -500,6 +532,12 @@ def check(args):
     if not spares:
         raise Unmeasured("no spare cell in the DEF")
 
+    # A spare in use keeps its place in the counts and islands but is exempt
+    # from the tie-off rule
+    in_use, in_use_faults = {}, []
+    if args.in_use:
+        in_use, in_use_faults = read_in_use(args.in_use, design, spares)
+
     # Nets of spare and tie cells, signal pins alone
     for net in list(design.spare_nets):
         signal = [(instance, pin) for instance, pin in design.spare_nets[net]
@@ -552,10 +590,13 @@ def check(args):
 
     # Counts
     by_function = defaultdict(Counter)
+    used_by_function = defaultdict(Counter)
     area = Counter()
     for name, component in spares.items():
         function = SPARE_NAME.match(name).group(2)
         by_function[function][component.master] += 1
+        if name in in_use:
+            used_by_function[function][component.master] += 1
         area["spares"] += masters[component.master].width * masters[component.master].height
     for name, component in ties.items():
         by_function[TIE_NAME.match(name).group(2)][component.master] += 1
@@ -565,15 +606,18 @@ def check(args):
     lines.append("")
     lines.append("1. Counts")
     lines.append("")
-    lines.append(f"  {'function':<8} {'master':<26} {'cells':>6} {'area um2':>9}")
+    used_column = f" {'in use':>6}" if args.in_use else ""
+    lines.append(f"  {'function':<8} {'master':<26} {'cells':>6} {'area um2':>9}{used_column}")
     for function in list(FUNCTION_TYPES) + list(TIE_TYPES):
         for master_name, count in sorted(by_function.get(function, {}).items()):
             master = masters[master_name]
-            lines.append(f"  {function:<8} {master_name:<26} {count:>6} {count * master.width * master.height:>9.2f}")
+            used = f" {used_by_function[function][master_name]:>6}" if args.in_use else ""
+            lines.append(f"  {function:<8} {master_name:<26} {count:>6} "
+                         f"{count * master.width * master.height:>9.2f}{used}")
     lines.append("")
     spare_share = 100 * len(spares) / len(logic) if logic else math.inf
     summary = [
-        ("spare cells", f"{len(spares)}"),
+        ("spare cells", f"{len(spares)}" + (f", {len(in_use)} in use" if args.in_use else "")),
         ("tie cells", f"{len(ties)}"),
         ("islands", f"{len(islands)}"),
         ("placed logic cells", f"{len(logic)} (no macros, taps, fill, decap, spares or ties)"),
@@ -594,18 +638,26 @@ def check(args):
 
     lines.append("2. Islands")
     lines.append("")
-    lines.append(f"  {'island':<13} {'spares':>6} {'ties':>4} {'x0 um':>9} {'y0 um':>9} {'x1 um':>9} {'y1 um':>9}")
+    used_by_island = Counter(SPARE_NAME.match(name).group(1) for name in in_use)
+    used_column = f" {'in use':>6}" if args.in_use else ""
+    lines.append(f"  {'island':<13} {'spares':>6} {'ties':>4} {'x0 um':>9} {'y0 um':>9} {'x1 um':>9} {'y1 um':>9}"
+                 f"{used_column}")
     for name in sorted(islands):
         island = islands[name]
         box = island["box"]
         where = " ".join(f"{um(v, units):>9.3f}" for v in box) if box else "  not placed"
-        lines.append(f"  {name:<13} {island['spares']:>6} {island['ties']:>4} {where}")
+        used = f" {used_by_island[name]:>6}" if args.in_use else ""
+        lines.append(f"  {name:<13} {island['spares']:>6} {island['ties']:>4} {where}{used}")
     sizes = [islands[name]["spares"] for name in islands]
     compositions = Counter(tuple(sorted(Counter(
         c.master for n, c in spares.items() if n.startswith(name + "_")).items())) for name in islands)
     lines.append("")
     lines.append(f"  Spare cells per island: {min(sizes)} to {max(sizes)}. "
                  f"{compositions.most_common(1)[0][1]} of {len(islands)} islands hold the same set of masters.")
+    if args.in_use:
+        islands_used = len(used_by_island)
+        lines.append(f"  Spares in use: {len(in_use)} in {islands_used} island{'' if islands_used == 1 else 's'}, "
+                     "counted above as placed spares.")
     lines.append("")
 
     # Distance
@@ -647,7 +699,12 @@ def check(args):
                 connected[(instance, pin)].append(net)
     tie_lengths = []
     loaded_ties = set()
+    functional_nets = 0
     for net, connections in sorted(design.spare_nets.items()):
+        if in_use and all(instance in in_use for instance, _ in connections
+                          if instance in spares or instance in ties):
+            functional_nets += 1
+            continue
         drivers = [(instance, pin) for instance, pin in connections if instance in ties]
         if len(drivers) != 1:
             names = " ".join(f"{i}/{p}" for i, p in connections[:6])
@@ -662,6 +719,8 @@ def check(args):
         if loads:
             loaded_ties.add(driver)
         for instance, pin in loads:
+            if instance in in_use:
+                continue
             if instance not in spares:
                 tie_faults.append(f"net {net} of {driver} also holds {instance}/{pin}")
                 continue
@@ -682,6 +741,8 @@ def check(args):
                 tie_lengths.append(((max(xs) - min(xs) + max(ys) - min(ys)) / units, net))
 
     for name, component in sorted(spares.items()):
+        if name in in_use:
+            continue
         master = masters[component.master]
         for pin_name, pin in master.pins.items():
             if pin.use in POWER_USES:
@@ -698,10 +759,32 @@ def check(args):
         if pin_name not in masters[design.components[instance].master].pins:
             tie_faults.append(f"{instance}/{pin_name} is not a pin of {design.components[instance].master}")
 
+    # A spare in use must reach a net other than the tie nets
+    tie_nets = {net for net, connections in design.spare_nets.items()
+                if TIE_NET_NAME.match(net) or any(instance in ties for instance, _ in connections)}
+    for name in sorted(in_use):
+        master = masters[spares[name].master]
+        wired = [pin_name for pin_name, pin in master.pins.items() if pin.use not in POWER_USES
+                 and any(net not in tie_nets for net in connected.get((name, pin_name), []))]
+        if not wired:
+            in_use_faults.append(f"{name} is listed in use, but every pin is open or on a tie net")
+    if args.in_use:
+        rule("in-use", not in_use_faults,
+             first_lines(in_use_faults)
+             or [f"{len(in_use)} spares in use, each with the listed master and a pin off the tie nets"])
+
     idle_ties = sorted(set(ties) - loaded_ties)
     lines.append("4. Tie-off")
     lines.append("")
-    lines.append(f"  {'tie nets':<22} {len(design.spare_nets)}")
+    if args.in_use:
+        lines.append(f"  {'spares in use':<22} {len(in_use)}, exempt from the tie-off rule")
+        lines.append(f"  {'nets of spares in use':<22} {functional_nets}, with no other spare or tie cell")
+        lines.append(f"  {'faults of the list':<22} {len(in_use_faults)}")
+        for fault in in_use_faults[:20]:
+            lines.append(f"    {fault}")
+        if len(in_use_faults) > 20:
+            lines.append(f"    and {len(in_use_faults) - 20} more")
+    lines.append(f"  {'tie nets':<22} {len(design.spare_nets) - functional_nets}")
     if tie_lengths:
         longest = max(tie_lengths)
         lines.append(f"  {'longest tie net':<22} {longest[0]:.2f} um half-perimeter of its pins, {longest[1]}")
@@ -714,7 +797,8 @@ def check(args):
     lines.append("")
     rule("tie-off", not tie_faults,
          first_lines(tie_faults)
-         or ["every spare input is on a tie net of its island, every output open"])
+         or [("every spare input is on a tie net of its island, every output open"
+              + (f", the {len(in_use)} spares in use aside" if in_use else ""))])
 
     # Halo
     halo = args.halo_um * units

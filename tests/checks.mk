@@ -12,11 +12,13 @@ SLVT_LIMIT_PCT  ?= 32
 POWER_LIMIT_PCT ?= 15
 
 # Inputs, each may be given on the command line
-XCHECK_NETLIST ?= $(NETLIST)
-SCAN_NETLIST   ?= $(BUILD)/3_place.v
-SLVT_INPUT     ?= $(NETLIST)
-POWER_NETLIST  ?= $(NETLIST)
-POWER_SPEF     ?=
+XCHECK_NETLIST     ?= $(NETLIST)
+SCAN_NETLIST       ?= $(BUILD)/3_place.v
+SCAN_MUX_TABLE     ?=
+SCAN_SPARES_IN_USE ?=
+SLVT_INPUT         ?= $(NETLIST)
+POWER_NETLIST      ?= $(NETLIST)
+POWER_SPEF         ?=
 
 # Results
 XCHECK_OUT ?= $(CHECKS)/xcheck
@@ -76,15 +78,19 @@ SCAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# A metal ECO netlist also takes its scan multiplexer table and its list of
+# spares in use
+SCAN_ENV = $(SIM_ENV) OPENROAD="$(OPENROAD)" SCAN_LEFS="$(SCAN_LEFS)" SCAN_TOP=$(DESIGN) \
+           SCAN_MUX_TABLE="$(SCAN_MUX_TABLE)" SCAN_SPARES_IN_USE="$(SCAN_SPARES_IN_USE)"
+
 scan-check: check-cells
-	$(SIM_ENV) OPENROAD="$(OPENROAD)" SCAN_LEFS="$(SCAN_LEFS)" SCAN_TOP=$(DESIGN) SCAN_OUT=$(SCAN_OUT) \
-	  bash tests/scan/run.sh $(SCAN_NETLIST) $(CELL_MODELS)
+	$(SCAN_ENV) SCAN_OUT=$(SCAN_OUT) bash tests/scan/run.sh $(SCAN_NETLIST) $(CELL_MODELS)
 
 # Netlists derived from SCAN_NETLIST, each against its expected outcome: an
-# unchained functional flop and a spare flop in a chain fail, spares pass
+# unchained functional flop and a spare flop in a chain fail, spares pass.
+# With a multiplexer table, the netlist without it and with a bad one fail.
 scan-bad-inputs: check-cells
-	$(SIM_ENV) OPENROAD="$(OPENROAD)" SCAN_LEFS="$(SCAN_LEFS)" SCAN_TOP=$(DESIGN) SCAN_OUT=$(SCAN_OUT)/bad_inputs \
-	  bash tests/scan/bad_inputs.sh $(SCAN_NETLIST) $(CELL_MODELS)
+	$(SCAN_ENV) SCAN_OUT=$(SCAN_OUT)/bad_inputs bash tests/scan/bad_inputs.sh $(SCAN_NETLIST) $(CELL_MODELS)
 
 # ----------------------------------------------------------------------------
 # SLVT share of the cells
@@ -100,7 +106,8 @@ slvt:
 # ----------------------------------------------------------------------------
 
 # The macros have a single timing view, which serves the typical corner too
-design_value = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+design_value = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
 
 POWER_ENV = STA="$(STA)" SIM_TWO_STATE_OPTIONS="$(SIM_TWO_STATE_OPTIONS)" RTL_FILES="$(RTL_FILES)" \
             BENCH_TOP="$(call design_value,d["bench"]["top"])" \
@@ -119,8 +126,11 @@ power-ratio: check-cells
 
 # The twelve runs again, the single-destination stream at depths 4 and 12,
 # and the clock gates closed in idle, which reach inside the design
+BENCH_SOURCE ?= .
+BENCH_OUT    ?= $(BUILD)/bench
+
 benches:
-	FLOW_HOME=$(FLOW_HOME) BENCH_BUILD=$(BUILD)/bench bash tb/run.sh
+	FLOW_HOME=$(FLOW_HOME) BENCH_BUILD=$(abspath $(BENCH_OUT)) bash $(BENCH_SOURCE)/tb/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views against the layout and the specification
@@ -129,7 +139,7 @@ benches:
 # The views are read where make views left them and are never rebuilt here.
 # Each file may be given on the command line, such as a changed copy.
 VIEW_LEF     ?= $(VIEWS)/$(DESIGN).lef
-VIEW_GDS     ?= $(BUILD)/7_final.gds
+VIEW_GDS     ?= $(BUILD)/$(FINAL).gds
 VIEW_LIB_DIR ?= $(VIEWS)
 VIEW_OUT     ?= $(CHECKS)/views
 
@@ -164,7 +174,7 @@ check-views:
 
 # Rendered 800 pixels wide, then cut to two bits a colour channel (64
 # colours), which keeps the PNG well under 200 KB
-PICTURE_DEF   ?= $(BUILD)/7_final.def
+PICTURE_DEF   ?= $(BUILD)/$(FINAL).def
 PICTURE_SMALL ?= $(CHECKS)/layout_small.png
 HIGHLIGHT     ?=
 
@@ -213,31 +223,49 @@ picture-small:
 # ----------------------------------------------------------------------------
 
 SPARE_DEF      ?= $(BUILD)/7_final.def
+SPARE_IN_USE   ?=
 SPARE_OUT      ?= $(REPORTS)
 SPARE_LEF_ARGS  = --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                         $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: spare-check spare-check-bad
 
+# A metal ECO DEF takes its list of spares in use, which are exempt from the
+# tie-off rule
+SPARE_IN_USE_ARGS = $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE))
+
 # Counts, distance, tie-off, halo and leakage of the spare islands
 spare-check: $(SPARE_DEF)
 	@mkdir -p $(SPARE_OUT)
 	$(PYTHON) scripts/check_spares.py $(SPARE_DEF) $(SPARE_LEF_ARGS) --liberty $(TYPICAL_LIB_FILES) \
-	  --report $(SPARE_OUT)/spares.rpt --islands $(SPARE_OUT)/spare_islands.tsv
+	  $(SPARE_IN_USE_ARGS) --report $(SPARE_OUT)/spares.rpt --islands $(SPARE_OUT)/spare_islands.tsv
 
 # The check must fail on an open spare input and on a missing island, each
-# for that reason alone
+# for that reason alone. With a list of spares in use, the DEF without the
+# list must fail tie-off, and the list with a wrong master must fail in-use.
+SPARE_BAD = $(SPARE_OUT)/spare_bad
+SPARE_BAD_CASES = open_input:tie-off:$(SPARE_BAD)/open_input.def:$(SPARE_IN_USE) \
+                  drop_island:distance:$(SPARE_BAD)/drop_island.def:$(SPARE_IN_USE) \
+                  $(if $(SPARE_IN_USE),no_list:tie-off:$(SPARE_DEF): \
+                                       wrong_master:in-use:$(SPARE_DEF):$(SPARE_BAD)/wrong_master.spares)
+
 spare-check-bad: $(SPARE_DEF)
-	@mkdir -p $(SPARE_OUT)/spare_bad
+	@mkdir -p $(SPARE_BAD)
 	$(PYTHON) scripts/spare_bad_def.py $(SPARE_DEF) \
-	  --open-input $(SPARE_OUT)/spare_bad/open_input.def --drop-island $(SPARE_OUT)/spare_bad/drop_island.def
-	@status=0; for case in open_input:tie-off drop_island:distance; do \
-	  def=$(SPARE_OUT)/spare_bad/$${case%%:*}.def; rule=$${case#*:}; \
-	  if $(PYTHON) scripts/check_spares.py $$def $(SPARE_LEF_ARGS) --report $$def.rpt > /dev/null; then \
-	    echo "spare-check-bad: $$def passes"; status=1; \
-	  elif grep -q "^spare check: FAIL ($$rule)$$" $$def.rpt; then \
-	    echo "spare-check-bad: $$def fails $$rule as expected"; grep "FAIL    $$rule" $$def.rpt; \
+	  --open-input $(SPARE_BAD)/open_input.def --drop-island $(SPARE_BAD)/drop_island.def
+	@if [ -n "$(SPARE_IN_USE)" ]; then \
+	  test -f "$(SPARE_IN_USE)" || { echo "spare-check-bad: $(SPARE_IN_USE) not found"; exit 1; }; \
+	  sed -E '1s/_ASAP7_75t_(L|R|SL)$$/_ASAP7_75t_X/' $(SPARE_IN_USE) > $(SPARE_BAD)/wrong_master.spares; \
+	fi
+	@status=0; for case in $(SPARE_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; rule=$${rest%%:*}; rest=$${rest#*:}; \
+	  def=$${rest%%:*}; list=$${rest#*:}; report=$(SPARE_BAD)/$$name.def.rpt; label="$$def$${list:+ with $$list}"; \
+	  if $(PYTHON) scripts/check_spares.py $$def $(SPARE_LEF_ARGS) $${list:+--in-use $$list} \
+	       --report $$report > /dev/null; then \
+	    echo "spare-check-bad: $$label passes"; status=1; \
+	  elif grep -q "^spare check: FAIL ($$rule)$$" $$report; then \
+	    echo "spare-check-bad: $$label fails $$rule as expected"; grep "FAIL    $$rule" $$report; \
 	  else \
-	    echo "spare-check-bad: $$def fails for another reason"; grep "^spare check" $$def.rpt; status=1; \
+	    echo "spare-check-bad: $$label fails for another reason"; grep "^spare check" $$report; status=1; \
 	  fi; \
-	done; rm -f $(SPARE_OUT)/spare_bad/*.def; exit $$status
+	done; rm -f $(SPARE_BAD)/*.def; exit $$status

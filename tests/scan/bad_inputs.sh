@@ -13,6 +13,8 @@ cell_models=("$@")
 
 out=${SCAN_OUT:-build/checks/scan/bad_inputs}
 top=${SCAN_TOP:-lebrija_mcr}
+mux_table=${SCAN_MUX_TABLE:-}
+spares_in_use=${SCAN_SPARES_IN_USE:-}
 mkdir -p "$out"
 
 if [ ! -s "$netlist" ]; then
@@ -104,6 +106,23 @@ $(island spare_c91r90 SL)
 " > "$out/spares/netlist.v"
 spare_flops="spare_c90r90_dff_0 spare_c90r90_dffr_0 spare_c91r90_dff_0 spare_c91r90_dffr_0"
 
+# The netlist itself without its multiplexer table, and with a table whose
+# multiplexers drive themselves in place of their flops
+declare -A case_table
+if [ -n "$mux_table" ]; then
+  if [ ! -f "$mux_table" ]; then
+    echo "scan-bad-inputs: FAIL, multiplexer table $mux_table not found"
+    exit 1
+  fi
+  for case in no_mux_table mux_not_flop; do
+    mkdir -p "$out/$case"
+    ln -sf "$(realpath "$netlist")" "$out/$case/netlist.v"
+  done
+  case_table[no_mux_table]=""
+  awk 'NF { print $1, $2, $1 }' "$mux_table" > "$out/mux_not_flop/mux_table"
+  case_table[mux_not_flop]=$out/mux_not_flop/mux_table
+fi
+
 # ----------------------------------------------------------------------------
 # Checks and their expected outcomes
 # ----------------------------------------------------------------------------
@@ -115,10 +134,13 @@ expect() {
   local case=$1 expected=$2
   shift 2
   local log="$out/$case/check.log"
-  SCAN_OUT="$out/$case/check" bash tests/scan/run.sh "$out/$case/netlist.v" "${cell_models[@]}" > "$log" 2>&1
+  local table=$mux_table
+  [ -n "${case_table[$case]+set}" ] && table=${case_table[$case]}
+  SCAN_OUT="$out/$case/check" SCAN_MUX_TABLE="$table" SCAN_SPARES_IN_USE="$spares_in_use" \
+    bash tests/scan/run.sh "$out/$case/netlist.v" "${cell_models[@]}" > "$log" 2>&1
   local status=$?
   echo "-- $case"
-  grep -E '^SCAN (flops|spare|unchained|clocked|TRACE|SHIFT|[0-9]+ more)|^SCAN chain .*(holds|joins|broken|forks|loops|ends)|^scan-check' "$log" \
+  grep -E '^SCAN (flops|spare|in-use|muxes|input|unchained|clocked|TRACE|SHIFT|[0-9]+ more)|^SCAN chain .*(holds|joins|broken|forks|loops|ends)|^scan-check' "$log" \
     | sed 's/^/   /'
   local missing=""
   for pattern in "$@"; do
@@ -157,8 +179,32 @@ for pattern in "${spare_patterns[@]}"; do
   }
 done
 
+# Without the table the chain stops at the multiplexer, and the flops behind
+# it that are listed in use are left off every chain
+cases=3
+if [ -n "$mux_table" ]; then
+  expect no_mux_table 1 \
+    '^SCAN chain [0-9]+ +0 +- +[0-9]+ +broken after ' \
+    '^SCAN TRACE FAIL'
+  if [ -n "$spares_in_use" ]; then
+    for flop in $(awk 'NF { print $3 }' "$mux_table"); do
+      if grep -q "^$flop " "$spares_in_use"; then
+        grep -qE "^  $flop +[A-Za-z0-9_]+$" "$out/no_mux_table/check/chains.rpt" 2>/dev/null || {
+          echo "scan-bad-inputs no_mux_table: FAIL, chains.rpt does not list $flop as unchained"
+          failures=$((failures + 1))
+        }
+      fi
+    done
+  fi
+
+  expect mux_not_flop 1 \
+    '^SCAN input fault: scan mux .*, which is not a flop$' \
+    '^SCAN TRACE FAIL'
+  cases=5
+fi
+
 if [ $failures -eq 0 ]; then
-  echo "scan-bad-inputs: PASS (3 cases as expected)"
+  echo "scan-bad-inputs: PASS ($cases cases as expected)"
   exit 0
 fi
 echo "scan-bad-inputs: FAIL ($failures expectations not met), logs in $out"

@@ -27,8 +27,19 @@ if [ ! -s "$netlist" ]; then
   exit 1
 fi
 
+# Scan multiplexers built of spares and the spares in use, from a metal ECO
+mux_table=${SCAN_MUX_TABLE:-}
+spares_in_use=${SCAN_SPARES_IN_USE:-}
+for table in "$mux_table" "$spares_in_use"; do
+  if [ -n "$table" ] && [ ! -f "$table" ]; then
+    echo "scan-check: FAIL, $table not found"
+    exit 1
+  fi
+done
+
 # Trace
 SCAN_NETLIST=$netlist SCAN_TOP=$top SCAN_OUT=$out SCAN_CHAINS=${SCAN_CHAINS:-16} SCAN_LEFS=$SCAN_LEFS \
+SCAN_MUX_TABLE=$mux_table SCAN_SPARES_IN_USE=$spares_in_use \
   $OPENROAD -no_init -no_splash -threads 1 -exit tests/scan/trace_chains.tcl > "$out/trace.log" 2>&1
 trace_status=$?
 grep '^SCAN' "$out/trace.log"
