@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: base base-check start-check metal-rehearsal synth floorplan place cts route eco change change_route change_repair spares spares_route finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
+.PHONY: base base-check start-check final-check metal-rehearsal eco-source eco-synth metal synth floorplan place cts route eco change change_route change_repair spares spares_route finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -59,16 +59,41 @@ export DESIGN QUEUE_DEPTH THREADS PLATFORM_DIR VT_TAGS MACROS SIGNOFF_HOME
 export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_SLOW_LIBS
 
 # ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Release 1.5 is the default. Releases 1.3 and 1.4 end the flow at the
+# finish stage, each from its own last stage, and keep their views in
+# views/; release 1.5's come from the metal stage into views_metal/.
+RELEASE ?= 1.5
+ifeq ($(RELEASE),1.3)
+FINISH_FROM := 6_3_change_repair
+FINAL       := 7_final
+else ifeq ($(RELEASE),1.4)
+FINISH_FROM := 6_5_spares_route
+FINAL       := 7_final
+else ifeq ($(RELEASE),1.5)
+FINISH_FROM := 6_5_spares_route
+FINAL       := 8_metal
+VIEWS       := $(BUILD)/views_metal
+else
+$(error RELEASE must be 1.3, 1.4 or 1.5; release 1.2 is built by make base)
+endif
+
+METAL_EDITS ?= eco/fault_overflow.edits
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
 # a hash of the input files and settings, and is rewritten only when that
-# hash differs, so make sees a new date only on a real change.
+# hash differs, so make sees a new date only on a real change. Each make
+# writes its own temporary file, since parallel parts of CI share stamps.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*) /dev/null; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+	@new=$@.$$$$; { echo '$(SETTINGS_$*)'; sha256sum $(INPUTS_$*) /dev/null; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "stamp: $* changed"; fi
 
 FORCE:
 
@@ -89,6 +114,49 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@grep -E "FLOW-040|^cells|^area" $(LOGS)/1_synth.log
 
 synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Release 1.5 sources
+# ----------------------------------------------------------------------------
+
+# The RTL and bench of release 1.5 are those of the repository with the
+# patches of eco/ applied, in a copy under the build folder. The copy's own
+# design description names its files from its own root, and a second one
+# names them from the repository's root, for sign-off.
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := eco/rtl.patch eco/tb.patch
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_NETLIST   := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_COPIED    := design.json $(wildcard rtl/* tb/* tests/*.sv models/*)
+
+SETTINGS_eco_source := $(ECO_PATCHES)
+INPUTS_eco_source   := $(ECO_COPIED) $(ECO_PATCHES)
+$(STAMPS)/eco_source.sha: $(INPUTS_eco_source)
+
+$(ECO_DESIGN): $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r design.json rtl tb models $(ECO_SRC)/ && cp tests/*.sv $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); \
+	  root = lambda f: "$(ECO_SRC)/" + f; d["files"] = [root(f) for f in d["files"]]; \
+	  d["bench"]["files"] = [root(f) for f in d["bench"]["files"]]; d["model"] = root(d["model"]); \
+	  json.dump(d, open("$@", "w"), indent=2)'
+
+eco-source: $(ECO_DESIGN)
+
+SETTINGS_eco_synth := $(QUEUE_DEPTH) $(VT_TAGS) $(FUNC_SDC)
+INPUTS_eco_synth    = $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_DIR)/synth $(LOGS)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(ECO_DIR)/synth TOP=$(DESIGN) \
+	  $(SYNTH_CMD) > $(LOGS)/1_eco_synth.log 2>&1 || { tail -20 $(LOGS)/1_eco_synth.log; exit 1; }
+	@grep -E "^cells|^area" $(LOGS)/1_eco_synth.log
+
+eco-synth: $(ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Release 1.2, the base of the ECO
@@ -137,6 +205,21 @@ start-check: $(BUILD)/6_3_change_repair.odb
 	  echo "start-check: $$corner clock record equals run 24's"; done
 	@cat $(REPORTS)/6_3_change_repair.summary
 
+# Release 1.4's final database with fill, the start of release 1.5, against
+# run 26's build of it: the DEF byte for byte, and the clock records, which
+# name the arrivals of the fault record's neighbours at both corners
+final-check: $(BUILD)/7_final.odb
+	@cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_1_4_final.sha256 \
+	  || { echo "final-check: 7_final.def differs from run 26's"; exit 1; }
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory clock-record RECORD_DEF=$(BUILD)/7_final.def \
+	    RECORD_SPEF=$(BUILD)/views/$(DESIGN).spef RECORD_CORNER=$$corner RECORD_WATCH='u_egress.fault_*' \
+	    RECORD_OUT=$(REPORTS)/final_record_$$corner.txt > /dev/null || exit 1; \
+	  diff runs/clock_record_run26_$$corner.txt $(REPORTS)/final_record_$$corner.txt \
+	    || { echo "final-check: $$corner clock record differs from run 26"; exit 1; }; \
+	  echo "final-check: $$corner clock record equals run 26's"; done
+	@cat $(REPORTS)/7_final.summary
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -144,7 +227,8 @@ start-check: $(BUILD)/6_3_change_repair.odb
 # Each stage starts from the database of the one before and writes its own
 # database, a DEF and a netlist.
 LAYOUT_ENV = FLOW_DIR=flow RESULTS=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
-             SHIFT_SDC="$(SHIFT_SDC)" BASE_RESULTS=$(BASE_BUILD) FINISH_FROM=$(FINISH_FROM)
+             SHIFT_SDC="$(SHIFT_SDC)" BASE_RESULTS=$(BASE_BUILD) FINISH_FROM=$(FINISH_FROM) \
+             METAL_START=$(BUILD) METAL_EDITS=$(METAL_EDITS)
 
 # The thread count stays out of the stamps, so that a check run with another
 # count does not rebuild the layout under it.
@@ -184,15 +268,14 @@ $(eval $(call layout_stage,change_repair,6_3_change_repair,$(BUILD)/6_2_change_r
 $(eval $(call layout_stage,spares,6_4_spares,$(BUILD)/6_3_change_repair.odb,flow/spares.tcl))
 $(eval $(call layout_stage,spares_route,6_5_spares_route,$(BUILD)/6_4_spares.odb,flow/spares_route.tcl))
 
-RELEASE ?= 1.4
-ifeq ($(RELEASE),1.3)
-FINISH_FROM := 6_3_change_repair
-else ifeq ($(RELEASE),1.4)
-FINISH_FROM := 6_5_spares_route
-else
-$(error RELEASE must be 1.3 or 1.4; release 1.2 is built by make base)
-endif
 $(eval $(call layout_stage,finish,7_final,$(BUILD)/$(FINISH_FROM).odb,flow/finish.tcl))
+
+# Release 1.5 is release 1.4's final database with fill, changed in metal
+# alone by the edit list: spares of the islands rewired, the touched nets
+# routed again, and every cell left as it stands.
+$(eval $(call layout_stage,metal_eco,8_metal,$(BUILD)/7_final.odb,flow/metal_eco.tcl $(METAL_EDITS)))
+
+metal: $(BUILD)/8_metal.odb
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO rehearsal
@@ -202,11 +285,11 @@ $(eval $(call layout_stage,finish,7_final,$(BUILD)/$(FINISH_FROM).odb,flow/finis
 # final database in a folder of their own, and the result is held to the
 # release by the frozen check. Nothing of it is released.
 REHEARSAL_BUILD ?= build/rehearsal
-METAL_EDITS     ?= runs/metal_rehearsal.edits
+REHEARSAL_EDITS ?= runs/metal_rehearsal.edits
 
 metal-rehearsal: $(BUILD)/7_final.odb
 	@mkdir -p $(REHEARSAL_BUILD)/logs $(REHEARSAL_BUILD)/reports
-	$(LAYOUT_ENV) RESULTS=$(REHEARSAL_BUILD) METAL_START=$(BUILD) METAL_EDITS=$(METAL_EDITS) \
+	$(LAYOUT_ENV) RESULTS=$(REHEARSAL_BUILD) METAL_START=$(BUILD) METAL_EDITS=$(REHEARSAL_EDITS) \
 	  $(LAYOUT_CMD) flow/metal_eco.tcl > $(REHEARSAL_BUILD)/logs/8_metal.log 2>&1 \
 	  || { tail -30 $(REHEARSAL_BUILD)/logs/8_metal.log; exit 1; }
 	@grep -h "^metal_eco: [0-9]\|^timing " $(REHEARSAL_BUILD)/logs/8_metal.log
@@ -233,13 +316,13 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/7_final.gds: $(BUILD)/7_final.odb $(KLAYOUT_TECH)
+$(BUILD)/%.gds: $(BUILD)/%.odb $(KLAYOUT_TECH)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(BUILD)/7_final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd in_def=$(BUILD)/$*.def -rd in_files="$(CELL_GDS) $(MACRO_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
 
-finish: $(BUILD)/7_final.gds
+finish: $(BUILD)/$(FINAL).gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -255,15 +338,16 @@ VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.gds flow/views.tcl $(wildcard $(LAYOUT_HOOKS)/views.tcl) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(FINAL).gds flow/views.tcl $(wildcard $(LAYOUT_HOOKS)/views.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 	$(LAYOUT_ENV) CORNERS=$(call view_corner,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) \
+	  VIEW_STAGE=$(FINAL) VIEW_DIR=$(VIEWS) \
 	  $(LAYOUT_CMD) flow/views.tcl > $(LOGS)/8_view_$*.log 2>&1 || { tail -20 $(LOGS)/8_view_$*.log; exit 1; }
 
 views: finish $(VIEW_LIBS)
 	@for view in $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
 	  $(notdir $(VIEW_LIBS)); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
-	@ls -l $(VIEWS) $(BUILD)/7_final.gds
+	@ls -l $(VIEWS) $(BUILD)/$(FINAL).gds
 
 # ----------------------------------------------------------------------------
 # Project checks of the layout
@@ -288,17 +372,18 @@ ir-estimate: $(IR_DEF)
 
 # Insertion delay and skew by clock domain at both corners, on the final
 # layout's parasitics. An earlier stage's routed DEF and SPEF may be given.
-CLOCKS_DEF  ?= $(BUILD)/7_final.def
+CLOCKS_DEF  ?= $(BUILD)/$(FINAL).def
 CLOCKS_SPEF ?= $(VIEWS)/$(DESIGN).spef
 CLOCKS_LOG  ?= $(REPORTS)/check_clocks.log
-check-clocks: $(BUILD)/7_final.odb
-	$(CHECK_ENV) DEF=$(CLOCKS_DEF) SPEF=$(CLOCKS_SPEF) \
+CLOCKS_WATCH ?= spare_*
+check-clocks: $(BUILD)/$(FINAL).odb
+	$(CHECK_ENV) DEF=$(CLOCKS_DEF) SPEF=$(CLOCKS_SPEF) CHECK_WATCH='$(CLOCKS_WATCH)' \
 	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(CLOCKS_LOG) 2>&1; \
 	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(CLOCKS_LOG); exit $$status
 
 # Earliest and latest registers of a clock at one corner, with their branches
 # and crossing partners
-RECORD_DEF    ?= $(BUILD)/7_final.def
+RECORD_DEF    ?= $(BUILD)/$(FINAL).def
 RECORD_SPEF   ?= $(VIEWS)/$(DESIGN).spef
 RECORD_CORNER ?= slow
 RECORD_OUT    ?= $(REPORTS)/clock_record_$(RECORD_CORNER).txt
@@ -322,23 +407,38 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 # The command's verdict first, then the project's own checks on the routed
 # layout and its netlist; every one runs, and the target fails if any of them
 # fails or cannot measure.
-ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/7_final.v SLVT_INPUT=$(BUILD)/7_final.def \
-                POWER_NETLIST=$(BUILD)/7_final.v POWER_SPEF=$(VIEWS)/$(DESIGN).spef
+ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/$(FINAL).v SLVT_INPUT=$(BUILD)/$(FINAL).def \
+                POWER_NETLIST=$(BUILD)/$(FINAL).v POWER_SPEF=$(VIEWS)/$(DESIGN).spef
 
 SIGNOFF_JOBS ?= 8
 
-signoff: synth views
+# Release 1.5 is judged by its own configuration, with the patched sources
+# for the benches and the RTL runs, and the metal stage's lists of the
+# spares that it uses and of their scan multiplexer
+ifeq ($(RELEASE),1.5)
+SIGNOFF_CONFIG  := signoff/$(DESIGN)_metal.toml
+SIGNOFF_NEEDS   := synth eco-synth views
+ROUTED_CHECKS   += SCAN_MUX_TABLE=$(REPORTS)/8_metal.scan SCAN_SPARES_IN_USE=$(REPORTS)/8_metal.spares
+SOURCE_CHECKS    = RTL_FILES="$(ECO_RTL_FILES)" DESIGN_JSON=$(ECO_DESIGN) BENCH_SOURCE=$(ECO_SRC) \
+                   BENCH_OUT=$(ECO_DIR)/bench XCHECK_NETLIST=$(ECO_NETLIST)
+SPARE_CHECKS    := SPARE_DEF=$(BUILD)/8_metal.def SPARE_IN_USE=$(REPORTS)/8_metal.spares
+else
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_NEEDS   := synth views
+endif
+
+signoff: $(SIGNOFF_NEEDS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory ir-estimate || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory slvt $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) $(SOURCE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-check $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory spare-check || status=1; \
-	$(MAKE) --no-print-directory benches || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory spare-check $(SPARE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory benches $(SOURCE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory xcheck $(SOURCE_CHECKS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

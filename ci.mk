@@ -5,12 +5,24 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-layout ci-early ci-gates ci-spares
+# Thread counts of the parallel parts, 15 cores in all
+CI_FUNCTION_THREADS := 4
+CI_EARLY_THREADS    := 3
+CI_LAYOUT_THREADS   := 6
 
-# Bench, coverage and mutants on the RTL
-ci-function:
+.PHONY: ci ci-function ci-function-1.4 ci-benches ci-layout ci-early ci-gates ci-spares ci-metal ci-checks
+
+# Bench, coverage and mutants of release 1.5, on the patched RTL and bench
+ci-function: $(ECO_DESIGN)
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/function
+
+# Release 1.4's bench on the repository's RTL, then release 1.5's on the
+# patched copy
+ci-benches: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory benches
+	$(MAKE) --no-print-directory benches RELEASE=1.5 $(SOURCE_CHECKS)
 
 # The RTL's synthesis, which the equivalence check pairs with, release 1.2
 # rebuilt from its commit and checked against its record, release 1.3's
@@ -35,4 +47,43 @@ ci-spares: spares_route
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(BUILD)/6_5_spares_route.v
 	$(MAKE) --no-print-directory scan-bad-inputs SCAN_NETLIST=$(BUILD)/6_5_spares_route.v
 
-ci: ci-function benches ci-layout ci-early check-floorplan ci-gates ci-spares equiv
+# Release 1.4's final database against run 26, the metal stage on it, its
+# netlist proved equal to the patched RTL, and its spares and scan chains
+ci-metal: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory final-check
+	$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory equiv-metal
+	$(MAKE) --no-print-directory equiv-metal-bad
+	$(MAKE) --no-print-directory spare-check SPARE_OUT=$(CI_OUT)/metal_spares \
+	  SPARE_DEF=$(BUILD)/8_metal.def SPARE_IN_USE=$(REPORTS)/8_metal.spares
+	$(MAKE) --no-print-directory spare-check-bad SPARE_OUT=$(CI_OUT)/metal_spares \
+	  SPARE_DEF=$(BUILD)/8_metal.def SPARE_IN_USE=$(REPORTS)/8_metal.spares
+	$(MAKE) --no-print-directory scan-check SCAN_OUT=$(CI_OUT)/metal_scan SCAN_NETLIST=$(BUILD)/8_metal.v \
+	  SCAN_MUX_TABLE=$(REPORTS)/8_metal.scan SCAN_SPARES_IN_USE=$(REPORTS)/8_metal.spares
+	$(MAKE) --no-print-directory scan-bad-inputs SCAN_OUT=$(CI_OUT)/metal_scan SCAN_NETLIST=$(BUILD)/8_metal.v \
+	  SCAN_MUX_TABLE=$(REPORTS)/8_metal.scan SCAN_SPARES_IN_USE=$(REPORTS)/8_metal.spares
+
+# The layout from the floorplan check on, after the islands' routing
+ci-checks: ci-layout
+	$(MAKE) --no-print-directory -k check-floorplan ci-gates ci-spares equiv ci-metal
+
+# Three parts side by side once the patched sources stand: the function
+# checks, the benches, and the layout, whose early check joins it once the
+# islands are placed. Each part runs its own steps one at a time at a fixed
+# thread count, so runs repeat exactly.
+ci: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -k -j3 ci-part-function ci-part-benches ci-part-layout
+
+.PHONY: ci-part-function ci-part-benches ci-part-layout
+ci-part-function:
+	$(MAKE) --no-print-directory -j1 ci-function THREADS=$(CI_FUNCTION_THREADS)
+ci-part-benches:
+	$(MAKE) --no-print-directory -j1 ci-benches
+ci-part-layout:
+	$(MAKE) --no-print-directory -j1 spares THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) --no-print-directory -k -j2 ci-part-early ci-part-checks
+.PHONY: ci-part-early ci-part-checks
+ci-part-early:
+	$(MAKE) --no-print-directory -j1 ci-early THREADS=$(CI_EARLY_THREADS)
+ci-part-checks:
+	$(MAKE) --no-print-directory -j1 -k ci-checks THREADS=$(CI_LAYOUT_THREADS)

@@ -520,8 +520,10 @@ optimization leave them alone.
 
 The spare flops are not on the scan chains. The project's scan check tells
 them from functional flops by their names, lists them, and fails on any
-other flop that no chain reaches. A flop taken into use by a fix is
-therefore not scan tested.
+other flop that no chain reaches. A flop taken into use by a fix is scan
+tested only if the fix builds its scan multiplexer from spares and cuts a
+chain through it, as release 1.5 does (section 9.5). The check then takes
+the flop as a functional one from the fix's list of spares in use.
 
 9.4 A metal-only fix
 --------------------
@@ -533,3 +535,43 @@ a pin again. It adds, moves and resizes no cell and leaves the fill as it
 is, so every base layer of the GDS stays that of release 1.4. A rehearsal
 of the stage on one island is recorded in the run records ("Spare-cell
 islands (release 1.4)", section 5).
+
+9.5 Release 1.5
+---------------
+
+Release 1.5 adds FAULT_INFO bit 30, overflow (interface specification,
+section 5), in metal alone. All eight spares that it uses lie in island
+spare_c10r04, which is within 15 um of the fault record, the capture and
+clear registers and the read-data logic of bit 30. The following table
+gives their use.
+
+====================== ==================== ==================================================
+Spare                  Master               Use
+====================== ==================== ==================================================
+spare_c10r04_dff_0     DFFHQNx1 (L)         Overflow flop, QN the inverted overflow
+spare_c10r04_oa21_0    OA21x2 (L)           Inverted hold term: not overflow and not a capture
+                                            while valid
+spare_c10r04_nor2_0    NOR2x1 (L)           Next state, with the record's clear term
+spare_c10r04_ao32_0    AO32x1 (L)           Scan multiplexer
+spare_c10r04_inv_0     INVx1 (L)            Inverted scan enable of the multiplexer
+spare_c10r04_inv_1     INVx1 (SL)           Clock delay, first stage
+spare_c10r04_inv_2     INVx2 (L)            Clock delay, second stage
+spare_c10r04_oai21_0   OAI21x1 (L)          Read-data bit 30 with overflow when FAULT_INFO is
+                                            selected, in place of an inverter of release 1.4
+====================== ==================== ==================================================
+
+The flop's next state holds its value in D, so it needs no clock gate. The
+record's own registers sit behind a gate that is closed while valid is set,
+so the flop takes core_clk leaf clknet_leaf_58__025223_, the nearest leaf
+to it, which is behind no clock gate, only the root clock mux: every
+core_clk edge reaches it, those of a capture, a clear and core reset
+among them. Two of the island's inverters delay its clock by about 22 ps at
+SS, so that it lies within the crossing skew limit of fault_clear and
+read_data[30], the cfg_clk registers it meets. The flop is on scan chain 12,
+between u_egress.fault_handle[15] and u_egress.fault_vaddr[46], both on its
+leaf.
+
+The ports, pins and outline are those of release 1.4, and so is every cell
+of the layout, fill included. The abstract, netlist, parasitics and timing
+views are written again from the metal layout.
+

@@ -6,6 +6,9 @@
 # The edit list holds one edit a line, after # a comment: "net NAME" creates
 # a net, "connect CELL PIN NET" moves the pin onto NET, off any net it was on,
 # and "disconnect CELL PIN" takes it off. Names are the database's, escapes kept.
+# "scan MUX PIN FLOP" changes nothing: it names a scan multiplexer built of
+# spares, whose PIN takes the chain and whose output drives the flop's D, for
+# the chain trace.
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -54,6 +57,7 @@ proc find_pin {line cell pin} {
 # backslashes of escaped names as escapes.
 set edits {}
 set new_nets {}
+set scan_muxes {}
 set number 0
 foreach text $lines {
   incr number
@@ -92,6 +96,16 @@ foreach text $lines {
         refuse $number "disconnect takes a cell and a pin"
       }
       find_pin $number {*}$fields
+    }
+    scan {
+      if {[llength $fields] != 3} {
+        refuse $number "scan takes a multiplexer, its chain pin and a flop"
+      }
+      lassign $fields mux pin flop
+      find_pin $number $mux $pin
+      find_pin $number $flop D
+      lappend scan_muxes [list $number {*}$fields]
+      continue
     }
     default {
       refuse $number "'[lindex $words 0]' is not a metal-only edit: only net, connect and disconnect are taken"
@@ -172,6 +186,25 @@ foreach item $opened {
   }
 }
 
+# A declared scan multiplexer takes the chain on its pin and drives the
+# flop's D alone
+foreach item $scan_muxes {
+  lassign $item line mux pin flop
+  if {[[find_pin $line $mux $pin] getNet] eq "NULL"} {
+    refuse $line "$mux/$pin takes no chain"
+  }
+  set output NULL
+  foreach iterm [[$block findInst $mux] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set d_net [[find_pin $line $flop D] getNet]
+  if {$output eq "NULL" || $output ne $d_net || [llength [$output getITerms]] != 2} {
+    refuse $line "$mux does not drive $flop/D alone"
+  }
+}
+
 foreach name $new_nets {
   dict set touched $name 1
 }
@@ -205,14 +238,51 @@ foreach name [dict keys $touched] {
 }
 
 set names [lsort [dict keys $touched]]
-set file [open $results/reports/8_metal.nets w]
-puts $file [join $names \n]
+
+# Spares that the edits wire in, with their masters, and the scan
+# multiplexers, for the spare and scan checks
+set used [dict create]
+foreach edit $edits {
+  set cell [lindex $edit 2]
+  if {[lindex $edit 1] in {connect disconnect} && [string match spare_* $cell]} {
+    dict set used $cell [[[$block findInst $cell] getMaster] getName]
+  }
+}
+set file [open $results/reports/8_metal.spares w]
+dict for {cell master} $used {
+  puts $file "$cell $master"
+}
+close $file
+set file [open $results/reports/8_metal.scan w]
+foreach item $scan_muxes {
+  puts $file [join [lrange $item 1 end] " "]
+}
 close $file
 puts "metal_eco: [llength $edits] edits, [llength $new_nets] new nets, [llength $names] nets touched"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Routed length of a net, and of every signal net, in um
+proc wire_um {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$::block getDbUnitsPerMicron])}
+}
+proc all_wire_um {} {
+  set total 0.0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      set total [expr {$total + [wire_um $net]}]
+    }
+  }
+  return $total
+}
+set length_before [dict create]
+foreach name $names {
+  dict set length_before $name [wire_um [$block findNet $name]]
+}
+set total_before [all_wire_um]
 
 # Every touched net loses its wires and is routed anew. Other nets keep
 # theirs, which the router moves only where a touched net needs the room.
@@ -235,6 +305,21 @@ set file [open $drc_report]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "metal_eco: $markers routing violations, $antennas antenna violations"
+
+set file [open $results/reports/8_metal.nets w]
+puts $file [format "%-32s %10s %10s" net before_um after_um]
+set touched_before 0.0
+set touched_after 0.0
+foreach name $names {
+  set after [wire_um [$block findNet $name]]
+  puts $file [format "%-32s %10.2f %10.2f" $name [dict get $length_before $name] $after]
+  set touched_before [expr {$touched_before + [dict get $length_before $name]}]
+  set touched_after [expr {$touched_after + $after}]
+}
+close $file
+set total_after [all_wire_um]
+puts [format "metal_eco: touched nets %.2f um before, %.2f um after; all signal nets %+.2f um" \
+  $touched_before $touched_after [expr {$total_after - $total_before}]]
 
 # ----------------------------------------------------------------------------
 # Base layers
@@ -270,8 +355,43 @@ puts "metal_eco: $compared cells compared, each with the start's master, place a
 # Result
 # ----------------------------------------------------------------------------
 
+# The metal release's own views beside those of its start
+set views $results/views_metal
+file mkdir $views
 save_stage 8_metal
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_verilog $views/$design.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $results/8_metal.spef
-read_spef $results/8_metal.spef
+write_spef $views/$design.spef
+read_spef $views/$design.spef
 report_stage_timing 8_metal
+
+# Worst setup and hold through each spare in use, at both corners of both
+# modes: through its outputs, and into the data pin of a flop
+set file [open $results/reports/8_metal.paths.rpt w]
+puts $file [format "%-28s %-4s %-11s %-5s %9s  %s" cell pin scene check slack_ps endpoint]
+dict for {cell master} $used {
+  set inst [$block findInst $cell]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || !([$iterm isOutputSignal] || $pin eq "D")} {
+      continue
+    }
+    foreach scene {slow fast shift_slow shift_fast} {
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -through [get_pins $cell/$pin]]
+        if {![llength $paths]} {
+          puts $file [format "%-28s %-4s %-11s %-5s %9s  %s" $cell $pin $scene $check - "no path"]
+          continue
+        }
+        set path [lindex $paths 0]
+        puts $file [format "%-28s %-4s %-11s %-5s %9.1f  %s" $cell $pin $scene $check \
+          [expr {[get_property $path slack] * 1.0}] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}
+close $file
+
+report_clock_latency -digits 1 > $results/reports/8_metal.latency.rpt
+report_clock_skew -digits 1 >> $results/reports/8_metal.latency.rpt

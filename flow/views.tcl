@@ -9,7 +9,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(VIEW_CORNER)
 set mode   $::env(VIEW_MODE)
-set views  $results/views
+set stage  [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_final"}]
+set views  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$results/views"}]
 
 switch -- $mode {
   func    { set sdc [lindex $::env(FLOW_SDC) 0] }
@@ -32,7 +33,7 @@ close $target
 # the loads that the constraints set take effect once the parasitics are
 # read again.
 set ::clock_tree_built 1
-read_db $results/7_final.odb
+read_db $results/$stage.odb
 read_spef $views/$design.spef
 read_sdc $clean
 read_spef $views/$design.spef
