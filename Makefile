@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: base base-check start-check final-check metal-rehearsal eco-source eco-synth metal synth floorplan place cts route eco change change_route change_repair spares spares_route finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
+.PHONY: base base-check start-check final-check metal-rehearsal eco-source eco-synth eco-mutants metal synth floorplan place cts route eco change change_route change_repair spares spares_route finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -157,6 +157,16 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 	@grep -E "^cells|^area" $(LOGS)/1_eco_synth.log
 
 eco-synth: $(ECO_NETLIST)
+
+# Mutants of the new logic, each a patch on top of the patched RTL, against
+# the bench run that holds the record's cases. The unmutated copy must pass
+# and every mutant must fail it.
+ECO_MUTANT_RUNS ?= +test=axi +seed=4
+ECO_MUTANT_JOBS ?= 2
+
+eco-mutants: $(ECO_DESIGN)
+	FLOW_HOME=$(FLOW_HOME) ECO_MUTANTS=$(CURDIR)/eco/mutants ECO_MUTANT_JOBS=$(ECO_MUTANT_JOBS) \
+	  bash scripts/eco_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants "$(ECO_MUTANT_RUNS)"
 
 # ----------------------------------------------------------------------------
 # Release 1.2, the base of the ECO

@@ -336,9 +336,11 @@ as 0.
 The record takes a beat at the first core_clk edge after the beat leaves on
 the copy port. A clear takes effect at the two core_clk edges that follow the
 cfg_clk edge at which the write's bvalid rises. A read of FAULT_INFO returns
-the record as it stood after the core_clk edge just before the cfg_clk edge
-at which rvalid rises, valid, overflow and the fields from that one edge. The
-outcomes where requests meet on the record:
+valid, overflow and the fields as they stood after one core_clk edge, either
+the one that coincides with the cfg_clk edge at which rvalid rises or the one
+before it, as for a counter (section 4). The layout's timing of the crossing
+gives the edge before; a simulation without clock delays gives the
+coinciding one. The outcomes where requests meet on the record:
 
 =============================================== ==============================================================
 Case                                            Outcome
@@ -350,16 +352,16 @@ A beat taken at an edge at which a clear takes  The clear wins, as it does for v
 effect                                          overflow are both clear and the beat is not recorded. The next
                                                 beat with copy_error not 0 is the first after the clear.
 Clear with overflow set                         Valid, overflow and the fields are all cleared at once.
-core_rst_n, alone or under traffic              Valid, overflow and the fields are clear from the first core_clk
-                                                edge under the reset. A read in the first cycles after the reset
+core_rst_n, alone or under traffic              Valid, overflow and the fields are clear from the reset's first
+                                                edge without a transfer (section 6.2). A read in the first cycles
+                                                after the reset
                                                 ends returns 0 in both bits. No beat leaves then, since the reset
                                                 drops every beat; the first beat with copy_error not 0 after it
                                                 sets valid and not overflow.
 cfg_rst_n alone                                 No change to valid, overflow or the fields.
-Read of FAULT_INFO that meets a capture         The read returns the record as it stood after the core_clk edge
-                                                just before its data: a beat taken at that edge or earlier shows,
-                                                with valid and overflow from the same edge; one taken later shows
-                                                in the next read.
+Read of FAULT_INFO that meets a capture         The read returns the whole record from one of the two edges above,
+                                                valid and overflow from the same edge as the fields: a beat taken
+                                                earlier shows, and one taken later shows in the next read.
 =============================================== ==============================================================
 
 The counters count
