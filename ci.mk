@@ -12,7 +12,8 @@ CI_LAYOUT_THREADS   := 6
 
 .PHONY: ci ci-function ci-function-1.4 ci-benches ci-layout ci-early ci-gates ci-spares ci-metal ci-checks
 
-# Bench, coverage and mutants of release 1.5, on the patched RTL and bench
+# Bench, coverage and mutants of release 1.5, on the patched RTL and bench,
+# then the mutants of the new logic (make eco-mutants)
 ci-function: $(ECO_DESIGN)
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -76,7 +77,7 @@ ci: $(ECO_DESIGN)
 
 .PHONY: ci-part-function ci-part-benches ci-part-layout
 ci-part-function:
-	$(MAKE) --no-print-directory -j1 ci-function THREADS=$(CI_FUNCTION_THREADS)
+	$(MAKE) --no-print-directory -j1 -k ci-function eco-mutants THREADS=$(CI_FUNCTION_THREADS)
 ci-part-benches:
 	$(MAKE) --no-print-directory -j1 ci-benches
 ci-part-layout:
