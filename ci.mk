@@ -5,15 +5,16 @@
 
 CI_OUT := build/ci
 
-# Thread counts of the parallel parts, 15 cores in all
+# Thread counts of the parallel parts, 15 cores in all: the early check
+# starts once the function checks are well on
 CI_FUNCTION_THREADS := 4
+CI_MUTANT_JOBS      := 2
 CI_EARLY_THREADS    := 3
-CI_LAYOUT_THREADS   := 6
+CI_LAYOUT_THREADS   := 5
 
 .PHONY: ci ci-function ci-function-1.4 ci-benches ci-layout ci-early ci-gates ci-spares ci-metal ci-checks
 
-# Bench, coverage and mutants of release 1.5, on the patched RTL and bench,
-# then the mutants of the new logic (make eco-mutants)
+# Bench, coverage and mutants of release 1.5, on the patched RTL and bench
 ci-function: $(ECO_DESIGN)
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -68,16 +69,18 @@ ci-metal: $(ECO_DESIGN)
 ci-checks: ci-layout
 	$(MAKE) --no-print-directory -k check-floorplan ci-gates ci-spares equiv ci-metal
 
-# Three parts side by side once the patched sources stand: the function
-# checks, the benches, and the layout, whose early check joins it once the
-# islands are placed. Each part runs its own steps one at a time at a fixed
+# Four parts side by side once the patched sources stand: the function
+# checks, the mutants of the new logic, the benches, and the layout, whose
+# early check joins it once the islands are placed. Each part runs its own steps one at a time at a fixed
 # thread count, so runs repeat exactly.
 ci: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -k -j3 ci-part-function ci-part-benches ci-part-layout
+	$(MAKE) --no-print-directory -k -j4 ci-part-function ci-part-mutants ci-part-benches ci-part-layout
 
-.PHONY: ci-part-function ci-part-benches ci-part-layout
+.PHONY: ci-part-function ci-part-mutants ci-part-benches ci-part-layout
 ci-part-function:
-	$(MAKE) --no-print-directory -j1 -k ci-function eco-mutants THREADS=$(CI_FUNCTION_THREADS)
+	$(MAKE) --no-print-directory -j1 ci-function THREADS=$(CI_FUNCTION_THREADS)
+ci-part-mutants:
+	$(MAKE) --no-print-directory -j1 eco-mutants ECO_MUTANT_JOBS=$(CI_MUTANT_JOBS)
 ci-part-benches:
 	$(MAKE) --no-print-directory -j1 ci-benches
 ci-part-layout:
