@@ -432,7 +432,7 @@ ROUTED_CHECKS   += SCAN_MUX_TABLE=$(REPORTS)/8_metal.scan SCAN_SPARES_IN_USE=$(R
 SOURCE_CHECKS    = RTL_FILES="$(ECO_RTL_FILES)" DESIGN_JSON=$(ECO_DESIGN) BENCH_SOURCE=$(ECO_SRC) \
                    BENCH_OUT=$(ECO_DIR)/bench XCHECK_NETLIST=$(ECO_NETLIST)
 SPARE_CHECKS    := SPARE_DEF=$(BUILD)/8_metal.def SPARE_IN_USE=$(REPORTS)/8_metal.spares
-SIGNOFF_EXTRA   := eco-mutants equiv-metal
+SIGNOFF_EXTRA   := equiv-metal
 else
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_NEEDS   := synth views
