@@ -104,6 +104,10 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 26  cad8b4b   spares placed    1.9      0.0        8.7       n/a       n/a     84,672  n/a
 26  cad8b4b   spares routed    1.9      0.0        8.7       n/a       0       84,672  n/a
 26  cad8b4b   final, extracted 1.8      0.0        8.7       n/a       0       84,672  n/a
+27  94b1cd0+  metal, on leaf   1.8      0.0        8.7       n/a       0       84,965  n/a
+27  94b1cd0+  metal, BUFx4     1.8      0.0        8.7       n/a       0       84,965  n/a
+27  94b1cd0+  metal, inverters 1.8      0.0        8.7       n/a       0       84,965  n/a
+28  34fe7a0   metal, extracted 1.8      0.0        8.7       n/a       0       84,965  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -212,3 +216,16 @@ release layout, whose whole ``make signoff`` on a clean checkout of commit
 cad8b4b rebuilt releases 1.2 and 1.3 and the islands and read the same
 figures at every stage. The placed rows read release 1.3's extracted
 wires, since the islands change no net of the base.
+
+Runs 27 and 28 are release 1.5, FAULT_INFO's overflow bit made in metal
+alone on run 26's final database (record "Metal-only change: FAULT_INFO
+overflow (1.5)"). Run 27 gathers the trials of that record's section 4 on
+run 26's build, with the working tree after commit 94b1cd0: the flop on the
+leaf itself, behind the island's BUFx4, and behind two inverters, whose
+clock check failed, passed with the flop as the latest core_clk register,
+and passed. Run 28 is the release layout, whose whole ``make signoff`` on a
+clean checkout of commit 34fe7a0 rebuilt releases 1.2 to 1.4, the
+final database byte for byte that of run 26, and the metal stage. Its cell
+count is sign-off's count of the patched RTL's synthesized cells; the metal
+stage adds no cell.
+
