@@ -203,7 +203,9 @@ port.
   core cycles, and a PASID invalidation for about 520 while its context walk
   runs (interface specification, section 3.3).
 - While core_rst_n or cfg_rst_n is asserted, and until the caches are cleared
-  after it, ing_ready is low and xlat_rsp_ready is low.
+  after it, ing_ready is low. xlat_rsp_ready is low during core_rst_n and
+  while any cache is cleared whole or walked, so it rises during a cfg_rst_n
+  that outlasts its clear.
 - Under cfg_rst_n, ing_ready falls one core cycle later than the AXI4-Lite
   readies, and both ports make their last transfer before cfg_clk edge 3
   (interface specification, section 6.1). A descriptor accepted at the last

@@ -133,7 +133,7 @@ Field           Bits      Description
 vaddr           47:0      Virtual byte address, page number in 47:12, offset in 11:0
 pasid           67:48     Process address space ID
 group           73:68     Multicast group, 64 groups
-src_port        77:74     Ingress port of the write, removed from the copies
+src_port        77:74     Ingress port of the write, which gets no copy (section 3.1)
 handle          93:78     Payload handle in the shared buffer
 length          103:94    Length in doublewords
 first_be        107:104   First doubleword byte enables
@@ -224,7 +224,10 @@ Copies to one destination leave in the order of their descriptors'
 acceptance. Copies of one descriptor to different destinations leave in any
 order, and exactly one beat of each accepted descriptor carries copy_last.
 Copies to different destinations do not wait for each other, so a miss in one
-destination does not stop the others.
+destination does not stop the others, as long as that destination has room. A
+descriptor fans out only when every destination of its bitmap has room, and
+the descriptors behind it wait (specification, section 2.2), so a
+destination that holds QUEUE_DEPTH + 3 copies stops the ingress for all.
 
 While copy_ready stays high, the copy port carries one beat each core cycle
 whenever a translated copy is waiting. The first copy of a write whose copies
@@ -273,8 +276,8 @@ DEST_ENABLE write under traffic            Takes effect at once. Each descriptor
 Context write that changes or clears a     Held: ingress stops accepting, the whole block drains (input
 valid context                              registers, lookup stages, queues and copy port), every cache
                                            clears that context, then the write takes effect and its
-                                           response returns. Writes that set an invalid context valid take
-                                           effect at once.
+                                           response returns. Every other context write takes effect at
+                                           once.
 Context write under traffic, unchanged     Takes effect at once; nothing is drained.
 value
 AXI read of a counter while it counts      Returns the count at one core_clk edge between the read's address
@@ -300,9 +303,13 @@ cleared by core_rst_n.
 Register         Offset Access Fields
 ================ ====== ====== =================================================================
 CONTROL          0x000  RW     0: hold (ingress accepts nothing while 1). 1: clear counters,
-                               write 1, reads 0
+                               write 1, reads 0. The clear takes effect at the two core_clk
+                               edges that follow the cfg_clk edge at which the write's bvalid
+                               rises
 STATUS           0x004  RO     0: ready (core out of reset and no cache clear running, below).
-                               1: context update in progress. 2: invalidation in progress
+                               1: context update in progress. 2: invalidation in progress,
+                               from the acceptance of an invalidation until its acknowledgement
+                               is accepted, or until xlat_rst_n
 FAULT_INFO       0x008  RW     31: valid. 30: overflow, read-only. 25:24: copy_error.
                                19:16: copy_dest. 15:0: handle. Writing 1 to bit 31 clears the
                                record, overflow included
@@ -390,7 +397,9 @@ and register accesses are served while it is set.
 
 The AXI slave handles one write and one read at a time. AW and W may arrive
 in either order or together. The write response follows once the write has
-taken effect, which for a held context write is after the drain. The read
+taken effect, which for a held context write is after the drain. The counter
+and fault record clears are the exceptions, and take effect after it, as
+given above. The read
 data follows the read address by at least one cfg_clk cycle.
 
 6. Resets
@@ -518,7 +527,8 @@ cfg_rst_n        Clears the group and context tables and CONTROL, sets DEST_ENAB
                  the tables. ing_ready stays low until every cache is cleared and the reset has
                  ended. At the minimum length a descriptor can be accepted again 272 or 273 core
                  cycles after the first core_clk edge that samples the input low, depending on the
-                 cfg_clk phase. A reset whose cfg_clk edge 2 of the release comes later than T + 260
+                 cfg_clk phase, or up to two core cycles later when a completion and an
+                 invalidation take the broadcast bus first. A reset whose cfg_clk edge 2 of the release comes later than T + 260
                  holds ing_ready low until 9 core cycles after that edge.
 xlat_rst_n       Clears the table of outstanding requests and every register of the translation
                  interface. The translation agent must be reset with it and forget every request,

@@ -603,17 +603,17 @@ holds every valid context with its PASID. Writing a PASID into a second
 context, which takes effect at once, therefore leaves every copy of the first
 context matched by its own completions and invalidations.
 
-A write that sets an invalid context valid, or leaves a context unchanged,
-takes effect at once. A write that changes or clears a valid context is held,
+A write that changes or clears a valid context is held,
 and config_regs and the core logic run a four-phase handshake on it. The core
 side first stops the ingress. Then it waits until the whole block has drained
 (the input registers, the lookup stages, the queues and the output path), and
 requests sent meanwhile still carry the old PASID. Every slice then clears
 that context from its cache with a CLEAR broadcast and a context walk of 512
 cycles. Only then does the write take effect and its response return, at the
-second cfg_clk edge after the core side reports the update done. An
-invalidation and a context clear never run in the caches together. STATUS bit
-1 is set while a held write is in progress.
+second cfg_clk edge after the core side reports the update done. Every other
+context write takes effect at once. An invalidation and a context clear never
+run in the caches together. STATUS bit 1 is set while a held write is in
+progress.
 
 6.3 Destination enables
 -----------------------
@@ -1002,7 +1002,7 @@ the first edge with ing_ready high.
 After cfg_rst_n, G is edge T, at which the INVALIDATE is sent, or at most two
 edges later if a completion and an invalidation go first (section 8.3). At
 the minimum length the reset ends long before the clear, so the first
-descriptor is accepted at T + 269. T comes three or four core cycles after
+descriptor is accepted at G + 269. T comes three or four core cycles after
 the first core_clk edge that samples the input low, depending on the cfg_clk
 phase, which gives 272 or 273 core cycles from that edge. When cfg_clk edge 2
 of the release comes later than T + 260, the reset itself holds STATUS.ready,
