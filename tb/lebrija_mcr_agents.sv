@@ -534,6 +534,8 @@ package lebrija_mcr_agents_pkg;
     bit [31:0] rdata;
     bit [1:0]  resp;
     longint    done_edge;
+    longint    bvalid_edge = -1;
+    longint    rvalid_edge = -1;
   endclass
 
   class axi_master;
@@ -622,7 +624,10 @@ package lebrija_mcr_agents_pkg;
       end
       if (wop != null && aw_done && w_done && !was_both)
         model.reg_write_accept(wop.addr, wop.data, wop.strb);
-      if (wop != null && aw_done && w_done && s_bvalid && !hs_aw && !hs_w) model.reg_bvalid_seen();
+      if (wop != null && aw_done && w_done && s_bvalid && !hs_aw && !hs_w) begin
+        model.reg_bvalid_seen();
+        if (wop.bvalid_edge < 0) wop.bvalid_edge = model.now;
+      end
       if (hs_b) begin
         if (wop == null || !(aw_done && w_done) || ((hs_aw || hs_w) && !was_both)) begin
           if (!blocked) model.error("AXI write response without an accepted write");
@@ -635,6 +640,11 @@ package lebrija_mcr_agents_pkg;
         end
       end
 
+      // First cfg edge that samples rvalid high, which may come before rready
+      if (rop != null && ar_done && s_rvalid) begin
+        if (rop.rvalid_edge < 0) rop.rvalid_edge = model.now;
+      end
+
       if (hs_ar) begin
         if (rop == null || ar_done) model.error("bench fault: AR accepted with nothing offered");
         ar_done = 1;
@@ -643,7 +653,7 @@ package lebrija_mcr_agents_pkg;
         if (rop == null || !ar_done) begin
           if (!blocked) model.error("AXI read data without an accepted address");
         end else begin
-          model.reg_read(rop.addr, s_rdata, s_rresp, ar_edge);
+          model.reg_read(rop.addr, s_rdata, s_rresp, ar_edge, rop.rvalid_edge);
           rop.rdata     = s_rdata;
           rop.resp      = s_rresp;
           rop.done      = 1;

@@ -1398,6 +1398,275 @@ module lebrija_mcr_bench
     for (int i = 0; i < 6; i++) axi_read(ADDR_COUNTER_BASE + 12'(4 * i), data);
     drain();
     for (int i = 0; i < 3; i++) axi_read(ADDR_COUNTER_BASE + 12'(4 * i), data);
+
+    fault_overflow();
+  endtask
+
+  // ==========================================================================
+  // Fault record overflow
+  // ==========================================================================
+
+  typedef struct {
+    bit [15:0] first;
+    bit [15:0] handle;
+    longint    taken;
+    longint    rise;
+    longint    read;
+    longint    reset;
+    bit [31:0] data;
+  } fault_trial_t;
+
+  // One unmapped beat, which leaves with copy_error 2 to destination src
+  task automatic fault_beat(int src, output bit [15:0] handle);
+    desc_t d = make_desc(G_PAIR, UNKNOWN_PASID, pool_page(src), src);
+    handle = d[HANDLE_MSB:HANDLE_LSB];
+    ingress.push(d);
+    drain();
+  endtask
+
+  task automatic fault_clear();
+    axi_write(ADDR_FAULT_INFO, 32'h8000_0000, 4'b1000);
+  endtask
+
+  // The model checks every field of the read as well
+  task automatic fault_expect(bit valid, bit overflow, bit [15:0] handle, string what);
+    bit [31:0] data;
+    axi_read(ADDR_FAULT_INFO, data);
+    if (data[31] != valid || data[30] != overflow || (valid && data[15:0] != handle))
+      model.error($sformatf("%s: FAULT_INFO %h, expected valid %0d, overflow %0d%s", what, data, valid, overflow,
+                            valid ? $sformatf(", handle %h", handle) : ""));
+  endtask
+
+  // After a clear, and a first beat if valid_before is set, an unmapped
+  // beat, a clear, a read of FAULT_INFO and core_rst_n start the given
+  // number of core cycles after cfg edge S; a negative figure leaves one
+  // out. Gives, counted from S, the edge at which the record took the beat,
+  // the cfg edge at which bvalid rose, the edge whose record the read
+  // returned and the edge before core_rst_n fell.
+  task automatic fault_trial(bit valid_before, int beat_at, int clear_at, int read_at, int reset_at,
+                             output fault_trial_t t);
+    axi_op  wop;
+    axi_op  rop;
+    desc_t  d;
+    longint start;
+    int     last = beat_at;
+    if (clear_at > last) last = clear_at;
+    if (read_at > last) last = read_at;
+    if (reset_at > last) last = reset_at;
+
+    fault_clear();
+    t.first = 0;
+    if (valid_before) fault_beat(1, t.first);
+    while (!is_cfg_edge(edge_count)) next_edge();
+    start = edge_count;
+    for (int e = 0; e <= last; e++) begin
+      if (e == beat_at) begin
+        d        = make_desc(G_PAIR, UNKNOWN_PASID, pool_page(3), 3);
+        t.handle = d[HANDLE_MSB:HANDLE_LSB];
+        ingress.push(d);
+      end
+      if (e == clear_at) begin
+        wop = axi.write(ADDR_FAULT_INFO, 32'h8000_0000, 4'b1000);
+        wop.aw_delay = 0;
+        wop.w_delay  = 0;
+      end
+      if (e == read_at) rop = axi.read(ADDR_FAULT_INFO);
+      if (e == reset_at) want_core_rst_n = 0;
+      next_edge();
+    end
+
+    t.taken = -1;
+    t.rise  = -1;
+    t.read  = -1;
+    t.reset = -1;
+    t.data  = 0;
+    if (reset_at >= 0) begin
+      t.reset = model.core_assert_edge - start;
+      while (edge_count < model.core_assert_edge + 16) next_edge();
+      want_core_rst_n = 1;
+      settle(1);
+      wait_ready();
+    end
+    if (wop != null) begin
+      wait_op(wop);
+      t.rise = wop.bvalid_edge - 2 - start;
+    end
+    if (rop != null) begin
+      wait_op(rop);
+      t.read = rop.rvalid_edge - READ_RECORD_LAG - start;
+      t.data = rop.rdata;
+    end
+    drain();
+    if (beat_at >= 0) t.taken = sink.last_beat + 1 - start;
+  endtask
+
+  // The clear's core edges are bvalid edge + 1 and + 2. The beat is taken
+  // at each edge from bvalid edge - 1 to + 4, and for each the read returns
+  // the record after the bvalid edge, + 2 and + 4. The first trial finds the
+  // offsets, and every later one must land exactly.
+  task automatic fault_clear_sweep();
+    fault_trial_t t;
+    longint       beat_offset;
+    longint       read_offset;
+    string        what;
+
+    fault_trial(0, 16, 16, 16, -1, t);
+    beat_offset = t.taken - t.rise;
+    read_offset = t.read - t.rise;
+    for (int valid_before = 0; valid_before < 2; valid_before++) begin
+      for (int at = -1; at <= 4; at++) begin
+        for (int read_at = 0; read_at <= 4; read_at += 2) begin
+          what = $sformatf("clear at bvalid edge + 1 and + 2, beat taken at + %0d, read after + %0d, %s before", at,
+                           read_at, valid_before ? "valid" : "empty");
+          fault_trial(valid_before, int'(16 + at - beat_offset), 16, int'(16 + read_at - read_offset), -1, t);
+          if (t.taken - t.rise != at || t.read - t.rise != read_at)
+            model.error($sformatf("%s: beat taken at + %0d and read after + %0d", what, t.taken - t.rise,
+                                  t.read - t.rise));
+          fault_expect(at > 2, 0, t.handle, what);
+        end
+      end
+    end
+  endtask
+
+  // A read returns the record after one edge E, so a beat taken at E shows
+  // and one taken at E + 1 does not
+  task automatic fault_read_sweep(output longint beat_delay, output longint read_delay);
+    fault_trial_t t;
+    longint       offset;
+    string        what;
+    bit           shows;
+
+    fault_trial(0, 16, -1, 16, -1, t);
+    beat_delay = t.taken - 16;
+    read_delay = t.read - 16;
+    offset     = t.taken - t.read;
+    for (int valid_before = 0; valid_before < 2; valid_before++) begin
+      for (int at = -2; at <= 2; at++) begin
+        what = $sformatf("read of the record after E, beat taken at E %s %0d, %s before", at < 0 ? "-" : "+",
+                         at < 0 ? -at : at, valid_before ? "valid" : "empty");
+        fault_trial(valid_before, int'(16 + at - offset), -1, 16, -1, t);
+        if (t.taken - t.read != at) model.error($sformatf("%s: beat taken at E + %0d", what, t.taken - t.read));
+        shows = at <= 0;
+        if (t.data[31] != (valid_before || shows) || t.data[30] != (valid_before && shows) ||
+            (t.data[31] && t.data[15:0] != (valid_before ? t.first : t.handle)))
+          model.error($sformatf("%s: FAULT_INFO %h", what, t.data));
+        fault_expect(1, valid_before, valid_before ? t.first : t.handle, what);
+      end
+    end
+  endtask
+
+  // core_rst_n falls after edge k, and the record takes the reset from edge
+  // k + 3, so a beat that leaves at k + 2 is not recorded. Beats leave at k
+  // to k + 2, and reads return the record after k + 1 and k + 3.
+  task automatic fault_core_reset_sweep(longint beat_delay, longint read_delay);
+    fault_trial_t t;
+    string        what;
+    bit           shows;
+
+    for (int valid_before = 0; valid_before < 2; valid_before++) begin
+      for (int leave = 0; leave <= 2; leave++) begin
+        for (int read_at = 1; read_at <= 3; read_at += 2) begin
+          what = $sformatf("core_rst_n after edge k, beat left at k + %0d, read after k + %0d, %s before", leave,
+                           read_at, valid_before ? "valid" : "empty");
+          fault_trial(valid_before, int'(16 + read_delay - read_at + leave + 1 - beat_delay), -1, 16,
+                      int'(16 + read_delay - read_at), t);
+          if (t.taken - 1 - t.reset != leave || t.read - t.reset != read_at)
+            model.error($sformatf("%s: beat left at k + %0d and read after k + %0d", what, t.taken - 1 - t.reset,
+                                  t.read - t.reset));
+          shows = read_at == 1 && leave == 0;
+          if (t.data[31] != (shows || (valid_before && read_at == 1)) || t.data[30] != (shows && valid_before))
+            model.error($sformatf("%s: FAULT_INFO %h", what, t.data));
+          fault_expect(0, 0, 0, what);
+        end
+      end
+    end
+  endtask
+
+  task automatic fault_overflow();
+    bit [15:0] first;
+    bit [15:0] handle;
+    bit [31:0] data;
+    axi_op     rops [4];
+    longint    beat_delay;
+    longint    read_delay;
+
+    model.phase = "fault_overflow";
+
+    // First, second and third error after a clear
+    fault_clear();
+    fault_expect(0, 0, 0, "FAULT_INFO after a clear");
+    fault_beat(5, first);
+    fault_expect(1, 0, first, "first error after a clear");
+    fault_beat(6, handle);
+    fault_expect(1, 1, first, "second error");
+    fault_beat(7, handle);
+    fault_expect(1, 1, first, "third error");
+
+    // Writes that leave the record as it is
+    axi_write(ADDR_FAULT_INFO, 32'h4000_0000);
+    fault_expect(1, 1, first, "write of 1 to overflow alone");
+    axi_write(ADDR_FAULT_INFO, 32'h7FFF_FFFF);
+    fault_expect(1, 1, first, "write of 0 to bit 31");
+    axi_write(ADDR_FAULT_INFO, 32'hFFFF_FFFF, 4'b0111);
+    fault_expect(1, 1, first, "write of bit 31 without byte 3");
+
+    // Clear with overflow set
+    fault_clear();
+    fault_expect(0, 0, 0, "clear with overflow set");
+    axi_read(ADDR_FAULT_ADDR_L, data);
+    axi_read(ADDR_FAULT_ADDR_H, data);
+    fault_beat(8, first);
+    fault_expect(1, 0, first, "first error after clearing an overflow");
+
+    fault_clear_sweep();
+    fault_read_sweep(beat_delay, read_delay);
+    fault_core_reset_sweep(beat_delay, read_delay);
+
+    // core_rst_n alone under traffic with overflow set, reads during the
+    // reset and from its release
+    fault_clear();
+    fault_beat(1, first);
+    fault_beat(2, handle);
+    fault_expect(1, 1, first, "overflow before core_rst_n");
+    push_random(60, 1, 10, 20);
+    while (!ingress.idle()) next_edge();
+    settle(4);
+    want_core_rst_n = 0;
+    settle(6);
+    axi_read(ADDR_FAULT_INFO, data);
+    if (data[31:30] != 0) model.error($sformatf("FAULT_INFO %h during core_rst_n", data));
+    while (edge_count < model.core_assert_edge + 16) next_edge();
+    want_core_rst_n = 1;
+    foreach (rops[i]) rops[i] = axi.read(ADDR_FAULT_INFO);
+    foreach (rops[i]) begin
+      wait_op(rops[i]);
+      if (rops[i].rdata[31:30] != 0)
+        model.error($sformatf("read %0d after core_rst_n: FAULT_INFO %h", i, rops[i].rdata));
+    end
+    if (rops[0].rvalid_edge - READ_RECORD_LAG > model.core_release_edge + 8)
+      model.error($sformatf("first read after core_rst_n returned the record after edge %0d, released at %0d",
+                            rops[0].rvalid_edge - READ_RECORD_LAG, model.core_release_edge));
+    wait_ready();
+    drain();
+    fault_beat(4, first);
+    fault_expect(1, 0, first, "first error after core_rst_n");
+
+    // cfg_rst_n alone keeps the record, overflow included
+    fault_beat(9, handle);
+    fault_expect(1, 1, first, "overflow before cfg_rst_n");
+    want_cfg_rst_n = 0;
+    settle(34);
+    want_cfg_rst_n = 1;
+    settle(4);
+    wait_ready();
+    fault_expect(1, 1, first, "overflow after cfg_rst_n alone");
+    axi_read(ADDR_FAULT_ADDR_L, data);
+    axi_read(ADDR_FAULT_ADDR_H, data);
+    fault_clear();
+    fault_expect(0, 0, 0, "clear after cfg_rst_n");
+    setup_tables(0);
+
+    model.phase = "";
   endtask
 
   // ==========================================================================

@@ -22,6 +22,15 @@ package lebrija_mcr_ref_pkg;
   localparam int     HISTORY      = 32768;
   localparam int     OUT_CREDITS  = 5;
 
+  // The interface specification has a FAULT_INFO read return the record
+  // after the core edge before the cfg edge at which rvalid rises. In
+  // zero-delay simulation the divided clock rises a delta after the core
+  // registers have taken the coincident edge, so the read data register
+  // takes the record after that edge, one edge later. The model follows
+  // the simulator and counts back from the first cfg edge that samples
+  // rvalid high.
+  localparam int     READ_RECORD_LAG = 2;
+
   // Ports that a reset holds low, and the resets
   localparam int     P_ING        = 0;
   localparam int     P_COPY       = 1;
@@ -56,6 +65,32 @@ package lebrija_mcr_ref_pkg;
     longint address_edge;
     longint data_edge;
   } count_check_t;
+
+  // Fault record after one core edge, a beat that it takes, and a read of it
+  typedef struct {
+    bit        valid;
+    bit        overflow;
+    bit        unknown;
+    bit [1:0]  error;
+    bit [3:0]  dest;
+    bit [15:0] handle;
+    bit [47:0] vaddr;
+  } fault_state_t;
+
+  typedef struct {
+    longint    taken_edge;
+    bit [1:0]  error;
+    bit [3:0]  dest;
+    bit [15:0] handle;
+    bit [47:0] vaddr;
+  } fault_beat_t;
+
+  typedef struct {
+    int        word;
+    bit [31:0] value;
+    longint    record_edge;
+    string     where;
+  } fault_check_t;
 
   function automatic longint page_key(bit [19:0] pasid, bit [35:0] vpn);
     return longint'({pasid, vpn});
@@ -294,15 +329,17 @@ package lebrija_mcr_ref_pkg;
     bit          base_hi_taken;
     count_check_t count_checks[$];
 
-    // Fault record
-    bit          fault_valid;
-    bit          fault_unknown;
-    bit [1:0]    fault_error;
-    bit [3:0]    fault_dest;
-    bit [15:0]   fault_handle;
-    bit [47:0]   fault_vaddr;
-    longint      fault_edge = -1;
-    bit          fault_clearing;
+    // Fault record, one state per core edge. The register state is unknown
+    // until the first core_rst_n.
+    fault_state_t fault_now = '{unknown: 1, default: 0};
+    fault_state_t fault_hist [HISTORY];
+    longint       fault_edge = -1;
+    fault_beat_t  fault_beats[$];
+    longint       fault_clears[$];
+    longint       fault_reset_from = NEVER;
+    longint       fault_reset_to   = NEVER;
+    longint       fault_unknown_from = NEVER;
+    fault_check_t fault_checks[$];
 
     // Statistics
     bit          trace;
@@ -928,8 +965,8 @@ package lebrija_mcr_ref_pkg;
       foreach (inflight[s]) seqs.push_back(s);
       foreach (seqs[i]) retire(inflight[seqs[i]]);
       kill_all_for_new_copies();
-      fault_valid   = 0;
-      fault_unknown = 0;
+      fault_reset_from = now + 1;
+      fault_reset_to   = NEVER;
     endfunction
 
     function void core_reset_release();
@@ -937,6 +974,7 @@ package lebrija_mcr_ref_pkg;
       core_reset        = 0;
       core_release_edge = now;
       clear_hi          = now + 4;
+      if (fault_reset_to == NEVER) fault_reset_to = now + 2;
     endfunction
 
     // A descriptor with no beat yet at a cfg_rst_n may still wait at the
@@ -1054,10 +1092,7 @@ package lebrija_mcr_ref_pkg;
         end
         if (strb[0] && !data[0]) hold_enforced = 0;
       end else if (word == 2) begin
-        if (strb[3] && data[31]) begin
-          write_clear_fault = 1;
-          fault_clearing    = 1;
-        end
+        if (strb[3] && data[31]) write_clear_fault = 1;
       end else if (word < 'h80) begin
         write_new = {16'b0, value[15:0]};
         widen_unresolved(0);
@@ -1069,9 +1104,15 @@ package lebrija_mcr_ref_pkg;
       end
     endfunction
 
+    // bvalid rose at the cfg edge before this one, and a clear of the fault
+    // record takes effect at the two core edges after that
     function void reg_bvalid_seen();
       if (write_pending && write_valid_edge == NEVER) begin
         write_valid_edge = now;
+        if (write_clear_fault) begin
+          fault_clears.push_back(now - 1);
+          fault_clears.push_back(now);
+        end
         if (!write_held && now - write_edge > QUICK_WRITE)
           error($sformatf("write to %h took %0d core cycles to respond, but takes effect at once",
                           write_addr, now - write_edge));
@@ -1104,10 +1145,7 @@ package lebrija_mcr_ref_pkg;
         hold_enforced = write_new[0];
         if (write_clear_counters) clear_hi = now + 2;
       end else if (word == 2) begin
-        if (write_clear_fault) begin
-          fault_clearing = 0;
-          fault_valid    = 0;
-        end
+        // The clear took effect at the edges after bvalid rose
       end else if (word == 5) begin
         dest_enable = write_new[15:0];
       end else if (word < 'h80) begin
@@ -1141,13 +1179,14 @@ package lebrija_mcr_ref_pkg;
       if (write_pending && write_held) held_end = now;
       if (write_pending && write_addr[11:8] == 4'h2) context_write_end = now;
       if (write_pending && write_clear_counters) clear_hi = now + 4;
-      if (write_pending && write_clear_fault) fault_unknown = 1;
+      if (write_pending && write_clear_fault && write_valid_edge == NEVER) fault_unknown_from = now - 1;
       write_pending = 0;
     endfunction
 
     // Read check; counters are judged a little later, once the edges around
     // the read are known.
-    function void reg_read(bit [11:0] addr, bit [31:0] data, bit [1:0] resp, longint address_edge);
+    function void reg_read(bit [11:0] addr, bit [31:0] data, bit [1:0] resp, longint address_edge,
+                           longint rvalid_edge);
       int           word = int'(addr[11:2]);
       bit [1:0]     expected_resp = readable(addr) ? RESP_OKAY : RESP_SLVERR;
       bit [31:0]    expected;
@@ -1174,7 +1213,7 @@ package lebrija_mcr_ref_pkg;
 
       case (word)
         1: check_status(data, address_edge, where);
-        2, 3, 4: check_fault(word, data, address_edge, where);
+        2, 3, 4: check_fault(word, data, rvalid_edge, where);
         default: begin
           expected = register_value(addr);
           ok = (data == expected);
@@ -1204,42 +1243,87 @@ package lebrija_mcr_ref_pkg;
         error($sformatf("%s: STATUS invalidation clear during an invalidation", where));
     endfunction
 
-    function void check_fault(int word, bit [31:0] data, longint a, string where);
-      bit [31:0] expected;
-      if (word == 2 && (data[30:26] != 0 || data[23:20] != 0))
+    function void check_fault(int word, bit [31:0] data, longint rvalid_edge, string where);
+      fault_check_t c;
+      if (word == 2 && (data[29:26] != 0 || data[23:20] != 0))
         error($sformatf("%s: FAULT_INFO reserved bits set (%h)", where, data));
       if (word == 4 && data[31:16] != 0) error($sformatf("%s: FAULT_ADDR_HI reserved bits set (%h)", where, data));
-      if (fault_unknown || fault_clearing || fault_edge >= a - COUNT_LAG || core_reset) return;
-      if (core_release_edge >= 0 && a < core_release_edge + 8) return;
-      if (last_write_done >= a - 4 && last_write_addr == 12'h008) return;
-      case (word)
-        2: begin
-          if (data[31] != fault_valid)
-            error($sformatf("%s: FAULT_INFO valid %0d, expected %0d", where, data[31], fault_valid));
-          expected = {1'b1, 5'b0, fault_error, 4'b0, fault_dest, fault_handle};
-          if (fault_valid && data != expected)
-            error($sformatf("%s: FAULT_INFO %h, expected %h", where, data, expected));
-        end
-        3: if (fault_valid && data != fault_vaddr[31:0])
-          error($sformatf("%s: FAULT_ADDR_LO %h, expected %h", where, data, fault_vaddr[31:0]));
-        default: if (fault_valid && data != {16'b0, fault_vaddr[47:32]})
-          error($sformatf("%s: FAULT_ADDR_HI %h, expected %h", where, data, fault_vaddr[47:32]));
-      endcase
+      c.word        = word;
+      c.value       = data;
+      c.record_edge = rvalid_edge - READ_RECORD_LAG;
+      c.where       = where;
+      fault_checks.push_back(c);
     endfunction
 
-    function void note_fault(desc_t cd, int dest, bit [1:0] err);
-      if (err == ERROR_NONE) return;
-      if (fault_clearing) begin
-        fault_unknown = 1;
+    function void judge_fault(fault_check_t c);
+      fault_state_t s;
+      bit [31:0]    expected;
+      string        why = "";
+      if (c.record_edge <= fault_edge - HISTORY || c.record_edge < 0) begin
+        error($sformatf("%s: fault record after edge %0d no longer held", c.where, c.record_edge));
         return;
       end
-      if (fault_valid || fault_unknown) return;
-      fault_valid  = 1;
-      fault_error  = err;
-      fault_dest   = 4'(dest);
-      fault_handle = cd[HANDLE_MSB:HANDLE_LSB];
-      fault_vaddr  = cd[47:0];
-      fault_edge   = now;
+      s = fault_hist[c.record_edge % HISTORY];
+      if (s.unknown) return;
+      case (c.word)
+        2: expected = {s.valid, s.overflow, 4'b0, s.error, 4'b0, s.dest, s.handle};
+        3: expected = s.vaddr[31:0];
+        default: expected = {16'b0, s.vaddr[47:32]};
+      endcase
+      if (c.value == expected) return;
+      if (c.word == 2 && c.value[31] != expected[31]) why = {why, $sformatf(" valid %0d", c.value[31])};
+      if (c.word == 2 && c.value[30] != expected[30]) why = {why, $sformatf(" overflow %0d", c.value[30])};
+      error($sformatf("%s: returned %h, expected %h, the record after edge %0d%s", c.where, c.value, expected,
+                      c.record_edge, why == "" ? "" : {", wrong:", why}));
+    endfunction
+
+    // The record takes the beat at the next core edge
+    function void note_fault(desc_t cd, int dest, bit [1:0] err);
+      fault_beat_t b;
+      if (err == ERROR_NONE) return;
+      b.taken_edge = now + 1;
+      b.error      = err;
+      b.dest       = 4'(dest);
+      b.handle     = cd[HANDLE_MSB:HANDLE_LSB];
+      b.vaddr      = cd[47:0];
+      fault_beats.push_back(b);
+    endfunction
+
+    // A core_rst_n or a clear at an edge wins over a beat taken there. A
+    // later beat sets overflow while valid is set.
+    function void fault_advance(longint upto);
+      for (longint e = fault_edge + 1; e <= upto; e++) begin
+        fault_beat_t b;
+        bit          taken = 0;
+        bit          cleared = 0;
+        while (fault_clears.size() > 0 && fault_clears[0] <= e) begin
+          if (fault_clears[0] == e) cleared = 1;
+          void'(fault_clears.pop_front());
+        end
+        while (fault_beats.size() > 0 && fault_beats[0].taken_edge <= e) begin
+          b     = fault_beats.pop_front();
+          taken = (b.taken_edge == e);
+        end
+        if (cleared || (fault_reset_from <= e && e <= fault_reset_to)) begin
+          fault_now = '{default: 0};
+        end else if (taken && !fault_now.unknown) begin
+          if (fault_now.valid) begin
+            fault_now.overflow = 1;
+          end else begin
+            fault_now.valid  = 1;
+            fault_now.error  = b.error;
+            fault_now.dest   = b.dest;
+            fault_now.handle = b.handle;
+            fault_now.vaddr  = b.vaddr;
+          end
+        end
+        if (e >= fault_unknown_from) begin
+          fault_now.unknown  = 1;
+          fault_unknown_from = NEVER;
+        end
+        fault_hist[e % HISTORY] = fault_now;
+        fault_edge = e;
+      end
     endfunction
 
     // ========================================================================
@@ -1278,6 +1362,11 @@ package lebrija_mcr_ref_pkg;
         else judge_count(c);
       end
       count_checks = keep;
+
+      // A clear is known at the edge of its second core edge, so the record
+      // is settled two edges back
+      fault_advance(now - 2);
+      while (fault_checks.size() > 0 && fault_checks[0].record_edge <= fault_edge) judge_fault(fault_checks.pop_front());
     endfunction
 
     function void judge_count(count_check_t c);

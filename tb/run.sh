@@ -44,15 +44,19 @@ done
   --top-module lebrija_mcr_tb --Mdir "$build/main" -f tb/files.f "${cell_models[@]}" \
   > "$build/log/build_main.log" 2>&1 || { echo "build of lebrija_mcr_tb failed"; tail -20 "$build/log/build_main.log"; exit 1; }
 
+# MAIN_ONLY=1 leaves out the queue depth and clock gate benches
+units=1
+[ -z "${MAIN_ONLY:-}" ] || units=
+
 grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/queue_depth.f"
 echo tests/queue_depth_tb.sv >> "$build/queue_depth.f"
-[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+[ -n "${NO_BUILD:-}" ] || [ -z "$units" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module queue_depth_tb --Mdir "$build/queue_depth" -f "$build/queue_depth.f" "${cell_models[@]}" \
   > "$build/log/build_queue_depth.log" 2>&1 || { echo "build of queue_depth_tb failed"; tail -20 "$build/log/build_queue_depth.log"; exit 1; }
 
 grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/clock_gates.f"
 echo tests/clock_gates_tb.sv >> "$build/clock_gates.f"
-[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+[ -n "${NO_BUILD:-}" ] || [ -z "$units" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module clock_gates_tb --Mdir "$build/clock_gates" -f "$build/clock_gates.f" "${cell_models[@]}" \
   > "$build/log/build_clock_gates.log" 2>&1 || { echo "build of clock_gates_tb failed"; tail -20 "$build/log/build_clock_gates.log"; exit 1; }
 
@@ -77,8 +81,10 @@ for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   run_one "$name" "$build/main/Vlebrija_mcr_tb" $plusargs +period_ns=$period
 done
-run_one queue_depth "$build/queue_depth/Vqueue_depth_tb" +period_ns=$period
-run_one clock_gates "$build/clock_gates/Vclock_gates_tb" +period_ns=$period
+if [ -n "$units" ]; then
+  run_one queue_depth "$build/queue_depth/Vqueue_depth_tb" +period_ns=$period
+  run_one clock_gates "$build/clock_gates/Vclock_gates_tb" +period_ns=$period
+fi
 
 echo "$failures failing runs"
 [ "$failures" -eq 0 ]
