@@ -478,8 +478,8 @@ with the case that led to it or that was checked for it, in the same form.
        from xlat_clk edge 1 + 17.
      - Minor
      - The documents are corrected. ing_ready falls through STATUS.ready once
-       the full clear has started, about 13 core cycles after xlat_clk edge 2,
-       and rises about 278 core cycles after xlat_clk edge 1 whatever the
+       the full clear has started, 12 core cycles after xlat_clk edge 2, and
+       rises 277 core cycles after xlat_clk edge 1 whatever the
        length of the reset. Global and PASID invalidations lower it in the
        same way. The RTL is unchanged. Its hold keeps every new copy out of
        the slices until every cache is clear, which is what STATUS.ready

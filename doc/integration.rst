@@ -195,8 +195,8 @@ port.
   must not wait for it, and it may send the invalidation again.
 - xlat_rst_n alone does not stop the copy port. It closes the ingress while
   its cache clear runs, because ing_ready follows STATUS.ready. ing_ready is
-  low from about 13 core cycles after xlat_clk edge 2 until about 278 core
-  cycles after xlat_clk edge 1, whatever the length of the reset (interface
+  low from 12 core cycles after xlat_clk edge 2 until 277 core cycles after
+  xlat_clk edge 1, whatever the length of the reset (interface
   specification, section 6.2). Copies that waited for a completion are
   requested again after the reset.
 - A global invalidation closes the ingress in the same way for about 260

@@ -528,8 +528,9 @@ cfg_rst_n        Clears the group and context tables and CONTROL, sets DEST_ENAB
                  ended. At the minimum length a descriptor can be accepted again 272 or 273 core
                  cycles after the first core_clk edge that samples the input low, depending on the
                  cfg_clk phase, or up to two core cycles later when a completion and an
-                 invalidation take the broadcast bus first. A reset whose cfg_clk edge 2 of the release comes later than T + 260
-                 holds ing_ready low until 9 core cycles after that edge.
+                 invalidation take the broadcast bus first. A reset whose cfg_clk edge 2 of the
+                 release comes later than T + 260 holds ing_ready low until 9 core cycles after
+                 that edge.
 xlat_rst_n       Clears the table of outstanding requests and every register of the translation
                  interface. The translation agent must be reset with it and forget every request,
                  response and invalidation that it holds. An acknowledgement waiting on xlat_done
@@ -543,11 +544,10 @@ xlat_rst_n       Clears the table of outstanding requests and every register of 
                  from before the reset and no copy translated before it is still in the block.
                  Copies in the miss state are then requested again, with new tags. The copy
                  port keeps working. The ingress stops while the caches are cleared, because
-                 STATUS.ready is clear then. This is not a port edge of the reset, and its
-                 first edge is not fixed. ing_ready is low from about 13 core cycles after
-                 xlat_clk edge 2 (X2), and the first core_clk edge without a transfer is
-                 X2 + 12 or X2 + 13. A descriptor can be accepted again 277 or 278 core cycles
-                 after xlat_clk edge 1, whatever the length of the reset. Descriptors accepted
+                 STATUS.ready is clear then. This is not a port edge of the reset. When no
+                 context walk runs, the first core_clk edge without a transfer is X2 + 12,
+                 where X2 is xlat_clk edge 2, and a descriptor can be accepted again 277 core
+                 cycles after xlat_clk edge 1, whatever the length of the reset. Descriptors accepted
                  before ing_ready falls are replicated and handled like the copies above.
 ================ ===================================================================================
 

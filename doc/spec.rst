@@ -308,7 +308,13 @@ The outstanding request table holds 16 entries, one per tag. It belongs to the
 translation interface. It is clocked by core_clk but cleared only by
 xlat_rst_n, which it sees across the crossing, so core_rst_n leaves its tags
 busy. Each entry holds its context, page, a busy bit and a stale bit. An entry
-is busy from its allocation until its completion is accepted. A stale entry is
+is busy from its allocation until its completion is accepted. Its tag is
+outstanding only from the xlat_clk edge at which its request transfers, which
+a vector of 16 bits on xlat_clk records, and a completion is live only if its
+tag was outstanding when the response register took it. A completion that is
+not live frees no tag and changes no copy, so a completion for a request
+that is staged, or offered and not yet transferred, leaves the tag busy until
+the completion of the transferred request. A stale entry is
 never found by the selector's search, and its completion is broadcast to no
 copy and fills no cache. Entries become stale when core_rst_n or cfg_rst_n is
 seen, because the copies that they served are gone and a new copy with the
@@ -332,7 +338,7 @@ table, one broadcast per core cycle.
 =========== ========================================== ===================================== ================
 Kind        Source                                     Effect on matching copies             Cache action
 =========== ========================================== ===================================== ================
-COMPLETE    Completion of a busy, not stale tag        LOOKUP, MISS, REQUESTED to HIT with   Fill, unless
+COMPLETE    Live completion of a busy, not stale tag   LOOKUP, MISS, REQUESTED to HIT with   Fill, unless
                                                        the physical page, or to FAULT        fault is set
 INVALIDATE  Invalidation, mask of the valid contexts   HIT and LOOKUP to MISS                Clear (3.6)
             that hold its PASID. Also every entry at
@@ -361,8 +367,8 @@ broadcast is applied to that result, so a completion serves a copy whose read
 missed and leaves a read hit as it is (section 5.3). The result is HIT with
 xlat_rsp_ppn, or FAULT when xlat_rsp_fault is set or xlat_rsp_write_ok is
 clear. Unless fault is set, each slice that had a matching copy then fills its
-cache (section 3.6). A completion for a tag that is not busy, or whose entry
-is stale, matches nothing.
+cache (section 3.6). A completion that is not live, or whose entry is stale,
+matches nothing.
 
 The tag's entry stops matching the selector's search at the edge at which the
 completion is broadcast. A copy that misses after that edge therefore sends a
@@ -612,7 +618,10 @@ that context from its cache with a CLEAR broadcast and a context walk of 512
 cycles. Only then does the write take effect and its response return, at the
 second cfg_clk edge after the core side reports the update done. Every other
 context write takes effect at once. An invalidation and a context clear never
-run in the caches together. STATUS bit 1 is set while a held write is in
+run in the caches together. Each counts as running from its broadcast until
+every slice's engine is idle, whatever its own sequence does meanwhile, so a
+held write's CLEAR waits for a walk that the restart of xlat_rst_n left
+running (section 8.4). STATUS bit 1 is set while a held write is in
 progress.
 
 6.3 Destination enables
@@ -898,9 +907,9 @@ acknowledged. The queues and the copy port go on working during the reset.
 The ingress stops while the full clear runs, because STATUS.ready is clear
 then (section 8.6). This is the STATUS.ready hold that every full clear
 gives, not a port-reset edge of xlat_rst_n, and its first edge is not fixed.
-ing_ready is low from about 13 core cycles after xlat_clk edge 2, and the
-first descriptor is accepted again about 278 core cycles after xlat_clk
-edge 1. The clear runs once, at the start of the reset, so a longer reset
+ing_ready is low from 12 core cycles after xlat_clk edge 2, and the first
+descriptor is accepted again 277 core cycles after xlat_clk edge 1 (section
+8.6). The clear runs once, at the start of the reset, so a longer reset
 does not move the rise, and copies that miss after it wait for the release
 to be requested. The hold keeps every new copy out of the slices until every cache
 is clear. Descriptors accepted before ing_ready falls are replicated as usual,
@@ -921,7 +930,11 @@ The core side of the crossing takes the reset at the core_clk edge after
 xlat_clk edge 2, the same edge at which it would register a transfer made at
 xlat_clk edge 2. A request or acknowledgement transferred at edge 1 is
 therefore counted in REQUESTS or INVALIDATIONS, and one transferred at edge 2
-is not.
+is not. After that edge the core side takes no event from the crossing until
+the release. The xlat_clk side's toggles clear only at its next edge, up to
+four core cycles later, and the core side's copies follow them through the
+reset, so the reset itself makes up no completion, load, transfer or
+acknowledgement.
 
 8.5 Minimum lengths
 -------------------
@@ -1011,14 +1024,12 @@ run measured 272 and 273 core cycles at the minimum length in the two cfg_clk
 phases, and 11 core cycles from the first core_clk edge that samples the
 input high after a reset of 340 core cycles.
 
-After xlat_rst_n, G is X2 + 4, where X2 is xlat_clk edge 2, or X2 + 5 when a
-completion from the response register holds the broadcast bus in that cycle
-(section 3.5). The first edge without a transfer is then X2 + 12 or X2 + 13,
-and the first descriptor is accepted at X2 + 273 or X2 + 274, which is 277 or
-278 core cycles after xlat_clk edge 1. STATUS.ready does not wait for the
-release of xlat_rst_n, so a longer reset moves neither edge. The same run
-measured X2 + 13 and 278 core cycles in all four xlat_clk phases at the
-minimum length and after a reset of 340 core cycles.
+After xlat_rst_n, G is X2 + 4, where X2 is xlat_clk edge 2. The first edge
+without a transfer is then X2 + 12, and the first descriptor is accepted at
+X2 + 273, which is 277 core cycles after xlat_clk edge 1. STATUS.ready does
+not wait for the release of xlat_rst_n, so a longer reset moves neither edge.
+The same run measured X2 + 12 and 277 core cycles in all four xlat_clk phases
+at the minimum length and after a reset of 340 core cycles.
 
 For a global or PASID invalidation accepted at xlat_clk edge A, G is A + 3
 when no other broadcast holds the bus, so the first edge without a transfer
@@ -1608,8 +1619,8 @@ They rest on the RTL's assertions and on the testbench.
   The RTL selects in two stages and marks every matching copy with a MARK
   broadcast, with the skip of stale offers (section 3.4). The testbench's
   agent fails any request for a page that already has a live tag.
-- The message model treats a completion for a tag that is not busy as an
-  error. The RTL accepts it and ignores it, as the interface specification
+- The message model treats a completion for a tag that is not outstanding as
+  an error. The RTL accepts it and ignores it, as the interface specification
   requires.
 - The message model's cfg_rst_n aborts only copies without a result, and its
   xlat_rst_n keeps the caches and HIT copies. The RTL also invalidates every

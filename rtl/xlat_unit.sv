@@ -88,6 +88,7 @@ module xlat_unit
   logic                 request_transfer;
   logic                 load_toggle;
   logic                 sent_toggle;
+  logic [TAG_COUNT-1:0] outstanding_sent;
   logic                 response_ready;
   logic                 response_capture;
   logic                 response_toggle;
@@ -98,6 +99,7 @@ module xlat_unit
   logic [PPN_W-1:0]     response_ppn;
   logic                 response_write_ok;
   logic                 response_fault;
+  logic                 response_live;
   logic                 invalidation_active;
   logic                 invalidation_active_next;
   logic [TAG_W-1:0]     invalidation_tag;
@@ -159,6 +161,29 @@ module xlat_unit
   assign xlat_req_valid = request_valid & ~core_reset_xlat & ~xlat_reset;
 
   // ==========================================================================
+  // Outstanding tags (xlat_clk)
+  // ==========================================================================
+
+  // A tag is outstanding from the edge at which its request transfers until
+  // its completion is taken. A completion for any other tag is taken and
+  // ignored, so it frees no tag and changes no copy.
+  always_ff @(posedge xlat_clk) begin
+    if (xlat_reset) begin
+      outstanding_sent <= '0;
+    end
+    else begin
+      for (int tag = 0; tag < TAG_COUNT; tag++) begin
+        if (response_capture && xlat_rsp_kind == KIND_COMPLETION && xlat_rsp_tag == TAG_W'(tag)) begin
+          outstanding_sent[tag] <= 1'b0;
+        end
+        if (request_transfer && xlat_req_tag == TAG_W'(tag)) begin
+          outstanding_sent[tag] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Response register and acknowledgement (xlat_clk)
   // ==========================================================================
 
@@ -203,6 +228,7 @@ module xlat_unit
       response_ppn      <= xlat_rsp_ppn;
       response_write_ok <= xlat_rsp_write_ok;
       response_fault    <= xlat_rsp_fault;
+      response_live     <= outstanding_sent[xlat_rsp_tag];
     end
     if (response_capture && xlat_rsp_kind != KIND_COMPLETION) begin
       invalidation_tag <= xlat_rsp_tag;
@@ -218,7 +244,13 @@ module xlat_unit
   // ==========================================================================
 
   // Each xlat_clk event flips a toggle; core_clk logic compares it with its
-  // own copy, so an event is seen exactly once whatever the phase
+  // own copy, so an event is seen exactly once whatever the phase. The copies
+  // follow the toggles through xlat_rst_n. An event of the xlat_clk edge at
+  // which the synchronized reset rises is taken as usual, and none after it
+  // while the reset lasts, because the toggles clear only at the next
+  // xlat_clk edge, up to four core cycles later.
+  logic crossing_reset;
+  logic crossing_hold;
   logic response_seen;
   logic load_seen;
   logic sent_seen;
@@ -228,25 +260,26 @@ module xlat_unit
   logic completion;
   logic completion_live;
 
-  assign new_response    = response_toggle != response_seen;
-  assign staging_taken   = load_toggle != load_seen;
+  assign crossing_hold   = xlat_reset & crossing_reset;
+  assign new_response    = (response_toggle != response_seen) & ~crossing_hold;
+  assign staging_taken   = (load_toggle != load_seen) & ~crossing_hold;
   assign completion      = new_response & (response_kind == KIND_COMPLETION);
-  assign completion_live = completion & table_busy[response_tag] & ~table_stale[response_tag];
+  assign completion_live = completion & response_live & table_busy[response_tag] & ~table_stale[response_tag];
+
+  always_ff @(posedge core_clk) begin
+    crossing_reset <= xlat_reset;
+    response_seen  <= response_toggle;
+    load_seen      <= load_toggle;
+    sent_seen      <= sent_toggle;
+    done_seen      <= done_toggle;
+  end
 
   always_ff @(posedge core_clk) begin
     if (xlat_reset) begin
-      response_seen      <= 1'b0;
-      load_seen          <= 1'b0;
-      sent_seen          <= 1'b0;
-      done_seen          <= 1'b0;
       event_request      <= 1'b0;
       event_invalidation <= 1'b0;
     end
     else begin
-      response_seen      <= response_toggle;
-      load_seen          <= load_toggle;
-      sent_seen          <= sent_toggle;
-      done_seen          <= done_toggle;
       event_request      <= sent_toggle != sent_seen;
       event_invalidation <= done_toggle != done_seen;
     end
@@ -274,7 +307,7 @@ module xlat_unit
         if (core_reset || cfg_reset) begin
           table_stale[tag] <= table_busy[tag];
         end
-        if (completion && response_tag == TAG_W'(tag)) begin
+        if (completion && response_live && response_tag == TAG_W'(tag)) begin
           table_busy[tag]  <= 1'b0;
           table_stale[tag] <= 1'b0;
         end
@@ -698,9 +731,53 @@ module xlat_unit
   logic       broadcast_valid;
   broadcast_t broadcast_payload;
 
-  // An invalidation and a context clear never run in the caches together
-  assign invalidation_request = (invalidation_state == INVALIDATION_SEND) & (update_state != UPDATE_WAIT);
-  assign update_request       = (update_state == UPDATE_CLEAR) & (invalidation_state != INVALIDATION_WAIT);
+  // An invalidation and a context clear never run in the caches together.
+  // Each source's clear counts as running from its grant until every slice's
+  // engine is idle, whatever its own sequence does meanwhile: the restart at
+  // xlat_rst_n and a dropped context write leave their states while the
+  // slices still walk.
+  logic       invalidation_running;
+  logic [2:0] invalidation_age;
+  logic       update_running;
+  logic [2:0] update_age;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      invalidation_running <= 1'b0;
+      invalidation_age     <= 3'd0;
+      update_running       <= 1'b0;
+      update_age           <= 3'd0;
+    end
+    else begin
+      if (invalidation_grant) begin
+        invalidation_running <= 1'b1;
+        invalidation_age     <= 3'd0;
+      end
+      else if (invalidation_running) begin
+        if (invalidation_age != 3'd7) begin
+          invalidation_age <= invalidation_age + 3'd1;
+        end
+        if (invalidation_age >= 3'd5 && (&slice_engine_idle)) begin
+          invalidation_running <= 1'b0;
+        end
+      end
+      if (update_grant) begin
+        update_running <= 1'b1;
+        update_age     <= 3'd0;
+      end
+      else if (update_running) begin
+        if (update_age != 3'd7) begin
+          update_age <= update_age + 3'd1;
+        end
+        if (update_age >= 3'd5 && (&slice_engine_idle)) begin
+          update_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign invalidation_request = (invalidation_state == INVALIDATION_SEND) & ~update_running;
+  assign update_request       = (update_state == UPDATE_CLEAR) & ~invalidation_running;
 
   // Responses go first, so marks and completions reach the slices in the
   // order in which they changed the table. Every completion holds the other
