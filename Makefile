@@ -16,7 +16,7 @@ VIEWS       := $(BUILD)/views
 include tools/tools.mk
 
 .DEFAULT_GOAL := finish
-.PHONY: base base-check start-check final-check metal-rehearsal eco-source eco-synth eco-mutants metal synth floorplan place cts route eco change change_route change_repair spares spares_route finish views signoff check-floorplan ir-estimate check-clocks clock-record picture clean FORCE
+.PHONY: synth floorplan place cts route eco spares spares_route finish views signoff check-floorplan ir-estimate check-clocks check-clocks-bad clock-record picture hand-mutants clean FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -62,25 +62,9 @@ export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_SLOW_LIBS
 # Release
 # ----------------------------------------------------------------------------
 
-# Release 1.5 is the default. Releases 1.3 and 1.4 end the flow at the
-# finish stage, each from its own last stage, and keep their views in
-# views/; release 1.5's come from the metal stage into views_metal/.
-RELEASE ?= 1.5
-ifeq ($(RELEASE),1.3)
-FINISH_FROM := 6_3_change_repair
-FINAL       := 7_final
-else ifeq ($(RELEASE),1.4)
+# The finish stage takes the routed database with the spare-cell islands
 FINISH_FROM := 6_5_spares_route
 FINAL       := 7_final
-else ifeq ($(RELEASE),1.5)
-FINISH_FROM := 6_5_spares_route
-FINAL       := 8_metal
-VIEWS       := $(BUILD)/views_metal
-else
-$(error RELEASE must be 1.3, 1.4 or 1.5; release 1.2 is built by make base)
-endif
-
-METAL_EDITS ?= eco/fault_overflow.edits
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -116,129 +100,13 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # ----------------------------------------------------------------------------
-# Release 1.5 sources
-# ----------------------------------------------------------------------------
-
-# The RTL and bench of release 1.5 are those of the repository with the
-# patches of eco/ applied, in a copy under the build folder. The copy's own
-# design description names its files from its own root, and a second one
-# names them from the repository's root, for sign-off.
-ECO_DIR       := $(BUILD)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := eco/rtl.patch eco/tb.patch
-ECO_DESIGN    := $(ECO_DIR)/design.json
-ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_NETLIST   := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_COPIED    := design.json $(wildcard rtl/* tb/* tests/*.sv models/*)
-
-SETTINGS_eco_source := $(ECO_PATCHES)
-INPUTS_eco_source   := $(ECO_COPIED) $(ECO_PATCHES)
-$(STAMPS)/eco_source.sha: $(INPUTS_eco_source)
-
-$(ECO_DESIGN): $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r design.json rtl tb models $(ECO_SRC)/ && cp tests/*.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); \
-	  root = lambda f: "$(ECO_SRC)/" + f; d["files"] = [root(f) for f in d["files"]]; \
-	  d["bench"]["files"] = [root(f) for f in d["bench"]["files"]]; d["model"] = root(d["model"]); \
-	  json.dump(d, open("$@", "w"), indent=2)'
-
-eco-source: $(ECO_DESIGN)
-
-SETTINGS_eco_synth := $(QUEUE_DEPTH) $(VT_TAGS) $(FUNC_SDC)
-INPUTS_eco_synth    = $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
-$(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
-	@mkdir -p $(ECO_DIR)/synth $(LOGS)
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(ECO_DIR)/synth TOP=$(DESIGN) \
-	  $(SYNTH_CMD) > $(LOGS)/1_eco_synth.log 2>&1 || { tail -20 $(LOGS)/1_eco_synth.log; exit 1; }
-	@grep -E "^cells|^area" $(LOGS)/1_eco_synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-# Mutants of the new logic, each a patch on top of the patched RTL, against
-# the bench run that holds the record's cases. The unmutated copy must pass
-# and every mutant must fail it.
-ECO_MUTANT_RUNS ?= +test=axi +seed=4
-ECO_MUTANT_JOBS ?= 2
-
-eco-mutants: $(ECO_DESIGN)
-	FLOW_HOME=$(FLOW_HOME) ECO_MUTANTS=$(CURDIR)/eco/mutants ECO_MUTANT_JOBS=$(ECO_MUTANT_JOBS) \
-	  bash scripts/eco_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants "$(ECO_MUTANT_RUNS)"
-
-# ----------------------------------------------------------------------------
-# Release 1.2, the base of the ECO
-# ----------------------------------------------------------------------------
-
-# The routed layout that chip integration holds is rebuilt from the
-# repository's history by its own makefile, in a folder of its own. Its
-# content stamps keep it from being redone once built.
-BASE_COMMIT := 6711339375f1903670db8c23350bddde97f0bc32
-BASE_DIR    ?= build/base
-BASE_BUILD  ?= $(BASE_DIR)/build/$(DESIGN)
-
-$(BASE_DIR)/Makefile:
-	@mkdir -p $(BASE_DIR)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-
-base: $(BASE_DIR)/Makefile
-	cd $(BASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u BUILD \
-	  $(MAKE) --no-print-directory finish BUILD=build/$(DESIGN) THREADS=$(THREADS)
-
-$(BASE_BUILD)/6_eco.odb:
-	$(MAKE) --no-print-directory base
-
-# The rebuilt base against release 1.2's recorded clock figures (run 22),
-# which name every register's arrival at both corners
-base-check: $(BASE_BUILD)/6_eco.odb
-	@for corner in slow fast; do \
-	  $(MAKE) --no-print-directory clock-record RECORD_DEF=$(BASE_BUILD)/7_final.def \
-	    RECORD_SPEF=$(BASE_BUILD)/views/$(DESIGN).spef RECORD_CORNER=$$corner RECORD_WATCH='u_ingress.skid_desc*' \
-	    RECORD_OUT=$(BASE_BUILD)/reports/clock_record_$$corner.txt > /dev/null || exit 1; \
-	  diff runs/clock_record_run22_$$corner.txt $(BASE_BUILD)/reports/clock_record_$$corner.txt \
-	    || { echo "base-check: $$corner clock record differs from run 22"; exit 1; }; \
-	  echo "base-check: $$corner clock record equals run 22's"; done
-
-$(BASE_BUILD)/reports/scan_chains.tsv: $(BASE_BUILD)/6_eco.odb
-
-# Release 1.3's routed and repaired database, the start of release 1.4,
-# against the clock records of run 24's build of the same stage
-start-check: $(BUILD)/6_3_change_repair.odb
-	@for corner in slow fast; do \
-	  $(MAKE) --no-print-directory clock-record RECORD_DEF=$(BUILD)/6_3_change_repair.def \
-	    RECORD_SPEF=$(BUILD)/6_3_change_repair.spef RECORD_CORNER=$$corner RECORD_WATCH='*destination_enable*' \
-	    RECORD_OUT=$(REPORTS)/start_record_$$corner.txt > /dev/null || exit 1; \
-	  diff runs/clock_record_run24_$$corner.txt $(REPORTS)/start_record_$$corner.txt \
-	    || { echo "start-check: $$corner clock record differs from run 24"; exit 1; }; \
-	  echo "start-check: $$corner clock record equals run 24's"; done
-	@cat $(REPORTS)/6_3_change_repair.summary
-
-# Release 1.4's final database with fill, the start of release 1.5, against
-# run 26's build of it: the DEF byte for byte, and the clock records, which
-# name the arrivals of the fault record's neighbours at both corners
-final-check: $(BUILD)/7_final.odb
-	@cd $(BUILD) && sha256sum -c $(CURDIR)/runs/release_1_4_final.sha256 \
-	  || { echo "final-check: 7_final.def differs from run 26's"; exit 1; }
-	@for corner in slow fast; do \
-	  $(MAKE) --no-print-directory clock-record RECORD_DEF=$(BUILD)/7_final.def \
-	    RECORD_SPEF=$(BUILD)/views/$(DESIGN).spef RECORD_CORNER=$$corner RECORD_WATCH='u_egress.fault_*' \
-	    RECORD_OUT=$(REPORTS)/final_record_$$corner.txt > /dev/null || exit 1; \
-	  diff runs/clock_record_run26_$$corner.txt $(REPORTS)/final_record_$$corner.txt \
-	    || { echo "final-check: $$corner clock record differs from run 26"; exit 1; }; \
-	  echo "final-check: $$corner clock record equals run 26's"; done
-	@cat $(REPORTS)/7_final.summary
-
-# ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 
 # Each stage starts from the database of the one before and writes its own
 # database, a DEF and a netlist.
 LAYOUT_ENV = FLOW_DIR=flow RESULTS=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC="$(FLOW_SDC)" \
-             SHIFT_SDC="$(SHIFT_SDC)" BASE_RESULTS=$(BASE_BUILD) FINISH_FROM=$(FINISH_FROM) \
-             METAL_START=$(BUILD) METAL_EDITS=$(METAL_EDITS)
+             SHIFT_SDC="$(SHIFT_SDC)" FINISH_FROM=$(FINISH_FROM)
 
 # The thread count stays out of the stamps, so that a check run with another
 # count does not rebuild the layout under it.
@@ -263,48 +131,12 @@ $(eval $(call layout_stage,cts,4_cts,$(BUILD)/3_place.odb,flow/cts.tcl flow/cloc
 $(eval $(call layout_stage,route,5_route,$(BUILD)/4_cts.odb,flow/route.tcl))
 $(eval $(call layout_stage,eco,6_eco,$(BUILD)/5_route.odb,flow/eco.tcl flow/port_eco.tcl flow/port_clocks.tcl flow/clock_eco.tcl flow/hold_surplus.tcl))
 
-# Release 1.3 is release 1.2's routed database with the destination enable
-# register added by ECO: edits and placement, routing of the touched nets,
-# repair of the changed paths, then fill as before. The stages above are
-# the full implementation from the RTL, by which release 1.2 was built.
-$(eval $(call layout_stage,change,6_1_change,$(BASE_BUILD)/6_eco.odb,flow/change.tcl flow/change_place.tcl $(BASE_BUILD)/reports/scan_chains.tsv))
-$(eval $(call layout_stage,change_route,6_2_change_route,$(BUILD)/6_1_change.odb,flow/change_route.tcl))
-$(eval $(call layout_stage,change_repair,6_3_change_repair,$(BUILD)/6_2_change_route.odb,flow/change_repair.tcl))
-
-# Release 1.4 adds spare-cell islands to release 1.3's routed database:
-# islands placed in free sites with their tie cells, then the tie nets
-# routed. Release 1.3 is built with RELEASE=1.3, which ends the flow after
-# its repair stage.
-$(eval $(call layout_stage,spares,6_4_spares,$(BUILD)/6_3_change_repair.odb,flow/spares.tcl))
+# Spare-cell islands go into free sites of the repaired database, their
+# tie nets are routed, and the finish stage adds fill.
+$(eval $(call layout_stage,spares,6_4_spares,$(BUILD)/6_eco.odb,flow/spares.tcl))
 $(eval $(call layout_stage,spares_route,6_5_spares_route,$(BUILD)/6_4_spares.odb,flow/spares_route.tcl))
 
 $(eval $(call layout_stage,finish,7_final,$(BUILD)/$(FINISH_FROM).odb,flow/finish.tcl))
-
-# Release 1.5 is release 1.4's final database with fill, changed in metal
-# alone by the edit list: spares of the islands rewired, the touched nets
-# routed again, and every cell left as it stands.
-$(eval $(call layout_stage,metal_eco,8_metal,$(BUILD)/7_final.odb,flow/metal_eco.tcl $(METAL_EDITS)))
-
-metal: $(BUILD)/8_metal.odb
-
-# ----------------------------------------------------------------------------
-# Metal-only ECO rehearsal
-# ----------------------------------------------------------------------------
-
-# A spare NAND2 and flop of one island are wired beside live nets of the
-# final database in a folder of their own, and the result is held to the
-# release by the frozen check. Nothing of it is released.
-REHEARSAL_BUILD ?= build/rehearsal
-REHEARSAL_EDITS ?= runs/metal_rehearsal.edits
-
-metal-rehearsal: $(BUILD)/7_final.odb
-	@mkdir -p $(REHEARSAL_BUILD)/logs $(REHEARSAL_BUILD)/reports
-	$(LAYOUT_ENV) RESULTS=$(REHEARSAL_BUILD) METAL_START=$(BUILD) METAL_EDITS=$(REHEARSAL_EDITS) \
-	  $(LAYOUT_CMD) flow/metal_eco.tcl > $(REHEARSAL_BUILD)/logs/8_metal.log 2>&1 \
-	  || { tail -30 $(REHEARSAL_BUILD)/logs/8_metal.log; exit 1; }
-	@grep -h "^metal_eco: [0-9]\|^timing " $(REHEARSAL_BUILD)/logs/8_metal.log
-	signoff run runs/metal_rehearsal.toml -D build=$(REHEARSAL_BUILD) -D release=$(BUILD) \
-	  --only frozen --out $(REHEARSAL_BUILD)/signoff
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -372,7 +204,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|license' $(REPORTS)/check_floorplan.log; exit $$status
 
 # Static IR estimate of the floorplan's grid at full load
-IR_DEF   ?= $(BASE_BUILD)/2_floorplan.def
+IR_DEF   ?= $(BUILD)/2_floorplan.def
 IR_BUMPS ?= $(dir $(IR_DEF))reports/bumps.txt
 ir-estimate: $(IR_DEF)
 	$(PYTHON) scripts/ir_estimate.py $(IR_DEF) --bumps $(IR_BUMPS) \
@@ -390,6 +222,26 @@ check-clocks: $(BUILD)/$(FINAL).odb
 	$(CHECK_ENV) DEF=$(CLOCKS_DEF) SPEF=$(CLOCKS_SPEF) CHECK_WATCH='$(CLOCKS_WATCH)' \
 	  SDC=$(FUNC_SDC) $(OPENROAD) -exit scripts/check_clocks.tcl > $(CLOCKS_LOG) 2>&1; \
 	  status=$$?; grep -E '^(core|cfg|xlat|crossing|check|note)' $(CLOCKS_LOG); exit $$status
+
+# The clock check at the slow corner on two bad inputs, which it must fail:
+# xlat_clk's source latency set to 100 ps, which takes its registers about
+# 230 ps ahead of core_clk's, and the leaf buffer above a core_clk crossing
+# register disabled, which leaves that register with no clock arrival
+CLOCKS_BAD_REGISTER ?= u_status_counters.g_counter[1].count[9]$$_DFFE_PP_
+check-clocks-bad: $(BUILD)/$(FINAL).odb
+	@mkdir -p $(REPORTS)
+	@{ cat $(FUNC_SDC); echo 'set_clock_latency -source 100 [get_clocks xlat_clk]'; } > $(REPORTS)/clocks_bad_latency.sdc
+	@{ cat $(FUNC_SDC); echo 'set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins {$(CLOCKS_BAD_REGISTER)/CLK}]] -filter "direction == output"]]'; } \
+	  > $(REPORTS)/clocks_bad_leaf.sdc
+	@for case in latency leaf; do \
+	  $(CHECK_ENV) DEF=$(CLOCKS_DEF) SPEF=$(CLOCKS_SPEF) SDC=$(REPORTS)/clocks_bad_$$case.sdc CHECK_CORNER=slow \
+	    $(OPENROAD) -exit scripts/check_clocks.tcl > $(REPORTS)/check_clocks_bad_$$case.log 2>&1 \
+	    && { echo "check-clocks-bad: the check passed the $$case case"; exit 1; }; \
+	  grep -E '^crossing' $(REPORTS)/check_clocks_bad_$$case.log; \
+	  grep -qE '^crossing skew slow +FAIL' $(REPORTS)/check_clocks_bad_$$case.log \
+	    || { echo "check-clocks-bad: the $$case case failed outside the crossings"; exit 1; }; \
+	done
+	@echo "check-clocks-bad: the check fails both bad inputs"
 
 # Earliest and latest registers of a clock at one corner, with their branches
 # and crossing partners
@@ -414,45 +266,59 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command's verdict first, then the project's own checks on the routed
-# layout and its netlist; every one runs, and the target fails if any of them
-# fails or cannot measure.
+# The command and the project's own checks on the routed layout and its
+# netlist run side by side in four lanes, each lane's steps one after the
+# other into a log of its own; every step runs, the logs are printed in
+# order, and the target fails if any step fails or cannot measure.
 ROUTED_CHECKS = CHECKS=$(BUILD)/checks SCAN_NETLIST=$(BUILD)/$(FINAL).v SLVT_INPUT=$(BUILD)/$(FINAL).def \
                 POWER_NETLIST=$(BUILD)/$(FINAL).v POWER_SPEF=$(VIEWS)/$(DESIGN).spef
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SPARE_CHECKS   := SPARE_DEF=$(BUILD)/$(FINAL).def
+SIGNOFF_LANES  := $(BUILD)/checks/lanes
 
-# Release 1.5 is judged by its own configuration, with the patched sources
-# for the benches and the RTL runs, and the metal stage's lists of the
-# spares that it uses and of their scan multiplexer
-ifeq ($(RELEASE),1.5)
-SIGNOFF_CONFIG  := signoff/$(DESIGN)_metal.toml
-SIGNOFF_NEEDS   := synth eco-synth views
-ROUTED_CHECKS   += SCAN_MUX_TABLE=$(REPORTS)/8_metal.scan SCAN_SPARES_IN_USE=$(REPORTS)/8_metal.spares
-SOURCE_CHECKS    = RTL_FILES="$(ECO_RTL_FILES)" DESIGN_JSON=$(ECO_DESIGN) BENCH_SOURCE=$(ECO_SRC) \
-                   BENCH_OUT=$(ECO_DIR)/bench XCHECK_NETLIST=$(ECO_NETLIST)
-SPARE_CHECKS    := SPARE_DEF=$(BUILD)/8_metal.def SPARE_IN_USE=$(REPORTS)/8_metal.spares
-SIGNOFF_EXTRA   := equiv-metal
-else
-SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
-SIGNOFF_NEEDS   := synth views
-SIGNOFF_EXTRA   := check-cells
-endif
+LANE_1 := signoff-command
+LANE_2 := benches
+LANE_3 := check-clocks check-floorplan ir-estimate slvt scan-check spare-check
+LANE_4 := power-ratio xcheck check-cells
 
-signoff: $(SIGNOFF_NEEDS)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory ir-estimate || status=1; \
-	$(MAKE) --no-print-directory check-clocks || status=1; \
-	$(MAKE) --no-print-directory slvt $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory power-ratio $(ROUTED_CHECKS) $(SOURCE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-check $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory spare-check $(SPARE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory benches $(SOURCE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory xcheck $(SOURCE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_EXTRA) || status=1; \
-	exit $$status
+.PHONY: signoff-command
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+define signoff_lane
+.PHONY: signoff-lane-$(1)
+signoff-lane-$(1):
+	@mkdir -p $(SIGNOFF_LANES)
+	@status=0; for step in $(LANE_$(1)); do \
+	  echo "== make $$$$step"; \
+	  $(MAKE) --no-print-directory $$$$step $(ROUTED_CHECKS) $(SPARE_CHECKS) || { status=1; echo "== make $$$$step FAILED"; }; \
+	done > $(SIGNOFF_LANES)/lane_$(1).log 2>&1; exit $$$$status
+endef
+$(foreach lane,1 2 3 4,$(eval $(call signoff_lane,$(lane))))
+
+signoff: synth views
+	@status=0; $(MAKE) --no-print-directory -k -j4 signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4 \
+	  || status=1; cat $(SIGNOFF_LANES)/lane_1.log $(SIGNOFF_LANES)/lane_3.log $(SIGNOFF_LANES)/lane_4.log \
+	  $(SIGNOFF_LANES)/lane_2.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-drawn mutants
+# ----------------------------------------------------------------------------
+
+# Mutants of the fault record's overflow, each a patch on a copy of the
+# sources, against the bench run that holds the record's cases. The
+# unmutated copy must pass and every mutant must fail it.
+MUTANT_DIR  := $(BUILD)/hand_mutants
+MUTANT_RUNS ?= +test=axi +seed=4
+MUTANT_JOBS ?= 2
+
+hand-mutants:
+	rm -rf $(MUTANT_DIR)/src && mkdir -p $(MUTANT_DIR)/src
+	cp -r design.json rtl tb models tests $(MUTANT_DIR)/src/
+	FLOW_HOME=$(FLOW_HOME) MUTANT_JOBS=$(MUTANT_JOBS) \
+	  bash scripts/hand_mutants.sh $(MUTANT_DIR)/src $(MUTANT_DIR)/runs "$(MUTANT_RUNS)"
 
 # ----------------------------------------------------------------------------
 # Protocol models, benches and checks of other owners

@@ -2,16 +2,22 @@
 Release 1.5: FAULT_INFO overflow in metal
 ===========================================
 
-Release 1.5 adds bit 30 of FAULT_INFO, overflow, which is set when a beat
+Release 1.5 added bit 30 of FAULT_INFO, overflow, which is set when a beat
 with copy_error not 0 leaves while the fault record is already valid
-(interface specification, section 5). The change is made in metal alone on
-release 1.4's final layout, so the repository's ``rtl/`` and ``tb/`` stay
-those of release 1.4 and ``make finish RELEASE=1.4`` still builds it.
+(interface specification, section 5), in metal alone on release 1.4's final
+layout. From release 1.6 the change stands in ``rtl/`` and ``tb/``, and the
+layout is built from the RTL, so make no longer applies these files. They
+run as described below at commit fed1cac, whose makefile builds release 1.5
+with ``make finish`` and judges it with ``make signoff``. The stages that
+they ran on (``flow/change*.tcl``, ``flow/spares.tcl`` on release 1.3's
+database and ``flow/metal_eco.tcl``) and ``signoff/lebrija_mcr_metal.toml``
+stay in the tree in the same way. The mutants of the overflow logic moved to
+``tests/mutants`` and run on the repository's RTL (``make hand-mutants``).
 
 Files
 =====
 
-The folder holds the change as make applies it.
+The folder holds the change as make applied it at commit fed1cac.
 
 ========================= ==================================================================
 File                      Content
@@ -20,7 +26,6 @@ File                      Content
                           FAULT_INFO
 ``tb.patch``              The reference model's overflow bit and the bench cases of every
                           outcome of the record
-``mutants/*.patch``       Mutants of the new logic, each applied on top of the patched RTL
 ``fault_overflow.edits``  Edit list of the metal stage (``flow/metal_eco.tcl``)
 ``fault_overflow.names``  The spare flop that holds the new register, and the register's
                           name in the RTL's synthesis, for the equivalence check
@@ -29,7 +34,7 @@ File                      Content
 Build
 =====
 
-``make eco-source`` copies ``rtl/``, ``tb/``, ``models/``, the test benches of
+At that commit, ``make eco-source`` copies ``rtl/``, ``tb/``, ``models/``, the test benches of
 ``tests/`` and ``design.json`` to ``build/lebrija_mcr/eco/src`` and applies both
 patches there with ``patch -p1``. ``build/lebrija_mcr/eco/design.json`` names
 the copies from the repository's root, for sign-off. ``make eco-synth``
@@ -38,7 +43,7 @@ and ``files.synth`` of ``signoff/lebrija_mcr_metal.toml``.
 
 ``make metal`` runs the edit list on release 1.4's final database, which
 make builds first. ``make equiv-metal`` proves the metal netlist equal to the
-patched RTL, and ``make signoff`` (release 1.5 by default) judges the result.
+patched RTL, and ``make signoff`` judges the result.
 
 Edit list
 =========

@@ -1,13 +1,13 @@
 # ============================================================================
 # spares.tcl
-# Spare-cell islands on release 1.3's routed database
+# Spare-cell islands on the repaired routed database
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# Release 1.3's routed and repaired database, before fill
-load_stage 6_3_change_repair
-read_spef $results/6_3_change_repair.spef
+# Routed and repaired database, before fill
+load_stage 6_eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage_timing 6_4_spares_start
 
 set block [ord::get_db_block]

@@ -11,21 +11,11 @@ patience = 3
 # -D build=FOLDER
 [vars]
 build = "build/lebrija_mcr"
-base  = "build/base/build/lebrija_mcr"
 
 [files]
 synth = "$build/synth/lebrija_mcr.v"
 def   = "$build/7_final.def"
 gds   = "$build/7_final.gds"
-
-# ------------------------------------------------------------------------------
-# Release 1.4 is release 1.3's routed layout with spare-cell islands
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "$build/6_3_change_repair.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Chip integration holds release 1.3's abstract, pins and placement; the spare-cell islands and their tie cells are added by ECO in free sites, so no base cell moves and the outline and pins stay. The start is release 1.3's routed and repaired database before fill, rebuilt from release 1.2's commit and the release 1.3 stages in the same build; fill is placed again around the islands."
 
 # ------------------------------------------------------------------------------
 # Modes

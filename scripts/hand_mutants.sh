@@ -1,23 +1,23 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_mutants.sh
-# Runs the bench on each mutant of the fault record ECO
+# hand_mutants.sh
+# Runs the bench on each hand-drawn mutant of the RTL
 # ============================================================================
 
-# Arguments: the patched source tree, an output folder, then the bench runs,
+# Arguments: the source tree, an output folder, then the bench runs,
 # each as one argument of plusargs. Fails unless the tree itself passes and
 # every mutant fails at least one run.
 set -u
 
-source=$(cd "${1:?usage: eco_mutants.sh TREE OUT RUN...}" && pwd)
-out=${2:?usage: eco_mutants.sh TREE OUT RUN...}
+source=$(cd "${1:?usage: hand_mutants.sh TREE OUT RUN...}" && pwd)
+out=${2:?usage: hand_mutants.sh TREE OUT RUN...}
 shift 2
 runs=("$@")
-[ ${#runs[@]} -gt 0 ] || { echo "eco_mutants: no runs named"; exit 2; }
+[ ${#runs[@]} -gt 0 ] || { echo "hand_mutants: no runs named"; exit 2; }
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 case "$out/" in
-  "$source"/*) echo "eco_mutants: the output folder must lie outside the tree"; exit 2 ;;
+  "$source"/*) echo "hand_mutants: the output folder must lie outside the tree"; exit 2 ;;
 esac
 
 # Copy, patch, build and run one tree; prints the runs that failed
@@ -51,10 +51,10 @@ if [ -n "$failed" ]; then
 fi
 echo "unmutated  pass"
 
-# Mutants, ECO_MUTANT_JOBS trees at a time, each building on two threads
-jobs=${ECO_MUTANT_JOBS:-2}
-patches=("${ECO_MUTANTS:-$source/eco/mutants}"/*.patch)
-[ -e "${patches[0]}" ] || { echo "eco_mutants: no mutant patches found"; exit 2; }
+# Mutants, MUTANT_JOBS trees at a time, each building on two threads
+jobs=${MUTANT_JOBS:-2}
+patches=("${MUTANT_PATCHES:-$source/tests/mutants}"/*.patch)
+[ -e "${patches[0]}" ] || { echo "hand_mutants: no mutant patches found"; exit 2; }
 for patch_file in "${patches[@]}"; do
   name=$(basename "$patch_file" .patch)
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
