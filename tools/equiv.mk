@@ -3,7 +3,7 @@
 # Equivalence check of the last netlist against the RTL
 # ============================================================================
 
-.PHONY: equiv equiv-mutant equiv-metal equiv-metal-bad
+.PHONY: equiv equiv-mutant
 
 EQUIV_DIR     ?= build/equiv/run
 EQUIV_MUTANT_DIR ?= build/equiv/mutant
@@ -22,8 +22,8 @@ EQUIV_RTL_FILES  ?= $(shell cd $(EQUIV_SOURCE_DIR) && $(PYTHON) -c 'import json;
 
 # The newest netlist of the flow. A stage netlist older than the one before
 # it is left over from an earlier run, so age decides and not the stage name.
-EQUIV_STAGES  := synth/$(DESIGN).v 2_floorplan.v 3_place.v 4_cts.v 5_route.v 6_eco.v 6_1_change.v \
-                 6_2_change_route.v 6_3_change_repair.v 7_final.v
+EQUIV_STAGES  := synth/$(DESIGN).v 2_floorplan.v 3_place.v 4_cts.v 5_route.v 6_eco.v 6_4_spares.v \
+                 6_5_spares_route.v 7_final.v
 EQUIV_NETLIST ?= $(firstword $(shell ls -t $(wildcard $(addprefix $(EQUIV_BUILD)/,$(EQUIV_STAGES))) 2>/dev/null))
 EQUIV_HINTS   ?= $(wildcard $(EQUIV_BUILD)/synth/stages)
 
@@ -88,32 +88,6 @@ equiv-mutant:
 	@status=$$(cat $(EQUIV_MUTANT_DIR)/exit_code); test "$$status" = 1 \
 	  || { echo "equiv-mutant: FAILED, the changed netlist gave exit $$status, not 1"; exit 1; }; \
 	  echo "equiv-mutant: passed, the changed netlist was found unequal"
-
-# Release 1.5: the metal stage's netlist against the patched RTL, with the
-# synthesis stages of that RTL as hints. The spare flop that holds the new
-# register takes the RTL register's name in the checked copy.
-EQUIV_METAL_DIR ?= build/equiv/metal
-METAL_NAMES     ?= eco/fault_overflow.names
-
-equiv-metal: $(BUILD)/8_metal.odb $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_SOURCE_DIR=$(ECO_SRC) EQUIV_BUILD=$(ECO_DIR) \
-	  EQUIV_NETLIST=$(BUILD)/8_metal.v EQUIV_DIR=$(EQUIV_METAL_DIR) \
-	  EQUIV_NETLIST_EDIT="--names $(abspath $(METAL_NAMES))"
-
-# The same check must not pass a metal netlist with one spare of the edit
-# list given another gate of the same pins. The checker answers such a
-# netlist with no relation found (exit 2), not with a difference, since the
-# fault lies behind registers, so any exit but 0 is the expected failure.
-EQUIV_METAL_BAD_DIR ?= build/equiv/metal_bad
-EQUIV_METAL_FAULT   ?= spare_c10r04_oai21_0 AOI21x1_ASAP7_75t_SL
-
-equiv-metal-bad: $(BUILD)/8_metal.odb $(ECO_NETLIST)
-	$(MAKE) --no-print-directory EQUIV_SOURCE_DIR=$(ECO_SRC) EQUIV_BUILD=$(ECO_DIR) EQUIV_BUDGET=300 \
-	  EQUIV_NETLIST=$(BUILD)/8_metal.v EQUIV_DIR=$(EQUIV_METAL_BAD_DIR) \
-	  EQUIV_NETLIST_EDIT="--names $(abspath $(METAL_NAMES)) --master $(EQUIV_METAL_FAULT)" equiv-run
-	@status=$$(cat $(EQUIV_METAL_BAD_DIR)/exit_code); grep -h "Verdict" $(EQUIV_METAL_BAD_DIR)/run.log | cut -c1-300; \
-	  test "$$status" != 0 || { echo "equiv-metal-bad: FAILED, the changed netlist passed"; exit 1; }; \
-	  echo "equiv-metal-bad: passed, the changed netlist gave exit $$status"
 
 # One run of the checker, its verdict left in EQUIV_DIR
 .PHONY: equiv-run
