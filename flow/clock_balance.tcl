@@ -9,8 +9,13 @@
 # update registers launch into core_clk registers that must lie within 60 ps
 # of them and within 60 ps of core_clk's earliest registers. With cfg_clk
 # at 458.5 ps in run 18, the update index registers stood at 466 ps and
-# their readers could not be delayed far enough.
-set insertion_target {core_clk 380 cfg_clk 445 xlat_clk 450}
+# their readers could not be delayed far enough. The routed trees come out
+# earlier than this placement estimate: in the first layout of release 1.6's
+# RTL by 9.4 ps on core_clk and 17.4 ps on xlat_clk, which left xlat_clk at
+# 427.2 ps, below its band. core_clk and xlat_clk therefore aim above the
+# specification's targets by about that much; cfg_clk, 9.5 ps early, stays
+# inside its band as it is.
+set insertion_target {core_clk 388 cfg_clk 445 xlat_clk 462}
 set insertion_slack  10
 
 # Pad buffers take the tree's own flavour. LVT pads behind the divided muxes

@@ -653,6 +653,14 @@ set partner_lead    35
 set partner_band    12
 set pulled_partners {}
 
+# A partner is its own clock's register too, and its domain's skew counts
+# from it. Where scan stitching made a broadcast register a chain end, its
+# partners were the xlat_clk response registers: pulled to 399 ps and moved
+# a further 21 ps early by routing, they lay 62.6 ps before the latest
+# xlat_clk register. A partner therefore stays within partner_spread of its
+# clock's latest register, which leaves room for that drift.
+set partner_spread  40
+
 proc pull_crossing_partners {root_net} {
   set block [ord::get_db_block]
   set crossing [find_crossing_registers $root_net]
@@ -675,6 +683,7 @@ proc pull_crossing_partners {root_net} {
 
   estimate_parasitics -placement
   set means {}
+  set floors {}
   set pulled {}
   dict for {partner count} $counts {
     set clock [dict get $clock_of $partner]
@@ -688,9 +697,11 @@ proc pull_crossing_partners {root_net} {
       continue
     }
     if {![dict exists $means $clock]} {
-      dict set means $clock [mean_clock_arrival $clock slow]
+      lassign [clock_spread $clock] mean low high
+      dict set means $clock $mean
+      dict set floors $clock [expr {[lindex $high 0] - $::partner_spread}]
     }
-    set target [expr {[dict get $means $clock] - $::partner_lead}]
+    set target [expr {max([dict get $means $clock] - $::partner_lead, [dict get $floors $clock])}]
     set before [arrival_at [sta::find_pin $partner/CLK] $clock slow]
     if {$before eq "" || $before - $target < $::partner_band} {
       continue
@@ -728,13 +739,14 @@ proc pull_crossing_partners {root_net} {
     lappend pulled [list $partner $clock $count $before $target $inst $clock_pin]
   }
 
-  # Those that came out well before their target get a delay buffer
+  # Those that came out well before their target, or before their clock's
+  # floor, get a delay buffer
   estimate_parasitics -placement
   set delayed 0
   foreach entry $pulled {
     lassign $entry partner clock count before target inst clock_pin
     set after [arrival_at [sta::find_pin $partner/CLK] $clock slow]
-    if {$after ne "" && $after < $target - $::partner_band} {
+    if {$after ne "" && ($after < $target - $::partner_band || $after < [dict get $floors $clock])} {
       incr delayed [delay_clock_pins [list [list $inst $clock_pin]] partner_clock_delay]
     }
   }
