@@ -15,7 +15,6 @@ set targets {
 set insertion_band 20
 set skew_limit     60
 set crossing_limit 60
-set crossing_paths 2000
 
 # Each corner is timed in a session of its own. With both corners loaded in
 # one session, a divided clock's latency up to its divider mixed them: the
@@ -178,66 +177,296 @@ dict for {clock count} $elsewhere {
 # Crossings between core_clk and the divided clocks
 # ----------------------------------------------------------------------------
 
+# A crossing pair is a register of the launching clock in the fan-in of a
+# data input of a register of the capturing clock, whether the path between
+# them is timed or under an exception, because the limit holds at the
+# registers. Macros count as registers. Scan inputs, and the lockup latches
+# that feed nothing else, are left out: scan_en is held low in this mode and
+# shift runs every register on scan_clk, so a chain's hop between clocks
+# carries no crossing. Clock gate enables are listed apart, as a gate's
+# clock pin lies above its registers in the tree.
+set directions {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk}
+set scan_pins  {SI SE}
+set path_cap   1000000
+set over_shown 20
+
+proc clock_pins {cell} {
+  lmap pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    expr {[get_property $pin is_clock] ? $pin : [continue]}
+  }
+}
+
+# Clock and arrival of the element behind a clock pin: the register, or the
+# pin itself on a macro with a read and a write clock. A sink takes its
+# insertion figures, other elements the arrival at the pin.
+proc element {pin corner} {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {[dict exists $::owners $name]} {
+    return [list $name [dict get $::owners $name]]
+  }
+  if {[llength [clock_pins $cell]] > 1} {
+    set name [get_full_name $pin]
+  }
+  if {![dict exists $::owners $name]} {
+    set clock ""
+    foreach candidate {core_clk cfg_clk xlat_clk} {
+      if {![catch {arrival $pin $corner [get_clocks $candidate]} value]} {
+        if {$clock ne ""} {
+          error "$name has arrivals of $clock and $candidate"
+        }
+        set clock $candidate
+        dict set ::times $name $value
+      }
+    }
+    dict set ::owners $name $clock
+  }
+  list $name [dict get $::owners $name]
+}
+
+# Registers of the launching clock in the fan-in of some pins, with their
+# arrivals. A register of no known clock can't be placed on either side, so
+# it stops the check.
+proc launchers {pins clock corner} {
+  set found {}
+  foreach pin [get_fanin -to $pins -startpoints_only -trace_arcs all] {
+    if {[get_property $pin is_port] || ![get_property $pin is_clock]} {
+      continue
+    }
+    lassign [element $pin $corner] name owner
+    if {$owner eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    if {$owner eq $clock} {
+      dict set found $name [dict get $::times $name]
+    }
+  }
+  return $found
+}
+
+proc pair_text {start end} {
+  format "%s at %.1f, %s at %.1f" $start [dict get $::times $start] $end [dict get $::times $end]
+}
+
 foreach corner $corners {
-  set worst 0.0
+  set started [clock milliseconds]
+  set times [dict get $arrivals $corner]
+  set owners $domains
+  set watch [expr {[info exists ::env(CHECK_WATCH)] ? $::env(CHECK_WATCH) : ""}]
+
+  # Registers, latches and clock gates by clock
+  array unset members
+  foreach clock {core_clk cfg_clk xlat_clk} {
+    set members($clock) {}
+  }
+  set elements {}
+  set unclocked {}
+  set gates [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *]
+  if {[catch {
+    foreach pin [concat [all_registers -clock_pins] [clock_pins $gates]] {
+      lassign [element $pin $corner] name clock
+      set cell [get_cells -of_objects $pin]
+      if {$clock eq ""} {
+        lappend unclocked $name
+        continue
+      }
+      lappend members($clock) $cell
+      dict lappend elements [get_full_name $cell] [list $name $clock]
+    }
+  } message]} {
+    result "crossing skew $corner" 0 "can't measure: $message"
+    continue
+  }
+  if {[llength $unclocked]} {
+    puts "note: [llength $unclocked] registers and gates reached by no functional clock, such as [lindex $unclocked 0]"
+  }
+  set gate_names {}
+  foreach cell $gates {
+    dict set gate_names [get_full_name $cell] 1
+  }
+
+  # Lockup latches: latches whose every load is a scan input
+  set lockups {}
+  foreach cell [get_cells -quiet -of_objects [all_registers -level_sensitive -clock_pins]] {
+    set scan_only 1
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only] {
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni $scan_pins} {
+        set scan_only 0
+      }
+    }
+    if {$scan_only} {
+      dict set lockups [get_full_name $cell] 1
+    }
+  }
+
+  set worst -1.0
   set worst_pair ""
   set counted 0
-  set times [dict get $arrivals $corner]
-  set pairs {}
-  set read_ends {}
-  foreach {from to} {core_clk cfg_clk cfg_clk core_clk core_clk xlat_clk xlat_clk core_clk} {
-    foreach delay {max min} {
-      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes $corner \
-                      -path_delay $delay -group_path_count $crossing_paths -endpoint_path_count 1] {
-        if {[catch {
-          set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-          set end   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-        }]} {
-          continue
-        }
-        if {![dict exists $times $start] || ![dict exists $times $end]} {
-          continue
-        }
-        dict set pairs [list $start $end] [list $from $to]
-        if {$from eq "core_clk" && $to eq "cfg_clk"} {
-          dict set read_ends [get_full_name [get_property $path endpoint]] 1
+  set measured 1
+  foreach {from to} $directions {
+    set label "crossing [regsub {_clk$} $from {}]>[regsub {_clk$} $to {}] $corner"
+    set pairs 0
+    set direction_worst -1.0
+    set direction_pair ""
+    set ends {}
+    set seen {}
+    set over {}
+    set side {scan {0 -1.0 ""} gate {0 -1.0 ""}}
+    array unset inputs
+    if {[catch {
+      foreach clock [list $from $to] {
+        if {![llength $members($clock)]} {
+          error "no registers of $clock"
         }
       }
-    }
-  }
 
-  # The cfg_clk registers that read core_clk state take it from many
-  # registers each, of which the paths above give only the latest. Every
-  # core_clk register in their fan-in is a crossing register too.
-  foreach end_pin [dict keys $read_ends] {
-    set end [get_full_name [get_cells -of_objects [get_pins $end_pin]]]
-    foreach pin [get_fanin -to [get_pins $end_pin] -startpoints_only] {
-      foreach cell [get_cells -quiet -of_objects $pin] {
-        set start [get_full_name $cell]
-        if {[dict exists $domains $start] && [dict get $domains $start] eq "core_clk" && [dict exists $times $start]} {
-          dict set pairs [list $start $end] {core_clk cfg_clk}
+      # Capturing inputs that a launching register can reach. The smaller
+      # side is searched, since the fan-out of all of core_clk takes about a
+      # minute.
+      if {[llength $members($to)] <= [llength $members($from)]} {
+        set candidates [get_pins -of_objects [lsort -unique $members($to)] -filter "direction == input"]
+      } else {
+        set candidates [get_fanout -from [get_pins -of_objects [lsort -unique $members($from)] -filter "direction == output"] \
+                          -endpoints_only -trace_arcs all]
+      }
+      set by_cell {}
+      foreach pin $candidates {
+        if {![get_property $pin is_port] && ![get_property $pin is_clock]} {
+          dict lappend by_cell [get_full_name [get_cells -of_objects $pin]] $pin
         }
       }
-    }
-  }
+      dict for {cell pins} $by_cell {
+        if {![dict exists $elements $cell]} {
+          continue
+        }
+        foreach pin $pins {
+          if {[dict exists $gate_names $cell]} {
+            set kind gate
+          } elseif {[dict exists $lockups $cell] || [get_property $pin lib_pin_name] in $scan_pins} {
+            set kind scan
+          } else {
+            set kind data
+          }
+          foreach entry [dict get $elements $cell] {
+            lassign $entry end clock
+            if {$clock eq $to} {
+              lappend inputs($kind,$end) $pin
+            }
+          }
+        }
+      }
 
-  set watch [expr {[info exists ::env(CHECK_WATCH)] ? $::env(CHECK_WATCH) : ""}]
-  dict for {pair clocks} $pairs {
-    lassign $pair start end
-    set gap [expr {abs([dict get $times $start] - [dict get $times $end])}]
-    incr counted
-    if {$watch ne "" && ([string match $watch $start] || [string match $watch $end])} {
-      puts [format "note: crossing %s at %.1f, %s at %.1f, %s to %s, %.1f ps apart" $start \
-        [dict get $times $start] $end [dict get $times $end] {*}$clocks $gap]
+      # Every launching register in the fan-in of each capturing one
+      foreach key [lsort [array names inputs]] {
+        set kind [lindex [split $key ,] 0]
+        set end [join [lrange [split $key ,] 1 end] ,]
+        set found [launchers $inputs($key) $from $corner]
+        if {![dict size $found]} {
+          continue
+        }
+        set end_time [dict get $times $end]
+        foreach start [dict keys $found] {
+          dict set seen [list $start $end] 1
+        }
+        if {$kind ne "data"} {
+          lassign [dict get $side $kind] count kind_worst kind_pair
+          dict for {start start_time} $found {
+            incr count
+            set gap [expr {abs($start_time - $end_time)}]
+            if {$gap > $kind_worst} {
+              set kind_worst $gap
+              set kind_pair [pair_text $start $end]
+            }
+          }
+          dict set side $kind [list $count $kind_worst $kind_pair]
+          continue
+        }
+        dict set ends $end 1
+        dict for {start start_time} $found {
+          incr pairs
+          set gap [expr {abs($start_time - $end_time)}]
+          if {$gap > $direction_worst} {
+            set direction_worst $gap
+            set direction_pair [pair_text $start $end]
+          }
+          if {$gap > $crossing_limit} {
+            lappend over [list $gap $start $end]
+          }
+          if {$watch ne "" && ([string match $watch $start] || [string match $watch $end])} {
+            puts [format "note: crossing %s, %s to %s, %.1f ps apart" [pair_text $start $end] $from $to $gap]
+          }
+        }
+      }
+
+      # Every timed path between the two clocks must join a pair found above.
+      # One path is taken for each endpoint, and a list that reaches the cap
+      # stops the check, as it may have been cut short.
+      set timed [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scenes $corner \
+                   -path_delay max -group_path_count $path_cap -endpoint_path_count 1]
+      if {[llength $timed] >= $path_cap} {
+        error "timed paths reach the cap of $path_cap"
+      }
+      set timed_ends 0
+      foreach path $timed {
+        set start_pin [get_property $path startpoint]
+        set end_pin [get_property $path endpoint]
+        if {[get_property $start_pin is_port] || [get_property $end_pin is_port]} {
+          continue
+        }
+        incr timed_ends
+        set start [lindex [element $start_pin $corner] 0]
+        set end_cell [get_full_name [get_cells -of_objects $end_pin]]
+        set known 0
+        if {[dict exists $elements $end_cell]} {
+          foreach entry [dict get $elements $end_cell] {
+            if {[dict exists $seen [list $start [lindex $entry 0]]]} {
+              set known 1
+            }
+          }
+        }
+        if {!$known} {
+          error "timed path from [get_full_name $start_pin] to [get_full_name $end_pin] joins no pair found"
+        }
+      }
+    } message]} {
+      result $label 0 "can't measure: $message"
+      set measured 0
+      continue
     }
-    if {$gap > $worst} {
-      set worst $gap
-      set worst_pair [format "%s at %.1f, %s at %.1f, %s to %s" $start [dict get $times $start] \
-        $end [dict get $times $end] {*}$clocks]
+
+    if {!$pairs} {
+      result $label 0 "no crossing pairs found"
+      set measured 0
+      continue
+    }
+    result $label [expr {$direction_worst <= $crossing_limit}] \
+      [format "%.1f ps over %d pairs into %d registers, limit %d (%s)" $direction_worst $pairs \
+        [dict size $ends] $crossing_limit $direction_pair]
+    puts [format "note: %s to %s has %d timed register endpoints, each on a pair found" $from $to $timed_ends]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 [expr {$over_shown - 1}]] {
+      lassign $entry gap start end
+      puts [format "  over %s %.1f ps, %s to %s, %s" $corner $gap $from $to [pair_text $start $end]]
+    }
+    if {[llength $over] > $over_shown} {
+      puts "  over $corner: [expr {[llength $over] - $over_shown}] more pairs from $from to $to"
+    }
+    dict for {kind figures} $side {
+      lassign $figures count kind_worst kind_pair
+      if {$count} {
+        puts [format "note: %s to %s also meets at %d %s, %.1f ps at worst (%s), not held to the limit" \
+          $from $to $count [expr {$kind eq "scan" ? "scan inputs" : "clock gate enables"}] $kind_worst $kind_pair]
+      }
+    }
+    incr counted $pairs
+    if {$direction_worst > $worst} {
+      set worst $direction_worst
+      set worst_pair "$direction_pair, $from to $to"
     }
   }
-  result "crossing skew $corner" [expr {$counted > 0 && $worst <= $crossing_limit}] \
+  result "crossing skew $corner" [expr {$measured && $counted > 0 && $worst <= $crossing_limit}] \
     [format "%.1f ps over %d crossing pairs, limit %d (%s)" $worst $counted $crossing_limit $worst_pair]
+  puts [format "note: crossings at the %s corner measured in %.0f s" $corner \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 if {$failures} {
