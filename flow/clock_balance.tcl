@@ -10,12 +10,14 @@
 # of them and within 60 ps of core_clk's earliest registers. With cfg_clk
 # at 458.5 ps in run 18, the update index registers stood at 466 ps and
 # their readers could not be delayed far enough. The routed trees come out
-# earlier than this placement estimate: in the first layout of release 1.6's
-# RTL by 9.4 ps on core_clk and 17.4 ps on xlat_clk, which left xlat_clk at
-# 427.2 ps, below its band. core_clk and xlat_clk therefore aim above the
-# specification's targets by about that much; cfg_clk, 9.5 ps early, stays
-# inside its band as it is.
-set insertion_target {core_clk 388 cfg_clk 445 xlat_clk 462}
+# earlier than this placement estimate: in the first layouts of release
+# 1.6's RTL by 7 to 9 ps on core_clk and cfg_clk and 17.4 ps on xlat_clk,
+# which left xlat_clk at 427.2 ps, below its band, so xlat_clk aims 12 ps
+# above its target. core_clk does not: div_sync's budget counts from its
+# mean, while the divider flops take the clock ahead of the tree, and a
+# core_clk 15 ps later (382.2 ps, cfg_clk at 439.8) left that path 3.3 ps
+# short in sign-off.
+set insertion_target {core_clk 380 cfg_clk 445 xlat_clk 462}
 set insertion_slack  10
 
 # Pad buffers take the tree's own flavour. LVT pads behind the divided muxes

@@ -207,7 +207,10 @@ proc delay_clock_pins {members tag {cell ""}} {
 # one of them: in runs 12 to 16 the ingress port registers that met the
 # cfg_clk reset synchronizer were lifted from about the mean to 26 ps after
 # it, and routing left them 36 to 42 ps after it, beyond sign-off's port band.
-set crossing_reach  48
+# Routing then moved a crossing pair up to 12 ps further apart: with a reach
+# of 48 ps the first layout of release 1.6's RTL read 59.7 ps between
+# fault_clear and the fault record at the slow corner.
+set crossing_reach  46
 set port_room       14
 set crossing_passes 6
 
