@@ -116,6 +116,25 @@ modes  = ["func"]
 reason = "Asserted and released through the two-stage synchronizer on xlat_clk"
 
 # ------------------------------------------------------------------------------
+# Faults of the translation unit, planted again
+# ------------------------------------------------------------------------------
+
+# Each patch takes back one mend of rtl/xlat_unit.sv; the bench's cases of
+# the interface specification, sections 3.2, 6.1 and 6.2, must catch it
+
+[[fault]]
+patch = "tests/faults/early_completion.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossing_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_over_walk.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

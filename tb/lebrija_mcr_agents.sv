@@ -87,6 +87,7 @@ package lebrija_mcr_agents_pkg;
     longint      last_beat = -1;
     longint      first_beat_edge [bit [15:0]];
     int          error_of [longint];
+    bit [29:0]   page_of [longint];
 
     function new(mcr_model m, bench_random r);
       model = m;
@@ -105,6 +106,7 @@ package lebrija_mcr_agents_pkg;
         beats++;
         last_beat = model.now;
         error_of[{s_desc[HANDLE_MSB:HANDLE_LSB], s_dest}] = int'(s_error);
+        page_of[{s_desc[HANDLE_MSB:HANDLE_LSB], s_dest}]  = s_desc[41:12];
         if (!first_beat_edge.exists(s_desc[HANDLE_MSB:HANDLE_LSB]))
           first_beat_edge[s_desc[HANDLE_MSB:HANDLE_LSB]] = model.now;
       end
@@ -197,10 +199,20 @@ package lebrija_mcr_agents_pkg;
     bit          out_orphan [TAG_COUNT];
     bit          out_scripted [TAG_COUNT];
 
+    // Completions outside the request table: one for the request on offer
+    // before it transfers, and one for a tag that is not outstanding
+    bit          early_armed;
+    bit [29:0]   early_ppn;
+    bit          early_taken;
+    int          early_tag = -1;
+    longint      early_edge = -1;
+    bit          stray_armed;
+
     // Response on the bus
     xlat_item_t  script[$];
     bit          presenting;
     bit          present_dummy;
+    bit          present_early;
     bit          present_completion;
     longint      present_since;
     bit [3:0]    inv_tag;
@@ -217,6 +229,8 @@ package lebrija_mcr_agents_pkg;
     // Statistics
     longint      requests;
     longint      completions;
+    longint      responses;
+    longint      last_response = -1;
     longint      acks;
     longint      last_request = -1;
     longint      last_ack = -1;
@@ -283,6 +297,8 @@ package lebrija_mcr_agents_pkg;
       bit rsp_blocked  = model.port_blocked(P_XRSP, model.now);
       bit done_blocked = model.port_blocked(P_XDONE, model.now);
 
+      if (hs_rsp) last_response = model.now;
+
       // Both sides forget what transfers before xlat_rst_n takes effect, but
       // a completion taken then may still reach copies that are granted
       // before the block clears them, so its page is recorded
@@ -293,8 +309,9 @@ package lebrija_mcr_agents_pkg;
           presenting   = 0;
           forget_offer = 0;
         end
-        p_req  = 0;
-        p_done = 0;
+        p_req     = 0;
+        p_done    = 0;
+        responses = 0;
         return;
       end
 
@@ -363,6 +380,11 @@ package lebrija_mcr_agents_pkg;
         if (!presenting) model.error("bench fault: response accepted with nothing offered");
         else if (present_dummy) begin
           model.supply(rsp_pasid, rsp_vpn, rsp_ppn, rsp_write_ok, rsp_fault, 1);
+        end else if (present_early) begin
+          model.supply_stray(rsp_pasid, rsp_vpn, rsp_ppn, rsp_write_ok, rsp_fault, int'(rsp_tag));
+          early_taken = 1;
+          early_tag   = int'(rsp_tag);
+          early_edge  = model.now;
         end else if (present_completion) begin
           model.supply(rsp_pasid, rsp_vpn, rsp_ppn, rsp_write_ok, rsp_fault, out_orphan[rsp_tag]);
           out_valid[rsp_tag] = 0;
@@ -371,6 +393,7 @@ package lebrija_mcr_agents_pkg;
           model.inval_accept(rsp_kind, rsp_pasid, rsp_vpn);
         end
         presenting = 0;
+        responses++;
       end else if (presenting && !rsp_blocked && !model.inv_pending && model.now - present_since > 800) begin
         model.error("translation response not accepted for 800 core cycles");
         present_since = model.now;
@@ -398,8 +421,8 @@ package lebrija_mcr_agents_pkg;
       xlat_item_t keep[$];
       foreach (script[i]) if (!script[i].completion) keep.push_back(script[i]);
       script = keep;
-      forget_offer  = presenting && (present_completion || present_dummy);
-      forget_orphan = present_dummy || (present_completion && out_orphan[rsp_tag]);
+      forget_offer  = presenting && (present_completion || present_dummy || present_early);
+      forget_orphan = present_dummy || present_early || (present_completion && out_orphan[rsp_tag]);
       foreach (out_valid[t]) out_valid[t] = 0;
       presenting = 0;
       if (model.inv_pending) model.inval_drop();
@@ -426,6 +449,7 @@ package lebrija_mcr_agents_pkg;
       bit        fault;
       present_completion = 1;
       present_dummy      = 0;
+      present_early      = 0;
       rsp_kind           = KIND_COMPLETION;
       rsp_tag            = 4'(tag);
       rsp_pasid          = out_pasid[tag];
@@ -445,6 +469,7 @@ package lebrija_mcr_agents_pkg;
     function void present_invalidation(xlat_item_t it);
       present_completion = 0;
       present_dummy      = 0;
+      present_early      = 0;
       rsp_kind           = it.kind;
       rsp_tag            = next_inv_tag;
       inv_tag            = rsp_tag;
@@ -466,11 +491,28 @@ package lebrija_mcr_agents_pkg;
       if (t < 0) return;
       present_completion = 0;
       present_dummy      = 1;
+      present_early      = 0;
       rsp_kind           = KIND_COMPLETION;
       rsp_tag            = 4'(t);
       rsp_pasid          = DUMMY_PASID;
       rsp_vpn            = DUMMY_VPN;
       rsp_ppn            = model.fresh_ppn();
+      rsp_write_ok       = 1;
+      rsp_fault          = 0;
+      presenting         = 1;
+    endfunction
+
+    // The tag, PASID and page of the request that the block offers but has
+    // not yet transferred
+    function void present_early_completion();
+      present_completion = 0;
+      present_dummy      = 0;
+      present_early      = 1;
+      rsp_kind           = KIND_COMPLETION;
+      rsp_tag            = p_req_tag;
+      rsp_pasid          = p_req_pasid;
+      rsp_vpn            = p_req_vpn;
+      rsp_ppn            = early_ppn;
       rsp_write_ok       = 1;
       rsp_fault          = 0;
       presenting         = 1;
@@ -489,7 +531,13 @@ package lebrija_mcr_agents_pkg;
       end else if (!presenting) begin
         int cand[$];
         bit script_soon = script.size() > 0 && script[0].at_edge <= k + 8;
-        if (script.size() > 0 && script[0].at_edge <= k + 4 &&
+        if (early_armed && p_req && !out_valid[p_req_tag]) begin
+          present_early_completion();
+          early_armed = 0;
+        end else if (stray_armed) begin
+          present_dummy_completion();
+          stray_armed = 0;
+        end else if (script.size() > 0 && script[0].at_edge <= k + 4 &&
             (script[0].completion ? out_valid[script[0].tag] : !model.inv_pending)) begin
           xlat_item_t it = script.pop_front();
           if (it.completion) present_translation(it.tag);

@@ -2319,6 +2319,9 @@ module lebrija_mcr_bench
     drain(40000);
 
     reset_between_edges();
+    xlat_then_cfg_reset();
+    setup_tables(0);
+    held_write_over_walk();
   endtask
 
   // Each reset falls between clock edges while a completion is offered with
@@ -2795,6 +2798,7 @@ module lebrija_mcr_bench
       "protocol":     test_protocol();
       "stream":       test_stream();
       "idle":         test_idle();
+      "translation":  test_translation();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     settle(50);
@@ -3287,6 +3291,8 @@ module lebrija_mcr_bench
       read_expect(ADDR_GROUP_BASE + 12'(4 * (52 + i)), {16'b0, 16'h0F0F ^ 16'(i)}, "group written after early data was offered");
     end
     axi.early_w = 0;
+
+    early_completion();
   endtask
 
   // A page cached in eight destinations, with HIT copies of it queued behind
@@ -3322,6 +3328,253 @@ module lebrija_mcr_bench
       drain();
     end
     model.phase = "";
+  endtask
+
+  // ==========================================================================
+  // Cases of the translation interface and the resets
+  // ==========================================================================
+
+  // Group 1 is rewritten by these cases and restored after them
+  localparam int        G_CASE      = 1;
+  localparam bit [29:0] EARLY_PPN   = 30'h3AB_CDEF;
+  localparam bit [29:0] REQUEST_PPN = 30'h012_3456;
+
+  task automatic expect_page(bit [15:0] h, int dest, bit [29:0] ppn, string what);
+    if (!sink.error_of.exists({h, 4'(dest)}))
+      model.error($sformatf("%s (handle %h) left no beat at port %0d", what, h, dest));
+    else if (sink.error_of[{h, 4'(dest)}] != int'(ERROR_NONE) || sink.page_of[{h, 4'(dest)}] != ppn)
+      model.error($sformatf("%s (handle %h) left port %0d with copy_error %0d and page %h, expected 0 and page %h",
+                            what, h, dest, sink.error_of[{h, 4'(dest)}], sink.page_of[{h, 4'(dest)}], ppn));
+  endtask
+
+  // The agent holds xlat_req_ready low while the block offers the miss of
+  // page 180, and at the next xlat_clk edge returns a completion with the
+  // offered tag. That request is not outstanding yet, so the completion
+  // must change no copy and free no tag. xlat_req_ready rises 8 to 48 core
+  // cycles later and the request transfers. While its completion is
+  // withheld, a second miss must take another tag, and both copies of the
+  // first must leave with the page of the completion that answers it.
+  task automatic early_completion();
+    bit [19:0] pa = 20'h0_BAD0;
+    bit [35:0] p = 36'h180;
+    bit [35:0] q = 36'h181;
+    bit [31:0] old_context = model.register_value(ADDR_CONTEXT_BASE);
+    bit [31:0] old_group = model.register_value(ADDR_GROUP_BASE + 12'(4 * G_CASE));
+    int        ready_pct = xlat.req_ready_pct;
+    desc_t     d;
+    int        tag;
+    int        second;
+    int        n;
+
+    model.phase = "early_completion";
+    axi_write(ADDR_CONTEXT_BASE, {1'b1, 11'b0, pa});
+    axi_write(ADDR_GROUP_BASE + 12'(4 * G_CASE), 32'h0000_0006);
+    model.ppn_used[EARLY_PPN]   = 1;
+    model.ppn_used[REQUEST_PPN] = 1;
+    for (int delay = 8; delay <= 48; delay += 4) begin
+      model.page_ppn[page_key(pa, p)] = REQUEST_PPN;
+      xlat.hold_page(pa, p);
+      xlat.req_ready_pct = 0;
+      xlat.early_ppn     = EARLY_PPN;
+      xlat.early_taken   = 0;
+      xlat.early_armed   = 1;
+      d = make_desc(G_CASE, pa, p, 0);
+      ingress.push(d);
+      for (n = 0; n < 400 && !xlat.early_taken; n++) next_edge();
+      if (!xlat.early_taken) model.error("completion with the tag of the waiting request not accepted");
+      while (edge_count < xlat.early_edge + delay) next_edge();
+      xlat.req_ready_pct = 100;
+      wait_tag(pa, p, tag);
+      ingress.push(make_desc(G_CASE, pa, q, 0));
+      wait_tag(pa, q, second);
+      xlat.release_page(pa, p);
+      drain();
+      for (int dest = 1; dest <= 2; dest++)
+        expect_page(d[HANDLE_MSB:HANDLE_LSB], dest, REQUEST_PPN,
+                    $sformatf("copy of page %h, xlat_req_ready raised %0d cycles after the early completion", p,
+                              delay));
+      xlat.schedule_invalidation(KIND_INV_PAGE, pa, p, 0);
+      xlat.schedule_invalidation(KIND_INV_PAGE, pa, q, 0);
+      drain();
+    end
+    xlat.req_ready_pct = ready_pct;
+    axi_write(ADDR_GROUP_BASE + 12'(4 * G_CASE), old_group);
+    axi_write(ADDR_CONTEXT_BASE, old_context);
+    model.phase = "";
+  endtask
+
+  // Makes the count of responses since the interface last left reset odd,
+  // with a completion for a tag that is not outstanding if needed, so that
+  // the last response taken is a completion
+  task automatic odd_responses();
+    longint taken = xlat.responses;
+    if (taken % 2 == 0) begin
+      xlat.stray_armed = 1;
+      for (int n = 0; n < 40 && xlat.responses == taken; n++) next_edge();
+    end
+    if (xlat.responses % 2 == 0 || xlat.outstanding() != 0)
+      model.error($sformatf("bench fault: %0d responses and %0d requests outstanding before the reset",
+                            xlat.responses, xlat.outstanding()));
+  endtask
+
+  // xlat_rst_n falls when the last response taken is a completion and an odd
+  // number of responses has been taken since the interface last left reset.
+  // In each phase of the divided clocks it first falls alone on an idle
+  // block. No response is transferred at xlat_clk edge 1 or 2, so nothing
+  // holds the bus from its INVALIDATE at X2 + 4, and the first edge without
+  // a transfer on the ingress link is X2 + 12. Then hit copies stream to
+  // destinations 4 to 7 while cfg_rst_n falls 0 to 8 core cycles after
+  // xlat_rst_n, both at their minimum lengths, and the model checks every
+  // beat against the bounds of cfg_rst_n. The block's own assertion holds
+  // the INVALIDATE of cfg_rst_n to edge T + 2.
+  task automatic xlat_then_cfg_reset();
+    bit [19:0] pa = 20'h0_C1C1;
+    bit [31:0] context_word = {1'b1, 11'b0, pa};
+    bit [11:0] context_addr = ADDR_CONTEXT_BASE + 12'h00C;
+    bit [11:0] group_addr = ADDR_GROUP_BASE + 12'(4 * G_CASE);
+    longint    start;
+    longint    x1;
+    longint    x2;
+    int        n;
+
+    axi_write(context_addr, context_word);
+    axi_write(group_addr, 32'h0000_00F0);
+    for (int phase = 0; phase < 4; phase++) begin
+
+      // xlat_rst_n alone
+      model.phase = $sformatf("xlat_then_cfg_reset phase %0d alone", phase);
+      for (int i = 0; i < 4; i++) ingress.push(make_desc(G_CASE, pa, 36'h40 + 36'(i), 0));
+      drain();
+      odd_responses();
+      while (((edge_count - sync_edge) % 4) != phase) next_edge();
+      ready_watch = 1;
+      want_xlat_rst_n = 0;
+      x1 = own_after(2, edge_count);
+      x2 = x1 + 4;
+      settle(64);
+      want_xlat_rst_n = 1;
+      ready_watch = 0;
+      if (xlat.last_response >= x1)
+        model.error($sformatf("bench fault: response transferred at edge %0d, xlat_clk edge 1 is %0d",
+                              xlat.last_response, x1));
+      expect_ready(x2 - 4, x2 + 11, 1'b1, x2, "X2");
+      expect_ready(x2 + 12, x2 + 20, 1'b0, x2, "X2");
+      drain();
+
+      for (int offset = 0; offset <= 8; offset++) begin
+        model.phase = $sformatf("xlat_then_cfg_reset phase %0d offset %0d", phase, offset);
+        for (int i = 0; i < 4; i++) ingress.push(make_desc(G_CASE, pa, 36'h40 + 36'(i), 0));
+        drain();
+
+        // Stream, then one completion more if the count is even
+        start = ingress.accepted;
+        for (int i = 0; i < 60; i++) ingress.push(make_desc(G_CASE, pa, 36'h40 + 36'(i % 4), 0));
+        n = 0;
+        while (ingress.accepted - start < 24 && n < 400) begin
+          next_edge();
+          n++;
+        end
+        odd_responses();
+
+        // Both resets at their minimum lengths
+        while (((edge_count - sync_edge) % 4) != phase) next_edge();
+        want_xlat_rst_n = 0;
+        settle(offset);
+        want_cfg_rst_n = 0;
+        settle(32);
+        want_cfg_rst_n = 1;
+        void'(axi.write(context_addr, context_word));
+        void'(axi.write(group_addr, 32'h0000_00F0));
+        settle(32 - offset);
+        want_xlat_rst_n = 1;
+        drain(40000);
+      end
+    end
+    model.phase = "";
+  endtask
+
+  // Context 2 has hit copies queued behind a stopped copy port when software
+  // gives it a new PASID, so the write is held. A PASID invalidation of
+  // context 7 then starts a context walk in every slice, the copy port
+  // drains, and the held write waits for the walk. xlat_rst_n falls before
+  // the walk ends, for 64 to 84 core cycles. The write's own walk of 512
+  // cycles may start only once the full clear of 256 that the reset starts
+  // has ended, so its response comes no earlier than X2 + 768, and the old
+  // entries of context 2 are gone afterwards.
+  task automatic held_write_over_walk();
+    bit [19:0] old_pasid = 20'h0_D1D1;
+    bit [19:0] new_pasid = 20'h0_D2D2;
+    bit [19:0] walked = 20'h0_D3D3;
+    bit [11:0] context_addr = ADDR_CONTEXT_BASE + 12'h008;
+    bit [11:0] walked_addr = ADDR_CONTEXT_BASE + 12'h01C;
+    bit [11:0] group_addr = ADDR_GROUP_BASE + 12'(4 * G_CASE);
+    bit [31:0] old_context = model.register_value(context_addr);
+    bit [31:0] old_walked = model.register_value(walked_addr);
+    bit [31:0] old_group = model.register_value(group_addr);
+    int        fall_after [6] = '{60, 130, 200, 280, 350, 410};
+    int        reset_length [6] = '{64, 84, 74, 64, 84, 74};
+    int        ready_delay [6] = '{10, 30, 20, 20, 10, 30};
+    int        count = QUEUE_DEPTH < 12 ? QUEUE_DEPTH : 12;
+    axi_op     op;
+    longint    a;
+    longint    x2;
+    longint    r0;
+    int        n;
+
+    axi_write(walked_addr, {1'b1, 11'b0, walked});
+    axi_write(group_addr, 32'h0000_000E);
+    for (int v = 0; v < 6; v++) begin
+      model.phase = $sformatf("held_write_over_walk %0d", v);
+      axi_write(context_addr, {1'b1, 11'b0, old_pasid});
+      for (int i = 0; i < 3; i++) ingress.push(make_desc(G_CASE, old_pasid, 36'h60 + 36'(i), 0));
+      ingress.push(make_desc(G_CASE, walked, 36'h70, 0));
+      drain();
+
+      // Hit copies wait in the queues while the write is held
+      sink.force_low = 1;
+      for (int i = 0; i < count; i++) ingress.push(make_desc(G_CASE, old_pasid, 36'h60 + 36'(i % 3), 0));
+      for (n = 0; n < 400 && !ingress.idle(); n++) next_edge();
+      settle(60);
+      op = axi.write(context_addr, {1'b1, 11'b0, new_pasid});
+      settle(30);
+      xlat.schedule_invalidation(KIND_INV_PASID, walked, 0, 0);
+      for (n = 0; n < 400 && !model.inv_pending; n++) next_edge();
+      if (!model.inv_pending) model.error("PASID invalidation not accepted");
+      a = model.inv_edge;
+      settle(ready_delay[v]);
+      sink.force_low = 0;
+
+      // xlat_rst_n while the walk runs
+      while (edge_count < a + fall_after[v]) next_edge();
+      want_xlat_rst_n = 0;
+      x2 = own_after(2, edge_count) + 4;
+      settle(reset_length[v]);
+      want_xlat_rst_n = 1;
+      wait_op(op);
+      if (op.done_edge < x2 + 768)
+        model.error($sformatf("held write of context 2 answered at X2 + %0d, before its own walk could follow the full clear of xlat_rst_n",
+                              op.done_edge - x2));
+      drain();
+      r0 = xlat.requests;
+      warm(G_CASE, new_pasid, 36'h60, 0);
+      expect_requests(r0, 1, "page 60 of context 2 after the held write");
+    end
+    axi_write(group_addr, old_group);
+    axi_write(walked_addr, old_walked);
+    axi_write(context_addr, old_context);
+    model.phase = "";
+  endtask
+
+  // The three cases on their own, for the bench at other queue depths
+  task automatic test_translation();
+    power_up();
+    setup_tables(0);
+    xlat.lat_min = 1;
+    xlat.lat_max = 6;
+    early_completion();
+    xlat_then_cfg_reset();
+    setup_tables(0);
+    held_write_over_walk();
   endtask
 
   // ==========================================================================

@@ -163,6 +163,7 @@ package lebrija_mcr_ref_pkg;
     bit        killed_by_xlat_reset;
     longint    reset_edge = NEVER;
     bit        orphan;
+    int        stray_tag = -1;
     bit [15:0] filled;
     bit        filled_known;
   endclass
@@ -648,6 +649,9 @@ package lebrija_mcr_ref_pkg;
         translation_record t = records[by_ppn[ppn][i]];
         if (t.pasid != r.pasid() || t.vpn != r.vpn())
           why = $sformatf("it belongs to PASID %h page %h", t.pasid, t.vpn);
+        else if (t.stray_tag >= 0)
+          why = $sformatf("it came from the completion at edge %0d, whose tag %0d was not outstanding", t.supply_edge,
+                          t.stray_tag);
         else if (t.fault || !t.write_ok)
           why = "it was supplied without write permission or with a fault";
         else if (t.supply_edge >= now)
@@ -674,6 +678,7 @@ package lebrija_mcr_ref_pkg;
       if (!by_page.exists(key)) return why;
       foreach (by_page[key][i]) begin
         translation_record t = records[by_page[key][i]];
+        if (t.stray_tag >= 0) continue;
         if (!(t.fault || !t.write_ok)) continue;
         if (t.supply_edge >= now) continue;
         if (r.accept_edge > t.kill_edge) begin
@@ -890,6 +895,13 @@ package lebrija_mcr_ref_pkg;
       fill_pending.push_back(t.id);
       by_ppn[ppn].push_back(t.id);
       by_page[key].push_back(t.id);
+    endfunction
+
+    // A completion whose tag was not outstanding is accepted and ignored
+    function void supply_stray(bit [19:0] pasid, bit [35:0] vpn, bit [29:0] ppn, bit write_ok, bit fault, int tag);
+      if (trace) $display("TRACE %0d completion of tag %0d, which is not outstanding", now, tag);
+      supply(pasid, vpn, ppn, write_ok, fault, 1);
+      records[$].stray_tag = tag;
     endfunction
 
     function void inval_accept(bit [1:0] kind, bit [19:0] pasid, bit [35:0] vpn);

@@ -39,26 +39,40 @@ for group in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_
   cell_models+=(-v "$cells/asap7sc7p5t_$group.v")
 done
 
-# Build
-[ -n "${NO_BUILD:-}" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module lebrija_mcr_tb --Mdir "$build/main" -f tb/files.f "${cell_models[@]}" \
-  > "$build/log/build_main.log" 2>&1 || { echo "build of lebrija_mcr_tb failed"; tail -20 "$build/log/build_main.log"; exit 1; }
-
-# MAIN_ONLY=1 leaves out the queue depth and clock gate benches
+# MAIN_ONLY=1 leaves out the queue depth, translation depth and clock gate benches
 units=1
 [ -z "${MAIN_ONLY:-}" ] || units=
 
-grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/queue_depth.f"
-echo tests/queue_depth_tb.sv >> "$build/queue_depth.f"
-[ -n "${NO_BUILD:-}" ] || [ -z "$units" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module queue_depth_tb --Mdir "$build/queue_depth" -f "$build/queue_depth.f" "${cell_models[@]}" \
-  > "$build/log/build_queue_depth.log" 2>&1 || { echo "build of queue_depth_tb failed"; tail -20 "$build/log/build_queue_depth.log"; exit 1; }
+# Builds, side by side on two threads each, since each takes minutes
+build_one() {
+  local top=$1
+  local list=$2
+  local name=$3
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" --Mdir "$build/$name" -f "$list" "${cell_models[@]}" \
+    > "$build/log/build_$name.log" 2>&1 || { echo "build of $top failed"; tail -20 "$build/log/build_$name.log"; return 1; }
+}
 
-grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/clock_gates.f"
-echo tests/clock_gates_tb.sv >> "$build/clock_gates.f"
-[ -n "${NO_BUILD:-}" ] || [ -z "$units" ] || verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module clock_gates_tb --Mdir "$build/clock_gates" -f "$build/clock_gates.f" "${cell_models[@]}" \
-  > "$build/log/build_clock_gates.log" 2>&1 || { echo "build of clock_gates_tb failed"; tail -20 "$build/log/build_clock_gates.log"; exit 1; }
+builds=("lebrija_mcr_tb tb/files.f main")
+if [ -n "$units" ]; then
+  for unit in queue_depth translation_depth clock_gates; do
+    grep -v '^tb/lebrija_mcr_tb.sv$' tb/files.f > "$build/$unit.f"
+    echo "tests/${unit}_tb.sv" >> "$build/$unit.f"
+    builds+=("${unit}_tb $build/$unit.f $unit")
+  done
+fi
+if [ -z "${NO_BUILD:-}" ]; then
+  pids=()
+  for entry in "${builds[@]}"; do
+    build_one $entry &
+    pids+=($!)
+  done
+  broken=0
+  for pid in "${pids[@]}"; do
+    wait "$pid" || broken=1
+  done
+  [ "$broken" -eq 0 ] || exit 1
+fi
 
 # Runs
 failures=0
@@ -83,6 +97,7 @@ for plusargs in "${runs[@]}"; do
 done
 if [ -n "$units" ]; then
   run_one queue_depth "$build/queue_depth/Vqueue_depth_tb" +period_ns=$period
+  run_one translation_depth14 "$build/translation_depth/Vtranslation_depth_tb" +seed=14 +period_ns=$period
   run_one clock_gates "$build/clock_gates/Vclock_gates_tb" +period_ns=$period
 fi
 

@@ -125,7 +125,8 @@ power-ratio: check-cells
 # ----------------------------------------------------------------------------
 
 # The twelve runs again, the single-destination stream at depths 4 and 12,
-# and the clock gates closed in idle, which reach inside the design
+# the translation interface cases at depth 14, and the clock gates closed in
+# idle, which reach inside the design
 BENCH_SOURCE ?= .
 BENCH_OUT    ?= $(BUILD)/bench
 
