@@ -41,6 +41,19 @@ if {!$::eco_repaired} {
     -output_drc $results/reports/6_eco.drc.rpt
 }
 
+# Slew and load keep 5% of their limits in hand. On trial 4's layout
+# sign-off's extraction read the scan enable tree's INVx1, driving twelve
+# INVx2, at 326 ps against the 320 ps limit, where this extraction read it
+# within the limit, so the repair rounds left it as it was.
+extract_parasitics -ext_model_file $rules -for_timing
+global_route -start_incremental
+bar_cells
+repair_design -slew_margin 5 -cap_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $results/reports/6_eco_limits.drc.rpt
+
 # Threshold swaps need no new wires, since every flavour of a cell has the
 # same pins
 limit_slvt
