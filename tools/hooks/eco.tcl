@@ -11,11 +11,7 @@
 # here and -0.5 ps in sign-off on div_sync into the quarter-rate divider,
 # run 22 +1.8 and +5.4 ps. The setup margin is 12 ps, and rounds are kept for
 # any gain. Neither changed run 21, where no round found a gain on that path.
-# Slew and load keep 5% in hand: sign-off's extraction read the scan enable
-# tree's INVx1 driving twelve INVx2 at 326 ps against 320, where this
-# extraction read it within the limit.
 repair_routed_timing -rounds 3 -setup_margin 12 -hold_margin 5 -all_gains -repair_args {-skip_last_gasp} \
-  -design_args {-slew_margin 5 -cap_margin 5} \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -for_timing] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set ::eco_repaired 1
