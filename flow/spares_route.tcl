@@ -65,6 +65,27 @@ foreach item $held {
   $net clearSpecial
   $wire attach $net
 }
+# A spare cell placed against a held clock wire can leave a marker that
+# the router cannot mend while that wire is fixed: in the first layouts of
+# release 1.6 the M2 pin of spare_c11r07_dffr_0 met clknet_leaf_4's wire
+# (corner spacing and end of line). Those clock nets, free again, are routed
+# once more with the markers, and the report is written anew.
+set report $results/reports/6_5_spares_route.drc.rpt
+set file [open $report]
+set markers [read $file]
+close $file
+set marked {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend marked $name
+  }
+}
+if {[llength $marked]} {
+  puts "spares_route: markers at clock nets [lsort -unique $marked], routed again"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report
+}
+
 check_antennas
 
 # Wire length of the tie nets by layer
