@@ -41,14 +41,23 @@ if {!$::eco_repaired} {
     -output_drc $results/reports/6_eco.drc.rpt
 }
 
-# Slew and load keep 5% of their limits in hand. On trial 4's layout
-# sign-off's extraction read the scan enable tree's INVx1, driving twelve
-# INVx2, at 326 ps against the 320 ps limit, where this extraction read it
-# within the limit, so the repair rounds left it as it was.
+# Slew and load keep 5% of their limits in hand. Both modes hold scan_en
+# constant, so the timer read no transition on its tree and no repair
+# touched it, while sign-off's limit check read the tree's INVx1, driving
+# twelve INVx2, at 326 ps against 320 in both modes (this extraction: 333
+# ps). The case analysis of scan_en is lifted for this repair alone.
 extract_parasitics -ext_model_file $rules -for_timing
 global_route -start_incremental
 bar_cells
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 5 -cap_margin 5
+foreach {mode value} {shift 1 func 0} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
