@@ -244,19 +244,19 @@ Static IR drop is limited to 2% of the supply on each rail. In a hierarchy
 the drops of the levels add, so the limit is shared between them. The block's
 drop is counted from its own bump sites, and the block is designed for 1.6%,
 which leaves 0.4% for the package and the chip grid above it when the chip
-holds 2% in all. The following table gives the sign-off figures of the
-release run.
+holds 2% in all. The following table gives the sign-off figures of run 34.
 
 ====== ============= =========== ============================================
-Rail   Release run   Block share Remark
+Rail   Run 34        Block share Remark
 ====== ============= =========== ============================================
-VDD    1.84%         1.6%        Within the limit, 178.4 mW in all
-VSS    1.88%         1.6%        Within the limit
+VDD    1.84%         1.6%        Within the 2% limit, not within the share
+VSS    1.89%         1.6%        Within the 2% limit, not within the share
 ====== ============= =========== ============================================
 
-The block meets the 2% limit alone but not its 1.6% share, so it leaves the
-chip 0.12% on VSS. The worst point is the centre header macro. The drop rests
-on the macro power estimates of section 7.
+The block meets the 2% limit but misses its 1.6% share, so the chip keeps
+only 0.11% of drop for the levels above it. The worst point is the centre
+header macro, and the cells beside it read 1.83% on VDD and 1.52% on VSS.
+The drop rests on the macro power estimates of section 7.
 
 4.3 Power
 ---------
@@ -538,42 +538,18 @@ is, so every base layer of the GDS stays that of release 1.4. A rehearsal
 of the stage on one island is recorded in the run records ("Spare-cell
 islands (release 1.4)", section 5).
 
-9.5 Release 1.5
+9.5 Release 1.6
 ---------------
 
-Release 1.5 adds FAULT_INFO bit 30, overflow (interface specification,
-section 5), in metal alone. All eight spares that it uses lie in island
-spare_c10r04, which is within 15 um of the fault record, the capture and
-clear registers and the read-data logic of bit 30. The following table
-gives their use.
+The overflow register of FAULT_INFO (interface specification, section 5) is
+an ordinary register of the RTL from release 1.6. It takes the ungated
+core_clk root, since the record's own gate is closed while valid is set, and
+it is on a scan chain like any other. No spare cell is in use.
 
-====================== ==================== ==================================================
-Spare                  Master               Use
-====================== ==================== ==================================================
-spare_c10r04_dff_0     DFFHQNx1 (L)         Overflow flop, QN the inverted overflow
-spare_c10r04_oa21_0    OA21x2 (L)           Inverted hold term: not overflow and not a capture
-                                            while valid
-spare_c10r04_nor2_0    NOR2x1 (L)           Next state, with the record's clear term
-spare_c10r04_ao32_0    AO32x1 (L)           Scan multiplexer
-spare_c10r04_inv_0     INVx1 (L)            Inverted scan enable of the multiplexer
-spare_c10r04_inv_1     INVx1 (SL)           Clock delay, first stage
-spare_c10r04_inv_2     INVx2 (L)            Clock delay, second stage
-spare_c10r04_oai21_0   OAI21x1 (L)          Read-data bit 30 with overflow when FAULT_INFO is
-                                            selected, in place of an inverter of release 1.4
-====================== ==================== ==================================================
-
-The flop's next state holds its value in D, so it needs no clock gate. The
-record's own registers sit behind a gate that is closed while valid is set,
-so the flop takes core_clk leaf clknet_leaf_58__025223_, the nearest leaf
-to it, which is behind no clock gate, only the root clock mux: every
-core_clk edge reaches it, those of a capture, a clear and core reset
-among them. Two of the island's inverters delay its clock by about 22 ps at
-SS, so that it lies within the crossing skew limit of fault_clear and
-read_data[30], the cfg_clk registers it meets. The flop is on scan chain 12,
-between u_egress.fault_handle[15] and u_egress.fault_vaddr[46], both on its
-leaf.
-
-The ports, pins and outline are those of release 1.4, and so is every cell
-of the layout, fill included. The abstract, netlist, parasitics and timing
-views are written again from the metal layout.
+Release 1.6 is implemented from its RTL again, so its layout is new. Every
+pin keeps the edge of specification, section 10.3, but the pin placer puts
+them along each edge by the new netlist: 668 of the 707 pins moved, by 2.6
+um at the median and 83.3 um at most (run 34 against run 28). The outline
+is unchanged. Chip integration must take release 1.6's abstract, netlist,
+parasitics and timing views together.
 
