@@ -1176,10 +1176,14 @@ Release 1.5 adds FAULT_INFO bit 30, overflow (interface specification,
 section 5), as a change of the specification after release, and makes it in
 metal alone on release 1.4's final layout: spare cells of the islands build
 the set logic, the flop and its read path, and every cell, fill included,
-keeps its master, place and orientation. The repository's RTL and bench stay
-those of release 1.4; the change to both stands as patches beside the edit
-list of the metal change, and the patched RTL is the reference of the
-equivalence check and the source of the bench for release 1.5.
+keeps its master, place and orientation.
+
+Release 1.6 mends three faults of the translation unit (sections 3.4, 6.2
+and 8.4) and implements the RTL, which holds the destination enables, the
+overflow bit and the mends, from scratch again. Synthesis gives 84,913
+cells besides the 35 macros, and the floorplan keeps the frozen core and die. The spare
+islands of release 1.4 are placed by the same rules in the repaired routed
+database.
 
 11. Sizes and margins
 =====================

@@ -108,6 +108,27 @@ Run Commit    Stage reached    WNS (ps) TNS (ns)   Hold (ps) Overflow  Markers C
 27  94b1cd0+  metal, BUFx4     1.8      0.0        8.7       n/a       0       84,965  n/a
 27  94b1cd0+  metal, inverters 1.8      0.0        8.7       n/a       0       84,965  n/a
 28  34fe7a0   metal, extracted 1.8      0.0        8.7       n/a       0       84,965  n/a
+29  031299a+  placement        -96.6    -3,183.1   -3.8      n/a       n/a     84,948  n/a
+29  031299a+  clock tree       -31.2    -98.2      10.0      n/a       n/a     84,948  n/a
+29  031299a+  global route     -58.5    -549.8     -4.3      0         n/a     84,948  n/a
+29  031299a+  ECO              12.3     0.0        10.3      0         0       84,948  n/a
+29  031299a+  spares routed    12.3     0.0        10.3      n/a       2       84,948  n/a
+30  6af5d01+  clock tree       -31.2    -228.2     10.0      n/a       n/a     84,948  n/a
+30  6af5d01+  ECO              9.0      0.0        10.2      0         0       84,948  n/a
+30  6af5d01+  spares routed    9.0      0.0        10.2      n/a       2       84,948  n/a
+31  f08ba3a+  clock tree       -43.6    -799.8     10.0      n/a       n/a     84,948  n/a
+31  f08ba3a+  global route     -30.8    -365.5     -1.8      0         n/a     84,948  n/a
+31  f08ba3a+  ECO              -0.8     -0.8       9.0       0         0       84,948  n/a
+31  f08ba3a+  spares routed    4.8      0.0        9.1       n/a       2       84,948  n/a
+32  d484508+  clock tree       -31.1    -115.2     10.0      n/a       n/a     84,948  n/a
+32  d484508+  global route     -39.6    -540.3     0.4       0         n/a     84,948  n/a
+32  d484508+  ECO              11.3     0.0        10.5      0         0       84,948  n/a
+32  d484508+  spares routed    11.3     0.0        10.5      n/a       2       84,948  n/a
+34  9775f03   placement        -96.6    -3,183.1   -3.8      n/a       n/a     84,948  n/a
+34  9775f03   clock tree       -31.1    -115.2     10.0      n/a       n/a     84,948  n/a
+34  9775f03   global route     -39.6    -540.3     0.4       0         n/a     84,948  n/a
+34  9775f03   ECO              11.3     0.0        10.5      0         0       84,948  n/a
+34  9775f03   final, extracted 11.3     0.0        10.5      n/a       0       84,948  n/a
 === ========= ================ ======== ========== ========= ========= ======= ======= ==========
 
 Run 1 used the first complete RTL at QUEUE_DEPTH = 12. Run 2 is the first at
@@ -228,4 +249,24 @@ clean checkout of commit 34fe7a0 rebuilt releases 1.2 to 1.4, the
 final database byte for byte that of run 26, and the metal stage. Its cell
 count is sign-off's count of the patched RTL's synthesized cells; the metal
 stage adds no cell.
+
+Runs 29 to 34 are release 1.6, the layout built again from the RTL, which
+now holds every change of releases 1.3 to 1.5 and the three mends of the
+translation unit (record "Release 1.6: translation unit mends and a new
+layout"). Runs 29 to 32 are trials, each from synthesis with the working
+tree after the commit named: run 29 with the flow as release 1.4 left it,
+run 30 with the crossing partners held near their own clock, run 31 with
+core_clk and xlat_clk aimed above their targets, and run 32 with core_clk
+aimed at its target again and a crossing reach of 46 ps. Their spare routes
+left the same two markers at one spare flop, which commit 516a114 mends.
+Sign-off's slack check read run 31 at -3.3 ps of setup and run 32 at +8.4
+ps, whose limit check found 13 scan enable pins over the slew limit.
+Run 33 gathers two whole ``make signoff`` runs that were stopped before
+sign-off: on commit edc97d1 once its eco stage was seen to leave the scan
+enable tree as run 32 had, and on commit 516a114 for the same reason. Run 34
+is the release layout, whose whole ``make signoff`` ran on a clean checkout
+of commit 9775f03; sign-off read +8.4 ps of setup and +10.5 ps of hold.
+Overflow is global routing's count of gcell edges over their full
+capacity. The cell column of runs 29 to 34 counts the synthesized netlist's
+instances, the 35 macros included.
 
