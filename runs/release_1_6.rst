@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Release 1.6: translation unit mends and a new layout
-==================================================
+====================================================
 
 Release 1.6 mends three faults of the translation unit and builds the
 layout again from the RTL, which now holds every change of releases 1.3 to
@@ -67,24 +67,24 @@ The layout is built from the RTL by the stages of release 1.2 with the
 spare islands of release 1.4 added to the repaired route. Four trials
 found four faults of the flow, each mended before the next.
 
-=== ================================ ============================================ ============================
-Run Change                           Finding                                      Mend
-=== ================================ ============================================ ============================
-29  Flow as release 1.4 left it      A broadcast register became a scan chain     Partners stay within 40 ps
-                                     end, so its crossing partners, the xlat_clk  of their clock's latest
-                                     response registers, were pulled 35 ps ahead register
-                                     and routing moved them 21 ps more: xlat_clk
-                                     skew 62.6 ps, cfg_clk 61.8 ps at SS
-30  Partner floor                    xlat_clk insertion 427.2 ps (band 430 to     xlat_clk aimed at 462 ps in
-                                     470); the routed trees came 9 to 17 ps      the placement estimate
-                                     earlier than the placement estimate
-31  core_clk 388, xlat_clk 462 ps    Clock check met; sign-off setup -3.3 ps on   core_clk aimed at 380 ps,
-                                     div_sync into the quarter-rate divider,      crossing reach 46 ps
-                                     whose budget counts from core_clk's mean
-32  core_clk 380, reach 46 ps        Slack met; 13 scan enable pins at 326 ps     Slew and load repaired with
-                                     against the 320 ps slew limit in sign-off    5% in hand after the
-                                                                                  routed repair rounds
-=== ================================ ============================================ ============================
+=== ============================= ============================================= ===============================
+Run Change                        Finding                                       Mend
+=== ============================= ============================================= ===============================
+29  Flow as release 1.4 left it   A broadcast register became a scan chain end, Partners stay within 40 ps of
+                                  so its crossing partners, the xlat_clk        their clock's latest register
+                                  response registers, were pulled 35 ps ahead
+                                  and routing moved them 21 ps more: xlat_clk
+                                  skew 62.6 ps, cfg_clk 61.8 ps at SS
+30  Partner floor                 xlat_clk insertion 427.2 ps (band 430 to      xlat_clk aimed at 462 ps in the
+                                  470); the routed trees came 9 to 17 ps        placement estimate
+                                  earlier than the placement estimate
+31  core_clk 388, xlat_clk 462 ps Clock check met; sign-off setup -3.3 ps on    core_clk aimed at 380 ps,
+                                  div_sync into the quarter-rate divider, whose crossing reach 46 ps
+                                  budget counts from core_clk's mean
+32  core_clk 380, reach 46 ps     Slack met; 13 scan enable pins at 326 ps      Slew and load repaired with 5%
+                                  against the 320 ps slew limit in sign-off     in hand, scan_en's case
+                                                                                analysis lifted
+=== ============================= ============================================= ===============================
 
 Every spare route of runs 29 to 32 left two M2 markers between
 spare_c11r07_dffr_0's pin and the wire of clknet_leaf_4, which the router
