@@ -178,13 +178,15 @@ lock,design,bench,coverage,mutants,faults``), since that commit came after
 the layout's RTL; the bench, coverage, mutant and fault figures below are
 theirs.
 
-Every sign-off check that had ended when this was written passed, and
-every project check in the run passed: the floorplan check, the IR
+Sign-off gave ``SIGNOFF PASS lebrija_mcr: 29 passed``; frozen, antenna (the kit has no
+antenna rules), rebuilt, levels and record were not applicable, and
+--record wrote 24 figures to runs/signoff.csv. runs/signoff_run34.txt
+holds the run's result lines. Every project check in the run passed: the floorplan check, the IR
 estimate (0.59%), the clock check at both corners, the SLVT share, the
 idle ratio, the scan check (16 chains of 1,425 to 1,426 flops), the spare
 check, every bench run of tb/run.sh, the four-state check and the cell
-models. The faults and record checks were still running. The function
-checks on commit dfad7d6 gave ``SIGNOFF PARTIAL`` with lock, design, bench
+models. The run took 138 minutes from synthesis, 66 of them beside CI.
+The function checks on commit dfad7d6 gave ``SIGNOFF PARTIAL`` with lock, design, bench
 (16 of 16), coverage, mutants and faults (3 of 3) passed.
 
 The following table gives the figures of run 34 beside release 1.5's (run
