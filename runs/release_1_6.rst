@@ -220,7 +220,8 @@ The mutant survivors are the four of release 1.5's draw and one new: the
 stale bit kept on a live completion. A stale bit counts only while its tag
 is busy, which the same completion clears, and allocation clears the stale
 bit, so by the RTL's reasoning no input tells that mutant from the design;
-no test was added for it.
+no test was added for it. Neither ``signoff run --release`` nor the view
+check was run on release 1.6.
 
 CI (``make -k ci`` by .ci/run on a clean checkout of commit fcf271a, with an
 empty HOME) passed in 66 minutes, at lower priority beside run 34: the
