@@ -3087,6 +3087,7 @@ module lebrija_mcr_bench
     model.strict_requests = 0;
 
     stalled_lookup_other_set();
+    replacement_bit();
   endtask
 
   // Page of tag n in set index, in a class of its own
@@ -3158,6 +3159,96 @@ module lebrija_mcr_bench
       ingress.push(make_desc(G_ONE, pa, near, 0), k + o);
       ingress.push(make_desc(G_ONE, pa, near, 0), k + o + 1);
       drain();
+    end
+    model.phase = "";
+  endtask
+
+  // Destinations 0, 6, 9 and 15 each fill two sets of their own, S (A0 plus
+  // the destination) and T (B0 plus the destination), which no other page of
+  // the run reaches. Page n is tag_page(n) in S or T. Each round sends page n
+  // to every destination and drains, so a slice fills one page at a time and
+  // the round sends 4 requests. Two fills of new pages leave a set full from
+  // any start, and every later fill of a new page into it replaces a valid
+  // entry. Two replacing fills in a row in one slice take different ways, so
+  // both of their pages stay held whatever the replacement bit was before.
+  // Pages 0 and 1 fill S, and 2 and 3 fill T. After pages 4 and 5 in S,
+  // copies of both must hit with no request, and copies of pages 0 and 1
+  // must then miss with 2. Pages 6 in S, 7 in T and 8 in S all replace, and
+  // the bit is one per slice, so page 8 takes the way of page 6. A copy of
+  // page 8 must hit with no request, and a copy of page 6 must then miss
+  // with 1. Page 7 is invalidated before page 9 in S, page 10 into the
+  // invalid way of T and page 11 in S. The fill of page 10 replaces nothing
+  // and leaves the bit, so copies of pages 9 and 11 must hit with no request.
+  task automatic replacement_bit();
+    bit [19:0] pa = ctx_pasid(6);
+    int        dest [4] = '{0, 6, 9, 15};
+    bit        in_t [12] = '{0, 0, 1, 1, 0, 0, 0, 1, 0, 0, 1, 0};
+    int        group [4];
+    int        src [4];
+    bit [7:0]  set_s [4];
+    bit [7:0]  set_t [4];
+    bit [35:0] page [12][4];
+    longint    r0;
+
+    model.phase = "replacement_bit";
+    foreach (dest[i]) begin
+      group[i] = G_SPREAD + dest[i];
+      src[i]   = (dest[i] + 8) % 16;
+      set_s[i] = 8'hA0 + 8'(dest[i]);
+      set_t[i] = 8'hB0 + 8'(dest[i]);
+      for (int n = 0; n < 12; n++) page[n][i] = tag_page(n, in_t[n] ? set_t[i] : set_s[i]);
+      axi_write(ADDR_GROUP_BASE + 12'(4 * group[i]), {16'b0, 16'b1 << dest[i]});
+    end
+
+    for (int n = 0; n < 12; n++) begin
+      if (n == 9) begin
+        foreach (dest[i]) xlat.schedule_invalidation(KIND_INV_PAGE, pa, page[7][i], 0);
+        drain();
+      end
+
+      // Fill round
+      r0 = xlat.requests;
+      foreach (dest[i]) ingress.push(make_desc(group[i], pa, page[n][i], src[i]));
+      drain();
+      expect_requests(r0, 4, $sformatf("fill of page %0d in destinations 0, 6, 9 and 15", n));
+
+      // Two replacing fills in a row
+      if (n == 5) foreach (dest[i]) begin
+        r0 = xlat.requests;
+        ingress.push(make_desc(group[i], pa, page[4][i], src[i]));
+        ingress.push(make_desc(group[i], pa, page[5][i], src[i]));
+        drain();
+        expect_requests(r0, 0, $sformatf("destination %0d set %h, pages of two replacing fills in a row", dest[i],
+                                         set_s[i]));
+        r0 = xlat.requests;
+        ingress.push(make_desc(group[i], pa, page[0][i], src[i]));
+        ingress.push(make_desc(group[i], pa, page[1][i], src[i]));
+        drain();
+        expect_requests(r0, 2, $sformatf("destination %0d set %h, older pages after two replacing fills", dest[i],
+                                         set_s[i]));
+      end
+
+      // Replacing fill of T between two of S
+      if (n == 8) foreach (dest[i]) begin
+        r0 = xlat.requests;
+        warm(group[i], pa, page[8][i], src[i]);
+        expect_requests(r0, 0, $sformatf("destination %0d set %h, page of the last replacing fill", dest[i],
+                                         set_s[i]));
+        r0 = xlat.requests;
+        warm(group[i], pa, page[6][i], src[i]);
+        expect_requests(r0, 1, $sformatf("destination %0d set %h, page evicted after a replacing fill of set %h",
+                                         dest[i], set_s[i], set_t[i]));
+      end
+
+      // Fill of the invalid way of T between two replacing fills of S
+      if (n == 11) foreach (dest[i]) begin
+        r0 = xlat.requests;
+        ingress.push(make_desc(group[i], pa, page[9][i], src[i]));
+        ingress.push(make_desc(group[i], pa, page[11][i], src[i]));
+        drain();
+        expect_requests(r0, 0, $sformatf("destination %0d set %h, pages of replacing fills around a fill of an invalid way of set %h",
+                                         dest[i], set_s[i], set_t[i]));
+      end
     end
     model.phase = "";
   endtask
