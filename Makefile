@@ -307,18 +307,19 @@ signoff: synth views
 # Hand-drawn mutants
 # ----------------------------------------------------------------------------
 
-# Mutants of the fault record's overflow, each a patch on a copy of the
-# sources, against the bench run that holds the record's cases. The
-# unmutated copy must pass and every mutant must fail it.
+# Mutants of the fault record's overflow and of the caches' replacement
+# bit, each a patch on a copy of the sources, against the bench runs that
+# hold their cases. The unmutated copy must pass and every mutant must fail
+# one of them.
 MUTANT_DIR  := $(BUILD)/hand_mutants
-MUTANT_RUNS ?= +test=axi +seed=4
+MUTANT_RUNS ?= "+test=axi +seed=4" "+test=caches +seed=10"
 MUTANT_JOBS ?= 2
 
 hand-mutants:
 	rm -rf $(MUTANT_DIR)/src && mkdir -p $(MUTANT_DIR)/src
 	cp -r design.json rtl tb models tests $(MUTANT_DIR)/src/
 	FLOW_HOME=$(FLOW_HOME) MUTANT_JOBS=$(MUTANT_JOBS) \
-	  bash scripts/hand_mutants.sh $(MUTANT_DIR)/src $(MUTANT_DIR)/runs "$(MUTANT_RUNS)"
+	  bash scripts/hand_mutants.sh $(MUTANT_DIR)/src $(MUTANT_DIR)/runs $(MUTANT_RUNS)
 
 # ----------------------------------------------------------------------------
 # Protocol models, benches and checks of other owners
