@@ -216,9 +216,11 @@ ppn       29:0   Physical page number
 An entry is tagged with a context index, not a PASID, which is why a context
 rewrite must clear the caches (section 6.2). A lookup that hits both ways uses
 way 0. A fill writes the way that already holds its page, else an invalid
-way, else the way named by the slice's replacement bit. The bit flips after
-every fill that replaces a valid entry. A page is therefore never held in both
-ways of a set.
+way, else the way named by the slice's replacement bit. The slice has one
+bit for all its sets, cleared by core_rst_n. The bit flips after every fill
+that replaces a valid entry, except a fill whose write cycle is the cycle at
+which a clear takes over from it (section 3.6). Its write still takes place,
+but the bit keeps its value. A page is never held in both ways of a set.
 
 3.2 Lookup stages
 -----------------

@@ -232,3 +232,52 @@ early sign-off, the gates (func SS +10.3 / +27.9 ps, FF +136.9 / +10.5,
 shift SS +533.7 / +27.9, FF +606.3 / +10.5, 0 markers) and their bad
 inputs, the spare and scan checks with theirs, and the equivalence of the
 route's netlist with the RTL (32.6 s).
+
+7. Bench case of the replacement bit
+====================================
+
+A one-line fault of rtl/dest_slice.sv that drops the registered replacing
+fill, so that a slice's replacement bit never flips, passed every test in
+CI on commit aea6282. No case filled a third page into a set and
+then asked which pages hit, and the bit shows at the ports only in that
+way: a copy whose page is held sends no translation request.
+
+Commit 3a2f72d adds the case replacement_bit to +test=caches. Destinations
+0, 6, 9 and 15 each fill two sets of their own, one page a round, and the
+case counts requests. Two fills of new pages leave a set full from any
+start, so every later new page replaces a valid entry, and two replacing
+fills in a row in one slice take different ways whatever the bit held
+before. The expected counts follow in the following table.
+
+==================================================== ===================== ========
+Check, in each of the four destinations              Requests expected     Mutant
+==================================================== ===================== ========
+Pages of two replacing fills in a row                0                     fails
+The set's two older pages after them                 2                     fails
+Last of three replacing fills (S, T, S)              0                     passes
+First page of that set after them                    1                     passes
+Replacing fills of S around a fill of T's invalid    0                     fails
+way (made by a page invalidation)
+==================================================== ===================== ========
+
+The third and fourth checks catch a bit kept for each set, and the fifth a
+bit that flips on every fill; both were tried as throwaway mutants and
+failed the run, and neither is kept. With the committed fault the run
+stops at its first check: "BENCH FAIL edge 30485 [replacement_bit]:
+destination 0 set a0, pages of two replacing fills in a row: 1 translation
+requests, expected 0". The run grows from about 30,130 to 31,420 core
+edges. Commit d381242 adds the fault to tests/mutants, and ``make
+hand-mutants`` runs +test=caches +seed=10 beside +test=axi +seed=4.
+
+The RTL and layout are release 1.6's. On the bench of commit 3a2f72d
+every run of tb/run.sh passed (17 runs), ``make hand-mutants`` caught 7 of
+7, and sign-off's function checks (lock, design, bench, coverage, mutants,
+faults) gave SIGNOFF PARTIAL with 6 passed: bench 16 of 16, coverage 99.6%
+of lines and 99.0% of branches, mutants 90.0% / 90.0% with the same five
+survivors, faults 3 of 3.
+
+Reading the RTL for the case showed that a fill whose write cycle is the
+cycle at which a clear takes over from it still writes its way but leaves
+the bit, and the specification, section 3.1, now says so. No run reaches
+that timing, and none checks which way a fill takes in a set with both
+ways invalid.
