@@ -274,7 +274,11 @@ every run of tb/run.sh passed (17 runs), ``make hand-mutants`` caught 7 of
 7, and sign-off's function checks (lock, design, bench, coverage, mutants,
 faults) gave SIGNOFF PARTIAL with 6 passed: bench 16 of 16, coverage 99.6%
 of lines and 99.0% of branches, mutants 90.0% / 90.0% with the same five
-survivors, faults 3 of 3.
+survivors, faults 3 of 3. CI (``make -k ci`` by .ci/run on a clean
+checkout of commit d381242, with an empty HOME) passed in 38 minutes, the
+machine otherwise idle: the hand-drawn mutants 7 of 7, every bench run, and
+the layout built again from synthesis with the same gate figures as in
+section 6 (func SS +10.3 / +27.9 ps, FF +136.9 / +10.5, 0 markers).
 
 Reading the RTL for the case showed that a fill whose write cycle is the
 cycle at which a clear takes over from it still writes its way but leaves
